@@ -80,7 +80,7 @@ Top-level ports (``lle_top``)
      - in
      - 1
      - async
-     - Rate select of each direction, 1 for half rate. Changes only at link retrain, while both clocks of that direction run
+     - Rate select of each direction, 1 for half rate. Changes only at link retrain, while both clocks of that direction run, and then holds for at least 16 full-rate cycles
    * - ``pP_rx_rst_n``, ``pP_tx_rst_n``
      - in
      - 1

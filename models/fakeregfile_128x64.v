@@ -1,0 +1,38 @@
+module fakeregfile_128x64 (
+  rdata_out,
+  raddr_in,
+  ren_in,
+  wdata_in,
+  waddr_in,
+  wen_in,
+  wmask_in,
+  rclk,
+  wclk
+);
+
+  output reg [63:0] rdata_out;
+  input [6:0] raddr_in;
+  input ren_in;
+  input [63:0] wdata_in;
+  input [6:0] waddr_in;
+  input wen_in;
+  input [63:0] wmask_in;
+  input rclk;
+  input wclk;
+
+  reg [63:0] mem [0:127];
+
+  // masked write
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+  end
+
+  // registered read
+  // a read of the word that the same edge writes returns the old data
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+endmodule
