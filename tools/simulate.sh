@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # runs one simulation in four states: simulate.sh TOP SEED [defines and files...]
+# TIMESCALE sets the default time unit and precision
 # exits nonzero when the simulator reports an error or a failed assertion
 set -euo pipefail
 top=$1
 seed=$2
 shift 2
-exec poppy sim --timescale 1ps/1fs --top "$top" --seed "$seed" "+seed=$seed" "$@"
+exec poppy sim --timescale "${TIMESCALE:-1ps/1fs}" --top "$top" --seed "$seed" "+seed=$seed" "$@"
