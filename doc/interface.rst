@@ -468,9 +468,16 @@ Each reset is asserted asynchronously and released through a synchronizer in its
 domain. A crossing FIFO is emptied on both sides when either side is reset, and each side
 holds it empty until both sides are out of reset. While a domain, or the domain behind a
 port, is in reset, that port accepts nothing and offers nothing: the receive lanes are
-ignored, no beat but idle leaves the transmit lanes, ``req_valid`` and ``rsp_tx_ready`` are
+ignored, no burst starts on the transmit lanes, ``req_valid`` and ``rsp_tx_ready`` are
 low, and the top neither takes nor offers engine transfers during core reset
 (``engE_req_valid`` and ``engE_rsp_ready`` low).
+
+The clock multiplexer of a direction holds its clock low while that direction's reset
+input is asserted, so the domain's registers take their synchronous reset on the first
+two edges after the reset input is released. While ``pP_tx_rst_n`` is asserted the
+transmit lanes therefore hold the last word that they carried, which may lie inside a
+burst. The host must treat the lanes as not aligned until it sees alignment beats again;
+the transmitter starts with at least 4 of them after every transmit reset.
 
 Request handling at the top
 ---------------------------
