@@ -430,7 +430,9 @@ request, with its requested sequence number as ``first_seq``.
      - rx_aligned
      - The receive side of this port is aligned
 
-The transmitter sends at least 4 alignment beats after the transmit reset ends, then one
+After a transmit reset the transmitter sends no burst until the released count and the
+next expected sequence number have crossed from the core side again, so a credit word
+never moves back. The transmitter sends at least 4 alignment beats after the transmit reset ends, then one
 alignment beat at least every ``TX_CFG.align_interval`` beats (never inside a burst). It
 starts a result burst as soon as a result waits, with all the results that it can see in
 its FIFO at that moment that continue the sequence, up to ``TX_CFG.burst_max``. It sends a
@@ -545,6 +547,12 @@ transmitter turns into an error burst, and changes nothing else. A replay reques
 arrives during a replay is checked in the same way and, if in the window, restarts the
 resend from its own ``S`` once the entry in progress has been sent. Replay requests use
 no credit and no context.
+
+The host sends a new request with sequence number ``s`` only while ``(s - u) mod 256`` is
+below 128, where ``u`` is its oldest result not yet received. At most 128 results are then
+released after ``u``, so a replay of ``u`` is always in the window. Without this rule a lost
+result burst followed by a lost replay request lets the credits run on until ``u`` is
+overwritten, and request ``u`` never completes (found by the link model).
 
 The host's replay window follows from what can be in flight. A result that the host has
 not received when it sends a replay request may have been overwritten only if 128 later

@@ -1,0 +1,93 @@
+module lle_credit_cdc (
+  input  logic core_clk,
+  input  logic core_rst,
+  input  logic released_inc,
+  input  logic [7:0] next_seq,
+  input  logic tx_clk,
+  input  logic tx_rst,
+  output logic [15:0] tx_released,
+  output logic [7:0] tx_next_seq
+);
+
+  // the sequence number takes these with its upper byte zero
+  function automatic logic [15:0] to_gray(logic [15:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [15:0] from_gray(logic [15:0] gray);
+    logic [15:0] value;
+    value[15] = gray[15];
+    for (int i = 14; i >= 0; i--) begin
+      value[i] = value[i+1] ^ gray[i];
+    end
+    return value;
+  endfunction
+
+  // core side
+  // Both counts move by at most one step a core cycle, so each Gray register changes in at
+  // most one bit an edge. The synchronizers take these registers with no logic between.
+  logic [15:0] released_q;
+  logic [15:0] released_gray_q;
+  logic [7:0] seq_gray_q;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      released_q <= '0;
+      released_gray_q <= '0;
+      seq_gray_q <= '0;
+    end else begin
+      if (released_inc) begin
+        released_q <= released_q + 16'd1;
+        released_gray_q <= to_gray(released_q + 16'd1);
+      end
+      seq_gray_q <= 8'(to_gray(16'(next_seq)));
+    end
+  end
+
+  // transmit side
+  logic [15:0] released_gray_tx;
+  logic [7:0] seq_gray_tx;
+
+  lle_sync #(.WIDTH(16)) u_released_sync (
+    .clk(tx_clk),
+    .rst(tx_rst),
+    .d(released_gray_q),
+    .q(released_gray_tx)
+  );
+
+  lle_sync #(.WIDTH(8)) u_seq_sync (
+    .clk(tx_clk),
+    .rst(tx_rst),
+    .d(seq_gray_q),
+    .q(seq_gray_tx)
+  );
+
+  // Decoded straight from the second stage, without a register, so that the outputs hold
+  // crossed values from the second transmit edge after the reset. The packer sends four
+  // alignment beats before its first burst, and this leaves it one cycle of margin.
+  assign tx_released = from_gray(released_gray_tx);
+  assign tx_next_seq = 8'(from_gray(16'(seq_gray_tx)));
+
+`ifndef SYNTHESIS
+  inputs_known: assert property (@(posedge core_clk) disable iff (core_rst)
+      !$isunknown({released_inc, next_seq}))
+    else $error("lle_credit_cdc: released_inc or next_seq unknown");
+
+  next_seq_step: assert property (@(posedge core_clk) disable iff (core_rst)
+      next_seq == $past(next_seq) || next_seq == $past(next_seq) + 8'd1)
+    else $error("lle_credit_cdc: next_seq moved by more than one");
+
+  released_step: assert property (@(posedge core_clk) disable iff (core_rst)
+      !$past(core_rst) |-> released_q == $past(released_q) + 16'($past(released_inc)))
+    else $error("lle_credit_cdc: released count stepped other than by released_inc");
+
+  released_gray_step: assert property (@(posedge core_clk) disable iff (core_rst)
+      $countones(released_gray_q ^ $past(released_gray_q)) <= 1)
+    else $error("lle_credit_cdc: released Gray code changed in more than one bit");
+
+  seq_gray_step: assert property (@(posedge core_clk) disable iff (core_rst)
+      $countones(seq_gray_q ^ $past(seq_gray_q)) <= 1)
+    else $error("lle_credit_cdc: sequence Gray code changed in more than one bit");
+`endif
+
+endmodule
