@@ -349,7 +349,7 @@ contexts never collide. A resent request uses no new credit.
 Deskew
 ^^^^^^
 
-Each lane passes through a buffer of ``DESKEW_DEPTH`` words (4, accepted range 3 to 6).
+Each lane passes through a buffer of ``DESKEW_DEPTH`` words (3, accepted range 3 to 6).
 The receiver aligns the lanes on alignment beats: when all 8 lanes have shown the
 alignment word within ``DESKEW_DEPTH`` beats of the first, each lane is delayed so that the
 words line up with the latest one, and the link is aligned. Skew of up to

@@ -1,5 +1,5 @@
 module lle_port #(
-  parameter int DESKEW_DEPTH = 4
+  parameter int DESKEW_DEPTH = 3
 ) (
   input  logic core_clk,
   input  logic core_rst_n,
