@@ -52,7 +52,7 @@ run() {
   end=$(date +%s.%N)
   local seconds states
   seconds=$(awk -v a="$start" -v b="$end" 'BEGIN { printf "%.1f", b - a }')
-  states=$(grep -Eo '[0-9]+ states,' "$out/$name.log" | tail -n 1 | awk '{ print $1 " states" }')
+  states=$(grep -Eo '[0-9]+ states,' "$out/$name.log" | tail -n 1 | awk '{ print $1 " states" }' || true)
   states=${states:-no state count}
 
   if [[ $status -eq 124 ]]; then

@@ -1,0 +1,153 @@
+Tulcana-LLE design review
+=========================
+
+The plan was reviewed against the requirements before design work started. Each finding
+below has its failing case, its severity, the fix taken into the plan and doc/interface.rst,
+and the run that covers it. Testbench runs are named by their plusargs. M1 to M5 were
+found later by the protocol models in model/ and are fixed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 34 25
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Rotating dispatch spreads a port's consecutive requests over four engines. With
+       engine latencies of 10, 9, 8 and 7 cycles, port 0's requests of cycles 0 to 3 all
+       return in cycle 10 into one reorder buffer write port, and three results are lost.
+       A combinational ready leaves 62 ps.
+     - serious
+     - ``lle_result_route`` registers each engine's result in a two-entry skid buffer with
+       a registered ``engE_rsp_ready``. A per-port ``lle_result_merge`` writes one result a
+       cycle, and an uncontended result passes straight through, so the 6-cycle path
+       holds.
+     - +test=workload (four results for one port in one cycle over 64 contexts, lone
+       result at the partition within 6 cycles), +test=stalls (one-cycle engine stall at
+       full load), model ``release_merge``
+   * - R2
+     - An 8-entry result FIFO against a release loop of 11 to 13 cycles lets the full
+       flag overrun by up to five. A transmit reset empties the FIFO without read
+       increments.
+     - serious
+     - 16 entries, and a count of free entries at the top returned from the FIFO's read
+       side and reloaded while ``rsp_tx_ready`` is low.
+     - +test=workload (``result_rate_pct`` >= 99 over several transmit phase offsets,
+       context 0 held back while 1 to 63 complete, then 64 releases in 64 cycles),
+       +test=halfrate, +test=resets (overflow assertion, result in the first cycle after
+       the reset), model ``release_reset``
+   * - R3
+     - A two-beat unpack window against keys that span three beats, and short keys
+       (2, 9, 9, 9 puts the fourth header on lane 7 of beat 2 and its last segment on
+       lane 0 of beat 4, and back-to-back 2-segment keys close three requests in one
+       beat).
+     - serious
+     - The header is held from its own beat, at most one request starts in each beat,
+       and the host pads the rest of a beat after a short request.
+     - tests/unit/rx_unpack (every start lane and key length, the 2-9-9-9 sequence, a run
+       of 2-segment keys)
+   * - R4
+     - Configuration requests never complete: a configuration write takes a context, but
+       only engine results set valid flags.
+     - serious
+     - ``lle_cfg`` completes each request under its context with read data or an
+       acknowledge, as a fifth input of ``lle_result_merge``.
+     - +test=config (writes and reads among back-to-back searches on every port,
+       completions in order, all credits back at the end)
+   * - R5
+     - An uneven split of shared engine queues leaves a request FIFO backlog that the
+       credits do not bound.
+     - serious
+     - Each engine queue keeps a 16-entry region per port, and in cycle ``t`` port ``p``
+       writes only engine ``(p + t) mod 4``. A credit covers an entry of the port's own
+       regions, and the specification derives the request FIFO depth.
+     - +test=stalls (stall pattern, overflow assertion on ``lle_req_cdc``), model ``link``
+       (outstanding requests never exceed credits)
+   * - R6
+     - Ingress holds one request, but stopping the partition takes four cycles.
+     - serious
+     - ``lle_ingress`` has a 4-entry FIFO behind the boundary register, and ``lle_req_out``
+       sends only with an ingress credit.
+     - +test=stalls (all four ports back to back while engines 2 and 3 stall for 500
+       cycles, nothing lost, contexts in order), +test=workload (``request_rate_pct`` >= 99)
+   * - R7
+     - The request acknowledge is sent once, so its loss deadlocks the port.
+     - serious
+     - Every credit word carries the next expected request sequence number, crossed
+       from core to transmit like the released count.
+     - model ``link`` (loss both ways, receive reset), +test=crc (bad request burst then
+       bad result burst), +test=resets (receive reset, request in the first cycle after
+       it)
+   * - R8
+     - The replay window is counted at the host but wraps at the port.
+     - serious
+     - 8-bit sequence numbers. The controller compares the requested number with the
+       last released one and answers a request outside the window with an error word.
+       The host's window is derived in the specification and bounded by M1.
+     - +test=replay (replay at the derived limit and one beyond, against the reference
+       model), model ``release_replay``
+   * - R9
+     - Receive and transmit configuration cannot be held static while the domain runs.
+     - serious
+     - Written in the core domain and copied into the receive or transmit domain only
+       while that domain is held in reset.
+     - +test=config (each field written mid-traffic takes effect only after that
+       domain's next reset, traffic clean), crossings check passing with that reason
+   * - R10
+     - The partition outline is too small for the plan's own flip-flops (7,832 flops,
+       112 x 56 um gives 62 % utilization, 71 % after scan).
+     - serious
+     - Outline sized from the flip-flop count, about 131 x 66 um, with row, top band and
+       die derived again (about 580 x 170 um). First synthesis replaces the estimate.
+     - floorplan check in CI (54 % at the partition after first synthesis)
+   * - R11
+     - The top band is too shallow where two macro rows stack (61.6 um of a 70 um band is
+       macro).
+     - minor
+     - Each reorder and replay pair sits in an x span that no queue group covers, the
+       band is planned at about 90 um, and no row beside a macro is shorter than 14 um.
+     - floorplan check (rejects rows under 14 um between macros), top global route
+       without overflow
+   * - M1
+     - A result is lost on the result link. The host spends the returned credits on new
+       requests, and 128 later releases overwrite the result before its replay request
+       arrives.
+     - serious
+     - The host sends sequence number ``s`` only while ``s`` minus its oldest undelivered
+       result is below 128, modulo 256.
+     - model ``link`` and ``link_no_window_gate``, +test=replay (lost result burst, then a
+       lost replay request)
+   * - M2
+     - A transmit reset clears the transmit side's copy of the credit word, and the next
+       credit burst moves ``released`` and ``next_seq`` back.
+     - serious
+     - After a transmit reset no burst leaves until the credit word has crossed again
+       from the core side.
+     - model ``link`` and ``link_stale_credit_word``, tests/unit/tx_pack (no burst after a
+       transmit reset before the credit word is fresh), +test=resets (every credit word
+       checked against the previous one)
+   * - M3
+     - An entry released in the cycle the partition sees a transmit reset reaches the
+       result FIFO after a 3-cycle hold, when the top has already reloaded its count.
+     - serious
+     - The core side drops FIFO writes and holds ``rsp_tx_ready`` low in the cycle it sees
+       the reset and at least 4 cycles after it (ready stages to the top plus stages
+       from release to the FIFO write).
+     - model ``release_reset`` and ``release_short_reset_hold``, +test=resets
+   * - M4
+     - A freed count from a read in the reset cycle reaches the top after its reload,
+       and the count reads 17.
+     - serious
+     - ``rsp_freed`` is zero and the read pointer crossing is cleared during the hold.
+     - model ``release_reset`` and ``release_freed_not_cleared``, +test=resets
+   * - M5
+     - The replay controller reads the replay buffer in the cycle after a release,
+       before that release's write has landed.
+     - serious
+     - Release stops in the cycle the request is checked, and the first replay buffer
+       read follows every released entry's write.
+     - model ``release_replay`` and ``release_replay_no_wait``, +test=replay (replay
+       request in the cycle after the release of its own number)
