@@ -1,0 +1,2 @@
+# the placer's seed, pinned so that runs repeat
+set placer_options {-random_seed 1}
