@@ -1,0 +1,159 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# instances of a master, keyed by the part of their names that the pattern takes
+proc macro_instances {master pattern} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    if {![regexp $pattern [$inst getName] -> key]} {
+      error "macro [$inst getName] of $master has no place in the floorplan"
+    }
+    dict lappend found $key $inst
+  }
+  return $found
+}
+
+proc place_at {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list [um $x] [um $y]] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# partitions along the PHY edge, the first and last flush with the core's sides
+set partitions [macro_instances lle_port {^u_port(\d+)$}]
+if {[dict size $partitions] != $port_count} {
+  error "[dict size $partitions] partitions, not $port_count"
+}
+set slots {}
+dict for {index insts} $partitions {
+  set x [expr {[$core xMin] + $index * $port_step}]
+  place_at [lindex $insts 0] $x [$core yMin] R0
+  dict set slots $index $x
+}
+set band_bottom [expr {[$core yMin] + $port_height_dbu}]
+
+# Register files. Their pins are on the west edge (M4), so a macro whose logic
+# lies east is mirrored (MY). Each pin edge faces a channel with rows a little
+# over the 14 um least, room for about five hold buffers an input.
+set keepout_dbu [dbu $keepout]
+set row_min_dbu [dbu [expr {$row_min + 0.4}]]
+set channel_dbu [expr {$row_min_dbu + 2 * $keepout_dbu}]
+
+# offsets of macros side by side, with a channel wherever a pin edge faces the gap
+proc row_offsets {orientations width} {
+  global channel_dbu
+  set offsets {}
+  set offset 0
+  set previous ""
+  foreach orientation $orientations {
+    if {$previous eq "MY" || ($previous ne "" && $orientation eq "R0")} {
+      incr offset $channel_dbu
+    }
+    lappend offsets $offset
+    incr offset $width
+    set previous $orientation
+  }
+  return [list $offsets $offset]
+}
+
+# Reorder and replay buffer of each port above its partition's result pins,
+# both facing east, where their logic lies. The gap over the partition leaves
+# its north pins free to the router.
+set buffer_master [[ord::get_db] findMaster fakeregfile_128x64]
+set buffer_orientations {MY MY}
+lassign [row_offsets $buffer_orientations [$buffer_master getWidth]] buffer_offsets buffer_width
+set buffer_gap [dbu 10.0]
+set buffer_left [expr {$keepout_dbu + $row_min_dbu}]
+set buffer_span [list $buffer_left [expr {$buffer_left + $buffer_width}]]
+set buffers [macro_instances fakeregfile_128x64 {^u_((?:rob|replay)\d+)\.}]
+dict for {index x} $slots {
+  set pair {}
+  foreach kind {rob replay} {
+    if {![dict exists $buffers $kind$index]} {
+      error "port $index has no $kind buffer"
+    }
+    lappend pair [lindex [dict get $buffers $kind$index] 0]
+  }
+  set y [expr {$band_bottom + $buffer_gap}]
+  foreach inst $pair offset $buffer_offsets orientation $buffer_orientations {
+    place_at $inst [expr {$x + $buffer_left + $offset}] $y $orientation
+  }
+}
+
+# Engine queues along the north edge, five macros a group, in pairs back to
+# back. Each group lies in the x span of its slot that no reorder or replay
+# buffer covers, so no macro column stacks two macros deep, and leaves full
+# rows east of it.
+set queue_master [[ord::get_db] findMaster fakeregfile_64x64]
+set queue_orientations {R0 MY R0 MY R0}
+lassign [row_offsets $queue_orientations [$queue_master getWidth]] queue_offsets queue_width
+set free_left [expr {[lindex $buffer_span 1] + $keepout_dbu}]
+set free_right [expr {$port_dbu - $keepout_dbu - $row_min_dbu}]
+if {$free_right - $free_left < $queue_width} {
+  error [format "an engine queue group (%.2f um) does not fit beside the buffers of a %.2f um slot" \
+    [um $queue_width] [um $port_dbu]]
+}
+set queue_left [expr {$free_left + ($free_right - $free_left - $queue_width) / 2}]
+set queue_span [list $queue_left [expr {$queue_left + $queue_width}]]
+set queues [macro_instances fakeregfile_64x64 {^u_queue(\d+)\.}]
+dict for {index x} $slots {
+  set group [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [dict get $queues $index]]
+  if {[llength $group] != [llength $queue_orientations]} {
+    error "engine queue $index has [llength $group] macros"
+  }
+  # place_macro puts the pins on tracks, up to one M4 pitch up
+  set y [expr {[$core yMax] - [$queue_master getHeight] - [[[ord::get_db_tech] findLayer M4] getPitch]}]
+  foreach inst $group offset $queue_offsets orientation $queue_orientations {
+    place_at $inst [expr {$x + $queue_left + $offset}] $y $orientation
+  }
+}
+puts [format "macros: partitions every %.3f um, buffers at %.2f-%.2f um and queues at %.2f-%.2f um of each slot" \
+  [um $port_step] [um [lindex $buffer_span 0]] [um [lindex $buffer_span 1]] \
+  [um [lindex $queue_span 0]] [um [lindex $queue_span 1]]]
+
+# Every row piece beside a macro is at least 14 um long or gone, and partitions
+# stand at most 12 um apart.
+proc check_channels {} {
+  global keepout_dbu row_min channel_max
+  set block [ord::get_db_block]
+  set boxes {}
+  set ports {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+      if {[[$inst getMaster] getName] eq "lle_port"} {
+        lappend ports [$inst getBBox]
+      }
+    }
+  }
+  set short 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set length [$box dx]
+    if {$length >= [dbu $row_min]} {
+      continue
+    }
+    foreach macro $boxes {
+      set beside [expr {abs([$box xMin] - [$macro xMax]) <= $keepout_dbu + [dbu 0.5] ||
+                        abs([$box xMax] - [$macro xMin]) <= $keepout_dbu + [dbu 0.5]}]
+      if {$beside && [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin]} {
+        incr short
+        if {$short <= 10} {
+          flow_fault [format "row %s beside a macro is %.3f um long" [$row getName] [um $length]]
+        }
+        break
+      }
+    }
+  }
+  set ports [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $ports]
+  foreach left [lrange $ports 0 end-1] right [lrange $ports 1 end] {
+    set gap [expr {[$right xMin] - [$left xMax]}]
+    if {$gap > [dbu $channel_max] || $gap < 0} {
+      flow_fault [format "partition channel %.3f um" [um $gap]]
+    }
+  }
+  puts "channels checked: [llength $ports] partitions, $short short rows beside macros"
+}

@@ -1,0 +1,28 @@
+source flow/lle_top/setup.tcl
+
+read_db $results/global.odb
+read_sdc_checked $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M7
+flow_hook place
+
+# The engine interfaces and the result route cross the band, so setup is
+# repaired here already, before the clock tree.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+global_connect
+detailed_placement
+check_placement
+end_checks place
+save_stage $results placed
+
+# timing with placement parasitics at the slow corner
+estimate_parasitics -placement
+report_clock_slack $results/reports/placed.clock_slack
+report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} \
+  -digits 1 > $results/reports/placed.setup
+report_checks -path_delay max -format end -group_path_count 200 > $results/reports/placed.ends
+report_design_area > $results/reports/placed.area
+flow_hook place_reports
