@@ -1,0 +1,40 @@
+set core_period 888.889
+set port_period 888.889
+set scan_period 5000
+
+# clocks
+# The full mode's clocks, with the scan clock beside them so that synthesis, placement and repair
+# see shift and capture too. Sign-off times each mode from its own file.
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name rx_clk -period $port_period [get_ports {rx_clk_full rx_clk_half}]
+create_clock -name tx_clk -period $port_period [get_ports {tx_clk_full tx_clk_half}]
+# the core clock input carries the scan clock in test, from the top's scan multiplexer
+create_clock -name scan_clk -add -period $scan_period [get_ports {scan_clk core_clk}]
+set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {0.03 * $port_period}] [get_clocks {rx_clk tx_clk}]
+set_clock_uncertainty -setup [expr {0.03 * $scan_period}] [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [all_clocks]
+# scan_mode selects the scan clock or the functional clocks at every clock multiplexer
+set_clock_groups -physically_exclusive -group scan_clk -group {core_clk rx_clk tx_clk}
+
+# case analysis
+# Full rate on both directions: the half legs are closed. Constants do not pass the enable
+# synchronizers, so the closed leg's enable is held at the synchronizer output.
+set_case_analysis 0 [get_pins {u_rx_clkmux.u_half_stage2/QN u_tx_clkmux.u_half_stage2/QN}]
+
+source constraints/drivers.sdc
+source constraints/lle_port.func.sdc
+
+# scan_mode is static in every mode
+set_max_delay -ignore_clock_latency -from [get_ports scan_mode] $core_period
+set_false_path -hold -from [get_ports scan_mode]
+
+# scan ports
+set scan_delay [expr {0.50 * $scan_period}]
+set tester [at_mean_arrival scan_clk]
+set_input_delay {*}$tester -max $scan_delay [get_ports {scan_in* scan_en}]
+set_input_delay {*}$tester -min 0 [get_ports {scan_in* scan_en}]
+set_output_delay {*}$tester -max $scan_delay [get_ports scan_out*]
+set_output_delay {*}$tester -min 0 [get_ports scan_out*]
+
+source constraints/derates.sdc

@@ -1,0 +1,65 @@
+# loads
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# PHY lanes
+# The top gives the PHY 35% of the port period at its pins. The partition abuts the PHY edge and
+# the top's lane buffers are matched by its PHY clock buffer, so 5% of the full-rate period
+# covers the difference and the wire at either rate.
+set lane_delay [expr {0.35 * $port_period + 0.05 * 888.889}]
+set rx_outside [at_mean_arrival rx_clk]
+set rx_lanes [get_ports rx_lane*]
+set_input_delay {*}$rx_outside -max $lane_delay $rx_lanes
+set_input_delay {*}$rx_outside -min 0 $rx_lanes
+
+# core-side boundary, inputs
+# Registered on both sides. The top's register and wire take 55% of the core period,
+# the partition's own path the remaining 45%.
+set boundary_delay [expr {0.55 * $core_period}]
+set core_outside [at_mean_arrival core_clk]
+set core_inputs [get_ports {req_credit rsp_valid rsp_data* rsp_seq* rsp_kind* cfg_rx* cfg_tx*}]
+set_input_delay {*}$core_outside -max $boundary_delay $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+
+# asynchronous inputs
+# Resets assert asynchronously and are released through synchronizers, and the rate selects enter
+# the clock multiplexers through synchronizers. Each is bounded to one core period so that it
+# reaches every first stage within a cycle of the others.
+set async_inputs [get_ports {core_rst_n rx_rst_n tx_rst_n rx_half_rate tx_half_rate}]
+set_max_delay -ignore_clock_latency -from $async_inputs $core_period
+set_false_path -hold -from $async_inputs
+
+# PHY lanes, outputs
+set tx_outside [at_mean_arrival tx_clk]
+set tx_lanes [get_ports tx_lane*]
+set_output_delay {*}$tx_outside -max $lane_delay $tx_lanes
+set_output_delay {*}$tx_outside -min 0 $tx_lanes
+
+# core-side boundary, outputs
+set core_outputs [get_ports {req_valid req_data* rsp_freed* rsp_tx_ready}]
+set_output_delay {*}$core_outside -max $boundary_delay $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# crossings
+# Each is bounded to the shorter period of its two clocks.
+set crossing_delay [expr {min($port_period, $core_period)}]
+# request FIFO write pointer and words, receive side out of reset
+set_max_delay -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk] $crossing_delay
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+# request FIFO read pointer
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk] $crossing_delay
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+# result FIFO write pointer and words, credit word, core side out of reset
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk] $crossing_delay
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
+# result FIFO read pointer, transmit side out of reset
+set_max_delay -ignore_clock_latency -from [get_clocks tx_clk] -to [get_clocks core_clk] $crossing_delay
+set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
+# receive side out of reset and aligned, into the transmit status word
+set_max_delay -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks tx_clk] $port_period
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks tx_clk]
+# The configuration copies keep loading for two cycles of their domain after its reset input
+# rises, and those cycles are no shorter than the core's. A value that stands before the reset
+# input rises is therefore caught if the copy path is within two core periods.
+set_max_delay -ignore_clock_latency -from [get_ports {cfg_rx* cfg_tx*}] -to [get_clocks {rx_clk tx_clk}] [expr {2 * $core_period}]

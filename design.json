@@ -1,0 +1,225 @@
+{
+  "top": "lle_top",
+  "files": [
+    "rtl/lle_pkg.sv",
+    "rtl/lle_sync.sv",
+    "rtl/lle_rst_sync.sv",
+    "rtl/lle_clkmux.sv",
+    "rtl/lle_rx_deskew.sv",
+    "rtl/lle_rx_crc.sv",
+    "rtl/lle_rx_unpack.sv",
+    "rtl/lle_req_cdc.sv",
+    "rtl/lle_req_out.sv",
+    "rtl/lle_rsp_cdc.sv",
+    "rtl/lle_credit_cdc.sv",
+    "rtl/lle_tx_pack.sv",
+    "rtl/lle_port.sv",
+    "rtl/lle_clk_scanmux.sv",
+    "rtl/lle_ram_64x64.sv",
+    "rtl/lle_ram_128x64.sv",
+    "rtl/lle_ingress.sv",
+    "rtl/lle_dispatch.sv",
+    "rtl/lle_engine_queue.sv",
+    "rtl/lle_result_route.sv",
+    "rtl/lle_cfg.sv",
+    "rtl/lle_result_merge.sv",
+    "rtl/lle_rob.sv",
+    "rtl/lle_replay.sv",
+    "rtl/lle_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "p0_rx_clk_full",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "p0_rx_clk_half",
+      "period_ns": 1.777778,
+      "target_ns": 1.777778
+    },
+    {
+      "port": "p0_tx_clk_full",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "p0_tx_clk_half",
+      "period_ns": 1.777778,
+      "target_ns": 1.777778
+    },
+    {
+      "port": "p1_rx_clk_full",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "p1_rx_clk_half",
+      "period_ns": 1.777778,
+      "target_ns": 1.777778
+    },
+    {
+      "port": "p1_tx_clk_full",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "p1_tx_clk_half",
+      "period_ns": 1.777778,
+      "target_ns": 1.777778
+    },
+    {
+      "port": "p2_rx_clk_full",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "p2_rx_clk_half",
+      "period_ns": 1.777778,
+      "target_ns": 1.777778
+    },
+    {
+      "port": "p2_tx_clk_full",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "p2_tx_clk_half",
+      "period_ns": 1.777778,
+      "target_ns": 1.777778
+    },
+    {
+      "port": "p3_rx_clk_full",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "p3_rx_clk_half",
+      "period_ns": 1.777778,
+      "target_ns": 1.777778
+    },
+    {
+      "port": "p3_tx_clk_full",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "p3_tx_clk_half",
+      "period_ns": 1.777778,
+      "target_ns": 1.777778
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "p0_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p0_tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p1_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p1_tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p2_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p2_tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p3_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p3_tx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lle_tb",
+    "files": [
+      "tb/lle_tb_pkg.sv",
+      "tb/lle_engine.sv",
+      "tb/lle_host.sv",
+      "tb/lle_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed",
+      "+test=halfrate",
+      "+test=crc",
+      "+test=config",
+      "+test=stalls",
+      "+test=resets",
+      "+test=replay",
+      "+test=latency"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/lle_ref_model.svh",
+  "macros": [
+    {
+      "name": "fakeregfile_64x64",
+      "model": "models/fakeregfile_64x64.v"
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "model": "models/fakeregfile_128x64.v"
+    },
+    {
+      "name": "lle_port"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lle_top/setup.tcl",
+    "sdc": [
+      "constraints/lle_top.flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_request_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

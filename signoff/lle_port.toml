@@ -1,0 +1,127 @@
+include = "signoff/lle_port.limits.toml"
+design = "designs/lle_port.json"
+
+[files]
+synth = "build/lle_port/synth.v"
+def = "build/lle_port/final.def"
+gds = "build/lle_port/final.gds"
+
+[[mode]]
+name = "full"
+sdc = ["constraints/lle_port.full.sdc"]
+
+[[mode]]
+name = "half"
+sdc = ["constraints/lle_port.half.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lle_port.shift.sdc"]
+
+# PHY lanes: the top's 35% of the port period plus 44 ps for the top's pin-to-partition path
+[[timing.port]]
+name = ["rx_lane*"]
+modes = ["full"]
+input_ns = [0.0, 0.3555]
+
+[[timing.port]]
+name = ["rx_lane*"]
+modes = ["half"]
+input_ns = [0.0, 0.6666]
+
+[[timing.port]]
+name = ["tx_lane*"]
+modes = ["full"]
+output_ns = [0.0, 0.3555]
+
+[[timing.port]]
+name = ["tx_lane*"]
+modes = ["half"]
+output_ns = [0.0, 0.6666]
+
+# core-side boundary: 55% of the core period outside the partition; the scan ports outside test too
+[[timing.port]]
+name = ["req_credit", "rsp_valid", "rsp_data*", "rsp_seq*", "rsp_kind*", "cfg_rx*", "cfg_tx*", "scan_in*"]
+modes = ["full", "half"]
+input_ns = [0.0, 0.4888]
+
+[[timing.port]]
+name = ["req_valid", "req_data*", "rsp_freed*", "rsp_tx_ready", "scan_out*"]
+modes = ["full", "half"]
+output_ns = [0.0, 0.4888]
+
+# scan ports: the tester's 40% of the scan period plus 10% for the top's wiring
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 2.5]
+
+# every other port in shift: launched or captured by the tester or the top on the same scan clock
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# drive and load of every port, as at the top
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# resets: asserted asynchronously, released through two stages in each domain
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n", "tx_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the tester drives the resets straight to the registers through the synchronizers' bypass"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n", "tx_rst_n"]
+modes = ["full", "half"]
+reason = "each domain releases its reset, and the AND of its own and the other side's for a crossing FIFO, through a synchronizer"
+
+# FIFO pointers, credit word counts and status bits
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_req_cdc.publish_gray_q*", "u_req_cdc.read_gray_q*", "u_rsp_cdc.wr_gray_q*", "u_rsp_cdc.window_q[0][0]*", "u_rsp_cdc.window_q[1][0]*",
+  "u_credit_cdc.released_gray_q*", "u_credit_cdc.seq_gray_q*"]
+reason = "Gray-coded FIFO pointers, released count and next sequence number, one bit changing at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready_q*", "u_rx_core_rst_sync.stage2_q", "u_rx_rst_sync.stage2_q", "u_tx_core_rst_sync.stage2_q", "u_rx_deskew.out_locked_q*"]
+reason = "single status bits: a domain out of reset, the receive side aligned"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rx_half_rate", "tx_half_rate"]
+gated_by = ["u_rx_clkmux.u_full_stage2", "u_rx_clkmux.u_half_stage2", "u_tx_clkmux.u_full_stage2", "u_tx_clkmux.u_half_stage2"]
+reason = "rate selects change only at link retrain; each clock multiplexer leg samples its own on two falling-edge stages, interlocked by the other leg's enable"
+
+# FIFO words
+[[crossing]]
+scheme = "qualified"
+from = ["u_req_cdc.entry_q*", "u_rsp_cdc.mem*"]
+reason = "FIFO entries are read only once the synchronized write pointer shows them written"
+
+# configuration copies
+[[crossing]]
+scheme = "static"
+from = ["cfg_rx", "cfg_tx"]
+reason = "RX_CFG and TX_CFG are copied into their domain only while that domain is held in reset, and the copy holds while it runs"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
+
+[power]
+workload = "test=workload"
