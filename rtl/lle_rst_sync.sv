@@ -18,7 +18,22 @@ module lle_rst_sync (
     end
   end
 
-  // scan shift and capture take the reset straight from the pin, so the tester controls it
-  assign rst_sync_n = scan_mode ? rst_async_n : stage2_q;
+  // scan shift and capture take the reset straight from the pin, so the tester controls it.
+  // The bypass is a kit and-or, because a synthesized one can add a consensus term that lets
+  // the raw reset past the synchronizer with scan_mode low.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_inv (
+    .A(scan_mode),
+    .Y(scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass_mux (
+    .A1(stage2_q),
+    .A2(scan_mode_n),
+    .B1(rst_async_n),
+    .B2(scan_mode),
+    .Y(rst_sync_n)
+  );
 
 endmodule
