@@ -215,7 +215,9 @@ scan multiplexer. The ports toward the top are:
 The top sends a result entry only while ``rsp_tx_ready`` is high and it holds a free FIFO
 entry for it. The top keeps one count of free entries for each port. The count is 16
 while ``rsp_tx_ready`` is low, falls by one for each entry sent, and rises by
-``rsp_freed``. Every boundary signal is registered on both sides of the boundary.
+``rsp_freed``. Every boundary signal leaves a register on its driving side. Every one is
+also registered on the receiving side, except ``rsp_freed``, which the top adds into its
+free count directly to keep the free-count loop one cycle shorter.
 
 Request link (receive)
 ----------------------
@@ -564,10 +566,12 @@ than 128 less that number have been released after it.
 Configuration registers
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-Configuration requests from the four ports are served one a cycle, in port order by
-round robin. A write changes the register at the end of the cycle in which it is served;
-a read in the same cycle as a write to the same register, from another port, returns the
-value from before the write, and requests of one port are served in their order. Each
+Each port's configuration requests are served one a cycle, and the four ports are served
+side by side, so a configuration request waits for no other port. A write changes the
+register at the end of the cycle in which it is served. Writes of several ports to one
+register in one cycle take effect in port order, so the highest port's value stays. A read
+returns the value from before the writes of its own cycle. Requests of one port are served
+in their order. Each
 request completes under its own context with a 64-bit completion:
 ``{8'hC0, 4'h0, type[3:0], address[15:0], data[31:0]}``, where ``data`` is the read data for
 a read and zero for a write. A read of an address that no register uses returns zero, and a
@@ -631,7 +635,7 @@ Cases in which requests meet
    * - Two ports' requests for one engine
      - Cannot meet: the dispatch rotation gives each engine one port a cycle
    * - Configuration requests of several ports in one cycle
-     - Served one a cycle in round-robin order. The order of a read and a write to one register from different ports is that of service
+     - All are served in that cycle. Writes to one register take effect in port order (the highest port's value stays), and a read sees the value from before the cycle's writes
    * - Configuration write during traffic
      - Takes effect at the end of its service cycle. ``RX_CFG`` and ``TX_CFG`` reach their domain only at its next reset
    * - Replay request during a replay
