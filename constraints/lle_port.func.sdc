@@ -29,6 +29,11 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set async_inputs [get_ports {core_rst_n rx_rst_n tx_rst_n rx_half_rate tx_half_rate}]
 set_max_delay -ignore_clock_latency -from $async_inputs $core_period
 set_false_path -hold -from $async_inputs
+# The rate selects drive flip-flop data pins, which the timer counts as unconstrained without an
+# arrival. An arrival at their own direction's clock edge makes those ends timed; the bound
+# above still sets the limit.
+set_input_delay 0 -clock rx_clk [get_ports rx_half_rate]
+set_input_delay 0 -clock tx_clk [get_ports tx_half_rate]
 
 # PHY lanes, outputs
 set tx_outside [at_mean_arrival tx_clk]
