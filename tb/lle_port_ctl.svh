@@ -1,0 +1,119 @@
+class lle_port_ctl;
+  // request traffic
+  bit traffic_on;
+  longint max_new;
+  int length_min;
+  int length_max;
+  int length_script[$];
+  int burst_beats_min;
+  int burst_beats_max;
+  int pad_percent;
+  bit junk_padding;
+  int junk_beat_percent;
+  int gap_beats_max;
+  int align_limit;
+  bit ignore_credits;
+  int config_percent;
+  config_op_t config_queue[$];
+  corrupt_t corrupt_queue[$];
+  int corrupt_results;
+  bit poison;
+  bit link_lost;
+  int ack_timeout;
+  int replay_timeout;
+
+  // replay requests named by the test
+  replay_req_t replay_queue[$];
+
+  // link configuration as loaded at the last domain reset
+  bit crc_check;
+  logic [31:0] tx_cfg;
+
+  // host state
+  longint new_count;
+  longint send_count;
+  longint released;
+  longint delivered;
+  logic [7:0] next_seq;
+  realtime credit_time;
+  bit replay_wait;
+  int bursts_sent;
+  int beats_sent;
+  int burst_beat;
+  bit in_burst;
+  bit switching;
+  bit realign;
+  int data_beats;
+  int requests_sent;
+
+  // lane decoder state
+  int result_bursts;
+  int credit_bursts;
+  int error_bursts;
+  int bad_host_bursts;
+  int largest_burst;
+  int largest_gap_align;
+  int largest_gap_start;
+  int status_aligned;
+  int status_cleared;
+
+  function new();
+    traffic_on = 0;
+    max_new = -1;
+    length_min = 7;
+    length_max = 7;
+    burst_beats_min = 8;
+    burst_beats_max = 8;
+    pad_percent = 0;
+    junk_padding = 0;
+    junk_beat_percent = 0;
+    gap_beats_max = 0;
+    align_limit = 64;
+    ignore_credits = 0;
+    config_percent = 0;
+    corrupt_results = 0;
+    poison = 0;
+    switching = 0;
+    realign = 0;
+    link_lost = 0;
+    ack_timeout = 160;
+    replay_timeout = 600;
+    crc_check = 1;
+    status_aligned = 0;
+    status_cleared = 0;
+    bursts_sent = 0;
+    beats_sent = 0;
+    burst_beat = 0;
+    in_burst = 0;
+    data_beats = 0;
+    requests_sent = 0;
+    result_bursts = 0;
+    credit_bursts = 0;
+    error_bursts = 0;
+    bad_host_bursts = 0;
+    largest_burst = 0;
+    largest_gap_align = 0;
+    largest_gap_start = 0;
+    tx_cfg = TX_CFG_DEFAULT;
+    clear_state();
+  endfunction
+
+  function void clear_state();
+    new_count = 0;
+    send_count = 0;
+    released = 0;
+    delivered = 0;
+    next_seq = 0;
+    credit_time = 0;
+    replay_wait = 0;
+  endfunction
+
+  function longint outstanding();
+    return new_count - released;
+  endfunction
+
+  function bit idle();
+    return send_count == new_count && next_seq == new_count[7:0] && config_queue.size() == 0 &&
+           replay_queue.size() == 0 && corrupt_queue.size() == 0 && !in_burst;
+  endfunction
+endclass

@@ -1,0 +1,1079 @@
+module lle_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import lle_tb_pkg::*;
+
+  string test_name;
+  lle_rng rng;
+  int core_ps;
+  int port_ps[PORTS][2];
+  int phase_ps[PORTS][4];
+  int core_phase_ps;
+  bit clocks_set = 0;
+  longint budget_cycles;
+  real lag_allowance = 4.0;
+
+  logic core_clk = 0;
+  logic core_rst_n = 0;
+  logic [3:0] rx_half_rate = '0;
+  logic [3:0] tx_half_rate = '0;
+  logic [3:0] rx_rst_n = '0;
+  logic [3:0] tx_rst_n = '0;
+  wire [3:0] rx_clk_full;
+  wire [3:0] rx_clk_half;
+  wire [3:0] tx_clk_full;
+  wire [3:0] tx_clk_half;
+  wire [3:0][255:0] rx_bus;
+  wire [3:0][127:0] tx_bus;
+  wire [127:0] scan_out;
+
+  wire [3:0] eng_req_valid;
+  wire [3:0] eng_req_ready;
+  wire [3:0][319:0] eng_req_data;
+  wire [3:0][1:0] eng_req_port;
+  wire [3:0] eng_rsp_valid;
+  wire [3:0] eng_rsp_ready;
+  wire [3:0][63:0] eng_rsp_data;
+  wire [3:0][1:0] eng_rsp_port;
+  wire [3:0][6:0] eng_rsp_ctx;
+
+  lle_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .scan_clk(1'b0),
+    .scan_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(128'd0),
+    .scan_out(scan_out),
+    .p0_rx_clk_full(rx_clk_full[0]),
+    .p0_rx_clk_half(rx_clk_half[0]),
+    .p0_rx_half_rate(rx_half_rate[0]),
+    .p0_rx_rst_n(rx_rst_n[0]),
+    .p0_tx_clk_full(tx_clk_full[0]),
+    .p0_tx_clk_half(tx_clk_half[0]),
+    .p0_tx_half_rate(tx_half_rate[0]),
+    .p0_tx_rst_n(tx_rst_n[0]),
+    .p0_rx_lane0(rx_bus[0][31:0]),
+    .p0_rx_lane1(rx_bus[0][63:32]),
+    .p0_rx_lane2(rx_bus[0][95:64]),
+    .p0_rx_lane3(rx_bus[0][127:96]),
+    .p0_rx_lane4(rx_bus[0][159:128]),
+    .p0_rx_lane5(rx_bus[0][191:160]),
+    .p0_rx_lane6(rx_bus[0][223:192]),
+    .p0_rx_lane7(rx_bus[0][255:224]),
+    .p0_tx_lane0(tx_bus[0][31:0]),
+    .p0_tx_lane1(tx_bus[0][63:32]),
+    .p0_tx_lane2(tx_bus[0][95:64]),
+    .p0_tx_lane3(tx_bus[0][127:96]),
+    .p1_rx_clk_full(rx_clk_full[1]),
+    .p1_rx_clk_half(rx_clk_half[1]),
+    .p1_rx_half_rate(rx_half_rate[1]),
+    .p1_rx_rst_n(rx_rst_n[1]),
+    .p1_tx_clk_full(tx_clk_full[1]),
+    .p1_tx_clk_half(tx_clk_half[1]),
+    .p1_tx_half_rate(tx_half_rate[1]),
+    .p1_tx_rst_n(tx_rst_n[1]),
+    .p1_rx_lane0(rx_bus[1][31:0]),
+    .p1_rx_lane1(rx_bus[1][63:32]),
+    .p1_rx_lane2(rx_bus[1][95:64]),
+    .p1_rx_lane3(rx_bus[1][127:96]),
+    .p1_rx_lane4(rx_bus[1][159:128]),
+    .p1_rx_lane5(rx_bus[1][191:160]),
+    .p1_rx_lane6(rx_bus[1][223:192]),
+    .p1_rx_lane7(rx_bus[1][255:224]),
+    .p1_tx_lane0(tx_bus[1][31:0]),
+    .p1_tx_lane1(tx_bus[1][63:32]),
+    .p1_tx_lane2(tx_bus[1][95:64]),
+    .p1_tx_lane3(tx_bus[1][127:96]),
+    .p2_rx_clk_full(rx_clk_full[2]),
+    .p2_rx_clk_half(rx_clk_half[2]),
+    .p2_rx_half_rate(rx_half_rate[2]),
+    .p2_rx_rst_n(rx_rst_n[2]),
+    .p2_tx_clk_full(tx_clk_full[2]),
+    .p2_tx_clk_half(tx_clk_half[2]),
+    .p2_tx_half_rate(tx_half_rate[2]),
+    .p2_tx_rst_n(tx_rst_n[2]),
+    .p2_rx_lane0(rx_bus[2][31:0]),
+    .p2_rx_lane1(rx_bus[2][63:32]),
+    .p2_rx_lane2(rx_bus[2][95:64]),
+    .p2_rx_lane3(rx_bus[2][127:96]),
+    .p2_rx_lane4(rx_bus[2][159:128]),
+    .p2_rx_lane5(rx_bus[2][191:160]),
+    .p2_rx_lane6(rx_bus[2][223:192]),
+    .p2_rx_lane7(rx_bus[2][255:224]),
+    .p2_tx_lane0(tx_bus[2][31:0]),
+    .p2_tx_lane1(tx_bus[2][63:32]),
+    .p2_tx_lane2(tx_bus[2][95:64]),
+    .p2_tx_lane3(tx_bus[2][127:96]),
+    .p3_rx_clk_full(rx_clk_full[3]),
+    .p3_rx_clk_half(rx_clk_half[3]),
+    .p3_rx_half_rate(rx_half_rate[3]),
+    .p3_rx_rst_n(rx_rst_n[3]),
+    .p3_tx_clk_full(tx_clk_full[3]),
+    .p3_tx_clk_half(tx_clk_half[3]),
+    .p3_tx_half_rate(tx_half_rate[3]),
+    .p3_tx_rst_n(tx_rst_n[3]),
+    .p3_rx_lane0(rx_bus[3][31:0]),
+    .p3_rx_lane1(rx_bus[3][63:32]),
+    .p3_rx_lane2(rx_bus[3][95:64]),
+    .p3_rx_lane3(rx_bus[3][127:96]),
+    .p3_rx_lane4(rx_bus[3][159:128]),
+    .p3_rx_lane5(rx_bus[3][191:160]),
+    .p3_rx_lane6(rx_bus[3][223:192]),
+    .p3_rx_lane7(rx_bus[3][255:224]),
+    .p3_tx_lane0(tx_bus[3][31:0]),
+    .p3_tx_lane1(tx_bus[3][63:32]),
+    .p3_tx_lane2(tx_bus[3][95:64]),
+    .p3_tx_lane3(tx_bus[3][127:96]),
+    .eng0_req_valid(eng_req_valid[0]),
+    .eng0_req_ready(eng_req_ready[0]),
+    .eng0_req_data(eng_req_data[0]),
+    .eng0_req_port(eng_req_port[0]),
+    .eng0_rsp_valid(eng_rsp_valid[0]),
+    .eng0_rsp_ready(eng_rsp_ready[0]),
+    .eng0_rsp_data(eng_rsp_data[0]),
+    .eng0_rsp_port(eng_rsp_port[0]),
+    .eng0_rsp_ctx(eng_rsp_ctx[0]),
+    .eng1_req_valid(eng_req_valid[1]),
+    .eng1_req_ready(eng_req_ready[1]),
+    .eng1_req_data(eng_req_data[1]),
+    .eng1_req_port(eng_req_port[1]),
+    .eng1_rsp_valid(eng_rsp_valid[1]),
+    .eng1_rsp_ready(eng_rsp_ready[1]),
+    .eng1_rsp_data(eng_rsp_data[1]),
+    .eng1_rsp_port(eng_rsp_port[1]),
+    .eng1_rsp_ctx(eng_rsp_ctx[1]),
+    .eng2_req_valid(eng_req_valid[2]),
+    .eng2_req_ready(eng_req_ready[2]),
+    .eng2_req_data(eng_req_data[2]),
+    .eng2_req_port(eng_req_port[2]),
+    .eng2_rsp_valid(eng_rsp_valid[2]),
+    .eng2_rsp_ready(eng_rsp_ready[2]),
+    .eng2_rsp_data(eng_rsp_data[2]),
+    .eng2_rsp_port(eng_rsp_port[2]),
+    .eng2_rsp_ctx(eng_rsp_ctx[2]),
+    .eng3_req_valid(eng_req_valid[3]),
+    .eng3_req_ready(eng_req_ready[3]),
+    .eng3_req_data(eng_req_data[3]),
+    .eng3_req_port(eng_req_port[3]),
+    .eng3_rsp_valid(eng_rsp_valid[3]),
+    .eng3_rsp_ready(eng_rsp_ready[3]),
+    .eng3_rsp_data(eng_rsp_data[3]),
+    .eng3_rsp_port(eng_rsp_port[3]),
+    .eng3_rsp_ctx(eng_rsp_ctx[3])
+  );
+
+  // clocks
+  initial begin
+    wait (clocks_set);
+    #(core_phase_ps / 1000.0);
+    forever begin
+      core_clk = 1;
+      #((core_ps / 2) / 1000.0);
+      core_clk = 0;
+      #((core_ps - core_ps / 2) / 1000.0);
+    end
+  end
+
+  always @(posedge core_clk) core_cycle++;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic clock[4] = '{0, 0, 0, 0};
+
+    // rx full, rx half, tx full, tx half
+    for (genvar c = 0; c < 4; c++) begin : g_clock
+      initial begin
+        int period;
+        wait (clocks_set);
+        period = (c % 2 == 0) ? port_ps[p][c / 2] : 2 * port_ps[p][c / 2];
+        #(phase_ps[p][c] / 1000.0);
+        forever begin
+          clock[c] = 1;
+          #((period / 2) / 1000.0);
+          clock[c] = 0;
+          #((period - period / 2) / 1000.0);
+        end
+      end
+    end
+
+    assign rx_clk_full[p] = clock[0];
+    assign rx_clk_half[p] = clock[1];
+    assign tx_clk_full[p] = clock[2];
+    assign tx_clk_half[p] = clock[3];
+
+    lle_host #(.PORT(p)) u_host (
+      .rx_clk_full(rx_clk_full[p]),
+      .rx_clk_half(rx_clk_half[p]),
+      .rx_half_rate(rx_half_rate[p]),
+      .rx_rst_n(rx_rst_n[p]),
+      .tx_clk_full(tx_clk_full[p]),
+      .tx_clk_half(tx_clk_half[p]),
+      .tx_half_rate(tx_half_rate[p]),
+      .tx_rst_n(tx_rst_n[p]),
+      .core_rst_n(core_rst_n),
+      .rx_beat(rx_bus[p]),
+      .tx_beat(tx_bus[p])
+    );
+  end
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    lle_engine #(.ENGINE(e)) u_engine (
+      .clk(core_clk),
+      .rst_n(core_rst_n),
+      .req_valid(eng_req_valid[e]),
+      .req_ready(eng_req_ready[e]),
+      .req_data(eng_req_data[e]),
+      .req_port(eng_req_port[e]),
+      .rsp_valid(eng_rsp_valid[e]),
+      .rsp_ready(eng_rsp_ready[e]),
+      .rsp_data(eng_rsp_data[e]),
+      .rsp_port(eng_rsp_port[e]),
+      .rsp_ctx(eng_rsp_ctx[e])
+    );
+  end
+
+  // the top takes and offers nothing at the engines during core reset
+  int reset_cycles = 0;
+  always @(negedge core_clk) begin
+    if (core_rst_n) begin
+      reset_cycles = 0;
+    end else begin
+      reset_cycles++;
+      if (reset_cycles > 4 && (eng_req_valid != 0 || eng_rsp_ready != 0))
+        fail($sformatf("engine request valid %b or result ready %b during core reset", eng_req_valid, eng_rsp_ready));
+    end
+  end
+
+  // watchdog
+  initial begin
+    wait (clocks_set);
+    while (core_cycle < budget_cycles) @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) $display("%s", model[p].state());
+    fail($sformatf("watchdog: %s did not finish within %0d core cycles", test_name, budget_cycles));
+    $finish;
+  end
+
+  // sequencing helpers
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // a random point inside the core cycle, for asynchronous events
+  task automatic settle();
+    #(rng.range(1, core_ps - 1) / 1000.0);
+  endtask
+
+  function automatic real port_period(int p, int tx);
+    bit half;
+    half = tx ? tx_half_rate[p] : rx_half_rate[p];
+    return (half ? 2.0 : 1.0) * port_ps[p][tx] / 1000.0;
+  endfunction
+
+  task automatic power_on();
+    cycles(40);
+    settle();
+    core_rst_n = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      cycles(rng.range(0, 3));
+      settle();
+      tx_rst_n[p] = 1;
+      cycles(rng.range(0, 3));
+      settle();
+      rx_rst_n[p] = 1;
+    end
+    cycles(60);
+  endtask
+
+  function automatic void config_op(int p, logic [3:0] kind, logic [15:0] address, logic [31:0] data);
+    config_op_t op;
+    op.kind = kind;
+    op.address = address;
+    op.data = data;
+    op.length = host[p].junk_padding ? rng.range(2, 4) : 2;
+    host[p].config_queue.push_back(op);
+  endfunction
+
+  function automatic void read_back(int p);
+    config_op(p, TYPE_READ, REG_ID, 0);
+    config_op(p, TYPE_READ, REG_SCRATCH, 0);
+    config_op(p, TYPE_READ, reg_rx_cfg(p), 0);
+    config_op(p, TYPE_READ, reg_tx_cfg(p), 0);
+    config_op(p, TYPE_READ, reg_ctx_err(p), 0);
+    config_op(p, TYPE_READ, reg_rsp_err(p), 0);
+  endfunction
+
+  function automatic bit port_quiet(int p);
+    return host[p].idle() && model[p].quiet() && host[p].delivered == model[p].accepted();
+  endfunction
+
+  task automatic wait_quiet(logic [3:0] ports, int limit, string what);
+    int waited;
+    waited = 0;
+    forever begin
+      bit done;
+      done = 1;
+      for (int p = 0; p < PORTS; p++) if (ports[p] && !port_quiet(p)) done = 0;
+      if (done) return;
+      if (waited >= limit) begin
+        for (int p = 0; p < PORTS; p++)
+          if (ports[p])
+            $display("%s; host sent %0d of %0d, delivered %0d, released %0d", model[p].state(),
+                     host[p].send_count, host[p].new_count, host[p].delivered, host[p].released);
+        fail($sformatf("%s: ports %b not quiet after %0d core cycles", what, ports, limit));
+        return;
+      end
+      cycles(16);
+      waited += 16;
+    end
+  endtask
+
+  task automatic wait_for(int p, longint count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (model[p].accepted() < count) begin
+      if (waited >= limit) begin
+        fail($sformatf("%s: port %0d accepted %0d of %0d", what, p, model[p].accepted(), count));
+        return;
+      end
+      cycles(8);
+      waited += 8;
+    end
+  endtask
+
+  task automatic readout(logic [3:0] ports);
+    for (int p = 0; p < PORTS; p++) if (ports[p]) read_back(p);
+    wait_quiet(ports, 3000, "register read-back");
+  endtask
+
+  function automatic void profile_full(int p);
+    host[p].length_min = 7;
+    host[p].length_max = 7;
+    host[p].burst_beats_min = 8;
+    host[p].burst_beats_max = 8;
+  endfunction
+
+  function automatic void profile_mixed(int p, bit junk);
+    host[p].length_min = 2;
+    host[p].length_max = 9;
+    host[p].burst_beats_min = 1;
+    host[p].burst_beats_max = 8;
+    host[p].pad_percent = junk ? 12 : 0;
+    host[p].junk_padding = junk;
+    host[p].junk_beat_percent = junk ? 4 : 0;
+    host[p].gap_beats_max = junk ? 3 : 0;
+  endfunction
+
+  function automatic void engines(int ready_percent, int latency_min, int latency_max);
+    for (int e = 0; e < ENGINES; e++) begin
+      engine[e].ready_percent = ready_percent;
+      engine[e].latency_min = latency_min;
+      engine[e].latency_max = latency_max;
+    end
+  endfunction
+
+  function automatic void traffic(logic [3:0] ports, bit on);
+    for (int p = 0; p < PORTS; p++) if (ports[p]) host[p].traffic_on = on;
+  endfunction
+
+  // requests per port cycle over what the framing of 8-beat bursts and alignment beats leaves
+  function automatic real framing_share(int align_limit);
+    int since;
+    int bursts;
+    since = 0;
+    bursts = 0;
+    while (since + 11 < align_limit) begin
+      since += 10;
+      bursts++;
+    end
+    return 8.0 * bursts / (10.0 * bursts + 1.0);
+  endfunction
+
+  // a burst of results held behind its first context, then released at once
+  task automatic flood(int p, int count, output real duration);
+    longint first;
+    logic [6:0] ctx;
+    real ready[$];
+    real estimate[$];
+    int waited;
+    traffic(4'(1 << p), 0);
+    wait_quiet(4'(1 << p), 4000, "before a held release");
+    first = model[p].accepted();
+    ctx = model[p].next_expected[6:0];
+    hold_result[p][ctx] = 1;
+    host[p].max_new = host[p].new_count + count;
+    host[p].traffic_on = 1;
+    wait_for(p, first + count, 4000, "held release");
+    waited = 0;
+    forever begin
+      int taken;
+      taken = 0;
+      for (longint i = first + 1; i < first + count; i++) if (model[p].rec[i].taken) taken++;
+      if (taken == count - 1) break;
+      if (waited > 4000) begin
+        fail($sformatf("port %0d: only %0d of %0d results taken behind the held one", p, taken, count - 1));
+        break;
+      end
+      cycles(8);
+      waited += 8;
+    end
+    cycles(24);
+    hold_result[p][ctx] = 0;
+    host[p].traffic_on = 0;
+    host[p].max_new = -1;
+    wait_quiet(4'(1 << p), 4000, "after a held release");
+    model[p].release_estimate(model[p].release_lag() + lag_allowance, ready, estimate);
+    duration = estimate[first + count - 1] - ready[first] + 1.0;
+  endtask
+
+  task automatic tx_reset(int p, int beats);
+    settle();
+    tx_rst_n[p] = 0;
+    #(beats * port_period(p, 1));
+    settle();
+    host[p].tx_cfg = registers.tx_cfg[p];
+    tx_rst_n[p] = 1;
+  endtask
+
+  task automatic rx_reset(int p, int beats);
+    settle();
+    rx_rst_n[p] = 0;
+    #(beats * port_period(p, 0));
+    settle();
+    host[p].crc_check = registers.rx_cfg[p][0];
+    rx_rst_n[p] = 1;
+  endtask
+
+  task automatic core_reset(int length);
+    traffic(4'hF, 0);
+    settle();
+    core_rst_n = 0;
+    registers.reset();
+    for (int p = 0; p < PORTS; p++) begin
+      model[p].reset_epoch();
+      host[p].clear_state();
+      for (int c = 0; c < 128; c++) hold_result[p][c] = 0;
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      engine[e].stray_port.delete();
+      engine[e].stray_ctx.delete();
+    end
+    cycles(4);
+    for (int p = 0; p < PORTS; p++) host[p].poison = 1;
+    cycles(length);
+    for (int p = 0; p < PORTS; p++) host[p].poison = 0;
+    cycles(24);
+    settle();
+    core_rst_n = 1;
+  endtask
+
+  function automatic void stray(int e, int p, logic [6:0] ctx);
+    engine[e].stray_port.push_back(p);
+    engine[e].stray_ctx.push_back(ctx);
+  endfunction
+
+  function automatic void replay(int p, logic [7:0] start, bit expect_error);
+    replay_req_t r;
+    r.start = start;
+    r.expect_error = expect_error;
+    host[p].replay_queue.push_back(r);
+  endfunction
+
+  function automatic void summary();
+    for (int p = 0; p < PORTS; p++)
+      note($sformatf("port %0d: %0d requests, %0d results, %0d result bursts, %0d credit bursts, %0d error bursts, largest burst %0d, alignment gap %0d, start gap %0d",
+                     p, model[p].accepted(), model[p].results_seen, host[p].result_bursts, host[p].credit_bursts,
+                     host[p].error_bursts, host[p].largest_burst, host[p].largest_gap_align, host[p].largest_gap_start));
+    for (int e = 0; e < ENGINES; e++)
+      note($sformatf("engine %0d: %0d requests, %0d results, offered %0d cycles, %0d of them not ready",
+                     e, engine[e].requests, engine[e].results, engine[e].offer_cycles, engine[e].blocked_cycles));
+  endfunction
+
+  // runs
+
+  task automatic run_workload();
+    realtime t0;
+    realtime t1[PORTS];
+    realtime stop;
+    real request_rate;
+    real result_rate;
+    int waited;
+    budget_cycles = 16000;
+    for (int p = 0; p < PORTS; p++) profile_full(p);
+    engines(100, 4, 4);
+    power_on();
+    traffic(4'hF, 1);
+    waited = 0;
+    while (!(host[0].released > 0 && host[1].released > 0 && host[2].released > 0 && host[3].released > 0)) begin
+      cycles(8);
+      waited += 8;
+      if (waited > 2000) begin
+        fail("no credits returned");
+        break;
+      end
+    end
+    cycles(300);
+    t0 = $realtime;
+    stop = t0;
+    for (int p = 0; p < PORTS; p++) begin
+      t1[p] = t0 + 4096.0 * port_period(p, 0);
+      if (t1[p] > stop) stop = t1[p];
+    end
+    #(stop - t0);
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 4000, "workload drain");
+    readout(4'hF);
+
+    request_rate = 1.0e9;
+    result_rate = 1.0e9;
+    for (int p = 0; p < PORTS; p++) begin
+      int arrivals;
+      int releases;
+      real head_valid;
+      real lag;
+      real request_pct;
+      real result_pct;
+      arrivals = model[p].engine_arrivals(t0, t1[p]);
+      request_pct = 100.0 * arrivals / 4096.0 / framing_share(host[p].align_limit);
+      lag = model[p].release_lag() + lag_allowance;
+      result_pct = model[p].result_rate(lag, t0 / core_period_ns, t1[p] / core_period_ns, releases, head_valid);
+      note($sformatf("port %0d: %0d requests in 4096 port cycles (%.2f%%), %0d releases in %.1f head-valid cycles (%.2f%%), lag %.1f",
+                     p, arrivals, request_pct, releases, head_valid, result_pct, lag));
+      note($sformatf("port %0d: %s", p, model[p].loop_report(t0, t1[p])));
+      if (request_pct < request_rate) request_rate = request_pct;
+      if (result_pct < result_rate) result_rate = result_pct;
+    end
+    summary();
+    $display("FIGURE request_rate_pct %.2f", request_rate);
+    $display("FIGURE result_rate_pct %.2f", result_rate);
+    if (request_rate < 99.0) fail($sformatf("request rate %.2f%% below 99%%", request_rate));
+    if (result_rate < 99.0) fail($sformatf("result rate %.2f%% below 99%%", result_rate));
+  endtask
+
+  task automatic run_mixed();
+    budget_cycles = 16000;
+    for (int p = 0; p < PORTS; p++) begin
+      profile_mixed(p, 1);
+      host[p].config_percent = 5;
+      for (int i = 0; i < 6; i++) config_op(p, TYPE_READ, i % 2 ? REG_ID : reg_tx_cfg(p), 0);
+    end
+    engines(80, 1, 12);
+    power_on();
+    traffic(4'hF, 1);
+    for (int round = 0; round < 5; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        int script[$];
+        script = '{2, 9, 9, 9, 2, 2, 2, 2, 2, 2, 2, 2, 9, 2, 9, 2, 8, 8, 3, 3, 7, 2, 7};
+        foreach (script[i]) host[p].length_script.push_back(script[i]);
+      end
+      cycles(500);
+    end
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "mixed drain");
+    readout(4'hF);
+  endtask
+
+  task automatic run_halfrate();
+    real duration;
+    budget_cycles = 20000;
+    rx_half_rate = 4'hF;
+    tx_half_rate = 4'hF;
+    for (int p = 0; p < PORTS; p++) profile_mixed(p, 0);
+    engines(100, 1, 6);
+    power_on();
+    traffic(4'hF, 1);
+    cycles(1500);
+
+    // a backlog at half rate, where the transmitter is slower than release
+    host[0].largest_burst = 0;
+    flood(0, 48, duration);
+    note($sformatf("port 0: largest burst %0d during a held release at half rate", host[0].largest_burst));
+    traffic(4'h1, 1);
+
+    // rate change at retrain on port 1
+    traffic(4'h2, 0);
+    wait_quiet(4'h2, 4000, "before the rate change");
+    host[1].switching = 1;
+    cycles(8);
+    settle();
+    rx_half_rate[1] = 0;
+    settle();
+    tx_half_rate[1] = 0;
+    cycles(60);
+    host[1].switching = 0;
+    host[1].realign = 1;
+    traffic(4'h2, 1);
+    cycles(1500);
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "half-rate drain");
+    readout(4'hF);
+  endtask
+
+  task automatic run_crc();
+    budget_cycles = 20000;
+    for (int p = 0; p < PORTS; p++) profile_mixed(p, 0);
+    host[0].junk_beat_percent = 3;
+    engines(100, 1, 8);
+    power_on();
+    traffic(4'hF, 1);
+    fork
+      begin
+        // bad request bursts: dropped, then go-back-N
+        for (int i = 0; i < 3; i++) begin
+          cycles(300);
+          host[0].corrupt_queue.push_back(CORRUPT_CRC);
+        end
+      end
+      begin
+        // bad result bursts at the host: replay requests
+        for (int i = 0; i < 3; i++) begin
+          cycles(300);
+          host[1].corrupt_results++;
+        end
+      end
+      begin
+        // a bad request burst followed by a bad result burst
+        for (int i = 0; i < 2; i++) begin
+          cycles(400);
+          host[2].corrupt_queue.push_back(CORRUPT_CRC);
+          while (host[2].corrupt_queue.size() != 0) cycles(1);
+          host[2].corrupt_results++;
+        end
+      end
+      begin
+        corrupt_t faults[$];
+        longint released;
+        faults = '{CORRUPT_END_BYTE, CORRUPT_END_EARLY, CORRUPT_RESERVED_TYPE, CORRUPT_SHORT_LENGTH,
+                   CORRUPT_LONG_LENGTH, CORRUPT_OVERRUN, CORRUPT_PARTIAL_ALIGN, CORRUPT_CRC};
+        foreach (faults[i]) begin
+          cycles(180);
+          host[3].corrupt_queue.push_back(faults[i]);
+        end
+        cycles(300);
+
+        // replay window: at the limit, one beyond it, and the next release
+        traffic(4'h8, 0);
+        wait_quiet(4'h8, 4000, "before the window replays");
+        released = model[3].accepted();
+        if (released < 130) fail($sformatf("port 3: only %0d results before the window replays", released));
+        replay(3, 8'(released - 128), 0);
+        wait_quiet(4'h8, 4000, "replay at the window limit");
+        replay(3, 8'(released - 129), 1);
+        replay(3, 8'(released), 1);
+        wait_quiet(4'h8, 4000, "replays outside the window");
+        traffic(4'h8, 1);
+      end
+    join
+    cycles(400);
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "crc drain");
+    readout(4'hF);
+    for (int p = 0; p < PORTS; p++)
+      note($sformatf("port %0d: %0d replays, %0d error bursts, %0d bursts dropped at the host", p,
+                     model[p].replays_started, model[p].errors_seen, host[p].bad_host_bursts));
+    if (model[1].replays_started < 3 || model[2].replays_started < 2 || model[3].replays_started < 1 || model[3].errors_seen != 2)
+      fail("crc: fewer replays or error bursts than the faults called for");
+  endtask
+
+  task automatic run_config();
+    real duration;
+    logic [31:0] tx_values[PORTS];
+    budget_cycles = 30000;
+    tx_values = '{32'h0000_0810, 32'h0000_4001, 32'h0000_4010, 32'h0000_1402};
+    for (int p = 0; p < PORTS; p++) begin
+      profile_mixed(p, 0);
+      host[p].length_max = 8;
+      host[p].config_percent = 30;
+    end
+    engines(100, 1, 6);
+    power_on();
+    traffic(4'hF, 1);
+
+    // registers mid-traffic on every port
+    for (int p = 0; p < PORTS; p++) begin
+      config_op(p, TYPE_READ, REG_ID, 0);
+      config_op(p, TYPE_WRITE, REG_ID, 32'h1234_5678);
+      config_op(p, TYPE_READ, REG_ID, 0);
+      config_op(p, TYPE_READ, reg_ctx_err(p), 0);
+      config_op(p, TYPE_WRITE, reg_ctx_err(p), 32'h0000_1234);
+      config_op(p, TYPE_READ, reg_ctx_err(p), 0);
+      config_op(p, TYPE_WRITE, reg_rsp_err(p), 32'h0001_0001);
+      config_op(p, TYPE_READ, reg_rsp_err(p), 0);
+      config_op(p, TYPE_READ, 16'h0008, 0);
+      config_op(p, TYPE_WRITE, 16'h0200, 32'hFFFF_FFFF);
+      config_op(p, TYPE_READ, 16'h0200, 0);
+      config_op(p, TYPE_READ, 16'hFFFC, 0);
+      config_op(p, TYPE_READ, reg_rx_cfg(p), 0);
+      config_op(p, TYPE_WRITE, reg_tx_cfg(p), tx_values[p]);
+      config_op(p, TYPE_READ, reg_tx_cfg(p), 0);
+    end
+    cycles(600);
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "register accesses");
+    traffic(4'hF, 1);
+
+    // SCRATCH from one port at a time
+    for (int p = 0; p < PORTS; p++) begin
+      config_op(p, TYPE_WRITE, REG_SCRATCH, rng.word());
+      config_op(p, TYPE_READ, REG_SCRATCH, 0);
+      cycles(200);
+      traffic(4'(1 << p), 0);
+      wait_quiet(4'(1 << p), 4000, "SCRATCH write");
+      traffic(4'(1 << p), 1);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      config_op(p, TYPE_READ, REG_SCRATCH, 0);
+      config_op(p, TYPE_READ, reg_tx_cfg((p + 1) % PORTS), 0);
+      config_op(p, TYPE_READ, reg_rx_cfg((p + 2) % PORTS), 0);
+      config_op(p, TYPE_READ, reg_ctx_err((p + 3) % PORTS), 0);
+    end
+    cycles(400);
+
+    // TX_CFG reaches the transmitter only at its next reset
+    host[3].largest_burst = 0;
+    flood(3, 48, duration);
+    if (host[3].largest_burst <= 2)
+      fail($sformatf("port 3: bursts of %0d before the transmit reset, the old burst_max is 16", host[3].largest_burst));
+    traffic(4'hB, 0);
+    wait_quiet(4'hB, 4000, "before the transmit resets");
+    tx_reset(0, 24);
+    tx_reset(1, 24);
+    tx_reset(3, 24);
+    cycles(100);
+    host[3].largest_burst = 0;
+    flood(3, 48, duration);
+    if (host[3].largest_burst != 2)
+      fail($sformatf("port 3: largest burst %0d with burst_max 2", host[3].largest_burst));
+    host[1].largest_burst = 0;
+    flood(1, 48, duration);
+    if (host[1].largest_burst <= 2)
+      fail($sformatf("port 1: largest burst %0d with burst_max 1, which acts as 16", host[1].largest_burst));
+    traffic(4'hB, 1);
+    cycles(300);
+
+    // RX_CFG reaches the receiver only at its next reset
+    config_op(2, TYPE_WRITE, reg_rx_cfg(2), 32'h0);
+    cycles(200);
+    host[2].corrupt_queue.push_back(CORRUPT_CRC);
+    cycles(400);
+    traffic(4'h4, 0);
+    wait_quiet(4'h4, 4000, "before the receive reset");
+    rx_reset(2, 20);
+    if (host[2].crc_check) fail("port 2: crc_check still set after the receive reset");
+    cycles(40);
+    traffic(4'h4, 1);
+    cycles(200);
+    host[2].corrupt_queue.push_back(CORRUPT_CRC);
+    cycles(200);
+    config_op(2, TYPE_WRITE, reg_rx_cfg(2), 32'h1);
+    cycles(200);
+    traffic(4'h4, 0);
+    wait_quiet(4'h4, 4000, "before the second receive reset");
+    rx_reset(2, 20);
+    cycles(40);
+    traffic(4'h4, 1);
+    cycles(200);
+    host[2].corrupt_queue.push_back(CORRUPT_CRC);
+    cycles(400);
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "config drain");
+    readout(4'hF);
+
+    // configuration reads back to back on all four ports
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 40; i++) config_op(p, TYPE_READ, i % 2 ? REG_ID : reg_rsp_err(p), 0);
+    wait_quiet(4'hF, 6000, "back-to-back configuration reads");
+  endtask
+
+  task automatic run_stalls();
+    real duration;
+    realtime t0;
+    budget_cycles = 24000;
+    for (int p = 0; p < PORTS; p++) profile_full(p);
+    engines(100, 3, 3);
+    power_on();
+
+    // context 0 held while 1 to 63 complete, then 64 releases
+    flood(0, 64, duration);
+    $display("FIGURE held_release_cycles %.1f", duration);
+    if (duration > 66.0) fail($sformatf("port 0: 64 held results took %.1f cycles to release", duration));
+
+    // four engines return results for one port in one cycle
+    for (int e = 0; e < ENGINES; e++) engine[e].grid = 8;
+    host[0].max_new = host[0].new_count + 64;
+    traffic(4'h1, 1);
+    wait_for(0, model[0].accepted() + 64, 4000, "results on a grid");
+    wait_quiet(4'h1, 4000, "results on a grid");
+    host[0].max_new = -1;
+    for (int e = 0; e < ENGINES; e++) engine[e].grid = 0;
+
+    // a one-cycle stall at full load
+    traffic(4'hF, 1);
+    cycles(400);
+    for (int e = 0; e < ENGINES; e++) begin
+      engine[e].stall_count = 1;
+      engine[e].hold_count = 1;
+    end
+    cycles(200);
+
+    // engines 2 and 3 stalled for 500 cycles under all four ports
+    engine[2].stall_count = 500;
+    engine[3].stall_count = 500;
+    cycles(1100);
+    t0 = $realtime;
+    cycles(1100);
+    for (int p = 0; p < PORTS; p++) begin
+      int arrivals;
+      real pct;
+      arrivals = model[p].engine_arrivals(t0, t0 + 1024.0 * port_period(p, 0));
+      pct = 100.0 * arrivals / 1024.0 / framing_share(host[p].align_limit);
+      note($sformatf("port %0d: request rate %.2f%% after the stall", p, pct));
+      if (pct < 99.0) fail($sformatf("port %0d: request rate %.2f%% after engines 2 and 3 stalled", p, pct));
+    end
+
+    // uneven split: engines 1 to 3 stalled, port 0 slower than the others
+    host[0].gap_beats_max = 6;
+    for (int e = 1; e < ENGINES; e++) engine[e].stall_count = 400;
+    cycles(600);
+    host[0].gap_beats_max = 0;
+    cycles(200);
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "stalls drain");
+    readout(4'hF);
+  endtask
+
+  task automatic run_resets();
+    longint first;
+    logic [6:0] ctx;
+    budget_cycles = 30000;
+    for (int p = 0; p < PORTS; p++) profile_mixed(p, 0);
+    engines(90, 1, 6);
+    power_on();
+    traffic(4'hF, 1);
+    cycles(400);
+
+    // receive reset of port 1: a burst cut by the reset, poisoned bursts while it is held
+    traffic(4'h2, 0);
+    cycles(80);
+    host[1].link_lost = 1;
+    traffic(4'h2, 1);
+    while (!host[1].in_burst) #(0.1);
+    #(2.0 * port_period(1, 0));
+    settle();
+    rx_rst_n[1] = 0;
+    host[1].poison = 1;
+    #(280.0 * port_period(1, 0));
+    host[1].poison = 0;
+    #(20.0 * port_period(1, 0));
+    settle();
+    rx_rst_n[1] = 1;
+    host[1].link_lost = 0;
+    if (host[1].status_cleared == 0) fail("port 1: no start-of-burst showed rx_aligned clear during the receive reset");
+    cycles(600);
+
+    // transmit reset of port 2 in mid-traffic
+    tx_reset(2, 30);
+    cycles(800);
+
+    // a request whose context is still outstanding
+    traffic(4'h8, 0);
+    wait_quiet(4'h8, 4000, "before the context check");
+    first = model[3].accepted();
+    ctx = model[3].next_expected[6:0];
+    hold_result[3][ctx] = 1;
+    host[3].ignore_credits = 1;
+    host[3].max_new = host[3].new_count + 129;
+    traffic(4'h8, 1);
+    wait_for(3, first + 129, 6000, "context check");
+    cycles(300);
+    config_op(0, TYPE_READ, reg_ctx_err(3), 0);
+    cycles(300);
+    if (!model[3].rec[first + 128].ctx_dropped) fail("port 3: the model did not drop the colliding request");
+    hold_result[3][ctx] = 0;
+    cycles(600);
+    if (model[3].fresh != first + 128)
+      fail($sformatf("port 3: %0d results after the held one, expected 128", model[3].fresh - first));
+    traffic(4'h8, 0);
+
+    // core reset in mid-traffic, and an engine result offered in its first cycle
+    config_op(0, TYPE_WRITE, REG_SCRATCH, 32'hA5A5_0F0F);
+    config_op(0, TYPE_WRITE, reg_tx_cfg(0), 32'h0000_2008);
+    cycles(400);
+    core_reset(40);
+    for (int p = 0; p < PORTS; p++) begin
+      host[p].ignore_credits = 0;
+      host[p].max_new = -1;
+    end
+    stray(0, 0, 7'd5);
+    cycles(40);
+    traffic(4'hF, 1);
+    cycles(300);
+    read_back(0);
+    config_op(1, TYPE_READ, reg_ctx_err(3), 0);
+    cycles(500);
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "resets drain");
+    readout(4'hF);
+  endtask
+
+  task automatic run_replay();
+    budget_cycles = 30000;
+    for (int p = 0; p < PORTS; p++) profile_mixed(p, 0);
+    engines(90, 1, 10);
+    power_on();
+    traffic(4'hF, 1);
+    fork
+      begin
+        // replays of recent results in normal operation
+        for (int i = 0; i < 6; i++) begin
+          cycles(250);
+          if (host[0].delivered > 40 && model[0].pending.size() == 0 && !model[0].replay_on) begin
+            logic [7:0] start;
+            start = 8'(host[0].delivered - rng.range(1, 30));
+            replay(0, start, 0);
+            note($sformatf("port 0: replay request from seq %0d", start));
+          end
+        end
+      end
+      begin
+        // a replay request during a replay, and one outside the window during it
+        longint released;
+        int started;
+        cycles(500);
+        traffic(4'h2, 0);
+        wait_quiet(4'h2, 4000, "before the long replay");
+        released = model[1].accepted();
+        started = model[1].replays_started;
+        replay(1, 8'(released - 128), 0);
+        while (model[1].replays_started == started) cycles(2);
+        replay(1, 8'(released - 30), 0);
+        replay(1, 8'(released + 3), 1);
+        wait_quiet(4'h2, 4000, "replay during a replay");
+        if (model[1].replays_started != started + 2)
+          fail($sformatf("port 1: %0d replays for two requests", model[1].replays_started - started));
+        traffic(4'h2, 1);
+      end
+      begin
+        // results for contexts that are not outstanding, or that already hold a result
+        longint first;
+        logic [6:0] ctx;
+        for (int i = 0; i < 3; i++) begin
+          cycles(200);
+          stray(i, 2, 7'(model[2].fresh - 8));
+        end
+        cycles(100);
+        traffic(4'h4, 0);
+        wait_quiet(4'h4, 4000, "before the duplicate results");
+        first = model[2].accepted();
+        ctx = model[2].next_expected[6:0];
+        hold_result[2][ctx] = 1;
+        host[2].max_new = host[2].new_count + 12;
+        traffic(4'h4, 1);
+        wait_for(2, first + 12, 4000, "duplicate results");
+        while (!(model[2].rec[first + 3].taken && model[2].rec[first + 7].taken)) cycles(4);
+        cycles(20);
+        stray(3, 2, model[2].rec[first + 3].seq[6:0]);
+        stray(1, 2, model[2].rec[first + 7].seq[6:0]);
+        cycles(40);
+        hold_result[2][ctx] = 0;
+        host[2].traffic_on = 0;
+        host[2].max_new = -1;
+        wait_quiet(4'h4, 4000, "duplicate results");
+        traffic(4'h4, 1);
+      end
+      begin
+        // bad result bursts at the host
+        for (int i = 0; i < 4; i++) begin
+          cycles(300);
+          host[3].corrupt_results++;
+        end
+      end
+    join
+    cycles(300);
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "replay drain");
+    readout(4'hF);
+  endtask
+
+  task automatic run_latency();
+    real worst;
+    real best;
+    int samples;
+    budget_cycles = 20000;
+    engines(100, 1, 8);
+    power_on();
+    worst = 0.0;
+    best = 1.0e9;
+    samples = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 6; i++) begin
+        longint index;
+        real delay;
+        index = model[p].accepted();
+        host[p].max_new = host[p].new_count + 1;
+        traffic(4'(1 << p), 1);
+        wait_for(p, index + 1, 2000, "lone request");
+        wait_quiet(4'(1 << p), 2000, "lone request");
+        traffic(4'(1 << p), 0);
+        delay = (model[p].rec[index].t_lane - model[p].rec[index].t_taken) / core_period_ns;
+        samples++;
+        if (delay > worst) worst = delay;
+        if (delay < best) best = delay;
+        cycles(rng.range(40, 160));
+      end
+    end
+    note($sformatf("engine result to its data beat on the lanes: %.1f to %.1f core cycles over %0d results", best, worst, samples));
+    $display("FIGURE lone_result_max_cycles %.1f", worst);
+    if (worst > 20.0) fail($sformatf("a lone result took %.1f core cycles to the lanes, the bound is 20", worst));
+    readout(4'hF);
+  endtask
+
+  initial begin
+    longint seed;
+    real period;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period)) period = 0.888889;
+    run_seed = seed;
+    show_bursts = $test$plusargs("show_bursts");
+    if (!$value$plusargs("lag_allowance=%f", lag_allowance)) lag_allowance = 4.0;
+    for (int i = 0; i < test_name.len(); i++) run_seed = run_seed * 31 + longint'(test_name[i]);
+    rng = new(run_seed);
+    core_period_ns = period;
+    core_ps = int'(period * 1000.0 + 0.5);
+    core_phase_ps = rng.range(0, core_ps - 1);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int d = 0; d < 2; d++) port_ps[p][d] = core_ps + rng.range(-1, 1);
+      for (int c = 0; c < 4; c++) phase_ps[p][c] = rng.range(0, 2 * core_ps - 1);
+    end
+    registers = new();
+    for (int p = 0; p < PORTS; p++) begin
+      model[p] = new(p);
+      host[p] = new();
+    end
+    for (int e = 0; e < ENGINES; e++) engine[e] = new();
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < 128; c++) hold_result[p][c] = 0;
+    budget_cycles = 40000;
+    note($sformatf("test %s, seed %0d, core period %0d ps", test_name, seed, core_ps));
+    clocks_set = 1;
+
+    case (test_name)
+      "workload": run_workload();
+      "mixed": run_mixed();
+      "halfrate": run_halfrate();
+      "crc": run_crc();
+      "config": run_config();
+      "stalls": run_stalls();
+      "resets": run_resets();
+      "replay": run_replay();
+      "latency": run_latency();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    summary();
+    $display("FIGURE cycles %0d", core_cycle);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d failures", failures);
+    $finish;
+  end
+endmodule
