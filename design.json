@@ -17,6 +17,7 @@
     "rtl/lle_clk_scanmux.sv",
     "rtl/lle_ram_64x64.sv",
     "rtl/lle_ram_128x64.sv",
+    "rtl/lle_icg.sv",
     "rtl/lle_ingress.sv",
     "rtl/lle_dispatch.sv",
     "rtl/lle_engine_queue.sv",

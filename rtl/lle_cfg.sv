@@ -29,10 +29,10 @@ module lle_cfg
   logic [PORTS-1:0][15:0] slot_address;
   logic [PORTS-1:0][31:0] slot_wdata;
 
-  // service: every port whose completion register is free, in the same cycle
+  // service: every port whose completion register is free or emptied in this cycle
   logic [PORTS-1:0] serve;
 
-  assign serve = slot_valid & ~completion_valid;
+  assign serve = slot_valid & (~completion_valid | completion_take);
 
   for (genvar p = 0; p < PORTS; p++) begin : g_slot
     assign request_take[p] = request_valid[p] && (!slot_valid[p] || serve[p]);
