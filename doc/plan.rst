@@ -1,0 +1,2865 @@
+Tulcana-LLE implementation plan
+===============================
+
+Tulcana-LLE is the four-port lookup-link endpoint of a network search processor. Each port
+receives search requests from a host over eight PHY lanes, the top queues them for four
+search engines, puts the results back in request order and returns them to the host over
+four lanes. The block is built in ASAP7 at 1.125 GHz as one top level (``lle_top``) and one
+hardened partition (``lle_port``) that is placed four times. It is closed in three modes:
+full rate, half rate and scan shift. This plan is the block's specification together with
+its floorplan, clocking and budgets. The link formats, ports and registers are specified in
+the interface document (doc/interface.rst), and the review of this plan is kept in
+doc/design_review.rst.
+
+Every figure below that does not name a run is derived here. Figures that come from the
+fakeregfile views rest on a typical-only, abstract SRAM model and are estimates.
+
+Function
+--------
+
+Each port partition deskews 8 PHY lanes of 32-bit words and checks the burst CRC-24. It
+unpacks requests (a 32-bit header and a key of 2 to 9 32-bit segments, packed back to
+back) into 320-bit requests, which cross to the core clock. Its transmit side packs 64-bit
+results onto 4 lanes with a burst CRC and returns credits. The top queues requests for
+four search engines (64 entries each, in five 64x64 two-port macros per engine). It writes
+results into per-port reorder buffers by 7-bit context, releases them in order, and keeps
+each port's last 128 results for replay after a host-reported CRC error (one 128x64
+two-port macro per port for each buffer). Configuration arrives as in-band requests of
+reserved types.
+
+Each port takes 8 lane words per port cycle, which is one request a cycle for keys of up to
+7 segments, and releases one result per core cycle. The deskew depth is 4 words per lane
+(3 to 6 accepted). It sets the tolerated lane skew, not the throughput.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - macros
+   * - top
+     - ``lle_top``
+     - one
+     - 17,000
+     - 20 ``fakeregfile_64x64``, 8 ``fakeregfile_128x64``
+   * - partition
+     - ``lle_port``
+     - ``u_port0`` to ``u_port3``
+     - 26,000 each
+     - none
+
+.. list-table:: Partition units
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``lle_clkmux`` (two)
+     - each input
+     - Glitch-free selection of full rate, half rate or scan clock, one for receive and one for transmit
+   * - ``lle_rx_deskew``
+     - rx_clk
+     - Input registers for 8 lanes, a buffer of ``DESKEW_DEPTH`` words per lane, alignment of all lanes on the alignment word
+   * - ``lle_rx_crc``
+     - rx_clk
+     - Burst CRC-24 over 256 bits a cycle, in two stages
+   * - ``lle_rx_unpack``
+     - rx_clk
+     - Header decode, segment crossbar (10 outputs, each from 16 candidates of the current and previous beat), 320-bit request assembly
+   * - ``lle_req_cdc``
+     - rx_clk, core_clk
+     - Asynchronous FIFO of requests (320 bits, 16 entries) that publishes a burst only after its CRC passed
+   * - ``lle_req_out``
+     - core_clk
+     - Sequence check, boundary register and credit count toward the top's ingress FIFO
+   * - ``lle_rsp_cdc``
+     - core_clk, tx_clk
+     - Asynchronous FIFO of results (16 entries) with its freed entries returned to the top
+   * - ``lle_credit_cdc``
+     - core_clk, tx_clk
+     - Cumulative released count and next expected request sequence, in Gray code
+   * - ``lle_tx_pack``
+     - tx_clk
+     - Results onto 4 lanes, credit and error bursts, burst CRC-24, alignment and idle beats
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``lle_ingress`` (four)
+     - Boundary register, request FIFO of 4 entries with credits to the partition, context check
+   * - ``lle_dispatch``
+     - Rotating assignment: in core cycle t, port p may write only engine (p + t) mod 4
+   * - ``lle_engine_queue`` (four)
+     - 64 entries of 320 bits in five ``fakeregfile_64x64``, four 16-entry regions, read round robin
+   * - ``lle_result_route``
+     - Engine results registered at the far edge, a two-entry buffer and a registered ready per engine
+   * - ``lle_result_merge`` (four)
+     - Up to four engine results and one configuration completion for its port, one a cycle into the reorder buffer
+   * - ``lle_rob`` (four)
+     - Reorder buffer in one ``fakeregfile_128x64`` by context, 128 valid flags, in-order release
+   * - ``lle_replay`` (four)
+     - Replay buffer in one ``fakeregfile_128x64`` by sequence number, and the replay controller
+   * - ``lle_cfg``
+     - Configuration registers, written and read by in-band requests
+
+SRAMs, clock gates, clock multiplexer cells and synchronizers stand behind wrappers
+(``lle_ram_*``, ``lle_icg``, ``lle_sync``, ``lle_rst_sync``).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source port (partition / top)
+     - full
+     - half
+     - shift
+   * - ``core_clk``
+     - ``core_clk`` / ``core_clk``
+     - 888.889 ps
+     - 888.889 ps
+     - replaced by scan_clk
+   * - ``rx_clk`` / ``pN_rx_clk``
+     - ``rx_clk_full`` or ``rx_clk_half`` / ``pN_rx_clk_full`` or ``pN_rx_clk_half``
+     - 888.889 ps
+     - 1777.778 ps
+     - replaced by scan_clk
+   * - ``tx_clk`` / ``pN_tx_clk``
+     - ``tx_clk_full`` or ``tx_clk_half`` / ``pN_tx_clk_full`` or ``pN_tx_clk_half``
+     - 888.889 ps
+     - 1777.778 ps
+     - replaced by scan_clk
+   * - ``scan_clk``
+     - ``scan_clk`` / ``scan_clk``
+     - unused
+     - unused
+     - 5000 ps
+
+In each mode only the selected rate's clock is created for each port and direction, under
+the name in the table. No clock is divided inside the block. Setup uncertainty is 3% of
+each period (26.7, 53.3 and 150 ps), hold uncertainty is 8 ps, and 5% OCV derates apply at
+every corner. The timing targets are met at SS (0.63 V, 100 C), and hold also at FF.
+
+Clock multiplexers
+------------------
+
+Each ``lle_port`` contains two clock multiplexers (``lle_clkmux``), one for the receive
+clock and one for the transmit clock. A multiplexer selects the PHY clock at full rate
+(1.125 GHz, 888.889 ps) or at half rate (562.5 MHz, 1777.778 ps) by ``half_rate``, or the
+tester's scan clock (200 MHz) by ``scan_mode``. The core clock passes through a single
+scan multiplexer (``lle_clk_scanmux``) at the top's clock entry. Both are built from kit
+cell instances, which synthesis keeps with their names, so that constraints can refer to
+them.
+
+.. list-table:: ``lle_clkmux`` ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``clk_full``
+     - in
+     - PHY clock at full rate
+   * - ``clk_half``
+     - in
+     - PHY clock at half rate
+   * - ``scan_clk``
+     - in
+     - Scan clock
+   * - ``rst_n``
+     - in
+     - Low active, asynchronous. Closes both functional legs
+   * - ``half_rate``
+     - in
+     - Rate select, asynchronous, 1 for half rate
+   * - ``scan_mode``
+     - in
+     - Static test mode. Selects ``scan_clk``
+   * - ``clk_out``
+     - out
+     - Selected clock
+
+The multiplexer has a full-rate leg, a half-rate leg and a scan leg. Each functional leg
+is a clock gate whose enable comes from a two-stage synchronizer clocked on the falling
+edge of that leg's clock. The two legs are cross-coupled, so a leg asks to open only
+while the other leg's enable is low::
+
+   full_req = ~half_rate & ~half_en & ~scan_mode
+   half_req =  half_rate & ~full_en & ~scan_mode
+
+Because the enable changes just after a falling edge, it reaches the gate's latch while
+the latch is transparent, half a period ahead of the next rising edge, and a leg always
+opens and closes on a whole low phase. The kit has no falling-edge flip-flop with a clear,
+so each stage is a DFFASRHQNx1 clocked by the inverted leg clock. Stage 1 is cleared and
+stage 2 is set by ``rst_n``, which makes both enables low in reset because QN inverts at
+each stage.
+
+.. list-table:: ``lle_clkmux`` cells
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - function
+   * - ``u_rate_inv``
+     - INVx1
+     - Inverted ``half_rate`` for the half-rate request
+   * - ``u_full_req``, ``u_half_req``
+     - NOR3x1
+     - Leg requests (``full_req``, ``half_req``)
+   * - ``u_full_clk_inv``, ``u_half_clk_inv``
+     - INVx2
+     - Inverted leg clocks for the synchronizers
+   * - ``u_full_stage1``, ``u_full_stage2``
+     - DFFASRHQNx1
+     - Full-rate synchronizer, output ``full_en``
+   * - ``u_half_stage1``, ``u_half_stage2``
+     - DFFASRHQNx1
+     - Half-rate synchronizer, output ``half_en``
+   * - ``u_full_icg``, ``u_half_icg``
+     - ICGx1
+     - Leg gates, outputs ``full_gclk`` and ``half_gclk``
+   * - ``u_or``
+     - OR2x2
+     - Joins the functional legs (``func_clk``)
+   * - ``u_scan_inv``
+     - INVx1
+     - Inverted ``scan_mode``
+   * - ``u_scan_mux``
+     - AO22x2
+     - Scan leg. Passes ``func_clk`` when ``scan_mode`` is 0 and ``scan_clk`` when it is 1
+
+A change from full to half rate runs as follows. When ``half_rate`` rises, ``full_req``
+falls at once. The full-rate synchronizer takes it on the next two falling edges of
+``clk_full``, and ``full_en`` falls in a low phase, after the last full-rate pulse
+has ended. ``half_req`` then rises, the half-rate synchronizer takes it on two falling
+edges of ``clk_half``, and the first half-rate pulse leaves at the following rising edge.
+The change from half to full rate is the mirror image. ``clk_out`` stays low between the
+last pulse of the old clock and the first of the new one for at least 1.5 periods of the
+new clock.
+
+.. list-table:: Worst-case switching time
+   :header-rows: 1
+
+   * - change
+     - time
+     - core cycles
+   * - Full to half rate, 2 periods of ``clk_full`` and 2.5 of ``clk_half``
+     - 6.22 ns
+     - 7.0
+   * - Half to full rate, 2 periods of ``clk_half`` and 2.5 of ``clk_full``
+     - 5.78 ns
+     - 6.5
+   * - Either change, with a late-resolving first stage in both synchronizers
+     - 8.89 ns
+     - 10.0
+   * - Release of ``rst_n`` to the first pulse, 2.5 periods of the selected clock
+     - 2.22 ns (full), 4.44 ns (half)
+     - 2.5 (full), 5.0 (half)
+
+``half_rate`` must stay unchanged for at least 16 core cycles (14.2 ns) after each change,
+which covers the worst case above. A change back while a switch is still under way can
+let both legs open at once, and the joined output then carries short pulses. The
+interface allows rate changes only at link retrain, with both clocks of the direction
+running, which meets this rule by a wide margin.
+
+``scan_mode`` drives the select of ``u_scan_mux``, so ``scan_clk`` alone reaches
+``clk_out`` whatever the PHY clocks do. It also removes both requests, and each
+functional leg closes after two falling edges of its own clock if that clock runs. When
+``scan_mode`` falls, the selected leg opens through its synchronizer as it does after
+reset. A leg whose clock did not run during scan mode may still be open, and then passes
+its clock as soon as ``scan_mode`` falls. The scan multiplexer has no handshake, so
+``scan_mode`` must change only while ``clk_out`` and ``scan_clk`` are both low, as in the
+tester's set-up sequence. The synchronizer flip-flops of the multiplexer are not on the
+scan chains. ``lle_clk_scanmux`` uses the same INVx1 and AO22x2 pair (``u_scan_inv``,
+``u_scan_mux``) on ``core_clk``.
+
+``rst_n`` of each multiplexer is the raw reset of its direction (``rx_rst_n`` or
+``tx_rst_n``). Its assertion closes both legs at once without a short pulse, because
+each gate's latch holds its enable through a high phase that is under way. ``clk_out``
+stays low during reset, and the domain's reset synchronizer is released two
+``clk_out`` cycles after the clock starts.
+
+A switch needs both PHY clocks, because the old leg closes only on a falling edge of its
+own clock. If the clock of the open leg stops, the enables hold, ``clk_out`` stays at the
+level where that clock stopped and a rate change does not complete. Asserting ``rst_n``
+clears both enables without a clock. A leg whose clock stopped low is then closed, and
+after release the selected leg opens on its own clock alone. A clock that stopped high
+keeps its gate's latch closed on the old enable, so ``clk_out`` stays high until that
+clock runs again, and only ``scan_mode`` overrides it. With neither clock running after
+reset, ``clk_out`` stays low.
+
+The other clocking and reset wrappers are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - contents
+   * - ``lle_icg``
+     - ICGx1 (``u_icg``). ``test_en`` forces the gate open for scan
+   * - ``lle_sync``
+     - Two flip-flops (``stage1_q``, ``stage2_q``) on the rising edge, ``WIDTH`` bits, with a synchronous active-high ``rst`` to ``RESET_VALUE``
+   * - ``lle_rst_sync``
+     - Two flip-flops (``stage1_q``, ``stage2_q``), cleared asynchronously by ``rst_async_n`` and released on two rising edges. In scan mode ``rst_sync_n`` follows ``rst_async_n`` directly, so the tester controls the reset. The flip-flops are not on the scan chains
+
+``lle_ram_64x64`` and ``lle_ram_128x64`` wrap the macros ``fakeregfile_64x64`` and
+``fakeregfile_128x64`` (``u_macro``), with ``clk`` on both ``rclk`` and ``wclk`` and the
+write mask tied to all ones. A write takes place at the rising edge with ``wr_en`` high.
+``rd_data`` is registered and is valid in the cycle after ``rd_en``, and it holds while
+``rd_en`` is low. The Liberty gives no polarity for ``wen_in`` and ``ren_in``, and the
+models in ``models/`` take both as active high, as the platform's behavioral model of
+``fakeregfile_32x46`` does. In the models, a read of the word that the same edge writes
+returns the old data. The macro's views do not define this case, so the RTL must not
+rely on it.
+
+The multiplexer simulation (``tests/clkmux/run.sh --seed 1``) runs ``lle_clkmux`` with the
+kit's cell models. ``clk_full`` and ``clk_half`` start at random phases, and each of their
+phases is stretched by 0.001 to 4 ps at random. ``half_rate`` changes 1,000 times, each
+time at least 16 core cycles and up to 20 ns more after the previous change. Between the
+changes lie 20 scan visits with ``scan_clk`` at 5 ns and 10 assertions of ``rst_n`` for 2
+to 10 ns. The bench fails on any pulse shorter than 444.444 ps, on an output rising edge
+that no source rising edge explains, on a rising edge during reset, on a switch slower
+than 2 periods of the old clock and 2.5 of the new one (with 80 ps for the stretch), and
+on a period other than the selected clock's in the four periods after each switch, scan
+visit and reset. ``run.sh --plain`` puts ``tests/cases/plain_clkmux.sv``, a plain
+multiplexer without synchronizers, in its place, and must fail.
+
+.. list-table:: Multiplexer simulation, seed 1
+   :header-rows: 1
+
+   * - figure
+     - ``lle_clkmux``
+     - plain multiplexer
+   * - Rate changes
+     - 1,000
+     - 1,000
+   * - Scan visits
+     - 20
+     - 20
+   * - Reset assertions
+     - 10
+     - 10
+   * - Output pulses
+     - 37,982
+     - 42,337
+   * - Shortest high pulse
+     - 444.446 ps
+     - 0.504 ps
+   * - Shortest low pulse
+     - 444.447 ps
+     - 0.224 ps
+   * - Pulses under 444.444 ps
+     - 0
+     - 870
+   * - Slowest switch
+     - 6,155 ps (6.92 core cycles)
+     - 1,778 ps
+   * - Result
+     - PASS
+     - FAIL
+
+The shortest pulses of ``lle_clkmux`` are the stretched half periods of the PHY clocks
+themselves. Seeds 1 to 100 pass as well, with a slowest switch of 6,239 ps (7.02 core
+cycles, the stretch included).
+
+Receive side and request crossing
+---------------------------------
+
+The receive side of ``lle_port`` turns the 8 receive lanes into 320-bit request entries,
+holds each burst's entries until its CRC verdict, carries them into the core clock and
+passes them to the top under the sequence check and the credit count. It runs in
+``rx_clk``, the output of ``u_rx_clkmux``, up to the request FIFO, and in ``core_clk``
+from the FIFO's read side on.
+
+.. list-table:: Receive blocks
+   :header-rows: 1
+
+   * - block
+     - clock
+     - function
+   * - ``lle_rx_deskew``
+     - ``rx_clk``
+     - Input registers, lane buffers of ``DESKEW_DEPTH`` words, alignment and lock
+   * - ``lle_rx_crc``
+     - ``rx_clk``
+     - Burst CRC-24 over 256 bits a beat, in two stages
+   * - ``lle_rx_unpack``
+     - ``rx_clk``
+     - Beat framing, header decode, segment crossbar, request register, burst verdict
+   * - ``lle_req_cdc``
+     - both
+     - Asynchronous FIFO of 16 request entries with speculative writes
+   * - ``lle_req_out``
+     - ``core_clk``
+     - Sequence check, credit count, boundary registers ``req_valid`` and ``req_data``
+
+Pipeline
+^^^^^^^^
+
+The table counts port clock edges from the edge at which a beat enters the deskew output
+register (edge 0). The lane input registers sample the pins directly, and a lane whose
+delay is ``d`` reaches the output register ``d + 1`` edges after its input register.
+
+.. list-table:: Receive pipeline at full rate
+   :header-rows: 1
+
+   * - edge
+     - register
+     - logic before it
+   * - 0
+     - deskew output (beat, lane alignment flags, lock)
+     - ``DESKEW_DEPTH``-to-1 word select on each lane
+   * - 1
+     - crossbar selects, held header, framing state, CRC partial sums
+     - lane 0 beat type, header decode on all 8 lanes, one-hot header pick
+   * - 2
+     - request register, CRC remainder
+     - crossbar of 9 slots, each from 9 of the 16 words of the previous and current beat
+   * - 3
+     - FIFO entry
+     - write enable from the one-hot write pointer and the full flag
+
+A request leaves the crossbar in the cycle after the beat that holds its header, so its
+segments are found in that beat and the next. The one exception is a request of 9 words
+whose header is lane 7. Its last segment is lane 0 two beats on, so the header is held
+and the request leaves one beat later, when the crossbar sees the two beats after the
+header. No request starts in the beat between, so the crossbar still delivers at most one
+request a beat.
+
+The end-of-burst beat, or a beat that breaks a burst, enters the verdict pipeline at
+edge 1 (end flag, framing result, CRC field). At edge 2 the verdict register is loaded
+with the result of the framing checks and the CRC compare against the remainder of the
+last data beat. The FIFO acts on the verdict at edge 3. The last request of a burst is
+written at edge 2 counted from its end-of-burst beat, and the first request of the next
+burst can be written at edge 5 at the earliest (start beat right after the end beat), so
+a verdict never meets a write.
+
+A burst is good when the beat at its end position is clean and carries ``8'hFD`` in the
+top byte of lane 0, no header of the burst had a reserved type or a length outside 2 to
+9, no request ran past the last data beat, and the CRC matches or ``crc_check`` is 0. A
+beat is clean when the link is locked and no lane shows the alignment word. A data beat
+that is not clean ends the burst at once as a bad one.
+
+After a good verdict the committed entries are published to the core side one a cycle,
+starting at edge 4. Each published entry crosses through the two synchronizer flops of
+the write pointer and is seen by ``lle_req_out`` 2 or 3 core cycles later.
+``lle_req_out`` decides in the same cycle and loads ``req_valid`` at the next core edge.
+
+Request crossing
+^^^^^^^^^^^^^^^^
+
+The FIFO stores entries in flip-flops. Its write side writes every request at the write
+pointer as it arrives. A good verdict moves the committed pointer to the write pointer,
+and a bad verdict moves the write pointer back to the committed pointer, which drops the
+burst's entries. A request that finds the FIFO full is not written and marks its burst
+bad. The core side sees only published entries. Because a commit can move the committed
+pointer by up to 8 entries, the pointer that crosses (in Gray code) is a separate
+published pointer that follows the committed pointer by one step a cycle. A pointer that
+jumped by several entries would change several Gray bits at once and could be captured
+as a value that was never written.
+
+The read pointer crosses back in Gray code, and the write side registers its decoded
+value once more before the full test. This hides free entries for one more cycle and is
+counted in the depth below.
+
+A simulation assertion in ``lle_req_cdc`` reports every request that finds the FIFO
+full. Two more report a request in the cycle of a verdict and a read of an empty FIFO.
+The paths from the FIFO entries (``rx_clk``) to ``req_data`` (``core_clk``) cross
+between asynchronous clocks. An entry is stable from its write until its slot is freed,
+and it is read only after its pointer has passed two synchronizer flops, so these paths
+need only a data path delay limit of one core period in the constraints.
+
+FIFO depth
+^^^^^^^^^^
+
+The densest legal traffic is a stream of bursts of 8 data beats that each carry one short
+key, back to back. That is 8 requests in every 10 beats. The core side drains one
+request a core cycle while a credit comes back within 4 core cycles of being spent,
+because 4 credits then cover the loop. The top returns the credit of an entry that lands
+in an empty ingress head as it lands, and the credit can be spent again 3 core cycles
+after it was spent.
+
+Count port cycles with equal port and core clocks, from the edge at which the last data
+beat of burst ``k`` is in the deskew output (edge 0):
+
+.. list-table:: Entries of two bursts in the write side's view
+   :header-rows: 1
+
+   * - event
+     - edges
+   * - burst ``k`` written
+     - -4 to 3
+   * - burst ``k`` committed
+     - 4
+   * - burst ``k`` published, one a cycle
+     - 5 to 12
+   * - burst ``k`` read at the core side (2 to 3 cycles of synchronizer)
+     - 8 to 15
+   * - burst ``k`` seen free by the write side (pointer register, 2 synchronizer flops, decode register)
+     - 12 to 19
+   * - burst ``k + 1`` written
+     - 6 to 13
+
+The write side therefore holds up to 8 entries of burst ``k`` and 6 to 8 of burst
+``k + 1`` at once, 14 at the most, and the same count repeats for every later pair of
+bursts. The 16 entries leave 2 spare for clock phase. An integration simulation of this
+traffic, with credits returned 4 core cycles after they were spent and a port clock
+0.2% faster than the core clock, reached a peak of 13 entries. At half rate the port
+delivers a request at most every 2.5 core cycles and the FIFO stays well below this.
+Depth 16 is kept.
+
+The depth does not cover a top that stops returning credits, for example while every
+engine queue region of the port is full. The FIFO then fills, the burst that finds it
+full is dropped whole, and the host resends from the next expected sequence number that
+every credit word carries. The overflow assertion fires in that case, so a simulation
+with engine back-pressure sees it. A simulation whose credits came back 3 to 12 cycles
+late overflowed in this way.
+
+Deskew
+^^^^^^
+
+Every lane word carries an alignment flag (the word equals ``32'h7E5A_A5E7``) from the
+input register on. Word 0 of a lane is its input register and word ``k`` is ``k`` beats
+older, up to word ``DESKEW_DEPTH - 1``. The start of an alignment run on a lane is a set
+flag whose older neighbour is clear, taken at word 3. Each lane keeps the age in beats of
+its latest run start, or ``DESKEW_DEPTH`` when none lies within the window.
+
+While the link is not locked, it locks in the first cycle in which every lane has an age
+below ``DESKEW_DEPTH``, that is when all 8 lanes have started an alignment run within
+``DESKEW_DEPTH`` beats. Each lane's delay is then set to its age, so that the lane with
+the latest run start has the shortest delay and the words line up with it. Skew of up to
+``DESKEW_DEPTH - 1`` beats is taken. The output register takes word ``delay`` of each
+lane with its flag.
+
+While locked, a deskewed beat in which some but not all lanes carry the alignment word
+drops the lock in the next cycle. The unpack logic treats that beat as not clean, so a
+burst in progress ends as a bad one, and no start-of-burst beat is taken until the link
+locks again. The ages run on while locked, so the link can lock again as soon as every
+lane shows a recent run start.
+
+Taking run starts rather than every alignment word keeps a run of several alignment
+beats (4 after reset) from setting a lane's age by a word inside the run. Taking them at
+word 3 keeps the first word of a run that arrives as the receive reset releases, because
+the input registers and flags run without reset.
+
+Resets
+^^^^^^
+
+Every flip-flop but the reset synchronizers resets synchronously. ``lle_rst_sync``
+releases each reset in its own clock. Each FIFO side takes the AND of both domains'
+asynchronous resets, so that either reset empties the FIFO on both sides.
+
+.. list-table:: Resets of the receive side
+   :header-rows: 1
+
+   * - reset
+     - source
+     - clock
+     - what it holds
+   * - ``rx_rst``
+     - ``rx_rst_n``
+     - ``rx_clk``
+     - Deskew and lock, the ``crc_check`` copy (loaded while asserted)
+   * - ``rx_core_rst``
+     - ``rx_rst_n`` and ``core_rst_n``
+     - ``rx_clk``
+     - CRC, unpack, FIFO write side
+   * - ``core_rx_fifo_rst``
+     - ``rx_rst_n`` and ``core_rst_n``, then the port side's release
+     - ``core_clk``
+     - FIFO read side
+   * - ``core_rst``
+     - ``core_rst_n``
+     - ``core_clk``
+     - Next expected sequence number, credit count, boundary registers
+
+The port clock multiplexers stop ``rx_clk`` and ``tx_clk`` while their port reset is
+asserted, so the port side of a FIFO is cleared only by the two edges after release, at
+which its reset synchronizer still holds the reset. The core side could leave reset
+before that and read the stale port pointer. It therefore stays in reset until it sees,
+through a two-flop synchronizer, the port side's own reset synchronizer released. The
+result FIFO's core side (and ``rsp_tx_ready`` with it) waits for the transmit side in
+the same way. The ``crc_check`` copy is loaded at those two edges after release, from
+``cfg_rx[0]`` as it stands then. The receive lock flag sent to the transmit side is
+masked by the receive reset synchronizer, because the flag keeps its last value while
+the receive clock is stopped.
+
+A receive reset keeps the next expected sequence number, so the host resends from it. The
+host must send 4 alignment beats after the reset before its first burst.
+
+Sequence check and credits
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``lle_req_out`` looks at the FIFO head in every core cycle.
+
+.. list-table:: Head decision
+   :header-rows: 1
+
+   * - head
+     - action
+   * - type 1, 2 or 3, seq equal to the next expected
+     - sent when a credit is held, next expected advances by one
+   * - type 1, 2 or 3, other seq
+     - dropped in one cycle, no credit used
+   * - type 4 (replay request)
+     - sent when a credit is held
+   * - empty
+     - nothing
+
+The credit count is 4 after core reset, rises by one for each ``req_credit`` pulse and
+falls by one for each request sent. ``req_credit`` passes one boundary register, and a
+credit can be spent in the cycle after that register, which keeps the loop at 3 core
+cycles with the top's early credit. ``req_valid`` and ``req_data`` come from registers,
+``req_valid`` is high for one cycle for each request, and ``req_data`` holds the entry
+from that cycle until the next head is loaded. The next expected sequence number goes to
+the credit word crossing in binary.
+
+Timing
+^^^^^^
+
+The crossbar stage is a 9-to-1 AND-OR select of 32 bits behind registered one-hot
+selects, one register for each slot and shift. The CRC data term is split into 4 partial
+sums of 64 bits, registered, and combined with the remainder in the second stage. The
+deepest stages are the beat decode (header decode on all lanes, one-hot pick, next header
+position and crossbar selects) and the FIFO read (16-to-1 select of the head, 8-bit
+sequence compare and pop). The FIFO write enables come from a one-hot write pointer. A synthesis run with ideal clocks at 888.9 ps met
+every receive path by its own estimate of the layout, with 43 ps to spare at the unpack
+header register, 72 ps at the FIFO read pointer and 75 ps at the sequence check.
+
+Transmit side
+-------------
+
+The transmit side of a port takes result entries from the core side through the result
+FIFO (``lle_rsp_cdc``) and packs them onto the four transmit lanes (``lle_tx_pack``). The
+FIFO holds 16 entries in flip-flops. The packer sends at most two results a beat, builds
+the start-of-burst and end-of-burst beats, computes the burst CRC and inserts alignment,
+credit and idle beats. Every lane bit leaves a flip-flop, because the lanes carry 35% of
+the port period as output delay.
+
+Result FIFO
+^^^^^^^^^^^
+
+Each entry holds 64 bits of data, the 8-bit sequence number, the 2-bit kind and a break
+flag that the write side computes. An entry breaks the run when it is an error entry, when
+the entry written before it was an error entry, when its sequence number is not one more
+than that of the entry written before it, or when it is the first entry after a reset. The
+packer therefore needs no sequence arithmetic to size a burst.
+
+The entries alternate between two banks of 8, even entries in bank 0. Each bank has its own
+write and read pointer, Gray coded and crossed through a two-flop synchronizer
+(``lle_sync``). The reader takes up to two entries a cycle, one from each bank, so no bank
+pointer moves by more than one step in a cycle and its Gray code changes in one bit.
+
+The reader keeps, for each bank, the Gray codes of its read pointer plus 0 to 7 in
+registers. An equality test of the synchronized write pointer against these codes tells
+how many entries of the bank are written, without a Gray-to-binary conversion or a
+subtraction in the path. Position ``i`` from the head is visible when both banks have
+filled up to it. Because the two bank pointers cross separately, one of them can arrive a
+cycle before the other, and this rule keeps every entry hidden until all entries before it
+are visible too.
+
+The write side counts the entries that the reader freed from the advance of the two
+synchronized read pointers. Both sides hold their pointers and synchronizers at zero while
+their reset is asserted. Each side's reset input is that side's view of the core reset or
+the transmit reset, so either reset empties the FIFO on both sides.
+
+.. list-table:: Connections between the FIFO and the packer (transmit clock)
+   :header-rows: 1
+
+   * - signal
+     - width
+     - description
+   * - ``rd_avail``
+     - 5
+     - Entries visible from the head (0 to 16). Combinational from the synchronizers
+   * - ``rd_brk``
+     - 16
+     - Bit ``i`` is the break flag of entry ``head + i``, and 1 at every position that is not visible
+   * - ``rd_data0``, ``rd_seq0``, ``rd_kind0``
+     - 64, 8, 2
+     - Head entry
+   * - ``rd_data1``, ``rd_seq1``, ``rd_kind1``
+     - 64, 8, 2
+     - Entry after the head
+   * - ``rd_pop``
+     - 2
+     - Entries taken in this cycle (0, 1 or 2)
+
+``freed`` (core clock, 0 to 16) is combinational from the read pointer synchronizers and
+goes to the port's ``rsp_freed`` register. An assertion flags a write into a full FIFO as
+the write side sees it, and another flags a pop of more entries than are visible.
+
+Packer
+^^^^^^
+
+A burst occupies consecutive beats. Between bursts the packer chooses the next beat in
+the following order of priority.
+
+.. list-table:: Beat choice between bursts
+   :header-rows: 1
+
+   * - condition
+     - beat
+   * - Fewer than 4 alignment beats sent since the transmit reset, or no burst of
+       ``burst_max`` results would end within ``align_interval`` beats of the last
+       alignment beat
+     - alignment
+   * - ``core_ready`` is 0
+     - idle
+   * - 239 beats or more since the last credit burst started
+     - credit burst
+   * - The head entry is an error entry
+     - error burst (kind 1, count 0, ``first_seq`` = the entry's sequence number)
+   * - The head entry is a result
+     - result burst
+   * - The credit word differs from the one last sent, or none was sent since the transmit reset
+     - credit burst
+   * - otherwise
+     - idle
+
+A result burst takes the head entry and every following visible entry whose break flag is
+clear, up to ``burst_max``. The count, the start-of-burst word and the number of entries
+taken in that cycle all come from the same view of the FIFO. The burst then runs without a
+gap, as the next table shows for a burst of ``n`` results.
+
+.. list-table:: Burst of n results
+   :header-rows: 1
+
+   * - edge
+     - lanes load
+     - FIFO
+   * - 0
+     - start of burst: kind, count ``n``, ``first_seq``, credit word, status word
+     - head pair staged, 2 entries taken (1 when ``n`` is 1)
+   * - 1 to ``ceil(n/2) - 1``
+     - data beat from the staged pair
+     - next pair staged and taken
+   * - ``ceil(n/2)``
+     - last data beat (lanes 2 and 3 zero when ``n`` is odd)
+     - nothing
+   * - ``ceil(n/2) + 1``
+     - end of burst with the CRC
+     - nothing
+   * - ``ceil(n/2) + 2``
+     - next start of burst, if a result waits
+     -
+
+Error and credit bursts have no data beats, so their end beat follows the start beat.
+A credit burst carries zero in ``first_seq``. The credit word of every start beat is
+registered from ``tx_released`` and ``tx_next_seq``, and every start beat, whatever its
+kind, updates the copy of the credit word last sent.
+
+The CRC is computed from the lane registers. One stage combines the running remainder
+(or the initial value, when the lanes hold a start beat) with the 128 bits on the lanes,
+and the end-of-burst word is loaded from its output. The two XOR matrices come from a
+constant function that runs the bit-serial definition on symbolic inputs. Each output bit
+is an XOR of 68 to 93 inputs, which fits one cycle, so no second stage is needed.
+
+``TX_CFG`` is copied only while the transmit reset is asserted, together with the values
+derived from it (the burst limit mask and the alignment limit). Values of ``burst_max``
+outside 2 to 16 act as 16, and values of ``align_interval`` under 16 act as 16.
+``rx_aligned`` passes through a two-flop synchronizer before it enters the status word.
+
+When ``core_ready`` falls during a burst, the packer stops the burst at once and sends idle
+beats. The host drops the burst because its end beat never comes. The packer also stops a
+burst that still has entries to take while ``rd_avail`` reads 0, which happens only when
+the FIFO has been reset under it. ``core_ready`` may therefore fall a few cycles after the
+FIFO's transmit-side reset (it passes a core register and a synchronizer in the port)
+without a burst of stale entries ever ending with a good CRC.
+
+The alignment rule is conservative. A burst starts only if a burst of the configured
+``burst_max`` would still end before the alignment deadline, so at most
+``2 + ceil(burst_max/2)`` beats are lost ahead of an alignment beat. The credit deadline
+of 239 beats leaves room for a burst of 10 beats and an alignment beat, so credit bursts
+start at most 250 beats apart.
+
+FIFO depth and the release loop
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top releases a result only while it counts a free FIFO entry, so an entry stays
+counted from the release decision until the freed count returns to the top. At one release
+a core cycle the loop must stay under 16 cycles on average. The stages at full rate are
+given below, in core cycles.
+
+.. list-table:: Release loop at full rate
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - Release decision to FIFO write (reorder buffer read, read register, two boundary registers)
+     - 5
+   * - Write pointer synchronizer, with the phase of the transmit clock
+     - 2 to 3
+   * - Wait for the transmitter to start the burst and stage the entry
+     - 0 to 5
+   * - Read pointer synchronizer, with the phase of the core clock
+     - 2 to 3
+   * - ``rsp_freed`` register and update of the free count
+     - 2
+   * - total
+     - 11 to 18
+
+The testbench of the two units models the top's loop with these delays. At full rate it
+measured loops of 11 to 17 core cycles with a mean of 13.8, and a release rate of 99.6%
+(5,980 releases in 6,000 offered cycles). The rest of the loss comes from alignment beats
+and forced credit bursts. A version in which the FIFO registered ``rd_avail`` and
+``rd_brk`` added one transmit cycle to the loop and measured 98.8%, so these signals stay
+combinational, and the visible-entry logic is built from equality tests to keep that path
+short. 16 entries are therefore enough at full rate with about two entries to spare.
+
+Burst efficiency
+^^^^^^^^^^^^^^^^
+
+A burst of ``n`` results takes ``2 + ceil(n/2)`` beats. At one result a beat the
+transmitter keeps up with bursts of 4 or more results, and a burst of 16 carries 1.6
+results a beat. Alignment beats and forced credit bursts take about 2.6% of the beats at
+the reset value of ``TX_CFG`` (``align_interval`` 64, ``burst_max`` 16).
+
+At full rate the FIFO holds a short backlog, and the bursts settle at about 5 results. At
+half rate a beat takes two core cycles, so the loop grows to about 24 core cycles, and 16
+entries allow about 0.65 releases a core cycle. The bursts then grow to about 9 results,
+and the link carries 1.3 results a beat, about 83% of the 1.56 results a beat that full
+bursts would give after alignment and credit beats. Half rate is therefore limited by the
+FIFO depth as well as by the link. Bursts of 16 results occur only after the transmitter
+has sent nothing for several beats, because a full burst needs all 16 entries visible at
+once.
+
+.. list-table:: Measured throughput (testbench, ``TX_CFG`` at reset value)
+   :header-rows: 1
+
+   * - transmit rate
+     - releases per offered core cycle
+     - results per beat
+     - mean results per burst
+     - release loop, mean core cycles
+   * - full
+     - 99.6%
+     - 0.99
+     - 5.0
+     - 13.8
+   * - half
+     - 65.2%
+     - 1.30
+     - 8.6
+     - 24.1
+
+Size
+^^^^
+
+.. list-table:: First synthesis (ASAP7 SS, RVT and LVT, 889 ps)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flip-flops
+     - area (um2)
+   * - ``lle_rsp_cdc``
+     - 5,410
+     - 1,346
+     - 794
+   * - ``lle_tx_pack``
+     - 2,165
+     - 390
+     - 322
+
+The FIFO storage takes 1,200 of the FIFO's flip-flops. The balanced build meets 889 ps by
+the synthesis estimate, with its spare time traded for area. Builds for speed left 168 to
+296 ps of slack between registers, before layout. Their slowest paths run from the FIFO's
+read index through the storage read multiplexer (the head entry's kind), the beat choice
+and ``rd_pop`` back to the read pointers and the burst state.
+
+Credit word crossing
+--------------------
+
+Each partition brings the two fields of the credit word from the core clock to the
+transmit clock in ``lle_credit_cdc``. The released count is the number of kind 0 entries
+that the top has sent to the partition since core reset, modulo 65536, and
+``next_seq`` is the next expected request sequence number from the sequence check. Both
+are 0 after core reset. A transmit reset clears neither, so the core side takes the
+partition's core reset alone, and the transmit side takes the transmit clock's view of
+the core or transmit reset.
+
+.. list-table:: Ports of ``lle_credit_cdc``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``core_rst``
+     - in
+     - 1
+     - core_clk
+     - Synchronous reset of the core side, active high
+   * - ``released_inc``
+     - in
+     - 1
+     - core_clk
+     - One cycle for each kind 0 entry that enters the partition's boundary register. Counted even when a transmit reset keeps the entry out of the FIFO
+   * - ``next_seq``
+     - in
+     - 8
+     - core_clk
+     - Next expected request sequence number, binary. Moves by at most one a cycle
+   * - ``tx_rst``
+     - in
+     - 1
+     - tx_clk
+     - Synchronous reset of the transmit side, active high
+   * - ``tx_released``
+     - out
+     - 16
+     - tx_clk
+     - Released count, binary
+   * - ``tx_next_seq``
+     - out
+     - 8
+     - tx_clk
+     - Next expected sequence number, binary
+
+.. list-table:: Registers of ``lle_credit_cdc``
+   :header-rows: 1
+
+   * - register
+     - clock
+     - width
+     - reset
+     - contents
+   * - ``released_q``
+     - core_clk
+     - 16
+     - 0
+     - Released count, binary
+   * - ``released_gray_q``
+     - core_clk
+     - 16
+     - 0
+     - Gray code of ``released_q``, loaded in the same edge
+   * - ``seq_gray_q``
+     - core_clk
+     - 8
+     - 0
+     - Gray code of ``next_seq``
+   * - ``u_released_sync``, ``u_seq_sync``
+     - tx_clk
+     - 2 x 16, 2 x 8
+     - 0
+     - Two-flop synchronizers (``lle_sync``), fed by the Gray registers with no logic
+       between
+
+The outputs are decoded from the second synchronizer stage without a further register.
+The packer registers the credit word again before it reaches the lanes.
+
+Gray code argument
+^^^^^^^^^^^^^^^^^^
+
+Each Gray register is loaded only from a count that moved by zero or one step since the
+previous core edge, including the wrap from the largest value to 0. Consecutive Gray
+codes differ in exactly one bit, so each core edge changes at most one bit of each Gray
+register. The crossing constraint of the partition bounds every path from
+``core_clk`` to ``tx_clk`` to the shorter of the two periods, which is the core period in
+both rates, and the register has no logic before the first stage. A change launched at
+core edge ``k`` therefore reaches its first-stage flop before the change launched at edge
+``k + 1`` can, and the changes arrive in the order of their launch, one bit at a time.
+
+A first-stage flop that samples its bit while it changes can resolve to the old or the
+new value. Every other bit is stable at that instant. The captured word is therefore the
+Gray code of a count that the core side held in one of two consecutive cycles, and
+never a mix of bits from counts further apart.
+
+At half rate a transmit edge falls every second core cycle, so the count can move by
+two steps between two samples. This costs nothing, because the argument above needs only
+that each step changes one bit and that arrivals keep their order, not that the receiver
+sees every step. The receiver then skips a value. The credit word carries a cumulative
+count, so a skipped value is never lost, and because each sample is a value that existed
+and the count only moves forward, the transmitted count never moves back.
+
+The argument holds only while the spread of arrival times across the bits of one
+register stays well below one core period, so that two successive one-bit changes can
+never fall into the same capture window. The constraint above limits each path to one
+core period. The spread after placement must be read from the timing report of the
+``core_clk`` to ``tx_clk`` paths, and a bus skew limit would state it directly.
+
+The two fields cross in separate registers. One transmit edge captures both, but each
+can come from a different one of two consecutive core cycles. A result is released many
+core cycles after its request passed the sequence check, so no such pair shows a released
+result whose request ``next_seq`` does not yet count.
+
+Reset and freshness
+^^^^^^^^^^^^^^^^^^^
+
+A core reset clears both sides, because the transmit side's reset includes the core
+reset. Both sides then hold 0, and the core side cannot move before the transmit side has
+left reset, since neither a request nor a result can reach the core side that early.
+
+A transmit reset alone clears the synchronizers while the core side keeps its counts.
+Until the counts have crossed again, the outputs show 0, which is older than the credit
+word that the host has already seen. No burst may leave while this is so, otherwise the
+host sees both fields move back and computes credits that it does not hold. The outputs
+carry crossed values from the second transmit edge after ``tx_rst`` falls. The packer,
+whose reset is released by a synchronizer of its own, sends four alignment beats after
+its reset before any burst, and loads the credit word into a register one edge before
+the beat that carries it. Its first burst therefore carries what the crossing showed
+just before the fourth edge after the packer's reset, while crossed values are there from
+the second edge. This leaves one edge of margin for the two reset synchronizers, which
+can release one cycle apart. A register added to this path, in the crossing or in the
+packer, removes that margin.
+
+Assertions
+^^^^^^^^^^
+
+Outside the core reset the crossing checks, at every core edge, that ``released_inc``
+and ``next_seq`` are known, that ``next_seq`` moved by at most one, that the released
+count moved by exactly ``released_inc``, and that each Gray register changed in at most
+one bit.
+
+Four-state reset check
+----------------------
+
+The specification asks for a short four-state simulation in which no control output is
+unknown after reset. ``tests/xcheck/run.sh`` runs ``tests/xcheck/xcheck_tb.sv`` on the
+whole top, with the RTL in the order of ``design.json``, the macro models and the kit's
+cell models. Every register and memory starts unknown, and the testbench drives every
+input to a known value from time 0.
+
+All clocks run at their nominal periods. Each port clock has its own phase and a period
+up to 0.5 ps off the nominal, so that the port domains drift against the core clock.
+Every reset falls 100 ps after time 0 and is held for 32 core cycles, and each is then
+released at its own time within the next 8 core cycles. The resets fall after time 0
+rather than start low, because the reset synchronizers clear on the edge of the reset and
+a level that holds from time 0 gives no edge in simulation.
+
+Each port receives idle beats with an alignment beat every 16 beats, and one burst with
+one search request (sequence number 0) once six alignment beats have passed after its
+receive reset. An engine model answers every request after 8 core cycles with a known
+result, so the request, release, result FIFO and credit paths all carry traffic. The
+script runs the check once with every port at full rate and once with every port at half
+rate.
+
+.. list-table:: Checks
+   :header-rows: 1
+
+   * - signals
+     - condition
+   * - ``engE_req_valid``, ``engE_rsp_ready``, ``req_valid`` and ``rsp_tx_ready`` of each partition
+     - 0 from the fourth core cycle of the reset until the first reset is released
+   * - ``engE_req_valid``, ``engE_rsp_ready``, ``scan_out``
+     - known at every falling core edge from the fourth core cycle of the reset on
+   * - ``engE_req_data``, ``engE_req_port``
+     - known at every falling core edge with ``engE_req_valid`` high
+   * - ``req_valid``, ``rsp_tx_ready``, ``rsp_freed``, ``req_credit`` and ``rsp_valid`` of each partition
+     - known at every falling core edge from the fourth core cycle of the reset on
+   * - every bit of ``pP_tx_lane0`` to ``pP_tx_lane3``
+     - known at every falling edge of the port's active transmit clock from the fourth
+       after ``pP_tx_rst_n`` rises
+
+A port clock leaves its clock multiplexer only after the leg synchronizers have seen the
+transmit reset released. Its first edge, with the packer still in reset, loads idle words
+onto the lanes and comes within three cycles of the active clock, so the lanes are checked
+from the fourth. A start at the third edge still passes, and a start at the second
+fails, as it should. The run ends 1208 core cycles after the first release can occur.
+
+The testbench names the first unknown sample of each signal with its time and fails. It
+also fails when a port shows fewer than 4 alignment beats, no credit burst or no result
+burst, or when its request never reached an engine, because part of the logic would
+then not have been observed. A run passes only with exit status 0 and the line
+``xcheck: PASS``. ``--rtl FILE`` runs the check with FILE in place of the RTL file of the
+same name, which is how a copy with a register's reset removed is shown to fail.
+
+.. list-table:: Runs on a copy with one reset removed
+   :header-rows: 1
+
+   * - register removed from reset
+     - first report
+   * - ``req_valid`` of ``lle_engine_queue``
+     - ``eng0_req_valid`` is x during the core reset, at 3.556 ns
+   * - ``credits_q`` of ``lle_req_out``
+     - ``u_port0.req_valid`` unknown at 112.889 ns, when the request arrives
+   * - ``released_gray_q`` of ``lle_credit_cdc``
+     - ``p1_tx_lane1`` unknown at 40.084 ns, in the first credit burst
+
+The check leaves these out:
+
+- An RTL ``if`` or ``case`` on an unknown condition takes one branch in simulation, so
+  known outputs do not prove that every register was reset. With the resets held low
+  from time 0, the packer's state stayed unknown while the lanes showed idle words. The
+  alignment and burst counts catch that case, but not every such register.
+- The transmit lanes while the transmit reset is held. The clock multiplexer stops the
+  port clock during its reset, so the lanes keep their value from before the reset (from
+  time 0, unknown).
+- Scan mode, rate changes, resets during traffic and reset orders other than the drawn
+  release times.
+- The value of any output. Data words are checked only for being known.
+- The netlist. Synthesis can turn an unknown into either value, and the kit's cell
+  models resolve some cases differently from the RTL.
+
+Top level (lle_top)
+-------------------
+
+The top holds the four ``lle_port`` partitions (``u_port0`` to ``u_port3``), the core clock's
+scan multiplexer (``u_core_clk_mux``), the core reset synchronizer (``u_core_rst_sync``) and
+the request and result logic between the partitions and the four engines. Every other flop
+of the top is reset synchronously from ``u_core_rst_sync``. Each partition's ``core_rst_n``
+is driven from the same synchronized reset, so a partition's core side, which synchronizes
+it again, leaves reset after the top and never offers a request to a top that is still in
+reset. The top's own scan chains (``scan_in[127:96]``) are stitched in the netlist, and
+``scan_out[127:96]`` is tied low in the RTL.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - instance
+     - module
+     - contents
+   * - ``g_ingress[P].u_ingress``
+     - ``lle_ingress``
+     - Request FIFO of 4 entries of 320 bits whose entry 0 is the boundary register, one
+       clock gate per entry, 128 outstanding flags, context check, credit return
+   * - ``u_dispatch``
+     - ``lle_dispatch``
+     - Rotating assignment, room counters per engine and port region
+   * - ``u_queueE``
+     - ``lle_engine_queue``
+     - Front register, five ``fakeregfile_64x64`` (``u_queueE/u_ram0/u_macro`` to
+       ``u_ram4``), read control, output register
+   * - ``u_result_route``
+     - ``lle_result_route``
+     - Two-entry result buffer per engine, registered ``engE_rsp_ready``, one hold
+       register per engine and port
+   * - ``g_merge[P].u_merge``
+     - ``lle_result_merge``
+     - Round robin over port P's four hold registers and the completion, one pipeline
+       register
+   * - ``u_robP``
+     - ``lle_rob``
+     - Result check, 128 valid flags, release loop, free result FIFO count, one
+       ``fakeregfile_128x64`` (``u_robP/u_ram/u_macro``)
+   * - ``u_replayP``
+     - ``lle_replay``
+     - Replay controller, error slot, replay buffer (``u_replayP/u_ram/u_macro``),
+       result boundary register
+   * - ``u_cfg``
+     - ``lle_cfg``
+     - Configuration registers, one request slot and one completion register per port
+
+The top places 28 macros: 20 in the engine queues, 4 in the reorder buffers and 4 in the
+replay buffers. It also places 16 clock gates (``lle_icg``), whose test enable is
+``scan_en``.
+
+Request path
+^^^^^^^^^^^^
+
+A request is counted from the cycle in which the partition's ``req_valid`` register is
+high (cycle 0). With no contention it reaches the engine interface in cycle 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register loaded at the end of the previous cycle
+     - work in the cycle
+   * - 1
+     - Ingress head (the boundary register)
+     - Type decode, context flag, dispatch slot and room check, take
+   * - 2
+     - Engine front register
+     - Macro write address and data
+   * - 3
+     - Macro write done, region count updated
+     - Region choice and macro read issue
+   * - 4
+     - Macro read
+     - Read data (218 ps) into the output register's input
+   * - 5
+     - Output register
+     - ``engE_req_valid``, ``engE_req_data`` and ``engE_req_port`` driven from it
+
+The ingress FIFO is a shift register of four entries whose entry 0 is the boundary
+register, so a request is registered once at the partition boundary (the ingress head) and
+once in front of each queue group (the front register). Each entry has its own clock gate.
+An entry takes the one behind it while that one holds a request and the partition's
+request otherwise, which is chosen from the registered count, so the pop reaches only the
+four gate enables and not the 1,280 entry bits. Entries of types 1 to 3 whose context is
+outstanding are dropped at the head and counted in ``CTX_ERR``. Types other than 1 to 4
+never pass the partition and are dropped without a count. The head's context flag
+(``busy``) is a register, looked up (128:1) a cycle ahead for the entry that becomes the
+head, with that cycle's set and clear, so the lookup stays off the path from the head
+through the take.
+
+Credit loop
+~~~~~~~~~~~
+
+The partition spends a credit in the cycle its ``req_valid`` register rises and may spend a
+returned credit in the cycle its own ``req_credit`` register shows it. The top returns a
+credit in one of two ways.
+
+- An entry that lands in an empty head while its next consumer is certain to have room
+  in the following cycle (the dispatch slot of the next cycle for a search, an empty
+  configuration slot, a free error slot for a replay request) leaves in that cycle
+  whatever its context holds. Its credit is returned as it lands. The loop is then
+  3 cycles: ``req_valid`` register (0), ingress head and ``req_credit`` register (1),
+  partition's credit register (2), ``req_valid`` register again (3).
+- Every other entry returns its credit as it leaves the head. The loop is then 4 cycles.
+
+Four credits cover either loop at one request a cycle, so the ingress FIFO keeps the
+depth of ``REQ_CREDITS`` and the package is unchanged. With the early return the loop has
+one cycle to spare, which absorbs one dispatch slot without room per loop. There is one
+credit pulse a cycle, so an early credit gives way to a late one in the same cycle, and the
+entry concerned then returns its credit when it leaves. A partition that spent a returned
+credit only a cycle after seeing it would still be covered by the early return.
+
+Dispatch
+~~~~~~~~
+
+``slot`` counts core cycles from reset modulo 4. Port ``p`` owns engine ``(p + slot) mod 4``,
+and engine ``e`` takes the head of port ``(e - slot) mod 4``. A search at the head is taken
+when that engine's region ``p`` has room. Each of the 16 room counters starts at 16, falls
+by one when a search is taken into its region and rises by one for each ``freed`` pulse
+from the queue, a register that is high in the cycle after an entry of the region lands in
+the output register. The front register loads the selected port's head in every cycle,
+and only its valid bit depends on the take.
+
+Engine queue read
+~~~~~~~~~~~~~~~~~
+
+Each queue holds 64 entries of 320 bits as four regions of 16 (address ``{region,
+index}``). Regions are read in round robin over those that hold an entry. A read is issued
+before the previous read is known to land in the output register, so the engine's
+``req_ready`` (400 ps input delay) drives only the output register's load and the final
+selects of the region counts, and not the macro address. If the output register is full
+when a read's data arrives, the data is discarded and the region's read index does not
+move, so the entry is read again, and a read of the same region issued in the meantime is
+discarded too. With ``req_ready`` high one request leaves every cycle. The only storage
+beyond the macros is the front register and the output register.
+
+Result path
+^^^^^^^^^^^
+
+A result is counted from the cycle of its engine transfer (cycle 0). When it is next in
+order and nothing contends, it is on the partition boundary in cycle 5, inside the
+6 cycles of the interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register loaded at the end of the previous cycle
+     - work in the cycle
+   * - 1
+     - Hold register of the engine and port
+     - Round robin over the port's four hold registers and its completion
+   * - 2
+     - Merge register
+     - Outstanding and valid lookups (128:1 each), macro write, valid flag set
+   * - 3
+     - Reorder buffer write, head valid register
+     - Release decision, macro read issue, outstanding flag cleared
+   * - 4
+     - Macro read (the read register)
+     - Read data into the boundary register's input, replay buffer write
+   * - 5
+     - Result boundary register (``rsp_valid``, ``rsp_data``, ``rsp_seq``, ``rsp_kind``)
+     - Partition input register
+
+Each engine's result is captured at the engine interface, into the hold register for its
+port when the engine's two-entry buffer is empty and that hold register is free, and into
+the buffer otherwise. The buffer's head moves into its port's hold register as soon as
+that register is free. So a result waits only for its own port's merge and never behind a
+result for another port. ``engE_rsp_ready`` is a register that falls only when the
+two-entry buffer will be full. A result is written into the reorder buffer only if its
+context is outstanding and holds no result. A result for the context released in the same
+cycle finds its valid flag still set and is dropped, as is a second result or a result for a
+context that was never sent, and each drop counts in ``RSP_ERR``.
+
+Release loop
+~~~~~~~~~~~~
+
+The loop is closed in one cycle. ``head_valid`` is a register that always equals the valid
+flag of the head context. The release condition is the AND of ``head_valid``, a free count
+above zero, the top's ``rsp_tx_ready`` register and no hold from the replay controller
+(replay in progress, error entry waiting, or a replay request at the ingress head). It
+selects the next ``head_valid`` between the flag of the context after the head (or a write
+to it in this cycle) and the current value (or a write to the head). The 128:1 lookup of
+the context after the head is a 7-level multiplexer indexed by the registered head plus
+one, beside the loop, and it reaches only the data input of that select. Release reads the
+macro at the head, clears the head's valid and outstanding flags and advances the 8-bit
+head sequence number ``R``.
+
+Free-count loop
+~~~~~~~~~~~~~~~
+
+The free count of each port is 16 in every cycle after the top has seen ``rsp_tx_ready``
+low, and nothing is sent while it is low. Otherwise it falls by one for each entry sent
+(released, replayed or error, in the cycle it enters the read register) and rises by
+``rsp_freed``. The inner loop (count, release or send decision, count) is one cycle. The
+outer loop is: send decision (0), read register (1), boundary register (2), partition input
+register (3), FIFO write (4), transmit read, freed crossing of 1 to 3 cycles, partition
+output register, count. ``rsp_freed`` enters the count through its adder without a
+register of its own, which takes a cycle off this loop. A backlog at half rate then fills
+the result FIFO to 12 entries, where a register there left it at 10. The partition must
+drop FIFO writes, hold ``rsp_freed`` at zero and clear its read pointer crossing for
+4 cycles after it sees a transmit reset, because 1 register stage lies between its ready
+register and the count and 3 between a send decision and the FIFO write.
+
+Replay
+~~~~~~
+
+A replay request at the ingress head with first sequence number ``S`` is checked against
+``R`` in that cycle, and release is held. ``(R - S) mod 256`` from 1 to 128 is in the
+window. An in-window request is taken at once, and the controller reads the replay buffer
+from the next cycle on, one entry a cycle as the free count allows, ``S`` to ``R - 1`` as
+kind 1, which reach the boundary 2 cycles after their read. Release resumes in the cycle
+after ``R - 1`` is sent. An in-window request during a replay restarts it from its own
+``S`` in the next cycle. A request outside the window is taken into the single error slot
+if it is free and otherwise waits at the ingress head. The error entry (kind 2, data
+zero, ``rsp_seq`` = ``S``) is sent before any replayed or released entry and counts in
+``RSP_ERR[31:16]``.
+
+The replay buffer is written from the reorder buffer's read data in the cycle after the
+release, so the last released entry has landed one edge before the first replay read,
+which is issued in the cycle after the check at the earliest.
+
+Boundary timing
+^^^^^^^^^^^^^^^
+
+``engE_req_valid``, ``engE_req_data``, ``engE_req_port`` and ``engE_rsp_ready`` come straight
+from registers. ``engE_req_ready`` reaches the output register's load and the selects of the
+queue's region counts, and ``engE_rsp_valid`` with its payload reaches the buffer and hold
+register loads, each through one or two gates. Toward the partitions, ``req_credit``,
+``rsp_valid``, ``rsp_data``, ``rsp_seq``, ``rsp_kind``, ``cfg_rx`` and ``cfg_tx`` come from
+registers, and ``rsp_tx_ready`` goes into a register. ``rsp_freed`` goes into the free
+count through a 5-bit adder, the one boundary input without a register of its own. The
+partition's ``req_data`` goes into the ingress entries and, for an entry that lands in the
+head, through the type decode of the early credit and the context lookup into the credit
+and ``busy`` registers.
+
+Configuration
+^^^^^^^^^^^^^
+
+A configuration request moves from the ingress head into its port's slot when the slot is
+empty or is served in that cycle. Every slot whose port's completion register is empty
+is served in the same cycle, so one port is served at most every second cycle and no port
+waits for another. A write changes the register at the end of its service cycle, and
+writes of several ports to one register in one cycle take effect in port order. A read
+sees the registers as they were before that cycle's writes. The service was one slot a
+cycle over all four ports at first; with 30% configuration traffic on every port that
+backed requests up into the partition's request FIFO until it overflowed (bench run
+``+test=config``), so each port now has its own service. The completion
+``{8'hC0, 4'h0, type, address, data}`` waits in the port's completion register until the
+merge takes it.
+The registers hold all 32 bits as written. ``cfg_rx`` and ``cfg_tx`` come straight from
+the ``RX_CFG`` and ``TX_CFG`` registers. ``CTX_ERR`` and ``RSP_ERR`` count registered
+pulses from the ingress, reorder and replay units and saturate.
+
+Size and timing
+^^^^^^^^^^^^^^^
+
+Synthesis of ``lle_top`` with the partitions as black boxes (SS corner, RVT and LVT, the
+macros' Liberty last, 4 threads, registers kept one for one with the RTL and the same
+polarity, the flow's dont-use list) gives 43,033 cells, of which 12,662 are flip-flops,
+16 are clock gates and 11,057 are INVx1, most of them restoring polarity behind the kit's
+QN-only flops. The estimate of layout meets 888.9 ps with 3 ps to spare, which is where it
+stops sizing, so it says little of the margin in layout. Separate syntheses of the units
+give the split below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - cells each
+     - flops each
+   * - ``lle_ingress``
+     - 4
+     - 4,808
+     - 1,415
+   * - ``lle_engine_queue``
+     - 4
+     - 1,947
+     - 707
+   * - ``lle_dispatch``
+     - 1
+     - 3,179
+     - 82
+   * - ``lle_result_route``
+     - 1
+     - 5,718
+     - 1,756
+   * - ``lle_cfg``
+     - 1
+     - 3,974
+     - 998
+   * - ``lle_result_merge``
+     - 4
+     - 375
+     - 77
+   * - ``lle_rob``
+     - 4
+     - 877
+     - 153
+   * - ``lle_replay``
+     - 4
+     - 383
+     - 104
+
+Most of the count is storage that the interface fixes: 16 ingress entries and 8 front and
+output registers of 320 bits, 1,024 outstanding and valid flags, 8 result buffer entries
+and 16 hold registers. That storage alone, at a flop and an inverter a bit, is about
+21,000 cells, so the planned 17,000 cells cannot hold. The ingress clock gates save about
+870 cells a port against enable multiplexers (5,674 cells without them).
+
+Throughput
+^^^^^^^^^^
+
+With engines of fixed latency the rotation returns the four engines' results to four
+different ports in each cycle, and the four ports run at one request and one release a
+cycle. Engines of random latency send results for one port from several engines in one
+cycle. With only the two-entry buffers, a result waiting for its port's merge held back
+the other result in its engine's buffer and the engine behind it: in the project's
+workload run (engine latency 1 to 4 cycles) a result then spent 30 cycles from engine
+acceptance to transfer, the host's credit loop grew to 85 cycles and the request rate was
+89%. Letting the merges take either buffer entry raised it to 96.7%. The hold registers
+per engine and port raise it to 99.97%.
+
+Protocol models
+---------------
+
+The ordering, credit and replay rules of doc/interface.rst are checked by explicit-state
+model checking in Murphi, with Rumur as the checker. Two models are kept in model/: a
+message model of the host and one port (link.m) and a cycle model of one port's release
+path at the top (release.m). ``make model`` calls ``model/run.sh``, which generates and
+compiles each verifier (``gcc -O2 -mcx16``) under ``build/model``, runs it with a limit of
+300 s and fails on any error or time-out. The script also runs each model once with one
+of its fixes removed and fails unless that run finds the fault again.
+
+Sizes are the smallest at which two requests meet on every resource: sequence numbers
+modulo 8, contexts modulo 4 and so half the sequence space, as in the design's 8-bit
+numbers and 7-bit contexts.
+
+Message model
+^^^^^^^^^^^^^
+
+link.m holds the host, a request link and a result link that each carry one burst and
+may lose it, the partition's sequence check, the top's outstanding and result flags,
+release, the replay buffer and controller, the result FIFO with its count of free
+entries, and the transmit side with its copy of the credit word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - model
+     - design
+   * - sequence numbers
+     - 8
+     - 256
+   * - contexts
+     - 4
+     - 128
+   * - credits
+     - 2
+     - 64
+   * - replay buffer
+     - 4
+     - 128
+   * - result FIFO
+     - 2
+     - 16
+
+The host sends new requests within its credits and its send limit, resends from the
+``next_seq`` of the latest credit word at any time (a time-out), asks for a replay from its
+oldest undelivered result when the released count shows a result it lacks, and delivers
+results in order. The environment may lose any burst, apply a transmit reset at any time,
+and at some point stop resetting. The checks are assertions on every message the host
+takes, invariants on contexts, credits, the free count and the replay window, and the
+liveness property that from every state the host can finish all its requests. Liveness
+is checked in states where resets have stopped, so a reset cannot stand in for
+progress.
+
+Release model
+^^^^^^^^^^^^^
+
+release.m fires one rule per core cycle, and the rule's parameters are the environment's
+choices for that cycle: a dispatch, each engine's offer, a replay request, a transmit side
+read and a transmit reset. It holds the engines' two-entry skid buffers with registered
+ready, the round-robin merge writing one result a cycle, the outstanding and valid flags,
+the release loop, the read register, the boundary registers on both sides, the result
+FIFO, the freed-entry crossing and its two registers, the count of free entries, the
+replay buffer and controller, and the transmit reset hold.
+
+The whole path does not finish within the limit, so run.sh checks it in three parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - engines
+     - outstanding
+     - replay requests
+     - transmit resets
+   * - ``release_merge``
+     - 2, one stray result
+     - 3
+     - none
+     - none
+   * - ``release_reset``
+     - 1
+     - 3
+     - none
+     - any cycle
+   * - ``release_replay``
+     - 1
+     - 2
+     - at the head, newest, oldest, one beyond
+     - none
+
+All parts use 4 contexts, a replay buffer of 4, a FIFO of 4, a freed crossing of
+3 cycles and a reset hold of 4 cycles. The checks are assertions (no result of an
+outstanding request dropped, released and replayed data belong to their sequence number,
+released entries leave the FIFO in order, no skid or FIFO overflow) and the invariant
+that the count of free entries plus the entries and freed counts in flight equals the
+FIFO depth whenever no reset is in progress.
+
+Results
+^^^^^^^
+
+Measured with ``MODEL_BUILD=/var/cache/lle/G/model model/run.sh``, 4 threads, wall-clock
+times on a shared machine. A full run takes about 7 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - states
+     - time
+   * - ``link``
+     - no error
+     - 5,613,906
+     - 79.8 s
+   * - ``link_no_window_gate``
+     - fails as required, replay window invariant
+     - 122,041
+     - 1.0 s
+   * - ``link_stale_credit_word``
+     - fails as required, credit word moves back
+     - 763
+     - 0.0 s
+   * - ``release_merge``
+     - no error
+     - 2,688,119
+     - 137.9 s
+   * - ``release_reset``
+     - no error
+     - 319,252
+     - 5.5 s
+   * - ``release_replay``
+     - no error
+     - 4,537,141
+     - 161.5 s
+   * - ``release_short_reset_hold``
+     - fails as required, free count invariant
+     - 1,589
+     - 0.0 s
+   * - ``release_freed_not_cleared``
+     - fails as required, free count invariant
+     - 54,335
+     - 1.3 s
+   * - ``release_replay_no_wait``
+     - fails as required, replay buffer read before its write
+     - 737
+     - 0.0 s
+
+Findings
+^^^^^^^^
+
+Five faults were found and fixed in the models. The first two are gaps in the
+contract, the other three are rules that the contract leaves to the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - failing case
+     - fix
+   * - M1 host send limit
+     - A result is lost, the host spends the returned credits on new requests, and 128
+       later releases overwrite the result before a replay request arrives
+     - The host sends sequence number ``s`` only while ``s`` minus its oldest undelivered
+       result is below 128 (modulo 256)
+   * - M2 credit word after a transmit reset
+     - The transmit side's copy of the credit word is reset, and the next credit burst
+       moves ``released`` and ``next_seq`` back
+     - No burst leaves after a transmit reset until the credit word has crossed again
+   * - M3 reset hold
+     - An entry released as the reset is seen reaches the FIFO after a 3-cycle hold,
+       after the top has reloaded 16
+     - The core side drops FIFO writes and holds ``rsp_tx_ready`` low in the cycle it sees
+       the reset and the 4 cycles after it (ready stages to the top plus release to FIFO
+       stages)
+   * - M4 freed count across a reset
+     - A freed count from a read in the reset cycle arrives after the reload (count 17)
+     - ``rsp_freed`` is zero and the read pointer crossing is cleared during the hold
+   * - M5 replay start
+     - The controller reads the replay buffer in the cycle after a release, before that
+       release's write lands
+     - Release stops in the check cycle and the first read is in the next cycle, after
+       every released entry's write has landed
+
+Decisions
+^^^^^^^^^
+
+- A core reset is told to the host, which sends nothing while it lasts. Host and block
+  restart from the initial state, so core reset is not in the message model.
+- A receive reset loses the requests not yet passed to the core side, which is request
+  loss in the message model. The core side takes requests as they arrive.
+- The credit word is sampled whole when a burst starts.
+- A result burst carries one result, so a lost burst of several results is a run of
+  single losses.
+- The replay request is checked against the head at the start of its cycle. Release
+  stops in that cycle. A request in the window during a replay restarts it from the next
+  cycle with the same end. A request outside the window takes the single error slot,
+  and a further one waits at the ingress while the slot is full.
+- One entry a cycle enters the read register, error first, then replay, then release,
+  and each takes a free FIFO entry.
+- The merge checks the flags after the cycle's release, so a result for the context
+  released in that cycle is dropped.
+
+Left out
+^^^^^^^^
+
+Rates and depths are left to the specification and the testbench runs (+test=workload,
++test=stalls, +test=halfrate): the request FIFO depth, the skid depth against four
+engines at full load, and the length of the release loop. At the model's sizes a skid
+cannot overflow, so that assertion is not exercised. The request FIFO is not modelled.
+Resends and replay requests take no credit, so a burst that finds the request FIFO
+full must be dropped whole like a bad burst. Configuration completions as the fifth
+merge input, packing of several results per burst, ``burst_max``, CRC and alignment, and
+dispatch are not in the models. With the send limit no replay request of the message
+model falls outside the window, so error entries are checked in the release model only.
+The release model checks the free count by an exact invariant instead of liveness,
+because its liveness check does not finish within the limit.
+
+Implementation flow
+-------------------
+
+The partition ``lle_port`` is synthesized, floorplanned and placed by one Makefile, stage by
+stage. Each stage is a script that starts from the database of the stage before it and saves
+its own result twice: as the router's database (``.odb``), from which the next stage starts, and
+as DEF, which other tools read. The tools behind each stage, their versions and their own
+commands are described in ``tools/README.rst``. Everything a stage writes lies under
+``build/lle_port/``.
+
+.. list-table:: Stages of the partition
+   :header-rows: 1
+
+   * - stage
+     - make target
+     - script
+     - result
+   * - synthesis
+     - ``synth-port``
+     - ``tools/synth.tcl``
+     - ``synth.v``, ``synth.counts``
+   * - floorplan, scan swap, taps, power grid, pins
+     - ``floorplan-port``
+     - ``flow/lle_port/floorplan.tcl``, ``pdn.tcl``
+     - ``floorplan.odb``, ``floorplan.def``
+   * - global placement, scan stitch
+     - ``global-port``
+     - ``flow/lle_port/global_place.tcl``
+     - ``global.odb``, ``global.def``
+   * - design repair, detailed placement
+     - ``place-port``
+     - ``flow/lle_port/place.tcl``
+     - ``placed.odb``, ``placed.def``, ``placed.png``
+   * - timing in each mode
+     - ``report-port``
+     - ``flow/lle_port/report.tcl``
+     - ``reports/placed.MODE.*``
+
+A stage runs again only when the content of one of its inputs changes. Each stage has a stamp
+file that holds the SHA-256 sums of its inputs (scripts, constraints, netlist or database of the
+stage before) and the settings that reach it, and the stamp is rewritten only when these differ.
+A new date on an unchanged file therefore starts nothing. Both tools run with 4 threads
+(``THREADS``) and the placer with seed 1, and two runs of the same inputs give the same DEF.
+
+``make ci-flow`` takes the partition through global placement and then runs the
+floorplan-and-scan check. A stage exits with a nonzero status, and the build stops, when its
+constraints fail to read or contain a query that matches nothing, when an endpoint is
+unconstrained (``check_setup``), when a cell's supply pin is not on a supply net or a supply net
+is not one connected grid, or when a macro is unplaced, not fixed, outside the core, off the
+manufacturing grid, in a wrong orientation or overlaps another.
+
+Synthesis
+^^^^^^^^^
+
+Synthesis maps to the ASAP7 slow corner (SS, 0.63 V, 100 C) with the RVT and LVT libraries.
+SLVT is not used. The flops, tie cells and taps come from RVT. The following cells are barred:
+
+- ``DFFHQx4``, which has no scan twin,
+- the ``xp`` and ``x1p`` sizes, which the platform bars to ease routing,
+- the scan flops and clock gates, which enter only through the scan swap and the RTL's own
+  clock multiplexers,
+- any Liberty cell without a layout in the kit's LEF (there are none at present).
+
+Registers are kept one for one with the RTL and store the RTL's polarity, so that the sign-off's
+register match can follow them through the layout. Arrays are built from flops. The constraints
+are ``constraints/lle_port.flow.sdc``, and a constraint that fails to read ends the run with a
+nonzero status.
+
+.. list-table:: Partition size at the first synthesis (``DESKEW_DEPTH`` 4)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells
+     - 30,626
+   * - flip-flops
+     - 9,682
+   * - cell area
+     - 5,329 um2
+   * - flip-flops with a scan twin
+     - 9,660
+   * - LVT cells
+     - 745
+
+The partition is planned at 26,000 cells and comes out 18% larger. The deskew depth is not the
+cause, as the sweep below shows. The request FIFO alone holds 5,120 of the flops (16 entries of
+320 bits).
+
+.. list-table:: Cells against ``DESKEW_DEPTH``
+   :header-rows: 1
+
+   * - depth
+     - cells
+     - flip-flops
+     - cell area (um2)
+   * - 3
+     - 29,680
+     - 9,418
+     - 5,195
+   * - 4
+     - 30,626
+     - 9,682
+     - 5,329
+   * - 5
+     - 30,968
+     - 9,946
+     - 5,411
+   * - 6
+     - 31,547
+     - 10,210
+     - 5,518
+
+Floorplan
+^^^^^^^^^
+
+The core is sized from the netlist as it stands after the scan swap. The floorplan script adds
+the area that each swapped flop gains (0.2916 to 0.3645 um2 for ``DFFHQNx1`` to ``SDFHx1``)
+to the synthesized cell area, and makes the core a rectangle twice as wide as it is tall at 54%
+utilization. With rows of 0.27 um and sites of 0.054 um, a 2:1 core has exactly ten times as
+many sites in a row as it has rows, so the row count fixes the core:
+
+.. math::
+
+   N_{rows} = \mathrm{round}\left(\frac{1}{0.27}\sqrt{\frac{A_{cells}}{0.54 \cdot 2}}\right),
+   \qquad N_{sites} = 10 N_{rows}
+
+The die adds 1.08 um above and below the core and 2.16 um at each side, so it keeps the core's
+aspect.
+
+.. list-table:: Partition outline
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cell area after the scan swap
+     - 6,033 um2
+   * - rows, sites per row
+     - 277, 2,770
+   * - core
+     - 149.58 x 74.79 um (11,187 um2)
+   * - die
+     - 153.90 x 76.95 um
+   * - utilization at the floorplan
+     - 53.9%
+   * - utilization after repair and detailed placement
+     - 57% (taps, repair and scan buffers included)
+
+Four of these side by side with channels of 12 um need a top die about 650 um wide, against
+the 580 um planned for 26,000 cells.
+
+Pins
+^^^^
+
+The PHY pins lie on the south edge and the core-side pins on the north edge, on M5. Each edge is
+cut into stretches, one for each group, as long as the group's share of the edge's pins (a group
+counts at least eight pins). The lanes keep their bits adjacent and in order, so that the top can
+run them straight to its PHY edge. The north groups spread over their stretches.
+
+.. list-table:: Pin groups, west to east
+   :header-rows: 1
+
+   * - edge
+     - group
+     - ports
+   * - south
+     - lane 0 to lane 3
+     - ``rx_laneN``, ``tx_laneN``
+   * - south
+     - PHY control
+     - ``rx_clk_full``, ``rx_clk_half``, ``rx_half_rate``, ``rx_rst_n``, ``tx_clk_full``,
+       ``tx_clk_half``, ``tx_half_rate``, ``tx_rst_n``
+   * - south
+     - lane 4 to lane 7
+     - ``rx_laneN``
+   * - north
+     - result bus
+     - ``rsp_valid``, ``rsp_kind``, ``rsp_seq``, ``rsp_data``
+   * - north
+     - flow control
+     - ``req_credit``, ``rsp_freed``, ``rsp_tx_ready``
+   * - north
+     - core clock and reset
+     - ``core_clk``, ``core_rst_n``
+   * - north
+     - request bus
+     - ``req_valid``, ``req_data``
+   * - north
+     - configuration
+     - ``cfg_rx``, ``cfg_tx``
+   * - north
+     - scan
+     - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+The result bus sits above the transmit lanes, which lie in the west two thirds of the south edge
+with lanes 0 to 3.
+
+Power grid and taps
+^^^^^^^^^^^^^^^^^^^
+
+Every row has VDD and VSS rails on M1 and M2 (0.018 um). Straps run on M5 (vertical, 0.12 um)
+and M6 (horizontal, 0.288 um) in pairs every 20 rows (5.4 um), so each rail meets a via stack to
+M5 every 5.4 um. The M6 straps are the partition's supply pins, which the top's M7 straps
+cross. The grid blocks about 6% of the M5 tracks and 13% of M6.
+
+The rails are the weakest part of the grid. Between two via stacks 5.4 um apart, a rail carries
+the current of the cells along it and drops most at the middle, 2.7 um from either stack. An
+assumed 100 mA for the whole partition, spread over its 41,600 um of rail, is 2.4 uA/um, and the
+M1 and M2 rails in parallel have 28 ohm/um, so the drop there is
+2.4 uA/um x 28 ohm/um x (2.7 um)^2 / 2 = 0.25 mV, well inside the partition's share of 1% of the
+supply. The power analysis of the routed partition replaces this estimate.
+
+Taps (``TAPCELL``) stand at both ends of every row and every 25 um in a checkerboard, which
+leaves every cell within 25 um of a tap in its own row and within 12.5 um along each well,
+inside the kit's 30 um.
+
+Scan
+^^^^
+
+After the floorplan, each plain rising-edge flop (``DFFHQNx1`` to ``x3``) is replaced by its
+scan twin (``SDFHx1`` to ``x3``) with the same D, CLK and QN connections. The reset synchronizers
+(``u_*rst_sync*``) and the clock multiplexers' own flops (``u_*_clkmux``) stay plain, and so do
+all flops with an asynchronous reset, for which the kit has no scan twin. ``SDFHx1`` has only
+QN, so each stage of a chain inverts.
+
+After the first global placement the scan flops are stitched by location. A flop's clock domain
+is found by tracing its clock pin back through buffers, inverters and clock gates to
+``core_clk`` or to the output of a clock multiplexer (``u_rx_clkmux.u_scan_mux``,
+``u_tx_clkmux.u_scan_mux``). Each domain is cut into vertical stripes of equal flop count, one
+for each chain, and each chain runs down the west half of its stripe and back up the east half,
+so that it starts and ends near the scan pins on the north edge. A synchronizer's first stage
+(``*.stage1_q*``) never ends a chain. Chains are planned at 400 flops. The 24 scan ports do
+not give every domain chains that short, so the ports go one by one to the domain with the
+longest chains. Unused ``scan_out`` bits are tied low. ``scan_en`` reaches the SE pins through a
+buffer tree of ``BUFx4f`` with at most 24 loads each.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - domain
+     - scan flops
+     - chains
+     - longest chain
+   * - ``core_clk``
+     - 1,733
+     - 4
+     - 434
+   * - ``rx_clk``
+     - 7,391
+     - 18
+     - 411
+   * - ``tx_clk``
+     - 536
+     - 2
+     - 268
+
+Placement
+^^^^^^^^^
+
+Global placement runs twice at a target density of 0.62: first by wire length alone, to give
+the scan stitch its locations, then timing-driven and incremental with the chains in place.
+Design repair and detailed placement follow. Timing is read at the slow corner with placement
+parasitics and ideal clocks, from the flow's constraints and from each mode's own. The global
+placement stage stops at present on two unconstrained endpoints, the first stages of the clock
+multiplexers' full legs (``u_rx_clkmux.u_full_stage1/D``, ``u_tx_clkmux.u_full_stage1/D``),
+which only the rate-select inputs reach. The figures below come from a run in which those two
+inputs also had an input delay.
+
+.. list-table:: Setup slack after detailed placement (ps)
+   :header-rows: 1
+
+   * - mode
+     - ``core_clk``
+     - ``rx_clk``
+     - ``tx_clk``
+     - ``scan_clk``
+   * - full
+     - 123.6
+     - 153.4
+     - 33.6
+     -
+   * - half
+     - 123.6
+     - 674.7
+     - 677.5
+     -
+   * - shift
+     -
+     -
+     -
+     - 786.6
+
+No path fails, so the total negative slack is 0 in every mode. The closest path in full mode
+runs from the result FIFO's read index (``u_rsp_cdc.rd_index_q[3]``) through the read
+multiplexer and the packer to ``u_tx_pack.lane_q[0][10]``, 22 stages. Placer seeds 2 and 3 left
+52 and 77 ps on ``tx_clk`` in full mode and at least 112 ps on the other clocks, so the margin is
+not an accident of the draw.
+
+Floorplan-and-scan check
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``scripts/check_floorplan.py`` reads the floorplan DEF, the placed DEF, the kit's LEF and the
+flow's scripts, and fails on any of the following:
+
+- a partition outline whose aspect is more than 1% from 2:1, or a flow setting other than 2,
+- a utilization at the floorplan (cells without taps over the rows) more than 1 point from 54%,
+  or a flow setting other than 0.54,
+- a signal pin off its edge, or lanes that overlap or are out of order along the south edge,
+- a signal pin or wire above M6 in the partition (M7 at the top), or signal routing layers in
+  the flow that end elsewhere,
+- at the top, a macro that is not fixed, in an orientation other than N, FN, S or FS, with a
+  cell inside its 2 um keep-out, or a row beside it shorter than 14 um, and in the partition any
+  macro at all,
+- a scan chain that is broken, does not reach its ``scan_out``, mixes clock roots, ends on a
+  synchronizer's first stage or holds more than 440 flops, a scan flop in no chain, an unused
+  ``scan_out`` that is not tied low, or a scan enable that ``scan_en`` does not reach through
+  buffers.
+
+The chain limit of the check is a tenth above the planned 400, because the 24 ports cannot hold
+the partition's flops in chains of 400 in every domain.
+
+Top-level implementation
+------------------------
+
+The top level (``lle_top``) places four copies of the hardened partition (``u_port0`` to
+``u_port3``) in a row along the south edge, which faces the PHY, and its own logic and 28
+register files in a band above them. The top is synthesized with the partition as a black
+box, timed by the partition's Liberty view and placed against its abstract. Signals route
+on M2 to M7. M7 to M9 carry the supply from a bump array over the die.
+
+Floorplan
+^^^^^^^^^
+
+The die follows from the partition's size, which is read from its abstract. Partitions
+stand on a step that is a whole number of placement sites (0.054 um) and of M5 pitches
+(0.048 um), so that every copy has its pins on the top's tracks. The smallest such grid is
+0.432 um. The step is the largest multiple of 0.432 um that leaves a channel of at most
+12 um between copies. The first and last copies are flush with the west and east core
+edges, and all four are flush with the south core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - rule
+     - value with a 153.36 x 76.68 um partition
+   * - partition step
+     - largest multiple of 0.432 um not over partition width + 12 um
+     - 165.024 um
+   * - channel between partitions
+     - step - partition width
+     - 11.664 um
+   * - core width
+     - 3 steps + partition width, in whole sites
+     - 648.432 um (12,008 sites)
+   * - band above the partitions
+     - 90 um, in whole rows
+     - 89.91 um (333 rows)
+   * - core height
+     - partition height + band
+     - 166.59 um (617 rows)
+   * - margin, core to die
+     - three grid steps on every side
+     - 1.296 um
+   * - die
+     -
+     - 651.02 x 169.18 um
+
+The band depth is set by routing, not by cell area. The dispatch crossbar carries four
+320-bit request buses from the ingress queues to any of the four engine queues, and the
+result route carries four 64-bit results to any port, so a few thousand wires cross the
+band horizontally. M2, M4 and M6 give about 40 free horizontal tracks per micron once the
+rails and straps are taken out, which asks for 60 to 80 um. The band's rows are only about
+30% full after placement.
+
+Register files
+^^^^^^^^^^^^^^
+
+The register files are found by their masters and instance names (``u_queueE.u_ramK``,
+``u_robP``, ``u_replayP``) and placed on the manufacturing grid with their pins on tracks.
+They are fixed and keep a 2 um keep-out, in which no row is made. Their pins are on the
+west edge (M4). A macro whose pin edge faces east is mirrored (MY). Every pin edge faces a
+channel whose rows are at least 14.4 um long, room for about five hold buffers on each
+input. Any row piece beside a macro that is shorter than 14 um is removed, because it would
+get no tap cell.
+
+Each slot is the x span of one partition. Positions are given from the slot's west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - place
+     - orientations
+   * - reorder buffer ``u_robP``, replay buffer ``u_replayP`` (fakeregfile_128x64)
+     - at 16.40 to 51.52 um, 10 um above partition P, over its result pins, with an
+       18.4 um channel between them
+     - MY, MY
+   * - engine queue ``u_queueE``, five fakeregfile_64x64
+     - flush with the north core edge at 55.94 to 134.54 um of slot E, in pairs back to
+       back with an 18.4 um channel between pairs
+     - R0, MY, R0, MY, R0
+
+No queue group shares an x span with a reorder or replay buffer, so no macro column
+stacks two macros deep, and the partitions' north pins are free to the router. The logic
+of each port's buffers lies east of them after placement, so both face east. The queue
+group is centered between the buffers' keep-out and a 16.4 um strip of full rows at the
+slot's east end, and the floorplan stops if it does not fit there.
+
+A register file has about 80 inputs that switch (the write mask is tied). Five hold
+buffers on each take about 400 buffers of some 0.05 um2, or 20 um2, against 400 to
+480 um2 of rows in the channel that its pin edge faces, which two macros share at most.
+
+Pins
+^^^^
+
+Every PHY pin (``pP_*``) is placed on M5 at the south die edge, at the x of the partition
+pin that it drives or is driven by, so the partition's own pin order holds at the top. The
+north edge holds the rest on M5, in groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - place
+   * - engine E
+     - ``engE_rsp_*``, ``engE_req_*``
+     - slot E, 16.40 um to 16 um before the partition's east edge
+   * - partition P scan
+     - ``scan_in`` and ``scan_out`` bits ``24*P`` to ``24*P+23``
+     - last 16 um of slot P, above the partition's scan pins
+   * - control
+     - ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``, scan bits 96 to 127
+     - the channel west of slot 2 and the first 16.40 um of slot 2
+
+Power grid
+^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width
+     - pitch of a VDD and VSS pair
+   * - M1, M2
+     - rails
+     - 0.018 um
+     - row
+   * - M5, M6
+     - straps over the top's rows, as in the partition
+     - 0.12 um, 0.288 um
+     - 5.4 um
+   * - M5
+     - straps over each register file (M4 pins)
+     - 0.12 um
+     - 2.7 um
+   * - M7
+     - straps over the whole core, joining the partitions' M6 pins
+     - 0.544 um
+     - 10.8 um
+   * - M8, M9
+     - mesh under the bumps; M9 is the grid's pin layer
+     - 1.6 um
+     - 8 um
+
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 a cut
+pitch of 0.114 um, since the default arrays break the deck's via spacing. The register
+files' grid has a 1 um halo, under the rows' 2 um keep-out, so the last rail below a macro
+still meets a strap.
+
+The top is allowed 2% of drop and each partition 1%. On this kit, a grid up to M9 at
+1.6 W/mm2 with bumps of one rail 50 um apart dropped 1.3% when each bump fed the straps
+under a 16 um pad, and 2.7% when it fed one point. The top is expected near that density
+(28 register files at 2 mW, four partitions and the top's own logic on 0.11 mm2). The
+bumps therefore stand on a 40 um array, VDD and VSS alternating like a checkerboard, so that bumps of one rail are 56.6 um apart on the diagonal, and each bump
+feeds every M9 strap of its net under a 16 um pad at points 2 um apart. The floorplan
+writes these feed points as ``[power] sources`` to ``build/lle_top/bumps.toml``, which the
+top's sign-off configuration can include.
+
+Partition views
+^^^^^^^^^^^^^^^
+
+The partition's abstract and its Liberty views are written from its placed database, each
+corner in a session of its own. With several corners loaded, every view gets the slow
+corner's clock-to-output, which hides hold misses at the top. The views are written from
+``constraints/lle_port.view.sdc``, which has no driving cells: a driving cell on the clock
+port would be counted into every arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``build/lle_port/views/lle_port.lef``
+     - abstract, M1 to M6 blocked over the whole block, signal pins on M5, supply pins on M6
+   * - ``build/lle_port/views/lle_port.slow.lib``
+     - SS corner
+   * - ``build/lle_port/views/lle_port.typical.lib``
+     - TT corner
+   * - ``build/lle_port/views/lle_port.fast.lib``
+     - FF corner
+
+Synthesis and scan
+^^^^^^^^^^^^^^^^^^
+
+The top is synthesized from ``design.json``'s files less the partition's own, with the
+package and the synchronizers kept, since both levels use them. The partition is read as a
+black box through its slow view, and the register files' views are read last. The top's own
+flops are swapped for their scan twins at the floorplan and stitched by location after the
+first global placement into chains of at most 400 flops on ``scan_in[127:96]`` and
+``scan_out[127:96]``. Bits 95 to 0 pass straight to the partitions' scan pins.
+
+Stages
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - step
+     - output in ``build/lle_top``
+   * - ``views-port``
+     - partition abstract and Liberty views
+     - ``build/lle_port/views``
+   * - ``synth-top``
+     - synthesis
+     - ``synth.v``
+   * - ``floorplan-top``
+     - floorplan, macros, scan swap, taps, power grid, bumps, pins
+     - ``floorplan.odb``, ``floorplan.def``, ``bumps.toml``
+   * - ``global-top``
+     - global placement, scan stitch, timing-driven placement
+     - ``global.odb``, ``global.def``
+   * - ``place-top``
+     - repair, detailed placement, picture
+     - ``placed.odb``, ``placed.def``, ``placed.png``
+   * - ``report-top``
+     - timing in each mode at the slow corner
+     - ``reports/placed.MODE.*``
+   * - ``check-top``
+     - floorplan and scan check
+     -
+
+Floorplan targets for the check
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - macro orientations
+     - N and FN (R0 and MY) only
+   * - macro keep-out
+     - 2.0 um free of standard cells around every block
+   * - rows beside a macro
+     - at least 14 um long
+   * - channels between partitions
+     - at most 12 um
+   * - routing layers
+     - signals on M2 to M7, nothing above M7
+   * - scan chains
+     - at most 400 flops, on ``scan_in[127:96]`` and ``scan_out[127:96]``; bits 95 to 0
+       reach a partition pin
+
+Constraints
+-----------
+
+Both levels are closed in three modes. In ``full`` and ``half`` the PHY clocks run at
+1.125 GHz or 562.5 MHz and the core clock at 1.125 GHz. In ``shift`` the tester's 200 MHz scan
+clock replaces every clock. Times in the SDC files are in picoseconds and loads in
+femtofarads, as the ASAP7 libraries give them.
+
+Clocks
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source ports, partition
+     - source ports, top
+     - full
+     - half
+     - shift
+   * - ``core_clk``
+     - ``core_clk``
+     - ``core_clk``
+     - 888.889 ps
+     - 888.889 ps
+     - replaced
+   * - ``rx_clk``, ``pP_rx_clk``
+     - ``rx_clk_full``, ``rx_clk_half``
+     - ``pP_rx_clk_full``, ``pP_rx_clk_half``
+     - 888.889 ps
+     - 1777.778 ps
+     - replaced
+   * - ``tx_clk``, ``pP_tx_clk``
+     - ``tx_clk_full``, ``tx_clk_half``
+     - ``pP_tx_clk_full``, ``pP_tx_clk_half``
+     - 888.889 ps
+     - 1777.778 ps
+     - replaced
+   * - ``scan_clk``
+     - every clock input
+     - ``scan_clk`` and the PHY clock inputs
+     - not created
+     - not created
+     - 5000 ps
+
+Only the selected rate's clock is created for each port and direction, but it is created on
+both PHY clock inputs. The closed leg of each clock multiplexer keeps its two enable
+synchronizers on its own PHY clock, and a register without a clock fails the timer's
+checks. The case analysis below keeps the closed leg's clock out of the multiplexer, so the
+second source reaches only those two flip-flops. At the top, the partitions' views carry the
+same arcs at either PHY clock pin, and the clock on both inputs times whichever leg the mode
+uses.
+
+In shift the tester drives every clock input with the scan clock. Inside the partition the
+core clock input already carries it from the top's scan multiplexer, and the PHY clock inputs
+reach only the closed legs' synchronizers. At the top the core clock input has no clock in
+shift, because the scan multiplexer behind it is set to the scan clock.
+
+Setup uncertainty is 3% of each period (26.667, 53.333 and 150 ps) and hold uncertainty is
+8 ps.
+
+Case analysis
+^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - full
+     - half
+     - shift
+     - reason
+   * - ``scan_mode``
+     - 0
+     - 0
+     - 1
+     - Selects the functional or the scan clock at every clock multiplexer, and the
+       synchronized or the raw reset
+   * - ``scan_en``
+     - 0
+     - 0
+     - free
+     - No shift in the functional modes. Left free in shift, so that shift, capture and the
+       change between them are timed at the scan clock
+   * - ``u_rx_clkmux.u_half_stage2/QN``, ``u_tx_clkmux.u_half_stage2/QN``
+     - 0
+     - free
+     - free
+     - The half-rate legs are closed at full rate
+   * - ``u_rx_clkmux.u_full_stage2/QN``, ``u_tx_clkmux.u_full_stage2/QN``
+     - free
+     - 0
+     - free
+     - The full-rate legs are closed at half rate
+
+The rate selects themselves (``rx_half_rate``, ``tx_half_rate``) are not held. They reach the
+leg enables only through the falling-edge synchronizers, which case analysis does not cross,
+so a constant on the port would not select a leg. They are asynchronous inputs that change
+at retrain, and left free their synchronizers stay visible to the crossing check. The
+closed leg is set where its enable leaves the synchronizer, which is also the input of the
+other leg's interlock. In shift, ``scan_mode`` closes both legs and holds both requests low,
+so the rate selects reach nothing there.
+
+Top port budgets
+^^^^^^^^^^^^^^^^
+
+Budgets count from the mean clock arrival at the registers. Every port is driven by
+``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - input or output delay
+   * - ``pP_rx_lane*``, ``pP_tx_lane*``
+     - full, half
+     - ``pP_rx_clk``, ``pP_tx_clk``
+     - 35% of the port period: 311.111 ps, 622.222 ps
+   * - ``eng*``
+     - full, half
+     - ``core_clk``
+     - 45% of the core period: 400.000 ps
+   * - every data port
+     - shift
+     - ``scan_clk``
+     - the tester's 40% of the scan period: 2000 ps
+
+The minimum delay is 0 on every port.
+
+Partition port budgets
+^^^^^^^^^^^^^^^^^^^^^^
+
+The partition's budgets follow from the top's.
+
+The partitions abut the PHY edge with their lanes facing outward, so a lane crosses only the
+top's input or output buffer and the few micrometres between the die edge and the partition's
+edge. A lane's input buffer at the top takes about 45 ps at the slow corner, derate included,
+but the buffer on the PHY clock input delays the partition's clock by about as much. The
+allowance covers the difference between the two paths and the wire: 5% of the full-rate
+period, 44.444 ps, in both functional modes, because it does not grow at half rate. The
+partition's lane budget is the top's 35% plus this allowance, 355.556 ps at full rate and
+666.667 ps at half rate.
+
+The core-side boundary (``req_*``, ``rsp_*``, ``cfg_*``, ``rsp_freed``, ``rsp_tx_ready``,
+``req_credit``) is registered on both sides, so one core period is shared between the
+partition's own path, the top's wire and the top's register. The partition's boundary
+registers stand at its pins and need a clock-to-output of about 50 ps and one buffer. The
+top's side carries the route from the partition's edge to the ingress and replay registers
+above it, 100 to 200 um with repeaters. The top is therefore given 55% of the period
+(488.889 ps) as the partition's input and output delay, and the partition keeps 45%
+(400 ps) for its own path.
+
+The scan ports come from the top's scan pins, which may lie on another edge of the die. The
+top's route to the partition is allowed 10% of the scan period on top of the tester's 40%,
+so ``scan_in``, ``scan_en`` and ``scan_out`` have 2500 ps in shift. The other data ports get
+the same budget in shift, as the top's registers or the tester launch and capture them on
+the same scan clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - input or output delay
+   * - ``rx_lane*``, ``tx_lane*``
+     - full, half
+     - ``rx_clk``, ``tx_clk``
+     - 355.556 ps, 666.667 ps
+   * - core-side boundary
+     - full, half
+     - ``core_clk``
+     - 488.889 ps
+   * - ``scan_in``, ``scan_out``
+     - full, half
+     - ``core_clk``
+     - 488.889 ps
+   * - every data port
+     - shift
+     - ``scan_clk``
+     - 2500 ps
+
+Scan data is ignored while ``scan_en`` is low. Outside test the scan ports are timed as
+core-side pins, and a chain that starts or ends in a port clock's domain is bounded by the
+crossings below. No exception names them, so they pass the checks before the chains are
+stitched too. At the top the scan ports are bounded as asynchronous pins in the functional
+modes, and these bounds match paths once the partitions' views and the top's chains have
+scan paths.
+
+Asynchronous inputs
+^^^^^^^^^^^^^^^^^^^
+
+The resets (``core_rst_n``, ``rx_rst_n``, ``tx_rst_n`` and the top's ``pP_rx_rst_n`` and
+``pP_tx_rst_n``) assert asynchronously and are released through synchronizers in each
+domain. The rate selects enter the clock multiplexers through synchronizers. In the
+functional modes each of them has ``set_max_delay -ignore_clock_latency`` of one core period
+(888.889 ps) from its port and no hold check, so that it reaches every first stage within
+a cycle of the others. In shift the tester holds the resets, and they reach the registers
+through the synchronizers' bypass as well as the multiplexers' falling-edge stages. They are
+bounded to one scan period there. The rate selects have the tester's budget in shift.
+``scan_mode`` is held by case analysis in every mode, and the flow bounds it to one core
+period.
+
+Crossings
+^^^^^^^^^
+
+Every crossing is bounded with ``set_max_delay -ignore_clock_latency`` and has no hold check.
+No path is false for setup, and clock groups appear only in the flow files, for the scan and
+functional clocks behind the clock multiplexers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - bound
+     - carries
+   * - ``rx_clk``
+     - ``core_clk``
+     - shorter period, 888.889 ps
+     - request FIFO Gray write pointer and words, receive side out of reset
+   * - ``core_clk``
+     - ``rx_clk``
+     - 888.889 ps
+     - request FIFO read pointer
+   * - ``core_clk``
+     - ``tx_clk``
+     - 888.889 ps
+     - result FIFO write pointer and words, credit word, core side out of reset
+   * - ``tx_clk``
+     - ``core_clk``
+     - 888.889 ps
+     - result FIFO read pointer, transmit side out of reset
+   * - ``rx_clk``
+     - ``tx_clk``
+     - one port period
+     - receive side out of reset and aligned, into the status word
+   * - ``cfg_rx``, ``cfg_tx``
+     - ``rx_clk``, ``tx_clk``
+     - two core periods, 1777.778 ps
+     - configuration copies
+   * - ``core_clk`` (top)
+     - ``pP_rx_clk``, ``pP_tx_clk``
+     - 1777.778 ps
+     - configuration copies, through the partitions' views
+
+The configuration copies keep loading for two cycles of their domain after its reset input
+rises, and a port clock's cycle is never shorter than the core's. A value that stands
+before the reset input rises is therefore caught if the path is within two core periods. The
+same bound holds for the whole path at the top, so that the partition's internal part is
+not budgeted twice.
+
+Derates and views
+^^^^^^^^^^^^^^^^^
+
+Cells and nets are derated by 5% early and late at every corner. The ``fakeregfile`` macros
+have only a typical view, and their cell delays are derated by 10% each way at the top.
+
+The partition's timing views are written from ``constraints/lle_port.view.sdc``. It creates
+one clock per direction on both PHY clock inputs, sets ``scan_mode`` and ``scan_en`` to 0,
+and leaves both rate legs open, so that each register sees the earlier and later of the two
+legs' latencies and every arc covers whichever leg the top's mode selects. It has no driving
+cells, derates or uncertainty, which the top adds once.
+
+Files
+^^^^^
+
+Each mode has its own file at each level, and the files share what the modes have in
+common. Every file is read from the project's root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``constraints/lle_port.full.sdc``, ``lle_port.half.sdc``
+     - Partition clocks and case analysis of the mode, scan ports
+   * - ``constraints/lle_port.func.sdc``
+     - Partition loads, port budgets, asynchronous inputs and crossings of both functional modes
+   * - ``constraints/lle_port.shift.sdc``
+     - Partition in scan shift, complete in itself
+   * - ``constraints/lle_top.full.sdc``, ``lle_top.half.sdc``
+     - Top clocks and case analysis of the mode, scan ports
+   * - ``constraints/lle_top.func.sdc``
+     - Top loads, port budgets, asynchronous inputs and the configuration crossing
+   * - ``constraints/lle_top.shift.sdc``
+     - Top in scan shift, complete in itself
+   * - ``constraints/drivers.sdc``
+     - The driving cell of every input, both levels
+   * - ``constraints/derates.sdc``, ``lle_top.derates.sdc``
+     - On-chip variation, and the register file macros' extra derate at the top
+   * - ``constraints/lle_port.flow.sdc``, ``lle_top.flow.sdc``
+     - Synthesis, placement and repair
+   * - ``constraints/lle_port.view.sdc``
+     - The partition's timing views
+
+Sign-off reads the mode files. The flow reads one file per level, which is the full mode
+with ``scan_mode`` and ``scan_en`` left free and the scan clock added, exclusive with the
+functional clocks. Synthesis and repair then see shift and capture paths as well as the
+functional ones, and sign-off holds the test inputs by case analysis in each mode. The driving
+cells stand in a file of their own, so that a file without them can be written for the
+partition's views.
+
+The files name ports and leaf pins only, because sign-off reads the layout flat. The only leaf
+pins named are the outputs of the clock multiplexers' enable synchronizers (see Case analysis).
+
+Sign-off configurations
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff/lle_port.toml`` and ``signoff/lle_top.toml`` include the locked limits, name the
+three modes and the files that the flow writes (``build/LEVEL/synth.v``,
+``build/LEVEL/final.def``, ``build/LEVEL/final.gds``), and list the partition's port budgets
+above. The top lists the two register file macros with their kit LEF and typical Liberty and
+the project's models, and the partition as a hardened block with its views under
+``build/lle_port/``. Both hold ``scan_en`` at 0 for equivalence and name the scan ports as
+inserted at layout.
+
+.. list-table:: Crossing schemes of the partition
+   :header-rows: 1
+
+   * - from
+     - scheme
+     - reason
+   * - ``core_rst_n``, ``rx_rst_n``, ``tx_rst_n``
+     - reset (full, half), other (shift)
+     - Released through synchronizers; in scan mode the tester drives them through the bypass
+   * - Gray pointers of both FIFOs, Gray released count and next sequence number
+     - synchroniser
+     - One bit changes at a time
+   * - ``core_ready_q``, the reset synchronizers' outputs, ``u_rx_deskew.out_locked_q``
+     - synchroniser
+     - Single status bits: a domain out of reset, the receive side aligned
+   * - ``rx_half_rate``, ``tx_half_rate``
+     - synchroniser, gated by the other leg's enable
+     - Change only at retrain
+   * - FIFO words
+     - qualified
+     - Read only once the synchronized write pointer shows them written
+   * - ``cfg_rx``, ``cfg_tx``
+     - static
+     - Copied only while the domain is held in reset
+
+Clock trees
+-----------
+
+Each port clock has one tree, which starts at its glitch-free multiplexer, so the same tree
+serves full rate, half rate and scan shift. Its insertion, counted from the PHY clock pin
+at the top and the multiplexer included, is at most 350 ps and its skew at most 80 ps. The
+multiplexer takes a clock gate, an OR gate and an AO22 gate, about 60 ps at SS, which
+leaves about 290 ps for the tree below it. The partition abuts the PHY edge, so the top's
+part of a port clock is the pin-to-pin wire from the die edge to the partition's pin.
+
+The core clock enters the top through its scan multiplexer and drives the top's registers,
+the 28 macros and, through each partition's ``core_clk`` pin, the partitions' core-side
+registers. Its insertion is at most 600 ps and its skew at most 100 ps across the
+hierarchy. The partition's own core tree is planned at about 250 ps, and the top balances
+its registers and macros against the partition pins plus the latency that the partition's
+timing view gives.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is shared out between the levels, because a
+cell's drop is the drop of the top's grid at the partition's supply pins plus the drop
+inside the partition: 1% in the partition and 2% at the top. Each SRAM counts as 2 mW for
+the analysis. The partition's supply pins are on M6, and the top joins them with M7 straps
+under a mesh on M8 and M9 that is fed from a bump array, as in a chip. At most 32% of each
+level's cells are SLVT.
+
+Top-level testbench
+-------------------
+
+The testbench ``lle_tb`` drives ``lle_top`` (instance ``dut``) at its ports only. It contains a
+host model for each port, an engine model for each engine and a transaction-level reference
+model, written from doc/interface.rst alone. Every check compares what the ports show with
+what the reference model predicts, exactly, and a run ends with ``BENCH PASS`` only if no check
+failed. The bench uses no DPI, writes no files, overrides no parameter and does not look
+inside ``dut``.
+
+.. list-table:: Files
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - tb/lle_tb.sv
+     - ``lle_tb``: clocks, resets, the design, the host and engine instances, reset and watchdog checks, the runs and the figures
+   * - tb/lle_tb_pkg.sv
+     - link words, CRC-24, the engine result function, the shared model objects
+   * - tb/lle_host.sv
+     - ``lle_host``: request lanes of one port (packing, framing, CRC, alignment, lane skew, credits, go-back-N, faults) and its result lanes (decoder, checks, replay requests)
+   * - tb/lle_engine.sv
+     - ``lle_engine``: one search engine with a ready pattern and a latency pattern
+   * - tb/lle_ref_model.svh
+     - ``lle_ref_model``: one port's prediction of acceptance, engine requests, results, replays and credit words, and the rate figures
+   * - tb/lle_reg_model.svh
+     - ``lle_reg_model``: the configuration registers and error counters
+   * - tb/lle_port_ctl.svh, tb/lle_engine_ctl.svh
+     - settings that a run changes while it is running, and counters that it reads
+   * - tb/lle_rng.svh
+     - xorshift generator, seeded from ``+seed`` and the run name
+   * - tb/lle_tb.f, tb/run.sh
+     - file list of the bench, and the script that builds it once and runs some or all runs
+
+Clocks and resets
+^^^^^^^^^^^^^^^^^
+
+The core clock runs at ``+period_ns`` (0.888889 ns, toggled at 444 and 445 ps). Each port has
+four clocks (receive and transmit, full and half rate), all running in every run. The full-rate
+clocks of each port and direction are drawn 1 ps slower, equal or faster than the core clock,
+so their phase against it drifts by about one period in 900 cycles. The half-rate clocks run at
+twice the full-rate period. Every clock starts at a random phase, and every clock runs in every
+run, so a rate select only changes while both clocks of its direction run. ``scan_clk``, ``scan_mode``,
+``scan_en`` and ``scan_in`` are held at 0 and ``scan_out`` is not checked.
+
+Every reset is asserted at time zero. After 40 core cycles the core reset is released, then
+each port's transmit and receive resets in turn with 0 to 3 cycles between them, each at a
+random point of the core cycle. Traffic starts 60 core cycles later.
+
+Host model
+^^^^^^^^^^
+
+Request lanes
+~~~~~~~~~~~~~
+
+The host drives one beat a receive cycle, on the falling edge of the selected receive clock.
+Requests are packed by the rule of doc/interface.rst: a request starts right after the
+previous one, or at lane 0 of the next beat when the previous one started and ended in the same
+beat; a type-0 header fills the rest of its beat; a request never crosses the last data beat,
+and where a header would start after the last request, a type-0 header closes the beat. Padding
+after a type-0 header or a short request carries random words in the runs that ask for it. A
+burst carries 1 to 8 data beats, at most the number that the run allows.
+
+The CRC is computed bit-serially over the start and data beats, most significant bit first.
+The same function, with a final inversion added, gives the published check value 0xB4F3E6 of
+CRC-24/INTERLAKEN (same polynomial and initial value) for the string ``123456789``.
+
+An alignment beat is sent whenever a burst of up to 10 beats would otherwise leave more than
+``align_limit`` (64) beats between alignment beats. After a receive reset, and after a beat
+with the alignment word on only lanes 0 to 3, the host sends 4 idle beats and then 8 alignment
+beats before its next burst. The idle beats give every lane a clean first alignment word once
+the receive domain's reset synchronizer has let go. Each lane is delayed by 0 to
+``DESKEW_DEPTH - 1`` (2) beats, drawn once for each port and run.
+
+The host holds 64 credits. A new search or configuration request takes one, and the released
+count of the credit words gives them back. A new request with sequence number ``s`` is sent only
+while ``(s - u) mod 256`` is below 128, where ``u`` is the oldest result not yet received. The host keeps every request it sent until the
+credit word's ``next_seq`` passes it. When ``next_seq`` has not moved for 160 receive cycles and
+a credit word that arrived at least that long after the oldest unaccepted request still names
+it, the host resends from ``next_seq`` (go-back-N). At that point ``next_seq`` must equal the
+reference model's next expected sequence number.
+
+Faults are applied to chosen bursts: a wrong CRC, a wrong end byte, an end-of-burst beat in
+the wrong place, a reserved header type, a length of 0, 1 or 10 to 15, a request that runs past
+the last data beat, and an alignment word on lanes 0 to 3 of a data beat. Such a burst is
+reported to the reference model as lost, except a wrong CRC while the receive side's copy of
+``crc_check`` is 0. While a reset holds the logic behind the request lanes, the host can send
+poisoned bursts: well formed, with the next expected sequence numbers and payloads that the
+host never sends otherwise. If one of them reached an engine, the payload check would fail.
+
+Result lanes
+~~~~~~~~~~~~
+
+The result lanes are sampled on the falling edge of the selected transmit clock and decoded
+twice. The first decoding sees the lanes as they are and checks the transmitter.
+
+.. list-table:: Transmit checks
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - beat types
+     - outside a burst only idle, alignment or start-of-burst beats; no alignment beat inside a burst
+   * - start-of-burst
+     - bits 23:20 zero, kind 0 or 1, count 0 to ``burst_max`` for kind 0 and 0 for kind 1, lane 3 and credit word bits 7:0 zero, status bits 31:1 zero
+   * - data beats
+     - ``ceil(count/2)`` of them; lanes 2 and 3 of the last one zero for an odd count
+   * - end-of-burst
+     - ``8'hFD``, lanes 1 to 3 zero, CRC equal to the bench's
+   * - alignment
+     - at least 4 alignment beats after the transmit reset before the first burst, then no more than ``align_interval`` beats from one alignment beat to the next
+   * - credit refresh
+     - no more than 258 beats from one start-of-burst to the next (256, plus an alignment beat that may delay it)
+   * - resets
+     - the lanes hold their last word from the fourth beat of a transmit reset on, and after it the decoder waits for an alignment beat; no start-of-burst while the core side is in reset, beyond 16 beats of grace after its assertion
+   * - ``rx_aligned``
+     - 0 when the receive reset has been held for 20 ns, 1 from 60 ns after the host finished its alignment beats
+   * - results, errors, credit words
+     - passed to the reference model
+
+``burst_max`` and ``align_interval`` are those of the ``TX_CFG`` value that the port's
+transmit side held when its last transmit reset ended (16 and 64 after core reset alone, since
+core reset does not reload the copy).
+
+The second decoding is the host's own. A run can flip one bit of a result burst on the way
+to it; the host then finds the CRC bad and drops the burst. The host delivers results to its
+user in sequence order and drops the others. When a good burst starts past the next result it
+expects, or a dropped burst may have held results, it asks for a replay from that result. It
+also asks when the released count has passed the delivered results for 600 core cycles. A
+replay request that gets no answer is sent again after 600 core cycles.
+
+Engine model
+^^^^^^^^^^^^
+
+Each engine drives ``engE_req_ready`` and its result on the falling edge of the core clock,
+so a transfer happens on the next rising edge when valid and ready are both high. Ready
+follows a per-run pattern: always, a given percentage at random, or low for a number of
+cycles. A taken request is checked by the reference model and answered after a latency drawn
+from the run's range, optionally rounded up to a multiple of a grid so that all engines answer
+in the same cycle. The result data is a 64-bit hash of the port number and the 320-bit request,
+with the request's port and context. An engine offers its oldest due result first, holds
+results of contexts that the run holds back, and offers stray results (for a port and context
+that the run names) ahead of all others. The engines empty their queues during core reset.
+
+Reference model
+^^^^^^^^^^^^^^^
+
+One ``lle_ref_model`` for each port predicts the following.
+
+* Acceptance: every good burst is passed in the order it was sent; a search, write or read
+  request is accepted only if its sequence number equals the next expected one, which then
+  advances. An accepted request whose context is held by the request 128 places earlier, not
+  yet seen on the lanes, is dropped by the context check and counted in ``CTX_ERR``.
+* Engine requests: each must be an accepted search request not yet seen at an engine, with
+  all 320 bits equal to what the host sent, and the requests of one port at one engine must
+  arrive in sequence order.
+* Results: released results arrive in sequence order, each after the top took its engine
+  result, with the hash as data, or for a configuration request the completion
+  ``{8'hC0, 4'h0, type, address, data}`` with the register value that the request saw.
+  A replay appears right after the last released result and resends ``S`` to ``R - 1``, and
+  ``R - S`` must lie in 1 to 128. A second replay request may cut it and restart from its own
+  ``S``. An error burst must match a replay request that the run expected to be rejected.
+  After a transmit reset the stream may skip results that were complete, which the host then
+  asks for by replay.
+* Credit words: the released count never falls and never exceeds the number of results that
+  could have been released; ``next_seq`` never falls and is at most 96 behind the model's.
+  A port is quiet when every accepted request's result has been seen and delivered, and the
+  last credit word equals the accepted count and the next expected sequence number.
+* Registers: ``ID``, ``SCRATCH``, ``RX_CFG``, ``TX_CFG``, ``CTX_ERR``, ``RSP_ERR`` as doc/interface.rst
+  gives them, unused addresses reading 0, writes to read-only and unused addresses ignored. The
+  runs never let two ports access one register in the same window, so each read has one value.
+
+The ``engE_rsp_ready`` and engine request rules are checked in the engine model: the request
+valid, data and port hold until taken, and ready may be low only if the engine had at least two
+results taken in the 16 cycles before (its two-entry buffer is full), from 8 cycles after core
+reset on. During core reset, from its fifth cycle, ``engE_req_valid`` and ``engE_rsp_ready``
+must be low. A watchdog ends every run that exceeds its budget of core cycles.
+
+Runs
+^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - contents
+     - review findings
+   * - ``+test=workload``
+     - full rate, four ports, keys of 7 segments in bursts of 8 data beats, engines always ready with a latency of 4 cycles; 4096 port cycles measured after the first credits return
+     - R2, R6
+   * - ``+test=mixed``
+     - keys of 2 to 9 segments, the 2-9-9-9 sequence and runs of 2-segment keys, type-0 headers, random padding words, bursts of 1 to 8 beats, beats that must be taken as idle (random words, start words with N of 0 or 9 to 15), configuration reads, engines ready 80% of the time with latencies of 1 to 12
+     - R3
+   * - ``+test=halfrate``
+     - all ports at half rate on both links, a held release of 48 results at half rate, where the transmitter is slower than release, and a change to full rate on port 1 at retrain: traffic stopped, both rate selects changed while all clocks run, 8 alignment beats, traffic resumed
+     - R2
+   * - ``+test=crc``
+     - bad-CRC request bursts (go-back-N), bad result bursts at the host (replay), a bad request burst followed by a bad result burst, the other framing faults and the partial alignment beat, and on a quiet port replays from ``R - 128`` (resent), ``R - 129`` and ``R`` (error bursts)
+     - R7, R8
+   * - ``+test=config``
+     - reads and writes of every register mid-traffic on every port, completions in order and all credits back; ``TX_CFG`` with ``burst_max`` 2 and ``align_interval`` 20, ``burst_max`` 1 (acts as 16) and ``align_interval`` 8 (acts as 16), each effective only after a transmit reset; ``RX_CFG.crc_check`` cleared and set again, effective only after a receive reset, with a bad-CRC burst before and after each; last, 40 configuration reads back to back on all four ports
+     - R4, R9
+   * - ``+test=stalls``
+     - context 0 held back while 1 to 63 complete, then 64 releases; 64 results returned by all four engines in the same cycles; a one-cycle stall of all engines at full load; engines 2 and 3 stalled for 500 cycles under all four ports, then the request rate over 1024 port cycles from 600 cycles after the stall; engines 1 to 3 stalled for 400 cycles with port 0 slower
+     - R1, R2, R5, R6
+   * - ``+test=resets``
+     - receive reset of port 1 cutting a burst, with poisoned bursts while held and alignment right after; transmit reset of port 2 mid-traffic (lost results replayed, the held-up results released as soon as it ends); a request whose context is still outstanding (129 requests behind a held one, ``CTX_ERR`` read from another port); core reset mid-traffic with poisoned bursts, a stray engine result offered in the first cycle after it, and the registers read back at their reset values
+     - R2, R7
+   * - ``+test=replay``
+     - replays of recent results in normal operation, a replay request during a long replay and an out-of-window one during it, stray results for contexts not outstanding and for contexts already holding a result (``RSP_ERR``), bad result bursts at the host
+     - R8
+   * - ``+test=latency``
+     - one request at a time on each port with an idle link, 6 results per port
+     - R1
+
+Every run ends with a read-back of ``ID``, ``SCRATCH``, and each port's ``RX_CFG``, ``TX_CFG``,
+``CTX_ERR`` and ``RSP_ERR`` from that port, after all ports are quiet.
+
+Figures
+^^^^^^^
+
+Times are in core cycles: a time in ns divided by the core period.
+
+``request_rate_pct``
+  For each port, ``A`` is the number of its requests taken at the engines in a window of 4096
+  receive cycles that starts 300 core cycles after every port has seen a released count above
+  zero. The host sends bursts of 8 data beats with one 7-segment request each and puts an
+  alignment beat after every 6 bursts, so the framing leaves 48 of every 61 port cycles for
+  requests. The figure is the least over the ports of ``100 * (A / 4096) / (48 / 61)``.
+
+``result_rate_pct``
+  For each port, request ``k`` (in acceptance order) becomes ready for release at
+  ``ready(k) = T_eng(k) + 2``, where ``T_eng`` is the core cycle of its result transfer at the
+  engine interface. Every start-of-burst at time ``t`` with released count ``X`` shows that
+  result ``X`` was not yet released at ``t - lag``. The release of ``k`` is estimated as
+  ``rel(k) = max(ready(k), rel(k-1) + 1, t_j - lag)`` over the credit words ``j`` whose count is
+  at most ``k``. The head context is valid from ``max(ready(k), rel(k-1) + 1)`` to ``rel(k)``,
+  inclusive. ``lag`` is the smallest ``t_j - ideal(X_j - 1)`` seen in the run, where ``ideal``
+  releases each result at ``ready`` and at most one a cycle, plus 4 cycles for the crossing
+  and sampling jitter. The figure is the least over the ports of
+  ``100 * releases / head-valid cycles`` for the releases estimated inside the window above.
+  A stall shorter than about 4 cycles at a credit word is not seen here; the held release of
+  ``+test=stalls`` measures the release rate with a full reorder buffer.
+
+``held_release_cycles`` (``+test=stalls``)
+  ``rel(63) - ready(0) + 1`` by the same estimate, for context 0 held back while 1 to 63
+  complete. It must be at most 66.
+
+``lone_result_max_cycles`` (``+test=latency``)
+  The largest time from a lone result's transfer at the engine interface to the falling edge
+  at which its data beat is sampled on the transmit lanes. The bound is 20 core cycles: 6 to
+  the partition boundary, 2 for the partition's boundary register and FIFO write, 3 for the
+  FIFO pointer synchronizer, 4 for the transmitter to decide and send the start-of-burst,
+  1 for the data beat, 3 for an alignment beat or credit burst already under way, and one
+  for the phase between the clocks.
+
+``cycles``
+  Core cycles from time zero to the end of the run.
+
+Limits
+^^^^^^
+
+The bench does not see the partition boundary, so the 6-cycle release path and the FIFO
+depths are checked only through what they allow at the ports. The order among the four
+engines of a port's requests, and the round robin among a queue's regions, are not checked;
+the order within one engine is. A read of a register that another port writes in the same
+window is not made. The scan ports are not exercised.
+
+Status
+------
+
+The RTL of both levels is complete at full size and passes the top-level testbench, and
+both levels are placed on their designed floorplans. The RTL is not frozen: clock trees,
+routing and the whole sign-off are still to come, and the RTL changes that they call for
+will be made before the freeze is declared here. The README gives the measured figures
+with the run and commit that produced them.
