@@ -109,8 +109,11 @@ report-port: $(PORT_DIR)/placed.odb flow/lle_port/report.tcl
 check-port: $(PORT_DIR)/placed.def
 	python3 scripts/check_floorplan.py --level lle_port --floorplan $(PORT_DIR)/floorplan.def $<
 
-# continuous integration: the partition through global placement
-ci: ci-flow
+# continuous integration: every check of a landing (scripts/ci.sh lists them)
+ci:
+	scripts/ci.sh
+
+# the partition through global placement, with the floorplan and scan check
 
 ci-flow: $(PORT_DIR)/global.odb
 	python3 scripts/check_floorplan.py --level lle_port --floorplan $(PORT_DIR)/floorplan.def \

@@ -22,7 +22,9 @@ source constraints/drivers.sdc
 source constraints/lle_top.func.sdc
 
 # scan_mode is static in every mode
-set_max_delay -ignore_clock_latency -from [get_ports scan_mode] $core_period
+# The bound ends at data pins: through the core clock's scan multiplexer scan_mode also reaches
+# the macros' clock pins, where the timer takes it for a data path and repair chased a 26 ns miss.
+set_max_delay -ignore_clock_latency -from [get_ports scan_mode] -to [all_registers -data_pins] $core_period
 set_false_path -hold -from [get_ports scan_mode]
 
 # scan ports

@@ -27,6 +27,9 @@ source constraints/lle_top.func.sdc
 # value at scan_out is unused outside test, so the scan ports are bounded as asynchronous pins.
 set_max_delay -ignore_clock_latency -from [get_ports scan_in*] $core_period
 set_false_path -hold -from [get_ports scan_in*]
+# The partitions' views check their scan inputs against the core clock, and the timer counts
+# those ends as unconstrained without an arrival; the bound above still sets the limit.
+set_input_delay 0 -clock core_clk [get_ports scan_in*]
 set_max_delay -ignore_clock_latency -to [get_ports scan_out*] $core_period
 set_false_path -hold -to [get_ports scan_out*]
 

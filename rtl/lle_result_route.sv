@@ -19,6 +19,10 @@ module lle_result_route
   localparam int ENTRY_BITS = RSP_BITS + 2 + CTX_BITS;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    logic cap_valid;
+    logic [1:0] cap_port;
+    logic [CTX_BITS-1:0] cap_ctx;
+    logic [RSP_BITS-1:0] cap_data;
     logic [ENTRY_BITS-1:0] entry [2];
     logic write_slot;
     logic read_slot;
@@ -28,46 +32,65 @@ module lle_result_route
     logic direct;
     logic to_buffer;
     logic drain;
+    logic [1:0] occupancy_next;
     logic [1:0] head_port;
     logic [CTX_BITS-1:0] head_ctx;
     logic [RSP_BITS-1:0] head_data;
 
-    // The two entries are the capture registers at the engine interface. Behind them each
-    // port has a hold register for this engine, so a result waits only for its own port's
-    // merge and never behind a result for another port. A result that finds the buffer
-    // empty and its hold register free goes straight into the hold register.
+    // The capture register takes every result at the engine interface, so the pins drive
+    // nothing but it. Behind it are two buffer entries, and behind them each port has a hold
+    // register for this engine, so a result waits only for its own port's merge and never
+    // behind a result for another port. A captured result that finds the buffer empty and its
+    // hold register free goes straight into the hold register.
     assign push = rsp_valid[e] && rsp_ready[e];
     assign {head_port, head_ctx, head_data} = entry[read_slot];
-    assign direct = push && count == 0 && !hold_valid[rsp_port[e]][e];
-    assign to_buffer = push && !direct;
     assign drain = count != 0 && !hold_valid[head_port][e];
+    assign direct = cap_valid && count == 0 && !hold_valid[cap_port][e];
+    assign to_buffer = cap_valid && !direct && (count != 2'd2 || drain);
     assign count_next = count + 2'(to_buffer) - 2'(drain);
+    assign occupancy_next = count_next + 2'(push || (cap_valid && !direct && !to_buffer));
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        cap_port <= rsp_port[e];
+        cap_ctx <= rsp_ctx[e];
+        cap_data <= rsp_data[e];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (to_buffer) begin
-        entry[write_slot] <= {rsp_port[e], rsp_ctx[e], rsp_data[e]};
+        entry[write_slot] <= {cap_port, cap_ctx, cap_data};
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        cap_valid <= 1'b0;
         write_slot <= 1'b0;
         read_slot <= 1'b0;
         count <= '0;
         rsp_ready[e] <= 1'b0;
       end else begin
+        cap_valid <= push || (cap_valid && !direct && !to_buffer);
         write_slot <= write_slot ^ to_buffer;
         read_slot <= read_slot ^ drain;
         count <= count_next;
-        rsp_ready[e] <= count_next != 2'd2;
+        rsp_ready[e] <= occupancy_next != 2'd3;
       end
     end
+
+`ifndef SYNTHESIS
+    // ready falls before the capture register could be overwritten
+    assert property (@(posedge clk) disable iff (!rst_n) push |-> !(cap_valid && !direct && !to_buffer))
+      else $error("lle_result_route: engine %0d result overwrote a held capture", e);
+`endif
 
     for (genvar p = 0; p < PORTS; p++) begin : g_hold
       logic from_engine;
       logic from_buffer;
 
-      assign from_engine = direct && rsp_port[e] == 2'(p);
+      assign from_engine = direct && cap_port == 2'(p);
       assign from_buffer = drain && head_port == 2'(p);
 
       always_ff @(posedge clk) begin
@@ -82,8 +105,8 @@ module lle_result_route
 
       always_ff @(posedge clk) begin
         if (from_engine) begin
-          hold_ctx[p][e] <= rsp_ctx[e];
-          hold_data[p][e] <= rsp_data[e];
+          hold_ctx[p][e] <= cap_ctx;
+          hold_data[p][e] <= cap_data;
         end else if (from_buffer) begin
           hold_ctx[p][e] <= head_ctx;
           hold_data[p][e] <= head_data;

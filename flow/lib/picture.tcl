@@ -5,4 +5,8 @@ foreach lef [concat $cell_lefs [expr {[info exists ::env(MACRO_LEFS)] ? $::env(M
   read_lef $lef
 }
 read_def $::env(DEF_FILE)
-save_image -resolution 0.05 $::env(IMAGE_FILE)
+
+# the supply mesh would cover the placement
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.05}]
+save_image -resolution $resolution \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)
