@@ -36,6 +36,10 @@ set_input_delay {*}$tester -min 0 $tester_inputs
 set resets [get_ports {core_rst_n p*_rx_rst_n p*_tx_rst_n}]
 set_max_delay -ignore_clock_latency -from $resets $scan_period
 set_false_path -hold -from $resets
+# The partitions' views and the ready synchronizers take the resets as data, which the timer
+# counts as unconstrained without an arrival. An arrival at the scan clock's edge makes those
+# ends timed under the bound above.
+set_input_delay 0 -clock scan_clk $resets
 
 # tester outputs
 set_output_delay {*}$tester -max $tester_delay [all_outputs]

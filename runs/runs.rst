@@ -1,0 +1,108 @@
+Runs
+====
+
+One row for each run of a flow stage that decided something. Slack is the worst setup
+slack at the slow corner over the clocks of the mode, TNS its total, both in ps. Area is
+the placer's design area, which at the top includes the macros and partitions. Placed
+timing uses placement parasitics and ideal clocks. Hold, overflow and DRC are not measured
+before clock tree and routing, and stand as a dash.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - mode
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - port-1
+     - 2834b0b
+     - lle_port
+     - detailed placement
+     - full
+     - +14.9
+     - 0
+     - -
+     - -
+     - -
+     - 6,184
+     - port_first_placement.rst
+   * - port-1
+     - 2834b0b
+     - lle_port
+     - detailed placement
+     - half
+     - +105.4
+     - 0
+     - -
+     - -
+     - -
+     - 6,184
+     - port_first_placement.rst
+   * - port-1
+     - 2834b0b
+     - lle_port
+     - detailed placement
+     - shift
+     - +919.0
+     - 0
+     - -
+     - -
+     - -
+     - 6,184
+     - port_first_placement.rst
+   * - top-1
+     - 156be0e
+     - lle_top
+     - detailed placement
+     - full
+     - -62.1
+     - -16,915.1
+     - -
+     - -
+     - -
+     - 63,379
+     - top_first_placement.rst
+   * - top-2
+     - 147312a
+     - lle_top
+     - detailed placement
+     - full
+     - +62.1
+     - 0
+     - -
+     - -
+     - -
+     - 63,594
+     - top_first_placement.rst
+   * - top-2
+     - 147312a
+     - lle_top
+     - detailed placement
+     - half
+     - +62.1
+     - 0
+     - -
+     - -
+     - -
+     - 63,594
+     - top_first_placement.rst
+   * - top-2
+     - 147312a
+     - lle_top
+     - detailed placement
+     - shift
+     - +270.7
+     - 0
+     - -
+     - -
+     - -
+     - 63,594
+     - top_first_placement.rst
