@@ -25,6 +25,13 @@ set_input_delay {*}$core_outside -min 0 $engine_inputs
 set async_inputs [get_ports {core_rst_n p*_rx_rst_n p*_tx_rst_n p*_rx_half_rate p*_tx_half_rate}]
 set_max_delay -ignore_clock_latency -from $async_inputs $core_period
 set_false_path -hold -from $async_inputs
+# The partitions' views check these pins against their own clocks, and the timer counts those
+# ends as unconstrained without an arrival. An arrival at each port's clock edge makes them
+# timed; the bound above still sets the limit.
+foreach port {0 1 2 3} {
+  set_input_delay 0 -clock p${port}_rx_clk [get_ports "p${port}_rx_rst_n p${port}_rx_half_rate"]
+  set_input_delay 0 -clock p${port}_tx_clk [get_ports "p${port}_tx_rst_n p${port}_tx_half_rate"]
+}
 
 # PHY lanes, outputs
 foreach port {0 1 2 3} {
