@@ -71,7 +71,7 @@ before clock tree and routing, and stand as a dash.
      - 63,379
      - top_first_placement.rst
    * - top-2
-     - 147312a
+     - e7489e5
      - lle_top
      - detailed placement
      - full
@@ -83,7 +83,7 @@ before clock tree and routing, and stand as a dash.
      - 63,594
      - top_first_placement.rst
    * - top-2
-     - 147312a
+     - e7489e5
      - lle_top
      - detailed placement
      - half
@@ -95,7 +95,7 @@ before clock tree and routing, and stand as a dash.
      - 63,594
      - top_first_placement.rst
    * - top-2
-     - 147312a
+     - e7489e5
      - lle_top
      - detailed placement
      - shift

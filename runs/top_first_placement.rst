@@ -25,7 +25,8 @@ Engine results went from the engine pins straight into the per-port hold registe
 (``lle_result_route``), which sit by the reorder buffers above the partitions, 359 um from
 engine 3's pins. With 400 ps of the period taken outside, nine buffers did not fit. Every
 result now lands in a capture register at the engine interface first, and the ready count
-includes it (commit 147312a). A next-in-order result takes one more core cycle and stays
+includes it (commit 147312a; the placed figures are from e7489e5, which adds the
+ports' arrivals). A next-in-order result takes one more core cycle and stays
 within the six that the specification allows; the nine bench runs pass.
 
 .. list-table:: Placed top, slow corner, placement parasitics, core_clk
@@ -42,7 +43,7 @@ within the six that the specification allows; the nine bench runs pass.
      - -16,915.1
      - 469
    * - capture register at the engine interface
-     - 147312a
+     - e7489e5
      - +62.1
      - 0
      - 0

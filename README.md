@@ -34,9 +34,9 @@ frozen. Clock trees, routing, GDS and the whole sign-off run are open.
 | Partition placed setup slack, half mode (SS) | core +105.4 ps, rx +671.2 ps, tx +678.3 ps | `make report-port`, 2834b0b |
 | Partition placed setup slack, shift mode (SS) | scan +919.0 ps | `make report-port`, 2834b0b |
 | Partition size about 26,000 cells | 29,524 cells, 9,418 flip-flops (`DESKEW_DEPTH` 3) | `make synth-port`, 2834b0b |
-| Top placed setup slack, full and half modes (SS) | core +62.1 ps, port clocks +200.4 ps or more | `make report-top`, 147312a |
-| Top placed setup slack, shift mode (SS) | scan +270.7 ps | `make report-top`, 147312a |
-| Top size about 17,000 cells | 45,111 cells, 12,956 flip-flops | `make synth-top`, 147312a |
+| Top placed setup slack, full and half modes (SS) | core +62.1 ps, port clocks +200.4 ps or more | `make report-top`, e7489e5 |
+| Top placed setup slack, shift mode (SS) | scan +270.7 ps | `make report-top`, e7489e5 |
+| Top size about 17,000 cells | 45,111 cells, 12,956 flip-flops | `make synth-top`, e7489e5 |
 | Setup and hold in every mode after routing, skew, insertion, IR drop, SLVT share | not measured yet | |
 
 Placed timing uses placement parasitics, ideal clocks and 5% derates at the slow corner.
