@@ -51,7 +51,9 @@ set_tie_cells -high $tie_high_cell -low $tie_low_cell -per_port
 # the constraints source the sign-off's port budget procedures
 read_sdc -read_dir $::env(SDC_INCLUDE_DIR) $::env(SDC_FILE)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check, which finds no relation between the
+# registers without them. They leave the netlist unchanged.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $results/stages
 
 report_results > $results/synth.report
 report_cell_usage -flat > $results/synth.cells
