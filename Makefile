@@ -135,3 +135,4 @@ clean:
 FORCE:
 
 include flow/lle_top/top.mk
+include flow/lle_port/equiv.mk

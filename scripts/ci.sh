@@ -34,9 +34,12 @@ signoff_step() {
   [ "$status" -eq 0 ] && grep -q "^SIGNOFF PARTIAL" "$log"
 }
 
-# function: lock, design, bench and mutants on the RTL
-step function_top signoff_step build/ci/so_function_top.txt signoff/lle_top.toml \
-  --only lock,design,bench,mutants -j 8 --out build/ci/so_function_top
+# function: lock, design, bench and mutants on the RTL; the longest step, so it runs beside the rest
+signoff run signoff/lle_top.toml --only lock,design,bench,mutants -j 8 --out build/ci/so_function_top \
+  > build/ci/so_function_top.txt 2>&1 &
+function_top=$!
+function_start=$SECONDS
+
 step function_port signoff_step build/ci/so_function_port.txt signoff/lle_port.toml \
   --only lock,design -j 4 --out build/ci/so_function_port
 
@@ -56,6 +59,18 @@ step early_port signoff_step build/ci/so_early_port.txt signoff/lle_port.toml \
 step synth_top make synth-top
 step early_top signoff_step build/ci/so_early_top.txt signoff/lle_top.toml \
   --early build/lle_top/synth.v --out build/ci/so_early_top
+
+function_status=0
+wait "$function_top" || function_status=$?
+if [ "$function_status" -eq 0 ] && grep -q "^SIGNOFF PARTIAL" build/ci/so_function_top.txt; then
+  passed=$((passed + 1))
+  echo "ci: PASS function_top ($((SECONDS - function_start)) s)"
+else
+  failed=$((failed + 1))
+  failures+=(function_top)
+  echo "ci: FAIL function_top ($((SECONDS - function_start)) s), log build/ci/so_function_top.txt"
+  tail -n 30 build/ci/so_function_top.txt | sed 's/^/  | /'
+fi
 
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed: ${failures[*]}"
