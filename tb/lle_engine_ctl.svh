@@ -10,7 +10,7 @@ class lle_engine_ctl;
   int grid;
   int hold_count;
 
-  // stray results to offer first: port, context
+  // stray results offered first, by port and context
   int stray_port[$];
   logic [6:0] stray_ctx[$];
 

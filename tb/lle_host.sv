@@ -28,13 +28,12 @@ module lle_host #(
   logic [255:0] beat_queue[$];
   int since_align = 0;
   int force_align = 0;
-  int lead_idle = 0;
+  int idle_before_align = 0;
   int gap_left = 0;
   logic [319:0] history[256];
   realtime sent_time[256];
   logic [319:0] staged;
   bit staged_valid = 0;
-  logic [7:0] ack_seen = 0;
   realtime ack_time = 0;
   realtime link_up_time = 0;
   bit rx_was_reset = 0;
@@ -54,13 +53,13 @@ module lle_host #(
   int tx_reset_beats = 0;
   bit tx_was_released = 0;
   bit await_align = 0;
+  int await_beats = 0;
   logic [127:0] held_beat = '0;
   realtime core_reset_time = 0;
   bit core_in_reset = 1;
   int core_grace = 0;
   realtime rx_reset_time = 0;
   longint replay_target = 0;
-  realtime replay_time = 0;
   longint progress_mark = 0;
   realtime progress_time = 0;
 
@@ -129,7 +128,7 @@ module lle_host #(
     return control.config_queue.size() > 0 || searches_allowed();
   endfunction
 
-  // go-back-N: resend from the credit word's next_seq once it has stopped moving
+  // go-back-N from the credit word's next_seq once it has stopped moving
   function automatic void check_rewind();
     lle_port_ctl control;
     longint acked;
@@ -157,7 +156,6 @@ module lle_host #(
     int beats;
     int requests;
     int last_start;
-    int last_end;
     corrupt_t corrupt;
     logic [255:0] start_beat;
     logic [255:0] data_beats[$];
@@ -174,28 +172,25 @@ module lle_host #(
     cursor = 0;
     requests = 0;
     last_start = -1;
-    last_end = -1;
     max_beats = rng.range(control.burst_beats_min, control.burst_beats_max);
 
     // replay requests first
-    while (!poison && control.replay_queue.size() > 0 && cursor + 3 <= 8 * max_beats) begin
+    while (!poison && control.replay_queue.size() > 0 && cursor + 6 <= 8 * max_beats) begin
       replay_req_t replay;
       item_t item;
       replay = control.replay_queue.pop_front();
       placed_replays.push_back(replay);
       item.entry = '0;
-      item.entry[31:0] = header(TYPE_REPLAY, 2, replay.start, rng.word() >> 16);
-      item.entry[63:32] = rng.payload();
-      item.entry[95:64] = rng.payload();
-      item.length = 2;
-      for (int k = 0; k < 3; k++) begin
+      item.length = control.junk_padding ? rng.range(2, 5) : 2;
+      item.entry[31:0] = header(TYPE_REPLAY, item.length, replay.start, rng.word() >> 16);
+      for (int k = 1; k <= item.length; k++) item.entry[32*k +: 32] = rng.payload();
+      for (int k = 0; k <= item.length; k++) begin
         words[cursor + k] = item.entry[32*k +: 32];
         fixed_word[cursor + k] = 1;
       end
       items.push_back(item);
       last_start = cursor;
-      last_end = cursor + 2;
-      cursor = (cursor / 8 + 1) * 8;
+      cursor = (cursor / 8 == (cursor + item.length) / 8) ? (cursor / 8 + 1) * 8 : cursor + item.length + 1;
     end
 
     forever begin
@@ -250,7 +245,6 @@ module lle_host #(
       items.push_back(item);
       requests++;
       last_start = first;
-      last_end = last;
       cursor = (first / 8 == last / 8) ? (last / 8 + 1) * 8 : last + 1;
       if (!poison) begin
         if (is_new) begin
@@ -260,7 +254,6 @@ module lle_host #(
         end
         sent_time[control.send_count[7:0]] = $realtime;
         control.send_count++;
-        control.requests_sent++;
       end
     end
 
@@ -308,10 +301,12 @@ module lle_host #(
     beat_queue.push_back(start_beat);
     if (corrupt == CORRUPT_PARTIAL_ALIGN) begin
       logic [255:0] broken;
+      logic [7:0] lanes;
       broken = data_beats[0];
-      for (int lane = 0; lane < 4; lane++) broken[32*lane +: 32] = ALIGN_WORD;
+      lanes = 8'(rng.range(1, 254));
+      for (int lane = 0; lane < 8; lane++) if (lanes[lane]) broken[32*lane +: 32] = ALIGN_WORD;
       beat_queue.push_back(broken);
-      lead_idle = 4;
+      idle_before_align = 4;
       force_align = 8;
     end else begin
       logic [255:0] end_beat;
@@ -339,8 +334,6 @@ module lle_host #(
       model[PORT].accept_burst(items, $realtime);
       foreach (placed_replays[i]) model[PORT].add_replay(placed_replays[i].start, placed_replays[i].expect_error);
     end
-    control.bursts_sent++;
-    control.data_beats += beats;
     return 1;
   endfunction
 
@@ -356,8 +349,8 @@ module lle_host #(
       control.realign = 0;
       force_align = 8;
     end
-    if (lead_idle > 0) begin
-      lead_idle--;
+    if (idle_before_align > 0) begin
+      idle_before_align--;
       beat_queue.push_back(idle_beat());
       return;
     end
@@ -409,7 +402,7 @@ module lle_host #(
                      skew[0], skew[1], skew[2], skew[3], skew[4], skew[5], skew[6], skew[7]));
     end
     if (!rx_rst_n) begin
-      lead_idle = 4;
+      idle_before_align = 4;
       force_align = 8;
       if (!rx_was_reset) rx_reset_time = $realtime;
       rx_was_reset = 1;
@@ -423,7 +416,6 @@ module lle_host #(
     control.in_burst = beat_queue.size() > 0;
     if (beat == align_beat()) since_align = 0;
     else since_align++;
-    control.beats_sent++;
     for (int lane = 0; lane < 8; lane++) begin
       for (int d = 3; d > 0; d--) delay_line[lane][d] = delay_line[lane][d - 1];
       delay_line[lane][0] = beat[32*lane +: 32];
@@ -457,7 +449,6 @@ module lle_host #(
     control.replay_queue.push_back(replay);
     control.replay_wait = 1;
     replay_target = control.released > control.delivered ? control.released : control.delivered + 1;
-    replay_time = $realtime;
     note($sformatf("port %0d: replay request from seq %0d", PORT, replay.start));
   endfunction
 
@@ -590,9 +581,13 @@ module lle_host #(
       since_start = 0;
       resync = 0;
       await_align = 1;
+      await_beats = 0;
     end else if (await_align && !is_align) begin
       tx_reset_beats = 0;
       since_start = 0;
+      await_beats++;
+      if (await_beats == limit + 8)
+        fail($sformatf("port %0d: no alignment beat in %0d beats after the transmit reset", PORT, await_beats));
     end else if (control.switching) begin
       abort_decode();
       resync = 1;

@@ -37,14 +37,9 @@ class lle_port_ctl;
   logic [7:0] next_seq;
   realtime credit_time;
   bit replay_wait;
-  int bursts_sent;
-  int beats_sent;
-  int burst_beat;
   bit in_burst;
   bit switching;
   bit realign;
-  int data_beats;
-  int requests_sent;
 
   // lane decoder state
   int result_bursts;
@@ -81,12 +76,7 @@ class lle_port_ctl;
     crc_check = 1;
     status_aligned = 0;
     status_cleared = 0;
-    bursts_sent = 0;
-    beats_sent = 0;
-    burst_beat = 0;
     in_burst = 0;
-    data_beats = 0;
-    requests_sent = 0;
     result_bursts = 0;
     credit_bursts = 0;
     error_bursts = 0;

@@ -127,7 +127,7 @@ class lle_ref_model;
     return rec.size();
   endfunction
 
-  // a request seen at an engine; returns its record index
+  // a request seen at an engine, giving its record index
   function longint engine_request(int engine, logic [319:0] data, realtime t);
     logic [7:0] seq;
     longint found;
@@ -170,13 +170,6 @@ class lle_ref_model;
   // a result that the top must drop and count in RSP_ERR
   function void stray_result();
     registers.result_errors[port]++;
-  endfunction
-
-  // index of the record that holds a context, or -1
-  function longint find_context(logic [6:0] ctx);
-    for (longint i = fresh; i < rec.size(); i++)
-      if (rec[i].seq[6:0] == ctx && !rec[i].ctx_dropped) return i;
-    return -1;
   endfunction
 
   function bit complete(longint index);

@@ -253,7 +253,7 @@ module lle_tb;
     $finish;
   end
 
-  // sequencing helpers
+  // sequencing tasks
   task automatic cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask
@@ -289,7 +289,7 @@ module lle_tb;
     op.kind = kind;
     op.address = address;
     op.data = data;
-    op.length = host[p].junk_padding ? rng.range(2, 4) : 2;
+    op.length = host[p].junk_padding ? rng.range(2, 9) : 2;
     host[p].config_queue.push_back(op);
   endfunction
 
@@ -617,14 +617,14 @@ module lle_tb;
     traffic(4'hF, 1);
     fork
       begin
-        // bad request bursts: dropped, then go-back-N
+        // bad request bursts, dropped and sent again
         for (int i = 0; i < 3; i++) begin
           cycles(300);
           host[0].corrupt_queue.push_back(CORRUPT_CRC);
         end
       end
       begin
-        // bad result bursts at the host: replay requests
+        // bad result bursts at the host, answered by replay
         for (int i = 0; i < 3; i++) begin
           cycles(300);
           host[1].corrupt_results++;
@@ -643,14 +643,14 @@ module lle_tb;
         corrupt_t faults[$];
         longint released;
         faults = '{CORRUPT_END_BYTE, CORRUPT_END_EARLY, CORRUPT_RESERVED_TYPE, CORRUPT_SHORT_LENGTH,
-                   CORRUPT_LONG_LENGTH, CORRUPT_OVERRUN, CORRUPT_PARTIAL_ALIGN, CORRUPT_CRC};
+                   CORRUPT_LONG_LENGTH, CORRUPT_OVERRUN, CORRUPT_PARTIAL_ALIGN, CORRUPT_CRC, CORRUPT_PARTIAL_ALIGN};
         foreach (faults[i]) begin
           cycles(180);
           host[3].corrupt_queue.push_back(faults[i]);
         end
         cycles(300);
 
-        // replay window: at the limit, one beyond it, and the next release
+        // replays at the window limit, one beyond it, and at the next release
         traffic(4'h8, 0);
         wait_quiet(4'h8, 4000, "before the window replays");
         released = model[3].accepted();
@@ -830,7 +830,7 @@ module lle_tb;
       if (pct < 99.0) fail($sformatf("port %0d: request rate %.2f%% after engines 2 and 3 stalled", p, pct));
     end
 
-    // uneven split: engines 1 to 3 stalled, port 0 slower than the others
+    // uneven split with engines 1 to 3 stalled and port 0 slower than the others
     host[0].gap_beats_max = 6;
     for (int e = 1; e < ENGINES; e++) engine[e].stall_count = 400;
     cycles(600);
@@ -851,7 +851,7 @@ module lle_tb;
     traffic(4'hF, 1);
     cycles(400);
 
-    // receive reset of port 1: a burst cut by the reset, poisoned bursts while it is held
+    // receive reset of port 1 cutting a burst, with poisoned bursts while it is held
     traffic(4'h2, 0);
     cycles(80);
     host[1].link_lost = 1;

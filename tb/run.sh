@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # usage: tb/run.sh [--seed N] [--jobs N] [--hook] [RUN ...], all runs by default
+# SIM_ARGS adds options to the hook's simulator, BUILD_DIR moves the build
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -47,7 +48,7 @@ if [ "$hook" = yes ]; then
   for run in "${runs[@]}"; do
     log=$build/$run.hook.log
     start=$(date +%s.%N)
-    if TIMESCALE=1ns/1ps "$root/tools/simulate.sh" lle_tb "$seed" -f "$files" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1 \
+    if TIMESCALE=1ns/1ps "$root/tools/simulate.sh" lle_tb "$seed" ${SIM_ARGS:-} -f "$files" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1 \
        && [ "$(last_line "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
       result=pass
     else
