@@ -1246,8 +1246,8 @@ Result path
 ^^^^^^^^^^^
 
 A result is counted from the cycle of its engine transfer (cycle 0). When it is next in
-order and nothing contends, it is on the partition boundary in cycle 5, inside the
-6 cycles of the interface.
+order and nothing contends, it is on the partition boundary in cycle 6, at the limit of
+the 6 cycles of the interface.
 
 .. list-table::
    :header-rows: 1
@@ -1256,27 +1256,33 @@ order and nothing contends, it is on the partition boundary in cycle 5, inside t
      - register loaded at the end of the previous cycle
      - work in the cycle
    * - 1
+     - Capture register at the engine interface
+     - Move into the hold register of the engine and port
+   * - 2
      - Hold register of the engine and port
      - Round robin over the port's four hold registers and its completion
-   * - 2
+   * - 3
      - Merge register
      - Outstanding and valid lookups (128:1 each), macro write, valid flag set
-   * - 3
+   * - 4
      - Reorder buffer write, head valid register
      - Release decision, macro read issue, outstanding flag cleared
-   * - 4
+   * - 5
      - Macro read (the read register)
      - Read data into the boundary register's input, replay buffer write
-   * - 5
+   * - 6
      - Result boundary register (``rsp_valid``, ``rsp_data``, ``rsp_seq``, ``rsp_kind``)
      - Partition input register
 
-Each engine's result is captured at the engine interface, into the hold register for its
-port when the engine's two-entry buffer is empty and that hold register is free, and into
-the buffer otherwise. The buffer's head moves into its port's hold register as soon as
-that register is free. So a result waits only for its own port's merge and never behind a
-result for another port. ``engE_rsp_ready`` is a register that falls only when the
-two-entry buffer will be full. A result is written into the reorder buffer only if its
+Each engine's result is captured in a register at the engine interface, which the pins
+drive alone. From there it moves into the hold register for its port when the engine's
+two-entry buffer is empty and that hold register is free, and into the buffer otherwise.
+The buffer's head moves into its port's hold register as soon as that register is free.
+So a result waits only for its own port's merge and never behind a result for another
+port. ``engE_rsp_ready`` is a register that falls only when the capture register and the
+two-entry buffer will all be full. The capture register was added after the first
+placement of the top, where the pins drove the hold registers by the reorder buffers
+directly, 359 um away, and the core clock missed by 62.1 ps (runs/top_first_placement.rst). A result is written into the reorder buffer only if its
 context is outstanding and holds no result. A result for the context released in the same
 cycle finds its valid flag still set and is dropped, as is a second result or a result for a
 context that was never sent, and each drop counts in ``RSP_ERR``.
@@ -1970,6 +1976,99 @@ flow's scripts, and fails on any of the following:
 The chain limit of the check is a tenth above the planned 400, because the 24 ports cannot hold
 the partition's flops in chains of 400 in every domain.
 
+Equivalence of the partition netlist
+------------------------------------
+
+The last netlist of the partition flow is proved equal to the RTL of ``lle_port`` in every
+CI run. The netlist is written from the global-placement database, so it holds the scan
+flops of the scan swap, the stitched chains with their ``scan_en`` buffer tree, and the
+buffers and sizes of the timing-driven placement. ``make equiv-port`` depends on
+``build/lle_port/global.odb`` and fails unless the checker proves equivalence.
+
+Inputs
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - source
+   * - netlist
+     - ``global.odb`` written as Verilog by the router, without tap cells (no timing view)
+   * - functional netlist
+     - the same with the ``scan_out`` port removed, so its buffers drive internal nets
+   * - reference
+     - the RTL files of ``designs/lle_port.json`` with the flow's ``DESKEW_DEPTH``,
+       written flat at word level without ``scan_out``
+   * - hints
+     - the inner stages of synthesis (``build/lle_port/stages``)
+   * - libraries
+     - the slow-corner Liberty of the threshold flavors in ``VT_FLAVORS``
+
+Outputs go to ``build/lle_port/equiv/``: ``global.v`` (the full netlist), the job, the
+reference findings, the checker's report (``report.json``) and log.
+
+Settings
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - reason
+   * - registers
+     - free, one-way replacement
+     - The kit's flops hold the complement of D, and a paired comparison that allows
+       the complement needs plain clocks, which the clock multiplexers are not.
+   * - clocks
+     - ``core_clk``, ``rx_clk_full``, ``rx_clk_half``, ``tx_clk_full``,
+       ``tx_clk_half``, ``scan_clk``
+     - every clock input of the partition
+   * - constants
+     - ``scan_en`` = 0
+     - functional comparison of the stitched scan flops
+   * - unknown values
+     - an x of the RTL may take any value
+     - the deskew reads past its last entry at a depth of 3, and unique cases leave
+       their default open
+   * - pulse guards
+     - off
+     - required with several clocks
+   * - wall budget
+     - 600 s
+     - a run that ends without an answer fails
+
+Synthesis writes its inner stages (``synthesize -stages``). Without them the checker
+found no relation between the registers in 1005 s and ended inconclusive. With them the
+proof takes about 12 s. The option leaves the netlist unchanged, which was confirmed by
+comparing two synthesis runs byte for byte.
+
+Results
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+   * - ``make ci-flow`` from an empty folder (synthesis, floorplan, global placement)
+     - 21 s
+   * - ``make equiv-port`` (netlist, reference, proof at 4 threads)
+     - 14 s
+   * - the same on a netlist with one AND2 replaced by an OR2
+     - 61 s, not equivalent (exit 1), the changed gate first among the suspects
+
+Limits
+^^^^^^
+
+The proof holds with ``scan_en`` at 0, so shift mode and the chain order are not
+compared. ``scan_mode`` is left free, so the scan clock leg and the reset bypass are
+covered in capture. Glitches on clocks and resets and clock-domain crossings are not
+judged, and power-up is compared one way (every power-up state of the netlist behaves as
+some state of the RTL). One register bit of the RTL that nothing reads
+(``u_rx_unpack.select_q[9][8]``) has no partner in the netlist.
+
 Top-level implementation
 ------------------------
 
@@ -2656,7 +2755,7 @@ CRC-24/INTERLAKEN (same polynomial and initial value) for the string ``123456789
 
 An alignment beat is sent whenever a burst of up to 10 beats would otherwise leave more than
 ``align_limit`` (64) beats between alignment beats. After a receive reset, and after a beat
-with the alignment word on only lanes 0 to 3, the host sends 4 idle beats and then 8 alignment
+with the alignment word on only some lanes, the host sends 4 idle beats and then 8 alignment
 beats before its next burst. The idle beats give every lane a clean first alignment word once
 the receive domain's reset synchronizer has let go. Each lane is delayed by 0 to
 ``DESKEW_DEPTH - 1`` (2) beats, drawn once for each port and run.
@@ -2667,11 +2766,13 @@ while ``(s - u) mod 256`` is below 128, where ``u`` is the oldest result not yet
 credit word's ``next_seq`` passes it. When ``next_seq`` has not moved for 160 receive cycles and
 a credit word that arrived at least that long after the oldest unaccepted request still names
 it, the host resends from ``next_seq`` (go-back-N). At that point ``next_seq`` must equal the
-reference model's next expected sequence number.
+reference model's next expected sequence number. Replay requests go first in a burst, and in the
+runs with random padding a replay request carries 2 to 5 words after its header and a
+configuration request 2 to 9.
 
 Faults are applied to chosen bursts: a wrong CRC, a wrong end byte, an end-of-burst beat in
 the wrong place, a reserved header type, a length of 0, 1 or 10 to 15, a request that runs past
-the last data beat, and an alignment word on lanes 0 to 3 of a data beat. Such a burst is
+the last data beat, and an alignment word on a random part of the lanes of a data beat. Such a burst is
 reported to the reference model as lost, except a wrong CRC while the receive side's copy of
 ``crc_check`` is 0. While a reset holds the logic behind the request lanes, the host can send
 poisoned bursts: well formed, with the next expected sequence numbers and payloads that the
@@ -2697,7 +2798,7 @@ twice. The first decoding sees the lanes as they are and checks the transmitter.
    * - end-of-burst
      - ``8'hFD``, lanes 1 to 3 zero, CRC equal to the bench's
    * - alignment
-     - at least 4 alignment beats after the transmit reset before the first burst, then no more than ``align_interval`` beats from one alignment beat to the next
+     - an alignment beat within ``align_interval + 8`` beats after a transmit reset ends, at least 4 of them before the first burst, then no more than ``align_interval`` beats from one alignment beat to the next
    * - credit refresh
      - no more than 258 beats from one start-of-burst to the next (256, plus an alignment beat that may delay it)
    * - resets
@@ -2846,8 +2947,92 @@ Times are in core cycles: a time in ns divided by the core period.
 ``cycles``
   Core cycles from time zero to the end of the run.
 
+Results
+^^^^^^^
+
+Built once with Verilator (``--binary --timing``) on the design at commit b382ff1, every run
+passes with seed 1, and with seeds 2 to 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - core cycles
+     - time
+     - figures
+   * - ``+test=workload``
+     - 4,669
+     - 0.6 s
+     - ``request_rate_pct`` 99.97, ``result_rate_pct`` 100.00
+   * - ``+test=mixed``
+     - 2,725
+     - 0.3 s
+     -
+   * - ``+test=halfrate``
+     - 3,794
+     - 0.4 s
+     -
+   * - ``+test=crc``
+     - 2,848
+     - 0.4 s
+     -
+   * - ``+test=config``
+     - 5,650
+     - 0.8 s
+     -
+   * - ``+test=stalls``
+     - 4,181
+     - 0.5 s
+     - ``held_release_cycles`` 64.0
+   * - ``+test=resets``
+     - 5,194
+     - 0.7 s
+     -
+   * - ``+test=replay``
+     - 2,024
+     - 0.3 s
+     -
+   * - ``+test=latency``
+     - 3,491
+     - 0.4 s
+     - ``lone_result_max_cycles`` 11.5
+
+The nine runs take 4.4 s together. Through the simulator hook (``tb/run.sh --hook``) they take
+23 s and pass when registers start at zero. From a random start of the registers (Verilator,
+9 of 10 seeds of ``+verilator+rand+reset+2``) and from an unknown, all-ones or random start
+in four-state simulation, the transmit lanes misbehave after the power-on transmit reset: too
+few alignment beats before the first burst, stale result or error bursts, or no alignment beat
+at all. The bench reports these as failures.
+
+Checks of the bench
+^^^^^^^^^^^^^^^^^^^
+
+The bench's own parts were checked against independent references before the design ran:
+
+* The CRC function, with a final inversion added, returns 0xB4F3E6 for ``123456789``, the
+  published check value of CRC-24/INTERLAKEN (same polynomial and initial value).
+* With ``+show_bursts`` the host prints every burst it builds. An unpacker written separately in
+  Python from the packing rules took 1,222 bursts of ``+test=mixed`` and 1,121 of ``+test=crc``
+  back to exactly the requests the host meant, and found the header and overrun faults
+  malformed.
+* A behavioural stand-in for ``lle_top``, written from doc/interface.rst and kept outside the
+  repository, passed every run on five seeds. Each of 15 faults put into it one at a time made
+  at least one run fail: a bad CRC taken, wrong result data, a flipped bit in a result beat, a
+  late alignment beat, a burst above ``burst_max``, a replay window of 127, no context check, a
+  release stall in one cycle of eight, ``engE_rsp_ready`` low without cause, a request withdrawn,
+  ``next_seq`` one ahead, 3 alignment beats after a transmit reset, credit refresh at 300 beats,
+  ``rx_aligned`` stuck at 1, and uncounted stray results.
+* Of 40 single-site mutants drawn blindly from a copy of the design's RTL (a comparison, a
+  logical operator or a one-bit constant inverted, or an ``if`` condition negated), the runs
+  caught 35. The 5 others passed all runs with seeds 1 to 5 as well.
+
 Limits
 ^^^^^^
+
+The workload's engines answer after a fixed 4 cycles. With latencies drawn from 1 to 4 cycles
+``request_rate_pct`` is 99.97, and from 1 to 8 cycles it is 98.7 to 99.4 over seeds 1 to 5:
+results for one port then wait more often behind results for another in an engine's two-entry
+buffer, and the round trip approaches what 64 credits cover at the link rate.
 
 The bench does not see the partition boundary, so the 6-cycle release path and the FIFO
 depths are checked only through what they allow at the ports. The order among the four
