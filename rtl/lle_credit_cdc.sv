@@ -69,23 +69,35 @@ module lle_credit_cdc (
   assign tx_next_seq = 8'(from_gray(16'(seq_gray_tx)));
 
 `ifndef SYNTHESIS
-  inputs_known: assert property (@(posedge core_clk) disable iff (core_rst)
+  // checks wait for the first reset, because the counts and their past values are
+  // arbitrary until then
+  logic reset_seen_q;
+
+  initial reset_seen_q = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  inputs_known: assert property (@(posedge core_clk) disable iff (core_rst || !reset_seen_q)
       !$isunknown({released_inc, next_seq}))
     else $error("lle_credit_cdc: released_inc or next_seq unknown");
 
-  next_seq_step: assert property (@(posedge core_clk) disable iff (core_rst)
+  next_seq_step: assert property (@(posedge core_clk) disable iff (core_rst || !reset_seen_q)
       next_seq == $past(next_seq) || next_seq == $past(next_seq) + 8'd1)
     else $error("lle_credit_cdc: next_seq moved by more than one");
 
-  released_step: assert property (@(posedge core_clk) disable iff (core_rst)
+  released_step: assert property (@(posedge core_clk) disable iff (core_rst || !reset_seen_q)
       !$past(core_rst) |-> released_q == $past(released_q) + 16'($past(released_inc)))
     else $error("lle_credit_cdc: released count stepped other than by released_inc");
 
-  released_gray_step: assert property (@(posedge core_clk) disable iff (core_rst)
+  released_gray_step: assert property (@(posedge core_clk) disable iff (core_rst || !reset_seen_q)
       $countones(released_gray_q ^ $past(released_gray_q)) <= 1)
     else $error("lle_credit_cdc: released Gray code changed in more than one bit");
 
-  seq_gray_step: assert property (@(posedge core_clk) disable iff (core_rst)
+  seq_gray_step: assert property (@(posedge core_clk) disable iff (core_rst || !reset_seen_q)
       $countones(seq_gray_q ^ $past(seq_gray_q)) <= 1)
     else $error("lle_credit_cdc: sequence Gray code changed in more than one bit");
 `endif

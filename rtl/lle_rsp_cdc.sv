@@ -236,10 +236,31 @@ module lle_rsp_cdc
     end
   end
 
-  write_into_full: assert property (@(posedge core_clk) disable iff (core_rst) wr_valid |-> occupancy < level_t'(DEPTH))
+  // checks wait for each side's first reset, because the state is arbitrary until then
+  logic core_reset_seen_q;
+  logic tx_reset_seen_q;
+
+  initial begin
+    core_reset_seen_q = 1'b0;
+    tx_reset_seen_q = 1'b0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      core_reset_seen_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst) begin
+      tx_reset_seen_q <= 1'b1;
+    end
+  end
+
+  write_into_full: assert property (@(posedge core_clk) disable iff (core_rst || !core_reset_seen_q) wr_valid |-> occupancy < level_t'(DEPTH))
     else $error("lle_rsp_cdc: write into a full FIFO");
 
-  pop_beyond_visible: assert property (@(posedge tx_clk) disable iff (tx_rst) level_t'(rd_pop) <= avail_now)
+  pop_beyond_visible: assert property (@(posedge tx_clk) disable iff (tx_rst || !tx_reset_seen_q) level_t'(rd_pop) <= avail_now)
     else $error("lle_rsp_cdc: pop of %0d with %0d entries visible", rd_pop, avail_now);
 `endif
 

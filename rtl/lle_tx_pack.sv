@@ -321,11 +321,22 @@ module lle_tx_pack
   assign tx_lane3 = lane_q[3];
 
 `ifndef SYNTHESIS
-  pair_in_sequence: assert property (@(posedge tx_clk) disable iff (tx_rst)
+  // checks wait for the first reset, because the state is arbitrary until then
+  logic reset_seen_q;
+
+  initial reset_seen_q = 1'b0;
+
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  pair_in_sequence: assert property (@(posedge tx_clk) disable iff (tx_rst || !reset_seen_q)
       rd_pop == 2'd2 |-> rd_seq1 == rd_seq0 + 8'd1 && rd_kind1 != KIND_ERROR && rd_kind0 != KIND_ERROR)
     else $error("lle_tx_pack: result pair out of sequence");
 
-  burst_size: assert property (@(posedge tx_clk) disable iff (tx_rst)
+  burst_size: assert property (@(posedge tx_clk) disable iff (tx_rst || !reset_seen_q)
       phase_q == PHASE_SLOT && choice == CHOICE_RESULT |-> run_count != 5'd0 && (run_count == 5'd1 || burst_room_q[run_count-5'd1]))
     else $error("lle_tx_pack: burst of %0d results", run_count);
 `endif
