@@ -117,7 +117,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],
@@ -190,7 +190,9 @@
       "+test=stalls",
       "+test=resets",
       "+test=replay",
-      "+test=latency"
+      "+test=latency",
+      "+test=deskew",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

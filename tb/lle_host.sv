@@ -37,6 +37,8 @@ module lle_host #(
   realtime ack_time = 0;
   realtime link_up_time = 0;
   bit rx_was_reset = 0;
+  realtime rx_release_time = 0;
+  bit align_since_reset = 1;
   logic [7:0] poison_seq = 0;
 
   // result side
@@ -402,11 +404,19 @@ module lle_host #(
                      skew[0], skew[1], skew[2], skew[3], skew[4], skew[5], skew[6], skew[7]));
     end
     if (!rx_rst_n) begin
-      idle_before_align = 4;
+      idle_before_align = control.idle_after_reset;
       force_align = 8;
       if (!rx_was_reset) rx_reset_time = $realtime;
       rx_was_reset = 1;
+      align_since_reset = 0;
+      if (control.skew_change) begin
+        skew = control.lane_skew;
+        control.skew_change = 0;
+        note($sformatf("port %0d: lane skew %0d %0d %0d %0d %0d %0d %0d %0d", PORT,
+                       skew[0], skew[1], skew[2], skew[3], skew[4], skew[5], skew[6], skew[7]));
+      end
     end else begin
+      if (rx_was_reset) rx_release_time = $realtime;
       rx_was_reset = 0;
     end
     if (!core_rst_n) poison_seq = 0;
@@ -414,8 +424,12 @@ module lle_host #(
     if (beat_queue.size() == 0) plan_beats();
     beat = beat_queue.pop_front();
     control.in_burst = beat_queue.size() > 0;
-    if (beat == align_beat()) since_align = 0;
-    else since_align++;
+    if (beat == align_beat()) begin
+      since_align = 0;
+      if (rx_rst_n) align_since_reset = 1;
+    end else begin
+      since_align++;
+    end
     for (int lane = 0; lane < 8; lane++) begin
       for (int d = 3; d > 0; d--) delay_line[lane][d] = delay_line[lane][d - 1];
       delay_line[lane][0] = beat[32*lane +: 32];
@@ -494,9 +508,11 @@ module lle_host #(
 
   function automatic void check_status(logic [31:0] status);
     if (status[31:1] != 0) fail($sformatf("port %0d: status word reserved bits %08h", PORT, status));
-    if (!rx_rst_n && $realtime - rx_reset_time > 20.0 && status[0])
+    if (!rx_rst_n && $realtime - rx_reset_time > 22.5 * core_period_ns && status[0])
       fail($sformatf("port %0d: rx_aligned set while the receive side is in reset", PORT));
-    if (rx_rst_n && force_align == 0 && link_up_time > rx_reset_time && $realtime - link_up_time > 60.0 &&
+    if (rx_rst_n && !align_since_reset && rx_release_time - rx_reset_time > 8.0 * core_period_ns && status[0])
+      fail($sformatf("port %0d: rx_aligned set before any alignment beat since the receive reset", PORT));
+    if (rx_rst_n && force_align == 0 && link_up_time > rx_reset_time && $realtime - link_up_time > 67.5 * core_period_ns &&
         !host[PORT].switching && !status[0])
       fail($sformatf("port %0d: rx_aligned clear on an aligned link", PORT));
     if (status[0]) host[PORT].status_aligned++;
@@ -613,6 +629,9 @@ module lle_host #(
         if (aligns_after_reset > 0 && since_tx_align + 1 > limit)
           fail($sformatf("port %0d: %0d beats between alignment beats, TX_CFG allows %0d", PORT, since_tx_align + 1, limit));
         if (since_tx_align + 1 > control.largest_gap_align) control.largest_gap_align = since_tx_align + 1;
+        if (aligns_after_reset > 0 && model[PORT].fresh >= control.watch_from && model[PORT].fresh < control.watch_to &&
+            since_tx_align + 1 < control.smallest_gap)
+          control.smallest_gap = since_tx_align + 1;
         since_tx_align = 0;
         aligns_after_reset++;
         abort_decode();

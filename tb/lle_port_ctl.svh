@@ -21,6 +21,11 @@ class lle_port_ctl;
   bit link_lost;
   int ack_timeout;
   int replay_timeout;
+  int idle_after_reset;
+
+  // lane skew taken at the next receive reset
+  int lane_skew[8];
+  bit skew_change;
 
   // replay requests named by the test
   replay_req_t replay_queue[$];
@@ -49,6 +54,11 @@ class lle_port_ctl;
   int largest_burst;
   int largest_gap_align;
   int largest_gap_start;
+
+  // alignment spacing while results wait, over a window of result indices
+  longint watch_from;
+  longint watch_to;
+  int smallest_gap;
   int status_aligned;
   int status_cleared;
 
@@ -73,6 +83,8 @@ class lle_port_ctl;
     link_lost = 0;
     ack_timeout = 160;
     replay_timeout = 600;
+    idle_after_reset = 4;
+    skew_change = 0;
     crc_check = 1;
     status_aligned = 0;
     status_cleared = 0;
@@ -84,6 +96,9 @@ class lle_port_ctl;
     largest_burst = 0;
     largest_gap_align = 0;
     largest_gap_start = 0;
+    watch_from = 0;
+    watch_to = 0;
+    smallest_gap = 0;
     tx_cfg = TX_CFG_DEFAULT;
     clear_state();
   endfunction

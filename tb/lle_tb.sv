@@ -15,10 +15,14 @@ module lle_tb;
 
   logic core_clk = 0;
   logic core_rst_n = 0;
+  logic scan_mode = 0;
+  wire scan_clk = scan_mode & core_clk;
+  wire core_clk_pin = !scan_mode & core_clk;
   logic [3:0] rx_half_rate = '0;
   logic [3:0] tx_half_rate = '0;
   logic [3:0] rx_rst_n = '0;
   logic [3:0] tx_rst_n = '0;
+
   wire [3:0] rx_clk_full;
   wire [3:0] rx_clk_half;
   wire [3:0] tx_clk_full;
@@ -38,10 +42,10 @@ module lle_tb;
   wire [3:0][6:0] eng_rsp_ctx;
 
   lle_top dut (
-    .core_clk(core_clk),
+    .core_clk(core_clk_pin),
     .core_rst_n(core_rst_n),
-    .scan_clk(1'b0),
-    .scan_mode(1'b0),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
     .scan_en(1'b0),
     .scan_in(128'd0),
     .scan_out(scan_out),
@@ -196,18 +200,19 @@ module lle_tb;
       end
     end
 
-    assign rx_clk_full[p] = clock[0];
-    assign rx_clk_half[p] = clock[1];
-    assign tx_clk_full[p] = clock[2];
-    assign tx_clk_half[p] = clock[3];
+    // in scan mode every clock of the block is scan_clk, and the link clocks at the pins stay low
+    assign rx_clk_full[p] = !scan_mode & clock[0];
+    assign rx_clk_half[p] = !scan_mode & clock[1];
+    assign tx_clk_full[p] = !scan_mode & clock[2];
+    assign tx_clk_half[p] = !scan_mode & clock[3];
 
     lle_host #(.PORT(p)) u_host (
-      .rx_clk_full(rx_clk_full[p]),
-      .rx_clk_half(rx_clk_half[p]),
+      .rx_clk_full(clock[0]),
+      .rx_clk_half(clock[1]),
       .rx_half_rate(rx_half_rate[p]),
       .rx_rst_n(rx_rst_n[p]),
-      .tx_clk_full(tx_clk_full[p]),
-      .tx_clk_half(tx_clk_half[p]),
+      .tx_clk_full(clock[2]),
+      .tx_clk_half(clock[3]),
       .tx_half_rate(tx_half_rate[p]),
       .tx_rst_n(tx_rst_n[p]),
       .core_rst_n(core_rst_n),
@@ -550,7 +555,9 @@ module lle_tb;
   endtask
 
   task automatic run_mixed();
+    int late_script[$];
     budget_cycles = 16000;
+    late_script = '{8, 9, 9, 9, 9, 2, 2};
     for (int p = 0; p < PORTS; p++) begin
       profile_mixed(p, 1);
       host[p].config_percent = 5;
@@ -567,6 +574,14 @@ module lle_tb;
       end
       cycles(500);
     end
+
+    // whole 8-beat bursts whose fifth request has its header on lane 7 and ends two beats on
+    for (int p = 0; p < PORTS; p++) begin
+      host[p].burst_beats_min = 8;
+      host[p].pad_percent = 0;
+      for (int i = 0; i < 6; i++) foreach (late_script[k]) host[p].length_script.push_back(late_script[k]);
+    end
+    cycles(600);
     traffic(4'hF, 0);
     wait_quiet(4'hF, 6000, "mixed drain");
     readout(4'hF);
@@ -664,6 +679,17 @@ module lle_tb;
       end
     join
     cycles(400);
+
+    // framing faults on ports 0 to 2 as well
+    begin
+      corrupt_t faults[$];
+      faults = '{CORRUPT_OVERRUN, CORRUPT_LONG_LENGTH, CORRUPT_OVERRUN, CORRUPT_END_EARLY, CORRUPT_OVERRUN};
+      foreach (faults[i]) begin
+        for (int p = 0; p < 3; p++) host[p].corrupt_queue.push_back(faults[i]);
+        cycles(150);
+      end
+    end
+    cycles(200);
     traffic(4'hF, 0);
     wait_quiet(4'hF, 6000, "crc drain");
     readout(4'hF);
@@ -778,6 +804,59 @@ module lle_tb;
     wait_quiet(4'hF, 6000, "config drain");
     readout(4'hF);
 
+    // odd and even burst_max on every port under a backlog of results. While results wait,
+    // an alignment beat may only come where a whole burst would no longer fit before it
+    traffic(4'hF, 0);
+    for (int p = 0; p < PORTS; p++) config_op(p, TYPE_WRITE, reg_tx_cfg(p), {16'h0000, 8'(20 + 4 * p), 8'(2 + p % 2)});
+    wait_quiet(4'hF, 4000, "before the burst size check");
+    for (int p = 0; p < PORTS; p++) tx_reset(p, 24);
+    cycles(100);
+    for (int p = 0; p < PORTS; p++) begin
+      int burst_max;
+      int floor;
+      burst_max = lle_reg_model::burst_max(host[p].tx_cfg);
+      floor = lle_reg_model::align_interval(host[p].tx_cfg) - (2 + (burst_max + 1) / 2) + 1;
+      host[p].largest_burst = 0;
+      host[p].smallest_gap = 1000;
+      host[p].watch_from = model[p].accepted() + 16;
+      host[p].watch_to = model[p].accepted() + 40;
+      flood(p, 48, duration);
+      note($sformatf("port %0d: burst_max %0d, largest burst %0d, alignment gap at least %0d under backlog (floor %0d)",
+                     p, burst_max, host[p].largest_burst, host[p].smallest_gap, floor));
+      if (host[p].largest_burst != burst_max)
+        fail($sformatf("port %0d: largest burst %0d with burst_max %0d", p, host[p].largest_burst, burst_max));
+      if (host[p].smallest_gap == 1000)
+        fail($sformatf("port %0d: no alignment beat while results waited", p));
+      else if (host[p].smallest_gap < floor)
+        fail($sformatf("port %0d: alignment beat after %0d beats while results waited, a burst still fitted (floor %0d)",
+                       p, host[p].smallest_gap, floor));
+    end
+    traffic(4'hF, 1);
+    cycles(200);
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 4000, "after the burst size check");
+
+    // every port writes and reads every register, one port at a time so that the order is known
+    for (int q = 0; q < PORTS; q++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        config_op(q, TYPE_WRITE, reg_rx_cfg(p), {8'hA0, 8'(q), 8'(p), 8'h01});
+        config_op(q, TYPE_WRITE, reg_tx_cfg(p), {8'hB0, 8'(q), 8'h20 + 8'(4 * p + q), 8'(2 + p + 4 * q)});
+        config_op(q, TYPE_WRITE, reg_ctx_err(p), {8'hC0, 8'(q), 8'(p), 8'h5A});
+        config_op(q, TYPE_WRITE, reg_rsp_err(p), {8'hD0, 8'(q), 8'(p), 8'hA5});
+      end
+      config_op(q, TYPE_WRITE, REG_SCRATCH, {8'hE0, 8'(q), 16'h3C3C});
+      config_op(q, TYPE_WRITE, REG_ID, {8'hF0, 8'(q), 16'h0F0F});
+      config_op(q, TYPE_READ, REG_ID, 0);
+      config_op(q, TYPE_READ, REG_SCRATCH, 0);
+      for (int p = 0; p < PORTS; p++) begin
+        config_op(q, TYPE_READ, reg_rx_cfg(p), 0);
+        config_op(q, TYPE_READ, reg_tx_cfg(p), 0);
+        config_op(q, TYPE_READ, reg_ctx_err(p), 0);
+        config_op(q, TYPE_READ, reg_rsp_err(p), 0);
+      end
+      wait_quiet(4'hF, 4000, "registers from one port");
+    end
+
     // configuration reads back to back on all four ports
     for (int p = 0; p < PORTS; p++)
       for (int i = 0; i < 40; i++) config_op(p, TYPE_READ, i % 2 ? REG_ID : reg_rsp_err(p), 0);
@@ -851,28 +930,40 @@ module lle_tb;
     traffic(4'hF, 1);
     cycles(400);
 
-    // receive reset of port 1 cutting a burst, with poisoned bursts while it is held
-    traffic(4'h2, 0);
-    cycles(80);
-    host[1].link_lost = 1;
-    traffic(4'h2, 1);
-    while (!host[1].in_burst) #(0.1);
-    #(2.0 * port_period(1, 0));
-    settle();
-    rx_rst_n[1] = 0;
-    host[1].poison = 1;
-    #(280.0 * port_period(1, 0));
-    host[1].poison = 0;
-    #(20.0 * port_period(1, 0));
-    settle();
-    rx_rst_n[1] = 1;
-    host[1].link_lost = 0;
-    if (host[1].status_cleared == 0) fail("port 1: no start-of-burst showed rx_aligned clear during the receive reset");
-    cycles(600);
+    // a receive reset cutting a burst on every port, with poisoned bursts while it is held
+    for (int i = 0; i < PORTS; i++) begin
+      int p;
+      p = (i + 1) % PORTS;
+      traffic(4'(1 << p), 0);
+      cycles(80);
+      host[p].link_lost = 1;
+      host[p].status_cleared = 0;
+      host[p].burst_beats_min = 8;
+      traffic(4'(1 << p), 1);
+      while (!host[p].in_burst) #(0.1);
+      // cut late enough that some of its requests are already in the request FIFO
+      #((2.0 + 2 * i) * port_period(p, 0));
+      host[p].burst_beats_min = 1;
+      settle();
+      rx_rst_n[p] = 0;
+      host[p].poison = 1;
+      #(280.0 * port_period(p, 0));
+      host[p].poison = 0;
+      #(20.0 * port_period(p, 0));
+      settle();
+      rx_rst_n[p] = 1;
+      host[p].link_lost = 0;
+      if (host[p].status_cleared == 0)
+        fail($sformatf("port %0d: no start-of-burst showed rx_aligned clear during the receive reset", p));
+      cycles(400);
+    end
 
-    // transmit reset of port 2 in mid-traffic
-    tx_reset(2, 30);
-    cycles(800);
+    // a transmit reset in mid-traffic on every port
+    for (int i = 0; i < PORTS; i++) begin
+      tx_reset((i + 2) % PORTS, 30);
+      cycles(300);
+    end
+    cycles(300);
 
     // a request whose context is still outstanding
     traffic(4'h8, 0);
@@ -991,6 +1082,19 @@ module lle_tb;
     cycles(300);
     traffic(4'hF, 0);
     wait_quiet(4'hF, 6000, "replay drain");
+
+    // error bursts and dropped engine results on every port
+    for (int p = 0; p < PORTS; p++) begin
+      longint released;
+      released = model[p].accepted();
+      replay(p, 8'(released), 1);
+      replay(p, 8'(released - 129), 1);
+      for (int e = 0; e < ENGINES; e++) stray(e, p, 7'(released + 8 * e));
+    end
+    cycles(100);
+    wait_quiet(4'hF, 4000, "error bursts on every port");
+    for (int p = 0; p < PORTS; p++)
+      if (model[p].errors_seen < 2) fail($sformatf("port %0d: %0d error bursts, expected at least 2", p, model[p].errors_seen));
     readout(4'hF);
   endtask
 
@@ -1027,6 +1131,94 @@ module lle_tb;
     readout(4'hF);
   endtask
 
+  // one lane late by the full deskew range in the first rounds, then random skew
+  function automatic void next_skew(int p, int round);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (round < 8) host[p].lane_skew[lane] = (lane == (round + p) % 8) ? DESKEW_DEPTH - 1 : rng.range(0, DESKEW_DEPTH - 2);
+      else host[p].lane_skew[lane] = rng.range(0, DESKEW_DEPTH - 1);
+    end
+    if (round >= 8) begin
+      host[p].lane_skew[rng.range(0, 7)] = 0;
+      host[p].lane_skew[rng.range(0, 7)] = DESKEW_DEPTH - 1;
+    end
+    host[p].skew_change = 1;
+  endfunction
+
+  task automatic run_deskew();
+    longint first[PORTS];
+    logic [6:0] held[PORTS];
+    budget_cycles = 20000;
+    for (int p = 0; p < PORTS; p++) profile_mixed(p, 0);
+    engines(100, 1, 6);
+    power_on();
+    traffic(4'hF, 1);
+    cycles(300);
+
+    // new lane skew at each receive reset, with results on their way out so that the
+    // status word is seen before the first alignment beat
+    for (int round = 0; round < 12; round++) begin
+      bit waiting;
+      int waited;
+      traffic(4'hF, 0);
+      wait_quiet(4'hF, 4000, "before a skew change");
+      for (int p = 0; p < PORTS; p++) begin
+        first[p] = model[p].accepted();
+        held[p] = model[p].next_expected[6:0];
+        hold_result[p][held[p]] = 1;
+        host[p].max_new = host[p].new_count + 20;
+        host[p].idle_after_reset = 36;
+        next_skew(p, round);
+      end
+      traffic(4'hF, 1);
+      waited = 0;
+      do begin
+        cycles(8);
+        waited += 8;
+        waiting = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (model[p].accepted() < first[p] + 20 || !host[p].idle()) waiting = 1;
+          else for (longint i = first[p] + 1; i < first[p] + 20; i++) if (!model[p].rec[i].taken) waiting = 1;
+        end
+      end while (waiting && waited < 4000);
+      if (waiting) fail("results behind the held ones not taken");
+      traffic(4'hF, 0);
+      fork
+        rx_reset(0, 20);
+        rx_reset(1, 20);
+        rx_reset(2, 20);
+        rx_reset(3, 20);
+      join
+      for (int p = 0; p < PORTS; p++) begin
+        hold_result[p][held[p]] = 0;
+        host[p].max_new = -1;
+      end
+      cycles(60);
+      for (int p = 0; p < PORTS; p++) host[p].idle_after_reset = 4;
+      traffic(4'hF, 1);
+      cycles(150);
+    end
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "deskew drain");
+    readout(4'hF);
+  endtask
+
+  task automatic run_scan();
+    budget_cycles = 6000;
+    for (int p = 0; p < PORTS; p++) begin
+      profile_mixed(p, 0);
+      host[p].config_percent = 5;
+      config_op(p, TYPE_WRITE, REG_SCRATCH, rng.word());
+      config_op(p, TYPE_READ, REG_SCRATCH, 0);
+    end
+    engines(90, 1, 8);
+    power_on();
+    traffic(4'hF, 1);
+    cycles(1200);
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 4000, "scan drain");
+    readout(4'hF);
+  endtask
+
   initial begin
     longint seed;
     real period;
@@ -1037,6 +1229,10 @@ module lle_tb;
     show_bursts = $test$plusargs("show_bursts");
     if (!$value$plusargs("lag_allowance=%f", lag_allowance)) lag_allowance = 4.0;
     for (int i = 0; i < test_name.len(); i++) run_seed = run_seed * 31 + longint'(test_name[i]);
+    if (test_name == "scan") begin
+      scan_mode = 1;
+      period = 5.0;
+    end
     rng = new(run_seed);
     core_period_ns = period;
     core_ps = int'(period * 1000.0 + 0.5);
@@ -1044,6 +1240,15 @@ module lle_tb;
     for (int p = 0; p < PORTS; p++) begin
       for (int d = 0; d < 2; d++) port_ps[p][d] = core_ps + rng.range(-1, 1);
       for (int c = 0; c < 4; c++) phase_ps[p][c] = rng.range(0, 2 * core_ps - 1);
+    end
+
+    // the host and engines follow scan_clk edge for edge
+    if (scan_mode) begin
+      core_phase_ps = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int d = 0; d < 2; d++) port_ps[p][d] = core_ps;
+        for (int c = 0; c < 4; c++) phase_ps[p][c] = 0;
+      end
     end
     registers = new();
     for (int p = 0; p < PORTS; p++) begin
@@ -1067,6 +1272,8 @@ module lle_tb;
       "resets": run_resets();
       "replay": run_replay();
       "latency": run_latency();
+      "deskew": run_deskew();
+      "scan": run_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
