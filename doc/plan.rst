@@ -3043,8 +3043,15 @@ window is not made. The scan ports are not exercised.
 Status
 ------
 
-The RTL of both levels is complete at full size and passes the top-level testbench, and
-both levels are placed on their designed floorplans. The RTL is not frozen: clock trees,
-routing and the whole sign-off are still to come, and the RTL changes that they call for
-will be made before the freeze is declared here. The README gives the measured figures
-with the run and commit that produced them.
+The RTL of both levels is complete at full size, passes the top-level testbench and is
+placed on the designed floorplans of both levels. The bench's eleven runs include two that
+were added for the mutant check: ``+test=deskew`` repeats receive resets on every port with
+new lane skew each time, and ``+test=scan`` runs traffic with ``scan_mode`` high and every
+clock replaced by ``scan_clk`` at 5 ns. Every special case of the other runs is applied to
+all four ports, because the sign-off draws each mutant in one instance.
+
+The RTL is not frozen. Clock trees, routing and the whole sign-off are still to come, and
+the RTL changes that they call for will be made before the freeze is declared here. From
+random register start values the bench fails after the power-on transmit reset, while it
+passes from zero; the cause is open and listed in ``signoff/pending``. The README gives the
+measured figures with the run and commit that produced them.

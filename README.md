@@ -19,14 +19,26 @@ picture, `doc/images/lle_port_placed.png`, is made the same way at 0.2 um a pixe
 
 ## Status
 
-The design is not signed off. The RTL of both levels is complete at full size and passes
-its testbench, both levels are placed on their designed floorplans, and the RTL is not yet
-frozen. Clock trees, routing, GDS and the whole sign-off run are open.
+The design is not signed off. The figures below come from commits up to dafd015.
+
+Closed: the specification and its review table, the two protocol models, the RTL of both
+levels at full size, the testbench (eleven runs, 7.3 s, all passing under the sign-off's
+bench check), the mux simulation, the four-state reset check, constraints for every level
+and mode, and both levels placed on their designed floorplans with positive setup slack at
+the slow corner in every mode. CI runs `make ci`.
+
+Open: the RTL is not frozen; clock trees, routing, GDS, views from a routed partition and
+the whole sign-off run have not been done, so no hold, skew, insertion, IR-drop, DRC or LVS
+figure exists yet. From random register start values (as the sign-off's gate-level runs
+use) the bench fails after the power-on transmit reset; the cause is not settled
+(`signoff/pending`). Both levels are larger than planned (see below). Coverage is not yet
+in CI.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| Workload request rate at least 99% | 99.97% | sign-off bench, `+test=workload`, 2038e21 |
-| Workload result rate at least 99% | 100.00% | sign-off bench, `+test=workload`, 2038e21 |
+| Workload request rate at least 99% | 99.97% | sign-off bench, `+test=workload`, dafd015 |
+| Workload result rate at least 99% | 100.00% | sign-off bench, `+test=workload`, dafd015 |
+| Bench mutants: 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%) | `make ci` in a fresh clone, dafd015 |
 | Mux simulation: no pulse under 444.444 ps over 1,000 selects | shortest 444.446 ps, 0 under | `tests/clkmux/run.sh --seed 1`, f7d917d |
 | Partition utilization 54% at the floorplan | 53.9% (57% after placement) | `make place-port`, 2834b0b |
 | Partition 2:1 outline | 149.58 x 74.79 um core | `make place-port`, 2834b0b |
