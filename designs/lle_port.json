@@ -71,6 +71,7 @@
       "rtl/lle_clk_scanmux.sv",
       "rtl/lle_ram_64x64.sv",
       "rtl/lle_ram_128x64.sv",
+      "rtl/lle_icg.sv",
       "rtl/lle_ingress.sv",
       "rtl/lle_dispatch.sv",
       "rtl/lle_engine_queue.sv",
@@ -99,7 +100,9 @@
       "+test=stalls",
       "+test=resets",
       "+test=replay",
-      "+test=latency"
+      "+test=latency",
+      "+test=deskew",
+      "+test=scan"
     ],
     "instance": "dut.u_port0"
   },

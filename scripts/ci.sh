@@ -41,7 +41,7 @@ function_top=$!
 function_start=$SECONDS
 
 step function_port signoff_step build/ci/so_function_port.txt signoff/lle_port.toml \
-  --only lock,design -j 4 --out build/ci/so_function_port
+  --only lock,design,bench -j 4 --out build/ci/so_function_port
 
 # own simulations
 step unit_rx_unpack env BUILD_DIR=build/ci/rx_unpack tests/unit/rx_unpack/run.sh --seed 1
