@@ -6,7 +6,7 @@ checks the burst CRC-24 and unpacks requests of 2 to 9 key segments, which cross
 clock. The top (`lle_top`) queues them for four search engines in 20 two-port macros, puts
 the results back in request order in per-port reorder buffers, keeps the last 128 results of
 each port for replay, and returns them through each partition's 4 transmit lanes. The block
-is closed in three modes: full rate, half rate and scan shift.
+has three timing modes: full rate, half rate and scan shift.
 
 ![Top level after placement](doc/images/lle_top_placed.png)
 
@@ -19,7 +19,8 @@ picture, `doc/images/lle_port_placed.png`, is made the same way at 0.2 um a pixe
 
 ## Status
 
-The design is not signed off. The figures below come from commits up to dafd015.
+The design is not signed off. The figures below come from commits up to 2d7c1ed, on
+which `make ci` passed in a fresh clone (11 passed, 0 failed, about 12 minutes).
 
 Closed: the specification and its review table, the two protocol models, the RTL of both
 levels at full size, the testbench (eleven runs, 7.3 s, all passing under the sign-off's
@@ -38,7 +39,7 @@ in CI.
 |---|---|---|
 | Workload request rate at least 99% | 99.97% | sign-off bench, `+test=workload`, dafd015 |
 | Workload result rate at least 99% | 100.00% | sign-off bench, `+test=workload`, dafd015 |
-| Bench mutants: 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%) | `make ci` in a fresh clone, dafd015 |
+| Bench mutants: 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%) | `make ci` in a fresh clone, 2d7c1ed |
 | Mux simulation: no pulse under 444.444 ps over 1,000 selects | shortest 444.446 ps, 0 under | `tests/clkmux/run.sh --seed 1`, f7d917d |
 | Partition utilization 54% at the floorplan | 53.9% (57% after placement) | `make place-port`, 2834b0b |
 | Partition 2:1 outline | 149.58 x 74.79 um core | `make place-port`, 2834b0b |
