@@ -12,6 +12,7 @@ PNR ?= laypnr
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 
 SIM ?= poppy
+export SIM
 EQUIV ?= eqcheck
 
 DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
