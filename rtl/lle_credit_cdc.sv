@@ -100,6 +100,37 @@ module lle_credit_cdc (
   seq_gray_step: assert property (@(posedge core_clk) disable iff (core_rst || !reset_seen_q)
       $countones(seq_gray_q ^ $past(seq_gray_q)) <= 1)
     else $error("lle_credit_cdc: sequence Gray code changed in more than one bit");
+
+  // From the second transmit edge after its reset the transmit side shows counts that the
+  // core side has held, never ahead of the core side, and from the third never back from
+  // what it showed the edge before. Until then it shows the reset value, which the packer
+  // does not send.
+  logic [7:0] core_seq;
+  logic [1:0] crossed_q;
+  logic [15:0] shown_released_q;
+  logic [7:0] shown_seq_q;
+
+  assign core_seq = 8'(from_gray(16'(seq_gray_q)));
+
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst) begin
+      crossed_q <= '0;
+    end else if (crossed_q != 2'd3) begin
+      crossed_q <= crossed_q + 2'd1;
+    end
+    shown_released_q <= tx_released;
+    shown_seq_q <= tx_next_seq;
+  end
+
+  crossed_behind: assert property (@(posedge tx_clk) disable iff (tx_rst !== 1'b0 || crossed_q < 2'd2)
+      16'(released_q - tx_released) < 16'h8000 && 8'(core_seq - tx_next_seq) < 8'h80)
+    else $error("lle_credit_cdc: transmit side shows released %0d and next_seq %0d, core side holds %0d and %0d",
+                tx_released, tx_next_seq, released_q, core_seq);
+
+  crossed_forward: assert property (@(posedge tx_clk) disable iff (tx_rst !== 1'b0 || crossed_q != 2'd3)
+      16'(tx_released - shown_released_q) < 16'h8000 && 8'(tx_next_seq - shown_seq_q) < 8'h80)
+    else $error("lle_credit_cdc: transmit side moved back from released %0d and next_seq %0d to %0d and %0d",
+                shown_released_q, shown_seq_q, tx_released, tx_next_seq);
 `endif
 
 endmodule

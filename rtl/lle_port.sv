@@ -76,6 +76,7 @@ module lle_port #(
   logic core_tx_rst_sync_n;
   logic tx_rst_sync_n;
   logic tx_core_rst_sync_n;
+  logic core_tx_cfg_rst_sync_n;
   logic rx_core_rst_n;
   logic tx_core_rst_n;
 
@@ -131,6 +132,13 @@ module lle_port #(
     .rst_sync_n(tx_core_rst_sync_n)
   );
 
+  lle_rst_sync u_core_tx_cfg_rst_sync (
+    .clk(core_clk),
+    .rst_async_n(tx_rst_n),
+    .scan_mode(scan_mode),
+    .rst_sync_n(core_tx_cfg_rst_sync_n)
+  );
+
   logic rx_rst;
   logic rx_core_rst;
   logic core_rst;
@@ -138,6 +146,7 @@ module lle_port #(
   logic core_tx_rst;
   logic tx_rst;
   logic tx_core_rst;
+  logic core_tx_cfg_rst;
 
   assign rx_rst = !rx_rst_sync_n;
   assign rx_core_rst = !rx_core_rst_sync_n;
@@ -146,11 +155,53 @@ module lle_port #(
   assign core_tx_rst = !core_tx_rst_sync_n;
   assign tx_rst = !tx_rst_sync_n;
   assign tx_core_rst = !tx_core_rst_sync_n;
+  assign core_tx_cfg_rst = !core_tx_cfg_rst_sync_n;
+
+  // transmit configuration
+  // The core side freezes TX_CFG once it sees the transmit reset released, and the packer
+  // stays in reset until it has loaded the frozen copy. A copy taken from cfg_tx itself
+  // at the release could mix old and new bits of a write that lands at that moment. The
+  // hold takes the transmit reset alone, so a core reset never moves it under a load.
+  logic [4:0] tx_burst_max_q;
+  logic [7:0] tx_align_interval_q;
+  logic tx_cfg_frozen_q;
+  logic tx_cfg_frozen_tx;
+  logic tx_cfg_loaded_q;
+  logic tx_pack_rst;
+
+  always_ff @(posedge core_clk) begin
+    if (core_tx_cfg_rst) begin
+      tx_burst_max_q <= cfg_tx[4:0];
+      tx_align_interval_q <= cfg_tx[15:8];
+      tx_cfg_frozen_q <= 1'b0;
+    end else begin
+      tx_cfg_frozen_q <= 1'b1;
+    end
+  end
+
+  lle_sync u_tx_cfg_sync (
+    .clk(tx_clk),
+    .rst(tx_rst),
+    .d(tx_cfg_frozen_q),
+    .q(tx_cfg_frozen_tx)
+  );
+
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst) begin
+      tx_cfg_loaded_q <= 1'b0;
+    end else if (tx_cfg_frozen_tx) begin
+      tx_cfg_loaded_q <= 1'b1;
+    end
+  end
+
+  assign tx_pack_rst = tx_rst || !tx_cfg_loaded_q;
 
   // the port clocks stop in reset, so a port side clears only on its first edges after
   // release; the core side waits for that release to avoid reading stale port pointers
   logic rx_ready_core;
   logic tx_ready_core;
+  logic tx_loaded_core;
+  logic core_tx_loaded_rst;
   logic core_rx_fifo_rst;
   logic core_tx_fifo_rst;
 
@@ -168,8 +219,19 @@ module lle_port #(
     .q(tx_ready_core)
   );
 
+  // The loaded flag holds its old value while the transmit clock is stopped, so it is
+  // taken only once the transmit side is seen out of reset, after its first edge cleared it.
+  assign core_tx_loaded_rst = core_tx_rst || !tx_ready_core;
+
+  lle_sync u_tx_loaded_sync (
+    .clk(core_clk),
+    .rst(core_tx_loaded_rst),
+    .d(tx_cfg_loaded_q),
+    .q(tx_loaded_core)
+  );
+
   assign core_rx_fifo_rst = core_rx_rst || !rx_ready_core;
-  assign core_tx_fifo_rst = core_tx_rst || !tx_ready_core;
+  assign core_tx_fifo_rst = core_tx_loaded_rst || !tx_loaded_core;
 
   // receive configuration, loaded while the receive side is in reset
   logic crc_check_q;
@@ -371,8 +433,8 @@ module lle_port #(
   // transmit
   lle_tx_pack u_tx_pack (
     .tx_clk(tx_clk),
-    .tx_rst(tx_rst),
-    .cfg_tx(cfg_tx),
+    .tx_rst(tx_pack_rst),
+    .cfg_tx({tx_align_interval_q, 3'b000, tx_burst_max_q}),
     .rd_avail(rd_avail),
     .rd_brk(rd_brk),
     .rd_data0(rd_data0),
@@ -396,6 +458,6 @@ module lle_port #(
   logic unused_inputs;
 
   assign scan_out = '0;
-  assign unused_inputs = ^{scan_en, scan_in, cfg_rx[7:1]};
+  assign unused_inputs = ^{scan_en, scan_in, cfg_rx[7:1], cfg_tx[7:5]};
 
 endmodule

@@ -135,8 +135,11 @@ module lle_req_cdc
     .q(publish_gray_sync)
   );
 
+  // The read side shows nothing while its reset is asserted. The reset is asserted
+  // asynchronously, so its first edge can leave the synchronizer out of reset and clear the
+  // read pointer, and the old entries between them would pass as new ones.
   assign publish_seen = from_gray(publish_gray_sync);
-  assign rd_valid = publish_seen != read_q;
+  assign rd_valid = !rd_rst && publish_seen != read_q;
   assign rd_data = entry_q[read_q[ADDR-1:0]];
 
   always_ff @(posedge rd_clk) begin
@@ -162,6 +165,58 @@ module lle_req_cdc
   pop_when_empty: assert property (@(posedge rd_clk) disable iff (rd_rst !== 1'b0)
                                    !(rd_pop && !rd_valid))
     else $error("lle_req_cdc: pop of an empty FIFO");
+
+  // The read side may show only entries published since the last reset of either side,
+  // in reset or out of it. A reset input rises as soon as the asynchronous reset behind it
+  // falls, clock or not, so the epoch counts every reset of the FIFO.
+  int unsigned epoch;
+  int unsigned entry_epoch [DEPTH];
+  logic [ADDR:0] visible;
+  logic [ADDR:0] published;
+  logic write_reset_seen_q;
+  logic read_reset_seen_q;
+
+  initial begin
+    epoch = 0;
+    write_reset_seen_q = 1'b0;
+    read_reset_seen_q = 1'b0;
+  end
+
+  always @(posedge wr_clk) begin
+    if (wr_rst === 1'b1) begin
+      write_reset_seen_q <= 1'b1;
+    end
+  end
+
+  always @(posedge rd_clk) begin
+    if (rd_rst === 1'b1) begin
+      read_reset_seen_q <= 1'b1;
+    end
+  end
+
+  always @(posedge wr_rst or posedge rd_rst) begin
+    epoch = epoch + 1;
+  end
+
+  always @(posedge wr_clk) begin
+    if (wr_rst === 1'b0 && accept) begin
+      entry_epoch[write_q[ADDR-1:0]] <= epoch;
+    end
+  end
+
+  assign visible = publish_seen - read_q;
+  assign published = publish_q - read_q;
+
+  // the guards are sampled with the rest, so the edge that first resets a side is left out
+  logic reset_seen;
+
+  assign reset_seen = write_reset_seen_q === 1'b1 && read_reset_seen_q === 1'b1;
+
+  read_from_epoch: assert property (@(posedge rd_clk) reset_seen && rd_valid |-> entry_epoch[read_q[ADDR-1:0]] == epoch)
+    else $error("lle_req_cdc: entry %0d shown to the read side is from before the last reset", read_q);
+
+  read_published: assert property (@(posedge rd_clk) reset_seen && rd_valid |-> visible <= published)
+    else $error("lle_req_cdc: read side shows %0d entries, %0d published", visible, published);
 `endif
 
 endmodule

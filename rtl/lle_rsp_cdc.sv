@@ -211,9 +211,11 @@ module lle_rsp_cdc
     end
   end
 
-  // positions past the visible run read as breaks
-  assign rd_avail = avail_now;
-  assign rd_brk = brk_now;
+  // Positions past the visible run read as breaks. The reader shows nothing while its reset
+  // is asserted, because the reset is asserted asynchronously and its first edge can leave
+  // the write pointer synchronizer out of reset and clear the window, which shows old entries.
+  assign rd_avail = tx_rst ? '0 : avail_now;
+  assign rd_brk = tx_rst ? '1 : brk_now;
 
   assign rd_data0 = mem[rd_index_q].data;
   assign rd_seq0 = mem[rd_index_q].seq;
@@ -262,6 +264,78 @@ module lle_rsp_cdc
 
   pop_beyond_visible: assert property (@(posedge tx_clk) disable iff (tx_rst || !tx_reset_seen_q) level_t'(rd_pop) <= avail_now)
     else $error("lle_rsp_cdc: pop of %0d with %0d entries visible", rd_pop, avail_now);
+
+  // The reader may see only entries written since the last reset of either side, and the
+  // writer may free only entries that the reader took since then, in reset or out of it.
+  // A reset input rises as soon as the asynchronous reset behind it falls, clock or not,
+  // so the epoch counts every reset of the FIFO.
+  int unsigned epoch;
+  int unsigned entry_epoch [DEPTH];
+  int unsigned popped_epoch_q;
+  int unsigned popped_q;
+  int unsigned freed_epoch_q;
+  int unsigned freed_total_q;
+  int unsigned popped_now;
+  int unsigned freed_now;
+  level_t stored;
+  logic stale_visible;
+
+  initial begin
+    epoch = 0;
+    popped_epoch_q = 0;
+    popped_q = 0;
+    freed_epoch_q = 0;
+    freed_total_q = 0;
+  end
+
+  always @(posedge core_rst or posedge tx_rst) begin
+    epoch = epoch + 1;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst === 1'b0 && wr_valid) begin
+      entry_epoch[wr_index_q] <= epoch;
+    end
+  end
+
+  always @(posedge tx_clk) begin
+    if (tx_rst === 1'b0) begin
+      popped_epoch_q <= epoch;
+      popped_q <= (popped_epoch_q == epoch ? popped_q : 0) + 32'(rd_pop);
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst === 1'b0) begin
+      freed_epoch_q <= epoch;
+      freed_total_q <= freed_now;
+    end
+  end
+
+  assign popped_now = popped_epoch_q == epoch ? popped_q : 0;
+  assign freed_now = (freed_epoch_q == epoch ? freed_total_q : 0) + 32'(freed);
+  assign stored = level_t'(count_t'(wr_count_q[0] - rd_count_q[0])) + level_t'(count_t'(wr_count_q[1] - rd_count_q[1]));
+
+  always_comb begin
+    stale_visible = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      stale_visible = stale_visible || (level_t'(i) < rd_avail && entry_epoch[rd_index_q + index_t'(i)] != epoch);
+    end
+  end
+
+  // the guards are sampled with the rest, so the edge that first resets a side is left out
+  logic reset_seen;
+
+  assign reset_seen = core_reset_seen_q === 1'b1 && tx_reset_seen_q === 1'b1;
+
+  read_from_epoch: assert property (@(posedge tx_clk) reset_seen |-> !stale_visible)
+    else $error("lle_rsp_cdc: an entry shown to the reader is from before the last reset");
+
+  read_written: assert property (@(posedge tx_clk) reset_seen |-> rd_avail <= stored)
+    else $error("lle_rsp_cdc: reader shows %0d entries, %0d stored", rd_avail, stored);
+
+  freed_taken: assert property (@(posedge core_clk) reset_seen |-> freed_now <= popped_now)
+    else $error("lle_rsp_cdc: %0d entries freed since the last reset, %0d taken", freed_now, popped_now);
 `endif
 
 endmodule

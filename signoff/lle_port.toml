@@ -114,8 +114,24 @@ reason = "FIFO entries are read only once the synchronized write pointer shows t
 # configuration copies
 [[crossing]]
 scheme = "static"
-from = ["cfg_rx", "cfg_tx"]
-reason = "RX_CFG and TX_CFG are copied into their domain only while that domain is held in reset, and the copy holds while it runs"
+from = ["cfg_rx"]
+reason = "RX_CFG's one used bit is copied into the receive domain only while that domain is held in reset, and the copy holds while it runs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["tx_cfg_frozen_q"]
+reason = "single status bit: the core side's copy of TX_CFG is frozen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["tx_cfg_loaded_q"]
+gated_by = ["u_tx_ready_sync.stage2_q"]
+reason = "single status bit: the packer has loaded the frozen TX_CFG; the core side takes it only once the transmit side is seen out of reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["tx_burst_max_q*", "tx_align_interval_q*"]
+reason = "the frozen TX_CFG copy changes only while the transmit side is in reset, and the packer leaves reset only after the frozen flag has crossed"
 
 [[inserted]]
 hold = { scan_en = 0 }
