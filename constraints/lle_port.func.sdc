@@ -64,7 +64,8 @@ set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
 # receive side out of reset and aligned, into the transmit status word
 set_max_delay -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks tx_clk] $port_period
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks tx_clk]
-# The configuration copies keep loading for two cycles of their domain after its reset input
-# rises, and those cycles are no shorter than the core's. A value that stands before the reset
-# input rises is therefore caught if the copy path is within two core periods.
-set_max_delay -ignore_clock_latency -from [get_ports {cfg_rx* cfg_tx*}] -to [get_clocks {rx_clk tx_clk}] [expr {2 * $core_period}]
+# The receive configuration copy keeps loading for two cycles of its domain after the reset
+# input rises, and those cycles are no shorter than the core's. A value that stands before the
+# reset input rises is therefore caught if the copy path is within two core periods. The transmit
+# copy comes from a frozen core-side register under the core-to-transmit bound above.
+set_max_delay -ignore_clock_latency -from [get_ports cfg_rx*] -to [get_clocks rx_clk] [expr {2 * $core_period}]
