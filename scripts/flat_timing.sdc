@@ -33,6 +33,6 @@ foreach port {0 1 2 3} {
   }
   set_max_delay -ignore_clock_latency -from $rx -to $tx $port_period
   set_false_path -hold -from $rx -to $tx
-  set_max_delay -ignore_clock_latency -from $core -through [get_pins "$inst/cfg_rx* $inst/cfg_tx*"] \
-    -to [list $rx $tx] [expr {2 * $core_period}]
+  set_max_delay -ignore_clock_latency -from $core -through [get_pins "$inst/cfg_rx*"] \
+    -to $rx [expr {2 * $core_period}]
 }
