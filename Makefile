@@ -19,9 +19,12 @@ PORT_SDC ?= constraints/lle_port.flow.sdc
 export SDC_INCLUDE_DIR ?= /opt/signoff
 PORT_MODES ?= full half shift
 FLOW_LIB = $(wildcard flow/lib/*.tcl)
-PORT_SETUP = flow/lle_port/setup.tcl $(FLOW_LIB) $(TOOL_FILES) $(PORT_SDC) $(wildcard constraints/*.sdc)
+# the partition reads its own constraints and the shared drivers and derates, never the top's
+PORT_SDC_FILES = $(wildcard constraints/lle_port.*.sdc) constraints/drivers.sdc constraints/derates.sdc
+PORT_SETUP = flow/lle_port/setup.tcl $(FLOW_LIB) $(TOOL_FILES) $(PORT_SDC) $(PORT_SDC_FILES)
 
-.PHONY: all libs synth-port floorplan-port global-port place-port report-port check-port \
+.PHONY: all libs synth-port floorplan-port global-port place-port cts-port route-port eco-port gds-port \
+  handoff-port report-port report-final-port check-port \
   ci ci-flow model bench signoff clean FORCE
 
 all: place-port
@@ -98,6 +101,100 @@ $(PORT_DIR)/placed.def: $(PORT_DIR)/placed.odb
 $(PORT_DIR)/placed.png: $(PORT_DIR)/placed.def flow/lib/picture.tcl
 	DEF_FILE=$< IMAGE_FILE=$@ $(DRAW) flow/lib/picture.tcl 2>&1 | tee $(PORT_DIR)/logs/picture.log
 
+# partition: clock trees, then repair at the slow and fast corners
+cts-port: $(PORT_DIR)/cts.odb
+
+$(PORT_DIR)/cts.stamp: $(PORT_DIR)/placed.odb flow/lle_port/cts.tcl $(PORT_SETUP) FORCE
+	$(call stamp)
+
+$(PORT_DIR)/cts.odb: $(PORT_DIR)/cts.stamp | libs
+	$(PORT_STAGE) flow/lle_port/cts.tcl 2>&1 | tee $(PORT_DIR)/logs/cts.log
+	cat $(PORT_DIR)/reports/cts.clocks
+
+# partition: global route and repair, detailed route on M2 to M6 (M1 at the pins), fill
+route-port: $(PORT_DIR)/route.odb
+
+$(PORT_DIR)/route.stamp: $(PORT_DIR)/cts.odb flow/lle_port/route.tcl $(PORT_SETUP) FORCE
+	$(call stamp)
+
+$(PORT_DIR)/route.odb: $(PORT_DIR)/route.stamp | libs
+	$(PORT_STAGE) flow/lle_port/route.tcl 2>&1 | tee $(PORT_DIR)/logs/route.log
+
+# partition: repair on extracted wires by small edits, which gives the final database
+eco-port: $(PORT_DIR)/final.odb
+
+$(PORT_DIR)/final.stamp: $(PORT_DIR)/route.odb flow/lle_port/eco.tcl $(PORT_SETUP) FORCE
+	$(call stamp)
+
+$(PORT_DIR)/final.odb: $(PORT_DIR)/final.stamp | libs
+	$(PORT_STAGE) flow/lle_port/eco.tcl 2>&1 | tee $(PORT_DIR)/logs/eco.log
+
+$(PORT_DIR)/final.def $(PORT_DIR)/final.v: $(PORT_DIR)/final.odb
+
+# partition: GDS from the final DEF with the kit's cell layouts
+PYTHON_EXE ?= python3
+vt_tag = $(patsubst %VT,%,$(1))
+PORT_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+PORT_CELL_GDS = $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+gds-port: $(PORT_DIR)/final.gds $(PORT_DIR)/final.png
+
+$(PORT_DIR)/final.png: $(PORT_DIR)/final.def flow/lib/picture.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ $(DRAW) flow/lib/picture.tcl 2>&1 | tee $(PORT_DIR)/logs/picture.final.log
+
+$(PORT_DIR)/gds.stamp: $(PORT_DIR)/final.def flow/lib/gds.py FORCE
+	$(call stamp,$(PORT_CELL_LEFS) $(PORT_CELL_GDS))
+
+$(PORT_DIR)/final.gds: $(PORT_DIR)/gds.stamp
+	$(PYTHON_EXE) flow/lib/gds.py --def $(PORT_DIR)/final.def --top lle_port \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(PORT_CELL_LEFS)) \
+	  $(addprefix --cells ,$(PORT_CELL_GDS)) --out $@ 2>&1 | tee $(PORT_DIR)/logs/gds.log
+
+# Partition views for the top: flow/lle_top/top.mk writes them, one session a corner,
+# from the database that PORT_VIEW_STAGE names. A routed one adds its parasitics.
+export VIEW_STAGE = $(PORT_VIEW_STAGE)
+
+# partition hand-off: layout, abstract, timing views and parasitics of each corner,
+# netlist and constraints of each mode, all from the final database
+PORT_HANDOFF = $(PORT_DIR)/handoff
+PORT_HANDOFF_CORNERS = SS TT FF
+
+handoff-port: $(PORT_HANDOFF)/MANIFEST
+
+$(PORT_HANDOFF)/views.stamp: $(PORT_DIR)/final.odb flow/lle_port/views.tcl constraints/lle_port.view.sdc \
+  $(FLOW_LIB) $(TOOL_FILES) FORCE
+	$(call stamp,$(PORT_HANDOFF_CORNERS))
+
+$(PORT_HANDOFF)/views.done: $(PORT_HANDOFF)/views.stamp | libs
+	@mkdir -p $(PORT_HANDOFF)/logs
+	for corner in $(PORT_HANDOFF_CORNERS); do \
+	  RESULTS_DIR=$(PORT_DIR) VIEWS_DIR=$(PORT_HANDOFF) VIEW_STAGE=final CORNER=$$corner \
+	    SDC_FILE=constraints/lle_port.view.sdc $(PNR_RUN) flow/lle_port/views.tcl 2>&1 \
+	    | tee $(PORT_HANDOFF)/logs/views.$$corner.log; \
+	done
+	touch $@
+
+$(PORT_HANDOFF)/sdc.stamp: $(PORT_DIR)/final.odb flow/lle_port/handoff.tcl $(PORT_SETUP) FORCE
+	$(call stamp,$(PORT_MODES))
+
+$(PORT_HANDOFF)/sdc.done: $(PORT_HANDOFF)/sdc.stamp | libs
+	@mkdir -p $(PORT_HANDOFF)/logs
+	for mode in $(PORT_MODES); do \
+	  RESULTS_DIR=$(PORT_DIR) HANDOFF_DIR=$(PORT_HANDOFF) SDC_FILE=constraints/lle_port.$$mode.sdc MODE=$$mode \
+	    $(PNR_RUN) flow/lle_port/handoff.tcl 2>&1 | tee $(PORT_HANDOFF)/logs/sdc.$$mode.log; \
+	done
+	touch $@
+
+$(PORT_HANDOFF)/MANIFEST: $(PORT_DIR)/final.gds $(PORT_DIR)/final.v $(PORT_HANDOFF)/views.done \
+  $(PORT_HANDOFF)/sdc.done
+	cp $(PORT_DIR)/final.gds $(PORT_HANDOFF)/lle_port.gds
+	cp $(PORT_DIR)/final.v $(PORT_HANDOFF)/lle_port.v
+	cd $(PORT_HANDOFF) && sha256sum lle_port.gds lle_port.v lle_port.lef \
+	  $(foreach name,slow typical fast,lle_port.$(name).lib lle_port.$(name).spef) \
+	  $(foreach mode,$(PORT_MODES),lle_port.$(mode).sdc) > MANIFEST.next && mv MANIFEST.next MANIFEST
+	cat $@
+
 # placed timing in each mode, from the mode's own constraints
 report-port: $(PORT_DIR)/placed.odb flow/lle_port/report.tcl
 	for mode in $(PORT_MODES); do \
@@ -105,6 +202,21 @@ report-port: $(PORT_DIR)/placed.odb flow/lle_port/report.tcl
 	    $(PNR_RUN) flow/lle_port/report.tcl 2>&1 | tee $(PORT_DIR)/logs/report.$$mode.log; \
 	done
 	cat $(addprefix $(PORT_DIR)/reports/placed.,$(addsuffix .clock_slack,$(PORT_MODES)))
+
+# final timing in each mode at every corner, on the extracted wires
+PORT_REPORT_CORNERS ?= SS TT FF
+
+report-final-port: $(PORT_DIR)/final.odb flow/lle_port/report.tcl | libs
+	for mode in $(PORT_MODES); do \
+	  RESULTS_DIR=$(PORT_DIR) SDC_FILE=constraints/lle_port.$$mode.sdc MODE=$$mode STAGE=final \
+	    CORNERS="$(PORT_REPORT_CORNERS)" $(PNR_RUN) flow/lle_port/report.tcl 2>&1 \
+	    | tee $(PORT_DIR)/logs/report.final.$$mode.log; \
+	done
+	for mode in $(PORT_MODES); do for corner in $(PORT_REPORT_CORNERS); do \
+	  for check in setup hold; do \
+	    echo "$$mode $$corner $$check"; cat $(PORT_DIR)/reports/final.$$mode.$$corner.$$check; \
+	  done; \
+	done; done
 
 check-port: $(PORT_DIR)/placed.def
 	python3 scripts/check_floorplan.py --level lle_port --floorplan $(PORT_DIR)/floorplan.def $<
@@ -125,9 +237,23 @@ model:
 bench:
 	tb/run.sh
 
+# The whole sign-off: the partition from its RTL to the hand-off and its own run, then the
+# top through the target that finishes it, its run, and the project's own checks on the
+# routed netlists. Every check runs, and any failure fails the target.
+TOP_FINAL_TARGET ?= final-top
+# the flat top is the largest run, so it gets fewer parallel jobs to stay within memory
+SIGNOFF_PORT_ARGS ?= -j 8
+SIGNOFF_TOP_ARGS ?= -j 4
+
 signoff:
-	signoff run signoff/lle_port.toml
-	signoff run signoff/lle_top.toml
+	status=0; \
+	$(MAKE) handoff-port || exit 1; \
+	signoff run $(SIGNOFF_PORT_ARGS) signoff/lle_port.toml || status=1; \
+	$(MAKE) $(TOP_FINAL_TARGET) PORT_VIEW_STAGE=final || exit 1; \
+	signoff run $(SIGNOFF_TOP_ARGS) signoff/lle_top.toml || status=1; \
+	$(MAKE) scan-port scan-top SCAN_STAGE=final || status=1; \
+	$(MAKE) targets TARGET_STAGE=final || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/lle_port build/lle_top build/lib
@@ -136,3 +262,5 @@ FORCE:
 
 include flow/lle_top/top.mk
 include flow/lle_port/equiv.mk
+include scripts/targets.mk
+include scripts/scan.mk

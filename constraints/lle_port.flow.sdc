@@ -16,6 +16,10 @@ set_clock_uncertainty -setup [expr {0.03 * $scan_period}] [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [all_clocks]
 # scan_mode selects the scan clock or the functional clocks at every clock multiplexer
 set_clock_groups -physically_exclusive -group scan_clk -group {core_clk rx_clk tx_clk}
+# once the tree is built, the flow times it as built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # case analysis
 # Full rate on both directions: the half legs are closed. Constants do not pass the enable
@@ -29,12 +33,22 @@ source constraints/lle_port.func.sdc
 set_max_delay -ignore_clock_latency -from [get_ports scan_mode] $core_period
 set_false_path -hold -from [get_ports scan_mode]
 
-# scan ports
+# scan ports, timed as core-side pins as in the functional modes
+set_input_delay {*}$core_outside -max $boundary_delay [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max $boundary_delay [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# tester ports
+# In shift every port is launched or captured on the scan clock, so repair also sees the
+# shift mode's budgets, which the functional clocks' delays above do not cover.
 set scan_delay [expr {0.50 * $scan_period}]
 set tester [at_mean_arrival scan_clk]
-set_input_delay {*}$tester -max $scan_delay [get_ports {scan_in* scan_en}]
-set_input_delay {*}$tester -min 0 [get_ports {scan_in* scan_en}]
-set_output_delay {*}$tester -max $scan_delay [get_ports scan_out*]
-set_output_delay {*}$tester -min 0 [get_ports scan_out*]
+set scan_inputs [get_ports {scan_in* scan_en rx_half_rate tx_half_rate rx_lane*
+  req_credit rsp_valid rsp_data* rsp_seq* rsp_kind* cfg_rx* cfg_tx*}]
+set_input_delay {*}$tester -max $scan_delay -add_delay $scan_inputs
+set_input_delay {*}$tester -min 0 -add_delay $scan_inputs
+set_output_delay {*}$tester -max $scan_delay -add_delay [all_outputs]
+set_output_delay {*}$tester -min 0 -add_delay [all_outputs]
 
 source constraints/derates.sdc

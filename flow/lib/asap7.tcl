@@ -8,6 +8,8 @@ if {[info exists ::env(VT_FLAVORS)] && $::env(VT_FLAVORS) ne ""} {
 }
 set vt_suffix [dict create RVT R LVT L SLVT SL]
 set cell_suffix _ASAP7_75t_[dict get $vt_suffix [lindex $vt_flavors 0]]
+# clock buffers of the fastest flavor in use
+set clock_suffix _ASAP7_75t_[dict get $vt_suffix [lindex $vt_flavors end]]
 
 # layout views
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -39,6 +41,13 @@ set dont_use_cells {DFFHQx4_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF*_ASAP7_75t_
 set tie_high_cell [list TIEHIx1$cell_suffix H]
 set tie_low_cell [list TIELOx1$cell_suffix L]
 set tap_cell TAPCELL$cell_suffix
+# fillers of every flavor in use, since each fills only beside cells of its own implant
+set filler_cells {}
+foreach vt $vt_flavors {
+  foreach size {FILLER FILLERxp5} {
+    lappend filler_cells ${size}_ASAP7_75t_[dict get $vt_suffix $vt]
+  }
+}
 set site asap7sc7p5t
 # scan twin of a plain rising-edge flop: same D, CLK and QN pins, plus SE and SI
 proc scan_twin {master} {

@@ -43,14 +43,36 @@ proc read_sdc_checked {file} {
   }
 }
 
-# every path end must be timed
+# Every path end must be timed. Behind a built tree the router's timer lists an input that
+# drives nothing, once its delay has a reference pin, as an end of its own. OpenSTA does
+# not, and such an input ends no path, so it is left out.
 proc check_constrained {report} {
   check_setup -unconstrained_endpoints -verbose > $report
   set channel [open $report]
-  set text [string trim [read $channel]]
+  set lines [split [string trim [read $channel]] \n]
   close $channel
-  if {$text ne ""} {
-    flow_fault "unconstrained endpoints, see $report"
+  set ends {}
+  set unloaded {}
+  foreach line $lines {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning:*" $name]} {
+      continue
+    }
+    set port [get_ports -quiet $name]
+    if {[llength $port] == 1 && [get_property $port direction] eq "input"} {
+      set bterm [[ord::get_db_block] findBTerm $name]
+      if {[llength [[$bterm getNet] getITerms]] == 0} {
+        lappend unloaded $name
+        continue
+      }
+    }
+    lappend ends $name
+  }
+  if {[llength $unloaded] > 0} {
+    puts "unconstrained check: [llength $unloaded] inputs that drive nothing left out ([lindex $unloaded 0] ...)"
+  }
+  if {[llength $ends] > 0} {
+    flow_fault "[llength $ends] unconstrained endpoints, such as [lindex $ends 0], see $report"
   }
 }
 
@@ -123,4 +145,55 @@ proc check_macros {orientations} {
     }
   }
   puts "macros checked: [llength $macros]"
+}
+
+# Every scan enable pin must hang on a buffer tree from the port, with no driver in it
+# above the fanout limit. Repair may rebuild the tree, so it is checked after each stage.
+proc check_scan_enable_tree {port fanout} {
+  set block [ord::get_db_block]
+  set enables 0
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm ne "NULL" && [string match SDF* [[$inst getMaster] getName]]} {
+      incr enables
+    }
+  }
+  set reached 0
+  set buffers 0
+  set port_net [[$block findBTerm $port] getNet]
+  set nets [list $port_net]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] > $fanout} {
+        flow_fault "scan enable net [$net getName] drives [llength $loads] loads, over $fanout"
+      }
+      foreach iterm $loads {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          incr buffers
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SE"} {
+          incr reached
+          if {$net eq $port_net} {
+            flow_fault "scan enable of [$inst getName] hangs on the port without a buffer"
+          }
+        } else {
+          flow_fault "scan enable reaches [$inst getName] ($master) through other than buffers"
+        }
+      }
+    }
+    set nets $next
+  }
+  if {$reached != $enables} {
+    flow_fault "scan enable reaches $reached of $enables scan flops"
+  }
+  puts "scan enable: $enables scan flops through $buffers buffers"
 }

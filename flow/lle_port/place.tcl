@@ -7,6 +7,14 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M6
 flow_hook place
 
+# A buffer on every port that switches. buffer_ports leaves out the clock inputs, so the
+# PHY clocks and the scan clock get theirs by hand; the core clock's tree starts at its port.
+buffer_ports -inputs -outputs
+foreach port {rx_clk_full rx_clk_half tx_clk_full tx_clk_half scan_clk} {
+  insert_buffer -net $port -buffer_cell BUFx4f$clock_suffix -buffer_name ${port}_port_buf \
+    -net_name ${port}_port
+}
+
 estimate_parasitics -placement
 repair_design
 global_connect
