@@ -4,7 +4,8 @@ Tulcana-LLE design review
 The plan was reviewed against the requirements before design work started. Each finding
 below has its failing case, its severity, the fix taken into the plan and doc/interface.rst,
 and the run that covers it. Testbench runs are named by their plusargs. M1 to M5 were
-found later by the protocol models in model/ and are fixed in the same way.
+found later by the protocol models in model/ and are fixed in the same way. R12 and R13
+came from a later review of the reset and configuration crossings.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +94,7 @@ found later by the protocol models in model/ and are fixed in the same way.
      - Receive and transmit configuration cannot be held static while the domain runs.
      - serious
      - Written in the core domain and copied into the receive or transmit domain only
-       while that domain is held in reset.
+       at that domain's reset, whole (see R13).
      - +test=config (each field written mid-traffic takes effect only after that
        domain's next reset, traffic clean), crossings check passing with that reason
    * - R10
@@ -111,6 +112,33 @@ found later by the protocol models in model/ and are fixed in the same way.
        band is planned at about 90 um, and no row beside a macro is shorter than 14 um.
      - floorplan check (rejects rows under 14 um between macros), top global route
        without overflow
+   * - R12
+     - A reset of one domain clears Gray pointers and counts, several bits at once, while
+       the other side of the crossing runs. A side that takes a cleared bit before it sees
+       the reset sees unequal pointers: an old result under a good CRC, an old replay
+       request passed again, or false credits. Equal synchronizer delays in simulation
+       never show it.
+     - serious
+     - Each FIFO side and the credit crossing's transmit side already took the AND of
+       both domains' resets, asserted asynchronously, and each core side waited for its
+       port side, so the case as stated passes. An assertion that reaches a side's synchronizer after its first
+       edge still passed old replay requests again, so each FIFO side now shows no entry
+       and frees none while its reset is asserted.
+     - tests/unit/cdc_reset ``fifo`` (every reset at every phase, both rates, with the
+       synchronizer jitter model), the FIFO and credit crossing assertions, testbench runs
+       with ``+sync_jitter``, ``run.sh --mutants``
+   * - R13
+     - ``TX_CFG`` is copied at the transmit edges after its reset is released. A write sent
+       while the transmit side is held in reset lands at a time the host cannot see,
+       because its completion returns through that side. At the last copy edge ``burst_max`` 3 to 4 (011 to 100) can be copied as 111 or 000
+       and kept until the next transmit reset. RTL simulation only ever copies 3 or 4.
+     - serious
+     - The core side holds ``TX_CFG`` in registers that stand still once it sees the
+       transmit reset released, and says so through a synchronizer. The packer stays in
+       reset until it has loaded the held value, and ``rsp_tx_ready`` waits for that load.
+       ``RX_CFG`` uses one bit, which cannot mix.
+     - tests/unit/cdc_reset ``config`` (the write at the 1st to 8th core edge after the
+       release, 0 to 400 ps of skew on each bit, both rates), +test=config
    * - M1
      - A result is lost on the result link. The host spends the returned credits on new
        requests, and 128 later releases overwrite the result before its replay request

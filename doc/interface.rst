@@ -463,22 +463,25 @@ Resets
      - Every request and result in the block is lost. The next expected sequence number and the released count return to 0, and the host starts again from sequence 0 with 64 credits. The transmit side sends no burst while the core side is in reset
    * - ``pP_rx_rst_n``
      - Deskew, CRC and unpack state of port P, and the request FIFO on both sides
-     - Requests of port P not yet passed to the core side are lost. The next expected sequence number is kept, so the host resends from it, as after a dropped burst. The copy of ``RX_CFG`` is loaded while this reset is held
+     - Requests of port P not yet passed to the core side are lost. The next expected sequence number is kept, so the host resends from it, as after a dropped burst. ``RX_CFG`` is copied at the release of this reset
    * - ``pP_tx_rst_n``
      - Packing, CRC and alignment state of port P, and the result FIFO on both sides
-     - Results of port P in the result FIFO are lost (they stay counted as released). The top stops releasing for port P while ``rsp_tx_ready`` is low, and the host asks for the lost results by replay. The copy of ``TX_CFG`` is loaded while this reset is held
+     - Results of port P in the result FIFO are lost (they stay counted as released). The top stops releasing for port P while ``rsp_tx_ready`` is low, and the host asks for the lost results by replay. ``TX_CFG`` is copied at the release of this reset
 
 Each reset is asserted asynchronously and released through a synchronizer in its own
 domain. A crossing FIFO is emptied on both sides when either side is reset, and each side
-holds it empty until both sides are out of reset. While a domain, or the domain behind a
+holds it empty until both sides are out of reset. A FIFO side shows no entry and frees
+none while its own view of the reset is asserted. While a domain, or the domain behind a
 port, is in reset, that port accepts nothing and offers nothing: the receive lanes are
 ignored, no burst starts on the transmit lanes, ``req_valid`` and ``rsp_tx_ready`` are
 low, and the top neither takes nor offers engine transfers during core reset
-(``engE_req_valid`` and ``engE_rsp_ready`` low).
+(``engE_req_valid`` and ``engE_rsp_ready`` low). The transmit domain counts as in reset
+until it has loaded its copy of ``TX_CFG``.
 
 The clock multiplexer of a direction holds its clock low while that direction's reset
 input is asserted, so the domain's registers take their synchronous reset on the first
-two edges after the reset input is released. While ``pP_tx_rst_n`` is asserted the
+two edges after the reset input is released. The transmitter leaves reset 3 to 4 of its
+own cycles later, once it has loaded ``TX_CFG``. While ``pP_tx_rst_n`` is asserted the
 transmit lanes therefore hold the last word that they carried, which may lie inside a
 burst. The host must treat the lanes as not aligned until it sees alignment beats again;
 the transmitter starts with at least 4 of them after every transmit reset.
@@ -599,12 +602,12 @@ write there is ignored, as is a write to a read-only register.
      - ``RX_CFG``
      - read and write
      - ``32'h0000_0001``
-     - bit 0 ``crc_check``: drop bursts whose CRC fails. Loaded into the receive side only while ``pP_rx_rst_n`` holds it in reset
+     - bit 0 ``crc_check``: drop bursts whose CRC fails. Copied into the receive side at the release of ``pP_rx_rst_n``
    * - ``16'h0104 + 16'h10*P``
      - ``TX_CFG``
      - read and write
      - ``32'h0000_4010``
-     - bits 4:0 ``burst_max``, results in a burst (2 to 16, other values read back as written and act as 16); bits 15:8 ``align_interval``, beats between alignment beats (16 to 255, smaller values act as 16). Loaded into the transmit side only while ``pP_tx_rst_n`` holds it in reset
+     - bits 4:0 ``burst_max``, results in a burst (2 to 16, other values read back as written and act as 16); bits 15:8 ``align_interval``, beats between alignment beats (16 to 255, smaller values act as 16). Copied into the transmit side at the release of ``pP_tx_rst_n``
    * - ``16'h0108 + 16'h10*P``
      - ``CTX_ERR``
      - read
@@ -617,8 +620,17 @@ write there is ignored, as is a write to a read-only register.
      - Engine results dropped by the merge stage, saturating, bits 15:0; bits 31:16 count rejected replay requests, saturating
 
 ``cfg_rx`` carries bits 7:0 of ``RX_CFG`` and ``cfg_tx`` bits 15:0 of ``TX_CFG`` to the port.
-Because the copies load only during that domain's reset, a write takes effect at the
-domain's next reset and the link is never disturbed by it.
+A domain copies its register only when its reset is released, so a write takes effect at
+the domain's next reset and the link is never disturbed by it.
+
+The copy is always a value that the register held, never a mix of two. ``TX_CFG`` is
+taken as the core side sees ``pP_tx_rst_n`` released, 2 to 3 core cycles after the
+release, and the transmitter stays in reset until it has loaded that value. ``crc_check``
+is taken at the first two receive edges after ``pP_rx_rst_n`` is released. A write whose
+completion the host has received before it releases the reset is always taken. A write
+still on its way at the release (for example one sent while the transmit side is held in
+reset, whose completion cannot return until the release) takes effect whole at that
+release or at the next one.
 
 Cases in which requests meet
 ----------------------------
@@ -637,7 +649,7 @@ Cases in which requests meet
    * - Configuration requests of several ports in one cycle
      - All are served in that cycle. Writes to one register take effect in port order (the highest port's value stays), and a read sees the value from before the cycle's writes
    * - Configuration write during traffic
-     - Takes effect at the end of its service cycle. ``RX_CFG`` and ``TX_CFG`` reach their domain only at its next reset
+     - Takes effect at the end of its service cycle. ``RX_CFG`` and ``TX_CFG`` reach their domain only at the release of its next reset, whole, and a write that lands at that release reaches it then or at the following one
    * - Replay request during a replay
      - The new request restarts the resend from its own first sequence number, if in the window; otherwise an error entry and the current replay goes on
    * - Replay request outside the window

@@ -309,7 +309,21 @@ The other clocking and reset wrappers are listed below.
    * - ``lle_sync``
      - Two flip-flops (``stage1_q``, ``stage2_q``) on the rising edge, ``WIDTH`` bits, with a synchronous active-high ``rst`` to ``RESET_VALUE``
    * - ``lle_rst_sync``
-     - Two flip-flops (``stage1_q``, ``stage2_q``), cleared asynchronously by ``rst_async_n`` and released on two rising edges. In scan mode ``rst_sync_n`` follows ``rst_async_n`` directly, so the tester controls the reset. The flip-flops are not on the scan chains
+     - Two DFFASRHQNx1 instances (``stage1_q``, ``stage2_q``) on the rising edge. ``rst_async_n`` clears stage 1 and sets stage 2, so the inverting outputs hold ``rst_sync_n`` low in reset, and the reset is released on two rising edges. In scan mode ``rst_sync_n`` follows ``rst_async_n`` directly (``u_bypass_inv``, ``u_bypass_mux``), so the tester controls the reset. The flip-flops are not on the scan chains
+
+The reset synchronizer is built from kit cells as well, because a cell model clears for as
+long as its reset input is low, as the silicon does. An RTL flip-flop with an asynchronous
+reset clears in simulation only on a falling edge of the reset or on a clock edge. A port
+domain gets no clock in reset, and the reset of ``u_rx_core_rst_sync`` and
+``u_tx_core_rst_sync`` includes the partition's ``core_rst_n``, which comes from the top's
+synchronizer and can be low from time zero. Built from RTL flip-flops, such a synchronizer
+kept its start value through the power-on reset (see Random-start check). Synthesis keeps
+the instances with their names, which the scan exclusions and the crossing list use.
+
+In Verilator the kit's cell models let a flip-flop take the new value of another flip-flop
+clocked on the same edge, so ``tb/run.sh`` and the random-start check see a reset
+synchronizer release, and a multiplexer leg open, one edge early. The sign-off's cell models
+and the four-state simulator take the old value, as the silicon does.
 
 ``lle_ram_64x64`` and ``lle_ram_128x64`` wrap the macros ``fakeregfile_64x64`` and
 ``fakeregfile_128x64`` (``u_macro``), with ``clk`` on both ``rclk`` and ``wclk`` and the
@@ -471,12 +485,15 @@ The read pointer crosses back in Gray code, and the write side registers its dec
 value once more before the full test. This hides free entries for one more cycle and is
 counted in the depth below.
 
-A simulation assertion in ``lle_req_cdc`` reports every request that finds the FIFO
-full. Two more report a request in the cycle of a verdict and a read of an empty FIFO.
-The paths from the FIFO entries (``rx_clk``) to ``req_data`` (``core_clk``) cross
-between asynchronous clocks. An entry is stable from its write until its slot is freed,
-and it is read only after its pointer has passed two synchronizer flops, so these paths
-need only a data path delay limit of one core period in the constraints.
+A simulation assertion in ``lle_req_cdc`` reports every request that finds the FIFO full.
+Two more report a request in the cycle of a verdict and a read of an empty FIFO. Two more,
+checked in and out of reset, report an entry shown to the read side that was written before
+the last reset of either side, and a read side that shows more entries than are published. A
+reset counts from the moment its input is asserted, clock or not. The paths from the FIFO
+entries (``rx_clk``) to ``req_data`` (``core_clk``) cross between asynchronous clocks. An
+entry is stable from its write until its slot is freed, and it is read only after its
+pointer has passed two synchronizer flops, so these paths need only a data path delay limit
+of one core period in the constraints.
 
 FIFO depth
 ^^^^^^^^^^
@@ -523,6 +540,14 @@ full is dropped whole, and the host resends from the next expected sequence numb
 every credit word carries. The overflow assertion fires in that case, so a simulation
 with engine back-pressure sees it. A simulation whose credits came back 3 to 12 cycles
 late overflowed in this way.
+
+Replay requests take no credit, so a host that keeps to the credit rule can fill the FIFO
+too. While a port's transmit side is held in reset, its replay controller cannot send an
+error entry, and a replay request outside the window then waits at the ingress head behind
+the full error slot. The error slot, the 4 ingress entries and the 16 FIFO entries hold 21
+such requests. In a bench simulation, 21 replay requests outside the window sent during one
+transmit reset all came back as error bursts, and 22 overflowed the FIFO and fired the
+overflow assertion.
 
 Deskew
 ^^^^^^
@@ -584,17 +609,63 @@ asynchronous resets, so that either reset empties the FIFO on both sides.
 
 The port clock multiplexers stop ``rx_clk`` and ``tx_clk`` while their port reset is
 asserted, so the port side of a FIFO is cleared only by the two edges after release, at
-which its reset synchronizer still holds the reset. The core side could leave reset
-before that and read the stale port pointer. It therefore stays in reset until it sees,
-through a two-flop synchronizer, the port side's own reset synchronizer released. The
-result FIFO's core side (and ``rsp_tx_ready`` with it) waits for the transmit side in
-the same way. The ``crc_check`` copy is loaded at those two edges after release, from
-``cfg_rx[0]`` as it stands then. The receive lock flag sent to the transmit side is
-masked by the receive reset synchronizer, because the flag keeps its last value while
-the receive clock is stopped.
+which its reset synchronizer still holds the reset. The core side could leave reset before
+that and read the stale port pointer. It therefore stays in reset until it sees, through a
+two-flop synchronizer, the port side's own reset synchronizer released. The result FIFO's
+core side (and ``rsp_tx_ready`` with it) waits in the same way for the transmit side, and
+then for the transmit side's load of ``TX_CFG`` (see Resets and configuration load). The
+``crc_check`` copy is loaded at those two edges after release, from ``cfg_rx[0]`` as it
+stands then. It is one bit, so a write that lands at that moment gives the old or the new
+value, never a mix. A field added to ``RX_CFG`` would need the hold and load of ``TX_CFG``.
+The receive lock flag sent to the transmit side is masked by the receive reset synchronizer,
+because the flag keeps its last value while the receive clock is stopped.
 
 A receive reset keeps the next expected sequence number, so the host resends from it. The
 host must send 4 alignment beats after the reset before its first burst.
+
+Reset crossings
+~~~~~~~~~~~~~~~
+
+A reset clears a Gray pointer or count in several bits at once, so the other side of the
+crossing must never take it while that side is out of reset. The table shows why this
+holds for each reset alone. Nothing in it depends on the ratio of the clocks, so it holds
+at both rates.
+
+.. list-table:: Crossings at a reset of one domain
+   :header-rows: 1
+
+   * - reset
+     - assertion
+     - release
+   * - ``core_rst_n``
+     - Both sides of both FIFOs and the transmit side of the credit crossing enter reset
+       at once, because each side's reset synchronizer takes the AND of both domains'
+       resets and clears asynchronously. Each side clears its pointers at its own first
+       edge after the assertion, when the other side is already in reset
+     - The port sides leave reset first and take zero pointers. The core sides wait for
+       them, and then move their pointers one Gray bit at a time
+   * - ``pP_rx_rst_n``
+     - The receive clock stops, so the write side takes no pointer. The read side enters
+       reset at once and shows an empty FIFO
+     - The write side clears its pointers at its first two edges, still in reset. The read
+       side leaves reset at least two core cycles later, so it takes zeros
+   * - ``pP_tx_rst_n``
+     - The transmit clock stops, so the reader and the credit crossing take nothing. The
+       writer enters reset at once and frees nothing
+     - The reader and the credit crossing clear at their first two edges. The writer leaves
+       reset once it has seen the reader out of reset and ``TX_CFG`` loaded. The credit
+       counts were not cleared, so the transmit side takes them as they stand
+
+An asynchronous assertion can reach some flip-flops of a side before an edge and others only
+after it. At the first edge after the assertion a side can then clear its own pointer and
+keep its synchronized copy of the other side's pointer, and the entries between the two
+would show as new. Each FIFO side therefore shows no entry while its own reset is asserted:
+``rd_valid`` of the request FIFO is low, ``rd_avail`` of the result FIFO is 0 with every
+``rd_brk`` bit set, and ``freed`` is 0. The reset reaches every gate within one core period
+of its pin, so from the second edge after the assertion nothing downstream sees the FIFO.
+Without this, a receive reset let the core side pass an old replay request again in
+simulation, and a core reset let the packer take an old pair of results (see Crossing reset
+check).
 
 Sequence check and credits
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -696,7 +767,10 @@ the transmit reset, so either reset empties the FIFO on both sides.
 
 ``freed`` (core clock, 0 to 16) is combinational from the read pointer synchronizers and
 goes to the port's ``rsp_freed`` register. An assertion flags a write into a full FIFO as
-the write side sees it, and another flags a pop of more entries than are visible.
+the write side sees it, and another flags a pop of more entries than are visible. Three more
+report an entry shown to the reader that was written before the last reset of either side, a
+reader that shows more entries than are stored, and a writer that frees more entries than
+the reader took since the last reset.
 
 Packer
 ^^^^^^
@@ -764,10 +838,10 @@ and the end-of-burst word is loaded from its output. The two XOR matrices come f
 constant function that runs the bit-serial definition on symbolic inputs. Each output bit
 is an XOR of 68 to 93 inputs, which fits one cycle, so no second stage is needed.
 
-``TX_CFG`` is copied only while the transmit reset is asserted, together with the values
-derived from it (the burst limit mask and the alignment limit). Values of ``burst_max``
-outside 2 to 16 act as 16, and values of ``align_interval`` under 16 act as 16.
-``rx_aligned`` passes through a two-flop synchronizer before it enters the status word.
+``TX_CFG`` and the values derived from it (the burst limit mask and the alignment limit) are
+loaded while the packer is held in reset (see Resets and configuration load). Values of
+``burst_max`` outside 2 to 16 act as 16, and values of ``align_interval`` under 16 act as
+16. ``rx_aligned`` passes through a two-flop synchronizer before it enters the status word.
 
 When ``core_ready`` falls during a burst, the packer stops the burst at once and sends idle
 beats. The host drops the burst because its end beat never comes. The packer also stops a
@@ -781,6 +855,57 @@ The alignment rule is conservative. A burst starts only if a burst of the config
 ``2 + ceil(burst_max/2)`` beats are lost ahead of an alignment beat. The credit deadline
 of 239 beats leaves room for a burst of 10 beats and an alignment beat, so credit bursts
 start at most 250 beats apart.
+
+Resets and configuration load
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: Resets of the transmit side
+   :header-rows: 1
+
+   * - reset
+     - source
+     - clock
+     - what it holds
+   * - ``tx_rst``
+     - ``tx_rst_n``
+     - ``tx_clk``
+     - Status synchronizers, the frozen flag's synchronizer, ``tx_cfg_loaded_q``
+   * - ``tx_pack_rst``
+     - ``tx_rst``, or ``TX_CFG`` not yet loaded
+     - ``tx_clk``
+     - Packer and its ``TX_CFG`` copy (loaded while asserted)
+   * - ``tx_core_rst``
+     - ``tx_rst_n`` and ``core_rst_n``
+     - ``tx_clk``
+     - Result FIFO reader, transmit side of the credit word crossing
+   * - ``core_tx_cfg_rst``
+     - ``tx_rst_n``
+     - ``core_clk``
+     - ``TX_CFG`` hold registers (loaded while asserted), ``tx_cfg_frozen_q``
+   * - ``core_tx_fifo_rst``
+     - ``tx_rst_n`` and ``core_rst_n``, then the transmit side's release and load
+     - ``core_clk``
+     - Result FIFO writer, ``rsp_freed``, ``rsp_tx_ready``
+
+The packer's copy of ``TX_CFG`` is loaded from hold registers in the core clock
+(``tx_burst_max_q`` and ``tx_align_interval_q`` in ``lle_port``). The hold registers follow
+``cfg_tx`` while ``u_core_tx_cfg_rst_sync``, the core clock's view of the transmit reset
+alone, holds its reset. They stand still from the core edge at which it releases, 2 to 3
+core cycles after ``tx_rst_n`` rises. A flag set one core cycle later (``tx_cfg_frozen_q``)
+crosses to the transmit clock through a two-flop synchronizer, and the packer's reset falls
+at the transmit edge after it arrives (``tx_cfg_loaded_q``). The last load therefore takes
+the hold registers at least one core cycle and two transmit cycles after they stood still,
+and the copy is the register's value at one core edge, whole. A copy taken from ``cfg_tx``
+at the release could take old and new bits of a write that lands then, and keep the mix
+until the next transmit reset. The hold registers take the transmit reset alone, so a core
+reset during the load never moves them.
+
+The packer leaves reset 3 transmit cycles after the transmit side's reset synchronizer, or 4
+when the flag's first stage takes it late. The core side of the result FIFO, and
+``rsp_tx_ready`` with it, wait for the load as well. Once the transmit side is seen out of
+reset, a second synchronizer (``u_tx_loaded_sync``) takes ``tx_cfg_loaded_q``. It is held in
+reset until the first one shows the transmit side out of reset, because the loaded flag
+keeps its old value while the transmit clock is stopped.
 
 FIFO depth and the release loop
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1002,26 +1127,28 @@ A core reset clears both sides, because the transmit side's reset includes the c
 reset. Both sides then hold 0, and the core side cannot move before the transmit side has
 left reset, since neither a request nor a result can reach the core side that early.
 
-A transmit reset alone clears the synchronizers while the core side keeps its counts.
-Until the counts have crossed again, the outputs show 0, which is older than the credit
-word that the host has already seen. No burst may leave while this is so, otherwise the
-host sees both fields move back and computes credits that it does not hold. The outputs
-carry crossed values from the second transmit edge after ``tx_rst`` falls. The packer,
-whose reset is released by a synchronizer of its own, sends four alignment beats after
-its reset before any burst, and loads the credit word into a register one edge before
-the beat that carries it. Its first burst therefore carries what the crossing showed
-just before the fourth edge after the packer's reset, while crossed values are there from
-the second edge. This leaves one edge of margin for the two reset synchronizers, which
-can release one cycle apart. A register added to this path, in the crossing or in the
-packer, removes that margin.
+A transmit reset alone clears the synchronizers while the core side keeps its counts. Until
+the counts have crossed again, the outputs show 0, which is older than the credit word that
+the host has already seen. No burst may leave while this is so, otherwise the host sees both
+fields move back and computes credits that it does not hold. The outputs carry crossed
+values from the second transmit edge after ``tx_rst`` falls. The packer, whose reset is
+released by a synchronizer of its own, sends four alignment beats after its reset before any
+burst, and loads the credit word into a register one edge before the beat that carries it.
+Its first burst therefore carries what the crossing showed just before the fourth edge after
+the packer's reset, while crossed values are there from the second edge. This leaves one
+edge of margin for the two reset synchronizers, which can release one cycle apart. The
+packer also leaves reset at least 3 transmit edges after the crossing's transmit side, once
+``TX_CFG`` is loaded, which adds to that margin. A register added to this path, in the
+crossing or in the packer, takes one edge from it.
 
 Assertions
 ^^^^^^^^^^
 
-Outside the core reset the crossing checks, at every core edge, that ``released_inc``
-and ``next_seq`` are known, that ``next_seq`` moved by at most one, that the released
-count moved by exactly ``released_inc``, and that each Gray register changed in at most
-one bit.
+Outside the core reset the crossing checks, at every core edge, that ``released_inc`` and
+``next_seq`` are known, that ``next_seq`` moved by at most one, that the released count
+moved by exactly ``released_inc``, and that each Gray register changed in at most one bit.
+On the transmit side, from the second edge after its reset, the crossed counts are never
+ahead of the core side's, and from the third they never move back.
 
 Four-state reset check
 ----------------------
@@ -1035,9 +1162,7 @@ input to a known value from time 0.
 All clocks run at their nominal periods. Each port clock has its own phase and a period
 up to 0.5 ps off the nominal, so that the port domains drift against the core clock.
 Every reset falls 100 ps after time 0 and is held for 32 core cycles, and each is then
-released at its own time within the next 8 core cycles. The resets fall after time 0
-rather than start low, because the reset synchronizers clear on the edge of the reset and
-a level that holds from time 0 gives no edge in simulation.
+released at its own time within the next 8 core cycles.
 
 Each port receives idle beats with an alignment beat every 16 beats, and one burst with
 one search request (sequence number 0) once six alignment beats have passed after its
@@ -1091,9 +1216,10 @@ same name, which is how a copy with a register's reset removed is shown to fail.
 The check leaves these out:
 
 - An RTL ``if`` or ``case`` on an unknown condition takes one branch in simulation, so
-  known outputs do not prove that every register was reset. With the resets held low
-  from time 0, the packer's state stayed unknown while the lanes showed idle words. The
-  alignment and burst counts catch that case, but not every such register.
+  known outputs do not prove that every register was reset. With the earlier reset
+  synchronizers of RTL flip-flops and the resets held low from time 0, the packer's state
+  stayed unknown while the lanes showed idle words. The alignment and burst counts catch
+  that case, but not every such register.
 - The transmit lanes while the transmit reset is held. The clock multiplexer stops the
   port clock during its reset, so the lanes keep their value from before the reset (from
   time 0, unknown).
@@ -1102,6 +1228,131 @@ The check leaves these out:
 - The value of any output. Data words are checked only for being known.
 - The netlist. Synthesis can turn an unknown into either value, and the kit's cell
   models resolve some cases differently from the RTL.
+
+Random-start check
+^^^^^^^^^^^^^^^^^^
+
+``tests/xcheck/random_start.sh`` builds the testbench in Verilator with the RTL in the order
+of ``design.json``, the macro models and the kit's cell models, and runs every run of
+``design.json`` from all ones (``+verilator+rand+reset+1``) and from five random starts
+(``+verilator+rand+reset+2``, seeds 1 to 5). These fill the registers, memories and the
+bench's own variables as the sign-off's gate-level runs do, but on the RTL. A run passes as
+in the bench check. ``--starts N`` changes the number of random starts, and ``--rtl FILE``
+takes the place of the RTL file of the same name.
+
+.. list-table:: Random-start check, 11 runs from all ones and seeds 1 to 5
+   :header-rows: 1
+
+   * - ``lle_rst_sync``
+     - runs passed
+     - first failures
+   * - Kit cells (commit 96b1190)
+     - 66 of 66
+     -
+   * - RTL flip-flops with an asynchronous reset (before 96b1190)
+     - 14 of 66
+     - reorder buffer assertions at time zero (all ones, seeds 1 and 5), an error burst from a
+       stale result FIFO entry (seed 2), a burst after 2 alignment beats or a request FIFO
+       assertion (seed 3), a request rate of 36% (seed 4, workload)
+
+With the RTL flip-flops, a port domain whose synchronizer stage started at 1 left reset
+without one reset edge. In seed 2, ``u_port1.u_tx_core_rst_sync`` started at 1, the transmit
+side of the result FIFO kept its start state, and the packer sent an error burst for
+sequence number 251 from a stale entry 43.7 ns into the run. In the core domain the running
+clock clears the stages at its first edge, but the reorder buffer's assertions judged that
+edge and failed at time zero.
+
+With the kit cells, the sign-off's gate-level runs pass every run from three random starts
+and from all ones on the synthesized netlists of both levels. With the earlier synchronizer
+in the partition, the top's netlist failed 10 of the 11 runs from each random start, because
+the synchronizer held the partition's ``core_rst_n`` low from time zero.
+
+Crossing reset check
+--------------------
+
+In an RTL simulation a two-flop synchronizer always takes a change at the first edge after
+it, so one bit never crosses a cycle ahead of another.
+``tests/unit/cdc_reset/lle_sync_jitter.sv`` is a model of ``lle_sync`` that the check
+compiles in its place. With ``+sync_jitter=SEED``, a bit that changed less than 800 ps
+before an edge reaches the first stage one edge late at random, and a reset that rose less
+than 800 ps before an edge misses that edge at random. 800 ps lies under the one core period
+that bounds every crossing path, so a bit that settled earlier is always taken and a Gray
+code still crosses as one of two neighbouring values. Without the plusarg the model behaves
+as the RTL.
+
+``tests/unit/cdc_reset/run.sh`` runs ``cdc_reset_tb.sv`` on ``lle_port`` with the model, in
+the two-state and the four-state simulator, at full and half rate. Each port clock runs 1 or
+2 ps off the core period, so that the phases slide through every value.
+
+.. list-table:: Tests of ``cdc_reset_tb``
+   :header-rows: 1
+
+   * - test
+     - stimulus
+     - checks
+   * - ``fifo``
+     - 90 trials of core, receive and transmit resets in turn under random request and
+       result traffic with replay requests. Every second trial first lets both FIFOs run
+       empty, so that equal pointers away from zero are reset. Assertion and release each
+       fall at a swept offset from an edge of the core, receive or transmit clock, and
+       resets last 2 to 30 cycles
+     - Each request passes once, in order, whole, and only after its burst ended. Each
+       result in a burst with a good CRC is new and in order. The free result count never
+       exceeds 16, and credit words never move back or count more than was released. The
+       FIFO and credit crossing assertions hold
+   * - ``config``
+     - 90 transmit resets. ``TX_CFG`` changes between ``16'h1F03`` and ``16'h2004``
+       (``burst_max`` 3 and 4, ``align_interval`` 31 and 32) at the 1st to 8th core edge
+       after the release, each bit reaching ``cfg_tx`` 0 to 400 ps after the edge
+     - The idle alignment gap and the largest burst under a backlog are those of the old
+       or the new value, and both values occur
+
+``run.sh --mutants`` runs eight copies of the RTL, each with one part of the reset scheme
+undone (``tests/unit/cdc_reset/mutants.txt``), and passes only when every one fails.
+``--no-assertions`` leaves out the design's assertions, to show what the testbench finds
+alone. ``tests/unit/cdc_reset/bench_jitter.sh`` builds the top-level testbench with the
+model and runs every run with ``+sync_jitter`` on seeds 1 to 10.
+
+Every copy fails. The seven FIFO and credit changes (a core side that leaves reset without
+waiting for its port side, a port side that takes its own reset alone, a FIFO side that is
+not empty in reset) are first reported by the assertions ``read_from_epoch``,
+``freed_taken`` or ``crossed_behind``. The testbench alone sees five of them, as an old
+request or replay request passed again or as free result entries counted up to 18 or 39. It
+misses the credit crossing's transmit side on its own reset, because the packer sends no
+burst while the count is wrong, and the result FIFO reader that is not empty in reset, whose
+old entries the packer takes (``pair_in_sequence`` reports them) without a sign at the
+lanes. The copy that loads ``cfg_tx`` at the release shows an alignment gap of 7 and a
+largest burst of 6 for the values 28 and 3 or 29 and 4.
+
+.. list-table:: Results before and at commit 5541aa0 (hold of ``TX_CFG``, FIFO sides empty in reset)
+   :header-rows: 1
+
+   * - run
+     - before
+     - at 5541aa0
+   * - ``fifo``, captures late only (``--capture-only``), seed 1, both rates
+     - passes, so the case as first stated does not occur
+     - passes
+   * - ``fifo``, captures and resets late, seeds 1 to 3, both rates, both simulators
+     - an old replay request passed again (seed 1, once at full rate and twice at half rate)
+     - passes, with 30 resets of each domain, 1,700 to 3,900 requests and 1,600 to 2,100
+       results a run
+   * - ``config``, seeds 1 to 3, both rates
+     - the copy mixed old and new bits in 19 of 540 trials, for example an alignment gap
+       of 7 and bursts of 6 where 28 and 3 or 29 and 4 were due
+     - no mix in 540 trials, nor in 540 more in the four-state simulator. The old value is
+       taken when the write lands at the 2nd core edge after the release or later
+   * - testbench, every run, seeds 1 to 10 with ``+sync_jitter``
+     - 109 of 110 pass, with and without ``+sync_capture_only``, because its few resets do
+       not meet the case
+     - 109 of 110 pass. ``+test=scan`` with seed 3 fails in every column, and without the
+       model too
+
+With the hold, the largest lone-result latency of ``+test=latency`` moved from 11.5 to 12.4
+core cycles with seed 1 and from 11.5 to 11.6 with seed 3 (the bound is 20), and stayed at
+11.5 with seeds 2 and 4. The check leaves out partial resets of flip-flops other than the
+synchronizers, the release of ``lle_rst_sync`` itself one cycle apart from a sibling, and
+the netlist.
 
 Top level (lle_top)
 -------------------
@@ -1659,11 +1910,11 @@ because its liveness check does not finish within the limit.
 Implementation flow
 -------------------
 
-The partition ``lle_port`` is synthesized, floorplanned and placed by one Makefile, stage by
+The partition ``lle_port`` is taken from synthesis to its hand-off by one Makefile, stage by
 stage. Each stage is a script that starts from the database of the stage before it and saves
-its own result twice: as the router's database (``.odb``), from which the next stage starts, and
-as DEF, which other tools read. The tools behind each stage, their versions and their own
-commands are described in ``tools/README.rst``. Everything a stage writes lies under
+its own result twice: as the router's database (``.odb``), from which the next stage starts,
+and as DEF, which other tools read. The tools behind each stage, their versions and their
+own commands are described in ``tools/README.rst``. Everything a stage writes lies under
 ``build/lle_port/``.
 
 .. list-table:: Stages of the partition
@@ -1693,6 +1944,30 @@ commands are described in ``tools/README.rst``. Everything a stage writes lies u
      - ``report-port``
      - ``flow/lle_port/report.tcl``
      - ``reports/placed.MODE.*``
+   * - clock trees, repair at SS and FF
+     - ``cts-port``
+     - ``flow/lle_port/cts.tcl``
+     - ``cts.odb``, ``cts.def``
+   * - global route, repair, detailed route, fill
+     - ``route-port``
+     - ``flow/lle_port/route.tcl``
+     - ``route_global.odb``, ``route.odb``, ``route.def``
+   * - repair on extracted wires
+     - ``eco-port``
+     - ``flow/lle_port/eco.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
+   * - GDS and picture
+     - ``gds-port``
+     - ``flow/lib/gds.py``, ``flow/lib/picture.tcl``
+     - ``final.gds``, ``final.png``
+   * - timing in each mode at SS, TT and FF
+     - ``report-final-port``
+     - ``flow/lle_port/report.tcl``
+     - ``reports/final.MODE.CORNER.*``
+   * - hand-off
+     - ``handoff-port``
+     - ``flow/lle_port/views.tcl``, ``flow/lle_port/handoff.tcl``
+     - ``handoff/``
 
 A stage runs again only when the content of one of its inputs changes. Each stage has a stamp
 file that holds the SHA-256 sums of its inputs (scripts, constraints, netlist or database of the
@@ -1891,7 +2166,7 @@ not give every domain chains that short, so the ports go one by one to the domai
 longest chains. Unused ``scan_out`` bits are tied low. ``scan_en`` reaches the SE pins through a
 buffer tree of ``BUFx4f`` with at most 24 loads each.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains, stitch report of the build of commit 35e84db
    :header-rows: 1
 
    * - domain
@@ -1899,29 +2174,29 @@ buffer tree of ``BUFx4f`` with at most 24 loads each.
      - chains
      - longest chain
    * - ``core_clk``
-     - 1,733
-     - 4
-     - 434
+     - 1,749
+     - 5
+     - 350
    * - ``rx_clk``
-     - 7,391
-     - 18
-     - 411
+     - 7,127
+     - 17
+     - 420
    * - ``tx_clk``
-     - 536
+     - 539
      - 2
-     - 268
+     - 270
 
 Placement
 ^^^^^^^^^
 
 Global placement runs twice at a target density of 0.62: first by wire length alone, to give
 the scan stitch its locations, then timing-driven and incremental with the chains in place.
-Design repair and detailed placement follow. Timing is read at the slow corner with placement
-parasitics and ideal clocks, from the flow's constraints and from each mode's own. The global
-placement stage stops at present on two unconstrained endpoints, the first stages of the clock
-multiplexers' full legs (``u_rx_clkmux.u_full_stage1/D``, ``u_tx_clkmux.u_full_stage1/D``),
-which only the rate-select inputs reach. The figures below come from a run in which those two
-inputs also had an input delay.
+Design repair and detailed placement follow. Timing is read at the slow corner with
+placement parasitics and ideal clocks, from the flow's constraints and from each mode's own.
+The first stages of the clock multiplexers' full legs (``u_rx_clkmux.u_full_stage1/D``,
+``u_tx_clkmux.u_full_stage1/D``) are reached only by the rate-select inputs, which therefore
+have an arrival at their own direction's clock edge, so that these ends are timed. The
+figures below come from a run with that arrival in place.
 
 .. list-table:: Setup slack after detailed placement (ps)
    :header-rows: 1
@@ -1952,6 +2227,182 @@ runs from the result FIFO's read index (``u_rsp_cdc.rd_index_q[3]``) through the
 multiplexer and the packer to ``u_tx_pack.lane_q[0][10]``, 22 stages. Placer seeds 2 and 3 left
 52 and 77 ps on ``tx_clk`` in full mode and at least 112 ps on the other clocks, so the margin is
 not an accident of the draw.
+
+Clock trees and repair
+^^^^^^^^^^^^^^^^^^^^^^
+
+Three trees are built. The core clock's tree starts at the ``core_clk`` port, and each port
+clock's tree at the output of its clock multiplexer (``u_rx_clkmux.u_scan_mux``,
+``u_tx_clkmux.u_scan_mux``), so that one tree serves full rate, half rate and shift. The
+trees use LVT ``BUFx4f`` to ``BUFx16f`` with a ``BUFx16f`` root, because on the placed
+partition LVT buffers took the receive tree from 232 to 190 ps below its multiplexer against
+RVT ones. Clock wires are estimated as M5, and skew is bounded at 60 ps, under the 80 ps
+target. Placement has already put a buffer on every data port and a ``BUFx4f`` on each PHY
+clock input and on ``scan_clk``, and the core tree's root stands on its port.
+
+Once the trees are built the constraints are read again, so that the port budgets count from
+the mean arrival at the registers. Design, setup and hold repair follow at SS and FF in one
+session, hold with a margin of 10 ps, because hold inside a partition reads a few
+picoseconds worse when it is timed flat with the top. The stage fails unless every scan
+enable hangs on a buffer tree from ``scan_en`` with at most 64 loads a net (setup repair
+merges the stitch's buffers) and every supply pin is connected.
+
+The flow's constraints time every port in shift as well (on the scan clock, with
+``-add_delay``), and the scan ports at the core clock as the functional modes do. Without
+that, the sign-off found 0.2 ps of hold on core-domain outputs in shift and 11.8 ps of setup
+on ``scan_in`` in full mode, where the flow had reported 12 and 100 ps.
+
+In shift every clock input carries the scan clock. The core tree starts at ``core_clk`` and
+the port trees at ``scan_clk`` through the multiplexers, so the registers' clocks spread
+from 105 to 272 ps at SS. The paths between the core and port domains, and the ports against
+the shift budget, therefore need hold buffers, and these are most of the partition's hold
+buffers.
+
+Routing
+^^^^^^^
+
+Signals route on M2 to M6 and clocks on M4 to M6. M7 and above belong to the top, which
+joins the M6 supply straps with its own M7 straps. The detailed router uses M1 only to reach
+pins. When it was allowed to route on M1, it left small M1 patches beside pins, and one of
+them widened the metal over a cell's V0 cut and broke the kit's rule V0.M1.AUX.3. Repair
+runs on the global routes with incremental rerouting, and detailed routing starts only when
+the global route ends without overflow and setup and hold are both above -9 ps. The kit's
+technology LEF has no antenna rules and the kit has no diode cell, so the antenna check
+after the global and the detailed route fails the stage on any finding. Every row is filled
+with ``FILLER`` and ``FILLERxp5`` of each flavor in use, since a filler fills only beside
+cells of its own implant. Decap cells are not used, because placed after routing they can
+break spacing to the wires.
+
+ECO
+^^^
+
+The ECO stage extracts the routed wires with the kit's rules and reads them for SS and FF.
+Design, setup and hold repair then edit the netlist in place. Cells that the repair left
+alone are locked while the new ones are legalized, the wires of every net whose pins changed
+or moved are removed, and the incremental global route and a detailed route connect them
+again. Fillers are removed before and placed again after. The stage runs on every build and
+writes ``final.odb``, ``final.def`` and ``final.v`` (without fillers), whether or not it
+changed anything. Most of its hold buffers pad ends that the router judges too narrow for
+coupling, since no end misses setup or hold on the extracted wires.
+``make equiv-port PORT_EQUIV_STAGE=final`` proves the final netlist equal to the RTL, as
+``equiv-port`` does for the netlist of global placement.
+
+GDS
+^^^
+
+``flow/lib/gds.py`` streams ``final.def`` with KLayout, using the platform's layer map and
+the kit's cell GDS of each flavor in use. The technology and cell LEF are given with
+absolute paths, because the platform's technology file names them relative to the DEF's
+folder, and a via that no LEF defines is then dropped with only a warning. The script fails
+unless the top cell holds exactly as many instances as the DEF has components and vias, and
+on any cell without a layout. Without the LEF the count fell from 612,355 to 214,307
+instances, and the script failed.
+
+Views and hand-off
+^^^^^^^^^^^^^^^^^^
+
+``flow/lle_port/views.tcl`` writes the timing view of one corner in a session of its own,
+and the abstract in the slow corner's session, from the database that ``VIEW_STAGE`` names
+(``placed`` or ``final``). From a routed database it also extracts the wires and writes them
+as SPEF beside the view. The top's make writes ``build/lle_port/views/`` from the stage that
+``PORT_VIEW_STAGE`` names (see Partition views). ``make handoff-port`` writes its own set
+from the final database into ``build/lle_port/handoff/``: the GDS, the abstract, the timing
+views and extracted wires of SS, TT and FF, the netlist without fillers, each mode's
+constraints as the timer resolves them on the final layout, and a ``MANIFEST`` with the
+SHA-256 sum of each file. The three SPEF files hold the same wires, because the kit has one
+set of extraction rules.
+
+Sign-off target
+^^^^^^^^^^^^^^^
+
+``make signoff`` builds the partition's hand-off (from the RTL if the build folder is
+empty), runs the partition's whole sign-off, builds the top through ``TOP_FINAL_TARGET``
+(``final-top``) on the partition's final views, and runs the top's sign-off. It then runs
+the scan shift simulation and the own target checks on the routed netlists
+(``SCAN_STAGE=final``, ``TARGET_STAGE=final``). Every step runs, and any failure fails the
+target.
+
+Results after routing
+^^^^^^^^^^^^^^^^^^^^^
+
+The figures come from the build of commit 35e84db (29,856 cells after synthesis), at 8
+threads on a shared machine.
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - result
+   * - synthesis to placement
+     - 30 s
+     - 852 port buffers, 5 clock input buffers
+   * - clock trees and repair
+     - 112 s
+     - 3,456 hold buffers, 60.3% utilization
+   * - global route and repair
+     - 51 s
+     - 1,002 tracks of overflow on the first routes, none after 3 extra rounds, 29.7% of
+       the tracks used, 63 hold buffers
+   * - detailed route and fill
+     - 8 s
+     - 0 violations, 0 antenna findings, 0 wiring faults
+   * - ECO
+     - 31 s
+     - 233 hold buffers, 102 nets rerouted, 0 violations
+   * - GDS
+     - 21 s
+     - 621,715 instances (192,345 components, 429,370 vias)
+   * - hand-off views and constraints
+     - 71 s
+     -
+
+The final layout has 6,641 um2 of cells at 60.7% utilization, 37,620 placed cells without
+fill and taps (as the sign-off counts them) and 243,000 um of signal wire, 162 um of it on
+M1. The clock slew at a register is at most 28 ps, and the final netlist is proved equal to
+the RTL.
+
+In full mode at SS the clocks reach the registers at 105 to 135 ps (``core_clk``), 234 to
+289 ps (``rx_clk``) and 217 to 261 ps (``tx_clk``), and at FF at 62 to 82, 131 to 164 and
+123 to 149 ps. The port clocks are counted from the PHY clock pin, the multiplexer included,
+and the spread includes the 5% derates, so the trees' own skew is smaller (4 to 8 ps by the
+tree builder). Half mode is within 2 ps of full mode. The partition's slow timing view gives
+the top 101 to 154 ps as the clock tree path of ``core_clk``, depending on the input slew.
+
+.. list-table:: Worst slack by sign-off, final layout (ps)
+   :header-rows: 1
+
+   * - mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - full, half
+     - 27.9
+     - 38.5
+     - 143.2
+     - 22.4
+     - 203.3
+     - 13.5
+   * - shift
+     - 235.8
+     - 38.5
+     - 926.1
+     - 22.4
+     - 1315.1
+     - 9.8
+
+The sign-off's ``slack``, ``electrical``, ``clocks``, ``routing``, ``drc`` and ``lvs``
+checks pass on this layout, with ``drc`` judging 36 of its 128 windows. ``placement`` and
+``grid`` passed on the layout before routing moved to M2 and were not run again. The two
+layouts differ only in the ECO's few hundred hold buffers and in the wires. The power and IR
+drop checks have not been run. The closest setup path runs from ``scan_in`` in full mode to
+the ``SI`` pin of a receive-domain scan flop, where the core-side budget and the crossing
+bound of one core period leave 28 ps after the hold buffers that shift needs on the same
+wire. The sign-off's mean clock arrivals at SS are 119 ps (``core_clk``), 260 ps
+(``rx_clk``) and 239 ps (``tx_clk``).
 
 Floorplan-and-scan check
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -2232,11 +2683,12 @@ top's sign-off configuration can include.
 Partition views
 ^^^^^^^^^^^^^^^
 
-The partition's abstract and its Liberty views are written from its placed database, each
-corner in a session of its own. With several corners loaded, every view gets the slow
-corner's clock-to-output, which hides hold misses at the top. The views are written from
-``constraints/lle_port.view.sdc``, which has no driving cells: a driving cell on the clock
-port would be counted into every arc.
+The partition's abstract and its Liberty views are written from the partition's database of
+the stage that ``PORT_VIEW_STAGE`` names (placed or final), each corner in a session of its
+own, and a routed database adds its extracted wires. With several corners loaded, every view
+gets the slow corner's clock-to-output, which hides hold misses at the top. The views are
+written from ``constraints/lle_port.view.sdc``, which has no driving cells: a driving cell
+on the clock port would be counted into every arc.
 
 .. list-table::
    :header-rows: 1
@@ -2314,6 +2766,94 @@ Floorplan targets for the check
    * - scan chains
      - at most 400 flops, on ``scan_in[127:96]`` and ``scan_out[127:96]``; bits 95 to 0
        reach a partition pin
+
+Scan shift simulation
+---------------------
+
+The sign-off does not trace scan chains, so the chains of each level are shifted in a
+zero-delay simulation of its netlist with the kit's cell models. ``make scan-port`` and
+``make scan-top`` run ``scripts/scan_shift.py`` on the netlists of the stage that
+``SCAN_STAGE`` names (``placed`` by default, ``final`` for the routed netlists). The top is
+simulated with the partition's netlist in each of its four places.
+
+The chains are traced in the netlist itself, not taken from the stitch report. A DEF is
+first written out as Verilog without the cells that have no signal pins. Each chain is
+followed from its ``scan_in`` bit through buffers and inverters to the ``SI`` pin of a scan
+flop, from that flop's ``QN`` to the next ``SI``, and so on to a ``scan_out`` bit. Every
+``QN`` and every inverter on the way inverts the chain. At the top, a chain that reaches a
+partition's ``scan_in`` pin continues at its ``scan_out`` pin, with the length and inversion
+of the partition chain. Tracing fails on any of the following:
+
+- a chain that ends before a ``scan_out`` bit, forks, or reaches a flop a second time,
+- a scan flop, or a chain of a partition instance, that is on no chain,
+- a ``scan_out`` bit that is on no chain and is not driven by a tie cell,
+- a connected pin that the cell models do not have.
+
+The kit models only the RVT cells, so cells of the other flavors are simulated through
+shells around the RVT model of the same function. The functional clocks are held low, so the
+5 ns scan clock reaches the chain flops only through the clock multiplexers, and at the top
+also through the core clock's scan multiplexer. The partition's ``core_clk`` carries the
+scan clock, as the top's multiplexer delivers it. ``scan_mode`` and ``scan_en`` are high and
+every other input is low. Every register starts unknown, and the resets are released at 10
+ns, before the first clock edge. No register with an asynchronous reset is on a chain.
+
+Each chain gets its own sequence: eight zeros, a one, eight zeros, eight ones, a zero, eight
+ones, eight pairs of zero and one, then random bits from the run's seed. The run shifts
+twice the longest chain plus 64 bits, and samples ``scan_out`` a quarter period before each
+rising edge, a quarter period after ``scan_in`` changes. After ``n`` shifts, a chain of
+``L`` flops must show bit ``n - L`` of its sequence, inverted if the chain inverts, for
+every ``n`` from ``L`` on. A wrong, unknown or floating bit, a missing sample or a
+simulation error fails the chain, and an unused ``scan_out`` bit must show its tie value in
+every sample. The run writes ``chains.tsv`` with the first and last flop and the partition
+chains of each chain, and exits with a nonzero status if any chain fails or cannot be
+traced.
+
+``tests/scan/run.sh`` (``make scan-test``, about 45 s) runs the partition's netlist and
+three broken copies of it (``tests/scan/break_chain.py``). It passes only if the netlist
+passes and each copy fails for the reason that its change gives.
+
+.. list-table:: Scan shift of the placed netlists, commit b41a493, simulator at 4 threads
+   :header-rows: 1
+
+   * - level
+     - chains
+     - scan flops
+     - inverting chains
+     - wall time (simulation)
+     - result
+   * - ``lle_port``
+     - 24
+     - 9,415
+     - 3
+     - 8 s (2 s)
+     - every chain passes
+   * - ``lle_top``
+     - 128, of which 96 run through the partitions
+     - 50,614
+     - 44
+     - 22 s (5 s)
+     - every chain passes
+
+The traced lengths and the first and last flop of every partition chain agree with the
+stitch report (see Scan). At the top, ``scan_in`` and ``scan_out`` bit ``24*P+k`` reach
+chain ``k`` of ``u_portP`` with no top flop between, and bits 96 to 127 carry the top's own
+chains (31 of 405 flops and one of 399). No ``scan_out`` bit is unused at either level.
+Repair has put buffers and inverters on the chain nets (in the placed partition 258 ``SI``
+pins are driven by a buffer and 171 by an inverter), and partition netlists after clock tree
+synthesis and after global routing pass as well.
+
+Of the three broken copies of partition chain 0 (350 flops), the one with the middle flop's
+``SI`` tied low fails in tracing with the chain broken after ``u_rsp_cdc.mem[13][29]`` and
+175 flops on no chain. The one with the ``SI`` pins of the flops a third and two thirds down
+the chain exchanged fails with 117 flops left in a loop, although the shortened chain still
+shifts. The one with the middle flop's ``SE`` tied low traces whole and fails in simulation,
+with 120 wrong and 320 unknown bits of 555.
+
+The simulation has no delays, so shift timing and hold are left to the timing runs in
+``shift`` mode. Capture is not simulated, since ``scan_en`` stays high. A chain that is
+whole but ordered otherwise than the stitch planned, such as two chains crossed, still
+passes, and the stitch rules are judged by the floorplan-and-scan check. The shift with the
+tester's scan clock on every clock input, as the ``shift`` constraints assume, is not run.
 
 Constraints
 -----------
@@ -2545,29 +3085,31 @@ functional clocks behind the clock multiplexers.
    * - ``core_clk``
      - ``tx_clk``
      - 888.889 ps
-     - result FIFO write pointer and words, credit word, core side out of reset
+     - result FIFO write pointer and words, credit word, held ``TX_CFG`` and its frozen
+       flag, core side out of reset
    * - ``tx_clk``
      - ``core_clk``
      - 888.889 ps
-     - result FIFO read pointer, transmit side out of reset
+     - result FIFO read pointer, transmit side out of reset, ``TX_CFG`` loaded
    * - ``rx_clk``
      - ``tx_clk``
      - one port period
      - receive side out of reset and aligned, into the status word
-   * - ``cfg_rx``, ``cfg_tx``
-     - ``rx_clk``, ``tx_clk``
+   * - ``cfg_rx``
+     - ``rx_clk``
      - two core periods, 1777.778 ps
-     - configuration copies
+     - receive configuration copy
    * - ``core_clk`` (top)
      - ``pP_rx_clk``, ``pP_tx_clk``
      - 1777.778 ps
-     - configuration copies, through the partitions' views
+     - receive configuration copy, through the partitions' views
 
-The configuration copies keep loading for two cycles of their domain after its reset input
-rises, and a port clock's cycle is never shorter than the core's. A value that stands
+The receive configuration copy keeps loading for two cycles of its domain after its reset
+input rises, and a port clock's cycle is never shorter than the core's. A value that stands
 before the reset input rises is therefore caught if the path is within two core periods. The
-same bound holds for the whole path at the top, so that the partition's internal part is
-not budgeted twice.
+same bound holds for the whole path at the top, so that the partition's internal part is not
+budgeted twice. ``cfg_tx`` ends at core clock registers, and the transmit copy is loaded
+from them under the ``core_clk`` to ``tx_clk`` bound (see Resets and configuration load).
 
 Derates and views
 ^^^^^^^^^^^^^^^^^
@@ -2646,18 +3188,24 @@ inserted at layout.
    * - Gray pointers of both FIFOs, Gray released count and next sequence number
      - synchroniser
      - One bit changes at a time
-   * - ``core_ready_q``, the reset synchronizers' outputs, ``u_rx_deskew.out_locked_q``
-     - synchroniser
-     - Single status bits: a domain out of reset, the receive side aligned
+   * - ``core_ready_q``, the reset synchronizers' outputs, ``u_rx_deskew.out_locked_q``,
+       ``tx_cfg_frozen_q``, ``tx_cfg_loaded_q``
+     - synchroniser (``tx_cfg_loaded_q`` gated by the transmit side's release)
+     - Single status bits: a domain out of reset, the receive side aligned, ``TX_CFG`` held
+       or loaded
    * - ``rx_half_rate``, ``tx_half_rate``
      - synchroniser, gated by the other leg's enable
      - Change only at retrain
    * - FIFO words
      - qualified
      - Read only once the synchronized write pointer shows them written
-   * - ``cfg_rx``, ``cfg_tx``
+   * - ``cfg_rx``
      - static
-     - Copied only while the domain is held in reset
+     - Its one used bit is copied only while the receive domain is held in reset
+   * - ``tx_burst_max_q``, ``tx_align_interval_q``
+     - qualified
+     - The held ``TX_CFG`` changes only while the transmit side is in reset, which it leaves
+       only after the frozen flag has crossed
 
 Clock trees
 -----------
@@ -2686,6 +3234,132 @@ the analysis. The partition's supply pins are on M6, and the top joins them with
 under a mesh on M8 and M9 that is fed from a bump array, as in a chip. At most 32% of each
 level's cells are SLVT.
 
+Own target checks
+-----------------
+
+The sign-off judges each level on its own. It does not time the chip flat, measure clock
+skew across the hierarchy or at macro clock pins, or check the threshold share, utilization
+or channel width, so these targets are measured by the project's own scripts at the slow and
+fast corners in every mode. ``scripts/clock_tree.tcl`` (``make clock-tree``) measures the
+clock trees against the limits of Clock trees, ``scripts/flat_timing.tcl``
+(``make flat-timing``) requires no negative setup or hold slack flat, and
+``scripts/targets.py`` (``make targets-layout``) checks the SLVT share of Power in each
+level and the chip, the partition's utilization at the floorplan (54%, within 0.5 points)
+and the channels between partitions (see Floorplan targets for the check). ``make targets``
+runs all three. Each script ends with one PASS or FAIL line for each target, and exits with
+a nonzero status on a miss, and also when an input is missing, a file does not read or a
+figure cannot be measured.
+
+The timing scripts run in the router's timer and link each level from its netlist and
+Liberty alone. ``make targets-export`` writes the netlists and parasitics from the databases
+of ``TARGET_STAGE`` (``placed`` by default, ``final`` for routed layouts), extracted from
+the routed wires or estimated from the placement. The kit has one set of extraction rules,
+so the slow and fast corners read the same file. The variables of ``scripts/targets.mk`` can
+name other netlists and parasitics, so that the sign-off's own extraction can stand in.
+Nothing is rebuilt by these targets.
+
+Clock tree measurement
+^^^^^^^^^^^^^^^^^^^^^^
+
+Each tree is measured at the partition alone, at the top with the partitions as their views,
+and flat, with propagated clocks and without derates. A port tree is rooted at its clock
+multiplexer's output (``u_rx_clkmux.u_scan_mux/Y``, ``u_tx_clkmux.u_scan_mux/Y``) in the
+partition and flat, and at the PHY clock pin at the top. The core tree is rooted at
+``u_core_clk_mux.u_scan_mux/Y`` at the top and flat, and at the ``core_clk`` port in the
+partition, where it is reported without a limit. The sinks are found by following the root
+net through buffers, inverters, clock gates, other gates and partition pins to the clock
+pins of flip-flops and register files (``rclk`` and ``wclk``). At the top alone, a
+partition's clock pin is a sink with the view's tree delay added. The clock multiplexers'
+own synchronizers run on the PHY clocks ahead of the trees and are not sinks, and any other
+clocked register that no tree reaches fails the run.
+
+Insertion is the latest late rising arrival at a sink, counted from the clock's source pin,
+so it includes the multiplexers. Skew is the latest late arrival less the earliest early
+one, which also holds the difference between late and early slews. In shift, insertion is
+reported for information only, because the limit counts from the functional clock pins. A
+partition view written before the tree was built gives no tree delay, and the top's figures
+then fail as not measured. The limits hold at the slow corner, and the fast corner is
+reported for information.
+
+Flat timing
+^^^^^^^^^^^
+
+The flat run links the top's netlist with the partition's, reads the top's parasitics and
+the partition's under each instance, and reads the top's mode file. The partition's own mode
+files hold exceptions that the top's files leave to the views, so
+``scripts/flat_timing.sdc`` sets them on each instance in the top's clock names:
+
+- the case analysis on the closed leg of each clock multiplexer,
+- the bound of one core period on the crossings between ``core_clk`` and the port's receive
+  and transmit clocks, and of one port period from receive to transmit, without hold checks,
+- two core periods from ``core_clk`` through the partition's ``cfg_rx`` pins to its receive
+  clock.
+
+The top bounds every path from ``core_clk`` to a port clock by two core periods. The
+partition's bound of one period has the same rank, and the timer takes the tighter of the
+two, so only the receive configuration copy keeps two periods. This was checked on a read
+pointer crossing (required at 888.9 ps) and on a configuration path (1777.8 ps).
+
+``tests/targets/run.sh`` (``make targets-test``, about 8 s) runs every script on small
+generated inputs with the design's names. Balanced trees, short paths across the partition
+pins, 10% SLVT, 54% at the floorplan and 11 um channels must pass. A receive register behind
+12 more buffers, a view with 400 ps of port tree delay or with none, 40 buffers between a
+top register and a partition pin, the skewed partition inside the top, 40% SLVT, 60% at the
+floorplan, 13 um channels and a missing parasitics file, netlist or DEF must each fail on
+the target concerned.
+
+Figures before routing
+^^^^^^^^^^^^^^^^^^^^^^
+
+The figures below were measured when the scripts were added (commit bdbce8f), on the
+partition's placed database, its database after the clock tree, and the top's placed
+database, which was built against an earlier placement of the partition. The parasitics
+are placement estimates, so the timing figures are estimates.
+
+After the clock tree, the partition's receive tree measured 282.4 ps of insertion and 29.1
+ps of skew at the slow corner in its worst mode, and the transmit tree 247.2 and 19.9 ps.
+
+.. list-table:: Flat timing with ideal clocks, worst slack (ps)
+   :header-rows: 1
+
+   * - corner and check
+     - full
+     - half
+     - shift
+   * - slow, setup
+     - -49.4
+     - -49.4
+     - -8.6
+   * - slow, hold
+     - 13.0
+     - 13.0
+     - -2.3
+   * - fast, setup
+     - 238.2
+     - 238.2
+     - 1480.9
+   * - fast, hold
+     - -6.8
+     - -6.8
+     - -7.1
+
+Flat, the partition inside the top gives 283.3 ps of port clock insertion from the top's PHY
+clock pin and at most 46.4 ps of skew at the slow corner. The top's core clock had no tree
+yet, so the core targets failed at the top and flat, and the partition's views, written from
+ideal clocks, gave the top no tree delay. The worst setup paths, seven ends, cross into
+``u_port3`` from the top's ``u_cfg.tx_config`` register to the partition's
+``tx_align_interval_q``. The top was placed before the partition took ``cfg_tx`` into
+core-side registers, so the path must be timed again once the top is placed against the
+present partition. In shift, 22 ``SE`` pins of ``u_port3`` miss setup by up to 8.6 ps. The
+hold misses at the fast corner lie in the top, at the register files' ``wdata_in`` pins and
+at one scan input, and were not repaired before the tree.
+
+The SLVT share was 0% at both levels and in the chip, since the flow uses RVT and LVT. The
+partition's utilization was 54.19% of the rows in logic cells at the floorplan (54.52% with
+taps) and 57.32% after placement, and the three channels between partitions were 11.988 um.
+Crosstalk is not included in the timing. At the top alone each port tree is seen through the
+view's single tree delay, so the spread inside the partition appears only flat.
+
 Top-level testbench
 -------------------
 
@@ -2703,6 +3377,8 @@ inside ``dut``.
      - contents
    * - tb/lle_tb.sv
      - ``lle_tb``: clocks, resets, the design, the host and engine instances, reset and watchdog checks, the runs and the figures
+   * - tb/cover/lle_cover.svh
+     - directed cases for corners that the traffic of the runs does not reach, included inside ``lle_tb``
    * - tb/lle_tb_pkg.sv
      - link words, CRC-24, the engine result function, the shared model objects
    * - tb/lle_host.sv
@@ -2894,10 +3570,10 @@ Runs
      - context 0 held back while 1 to 63 complete, then 64 releases; 64 results returned by all four engines in the same cycles; a one-cycle stall of all engines at full load; engines 2 and 3 stalled for 500 cycles under all four ports, then the request rate over 1024 port cycles from 600 cycles after the stall; engines 1 to 3 stalled for 400 cycles with port 0 slower
      - R1, R2, R5, R6
    * - ``+test=resets``
-     - receive reset of port 1 cutting a burst, with poisoned bursts while held and alignment right after; transmit reset of port 2 mid-traffic (lost results replayed, the held-up results released as soon as it ends); a request whose context is still outstanding (129 requests behind a held one, ``CTX_ERR`` read from another port); core reset mid-traffic with poisoned bursts, a stray engine result offered in the first cycle after it, and the registers read back at their reset values
+     - receive reset of port 1 cutting a burst, with poisoned bursts while held and alignment right after; transmit reset of port 2 mid-traffic (lost results replayed, the held-up results released as soon as it ends); a request whose context is still outstanding (129 requests behind a held one, ``CTX_ERR`` read from another port); core reset mid-traffic with poisoned bursts, a stray engine result offered in the first cycle after it, and the registers read back at their reset values; last, a core reset of 328 cycles after a short one, with a credit burst from every port within 40 cycles of its end
      - R2, R7
    * - ``+test=replay``
-     - replays of recent results in normal operation, a replay request during a long replay and an out-of-window one during it, stray results for contexts not outstanding and for contexts already holding a result (``RSP_ERR``), bad result bursts at the host
+     - replays of recent results in normal operation, a replay request during a long replay and an out-of-window one during it, stray results for contexts not outstanding and for contexts already holding a result (``RSP_ERR``), bad result bursts at the host; last, eight replay requests outside the window while port 0's transmit side is held in reset, each answered by its error burst, in order, once the reset ends
      - R8
    * - ``+test=latency``
      - one request at a time on each port with an idle link, 6 results per port
@@ -2997,12 +3673,9 @@ passes with seed 1, and with seeds 2 to 20.
      - 0.4 s
      - ``lone_result_max_cycles`` 11.5
 
-The nine runs take 4.4 s together. Through the simulator hook (``tb/run.sh --hook``) they take
-23 s and pass when registers start at zero. From a random start of the registers (Verilator,
-9 of 10 seeds of ``+verilator+rand+reset+2``) and from an unknown, all-ones or random start
-in four-state simulation, the transmit lanes misbehave after the power-on transmit reset: too
-few alignment beats before the first burst, stale result or error bursts, or no alignment beat
-at all. The bench reports these as failures.
+The nine runs take 4.4 s together, and 23 s through the simulator hook (``tb/run.sh
+--hook``). Every run passes from zero, from all ones and from five random starts of the
+registers (see Random-start check).
 
 Checks of the bench
 ^^^^^^^^^^^^^^^^^^^
@@ -3026,6 +3699,52 @@ The bench's own parts were checked against independent references before the des
   logical operator or a one-bit constant inverted, or an ``if`` condition negated), the runs
   caught 35. The 5 others passed all runs with seeds 1 to 5 as well.
 
+Coverage
+^^^^^^^^
+
+The sign-off's coverage check builds the bench with line coverage and runs all of its runs.
+At the top level every module of both levels is counted, and at the partition level only the
+partition's modules are. A module counts once, however many instances it has. The bar is 90%
+of the lines and 90% of the branches (both arms of every ``if`` and ``?:``, every ``case``
+item). The constant functions that build the CRC matrices are not counted.
+
+.. list-table:: Coverage by the sign-off's check, RTL of commit 29c0df2 with the cases below
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - ``lle_top``
+     - 99.78% (896 of 898)
+     - 99.72% (353 of 354)
+   * - ``lle_port``
+     - 99.65% (572 of 574)
+     - 99.49% (194 of 195)
+
+Two cases in ``tb/cover/lle_cover.svh`` reach corners that the traffic of the runs leaves
+out. At the end of ``+test=resets``, a short core reset leaves every port's last credit word
+at zero, and a second core reset of 328 cycles follows. Every port must then start a credit
+burst within 40 core cycles of the release (about 10 are seen), which only a credit age held
+at 255 through the reset can cause. This reaches the hold of ``credit_age_q`` in
+``lle_tx_pack``, and a burst cut when ``core_ready`` falls. At the end of ``+test=replay``,
+eight replay requests outside the window are sent while port 0's transmit side is held in
+reset. The first fills the replay controller's error slot, which cannot empty, and the rest
+wait in the ingress FIFO and the request FIFO. Each must come back as its own error burst,
+in order, once the reset ends, and ``RSP_ERR`` must count all eight. This reaches the last
+entry of the ingress FIFO and requests that wait behind a full error slot.
+
+Both checks were seen to fail on a changed copy of the RTL. With ``credit_age_q`` wrapping
+instead of holding, port 0 sent no credit burst within 40 cycles. With the last ingress
+entry loaded from the entry ahead of it, an error burst carried the wrong sequence number.
+
+One point must be excluded from the count. ``since_align_q`` in ``lle_tx_pack`` holds at
+255, but it cannot get there, because every alignment beat clears it and a burst starts only
+while it is below ``align_limit`` (``align_interval`` less the longest burst of
+``burst_max``). It therefore peaks at ``align_interval - 1``, at most 254, in the slot where
+the next alignment beat is chosen. The overflow branch of the request FIFO
+(``wr_valid && full`` in ``lle_req_cdc``) is left uncovered and not excluded. Its assertion
+ends any run that reaches it, and legal traffic can reach it (see FIFO depth).
+
 Limits
 ^^^^^^
 
@@ -3043,15 +3762,19 @@ window is not made. The scan ports are not exercised.
 Status
 ------
 
-The RTL of both levels is complete at full size, passes the top-level testbench and is
-placed on the designed floorplans of both levels. The bench's eleven runs include two that
-were added for the mutant check: ``+test=deskew`` repeats receive resets on every port with
-new lane skew each time, and ``+test=scan`` runs traffic with ``scan_mode`` high and every
-clock replaced by ``scan_clk`` at 5 ns. Every special case of the other runs is applied to
-all four ports, because the sign-off draws each mutant in one instance.
+The RTL of both levels is complete at full size and passes the top-level testbench, from
+zero and from random register start values (see Random-start check). The bench's eleven runs
+include two that were added for the mutant check: ``+test=deskew`` repeats receive resets on
+every port with new lane skew each time, and ``+test=scan`` runs traffic with ``scan_mode``
+high and every clock replaced by ``scan_clk`` at 5 ns. Every special case of the other runs
+is applied to all four ports, because the sign-off draws each mutant in one instance.
+``+test=scan`` fails with seed 3 (a wrong result on port 0), with and without the
+synchronizer model of the crossing reset check, and the cause is open.
 
-The RTL is not frozen. Clock trees, routing and the whole sign-off are still to come, and
-the RTL changes that they call for will be made before the freeze is declared here. From
-random register start values the bench fails after the power-on transmit reset, while it
-passes from zero; the cause is open and listed in ``signoff/pending``. The README gives the
-measured figures with the run and commit that produced them.
+The partition is taken through clock trees, routing, ECO, GDS and its hand-off, and the
+sign-off's slack, electrical, clocks, routing, drc and lvs checks pass on its final layout.
+The top is placed on the designed floorplan. Its clock tree and routing, the own target
+checks on routed layouts, IR drop and the whole sign-off of both levels are still to come.
+The RTL is not frozen, and the RTL changes that these steps call for will be made before the
+freeze is declared here. The README gives the measured figures with the run and commit that
+produced them.
