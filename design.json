@@ -192,7 +192,8 @@
       "+test=replay",
       "+test=latency",
       "+test=deskew",
-      "+test=scan"
+      "+test=scan",
+      "+test=spread"
     ]
   },
   "spec": "doc/plan.rst",

@@ -41,7 +41,7 @@ foreach port {0 1 2 3} {
 }
 
 # engine interfaces, outputs
-set engine_outputs [get_ports {eng*_req_valid eng*_req_data* eng*_req_port* eng*_rsp_ready}]
+set engine_outputs [get_ports {eng*_req_valid eng*_req_data* eng*_req_port* eng*_rsp_ready eng*_rst_n}]
 set_output_delay {*}$core_outside -max $engine_delay $engine_outputs
 set_output_delay {*}$core_outside -min 0 $engine_outputs
 

@@ -102,7 +102,8 @@
       "+test=replay",
       "+test=latency",
       "+test=deskew",
-      "+test=scan"
+      "+test=scan",
+      "+test=spread"
     ],
     "instance": "dut.u_port0"
   },

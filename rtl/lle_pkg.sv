@@ -29,7 +29,7 @@ package lle_pkg;
   localparam int PORTS = 4;
   localparam int ENGINES = 4;
   localparam int REQ_CREDITS = 4;
-  localparam int HOST_CREDITS = 64;
+  localparam int HOST_CREDITS = 128;
   localparam int RSP_FIFO_DEPTH = 16;
   localparam int PORT_SCAN_CHAINS = 24;
   localparam int TOP_SCAN_CHAINS = 32;

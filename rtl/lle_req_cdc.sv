@@ -153,10 +153,12 @@ module lle_req_cdc
   end
 
 `ifndef SYNTHESIS
-  // legal traffic never fills the fifo while the top returns credits in time
+  // A host with more credits than the top's queues hold fills the fifo while the engines
+  // hold the top back. The burst that finds it full must be dropped whole.
   // checks stay off while a reset is still unknown at power-up
-  overflow: assert property (@(posedge wr_clk) disable iff (wr_rst !== 1'b0) !(wr_valid && full))
-    else $error("lle_req_cdc: request FIFO full, burst dropped");
+  overflow_dropped: assert property (@(posedge wr_clk) disable iff (wr_rst !== 1'b0)
+                                     end_valid && overflow_q |-> write_next == commit_q)
+    else $error("lle_req_cdc: a burst that found the FIFO full was committed");
 
   end_with_write: assert property (@(posedge wr_clk) disable iff (wr_rst !== 1'b0)
                                    !(wr_valid && end_valid))

@@ -42,10 +42,19 @@ module lle_result_route
     // register for this engine, so a result waits only for its own port's merge and never
     // behind a result for another port. A captured result that finds the buffer empty and its
     // hold register free goes straight into the hold register.
+    //
+    // A hold register is free again in the cycle its merge takes it, so that one engine can
+    // pass results for one port back to back.
+    logic [PORTS-1:0] hold_free;
+
+    for (genvar p = 0; p < PORTS; p++) begin : g_free
+      assign hold_free[p] = !hold_valid[p][e] || hold_take[p][e];
+    end
+
     assign push = rsp_valid[e] && rsp_ready[e];
     assign {head_port, head_ctx, head_data} = entry[read_slot];
-    assign drain = count != 0 && !hold_valid[head_port][e];
-    assign direct = cap_valid && count == 0 && !hold_valid[cap_port][e];
+    assign drain = count != 0 && hold_free[head_port];
+    assign direct = cap_valid && count == 0 && hold_free[cap_port];
     assign to_buffer = cap_valid && !direct && (count != 2'd2 || drain);
     assign count_next = count + 2'(to_buffer) - 2'(drain);
     assign occupancy_next = count_next + 2'(push || (cap_valid && !direct && !to_buffer));
@@ -102,6 +111,11 @@ module lle_result_route
           hold_valid[p][e] <= 1'b0;
         end
       end
+
+`ifndef SYNTHESIS
+      assert property (@(posedge clk) disable iff (!rst_n) (from_engine || from_buffer) |-> hold_free[p])
+        else $error("lle_result_route: engine %0d overwrote the hold register of port %0d", e, p);
+`endif
 
       always_ff @(posedge clk) begin
         if (from_engine) begin

@@ -95,6 +95,7 @@ module lle_top (
   input  logic [63:0] eng0_rsp_data,
   input  logic [1:0] eng0_rsp_port,
   input  logic [6:0] eng0_rsp_ctx,
+  output logic eng0_rst_n,
   output logic eng1_req_valid,
   input  logic eng1_req_ready,
   output logic [319:0] eng1_req_data,
@@ -104,6 +105,7 @@ module lle_top (
   input  logic [63:0] eng1_rsp_data,
   input  logic [1:0] eng1_rsp_port,
   input  logic [6:0] eng1_rsp_ctx,
+  output logic eng1_rst_n,
   output logic eng2_req_valid,
   input  logic eng2_req_ready,
   output logic [319:0] eng2_req_data,
@@ -113,6 +115,7 @@ module lle_top (
   input  logic [63:0] eng2_rsp_data,
   input  logic [1:0] eng2_rsp_port,
   input  logic [6:0] eng2_rsp_ctx,
+  output logic eng2_rst_n,
   output logic eng3_req_valid,
   input  logic eng3_req_ready,
   output logic [319:0] eng3_req_data,
@@ -121,7 +124,8 @@ module lle_top (
   output logic eng3_rsp_ready,
   input  logic [63:0] eng3_rsp_data,
   input  logic [1:0] eng3_rsp_port,
-  input  logic [6:0] eng3_rsp_ctx
+  input  logic [6:0] eng3_rsp_ctx,
+  output logic eng3_rst_n
 );
 
   import lle_pkg::*;
@@ -382,6 +386,21 @@ module lle_top (
   assign eng_rsp_data[3] = eng3_rsp_data;
   assign eng_rsp_port[3] = eng3_rsp_port;
   assign eng_rsp_ctx[3] = eng3_rsp_ctx;
+
+  // engine resets
+  // Each engine is held in reset with the core, because a result that an engine kept across
+  // a core reset would be taken for the new request with the same context. The registers
+  // leave reset at the same edge as engE_rsp_ready.
+  logic [ENGINES-1:0] eng_rst_q;
+
+  always_ff @(posedge core_clk_muxed) begin
+    eng_rst_q <= {ENGINES{rst_n}};
+  end
+
+  assign eng0_rst_n = eng_rst_q[0];
+  assign eng1_rst_n = eng_rst_q[1];
+  assign eng2_rst_n = eng_rst_q[2];
+  assign eng3_rst_n = eng_rst_q[3];
 
   // ingress
   logic [PORTS-1:0][REQ_BITS-1:0] head_data;

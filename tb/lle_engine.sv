@@ -23,6 +23,7 @@ module lle_engine #(
     longint index;
     logic [63:0] data;
     longint due;
+    int epoch;
   } result_t;
 
   result_t queue[$];
@@ -32,6 +33,7 @@ module lle_engine #(
   lle_rng rng;
   longint cycle = 0;
   longint reset_cycle = 0;
+  int reset_run = 0;
 
   // top's request outputs in the previous cycle
   bit last_valid = 0;
@@ -59,6 +61,7 @@ module lle_engine #(
       offer.index = -1;
       offer.data = {rng.word(), rng.word()};
       offer.due = cycle;
+      offer.epoch = epoch;
       offering = 1;
       return;
     end
@@ -66,7 +69,8 @@ module lle_engine #(
     best = -1;
     foreach (queue[i]) begin
       if (queue[i].due > cycle) continue;
-      if (hold_result[queue[i].port][queue[i].ctx]) continue;
+      if (queue[i].epoch == epoch && hold_result[queue[i].port][queue[i].ctx]) continue;
+      if (queue[i].epoch != epoch && hold_stale[queue[i].port][queue[i].ctx]) continue;
       if (best < 0 || queue[i].due < queue[best].due) best = i;
     end
     if (best < 0) return;
@@ -84,16 +88,23 @@ module lle_engine #(
     cycle++;
     edge_time = $realtime + core_period_ns / 2.0;
 
-    if (!rst_n) begin
+    // the engine reset drops every request and result that the engine holds
+    if (rst_n !== 1'b1) begin
+      if (!last_in_reset) control.resets++;
+      if (reset_run > 0 && (req_valid !== 1'b0 || rsp_ready !== 1'b0))
+        fail($sformatf("engine %0d: request valid %b or result ready %b while the engine reset is low", ENGINE, req_valid, rsp_ready));
+      reset_run++;
       queue.delete();
       offering = 0;
       offer_taken = 0;
       rsp_valid = 0;
-      req_ready = 1;
+      req_ready = 0;
       reset_cycle = cycle;
       last_in_reset = 1;
       taken_history = '0;
     end else begin
+      reset_run = 0;
+
       // valid and payload of the top's request must hold until taken
       if (!last_in_reset && last_valid && !last_ready) begin
         if (!req_valid)
@@ -120,12 +131,18 @@ module lle_engine #(
         offer_taken = 1;
         taken_history[0] = 1'b1;
         control.results++;
-        if (offer.index >= 0) model[offer.port].result_taken(offer.index, offer.data, edge_time);
+        if (offer.epoch != epoch || core_reset_on) begin
+          // a transfer while the core reset is asserted is lost with the rest
+          if (!core_reset_on)
+            fail($sformatf("engine %0d: the top took a result for port %0d context %0d of a request from before the core reset",
+                           ENGINE, offer.port, offer.ctx));
+        end else if (offer.index >= 0) model[offer.port].result_taken(offer.index, offer.data, edge_time);
         else model[offer.port].stray_result();
       end
 
       // the top keeps rsp_ready high unless its two-entry buffer for this engine is full
-      if (!rsp_ready && cycle - reset_cycle > 8 && $countones(taken_history[15:1]) < 2)
+      if (!rsp_ready && cycle - reset_cycle > 8 && core_cycle - core_reset_end > 8 &&
+          $countones(taken_history[15:1]) < 2)
         fail($sformatf("engine %0d: rsp_ready low with fewer than two results taken in 16 cycles", ENGINE));
 
       // request side
@@ -133,7 +150,7 @@ module lle_engine #(
       else ready_next = rng.chance(control.ready_percent);
       if (control.stall_count > 0) control.stall_count--;
       req_ready = ready_next;
-      if (req_valid && ready_next) begin
+      if (req_valid && ready_next && !core_reset_on) begin
         longint index;
         result_t r;
         int latency;
@@ -146,6 +163,7 @@ module lle_engine #(
           r.index = index;
           r.data = result_hash(req_port, req_data);
           r.due = cycle + 1 + latency;
+          r.epoch = epoch;
           if (control.grid > 0) r.due = ((r.due + control.grid - 1) / control.grid) * control.grid;
           queue.push_back(r);
         end

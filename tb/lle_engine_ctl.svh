@@ -16,6 +16,7 @@ class lle_engine_ctl;
 
   int requests;
   int results;
+  int resets;
   int pending;
   int offer_cycles;
   int blocked_cycles;
@@ -30,6 +31,7 @@ class lle_engine_ctl;
     hold_count = 0;
     requests = 0;
     results = 0;
+    resets = 0;
     pending = 0;
     offer_cycles = 0;
     blocked_cycles = 0;

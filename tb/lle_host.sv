@@ -125,9 +125,18 @@ module lle_host #(
   function automatic bit may_send_new();
     lle_port_ctl control;
     control = host[PORT];
-    if (!control.ignore_credits && control.outstanding() >= HOST_CREDITS) return 0;
+    if (!control.ignore_credits && control.outstanding() >= host_credits) return 0;
     if (!control.ignore_credits && control.new_count - control.delivered >= REPLAY_WINDOW) return 0;
     return control.config_queue.size() > 0 || searches_allowed();
+  endfunction
+
+  // a burst that ends before its planned length for want of a credit or of window
+  function automatic void count_limit();
+    lle_port_ctl control;
+    control = host[PORT];
+    if (control.ignore_credits || !(control.config_queue.size() > 0 || searches_allowed())) return;
+    if (control.outstanding() >= host_credits) control.credit_limited++;
+    else if (control.new_count - control.delivered >= REPLAY_WINDOW) control.window_limited++;
   endfunction
 
   // go-back-N from the credit word's next_seq once it has stopped moving
@@ -141,10 +150,13 @@ module lle_host #(
     limit = control.ack_timeout * rx_period();
     if ($realtime - ack_time < limit) return;
     if (control.credit_time - sent_time[acked[7:0]] < limit) return;
-    if (control.next_seq != model[PORT].next_expected)
-      fail($sformatf("port %0d: go-back-N from next_seq %0d, the model expects %0d", PORT, control.next_seq, model[PORT].next_expected));
+    if (control.next_seq != model[PORT].next_expected) begin
+      if (model[PORT].drops_allowed) model[PORT].rollback(control.next_seq);
+      else fail($sformatf("port %0d: go-back-N from next_seq %0d, the model expects %0d", PORT, control.next_seq, model[PORT].next_expected));
+    end
     note($sformatf("port %0d: go-back-N from seq %0d (sent up to %0d)", PORT, control.next_seq, control.send_count[7:0] - 8'd1));
     control.send_count = acked;
+    control.rewinds++;
   endfunction
 
   // one burst: packing, framing and crc, queued as beats
@@ -164,6 +176,8 @@ module lle_host #(
     logic [23:0] crc;
     bit good;
     int declared;
+    int key_first[$];
+    int key_length[$];
     replay_req_t placed_replays[$];
     control = host[PORT];
 
@@ -226,6 +240,7 @@ module lle_host #(
         entry = make_request();
         is_new = 1;
       end else begin
+        count_limit();
         break;
       end
       length = int'(entry[27:24]);
@@ -245,6 +260,8 @@ module lle_host #(
       item.entry = entry;
       item.length = length;
       items.push_back(item);
+      key_first.push_back(first + 1);
+      key_length.push_back(length);
       requests++;
       last_start = first;
       cursor = (first / 8 == last / 8) ? (last / 8 + 1) * 8 : last + 1;
@@ -289,6 +306,13 @@ module lle_host #(
 
     declared = beats;
     if (corrupt == CORRUPT_END_EARLY) declared = beats < 8 ? beats + 1 : beats - 1;
+    if (corrupt == CORRUPT_LONG_START) declared = rng.range(9, 15);
+    if ((corrupt == CORRUPT_KEY_FIRST || corrupt == CORRUPT_KEY_LAST || corrupt == CORRUPT_CRC_WORD) && !control.crc_check)
+      fail($sformatf("port %0d: a bad key or crc bit is sent while crc_check is 0", PORT));
+    if (control.pack_watch && corrupt == CORRUPT_NONE) begin
+      control.pack_beats.push_back(beats);
+      control.pack_requests.push_back(requests);
+    end
 
     start_beat = '0;
     start_beat[31:0] = {START_BYTE, 16'h0000, 4'h0, 4'(declared)};
@@ -298,6 +322,28 @@ module lle_host #(
       for (int lane = 0; lane < 8; lane++) beat[32*lane +: 32] = words[8*b + lane];
       data_beats.push_back(beat);
       crc = crc_beat(crc, beat, 256);
+    end
+
+    // A start word with N above 8 is followed by N data beats and a matching crc, so the
+    // burst would pass if such a start word were taken.
+    if (corrupt == CORRUPT_LONG_START) begin
+      for (int b = beats; b < declared; b++) begin
+        data_beats.push_back('0);
+        crc = crc_beat(crc, 256'd0, 256);
+      end
+    end
+
+    // one key bit of the first or last request, after the crc was taken over the burst
+    if ((corrupt == CORRUPT_KEY_FIRST || corrupt == CORRUPT_KEY_LAST) && key_first.size() > 0) begin
+      int index;
+      int word;
+      int bit_index;
+      index = corrupt == CORRUPT_KEY_FIRST ? 0 : key_first.size() - 1;
+      word = key_first[index] + rng.range(0, key_length[index] - 1);
+      bit_index = rng.range(0, 31);
+      data_beats[word / 8][32 * (word % 8) + bit_index] ^= 1'b1;
+      if (data_beats[word / 8][32 * (word % 8) +: 32] == ALIGN_WORD) data_beats[word / 8][32 * (word % 8)] ^= 1'b1;
+      note($sformatf("port %0d: key word %0d of request %0d of %0d, bit %0d flipped", PORT, word, index, requests, bit_index));
     end
 
     beat_queue.push_back(start_beat);
@@ -316,6 +362,11 @@ module lle_host #(
       end_beat = '0;
       end_beat[31:0] = {END_BYTE, crc};
       if (corrupt == CORRUPT_CRC) end_beat[0] = ~end_beat[0];
+      if (corrupt == CORRUPT_CRC_WORD) begin
+        int bit_index;
+        bit_index = rng.range(0, 23);
+        end_beat[bit_index] = ~end_beat[bit_index];
+      end
       if (corrupt == CORRUPT_END_BYTE) end_beat[31:24] = 8'hFC;
       beat_queue.push_back(end_beat);
       if (corrupt == CORRUPT_END_EARLY) beat_queue.push_back(idle_beat());
@@ -331,7 +382,8 @@ module lle_host #(
 
     good = (corrupt == CORRUPT_NONE || (corrupt == CORRUPT_CRC && !control.crc_check)) && !control.link_lost;
     if (corrupt != CORRUPT_NONE)
-      note($sformatf("port %0d: burst with fault %s, taken %0d", PORT, corrupt.name(), good));
+      note($sformatf("port %0d: burst of %0d requests in %0d beats with fault %s, taken %0d", PORT, items.size(),
+                     data_beats.size(), corrupt.name(), good));
     if (good) begin
       model[PORT].accept_burst(items, $realtime);
       foreach (placed_replays[i]) model[PORT].add_replay(placed_replays[i].start, placed_replays[i].expect_error);
@@ -362,7 +414,8 @@ module lle_host #(
       if (force_align == 0) link_up_time = $realtime;
       return;
     end
-    if (since_align + 11 >= control.align_limit) begin
+    if (since_align + (control.corrupt_queue.size() > 0 && control.corrupt_queue[0] == CORRUPT_LONG_START ? 18 : 11)
+        >= control.align_limit) begin
       beat_queue.push_back(align_beat());
       return;
     end

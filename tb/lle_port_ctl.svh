@@ -54,6 +54,14 @@ class lle_port_ctl;
   int largest_burst;
   int largest_gap_align;
   int largest_gap_start;
+  int credit_limited;
+  int window_limited;
+  int rewinds;
+
+  // data beats and requests of each burst while the packing is watched
+  bit pack_watch;
+  int pack_beats[$];
+  int pack_requests[$];
 
   // alignment spacing while results wait, over a window of result indices
   longint watch_from;
@@ -96,6 +104,10 @@ class lle_port_ctl;
     largest_burst = 0;
     largest_gap_align = 0;
     largest_gap_start = 0;
+    credit_limited = 0;
+    window_limited = 0;
+    rewinds = 0;
+    pack_watch = 0;
     watch_from = 0;
     watch_to = 0;
     smallest_gap = 0;

@@ -5,6 +5,7 @@ class lle_ref_model;
     logic [7:0] seq;
     logic [63:0] result;
     bit ctx_dropped;
+    bit burst_first;
     bit at_engine;
     int engine;
     bit taken;
@@ -41,12 +42,18 @@ class lle_ref_model;
   int results_seen;
   int replays_started;
   int errors_seen;
+  int bursts_dropped;
+
+  // the request fifo may drop bursts while the engines hold the top back
+  bit drops_allowed;
 
   function new(int port_number);
     port = port_number;
     results_seen = 0;
     replays_started = 0;
     errors_seen = 0;
+    bursts_dropped = 0;
+    drops_allowed = 0;
     reset_epoch();
   endfunction
 
@@ -74,6 +81,8 @@ class lle_ref_model;
 
   // requests of one good burst, in link order
   function void accept_burst(item_t items[$], realtime t);
+    bit first;
+    first = 1;
     foreach (items[i]) begin
       logic [319:0] entry;
       logic [3:0] kind;
@@ -92,6 +101,8 @@ class lle_ref_model;
       r.seq = seq;
       r.result = 0;
       r.ctx_dropped = 0;
+      r.burst_first = first;
+      first = 0;
       r.at_engine = 0;
       r.engine = -1;
       r.taken = 0;
@@ -113,6 +124,33 @@ class lle_ref_model;
       end
       rec.push_back(r);
     end
+  endfunction
+
+  // A burst that finds the request FIFO full is dropped whole, and so is every later one
+  // up to the host's go-back-N. None of their requests may have reached an engine.
+  function void rollback(logic [7:0] next_seq);
+    longint count;
+    longint first;
+    count = longint'(8'(next_expected - next_seq));
+    first = rec.size() - count;
+    if (count == 0) return;
+    if (first < fresh || first < 0) begin
+      fail($sformatf("%s: next_seq %0d goes back past released results", name(), next_seq));
+      return;
+    end
+    if (!rec[first].burst_first)
+      fail($sformatf("%s: seq %0d dropped, but the burst that carried it was taken in part", name(), next_seq));
+    for (longint i = first; i < rec.size(); i++) begin
+      if (rec[i].at_engine || rec[i].taken)
+        fail($sformatf("%s: seq %0d reached an engine, but the partition dropped its burst", name(), rec[i].seq));
+      if (rec[i].kind != TYPE_SEARCH)
+        fail($sformatf("%s: configuration request seq %0d in a dropped burst", name(), rec[i].seq));
+      if (rec[i].ctx_dropped) registers.ctx_errors[port]--;
+    end
+    while (rec.size() > first) void'(rec.pop_back());
+    if (complete_prefix > first) complete_prefix = first;
+    next_expected = next_seq;
+    bursts_dropped++;
   endfunction
 
   function void add_replay(logic [7:0] start, bit expect_error);
@@ -309,7 +347,7 @@ class lle_ref_model;
     if (fresh > released_seen + 48)
       fail($sformatf("%s: credit word counts %0d released, %0d already seen", name(), released_seen, fresh));
     behind = next_expected - next_seq;
-    if (behind > 8'd96)
+    if (behind > (drops_allowed ? 8'(host_credits) : 8'd96))
       fail($sformatf("%s: credit word next_seq %0d, host sent up to %0d", name(), next_seq, next_expected));
     sample_time.push_back(t);
     sample_count.push_back(released_seen);

@@ -12,6 +12,8 @@ module lle_tb;
   bit clocks_set = 0;
   longint budget_cycles;
   real lag_allowance = 4.0;
+  int workload_latency_min = 40;
+  int workload_latency_max = 40;
 
   logic core_clk = 0;
   logic core_rst_n = 0;
@@ -40,6 +42,7 @@ module lle_tb;
   wire [3:0][63:0] eng_rsp_data;
   wire [3:0][1:0] eng_rsp_port;
   wire [3:0][6:0] eng_rsp_ctx;
+  wire [3:0] eng_rst_n;
 
   lle_top dut (
     .core_clk(core_clk_pin),
@@ -138,6 +141,7 @@ module lle_tb;
     .eng0_rsp_data(eng_rsp_data[0]),
     .eng0_rsp_port(eng_rsp_port[0]),
     .eng0_rsp_ctx(eng_rsp_ctx[0]),
+    .eng0_rst_n(eng_rst_n[0]),
     .eng1_req_valid(eng_req_valid[1]),
     .eng1_req_ready(eng_req_ready[1]),
     .eng1_req_data(eng_req_data[1]),
@@ -147,6 +151,7 @@ module lle_tb;
     .eng1_rsp_data(eng_rsp_data[1]),
     .eng1_rsp_port(eng_rsp_port[1]),
     .eng1_rsp_ctx(eng_rsp_ctx[1]),
+    .eng1_rst_n(eng_rst_n[1]),
     .eng2_req_valid(eng_req_valid[2]),
     .eng2_req_ready(eng_req_ready[2]),
     .eng2_req_data(eng_req_data[2]),
@@ -156,6 +161,7 @@ module lle_tb;
     .eng2_rsp_data(eng_rsp_data[2]),
     .eng2_rsp_port(eng_rsp_port[2]),
     .eng2_rsp_ctx(eng_rsp_ctx[2]),
+    .eng2_rst_n(eng_rst_n[2]),
     .eng3_req_valid(eng_req_valid[3]),
     .eng3_req_ready(eng_req_ready[3]),
     .eng3_req_data(eng_req_data[3]),
@@ -164,7 +170,8 @@ module lle_tb;
     .eng3_rsp_ready(eng_rsp_ready[3]),
     .eng3_rsp_data(eng_rsp_data[3]),
     .eng3_rsp_port(eng_rsp_port[3]),
-    .eng3_rsp_ctx(eng_rsp_ctx[3])
+    .eng3_rsp_ctx(eng_rsp_ctx[3]),
+    .eng3_rst_n(eng_rst_n[3])
   );
 
   // clocks
@@ -224,7 +231,7 @@ module lle_tb;
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     lle_engine #(.ENGINE(e)) u_engine (
       .clk(core_clk),
-      .rst_n(core_rst_n),
+      .rst_n(eng_rst_n[e]),
       .req_valid(eng_req_valid[e]),
       .req_ready(eng_req_ready[e]),
       .req_data(eng_req_data[e]),
@@ -237,15 +244,24 @@ module lle_tb;
     );
   end
 
-  // the top takes and offers nothing at the engines during core reset
+  // the top takes and offers nothing at the engines during core reset, and holds every
+  // engine in reset from the second cycle of a core reset until a few cycles after it
   int reset_cycles = 0;
+  int run_cycles = 0;
   always @(negedge core_clk) begin
     if (core_rst_n) begin
       reset_cycles = 0;
+      run_cycles++;
+      if (run_cycles > 6 && eng_rst_n !== 4'hF)
+        fail($sformatf("engine reset %b still low %0d cycles after the core reset", eng_rst_n, run_cycles));
     end else begin
       reset_cycles++;
+      run_cycles = 0;
+      core_reset_end = core_cycle;
       if (reset_cycles > 4 && (eng_req_valid != 0 || eng_rsp_ready != 0))
         fail($sformatf("engine request valid %b or result ready %b during core reset", eng_req_valid, eng_rsp_ready));
+      if (reset_cycles > 1 && eng_rst_n !== 4'h0)
+        fail($sformatf("engine reset %b not low in cycle %0d of a core reset", eng_rst_n, reset_cycles));
     end
   end
 
@@ -263,9 +279,34 @@ module lle_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
+  // whether a time in ps lies within two picoseconds of an edge of a clock
+  function automatic bit near_edge(longint t, int phase, int period);
+    longint offset;
+    if (t < phase) return 0;
+    offset = (t - phase) % period;
+    return offset <= 2 || offset >= period - 2 || (offset >= period / 2 - 2 && offset <= period / 2 + 2);
+  endfunction
+
+  function automatic bit on_clock_edge(longint t);
+    if (near_edge(t, core_phase_ps, core_ps)) return 1;
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < 4; c++)
+        if (near_edge(t, phase_ps[p][c], (c % 2 == 0) ? port_ps[p][c / 2] : 2 * port_ps[p][c / 2])) return 1;
+    return 0;
+  endfunction
+
   // a random point inside the core cycle, for asynchronous events
+  // The point is moved off every clock edge. A transmit reset released in the time step of
+  // a core clock edge was seen to hide that edge from the bench's processes in Verilator.
   task automatic settle();
-    #(rng.range(1, core_ps - 1) / 1000.0);
+    realtime start;
+    longint now;
+    longint target;
+    start = $realtime;
+    now = longint'(start * 1000.0);
+    target = now + rng.range(1, core_ps - 1);
+    while (on_clock_edge(target)) target += 5;
+    #((target - now) / 1000.0);
   endtask
 
   function automatic real port_period(int p, int tx);
@@ -278,6 +319,7 @@ module lle_tb;
     cycles(40);
     settle();
     core_rst_n = 1;
+    core_reset_on = 0;
     for (int p = 0; p < PORTS; p++) begin
       cycles(rng.range(0, 3));
       settle();
@@ -380,17 +422,17 @@ module lle_tb;
     for (int p = 0; p < PORTS; p++) if (ports[p]) host[p].traffic_on = on;
   endfunction
 
-  // requests per port cycle over what the framing of 8-beat bursts and alignment beats leaves
-  function automatic real framing_share(int align_limit);
+  // requests per port cycle that bursts of a given size leave between alignment beats
+  function automatic real framing_share(int align_limit, int data_beats = 8, int requests = 8);
     int since;
     int bursts;
     since = 0;
     bursts = 0;
     while (since + 11 < align_limit) begin
-      since += 10;
+      since += data_beats + 2;
       bursts++;
     end
-    return 8.0 * bursts / (10.0 * bursts + 1.0);
+    return real'(requests * bursts) / (since + 1.0);
   endfunction
 
   // a burst of results held behind its first context, then released at once
@@ -452,6 +494,8 @@ module lle_tb;
     traffic(4'hF, 0);
     settle();
     core_rst_n = 0;
+    core_reset_on = 1;
+    epoch++;
     registers.reset();
     for (int p = 0; p < PORTS; p++) begin
       model[p].reset_epoch();
@@ -469,6 +513,7 @@ module lle_tb;
     cycles(24);
     settle();
     core_rst_n = 1;
+    core_reset_on = 0;
   endtask
 
   function automatic void stray(int e, int p, logic [6:0] ctx);
@@ -493,9 +538,13 @@ module lle_tb;
                      e, engine[e].requests, engine[e].results, engine[e].offer_cycles, engine[e].blocked_cycles));
   endfunction
 
+  `include "cover/lle_cover.svh"
+
   // runs
 
-  task automatic run_workload();
+  // The figures take the name's prefix, and only the request rate is checked without one:
+  // the result rate under varied latency is set by the transmitter's burst sizes.
+  task automatic run_workload(int latency_min, int latency_max, string prefix);
     realtime t0;
     realtime t1[PORTS];
     realtime stop;
@@ -504,7 +553,8 @@ module lle_tb;
     int waited;
     budget_cycles = 16000;
     for (int p = 0; p < PORTS; p++) profile_full(p);
-    engines(100, 4, 4);
+    engines(100, latency_min, latency_max);
+    note($sformatf("engines pipelined, latency %0d to %0d cycles, %0d host credits", latency_min, latency_max, host_credits));
     power_on();
     traffic(4'hF, 1);
     waited = 0;
@@ -544,14 +594,16 @@ module lle_tb;
       note($sformatf("port %0d: %0d requests in 4096 port cycles (%.2f%%), %0d releases in %.1f head-valid cycles (%.2f%%), lag %.1f",
                      p, arrivals, request_pct, releases, head_valid, result_pct, lag));
       note($sformatf("port %0d: %s", p, model[p].loop_report(t0, t1[p])));
+      note($sformatf("port %0d: %0d bursts cut short by credits, %0d by the send window", p,
+                     host[p].credit_limited, host[p].window_limited));
       if (request_pct < request_rate) request_rate = request_pct;
       if (result_pct < result_rate) result_rate = result_pct;
     end
     summary();
-    $display("FIGURE request_rate_pct %.2f", request_rate);
-    $display("FIGURE result_rate_pct %.2f", result_rate);
+    $display("FIGURE %srequest_rate_pct %.2f", prefix, request_rate);
+    $display("FIGURE %sresult_rate_pct %.2f", prefix, result_rate);
     if (request_rate < 99.0) fail($sformatf("request rate %.2f%% below 99%%", request_rate));
-    if (result_rate < 99.0) fail($sformatf("result rate %.2f%% below 99%%", result_rate));
+    if (prefix == "" && result_rate < 99.0) fail($sformatf("result rate %.2f%% below 99%%", result_rate));
   endtask
 
   task automatic run_mixed();
@@ -584,7 +636,78 @@ module lle_tb;
     cycles(600);
     traffic(4'hF, 0);
     wait_quiet(4'hF, 6000, "mixed drain");
+    packing();
     readout(4'hF);
+  endtask
+
+  // Keys of 9 segments packed back to back put 4 requests in 5 data beats, the second
+  // header in word 2 of the first request's second beat; keys of 8 segments put 7 in 8.
+  // Every port must take them at the rate that the framing leaves.
+  task automatic packing();
+    int lengths[2];
+    int beats[2];
+    int per_burst[2];
+    int mixed_script[$];
+    lengths = '{9, 8};
+    beats = '{5, 8};
+    per_burst = '{4, 7};
+    engines(100, 4, 4);
+    for (int c = 0; c < 2; c++) begin
+      realtime t0;
+      for (int p = 0; p < PORTS; p++) begin
+        profile_full(p);
+        host[p].length_min = lengths[c];
+        host[p].length_max = lengths[c];
+        host[p].burst_beats_min = beats[c];
+        host[p].burst_beats_max = beats[c];
+        host[p].pad_percent = 0;
+        host[p].junk_padding = 0;
+        host[p].junk_beat_percent = 0;
+        host[p].gap_beats_max = 0;
+        host[p].config_percent = 0;
+        host[p].pack_beats.delete();
+        host[p].pack_requests.delete();
+        host[p].pack_watch = 1;
+      end
+      traffic(4'hF, 1);
+      cycles(300);
+      t0 = $realtime;
+      cycles(int'(1100.0 * port_period(0, 0) / core_period_ns));
+      traffic(4'hF, 0);
+      wait_quiet(4'hF, 4000, "packing");
+      for (int p = 0; p < PORTS; p++) begin
+        int arrivals;
+        int short_bursts;
+        real pct;
+        host[p].pack_watch = 0;
+        short_bursts = 0;
+        foreach (host[p].pack_beats[i]) begin
+          if (host[p].pack_beats[i] != beats[c]) short_bursts++;
+          else if (host[p].pack_requests[i] != per_burst[c])
+            fail($sformatf("port %0d: %0d requests of %0d segments in %0d data beats, expected %0d", p,
+                           host[p].pack_requests[i], lengths[c], beats[c], per_burst[c]));
+        end
+        arrivals = model[p].engine_arrivals(t0, t0 + 1024.0 * port_period(p, 0));
+        pct = 100.0 * arrivals / 1024.0 / framing_share(host[p].align_limit, beats[c], per_burst[c]);
+        note($sformatf("port %0d: keys of %0d segments, %0d bursts of %0d data beats (%0d shorter), %0d requests in 1024 port cycles (%.2f%%)",
+                       p, lengths[c], host[p].pack_beats.size(), beats[c], short_bursts, arrivals, pct));
+        if (pct < 99.0) fail($sformatf("port %0d: keys of %0d segments taken at %.2f%% of the link rate", p, lengths[c], pct));
+      end
+    end
+
+    // mixed lengths back to back in whole bursts
+    mixed_script = '{9, 8, 9, 9, 8, 2, 9, 8, 8, 3, 9, 7, 9, 9, 9, 9, 8, 5, 8, 9};
+    for (int p = 0; p < PORTS; p++) begin
+      host[p].length_min = 2;
+      host[p].length_max = 9;
+      host[p].burst_beats_min = 8;
+      host[p].burst_beats_max = 8;
+      for (int i = 0; i < 4; i++) foreach (mixed_script[k]) host[p].length_script.push_back(mixed_script[(k + p) % mixed_script.size()]);
+    end
+    traffic(4'hF, 1);
+    cycles(400);
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 4000, "mixed lengths");
   endtask
 
   task automatic run_halfrate();
@@ -621,6 +744,62 @@ module lle_tb;
     traffic(4'hF, 0);
     wait_quiet(4'hF, 6000, "half-rate drain");
     readout(4'hF);
+  endtask
+
+  task automatic wait_rewind(int p, int count, string what);
+    int waited;
+    waited = 0;
+    while (host[p].corrupt_queue.size() > 0 || host[p].rewinds < count) begin
+      if (waited >= 2000) begin
+        fail($sformatf("port %0d: %s sent again %0d times, expected %0d", p, what, host[p].rewinds, count));
+        return;
+      end
+      cycles(4);
+      waited += 4;
+    end
+  endtask
+
+  // Bursts of 8 data beats with one bit wrong in a key word of the first or the last request,
+  // or in the crc, and start words with N above 8. Each must be dropped whole, which the
+  // model sees as requests at an engine that it never accepted, and then sent again.
+  task automatic bad_bits();
+    int lengths[$];
+    corrupt_t faults[$];
+    int expected[PORTS];
+    lengths = '{2, 5, 7, 9};
+    faults = '{CORRUPT_KEY_FIRST, CORRUPT_KEY_LAST, CORRUPT_CRC_WORD, CORRUPT_LONG_START};
+    for (int p = 0; p < PORTS; p++) begin
+      host[p].junk_beat_percent = 0;
+      host[p].burst_beats_min = 8;
+      host[p].burst_beats_max = 8;
+      expected[p] = host[p].rewinds;
+    end
+    foreach (lengths[i]) begin
+      for (int p = 0; p < PORTS; p++) begin
+        host[p].length_min = lengths[(i + p) % lengths.size()];
+        host[p].length_max = host[p].length_min;
+      end
+      foreach (faults[f]) begin
+        if (faults[f] == CORRUPT_LONG_START && i > 0) continue;
+        cycles(40);
+        for (int p = 0; p < PORTS; p++) begin
+          host[p].corrupt_queue.push_back(faults[f]);
+          expected[p]++;
+        end
+        fork
+          wait_rewind(0, expected[0], faults[f].name());
+          wait_rewind(1, expected[1], faults[f].name());
+          wait_rewind(2, expected[2], faults[f].name());
+          wait_rewind(3, expected[3], faults[f].name());
+        join
+      end
+    end
+    cycles(200);
+    for (int p = 0; p < PORTS; p++) begin
+      if (host[p].rewinds != expected[p])
+        fail($sformatf("port %0d: %0d go-back-N resends for %0d bad bursts", p, host[p].rewinds, expected[p]));
+      profile_mixed(p, 0);
+    end
   endtask
 
   task automatic run_crc();
@@ -690,6 +869,7 @@ module lle_tb;
       end
     end
     cycles(200);
+    bad_bits();
     traffic(4'hF, 0);
     wait_quiet(4'hF, 6000, "crc drain");
     readout(4'hF);
@@ -894,7 +1074,10 @@ module lle_tb;
     end
     cycles(200);
 
-    // engines 2 and 3 stalled for 500 cycles under all four ports
+    // engines 2 and 3 stalled for 500 cycles under all four ports. The host may keep more
+    // requests outstanding than the queues hold, so a request fifo may drop whole bursts
+    // until the host goes back to them.
+    for (int p = 0; p < PORTS; p++) model[p].drops_allowed = 1;
     engine[2].stall_count = 500;
     engine[3].stall_count = 500;
     cycles(1100);
@@ -917,7 +1100,70 @@ module lle_tb;
     cycles(200);
     traffic(4'hF, 0);
     wait_quiet(4'hF, 6000, "stalls drain");
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("port %0d: %0d dropped runs of bursts sent again", p, model[p].bursts_dropped));
+      model[p].drops_allowed = 0;
+    end
     readout(4'hF);
+  endtask
+
+  // Each port's next request is held in its engine across a core reset. After the reset,
+  // the new request with the same context reaches an engine before the old result is let
+  // go, so an engine that kept the old result would answer it with the old data.
+  task automatic stale_reset();
+    longint index[PORTS];
+    logic [6:0] ctx[PORTS];
+    int resets[ENGINES];
+    int waited;
+    bit waiting;
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 4000, "before the held core reset");
+    for (int p = 0; p < PORTS; p++) begin
+      index[p] = model[p].accepted();
+      ctx[p] = model[p].next_expected[6:0];
+      hold_result[p][ctx[p]] = 1;
+      host[p].max_new = host[p].new_count + 24;
+    end
+    traffic(4'hF, 1);
+    waited = 0;
+    do begin
+      cycles(4);
+      waited += 4;
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (model[p].accepted() <= index[p] || !model[p].rec[index[p]].at_engine) waiting = 1;
+    end while (waiting && waited < 2000);
+    for (int p = 0; p < PORTS; p++)
+      if (model[p].accepted() <= index[p] || !model[p].rec[index[p]].at_engine)
+        fail($sformatf("port %0d: the request to hold across the core reset did not reach an engine", p));
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("port %0d: context %0d held in engine %0d across the core reset", p, ctx[p], model[p].rec[index[p]].engine));
+      hold_stale[p][ctx[p]] = 1;
+    end
+    for (int e = 0; e < ENGINES; e++) resets[e] = engine[e].resets;
+    core_reset(40);
+    for (int p = 0; p < PORTS; p++) host[p].max_new = -1;
+    for (int e = 0; e < ENGINES; e++)
+      if (engine[e].resets == resets[e]) fail($sformatf("engine %0d saw no reset during the core reset", e));
+
+    // new requests up to each held context, whose own results wait
+    for (int p = 0; p < PORTS; p++) hold_result[p][ctx[p]] = 1;
+    cycles(40);
+    traffic(4'hF, 1);
+    waited = 0;
+    do begin
+      cycles(4);
+      waited += 4;
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (model[p].accepted() <= longint'(ctx[p]) || !model[p].rec[ctx[p]].at_engine) waiting = 1;
+    end while (waiting && waited < 4000);
+    if (waiting) fail("new requests with the held contexts did not reach the engines");
+    for (int p = 0; p < PORTS; p++) hold_stale[p][ctx[p]] = 0;
+    cycles(30);
+    for (int p = 0; p < PORTS; p++) hold_result[p][ctx[p]] = 0;
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 4000, "after the core reset");
   endtask
 
   task automatic run_resets();
@@ -965,6 +1211,11 @@ module lle_tb;
     end
     cycles(300);
 
+    // a core reset with a request of every port inside an engine
+    stale_reset();
+    traffic(4'hF, 1);
+    cycles(300);
+
     // a request whose context is still outstanding
     traffic(4'h8, 0);
     wait_quiet(4'h8, 4000, "before the context check");
@@ -1004,6 +1255,7 @@ module lle_tb;
     traffic(4'hF, 0);
     wait_quiet(4'hF, 6000, "resets drain");
     readout(4'hF);
+    long_core_reset();
   endtask
 
   task automatic run_replay();
@@ -1095,6 +1347,7 @@ module lle_tb;
     wait_quiet(4'hF, 4000, "error bursts on every port");
     for (int p = 0; p < PORTS; p++)
       if (model[p].errors_seen < 2) fail($sformatf("port %0d: %0d error bursts, expected at least 2", p, model[p].errors_seen));
+    blocked_replays(0);
     readout(4'hF);
   endtask
 
@@ -1204,12 +1457,15 @@ module lle_tb;
 
   task automatic run_scan();
     budget_cycles = 6000;
+    // each port writes a register that no other port touches until the read-back
     for (int p = 0; p < PORTS; p++) begin
       profile_mixed(p, 0);
       host[p].config_percent = 5;
-      config_op(p, TYPE_WRITE, REG_SCRATCH, rng.word());
-      config_op(p, TYPE_READ, REG_SCRATCH, 0);
+      config_op(p, TYPE_WRITE, reg_rx_cfg(p), (rng.word() & 32'hFFFF_FF00) | 32'h0000_0001);
+      config_op(p, TYPE_READ, reg_rx_cfg(p), 0);
     end
+    config_op(0, TYPE_WRITE, REG_SCRATCH, rng.word());
+    config_op(0, TYPE_READ, REG_SCRATCH, 0);
     engines(90, 1, 8);
     power_on();
     traffic(4'hF, 1);
@@ -1228,6 +1484,9 @@ module lle_tb;
     run_seed = seed;
     show_bursts = $test$plusargs("show_bursts");
     if (!$value$plusargs("lag_allowance=%f", lag_allowance)) lag_allowance = 4.0;
+    void'($value$plusargs("latency_min=%d", workload_latency_min));
+    void'($value$plusargs("latency_max=%d", workload_latency_max));
+    void'($value$plusargs("host_credits=%d", host_credits));
     for (int i = 0; i < test_name.len(); i++) run_seed = run_seed * 31 + longint'(test_name[i]);
     if (test_name == "scan") begin
       scan_mode = 1;
@@ -1263,7 +1522,8 @@ module lle_tb;
     clocks_set = 1;
 
     case (test_name)
-      "workload": run_workload();
+      "workload": run_workload(workload_latency_min, workload_latency_max, "");
+      "spread": run_workload(20, 60, "spread_");
       "mixed": run_mixed();
       "halfrate": run_halfrate();
       "crc": run_crc();

@@ -26,7 +26,7 @@ package lle_tb_pkg;
 
   localparam int PORTS = 4;
   localparam int ENGINES = 4;
-  localparam int HOST_CREDITS = 64;
+  localparam int HOST_CREDITS = 128;
   localparam int REPLAY_WINDOW = 128;
   localparam int DESKEW_DEPTH = 3;
 
@@ -83,6 +83,7 @@ package lle_tb_pkg;
   longint core_cycle = 0;
   longint run_seed = 1;
   bit show_bursts = 0;
+  int host_credits = HOST_CREDITS;
 
   function automatic void fail(string message);
     failures++;
@@ -115,7 +116,11 @@ package lle_tb_pkg;
     CORRUPT_SHORT_LENGTH,
     CORRUPT_LONG_LENGTH,
     CORRUPT_OVERRUN,
-    CORRUPT_PARTIAL_ALIGN
+    CORRUPT_PARTIAL_ALIGN,
+    CORRUPT_KEY_FIRST,
+    CORRUPT_KEY_LAST,
+    CORRUPT_CRC_WORD,
+    CORRUPT_LONG_START
   } corrupt_t;
 
   typedef struct {
@@ -136,7 +141,14 @@ package lle_tb_pkg;
   lle_port_ctl host[PORTS];
   lle_engine_ctl engine[ENGINES];
 
-  // results held back at the engines, by port and context
+  // results held back at the engines, by port and context, and those of requests from
+  // before the last core reset
   bit hold_result[PORTS][128];
+  bit hold_stale[PORTS][128];
+
+  // core resets so far, whether one is asserted, and the last core cycle in reset
+  int epoch = 0;
+  bit core_reset_on = 1;
+  longint core_reset_end = 0;
 
 endpackage

@@ -9,7 +9,7 @@ seed=1
 jobs=4
 hook=""
 runs=()
-all_runs=(workload mixed halfrate crc config stalls resets replay latency deskew scan)
+all_runs=(workload mixed halfrate crc config stalls resets replay latency deskew scan spread)
 period_ns=0.888889
 
 while [ $# -gt 0 ]; do
@@ -62,7 +62,7 @@ fi
 
 # build when a source is newer than the binary
 binary=$build/obj/lle_tb
-if [ ! -x "$binary" ] || [ -n "$(find $(grep -v '^+' "$files") "$files" tb/*.svh -newer "$binary" 2>/dev/null | head -n 1)" ]; then
+if [ ! -x "$binary" ] || [ -n "$(find $(grep -v '^+' "$files") "$files" tb/*.svh tb/cover/*.svh -newer "$binary" 2>/dev/null | head -n 1)" ]; then
   echo "building $binary"
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     --top-module lle_tb -f "$files" -Mdir "$build/obj" -o lle_tb -j "$jobs" > "$build/build.log" 2>&1 \

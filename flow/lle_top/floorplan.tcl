@@ -37,15 +37,24 @@ if {$port_channel < 0} {
   error "no step for partitions [um $port_dbu] um wide"
 }
 
+# Rows stay 2 um clear of the macros, and a row piece under 14 um beside one
+# is dropped, since it would get no tap.
+set keepout 2.0
+set row_min 14.0
+
 # core: four partitions in a row along the PHY edge under a band for the
-# queues, reorder and replay buffers and the top's logic
+# queues, reorder and replay buffers and the top's logic. Under the partitions
+# a strip of rows holds the PHY pins' port buffers and the lanes' hold buffers,
+# with the keep-out between it and the partitions.
 set port_count 4
 set band 90.0
+set strip_rows 4
 set core_width_dbu [expr {($port_count - 1) * $port_step + $port_dbu}]
 set sites [expr {($core_width_dbu + $site_dbu - 1) / $site_dbu}]
 set port_rows [expr {$port_height_dbu / $row_dbu}]
 set band_rows [expr {round([dbu $band] / double($row_dbu))}]
-set rows [expr {$port_rows + $band_rows}]
+set strip_dbu [expr {($strip_rows + ([dbu $keepout] + $row_dbu - 1) / $row_dbu) * $row_dbu}]
+set rows [expr {$strip_dbu / $row_dbu + $port_rows + $band_rows}]
 
 # the margin keeps the core's corner on the step grid too
 set margin [um [expr {3 * $step_grid}]]
@@ -58,10 +67,6 @@ source $platform_dir/openRoad/make_tracks.tcl
 puts [format "floorplan: %d rows of %d sites, partitions every %.3f um with %.3f um channels" \
   $rows $sites [um $port_step] [um $port_channel]]
 
-# Rows stay 2 um clear of the macros, and a row piece under 14 um beside one
-# is dropped, since it would get no tap.
-set keepout 2.0
-set row_min 14.0
 source flow/lle_top/macros.tcl
 
 scan_swap $scan_exclude $results/scan_swap.rpt
@@ -124,7 +129,7 @@ proc north_group {name patterns from to} {
 set scan_span [dbu 16.0]
 set scan_chains 24
 dict for {index x} $slots {
-  north_group engine$index [list eng${index}_rsp_* eng${index}_req_valid eng${index}_req_ready \
+  north_group engine$index [list eng${index}_rsp_* eng${index}_req_valid eng${index}_req_ready eng${index}_rst_n \
     eng${index}_req_port* eng${index}_req_data*] [expr {$x + [lindex $buffer_span 0]}] \
     [expr {$x + $port_dbu - $scan_span}]
   set first [expr {$index * $scan_chains}]

@@ -1,0 +1,64 @@
+  // included inside lle_tb, whose sequencing tasks these use
+
+  // The core reset synchronizer, the core_ready crossing and a two-beat credit burst take
+  // about 10 cycles. A credit age that wrapped during the reset would take 100 or more.
+  localparam int CREDIT_AFTER_RESET = 40;
+
+  // a core reset longer than the credit keepalive age, with the credit word zero before and
+  // after it, so only the age, held at its top value, can start the first credit burst
+  task automatic long_core_reset();
+    int earlier[PORTS];
+    int waited;
+    bit waiting;
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "before the long core reset");
+    core_reset(40);
+    cycles(40);
+    for (int p = 0; p < PORTS; p++) earlier[p] = host[p].credit_bursts;
+
+    core_reset(300);
+    waited = 0;
+    do begin
+      cycles(1);
+      waited++;
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++) if (host[p].credit_bursts == earlier[p]) waiting = 1;
+    end while (waiting && waited < CREDIT_AFTER_RESET);
+    for (int p = 0; p < PORTS; p++)
+      if (host[p].credit_bursts == earlier[p])
+        fail($sformatf("port %0d: no credit burst within %0d cycles of a core reset longer than the keepalive age",
+                       p, CREDIT_AFTER_RESET));
+    note($sformatf("first credit bursts %0d cycles after the long core reset", waited));
+    readout(4'hF);
+  endtask
+
+  // While the transmit side is held in reset the error slot cannot empty, so later replay
+  // requests outside the window wait at the ingress head and fill the ingress FIFO behind it.
+  // Each must still come back as an error burst, in order.
+  task automatic blocked_replays(int p);
+    int offsets[$];
+    longint next_release;
+    int errors;
+
+    // eight take the error slot, the four ingress entries and three of the partition's request
+    // FIFO, and 22 would overflow that FIFO
+    offsets = '{0, 1, -129, -200, 100, -130, 2, 127};
+    traffic(4'(1 << p), 0);
+    wait_quiet(4'(1 << p), 4000, "before the blocked replays");
+    next_release = model[p].accepted();
+    errors = model[p].errors_seen;
+
+    settle();
+    tx_rst_n[p] = 0;
+    foreach (offsets[i]) replay(p, 8'(next_release + offsets[i]), 1);
+    while (host[p].replay_queue.size() != 0) cycles(4);
+    cycles(200);
+    settle();
+    host[p].tx_cfg = registers.tx_cfg[p];
+    tx_rst_n[p] = 1;
+
+    wait_quiet(4'(1 << p), 4000, "after the blocked replays");
+    if (model[p].errors_seen != errors + offsets.size())
+      fail($sformatf("port %0d: %0d error bursts for %0d replay requests outside the window", p,
+                     model[p].errors_seen - errors, offsets.size()));
+  endtask
