@@ -34,23 +34,28 @@ signoff_step() {
   [ "$status" -eq 0 ] && grep -q "^SIGNOFF PARTIAL" "$log"
 }
 
-# function: lock, design, bench and mutants on the RTL; the longest step, so it runs beside the rest
-signoff run signoff/lle_top.toml --only lock,design,bench,mutants -j 8 --out build/ci/so_function_top \
+# function: lock, design, bench, coverage and mutants on the RTL; the longest step, so it runs beside the rest
+signoff run signoff/lle_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/so_function_top \
   > build/ci/so_function_top.txt 2>&1 &
 function_top=$!
 function_start=$SECONDS
 
 step function_port signoff_step build/ci/so_function_port.txt signoff/lle_port.toml \
-  --only lock,design,bench -j 4 --out build/ci/so_function_port
+  --only lock,design,bench,coverage -j 4 --out build/ci/so_function_port
 
 # own simulations
 step unit_rx_unpack env BUILD_DIR=build/ci/rx_unpack tests/unit/rx_unpack/run.sh --seed 1
 step unit_tx_pack env BUILD_DIR=build/ci/tx_pack tests/unit/tx_pack/run.sh --seed 1
 step clkmux tests/clkmux/run.sh --seed 1
 step xcheck env BUILD_DIR=build/ci/xcheck tests/xcheck/run.sh --seed 1
+step random_start env BUILD_DIR=build/ci/random_start tests/xcheck/random_start.sh --jobs 4
+step cdc_reset env BUILD_DIR=build/ci/cdc_reset tests/unit/cdc_reset/run.sh --seed 1 --simulator fourstate
+step cdc_reset_mutants env BUILD_DIR=build/ci/cdc_reset_mutants tests/unit/cdc_reset/run.sh --seed 1 --mutants --simulator fourstate
+step targets_test make targets-test TARGETS_DIR=build/ci/targets
 
 # the partition's flow through global placement, with its own checks, and equivalence of its netlist
 step flow_port make ci-flow
+step scan_test make scan-test SCAN_STAGE=global SCAN_DIR=build/ci/scan
 step equiv_port make equiv-port
 
 # constraints and taps before routing: the partition's placed layout and the top's netlist

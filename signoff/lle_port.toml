@@ -154,3 +154,15 @@ name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["models/fakeregfile_128x64.v"]
+
+# coverage
+[[coverage.exclude]]
+module = "lle_tx_pack"
+text = ["since_align_q != 8'hFF"]
+reason = "an alignment beat clears the count, and a burst starts only below align_limit, so the count peaks at align_interval - 1 (254) and never reaches the held value"
+
+# register bits that the port carries but does not use
+[[allow]]
+what = "unread_input"
+names = ["cfg_rx[1]", "cfg_rx[2]", "cfg_rx[3]", "cfg_rx[4]", "cfg_rx[5]", "cfg_rx[6]", "cfg_rx[7]", "cfg_tx[5]", "cfg_tx[6]", "cfg_tx[7]"]
+reason = "cfg_rx carries bits 7:0 of RX_CFG and cfg_tx bits 15:0 of TX_CFG; RX_CFG bits 7:1 and TX_CFG bits 7:5 are reserved and unused by the port"

@@ -69,3 +69,9 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 
 [power]
 workload = "test=workload"
+
+# coverage
+[[coverage.exclude]]
+module = "lle_tx_pack"
+text = ["since_align_q != 8'hFF"]
+reason = "an alignment beat clears the count, and a burst starts only below align_limit, so the count peaks at align_interval - 1 (254) and never reaches the held value"
