@@ -75,7 +75,7 @@ module lle_credit_cdc (
 
   initial reset_seen_q = 1'b0;
 
-  always_ff @(posedge core_clk) begin
+  always @(posedge core_clk) begin
     if (core_rst) begin
       reset_seen_q <= 1'b1;
     end
@@ -122,15 +122,18 @@ module lle_credit_cdc (
     shown_seq_q <= tx_next_seq;
   end
 
-  crossed_behind: assert property (@(posedge tx_clk) disable iff (tx_rst !== 1'b0 || crossed_q < 2'd2)
-      16'(released_q - tx_released) < 16'h8000 && 8'(core_seq - tx_next_seq) < 8'h80)
+  // The guards are in the antecedent, not in disable iff, because disable iff reads current
+  // values. At the edge that makes crossed_q 2 it would already see 2 while the checked
+  // values are still the reset value from before that edge.
+  crossed_behind: assert property (@(posedge tx_clk) tx_rst === 1'b0 && crossed_q >= 2'd2
+      |-> 16'(released_q - tx_released) < 16'h8000 && 8'(core_seq - tx_next_seq) < 8'h80)
     else $error("lle_credit_cdc: transmit side shows released %0d and next_seq %0d, core side holds %0d and %0d",
-                tx_released, tx_next_seq, released_q, core_seq);
+                $sampled(tx_released), $sampled(tx_next_seq), $sampled(released_q), $sampled(core_seq));
 
-  crossed_forward: assert property (@(posedge tx_clk) disable iff (tx_rst !== 1'b0 || crossed_q != 2'd3)
-      16'(tx_released - shown_released_q) < 16'h8000 && 8'(tx_next_seq - shown_seq_q) < 8'h80)
+  crossed_forward: assert property (@(posedge tx_clk) tx_rst === 1'b0 && crossed_q == 2'd3
+      |-> 16'(tx_released - shown_released_q) < 16'h8000 && 8'(tx_next_seq - shown_seq_q) < 8'h80)
     else $error("lle_credit_cdc: transmit side moved back from released %0d and next_seq %0d to %0d and %0d",
-                shown_released_q, shown_seq_q, tx_released, tx_next_seq);
+                $sampled(shown_released_q), $sampled(shown_seq_q), $sampled(tx_released), $sampled(tx_next_seq));
 `endif
 
 endmodule

@@ -247,13 +247,13 @@ module lle_rsp_cdc
     tx_reset_seen_q = 1'b0;
   end
 
-  always_ff @(posedge core_clk) begin
+  always @(posedge core_clk) begin
     if (core_rst) begin
       core_reset_seen_q <= 1'b1;
     end
   end
 
-  always_ff @(posedge tx_clk) begin
+  always @(posedge tx_clk) begin
     if (tx_rst) begin
       tx_reset_seen_q <= 1'b1;
     end

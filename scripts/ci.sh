@@ -48,6 +48,7 @@ step unit_rx_unpack env BUILD_DIR=build/ci/rx_unpack tests/unit/rx_unpack/run.sh
 step unit_tx_pack env BUILD_DIR=build/ci/tx_pack tests/unit/tx_pack/run.sh --seed 1
 step clkmux tests/clkmux/run.sh --seed 1
 step xcheck env BUILD_DIR=build/ci/xcheck tests/xcheck/run.sh --seed 1
+step cell_models env BUILD_DIR=build/ci/cell_models tests/models/run.sh
 step random_start env BUILD_DIR=build/ci/random_start tests/xcheck/random_start.sh --jobs 4
 step cdc_reset env BUILD_DIR=build/ci/cdc_reset tests/unit/cdc_reset/run.sh --seed 1 --simulator fourstate
 step cdc_reset_mutants env BUILD_DIR=build/ci/cdc_reset_mutants tests/unit/cdc_reset/run.sh --seed 1 --mutants --simulator fourstate

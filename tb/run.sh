@@ -26,18 +26,16 @@ done
 # the simulators' own closing lines and warnings are not the bench's
 last_line() { grep -v '^- \|^[a-z]*: warning' "$1" | tail -n 1; }
 
-: "${FLOW_HOME:?FLOW_HOME must point at the flow with the asap7 platform}"
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 cd "$root"
 
-# file list: package first, then the rest of the RTL, the macro models, the kit's cell models, the bench
+# file list: package first, then the rest of the RTL, the macro models, the cell models, the bench
 files=$build/files.f
 {
   echo rtl/lle_pkg.sv
   for f in rtl/*.sv; do [ "$f" = rtl/lle_pkg.sv ] || echo "$f"; done
   ls models/*.v
-  ls "$cells"/asap7sc7p5t_*.v
+  ls tests/models/*.v
   cat tb/lle_tb.f
 } > "$files.new"
 if ! cmp -s "$files.new" "$files"; then mv "$files.new" "$files"; else rm "$files.new"; fi

@@ -21,12 +21,11 @@ while [ $# -gt 0 ]; do
   shift
 done
 
-cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 build=${BUILD_DIR:-$root/build/random_start}
 mkdir -p "$build"
 cd "$root"
 
-# the design's files in their listed order, the macro models, the kit's cell models, the bench
+# the design's files in their listed order, the macro models, the cell models, the bench
 read_design() {
   python3 - "$root/design.json" <<'EOF'
 import json, sys
@@ -84,7 +83,7 @@ else
   runs=("${runs[@]/#/+test=}")
 fi
 
-sources+=("$root"/models/*.v "$cells"/asap7sc7p5t_*.v "${bench_files[@]}")
+sources+=("$root"/models/*.v "$root"/tests/models/*.v "${bench_files[@]}")
 for file in "${sources[@]}"; do
   if [ ! -f "$file" ]; then
     echo "random start: FAIL, $file is missing"

@@ -65,7 +65,6 @@ if [ "$all_mutants" = yes ]; then
   exit $status
 fi
 
-cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 build=${BUILD_DIR:-$root/build/unit/cdc_reset}${mutant:+/$mutant}
 mkdir -p "$build"
 
@@ -97,7 +96,7 @@ if [ ${#replace[@]} -ne 0 ]; then
   echo "cdc_reset run: FAIL, no design file is named ${!replace[*]}"
   exit 1
 fi
-sources+=("$cells"/asap7sc7p5t_*.v "$here/cdc_reset_tb.sv")
+sources+=("$root"/tests/models/*.v "$here/cdc_reset_tb.sv")
 for file in "${sources[@]}"; do
   if [ ! -f "$file" ]; then
     echo "cdc_reset run: FAIL, $file is missing"
