@@ -4,8 +4,9 @@ Tulcana-LLE design review
 The plan was reviewed against the requirements before design work started. Each finding
 below has its failing case, its severity, the fix taken into the plan and doc/interface.rst,
 and the run that covers it. Testbench runs are named by their plusargs. M1 to M5 were
-found later by the protocol models in model/ and are fixed in the same way. R12 and R13
-came from a later review of the reset and configuration crossings.
+found later by the protocol models in model/ and are fixed in the same way. V1 to V6 come
+from a second review of the plan after the first placements. Cases that the design already
+handled are kept with the test that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +95,7 @@ came from a later review of the reset and configuration crossings.
      - Receive and transmit configuration cannot be held static while the domain runs.
      - serious
      - Written in the core domain and copied into the receive or transmit domain only
-       at that domain's reset, whole (see R13).
+       at that domain's reset, whole (see V5).
      - +test=config (each field written mid-traffic takes effect only after that
        domain's next reset, traffic clean), crossings check passing with that reason
    * - R10
@@ -112,33 +113,6 @@ came from a later review of the reset and configuration crossings.
        band is planned at about 90 um, and no row beside a macro is shorter than 14 um.
      - floorplan check (rejects rows under 14 um between macros), top global route
        without overflow
-   * - R12
-     - A reset of one domain clears Gray pointers and counts, several bits at once, while
-       the other side of the crossing runs. A side that takes a cleared bit before it sees
-       the reset sees unequal pointers: an old result under a good CRC, an old replay
-       request passed again, or false credits. Equal synchronizer delays in simulation
-       never show it.
-     - serious
-     - Each FIFO side and the credit crossing's transmit side already took the AND of
-       both domains' resets, asserted asynchronously, and each core side waited for its
-       port side, so the case as stated passes. An assertion that reaches a side's synchronizer after its first
-       edge still passed old replay requests again, so each FIFO side now shows no entry
-       and frees none while its reset is asserted.
-     - tests/unit/cdc_reset ``fifo`` (every reset at every phase, both rates, with the
-       synchronizer jitter model), the FIFO and credit crossing assertions, testbench runs
-       with ``+sync_jitter``, ``run.sh --mutants``
-   * - R13
-     - ``TX_CFG`` is copied at the transmit edges after its reset is released. A write sent
-       while the transmit side is held in reset lands at a time the host cannot see,
-       because its completion returns through that side. At the last copy edge ``burst_max`` 3 to 4 (011 to 100) can be copied as 111 or 000
-       and kept until the next transmit reset. RTL simulation only ever copies 3 or 4.
-     - serious
-     - The core side holds ``TX_CFG`` in registers that stand still once it sees the
-       transmit reset released, and says so through a synchronizer. The packer stays in
-       reset until it has loaded the held value, and ``rsp_tx_ready`` waits for that load.
-       ``RX_CFG`` uses one bit, which cannot mix.
-     - tests/unit/cdc_reset ``config`` (the write at the 1st to 8th core edge after the
-       release, 0 to 400 ps of skew on each bit, both rates), +test=config
    * - M1
      - A result is lost on the result link. The host spends the returned credits on new
        requests, and 128 later releases overwrite the result before its replay request
@@ -179,3 +153,81 @@ came from a later review of the reset and configuration crossings.
        read follows every released entry's write.
      - model ``release_replay`` and ``release_replay_no_wait``, +test=replay (replay
        request in the cycle after the release of its own number)
+   * - V1
+     - Nothing holds a burst until its CRC is known, so a bad burst cannot be dropped whole:
+       a burst of 40 requests with a wrong key bit in the first one.
+     - none
+     - Already handled. The interface limits a burst to 8 data beats (a start word with
+       ``N`` above 8 is taken as idle), and the request FIFO writes a burst's requests ahead
+       of the verdict and drops them all on a bad one. A directed test was added.
+     - +test=crc (bursts of 8 data beats with keys of 2, 5, 7 and 9 segments, one bit wrong in
+       a key word of the first or the last request or in the CRC word, and a start word with
+       ``N`` of 9 to 15 ahead of a well-formed burst of ``N`` beats: each dropped whole and sent
+       again exactly once, on every port)
+   * - V2
+     - Port 0's request with context 5 is inside engine 2 when ``core_rst_n`` alone is pulsed.
+       Nothing resets or drains the engines, so engine 2 delivers the old result after the
+       reset, and the new request with context 5 is answered with the old data. A bench whose
+       engines share ``core_rst_n`` passes.
+     - serious
+     - ``engE_rst_n`` for each engine, from a register that takes the synchronized core reset.
+       While it is low the engine drops every request and result that it holds, and the top
+       takes no result until it has risen, at the same edge as ``engE_rsp_ready``. The bench's
+       engines keep their results across a core reset unless ``engE_rst_n`` is low.
+     - +test=resets (the next request of every port held in its engine across a core reset,
+       then a new request with the same context at an engine before the old result is let
+       go; all four ports released old data before the fix)
+   * - V3
+     - With keys of 9 segments, the second request's header lies in word 2 of the first
+       request's second beat; a receiver that pads after every request that crosses a beat
+       takes a wrong header and loses the rate of 4 requests in 5 beats.
+     - none
+     - Already handled. The interface starts each request right after the previous one unless
+       that one started and ended in the same beat, and the receiver follows it. The interface
+       now gives the example. A directed test was added.
+     - +test=mixed (keys of 9 segments in bursts of 5 data beats, 4 requests each, and of 8
+       segments in bursts of 8, 7 each, at 99.99 to 100.28% of the framing rate on every
+       port, then mixed lengths back to back)
+   * - V4
+     - A reset of one domain clears Gray pointers and counts, several bits at once, while
+       the other side of the crossing runs. A side that takes a cleared bit before it sees
+       the reset sees unequal pointers: an old result under a good CRC, an old replay
+       request passed again, or false credits. Equal synchronizer delays in simulation
+       never show it.
+     - serious
+     - Each FIFO side and the credit crossing's transmit side already took the AND of
+       both domains' resets, asserted asynchronously, and each core side waited for its
+       port side, so the case as stated passes. An assertion that reaches a side's synchronizer after its first
+       edge still passed old replay requests again, so each FIFO side now shows no entry
+       and frees none while its reset is asserted.
+     - tests/unit/cdc_reset ``fifo`` (every reset at every phase, both rates, with the
+       synchronizer jitter model), the FIFO and credit crossing assertions, testbench runs
+       with ``+sync_jitter``, ``run.sh --mutants``
+   * - V5
+     - ``TX_CFG`` is copied at the transmit edges after its reset is released. A write sent
+       while the transmit side is held in reset lands at a time the host cannot see,
+       because its completion returns through that side. At the last copy edge ``burst_max`` 3 to 4 (011 to 100) can be copied as 111 or 000
+       and kept until the next transmit reset. RTL simulation only ever copies 3 or 4.
+     - serious
+     - The core side holds ``TX_CFG`` in registers that stand still once it sees the
+       transmit reset released, and says so through a synchronizer. The packer stays in
+       reset until it has loaded the held value, and ``rsp_tx_ready`` waits for that load.
+       ``RX_CFG`` uses one bit, which cannot mix.
+     - tests/unit/cdc_reset ``config`` (the write at the 1st to 8th core edge after the
+       release, 0 to 400 ps of skew on each bit, both rates), +test=config
+   * - V6
+     - Holding each of 64 credits until release limits the request rate with a realistic
+       engine latency: with engines of 40 cycles the credit loop is 82 core cycles and the
+       request rate 93.6%. With latencies spread from 1 to 8 cycles the rate was 98.7 to
+       99.4%.
+     - serious
+     - 128 host credits, one for each context; the send limit (M1) already bounds contexts
+       and the replay window the same way, and no RTL holds the number. A hold register of the
+       result route is free again in the cycle its merge takes it, where it waited a cycle, so
+       that one engine passes a result a cycle to one port (the cause of the drop with spread
+       latencies). Because the credits exceed what the top's queues hold for a port, an
+       engine stall under full traffic can fill the request FIFO; the burst that finds it
+       full is dropped whole and sent again by go-back-N.
+     - +test=workload (engines of 40 cycles, request rate 99.97%), +test=spread (latencies of
+       20 to 60 cycles, 99.97 to 100%), +test=stalls (bursts dropped whole during the stalls,
+       99.8 to 99.9% afterwards)

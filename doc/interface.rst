@@ -141,12 +141,24 @@ Top-level ports (``lle_top``)
      - 7
      - core_clk
      - Context of the request (low 7 bits of its sequence number)
+   * - ``engE_rst_n``
+     - out
+     - 1
+     - core_clk
+     - Engine reset, low active. Driven from a register
 
 The engine request and result interfaces follow the usual valid and ready rules: valid
 and the payload stay unchanged from the cycle valid rises until the transfer, and valid
 never waits for ready. An engine may return results in any order and with any latency.
 The top keeps ``engE_rsp_ready`` high unless a result buffer for that engine is full, so a
 result offered while ready is low waits at the engine.
+
+``engE_rst_n`` falls at the first core clock edge after ``core_rst_n`` is asserted and rises
+at the third edge after it is released, the same edge at which ``engE_rsp_ready`` rises.
+While it is low the engine drops every request and result that it holds and offers no
+result, and the top holds ``engE_req_valid`` and ``engE_rsp_ready`` low. An engine that
+kept a result across a core reset would deliver it under a context that a new request may
+already hold, and the top would release it as that request's result.
 
 Partition ports (``lle_port``)
 ------------------------------
@@ -281,7 +293,9 @@ first data beat. Each further request starts at the word right after the previou
 unless the previous request started and ended in the same beat: then the rest of that
 beat is padding and the next request starts at lane 0 of the next beat. So at most one
 request starts in each beat, and a beat that holds a request of up to 7 words (header and
-up to 7 segments, a whole beat) carries exactly one.
+up to 7 segments, a whole beat) carries exactly one. Keys of 9 segments packed back to back
+put 4 requests in 5 data beats: the first fills data beat 0 and words 0 and 1 of data
+beat 1, and the second starts at word 2 of data beat 1.
 
 A header of type 0 ends the requests of its beat: the rest of the beat is padding and the
 next request, if any, starts at lane 0 of the next beat. A burst may end with padding.
@@ -342,11 +356,18 @@ credit word carries.
 Credits
 ^^^^^^^
 
-The host holds 64 request credits for each port after core reset and spends one for each
+The host holds 128 request credits for each port after core reset and spends one for each
 request of type 1, 2 or 3 that it sends for the first time. A credit returns when the
 request's result or completion is released, and the host learns of it from the released
-count in the credit word. So at most 64 requests of a port are outstanding, and their
-contexts never collide. A resent request uses no new credit.
+count in the credit word. So at most 128 requests of a port are outstanding, one for each
+context, and their contexts never collide. A resent request uses no new credit.
+
+The credits cover the loop from the host through the engines and back, engine latency
+included, so a port may have more requests outstanding than the top's queues hold for it.
+When the engines take a port's requests more slowly than its link delivers them for long
+enough, the request FIFO fills. The burst that finds it full is dropped whole, as a bad
+burst is, later bursts fail the sequence check, and the host resends from the next
+expected sequence number.
 
 Deskew
 ^^^^^^
@@ -447,7 +468,9 @@ Boundary transfers and throughput
 At full rate each port takes one request a port cycle for keys of up to 7 segments, and
 each port's reorder buffer releases one result a core cycle. The request FIFO holds a
 whole burst until its CRC has been checked, so its depth covers the longest burst
-(8 requests) and the backlog that the credit loop to the top allows.
+(8 requests) and the backlog that the credit loop to the top allows. The host's credits
+keep a port at full rate with engines of up to about 110 cycles of pipelined latency
+(doc/plan.rst derives the loop).
 
 Resets
 ------
@@ -459,8 +482,8 @@ Resets
      - what it clears
      - effect on traffic and credits
    * - ``core_rst_n``
-     - Queues, reorder buffers, replay buffers, configuration registers, the partitions' core side (request sequence check, released count, boundary registers, both crossing FIFOs)
-     - Every request and result in the block is lost. The next expected sequence number and the released count return to 0, and the host starts again from sequence 0 with 64 credits. The transmit side sends no burst while the core side is in reset
+     - Queues, reorder buffers, replay buffers, configuration registers, the partitions' core side (request sequence check, released count, boundary registers, both crossing FIFOs), and through ``engE_rst_n`` the requests and results held in the engines
+     - Every request and result in the block is lost. The next expected sequence number and the released count return to 0, and the host starts again from sequence 0 with 128 credits. The transmit side sends no burst while the core side is in reset
    * - ``pP_rx_rst_n``
      - Deskew, CRC and unpack state of port P, and the request FIFO on both sides
      - Requests of port P not yet passed to the core side are lost. The next expected sequence number is kept, so the host resends from it, as after a dropped burst. ``RX_CFG`` is copied at the release of this reset
