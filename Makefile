@@ -248,9 +248,9 @@ SIGNOFF_TOP_ARGS ?= -j 4
 signoff:
 	status=0; \
 	$(MAKE) handoff-port || exit 1; \
-	signoff run $(SIGNOFF_PORT_ARGS) signoff/lle_port.toml || status=1; \
+	signoff run --record $(SIGNOFF_PORT_ARGS) signoff/lle_port.toml || status=1; \
 	$(MAKE) $(TOP_FINAL_TARGET) PORT_VIEW_STAGE=final || exit 1; \
-	signoff run $(SIGNOFF_TOP_ARGS) signoff/lle_top.toml || status=1; \
+	signoff run --record $(SIGNOFF_TOP_ARGS) signoff/lle_top.toml || status=1; \
 	$(MAKE) scan-port scan-top SCAN_STAGE=final || status=1; \
 	$(MAKE) targets TARGET_STAGE=final || status=1; \
 	exit $$status

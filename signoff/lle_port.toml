@@ -75,6 +75,13 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 # resets: asserted asynchronously, released through two stages in each domain
+# scan outputs, first so that they take the chain ends of every domain
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "a scan output carries the last flip-flop of its chain, which the tester reads only in shift mode, where every clock is the scan clock; in the functional modes it is not read"
+
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "rx_rst_n", "tx_rst_n"]
@@ -92,6 +99,7 @@ reason = "each domain releases its reset, and the AND of its own and the other s
 scheme = "synchroniser"
 from = ["u_req_cdc.publish_gray_q*", "u_req_cdc.read_gray_q*", "u_rsp_cdc.wr_gray_q*", "u_rsp_cdc.window_q[0][0]*", "u_rsp_cdc.window_q[1][0]*",
   "u_credit_cdc.released_gray_q*", "u_credit_cdc.seq_gray_q*"]
+gated_by = ["u_tx_loaded_sync.stage2_q"]
 reason = "Gray-coded FIFO pointers, released count and next sequence number, one bit changing at a time"
 
 [[crossing]]
