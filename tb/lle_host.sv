@@ -30,6 +30,7 @@ module lle_host #(
   int force_align = 0;
   int idle_before_align = 0;
   int gap_left = 0;
+  int long_inside_count = 0;
   logic [319:0] history[256];
   realtime sent_time[256];
   logic [319:0] staged;
@@ -294,6 +295,31 @@ module lle_host #(
       CORRUPT_RESERVED_TYPE: words[last_start][31:28] = 4'(rng.range(5, 15));
       CORRUPT_SHORT_LENGTH: words[last_start][27:24] = 4'(rng.range(0, 1));
       CORRUPT_LONG_LENGTH: words[last_start][27:24] = 4'(rng.range(10, 15));
+      CORRUPT_LONG_INSIDE: begin
+        // A length of 10 to 15 on a request that then still ends inside the burst, with
+        // padding after it, so that only the length check can drop the burst. Each lane
+        // decodes its own header, so the long header takes lanes 3, 4 and 0 in turn: two
+        // requests of 9 and lane + 5 words put it on that lane of data beat 2.
+        int lane;
+        int header_at;
+        logic [31:0] first_header;
+        lane = long_inside_count % 3 == 2 ? 0 : 3 + long_inside_count % 3;
+        long_inside_count++;
+        if (placed_replays.size() == 0 && key_first.size() > 0 && beats >= 2) begin
+          first_header = {TYPE_SEARCH, words[key_first[0] - 1][27:0]};
+          header_at = 0;
+          if (beats >= 4 && lane != 0) begin
+            words[0] = {first_header[31:28], 4'd9, first_header[23:0]};
+            words[10] = {first_header[31:28], 4'(lane + 5), first_header[23:0] + 24'h010000};
+            header_at = 16 + lane;
+          end
+          words[header_at] = {first_header[31:28], 4'(rng.range(10, 15 - header_at % 8)),
+                              first_header[23:0] + (header_at == 0 ? 24'h0 : 24'h020000)};
+          for (int w = header_at + int'(words[header_at][27:24]) + 1; w < 8 * beats; w++) words[w] = 32'd0;
+        end else begin
+          words[last_start][27:24] = 4'(rng.range(10, 15));
+        end
+      end
       CORRUPT_OVERRUN: begin
         if (8 * beats - last_start < 10) begin
           words[last_start][27:24] = 4'd9;

@@ -760,14 +760,15 @@ module lle_tb;
   endtask
 
   // Bursts of 8 data beats with one bit wrong in a key word of the first or the last request,
-  // or in the crc, and start words with N above 8. Each must be dropped whole, which the
+  // or in the crc, start words with N above 8, and a request length above 9 on a request
+  // that would still end inside its burst. Each must be dropped whole, which the
   // model sees as requests at an engine that it never accepted, and then sent again.
   task automatic bad_bits();
     int lengths[$];
     corrupt_t faults[$];
     int expected[PORTS];
     lengths = '{2, 5, 7, 9};
-    faults = '{CORRUPT_KEY_FIRST, CORRUPT_KEY_LAST, CORRUPT_CRC_WORD, CORRUPT_LONG_START};
+    faults = '{CORRUPT_KEY_FIRST, CORRUPT_KEY_LAST, CORRUPT_CRC_WORD, CORRUPT_LONG_START, CORRUPT_LONG_INSIDE};
     for (int p = 0; p < PORTS; p++) begin
       host[p].junk_beat_percent = 0;
       host[p].burst_beats_min = 8;

@@ -120,7 +120,8 @@ package lle_tb_pkg;
     CORRUPT_KEY_FIRST,
     CORRUPT_KEY_LAST,
     CORRUPT_CRC_WORD,
-    CORRUPT_LONG_START
+    CORRUPT_LONG_START,
+    CORRUPT_LONG_INSIDE
   } corrupt_t;
 
   typedef struct {
