@@ -45,10 +45,12 @@ set row_min 14.0
 # core: four partitions in a row along the PHY edge under a band for the
 # queues, reorder and replay buffers and the top's logic. Under the partitions
 # a strip of rows holds the PHY pins' port buffers and the lanes' hold buffers,
-# with the keep-out between it and the partitions.
+# with the keep-out between it and the partitions. The receive lanes take some
+# 6,000 hold buffers against the partitions' own clock insertion; in four rows
+# they pushed the transmit lanes' port buffers away.
 set port_count 4
 set band 90.0
-set strip_rows 4
+set strip_rows 8
 set core_width_dbu [expr {($port_count - 1) * $port_step + $port_dbu}]
 set sites [expr {($core_width_dbu + $site_dbu - 1) / $site_dbu}]
 set port_rows [expr {$port_height_dbu / $row_dbu}]

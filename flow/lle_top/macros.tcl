@@ -21,7 +21,74 @@ proc place_at {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# partitions along the PHY edge, the first and last flush with the core's sides
+# A register file's pins are 24 nm wide on M4. Where an M5 track crosses one,
+# the router puts a via on the pin whose M4 patch reaches the macro's own supply
+# stripe 48 nm inside the edge, which broke spacing at every pin of the replay
+# buffers. Each group of abutting register files moves east by the same amount,
+# under one M5 pitch, so that its pins lie as far from the tracks as they can.
+proc clear_pins_of_tracks {insts} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  lassign [$grid getGridPatternX 0] origin count step
+  set insts [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $insts]
+  set units {}
+  set unit {}
+  foreach inst $insts {
+    set last [lindex $unit end]
+    if {$last ne "" && ([[$last getBBox] xMax] != [[$inst getBBox] xMin] ||
+                        [[$last getBBox] yMin] != [[$inst getBBox] yMin])} {
+      lappend units $unit
+      set unit {}
+    }
+    lappend unit $inst
+  }
+  if {[llength $unit] > 0} {
+    lappend units $unit
+  }
+  set worst $step
+  foreach unit $units {
+    set centers {}
+    set half 0
+    foreach inst $unit {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL"} {
+          set box [$iterm getBBox]
+          lappend centers [expr {([$box xMin] + [$box xMax]) / 2}]
+          set half [expr {([$box xMax] - [$box xMin]) / 2}]
+          break
+        }
+      }
+    }
+    set best_shift 0
+    set best -$step
+    for {set shift 0} {$shift < $step} {incr shift} {
+      set clearance $step
+      foreach center $centers {
+        set phase [expr {($center + $shift - $origin) % $step}]
+        set clearance [expr {min($clearance, min($phase, $step - $phase) - $half)}]
+      }
+      if {$clearance > $best} {
+        set best $clearance
+        set best_shift $shift
+      }
+    }
+    foreach inst $unit {
+      lassign [$inst getLocation] x y
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$x + $best_shift}] $y
+      $inst setPlacementStatus $status
+    }
+    set worst [expr {min($worst, $best)}]
+  }
+  if {$worst <= 0} {
+    error "register file pins: an M5 track crosses a pin in every place within one pitch"
+  }
+  puts [format "register files: %d groups moved clear of the M5 tracks, pins at least %.3f um from one" \
+    [llength $units] [um $worst]]
+}
+
+# partitions along the PHY edge over the strip, the first and last flush with
+# the core's sides
 set partitions [macro_instances lle_port {^u_port(\d+)$}]
 if {[dict size $partitions] != $port_count} {
   error "[dict size $partitions] partitions, not $port_count"
@@ -29,10 +96,10 @@ if {[dict size $partitions] != $port_count} {
 set slots {}
 dict for {index insts} $partitions {
   set x [expr {[$core xMin] + $index * $port_step}]
-  place_at [lindex $insts 0] $x [$core yMin] R0
+  place_at [lindex $insts 0] $x [expr {[$core yMin] + $strip_dbu}] R0
   dict set slots $index $x
 }
-set band_bottom [expr {[$core yMin] + $port_height_dbu}]
+set band_bottom [expr {[$core yMin] + $strip_dbu + $port_height_dbu}]
 
 # Register files. Their pins are on the west edge (M4), so a macro whose logic
 # lies east is mirrored (MY). Each pin edge faces a channel with rows a little
@@ -59,10 +126,12 @@ proc row_offsets {orientations width} {
 }
 
 # Reorder and replay buffer of each port above its partition's result pins,
-# both facing east, where their logic lies. The gap over the partition leaves
-# its north pins free to the router.
+# face to face across one channel, where the placer puts the logic of both.
+# With both facing east, most of the replay buffer's read logic still went into
+# that channel, and its pins could not be routed round the macro. The gap over
+# the partition leaves its north pins free to the router.
 set buffer_master [[ord::get_db] findMaster fakeregfile_128x64]
-set buffer_orientations {MY MY}
+set buffer_orientations {MY R0}
 lassign [row_offsets $buffer_orientations [$buffer_master getWidth]] buffer_offsets buffer_width
 set buffer_gap [dbu 10.0]
 set buffer_left [expr {$keepout_dbu + $row_min_dbu}]
@@ -110,6 +179,14 @@ dict for {index x} $slots {
     place_at $inst [expr {$x + $queue_left + $offset}] $y $orientation
   }
 }
+set register_files {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match fakeregfile_* [[$inst getMaster] getName]]} {
+    lappend register_files $inst
+  }
+}
+clear_pins_of_tracks $register_files
+
 puts [format "macros: partitions every %.3f um, buffers at %.2f-%.2f um and queues at %.2f-%.2f um of each slot" \
   [um $port_step] [um [lindex $buffer_span 0]] [um [lindex $buffer_span 1]] \
   [um [lindex $queue_span 0]] [um [lindex $queue_span 1]]]

@@ -9,8 +9,10 @@ TOP_MODES ?= full half shift
 TOP_COMMON_RTL = rtl/lle_pkg.sv rtl/lle_sync.sv rtl/lle_rst_sync.sv
 TOP_RTL ?= $(filter-out $(filter-out $(TOP_COMMON_RTL),$(PORT_RTL)),$(call design_files,design.json))
 
-# partition views from its placed database, one session a corner
+# partition views, one session a corner, from the database that PORT_VIEW_STAGE names:
+# placed for an early top, final for the routed partition
 PORT_VIEWS ?= $(PORT_DIR)/views
+PORT_VIEW_STAGE ?= placed
 PORT_VIEW_SDC ?= constraints/lle_port.view.sdc
 PORT_VIEW_CORNERS = slow typical fast
 view_corner_slow = SS
@@ -23,16 +25,18 @@ PORT_LIBS = $(foreach name,$(PORT_VIEW_CORNERS),$(PORT_VIEWS)/lle_port.$(name).l
 TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PORT_LEF)
 TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
   $(PORT_VIEWS)/lle_port.slow.lib
+TOP_MACRO_FAST_LIBS = $(PORT_VIEWS)/lle_port.fast.lib
 TOP_SETUP = flow/lle_top/setup.tcl $(FLOW_LIB) $(TOOL_FILES) $(TOP_SDC) $(wildcard constraints/*.sdc) \
-  $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS)
+  $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(TOP_MACRO_FAST_LIBS)
 
-.PHONY: views-port synth-top floorplan-top global-top place-top report-top check-top
+.PHONY: views-port synth-top floorplan-top global-top place-top report-top check-top \
+  cts-top route-top eco-top gds-top final-top ir-top report-final-top handoff-top
 
 views-port: $(PORT_LIBS) $(PORT_LEF)
 
-$(PORT_VIEWS)/views.stamp: $(PORT_DIR)/placed.odb flow/lle_port/views.tcl $(PORT_VIEW_SDC) $(FLOW_LIB) \
-  $(TOOL_FILES) FORCE
-	$(call stamp)
+$(PORT_VIEWS)/views.stamp: $(PORT_DIR)/$(PORT_VIEW_STAGE).odb flow/lle_port/views.tcl $(PORT_VIEW_SDC) \
+  $(FLOW_LIB) $(TOOL_FILES) FORCE
+	$(call stamp,$(PORT_VIEW_STAGE))
 
 $(PORT_VIEWS)/lle_port.%.lib: $(PORT_VIEWS)/views.stamp | libs
 	@mkdir -p $(PORT_VIEWS)/logs
@@ -106,3 +110,116 @@ report-top: $(TOP_DIR)/placed.odb flow/lle_top/report.tcl
 check-top: $(TOP_DIR)/placed.def
 	python3 scripts/check_floorplan.py --level lle_top --floorplan $(TOP_DIR)/floorplan.def \
 	  $(addprefix --lef ,$(TOP_MACRO_LEFS)) $<
+
+# top: clock trees, repair at the slow and fast corners
+cts-top: $(TOP_DIR)/cts.odb
+
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb flow/lle_top/cts.tcl flow/lle_top/clock.tcl $(TOP_SETUP) FORCE
+	$(call stamp)
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp | libs
+	$(TOP_STAGE) flow/lle_top/cts.tcl 2>&1 | tee $(TOP_DIR)/logs/cts.log
+	cat $(TOP_DIR)/reports/cts.clock_tree
+
+# top: global route and repair, detailed route on M1 to M7, fill
+route-top: $(TOP_DIR)/route.odb
+
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb flow/lle_top/route.tcl $(TOP_SETUP) FORCE
+	$(call stamp)
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp | libs
+	$(TOP_STAGE) flow/lle_top/route.tcl 2>&1 | tee $(TOP_DIR)/logs/route.log
+
+$(TOP_DIR)/route.def $(TOP_DIR)/route.spef: $(TOP_DIR)/route.odb
+
+# top: repair on extracted wires by small edits, which gives the final database.
+# ECO_TCL names a file of own edits, ECO_PARASITICS a folder of SPEF files by
+# corner (SS.spef, FF.spef), such as the sign-off's, to repair against.
+ECO_TCL ?=
+ECO_PARASITICS ?=
+eco-top: $(TOP_DIR)/final.odb
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef flow/lle_top/eco.tcl $(TOP_SETUP) \
+  $(ECO_TCL) $(wildcard $(addsuffix /*.spef,$(ECO_PARASITICS))) FORCE
+	$(call stamp,ECO_TCL=$(ECO_TCL) ECO_PARASITICS=$(ECO_PARASITICS))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp | libs
+	ECO_TCL=$(ECO_TCL) ECO_PARASITICS=$(ECO_PARASITICS) $(TOP_STAGE) flow/lle_top/eco.tcl 2>&1 \
+	  | tee $(TOP_DIR)/logs/eco.log
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
+
+# top: GDS from the final DEF with the kit's cells and the partition's own GDS; the
+# register files have no layout
+PYTHON_EXE ?= python3
+TOP_VT_TAGS = $(patsubst %VT,%,$(VT_FLAVORS))
+TOP_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,$(TOP_VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+TOP_CELL_GDS = $(foreach tag,$(TOP_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+PORT_GDS ?= $(PORT_DIR)/final.gds
+TOP_EMPTY_CELLS = fakeregfile_.*
+
+gds-top: $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/gds.stamp: $(TOP_DIR)/final.def $(PORT_GDS) $(TOP_MACRO_LEFS) flow/lle_top/gds.py FORCE
+	$(call stamp,$(TOP_CELL_LEFS) $(TOP_CELL_GDS) $(TOP_EMPTY_CELLS))
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
+	$(PYTHON_EXE) flow/lle_top/gds.py --def $(TOP_DIR)/final.def --top lle_top \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(TOP_CELL_LEFS) $(TOP_MACRO_LEFS)) \
+	  $(addprefix --cells ,$(TOP_CELL_GDS)) --block lle_port=$(PORT_GDS) \
+	  --allow-empty '$(TOP_EMPTY_CELLS)' --out $@ 2>&1 | tee $(TOP_DIR)/logs/gds.log
+
+# the top to GDS, as the whole sign-off builds it
+final-top: $(TOP_DIR)/final.gds
+
+# top: static drop of each supply net at the typical corner, fed at the bumps
+ir-top: $(TOP_DIR)/final.odb flow/lle_top/ir.tcl | libs
+	RESULTS_DIR=$(TOP_DIR) PORT_VIEWS=$(PORT_VIEWS) $(PNR_RUN) flow/lle_top/ir.tcl 2>&1 \
+	  | tee $(TOP_DIR)/logs/ir.log
+	cat $(TOP_DIR)/reports/final.ir
+
+# final timing in each mode at the slow and fast corners, on the extracted wires
+TOP_REPORT_CORNERS ?= SS FF
+
+report-final-top: $(TOP_DIR)/final.odb flow/lle_top/report.tcl | libs
+	for mode in $(TOP_MODES); do \
+	  RESULTS_DIR=$(TOP_DIR) SDC_FILE=constraints/lle_top.$$mode.sdc MODE=$$mode STAGE=final \
+	    CORNERS="$(TOP_REPORT_CORNERS)" PORT_VIEWS=$(PORT_VIEWS) $(PNR_RUN) flow/lle_top/report.tcl 2>&1 \
+	    | tee $(TOP_DIR)/logs/report.final.$$mode.log; \
+	done
+	for mode in $(TOP_MODES); do for corner in $(TOP_REPORT_CORNERS); do \
+	  for check in setup hold; do \
+	    echo "$$mode $$corner $$check"; cat $(TOP_DIR)/reports/final.$$mode.$$corner.$$check; \
+	  done; \
+	done; done
+
+# top hand-off: layout, abstract, timing views and parasitics per corner, netlist and
+# constraints per mode
+TOP_HANDOFF = $(TOP_DIR)/handoff
+TOP_HANDOFF_CORNERS = SS TT FF
+
+handoff-top: $(TOP_HANDOFF)/MANIFEST
+
+$(TOP_HANDOFF)/views.stamp: $(TOP_DIR)/final.odb flow/lle_top/handoff.tcl $(TOP_SETUP) FORCE
+	$(call stamp,$(TOP_HANDOFF_CORNERS) $(TOP_MODES))
+
+# one session a corner for the views, then one a mode for the constraints
+$(TOP_HANDOFF)/views.done: $(TOP_HANDOFF)/views.stamp | libs
+	@mkdir -p $(TOP_HANDOFF)/logs
+	for corner in $(TOP_HANDOFF_CORNERS); do \
+	  RESULTS_DIR=$(TOP_DIR) HANDOFF_DIR=$(TOP_HANDOFF) PORT_VIEWS=$(PORT_VIEWS) CORNER=$$corner \
+	    $(PNR_RUN) flow/lle_top/handoff.tcl 2>&1 | tee $(TOP_HANDOFF)/logs/views.$$corner.log; \
+	done
+	for mode in $(TOP_MODES); do \
+	  RESULTS_DIR=$(TOP_DIR) HANDOFF_DIR=$(TOP_HANDOFF) PORT_VIEWS=$(PORT_VIEWS) MODE=$$mode \
+	    $(PNR_RUN) flow/lle_top/handoff.tcl 2>&1 | tee $(TOP_HANDOFF)/logs/sdc.$$mode.log; \
+	done
+	touch $@
+
+$(TOP_HANDOFF)/MANIFEST: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_HANDOFF)/views.done
+	cp $(TOP_DIR)/final.gds $(TOP_HANDOFF)/lle_top.gds
+	cp $(TOP_DIR)/final.v $(TOP_HANDOFF)/lle_top.v
+	cd $(TOP_HANDOFF) && sha256sum lle_top.gds lle_top.v lle_top.lef lle_top.*.lib lle_top.*.spef \
+	  lle_top.*.sdc > MANIFEST.next && mv MANIFEST.next MANIFEST
+	cat $@

@@ -1,0 +1,340 @@
+proc is_tree_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match INV* $master]}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# register file clock pins on a net, taken off it
+proc detach_register_files {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[string match fakeregfile_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  puts "clock: [llength $pins] register file clock pins off [$net getName] for the build"
+  return $pins
+}
+
+# tree buffers below a root net whose output reaches a sink other than a tree cell
+proc tree_leaves {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![is_tree_cell $inst]} {
+          continue
+        }
+        set output [output_net $inst]
+        if {$output eq "NULL"} {
+          continue
+        }
+        set sinks 0
+        foreach load [$output getITerms] {
+          if {[$load isInputSignal] && ![is_tree_cell [$load getInst]]} {
+            incr sinks
+          }
+        }
+        if {$sinks > 0} {
+          lappend leaves $inst
+        }
+        lappend next $output
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+proc iterm_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each register file's clock pins get a buffer of their own, driven from the
+# net that feeds the nearest leaf buffer, so they sit as deep in the tree as
+# the flops.
+proc attach_register_files {root pins buffer} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set leaves [tree_leaves $root]
+  if {[llength $leaves] == 0} {
+    error "clock: no tree below [$root getName]"
+  }
+  set by_inst [dict create]
+  foreach iterm $pins {
+    dict lappend by_inst [[$iterm getInst] getName] $iterm
+  }
+  dict for {name iterms} $by_inst {
+    lassign [iterm_xy [lindex $iterms 0]] x y
+    set nearest ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $leaf
+        set best $distance
+      }
+    }
+    set feed [[$nearest findITerm A] getNet]
+    set stem [string map {. _ \\ "" [ _ ] _} $name]
+    set net [odb::dbNet_create $block ${stem}_clk]
+    $net setSigType CLOCK
+    set inst [odb::dbInst_create $block $master ${stem}_clkbuf]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $feed
+    [$inst findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+  }
+  puts "clock: [dict size $by_inst] register files on their own leaf buffers"
+}
+
+# midpoint of the early and late arrival of a clock's rising edge at a pin
+proc pin_latency {pin clock scene} {
+  set times [pin_arrival $pin $clock $scene]
+  if {$times eq ""} {
+    error "clock $clock does not reach [get_full_name $pin]"
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+}
+
+# In shift the partitions' own constraints take their scan clock and core clock
+# pins as one clock edge, but the core clock pin lies behind the scan
+# multiplexer and the whole tree. Each scan clock pin is delayed by a buffer
+# chain until its gap to the core clock pin, averaged over the corners, is
+# within the tolerance. A chain speeds up more than the tree at the fast
+# corner, so the gaps of the corners straddle zero.
+proc scan_clock_gap {partition} {
+  global view_corners
+  estimate_parasitics -placement
+  set gaps {}
+  foreach corner $view_corners {
+    lappend gaps [expr {[pin_latency [get_pins $partition/core_clk] scan_clk $corner] -
+                        [pin_latency [get_pins $partition/scan_clk] scan_clk $corner]}]
+  }
+  return $gaps
+}
+
+proc balance_scan_clock {buffer tolerance} {
+  set_case_analysis 1 [get_ports scan_mode]
+  set block [ord::get_db_block]
+  set chains {}
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {[[$inst getMaster] getName] ne "lle_port"} {
+      continue
+    }
+    set name [$inst getName]
+    set pin [get_pins $name/scan_clk]
+    lassign [iterm_xy [$inst findITerm scan_clk]] x y
+    set count 0
+    set gaps [scan_clock_gap $name]
+    while {[tcl::mathop::+ {*}$gaps] / [llength $gaps] > $tolerance} {
+      insert_buffer -buffer_cell $buffer -load_pins $pin -location [list [um $x] [um $y]] \
+        -buffer_name ${name}_scan_delay -net_name ${name}_scan_delay
+      incr count
+      if {$count > 40} {
+        error "scan clock of $name: $count buffers and still gaps of $gaps ps"
+      }
+      set gaps [scan_clock_gap $name]
+    }
+    lappend chains "$name $count buffers, gaps [lmap gap $gaps {format %.1f $gap}] ps"
+  }
+  unset_case_analysis [get_ports scan_mode]
+  foreach chain $chains {
+    puts "scan clock: $chain"
+  }
+}
+
+# scan_en reaches every scan flop through buffers, none straight from the port
+proc check_scan_enable {{fanout_max 32}} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm scan_en] getNet]
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      incr flops
+    }
+  }
+  set reached 0
+  set nets [list $port_net]
+  set level 0
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[$inst getMaster] getName]]} {
+          incr reached
+          if {$level == 0} {
+            flow_fault "scan enable pin [$inst getName]/SE hangs on the port"
+          }
+        }
+      }
+      if {$loads > $fanout_max} {
+        flow_fault "scan enable net [$net getName] has $loads loads"
+      }
+    }
+    set nets $next
+    incr level
+  }
+  if {$reached != $flops} {
+    flow_fault "scan enable tree reaches $reached of $flops scan flops"
+  }
+  puts "scan enable: $reached scan flops through $level levels"
+}
+
+# The partition's own clock tree insertion at one of its clock pins, from its
+# view: the late rise table's entry at the sharpest edge, since the top drives
+# each clock pin from a buffer.
+proc partition_insertion {lib_file {pin core_clk}} {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  if {![regexp "pin\\(\"$pin\"\\)(.*?)\n    pin\\(" $text -> body]} {
+    error "no $pin pin in $lib_file"
+  }
+  if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.eE, ]+)"\)} $body -> values]} {
+    return 0.0
+  }
+  return [lindex [split [string map {" " ""} $values] ,] 0]
+}
+
+# The transmit lanes miss setup by most of the partition's own transmit clock
+# insertion, since their budget counts from the PHY clock pin, and no change at
+# this level can mend that. With them in view, setup repair gave up on ends it
+# could close, so for the repair their budget is eased by the insertion, and
+# the mode's own budget is set back with an allowance of 0.
+proc ease_transmit_lanes {allowance} {
+  if {![info exists ::lane_delay]} {
+    error "the constraints set no lane_delay"
+  }
+  foreach clock [get_clocks p*_tx_clk] {
+    regexp {^p(\d+)_tx_clk$} [get_name $clock] -> port
+    set_output_delay -clock $clock -max [expr {$::lane_delay - $allowance}] [get_ports p${port}_tx_lane*]
+  }
+}
+
+# early and late arrival of a clock's rising edge at a pin, in one scene
+proc pin_arrival {pin clock scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return {}
+  }
+  return [list $early $late]
+}
+
+proc clock_tree_line {corner group times} {
+  set early [dict get $times early]
+  set late [dict get $times late]
+  if {[llength $late] == 0} {
+    return [format "%-6s %-15s %6d" $corner $group 0]
+  }
+  set skew [expr {max([tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early],
+                      [tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late])}]
+  return [format "%-6s %-15s %6d %12.1f %12.1f %9.1f" $corner $group [llength $late] \
+    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] $skew]
+}
+
+# Core clock insertion and skew at the top's flops, the register files and the
+# partitions' core clock pins plus their own insertion, each corner. scan_mode
+# is held at 0 meanwhile, since through the scan multiplexer it reaches the
+# clock pins as data.
+proc report_clock_tree {stem {clock core_clk}} {
+  global view_corners port_views port_corner_names
+  set_case_analysis 0 [get_ports scan_mode]
+  set groups [dict create flops {} register_files {} partitions {}]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    set master [get_property $cell ref_name]
+    if {$master eq "lle_port"} {
+      if {[get_property $pin name] eq "core_clk"} {
+        dict lappend groups partitions $pin
+      }
+    } elseif {[string match fakeregfile* $master]} {
+      dict lappend groups register_files $pin
+    } elseif {![get_property $cell is_macro]} {
+      dict lappend groups flops $pin
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"] \
+    -filter "name == wclk"] {
+    dict lappend groups register_files $pin
+  }
+  # skew compares like with like, early with early and late with late
+  set channel [open $stem.clock_tree w]
+  puts $channel [format "%-6s %-15s %6s %12s %12s %9s" corner sinks count early_min_ps late_max_ps skew_ps]
+  foreach corner $view_corners {
+    set inner [partition_insertion $port_views/lle_port.[dict get $port_corner_names $corner].lib]
+    set all [dict create early {} late {}]
+    dict for {group pins} $groups {
+      set times [dict create early {} late {}]
+      foreach pin $pins {
+        set arrival [pin_arrival $pin $clock $corner]
+        if {$arrival eq ""} {
+          continue
+        }
+        lassign $arrival early late
+        if {$group eq "partitions"} {
+          set early [expr {$early + $inner}]
+          set late [expr {$late + $inner}]
+        }
+        dict lappend times early $early
+        dict lappend times late $late
+        dict lappend all early $early
+        dict lappend all late $late
+      }
+      puts $channel [clock_tree_line $corner $group $times]
+    }
+    puts $channel [clock_tree_line $corner all $all]
+    puts $channel [format "%-6s partition insertion from its view %.1f ps" $corner $inner]
+  }
+
+  # in shift, each partition's scan clock pin against its core clock pin
+  set_case_analysis 1 [get_ports scan_mode]
+  puts $channel [format "\n%-6s %-10s %14s %14s %9s" corner partition scan_clk_ps core_clk_ps gap_ps]
+  foreach corner $view_corners {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == lle_port"] -filter "name == core_clk"] {
+      set partition [get_name [$pin instance]]
+      set core [pin_latency $pin scan_clk $corner]
+      set scan [pin_latency [get_pins $partition/scan_clk] scan_clk $corner]
+      puts $channel [format "%-6s %-10s %14.1f %14.1f %9.1f" $corner $partition $scan $core [expr {$core - $scan}]]
+    }
+  }
+  unset_case_analysis [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_mode]
+  close $channel
+  foreach corner $view_corners {
+    report_clock_skew -scenes $corner -include_internal_latency -digits 1 > $stem.$corner.skew
+    report_clock_latency -scenes $corner -include_internal_latency -digits 1 > $stem.$corner.latency
+  }
+  unset_case_analysis [get_ports scan_mode]
+}

@@ -1,0 +1,114 @@
+set view_corners {SS FF}
+source flow/lle_top/setup.tcl
+source flow/lle_top/clock.tcl
+source flow/lle_top/wires.tcl
+source flow/lib/eco.tcl
+
+read_db $results/route.odb
+set ::clock_tree_built 1
+read_sdc_checked $sdc_file
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M7 -clock M4-M7
+set route_options {}
+flow_hook eco
+
+# Timing on the routed stage's extracted wires, or on the sign-off's own, one
+# SPEF a corner in ECO_PARASITICS. Extraction here would drop the router's
+# patches from the database that the ECO edits.
+set parasitics [flow_setting ECO_PARASITICS ""]
+foreach corner $view_corners {
+  set spef [expr {$parasitics eq "" ? "$results/route.spef" : "$parasitics/$corner.spef"}]
+  if {![file exists $spef]} {
+    error "eco: no parasitics $spef"
+  }
+  read_spef -corner $corner $spef
+}
+report_stage $results eco.before $view_corners
+
+# Repair by small edits, unchanged cells held in place, where setup or hold
+# misses on the extracted wires or an ECO_TCL file makes its own edits. The
+# earlier stages kept a hold margin, so none is asked for here: a margin made
+# the repair touch some 2,000 nets that already met hold.
+set eco_file [flow_setting ECO_TCL ""]
+set transmit_insertion [partition_insertion [lindex [macro_libs SS] end] tx_clk_full]
+ease_transmit_lanes $transmit_insertion
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+puts [format "eco: setup %.1f ps with the transmit lanes eased, hold %.1f ps before" $setup_slack $hold_slack]
+if {$eco_file ne "" || $setup_slack < 0 || $hold_slack < 0} {
+  set cells [cell_states]
+  set nets [net_states]
+  remove_fillers
+  global_route -start_incremental
+  if {$eco_file ne ""} {
+    puts "eco: edits from $eco_file"
+    source $eco_file
+  }
+  if {$setup_slack < 0} {
+    repair_timing -setup
+  }
+  ease_transmit_lanes 0
+  if {[worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin 0
+  }
+  set changed [changed_cells $cells]
+  lock_cells_except $changed
+  detailed_placement
+  unlock_cells $cells
+  set changed [changed_cells $cells]
+  set touched [touched_nets $nets $changed]
+  puts "eco: [llength $changed] cells new, resized or moved, [llength $touched] nets rerouted"
+  foreach net $touched {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $results/reports/eco.drc -bottom_routing_layer M1 \
+    -top_routing_layer M7 {*}$route_options
+  filler_placement $filler_cells
+  global_connect
+} else {
+  ease_transmit_lanes 0
+  puts "eco: nothing to mend"
+  detailed_route -check_only -output_drc $results/reports/eco.drc
+}
+
+set antennas [check_antennas -report_file $results/reports/eco.antenna]
+if {$antennas > 0} {
+  flow_fault "$antennas antenna violations after the ECO"
+}
+set drc_count [count_drc $results/reports/eco.drc]
+if {$drc_count > 0} {
+  reroute_without_timing $results/reports/eco.drc -bottom_routing_layer M1 -top_routing_layer M7 \
+    {*}$route_options
+  set drc_count [count_drc $results/reports/eco.drc]
+}
+# Last, the nets that are still in the report lose their wires and are routed
+# again among the others: once the reroute left one short over a register
+# file, which a further pass on the wires kept.
+if {$drc_count > 0} {
+  reroute_reported_nets $results/reports/eco.drc -bottom_routing_layer M1 -top_routing_layer M7 \
+    {*}$route_options
+  set drc_count [count_drc $results/reports/eco.drc]
+}
+if {$drc_count > 0} {
+  flow_fault "$drc_count routing violations, see $results/reports/eco.drc"
+}
+check_placement
+check_scan_enable
+check_port_buffers
+flow_hook route_checks
+check_supplies
+end_checks eco
+
+save_stage $results final
+write_verilog -remove_cells [get_lib_cells FILLER*] $results/final.v
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/final.spef
+foreach corner $view_corners {
+  read_spef -corner $corner $results/final.spef
+}
+report_stage $results final $view_corners
+report_clock_tree $results/reports/final
