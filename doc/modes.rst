@@ -18,34 +18,36 @@ pin. At the top, ``core_clk`` leaves the top's scan multiplexer and reaches ever
 register, every macro clock pin and the ``core_clk`` pin of each partition, where the
 partition's own core tree continues.
 
-.. list-table:: Partition clock arrival at the registers, SS (sign-off clocks check, commit c031b03)
+.. list-table:: Partition clock trees at SS, from the clock's source pin (``scripts/clock_tree.tcl`` on the routed partition, commit 1cb32e4)
    :header-rows: 1
 
-   * - clock
-     - full
-     - half
-     - shift
+   * - tree
+     - full: insertion, skew
+     - half: insertion, skew
+     - shift: insertion, skew
      - target
-   * - ``rx_clk``, from the PHY pin, multiplexer included
-     - 234 to 289 ps
-     - within 2 ps of full
-     - from ``scan_clk``, within the 105 to 272 ps of all trees
-     - 350 ps insertion, 80 ps skew
-   * - ``tx_clk``, from the PHY pin, multiplexer included
-     - 217 to 261 ps
-     - within 2 ps of full
-     - as above
-     - 350 ps insertion, 80 ps skew
-   * - ``core_clk``, from the partition pin
-     - 105 to 135 ps
-     - as full
-     - as above
-     - part of the top's 600 ps
+   * - receive, multiplexer included
+     - 275.2 ps, 29.4 ps
+     - 275.8 ps, 30.5 ps
+     - 258.9 ps, 26.3 ps
+     - 350 ps, 80 ps
+   * - transmit, multiplexer included
+     - 248.6 ps, 19.9 ps
+     - 247.3 ps, 20.9 ps
+     - 230.7 ps, 16.8 ps
+     - 350 ps, 80 ps
+   * - core, from the partition pin
+     - 128.1 ps, 17.5 ps
+     - 128.1 ps, 17.5 ps
+     - 128.1 ps, 17.5 ps
+     - share of the top's 600 ps and 100 ps
 
-The spread of each range includes the derates; the tree builder's own skew was 2 to 8 ps.
-The sign-off's port skew at the port registers was at most 4.6 ps in every mode and
-corner. The partition's slow view gives the top 101 to 154 ps for the core tree, depending
-on the input slew, and the top balances its registers and macros against that.
+Insertion is the latest arrival at a register, and skew the latest late arrival less the
+earliest early arrival, with the derates taken out. At the fast corner the worst port tree
+insertion is 156.2 ps and the worst skew 18.7 ps. The sign-off's port skew at the port
+registers was at most 4.6 ps in every mode and corner (its clocks check, commit 1cb32e4).
+The partition's slow view gives the top 101 to 154 ps for the core tree, depending on the
+input slew, and the top balances its registers and macros against that.
 
 In ``shift`` the core tree and the two port trees are driven from ``scan_clk`` through
 different paths (the core clock through the top's scan multiplexer, the port clocks through
@@ -59,7 +61,7 @@ Crossings
 In ``full`` and ``half`` the core clock and the eight port clocks are asynchronous to each
 other. Every crossing uses one of the schemes below, and the sign-off's crossings check
 verifies the synchronizer and qualified ones on the final netlist (17 of 17 items at
-commit c031b03).
+commit 1cb32e4).
 
 .. list-table::
    :header-rows: 1
@@ -104,5 +106,6 @@ Top level
 ---------
 
 The top's core tree, its balance against the partition pins and the flat figures across
-the hierarchy are measured by ``make targets TARGET_STAGE=final`` and the top's sign-off;
-their results are given in the README with the run that produced them.
+the hierarchy are measured by ``make targets TARGET_STAGE=final`` and the top's sign-off.
+Neither has run on a routed top yet, because the top's detailed routing still ends with
+two violations (see the README).

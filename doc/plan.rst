@@ -321,9 +321,12 @@ kept its start value through the power-on reset (see Random-start check). Synthe
 the instances with their names, which the scan exclusions and the crossing list use.
 
 In Verilator the kit's cell models let a flip-flop take the new value of another flip-flop
-clocked on the same edge, so ``tb/run.sh`` and the random-start check see a reset
-synchronizer release, and a multiplexer leg open, one edge early. The sign-off's cell models
-and the four-state simulator take the old value, as the silicon does.
+clocked on the same edge, so a reset synchronizer released, and a multiplexer leg opened,
+one edge early, and ``+test=deskew`` failed on seeds 2, 4 and 5. The project's own
+simulations (``tb/run.sh``, the random-start and crossing reset checks) therefore use
+``tests/models/asap7_cells.v``, own models of the eight kit cells that the RTL instantiates.
+They update without that race and follow a low set or clear from time zero, as the silicon
+does. ``tests/models/run.sh`` checks them, and fails on the kit's models.
 
 ``lle_ram_64x64`` and ``lle_ram_128x64`` wrap the macros ``fakeregfile_64x64`` and
 ``fakeregfile_128x64`` (``u_macro``), with ``clk`` on both ``rclk`` and ``wclk`` and the
@@ -1240,7 +1243,7 @@ Random-start check
 ^^^^^^^^^^^^^^^^^^
 
 ``tests/xcheck/random_start.sh`` builds the testbench in Verilator with the RTL in the order
-of ``design.json``, the macro models and the kit's cell models, and runs every run of
+of ``design.json``, the macro models and the own cell models, and runs every run of
 ``design.json`` from all ones (``+verilator+rand+reset+1``) and from five random starts
 (``+verilator+rand+reset+2``, seeds 1 to 5). These fill the registers, memories and the
 bench's own variables as the sign-off's gate-level runs do, but on the RTL. A run passes as
@@ -1352,8 +1355,9 @@ largest burst of 6 for the values 28 and 3 or 29 and 4.
    * - testbench, every run, seeds 1 to 10 with ``+sync_jitter``
      - 109 of 110 pass, with and without ``+sync_capture_only``, because its few resets do
        not meet the case
-     - 109 of 110 pass. ``+test=scan`` with seed 3 fails in every column, and without the
-       model too
+     - 109 of 110 pass. ``+test=scan`` with seed 3 failed in every column, and without the
+       model too, because all four ports wrote ``SCRATCH`` at once; each port now writes its
+       own ``RX_CFG`` and the run passes
 
 With the hold, the largest lone-result latency of ``+test=latency`` moved from 11.5 to 12.4
 core cycles with seed 1 and from 11.5 to 11.6 with seed 3 (the bound is 20), and stayed at
@@ -3862,20 +3866,20 @@ window is not made. The scan ports are not exercised.
 Status
 ------
 
-The RTL of both levels is complete at full size and passes the top-level testbench, from
-zero and from random register start values (see Random-start check). The bench's twelve runs
-include two that were added for the mutant check: ``+test=deskew`` repeats receive resets on
-every port with new lane skew each time, and ``+test=scan`` runs traffic with ``scan_mode``
-high and every clock replaced by ``scan_clk`` at 5 ns. ``+test=spread`` repeats the workload
-with engine latencies spread from 20 to 60 cycles. Every special case of the other runs
-is applied to all four ports, because the sign-off draws each mutant in one instance.
-``+test=scan`` fails with seed 3 (a wrong result on port 0), with and without the
-synchronizer model of the crossing reset check, and the cause is open.
+RTL freeze is declared at commit abf2dd0. The synthesizable RTL last changed at ec5b9bd,
+which added the engine reset outputs and freed a result hold register in the cycle its
+merge takes it; abf2dd0 changed only simulation-only assertions. From this commit on an RTL
+change needs a reason from a report, a review or a failing test.
 
-The partition is taken through clock trees, routing, ECO, GDS and its hand-off, and the
-sign-off's slack, electrical, clocks, routing, drc and lvs checks pass on its final layout.
-The top is placed on the designed floorplan. Its clock tree and routing, the own target
-checks on routed layouts, IR drop and the whole sign-off of both levels are still to come.
-The RTL is not frozen, and the RTL changes that these steps call for will be made before the
-freeze is declared here. The README gives the measured figures with the run and commit that
-produced them.
+The RTL of both levels passes the top-level testbench's twelve runs from zero and from
+random register start values in Verilator with the own cell models, and from zero in the
+four-state simulator. The partition is taken through clock trees, routing, ECO, GDS and its hand-off,
+and its whole sign-off run gives SIGNOFF PASS at commit 1cb32e4. The scan shift simulation
+and the clock tree check pass on its routed netlist.
+
+The top is placed on the designed floorplan and its flow runs through clock tree and
+global routing. Detailed routing ends with two violations and two open pins that the
+router reports as walled in, so the route stage fails its own check and no routed top
+exists yet. The top's sign-off, flat timing and the top-level clock, IR-drop, SLVT and
+channel figures on a routed top are open. The README gives the measured figures with the
+run and commit that produced them.

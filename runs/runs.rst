@@ -5,7 +5,8 @@ One row for each run of a flow stage that decided something. Slack is the worst 
 slack at the slow corner over the clocks of the mode, TNS its total, both in ps. Area is
 the placer's design area, which at the top includes the macros and partitions. Placed
 timing uses placement parasitics and ideal clocks. Hold, overflow and DRC are not measured
-before clock tree and routing, and stand as a dash.
+before clock tree and routing, and stand as a dash. Routed rows give the sign-off's slack
+with extracted parasitics, hold at FF, and the area of the placed cells.
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +107,51 @@ before clock tree and routing, and stand as a dash.
      - -
      - 63,594
      - top_first_placement.rst
+   * - port-2
+     - 1cb32e4
+     - lle_port
+     - signed off (routed, GDS)
+     - full
+     - +27.9
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 6,605
+     - port_routed.rst
+   * - port-2
+     - 1cb32e4
+     - lle_port
+     - signed off (routed, GDS)
+     - half
+     - +27.9
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 6,605
+     - port_routed.rst
+   * - port-2
+     - 1cb32e4
+     - lle_port
+     - signed off (routed, GDS)
+     - shift
+     - +235.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 6,605
+     - port_routed.rst
+   * - top-3
+     - 73108c2
+     - lle_top
+     - detailed route (2 violations, 2 opens)
+     - full
+     - -
+     - -
+     - -
+     - 0
+     - 2
+     - -
+     - top_routing.rst

@@ -1,0 +1,50 @@
+Top: clock tree and first routes
+================================
+
+The top was taken from placement through its clock tree and routing on placement-level
+and then routed partition views. The decisive findings, in order:
+
+Clock tree
+----------
+
+- Built only on the scan multiplexer's output net, the tree left the nets behind the
+  ingress clock gates unbuilt (320 flip-flops on ICGx1), with 1.3 to 2.8 ns of latency and
+  6.3 ns of slew. The tree is now built on every clock net of ``core_clk``.
+- With RVT buffers the core tree reached 560 to 617 ps at SS in 14 levels; LVT clock
+  buffers gave 490 to 526 ps (the tree builder's own figure).
+- The PHY clock nets got one buffer each (104 ps, 152 um of wire), which broke receive lane
+  hold at FF by 75 ps. They are left out of the tree and get a hand-placed LVT buffer.
+- In shift, the partitions' ``scan_clk`` pins arrived at 200 to 280 ps against 560 to
+  700 ps at their ``core_clk`` pins. A chain of about 22 LVT buffers for each partition
+  balances them to within 25 to 50 ps.
+
+Routing
+-------
+
+- The first detailed routes left 1,504 and 1,124 violations, all on M4 at the replay
+  macros' pins. An M5 track crossed the 24 nm pins 8 nm off their centre, and the via that
+  the router dropped on the pin brought its M4 patch to the macro's supply stripe 48 nm
+  inside the edge. Each group of abutting register files is now shifted east by less than
+  48 nm so that every pin is at least 8 nm clear of an M5 track (1,087 to 24 in a trial).
+- Four rows under the partitions hold the PHY port buffers, which met receive lane hold
+  (+10 ps at FF). A later route had 0 violations and 0 wiring faults.
+- An ECO that extracted parasitics in its own session dropped the router's patches and
+  ended with 5,147 violations. The route stage now writes its parasitics after saving, and
+  the ECO reads them and never extracts before editing.
+
+State at commit 73108c2
+-----------------------
+
+The committed flow, run from a clean checkout with the routed partition's views, ends its
+detailed route with 2 violations and 2 open pins that the router reports as walled in
+(DRT-9911, at about (373, 103) and (384, 101) um). The route stage fails its own check, so
+no routed top database, GDS or top-level sign-off run exists on a committed flow.
+
+A sign-off run of slack and electrical on an earlier top (placement-level partition views,
+not a committed state) failed: setup -19 ps into the ingress at SS, hold -46 ps at FF into
+a partition's ``rsp_data`` (its ``core_clk`` pin carried 902 fF lumped in the placement
+view), a -384 ps setup path from ``p3_tx_half_rate`` in shift, and 588 transmit lane
+outputs missing output hold in shift against the tester's reference. Those views are now
+written from the routed partition, one corner a session, which gives a ``core_clk`` pin of
+4.5 fF and 112 to 167 ps of internal insertion at SS. Whether the other misses remain is
+not known until the top routes clean.
