@@ -23,7 +23,7 @@ The design is not signed off. The partition `lle_port` gives SIGNOFF PASS on its
 database (whole run at commit 1cb32e4, excerpt in `runs/signoff_lle_port.txt`). The top
 `lle_top` is not routed clean and its sign-off has not been run whole. The figures below
 name their run and commit; `make ci` passed in a fresh clone of 81a9df7 with an empty home
-folder.
+folder (17 passed, 0 failed, about 17 minutes on a machine shared with other runs).
 
 RTL freeze is declared at commit abf2dd0. The synthesizable RTL last changed at ec5b9bd
 (engine reset outputs, the result hold fix); abf2dd0 changed only simulation-only
@@ -62,8 +62,8 @@ Open:
 | Workload request rate at least 99% (40-cycle pipelined engines) | 99.97% | sign-off bench, `+test=workload`, 1cb32e4 |
 | Workload result rate at least 99% | 100.00% | sign-off bench, `+test=workload`, 1cb32e4 |
 | Request rate with engine latencies of 20 to 60 cycles | 100.00% (`+test=spread`) | sign-off bench, 1cb32e4 |
-| Coverage 90% of lines and branches | partition 100% and 100% | `signoff run signoff/lle_port.toml`, 1cb32e4 |
-| Mutants: 85% of 30, 70% of 20 in control logic | partition 26 of 30 (86.7%), 19 of 20 (95%) | `signoff run signoff/lle_port.toml`, 1cb32e4 |
+| Coverage 90% of lines and branches | partition 100% and 100%; top 100% and 100% | `signoff run signoff/lle_port.toml`, 1cb32e4; `make ci`, 81a9df7 |
+| Mutants: 85% of 30, 70% of 20 in control logic | partition 26 of 30 (86.7%), 19 of 20 (95%); top 28 of 30 (93.3%), 18 of 20 (90%) | `signoff run signoff/lle_port.toml`, 1cb32e4; `make ci`, 81a9df7 |
 | Partition setup, every mode (SS, routed, OCV) | +27.9 ps (full and half), +235.8 ps (shift) | `signoff run signoff/lle_port.toml`, 1cb32e4 |
 | Partition hold (FF, routed) | +13.5 ps (full and half), +9.8 ps (shift) | `signoff run signoff/lle_port.toml`, 1cb32e4 |
 | Port clock insertion at most 350 ps, mux included (SS) | rx 275.8 ps, tx 248.6 ps (worst mode) | `scripts/clock_tree.tcl` on the routed partition, 1cb32e4 |
