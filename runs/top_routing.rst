@@ -48,3 +48,28 @@ outputs missing output hold in shift against the tester's reference. Those views
 written from the routed partition, one corner a session, which gives a ``core_clk`` pin of
 4.5 fF and 112 to 167 ps of internal insertion at SS. Whether the other misses remain is
 not known until the top routes clean.
+
+Timing seen on routed tops
+--------------------------
+
+These figures come from builds of flow states between commit 73108c2 and the next, which
+are not committed, so they are not reproducible from the repository and stand only as
+direction for the next runs:
+
+- With the partition's routed views, the transmit lanes missed setup by 85 to 105 ps at SS
+  at every stage. The partition's transmit insertion (274 ps at SS, receive 302 ps) counts
+  against the top's output budget, which is measured from the pin.
+- One clean route (tree built with a 60 ps skew bound) ended at SS with core setup -32.5 ps
+  (engine input into a queue register whose clock arrived 55 ps early) and transmit setup
+  -85 ps, hold at FF +5.4 ps (scan) and +10.3 ps (core), and 122 ps of flip-flop skew at SS
+  (a gated branch 80 ps late after routing).
+- A 40 ps skew bound brought the flip-flop skew to 36 ps and core setup to +2.3 ps after the
+  tree, but detailed routing then left 2 to 6 dead ends at the replay register files' west
+  pins in every build. A fresh routing session routed the same global route clean once,
+  and a 2 um placement blockage in front of each register file's pin edge was being tried
+  when the work stopped.
+
+Next: route the top clean (the pin edges of the register files), then meet the transmit
+lane budget, which needs either a shorter partition transmit tree or a budget split
+between the levels that the specification's 35% at the top pins allows.
+
