@@ -45,11 +45,10 @@ set_cts_config -skip_nets $phy_clock_nets
 # hung on the register tree after it.
 set register_file_pins [detach_register_files $clock_root]
 
-# Skew is bounded well inside the 100 ps budget across the hierarchy, for the
-# register files that join after the build and for routing: with 60 ps, one
-# gated branch ended 80 ps after the others once routed.
-set max_skew 40
-clock_tree_synthesis -max_skew $max_skew -buf_list $clock_buffers -root_buf [lindex $clock_buffers end]
+# the router's own options for the tree, such as its bound on skew
+set cts_options {}
+flow_hook top_cts
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] {*}$cts_options
 # the gates keep the sizes that the tree was balanced with
 set_dont_use [get_lib_cells ICG*]
 attach_register_files $clock_root $register_file_pins [lindex $clock_buffers 0]
@@ -66,10 +65,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 # Setup is repaired at the slow corner and hold at the fast one. The register
-# files ask about 50 ps of hold at their inputs. Hold is mended to zero first
-# and then to the margin: in one pass with the margin the receive lanes' hold
-# buffers cost setup elsewhere and were all taken back, and letting hold break
-# setup crowded the strip and pushed the transmit lanes' port buffers away.
+# files ask about 50 ps of hold at their inputs. Hold is mended to zero first and
+# then to the margin, so that what the margin costs in setup cannot take back
+# the repair of real misses, as it did for the receive lanes in one pass.
 set hold_margin 10
 set transmit_insertion [partition_insertion [lindex [macro_libs SS] end] tx_clk_full]
 ease_transmit_lanes $transmit_insertion
@@ -78,6 +76,7 @@ ease_transmit_lanes 0
 repair_timing -hold -hold_margin 0
 repair_timing -hold -hold_margin $hold_margin
 global_connect
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement
 check_scan_enable

@@ -29,8 +29,8 @@ report_stage $results eco.before $view_corners
 
 # Repair by small edits, unchanged cells held in place, where setup or hold
 # misses on the extracted wires or an ECO_TCL file makes its own edits. The
-# earlier stages kept a hold margin, so none is asked for here: a margin made
-# the repair touch some 2,000 nets that already met hold.
+# tree's stage kept a hold margin, so none is asked for here: a margin made the
+# repair touch some 2,000 nets that already met hold.
 set eco_file [flow_setting ECO_TCL ""]
 set transmit_insertion [partition_insertion [lindex [macro_libs SS] end] tx_clk_full]
 ease_transmit_lanes $transmit_insertion
@@ -66,34 +66,35 @@ if {$eco_file ne "" || $setup_slack < 0 || $hold_slack < 0} {
   global_route -end_incremental
   detailed_route -output_drc $results/reports/eco.drc -bottom_routing_layer M1 \
     -top_routing_layer M7 {*}$route_options
+  set drc_count [count_drc $results/reports/eco.drc]
+  # a further call goes on from the wires there are
+  if {$drc_count > 0} {
+    detailed_route -output_drc $results/reports/eco.drc -bottom_routing_layer M1 \
+      -top_routing_layer M7 {*}$route_options
+    set drc_count [count_drc $results/reports/eco.drc]
+  }
+  # Last, the nets that are still in the report lose their wires and are routed
+  # again among the others. A reroute of every net without timing closed the
+  # route once, but left setup 0.49 ns short, and the ECO's route after it broke
+  # M1 spacing at 3,663 places.
+  if {$drc_count > 0} {
+    reroute_reported_nets $results/reports/eco.drc -bottom_routing_layer M1 -top_routing_layer M7 \
+      {*}$route_options
+    set drc_count [count_drc $results/reports/eco.drc]
+  }
+  if {$drc_count > 0} {
+    flow_fault "$drc_count routing violations, see $results/reports/eco.drc"
+  }
   filler_placement $filler_cells
   global_connect
 } else {
   ease_transmit_lanes 0
-  puts "eco: nothing to mend"
-  detailed_route -check_only -output_drc $results/reports/eco.drc
+  puts "eco: nothing to mend, the routed database stands as the route stage checked it"
 }
 
 set antennas [check_antennas -report_file $results/reports/eco.antenna]
 if {$antennas > 0} {
   flow_fault "$antennas antenna violations after the ECO"
-}
-set drc_count [count_drc $results/reports/eco.drc]
-if {$drc_count > 0} {
-  reroute_without_timing $results/reports/eco.drc -bottom_routing_layer M1 -top_routing_layer M7 \
-    {*}$route_options
-  set drc_count [count_drc $results/reports/eco.drc]
-}
-# Last, the nets that are still in the report lose their wires and are routed
-# again among the others: once the reroute left one short over a register
-# file, which a further pass on the wires kept.
-if {$drc_count > 0} {
-  reroute_reported_nets $results/reports/eco.drc -bottom_routing_layer M1 -top_routing_layer M7 \
-    {*}$route_options
-  set drc_count [count_drc $results/reports/eco.drc]
-}
-if {$drc_count > 0} {
-  flow_fault "$drc_count routing violations, see $results/reports/eco.drc"
 }
 check_placement
 check_scan_enable

@@ -187,6 +187,26 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 clear_pins_of_tracks $register_files
 
+# The first rows in front of a register file's pin edge stay free of cells, so
+# that the wires leaving its pins have room. Buffers placed there by repair
+# walled in pins on both sides of the reorder and replay channel, and the
+# router left them open.
+# The strip begins past the end caps that the rows get at the keep-out, with
+# room for a row end that falls short of the keep-out by up to a site.
+set pin_room [dbu 2.0]
+set end_cap [expr {2 * [[[ord::get_db] findMaster $tap_cell] getWidth]}]
+foreach inst $register_files {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x0 [expr {[$box xMax] + $keepout_dbu + $end_cap}]
+  } else {
+    set x0 [expr {[$box xMin] - $keepout_dbu - $end_cap - $pin_room}]
+  }
+  odb::dbBlockage_create $block [expr {max($x0, [$core xMin])}] \
+    [expr {max([$box yMin] - $keepout_dbu, [$core yMin])}] [expr {min($x0 + $pin_room, [$core xMax])}] \
+    [expr {min([$box yMax] + $keepout_dbu, [$core yMax])}]
+}
+
 puts [format "macros: partitions every %.3f um, buffers at %.2f-%.2f um and queues at %.2f-%.2f um of each slot" \
   [um $port_step] [um [lindex $buffer_span 0]] [um [lindex $buffer_span 1]] \
   [um [lindex $queue_span 0]] [um [lindex $queue_span 1]]]

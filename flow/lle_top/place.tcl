@@ -25,6 +25,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 global_connect
+# A free site beside every cell: at 35% of the core the band's logic still
+# packed tightly enough that the router left one to six pins walled in.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement
 check_port_buffers

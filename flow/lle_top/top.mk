@@ -26,7 +26,7 @@ TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/f
 TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
   $(PORT_VIEWS)/lle_port.slow.lib
 TOP_MACRO_FAST_LIBS = $(PORT_VIEWS)/lle_port.fast.lib
-TOP_SETUP = flow/lle_top/setup.tcl $(FLOW_LIB) $(TOOL_FILES) $(TOP_SDC) $(wildcard constraints/*.sdc) \
+TOP_SETUP = flow/lle_top/setup.tcl flow/lle_top/ports.tcl $(FLOW_LIB) $(TOOL_FILES) $(TOP_SDC) $(wildcard constraints/*.sdc) \
   $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(TOP_MACRO_FAST_LIBS)
 
 .PHONY: views-port synth-top floorplan-top global-top place-top report-top check-top \
@@ -124,11 +124,14 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp | libs
 # top: global route and repair, detailed route on M1 to M7, fill
 route-top: $(TOP_DIR)/route.odb
 
-$(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb flow/lle_top/route.tcl $(TOP_SETUP) FORCE
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb flow/lle_top/route.tcl flow/lle_top/detail_route.tcl \
+  flow/lle_top/wires.tcl flow/lle_top/clock.tcl $(TOP_SETUP) FORCE
 	$(call stamp)
 
+# global route and repair, then detailed routing in a session of its own
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp | libs
 	$(TOP_STAGE) flow/lle_top/route.tcl 2>&1 | tee $(TOP_DIR)/logs/route.log
+	$(TOP_STAGE) flow/lle_top/detail_route.tcl 2>&1 | tee $(TOP_DIR)/logs/detail_route.log
 
 $(TOP_DIR)/route.def $(TOP_DIR)/route.spef: $(TOP_DIR)/route.odb
 
@@ -139,7 +142,8 @@ ECO_TCL ?=
 ECO_PARASITICS ?=
 eco-top: $(TOP_DIR)/final.odb
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef flow/lle_top/eco.tcl $(TOP_SETUP) \
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef flow/lle_top/eco.tcl flow/lle_top/wires.tcl \
+  flow/lle_top/clock.tcl $(TOP_SETUP) \
   $(ECO_TCL) $(wildcard $(addsuffix /*.spef,$(ECO_PARASITICS))) FORCE
 	$(call stamp,ECO_TCL=$(ECO_TCL) ECO_PARASITICS=$(ECO_PARASITICS))
 

@@ -1,20 +1,3 @@
-# Knots that the timing-driven router leaves, such as a buffer's pin that the
-# wires of a register file's pins wall in, are routed again from scratch
-# without timing: a second pass on the wires, one on the knotted nets alone
-# and one with their cells moved one site all left the same two nets open,
-# where the same placement had routed clean in another session.
-proc reroute_without_timing {file args} {
-  set nets 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr nets
-    }
-  }
-  puts "route: $nets nets routed again without timing"
-  detailed_route -output_drc $file -no_timing {*}$args
-}
-
 # signal nets named in a detailed router's report
 proc reported_nets {file} {
   set channel [open $file]
