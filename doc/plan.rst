@@ -3877,9 +3877,9 @@ four-state simulator. The partition is taken through clock trees, routing, ECO, 
 and its whole sign-off run gives SIGNOFF PASS at commit 1cb32e4. The scan shift simulation
 and the clock tree check pass on its routed netlist.
 
-The top is placed on the designed floorplan and its flow runs through clock tree and
-global routing. Detailed routing ends with two violations and two open pins that the
-router reports as walled in, so the route stage fails its own check and no routed top
-exists yet. The top's sign-off, flat timing and the top-level clock, IR-drop, SLVT and
-channel figures on a routed top are open. The README gives the measured figures with the
+The top routes clean with the flow of commit cb222b8, on the routed partition's views
+(built once from a scratch folder of views, not yet from a clean checkout). Its sign-off
+slack fails on the transmit lane budget, which the two levels count from different
+references, and on the shift-mode tester budgets; the top's whole sign-off, flat timing
+and the top-level clock, IR-drop, SLVT and channel checks on it are open. The README gives the measured figures with the
 run and commit that produced them.

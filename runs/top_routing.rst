@@ -73,3 +73,49 @@ Next: route the top clean (the pin edges of the register files), then meet the t
 lane budget, which needs either a shorter partition transmit tree or a budget split
 between the levels that the specification's 35% at the top pins allows.
 
+Clean route (flow at commit cb222b8)
+------------------------------------
+
+Shifting the register files off the M5 tracks, a 2 um keep-out in front of each pin edge,
+one free site beside every cell and detailed routing in a session of its own routed the
+top with 0 violations and 0 wiring faults, and the GDS merge reported no fault. That build
+read the partition's views written from its routed database into a scratch folder (the
+views in the build folder were still the placement ones, 151.74 um wide against the routed
+152.28 um), so it has not yet been repeated from a clean checkout. Stage times at 4
+threads: clock tree 3 minutes, global route 3, detailed route 5, ECO 3, about 20 from the
+floorplan.
+
+The flow's own figures: core clock insertion 428 ps at SS at the latest register (partition
+flip-flops at 266 ps at the pin plus 112 ps inside), skew 70 ps at SS over the top's
+registers, register files and partition pins together, 51 ps at FF. Core setup -0.2 ps at
+SS (one end), hold +1.2 ps at FF. Static drop from the bumps at TT without the partitions'
+current: VDD 2.10%, VSS 1.84%, against a 2% share. The top holds 101,602 cells after
+layout, of which 17,564 are hold buffers and 25,323 setup repair buffers.
+
+The sign-off's slack and electrical checks on it (37 minutes at ``-j 4``): electrical passes
+19 of 19 items, slack fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - full
+     - -91 (149 transmit lane outputs), -2 (9 ends, ``eng3_req_ready`` into a queue) / +107 / +208
+     - +30 / +12 / +1
+   * - half
+     - -2 / +138 / +208
+     - +30 / +12 / +1
+   * - shift
+     - -258 / -92 / -2 (``pP_rx_half_rate``)
+     - output hold -78 / -72 / -72 (473 to 514 transmit lane outputs)
+
+Causes: the partition counts its lane budgets from its own registers' clock arrival while
+the top counts them from the PHY pin, so the partition's transmit insertion (274 ps at SS)
+falls on the top, and the receive lanes need about 6,000 hold buffers at the top. The
+shift-mode misses come from the tester budgets of ``constraints/lle_top.shift.sdc``, which
+are measured against the top's registers behind the whole core tree. The split of the lane
+and tester budgets between the levels is the next constraint decision, ahead of the whole
+top sign-off, flat timing and the IR drop with the partitions' current.
+

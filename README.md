@@ -21,7 +21,7 @@ reorder and replay macros above them.
 
 The design is not signed off. The partition `lle_port` gives SIGNOFF PASS on its routed
 database (whole run at commit 1cb32e4, excerpt in `runs/signoff_lle_port.txt`). The top
-`lle_top` is not routed clean and its sign-off has not been run whole. The figures below
+`lle_top` is routed clean but fails sign-off slack, and its sign-off has not been run whole. The figures below
 name their run and commit; `make ci` passed in a fresh clone of 81a9df7 with an empty home
 folder (17 passed, 0 failed, about 17 minutes on a machine shared with other runs).
 
@@ -41,11 +41,14 @@ check on the routed partition.
 
 Open:
 
-- The top's committed flow (73108c2) stops at detailed routing with 2 routing violations and
-  2 open pins that the router reports as walled in (DRT-9911), so no routed top database, no
-  top GDS, no top sign-off run, no flat timing and no top-level clock, IR-drop, SLVT or
-  channel figure on a routed top exists yet. `make signoff` therefore stops after the
-  partition.
+- The top routes clean (0 violations, 0 wiring faults) with the flow of cb222b8, built on
+  the routed partition's views from a scratch folder and not yet repeated from a clean
+  checkout. Its sign-off slack fails: the transmit lane outputs miss setup by 91 ps at SS,
+  because the partition's transmit insertion (274 ps) falls on the top's pin budget, and
+  the shift-mode tester budgets fail by up to 258 ps (setup) and 78 ps (output hold).
+  Static drop without the partitions' current is 2.10% on VDD against the top's 2% share.
+  The whole top sign-off, flat timing and the flat clock, SLVT and channel checks on the
+  routed top have not run (`runs/top_routing.rst`, `signoff/pending`).
 - Mutant survivors at the partition (4 of 30): a reset synchronizer clocked on the wrong
   edge, a synchronizer's reset value bit, the half-rate clock inverted in the multiplexer,
   and an error-entry flag of the result FIFO that could not be made visible at the lanes.
@@ -78,7 +81,10 @@ Open:
 | Mux simulation: no pulse under 444.444 ps over 1,000 selects | shortest 444.446 ps | `tests/clkmux/run.sh --seed 1`, f7d917d |
 | Partition size about 26,000 cells | 29,856 cells, 9,439 flip-flops | `signoff run signoff/lle_port.toml`, 1cb32e4 |
 | Top size about 17,000 cells | about 45,000 cells, 12,960 flip-flops | synthesis, ec5b9bd |
-| Top setup, hold, skew, IR drop, flat timing | not measured on a routed top | |
+| Top core_clk insertion 600 ps, skew 100 ps (SS, routed top, flow's own report) | 428 ps, 70 ps | top flow, cb222b8 (partition views from a scratch folder) |
+| Top sign-off slack (SS) | setup -91 ps (transmit lanes), shift -258 ps | `signoff run --only slack,electrical`, cb222b8 flow |
+| Top static IR drop, 2% share | VDD 2.10% at TT without the partitions' current | top flow `ir-top`, cb222b8 |
+| Flat timing across the hierarchy | not run | |
 
 Both levels are larger than planned: the kit's flip-flops have only an inverted output, so
 each register bit that keeps its RTL polarity costs a flip-flop and an inverter, and the
