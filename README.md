@@ -22,8 +22,8 @@ reorder and replay macros above them.
 The design is not signed off. The partition `lle_port` gives SIGNOFF PASS on its routed
 database (whole run at commit 1cb32e4, excerpt in `runs/signoff_lle_port.txt`). The top
 `lle_top` is routed clean but fails sign-off slack, and its sign-off has not been run whole. The figures below
-name their run and commit; `make ci` passed in a fresh clone of 81a9df7 with an empty home
-folder (17 passed, 0 failed, about 17 minutes on a machine shared with other runs).
+name their run and commit; `make ci` passed in a fresh clone of 74f77b2 with an empty home
+folder (17 passed, 0 failed, about 24 minutes on a machine shared with other runs).
 
 RTL freeze is declared at commit abf2dd0. The synthesizable RTL last changed at ec5b9bd
 (engine reset outputs, the result hold fix); abf2dd0 changed only simulation-only
