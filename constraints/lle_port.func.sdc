@@ -36,10 +36,14 @@ set_input_delay 0 -clock rx_clk [get_ports rx_half_rate]
 set_input_delay 0 -clock tx_clk [get_ports tx_half_rate]
 
 # PHY lanes, outputs
-set tx_outside [at_mean_arrival tx_clk]
+# The top times this partition by its view, whose clock-to-output arcs start at the clock pin, and
+# it has no transmit register of its own to take a mean arrival from. The lanes are therefore
+# timed from the clock pin here too, as the top sees them, with 8% of the full-rate period for the
+# top's PHY clock buffer, lane buffer and wire (54 ps seen at SS).
+set tx_lane_delay [expr {0.35 * $port_period + 0.08 * 888.889}]
 set tx_lanes [get_ports tx_lane*]
-set_output_delay {*}$tx_outside -max $lane_delay $tx_lanes
-set_output_delay {*}$tx_outside -min 0 $tx_lanes
+set_output_delay -clock tx_clk -max $tx_lane_delay $tx_lanes
+set_output_delay -clock tx_clk -min 0 $tx_lanes
 
 # core-side boundary, outputs
 set core_outputs [get_ports {req_valid req_data* rsp_freed* rsp_tx_ready}]

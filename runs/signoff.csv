@@ -6,16 +6,16 @@ lle_port,bench_request_rate_pct,99.97
 lle_port,bench_result_rate_pct,100
 lle_port,bench_spread_request_rate_pct,100
 lle_port,bench_spread_result_rate_pct,99.04
-lle_port,cell_area_um2,6605.06
+lle_port,cell_area_um2,6607.95
 lle_port,core_area_um2,10946.1
 lle_port,die_area_um2,11594.6
 lle_port,excepted_endpoints,7488
 lle_port,exceptions,22
-lle_port,hold_slack_ns,0.009775
+lle_port,hold_slack_ns,0.010042
 lle_port,max_delays_ns,7.66667
 lle_port,period_ns,0.888889
-lle_port,power_mw,26.9197
-lle_port,setup_slack_ns,0.027878
+lle_port,power_mw,26.9717
+lle_port,setup_slack_ns,0.041427
 lle_port,synth_cells,29856
 lle_port,timed_endpoints,67482
-lle_port,wire_length_um,243384
+lle_port,wire_length_um,242404

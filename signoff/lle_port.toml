@@ -18,7 +18,7 @@ sdc = ["constraints/lle_port.half.sdc"]
 name = "shift"
 sdc = ["constraints/lle_port.shift.sdc"]
 
-# PHY lanes: the top's 35% of the port period plus 44 ps for the top's pin-to-partition path
+# receive lanes: the top's 35% of the port period plus 44 ps for the top's pin-to-partition path
 [[timing.port]]
 name = ["rx_lane*"]
 modes = ["full"]
@@ -29,15 +29,19 @@ name = ["rx_lane*"]
 modes = ["half"]
 input_ns = [0.0, 0.6666]
 
+# transmit lanes from the clock pin, as the top times them through the view: the top's 35% plus
+# 71 ps for the top's PHY clock buffer, lane buffer and wire
 [[timing.port]]
 name = ["tx_lane*"]
 modes = ["full"]
-output_ns = [0.0, 0.3555]
+output_ns = [0.0, 0.3822]
+against = "pin"
 
 [[timing.port]]
 name = ["tx_lane*"]
 modes = ["half"]
-output_ns = [0.0, 0.6666]
+output_ns = [0.0, 0.6933]
+against = "pin"
 
 # core-side boundary: 55% of the core period outside the partition; the scan ports outside test too
 [[timing.port]]
