@@ -2732,8 +2732,17 @@ under a 16 um pad, and 2.7% when it fed one point. The top is expected near that
 (28 register files at 2 mW, four partitions and the top's own logic on 0.11 mm2). The
 bumps therefore stand on a 40 um array, VDD and VSS alternating like a checkerboard, so that bumps of one rail are 56.6 um apart on the diagonal, and each bump
 feeds every M9 strap of its net under a 16 um pad at points 2 um apart. The floorplan
-writes these feed points as ``[power] sources`` to ``build/lle_top/bumps.toml``, which the
-top's sign-off configuration can include.
+writes these feed points as ``[power] sources`` to ``build/lle_top/bumps.toml``.
+``signoff/lle_top.bumps.toml`` is a copy that the top's sign-off configuration includes, and
+the sign-off checks that it equals the one that the build wrote.
+
+A clock buffer draws the switching current of its whole net through one spot of its row's
+rails. With the buffers where the tree builder left them, the top's own drop analysis (each
+partition at the power of its sign-off run, each register file at 2 mW) put two leaf buffers
+midway between M5 straps at 16.5 mV, against the 2% share of 14 mV, while the rest of the die
+stayed under 11.5 mV. After the tree, each clock buffer is therefore centred on its nearest
+pair of M5 straps before legalization. Halving the M5 pitch instead left 2,374 routing
+violations, most of them at pins on M1.
 
 Partition views
 ^^^^^^^^^^^^^^^
@@ -2799,6 +2808,30 @@ Stages
    * - ``check-top``
      - floorplan and scan check
      -
+   * - ``cts-top``
+     - clock trees, clock buffers onto the straps, repair at SS (setup) and FF (hold)
+     - ``cts.odb``
+   * - ``route_global.odb``
+     - global route, repair on the global routes
+     - ``route_global.odb``
+   * - ``route-top``
+     - detailed routing in a session of its own, fill
+     - ``route.odb``, ``route.spef``
+   * - ``eco-top``
+     - repair by small edits on the extracted wires
+     - ``final.odb``, ``final.v``, ``final.spef``
+   * - ``final-top``
+     - GDS with the partitions' GDS merged
+     - ``final.gds``
+   * - ``ir-top``
+     - static drop at TT from the bumps
+     - ``reports/final.ir``
+
+Detailed routing that leaves violations fails its stage. Markers that remain after a second
+call and a reroute of the nets that they name take the wires of every signal net with a pin
+within 3 um of a marker, and those are routed again once. ``ROUTE_DRC_ALLOWED`` (0 by
+default) lets a build with that many violations go on to the ECO and GDS, so that the
+sign-off can judge a route that is not yet clean, and the count is printed.
 
 Floorplan targets for the check
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -3019,6 +3052,15 @@ Top port budgets
 Budgets count from the mean clock arrival at the registers. Every port is driven by
 ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
 
+The top times each partition by its timing view, whose arcs start at the partition's clock
+pins, and the mean arrival is taken over the top's own registers only. A PHY clock reaches no
+register of the top, so its lanes are timed from the PHY clock pin, with the partition's whole
+clock insertion inside the budget. This is stricter than a mean taken over the partition's
+registers, and the partition's transmit budget below is derived from it. In shift the lanes
+are timed from the PHY clock pins in the same way, since only the partitions launch and
+capture them, and the other tester ports from the mean arrival of the scan clock at the top's
+registers.
+
 .. list-table::
    :header-rows: 1
 
@@ -3037,7 +3079,7 @@ Budgets count from the mean clock arrival at the registers. Every port is driven
    * - every data port
      - shift
      - ``scan_clk``
-     - the tester's 40% of the scan period: 2000 ps
+     - the tester's 40% of the scan period: 2000 ps (lanes from the PHY clock pins)
 
 The minimum delay is 0 on every port.
 
@@ -3052,8 +3094,18 @@ edge. A lane's input buffer at the top takes about 45 ps at the slow corner, der
 but the buffer on the PHY clock input delays the partition's clock by about as much. The
 allowance covers the difference between the two paths and the wire: 5% of the full-rate
 period, 44.444 ps, in both functional modes, because it does not grow at half rate. The
-partition's lane budget is the top's 35% plus this allowance, 355.556 ps at full rate and
-666.667 ps at half rate.
+partition's receive lane budget is the top's 35% plus this allowance, 355.556 ps at full rate
+and 666.667 ps at half rate, from the mean arrival of its receive clock. At the top the
+receive lanes then need hold buffers for the partition's receive insertion, which sit in the
+rows under the partitions.
+
+The transmit lanes are timed from the partition's clock pin, as the top times them. Their
+budget is the top's 35% plus the top's PHY clock buffer, lane buffer and wire, which took 54 ps
+at the slow corner. It is allowed 8% of the full-rate period, 71.111 ps, so the transmit lane
+budget is 382.222 ps at full rate and 693.333 ps at half rate with the clock ideal at the pin.
+The partition's whole transmit insertion, about 275 ps at the slow corner, then lies inside
+the budget. Counted from the mean register arrival, as the receive lanes are, the first routed
+top missed this budget by 91 ps at the slow corner.
 
 The core-side boundary (``req_*``, ``rsp_*``, ``cfg_*``, ``rsp_freed``, ``rsp_tx_ready``,
 ``req_credit``) is registered on both sides, so one core period is shared between the
@@ -3077,10 +3129,14 @@ the same scan clock.
      - mode
      - clock
      - input or output delay
-   * - ``rx_lane*``, ``tx_lane*``
+   * - ``rx_lane*``
      - full, half
-     - ``rx_clk``, ``tx_clk``
+     - ``rx_clk``
      - 355.556 ps, 666.667 ps
+   * - ``tx_lane*``
+     - full, half
+     - ``tx_clk``, ideal at the pin
+     - 382.222 ps, 693.333 ps
    * - core-side boundary
      - full, half
      - ``core_clk``
@@ -3111,7 +3167,10 @@ functional modes each of them has ``set_max_delay -ignore_clock_latency`` of one
 (888.889 ps) from its port and no hold check, so that it reaches every first stage within
 a cycle of the others. In shift the tester holds the resets, and they reach the registers
 through the synchronizers' bypass as well as the multiplexers' falling-edge stages. They are
-bounded to one scan period there. The rate selects have the tester's budget in shift.
+bounded to one scan period there. The partition gives the rate selects the tester's budget in
+shift. The top bounds them to one scan period as asynchronous pins, like the resets, because
+they enter the multiplexers' falling-edge synchronizers, which a budget from the top's own
+registers missed by 258 ps at the slow corner.
 ``scan_mode`` is held by case analysis in every mode, and the flow bounds it to one core
 period.
 

@@ -1,5 +1,7 @@
-include = "signoff/lle_top.limits.toml"
+include = ["signoff/lle_top.limits.toml", "signoff/lle_top.bumps.toml"]
 design = "design.json"
+# the flat top holds about 160,000 cells with the partitions
+patience = 4
 
 [files]
 synth = "build/lle_top/synth.v"
@@ -24,6 +26,15 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# PHY lanes in shift: launched and captured in the partitions on the PHY clock pins' trees, so
+# timed from those pins
+[[timing.port]]
+name = ["p*_rx_lane*", "p*_tx_lane*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+against = "pin"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -69,6 +80,12 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 
 [power]
 workload = "test=workload"
+
+# The supplies are fed at the bumps, whose points the floorplan writes. The committed copy is
+# included above, and must equal the one that the build wrote.
+[[rebuilt]]
+committed = "signoff/lle_top.bumps.toml"
+built = "build/lle_top/bumps.toml"
 
 # coverage
 [[coverage.exclude]]

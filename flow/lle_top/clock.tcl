@@ -110,6 +110,65 @@ proc attach_register_files {root pins buffer} {
 }
 
 # midpoint of the early and late arrival of a clock's rising edge at a pin
+# A clock buffer draws its whole net's switching current through one spot of
+# its row's rails. Midway between the M5 straps, the rails' own drop put the
+# leaf buffers at 16.5 mV against the 14 mV share, so each buffer of the given
+# masters that drives a clock net is centred on its nearest pair of straps.
+# Legalization follows.
+proc center_on_straps {masters} {
+  set block [ord::get_db_block]
+  array set centers {VDD {} VSS {}}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5"} {
+          lappend centers($net_name) [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        }
+      }
+    }
+  }
+  set power [lsort -integer -unique $centers(VDD)]
+  set ground [lsort -integer -unique $centers(VSS)]
+  if {[llength $power] == 0 || [llength $ground] == 0} {
+    error "no M5 straps to centre the clock buffers on"
+  }
+  set pairs {}
+  foreach x $power {
+    set nearest [lindex $ground 0]
+    foreach other $ground {
+      if {abs($other - $x) < abs($nearest - $x)} {
+        set nearest $other
+      }
+    }
+    lappend pairs [expr {($x + $nearest) / 2}]
+  }
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    set best [lindex $pairs 0]
+    foreach pair $pairs {
+      if {abs($pair - $center) < abs($best - $center)} {
+        set best $pair
+      }
+    }
+    set x [expr {$best - [$box getDX] / 2}]
+    set x [expr {round(double($x) / $site_width) * $site_width}]
+    $inst setLocation $x [$box yMin]
+    incr moved
+  }
+  puts "clock buffers: $moved centred on the M5 strap pairs"
+}
+
 proc pin_latency {pin clock scene} {
   set times [pin_arrival $pin $clock $scene]
   if {$times eq ""} {
@@ -224,21 +283,6 @@ proc partition_insertion {lib_file {pin core_clk}} {
     return 0.0
   }
   return [lindex [split [string map {" " ""} $values] ,] 0]
-}
-
-# The transmit lanes miss setup by most of the partition's own transmit clock
-# insertion, since their budget counts from the PHY clock pin, and no change at
-# this level can mend that. With them in view, setup repair gave up on ends it
-# could close, so for the repair their budget is eased by the insertion, and
-# the mode's own budget is set back with an allowance of 0.
-proc ease_transmit_lanes {allowance} {
-  if {![info exists ::lane_delay]} {
-    error "the constraints set no lane_delay"
-  }
-  foreach clock [get_clocks p*_tx_clk] {
-    regexp {^p(\d+)_tx_clk$} [get_name $clock] -> port
-    set_output_delay -clock $clock -max [expr {$::lane_delay - $allowance}] [get_ports p${port}_tx_lane*]
-  }
 }
 
 # early and late arrival of a clock's rising edge at a pin, in one scene

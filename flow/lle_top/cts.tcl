@@ -52,6 +52,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
 # the gates keep the sizes that the tree was balanced with
 set_dont_use [get_lib_cells ICG*]
 attach_register_files $clock_root $register_file_pins [lindex $clock_buffers 0]
+center_on_straps $clock_buffers
 
 set scan_clock_tolerance 10
 balance_scan_clock BUFx2$clock_suffix $scan_clock_tolerance
@@ -69,10 +70,7 @@ repair_design
 # then to the margin, so that what the margin costs in setup cannot take back
 # the repair of real misses, as it did for the receive lanes in one pass.
 set hold_margin 10
-set transmit_insertion [partition_insertion [lindex [macro_libs SS] end] tx_clk_full]
-ease_transmit_lanes $transmit_insertion
 repair_timing -setup
-ease_transmit_lanes 0
 repair_timing -hold -hold_margin 0
 repair_timing -hold -hold_margin $hold_margin
 global_connect

@@ -16,6 +16,9 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 set route_options {}
 flow_hook route
+# Violations that a build may leave and still go on to the later stages, so that
+# a sign-off can judge a route that is not yet clean. Every flow run keeps 0.
+set drc_allowed [flow_setting ROUTE_DRC_ALLOWED 0]
 
 detailed_route -output_drc $results/reports/route.drc -bottom_routing_layer M1 \
   -top_routing_layer M7 {*}$route_options
@@ -39,8 +42,18 @@ if {$drc_count > 0} {
     {*}$route_options
   set drc_count [count_drc $results/reports/route.drc]
 }
+# Pins walled in by their neighbours (18 opens on M1 between the replay and
+# queue macros in one build, 9 after one pass) need the neighbours' wires taken
+# up as well. A second pass left 3,359 on M1 where the first had cleared them.
 if {$drc_count > 0} {
+  reroute_around_markers $results/reports/route.drc 3.0 -bottom_routing_layer M1 -top_routing_layer M7 \
+    {*}$route_options
+  set drc_count [count_drc $results/reports/route.drc]
+}
+if {$drc_count > $drc_allowed} {
   flow_fault "$drc_count routing violations, see $results/reports/route.drc"
+} elseif {$drc_count > 0} {
+  puts "route: $drc_count routing violations left, within ROUTE_DRC_ALLOWED, see $results/reports/route.drc"
 }
 
 # plain fillers only: decap cells placed after routing can break spacing to the wires

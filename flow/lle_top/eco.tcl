@@ -31,13 +31,21 @@ report_stage $results eco.before $view_corners
 # misses on the extracted wires or an ECO_TCL file makes its own edits. The
 # tree's stage kept a hold margin, so none is asked for here: a margin made the
 # repair touch some 2,000 nets that already met hold.
+# Setup is repaired to a small margin, since the sign-off's own extraction read
+# the engine ready inputs 2 ps worse than the flow's.
+set drc_allowed [flow_setting ROUTE_DRC_ALLOWED 0]
 set eco_file [flow_setting ECO_TCL ""]
-set transmit_insertion [partition_insertion [lindex [macro_libs SS] end] tx_clk_full]
-ease_transmit_lanes $transmit_insertion
+set setup_margin 5
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
-puts [format "eco: setup %.1f ps with the transmit lanes eased, hold %.1f ps before" $setup_slack $hold_slack]
-if {$eco_file ne "" || $setup_slack < 0 || $hold_slack < 0} {
+puts [format "eco: setup %.1f ps, hold %.1f ps before" $setup_slack $hold_slack]
+# ECO_REPAIR=0 keeps the routed database as it is, for a sign-off of the route
+# stage's result where the ECO's own route does not close.
+set repair [flow_setting ECO_REPAIR 1]
+if {!$repair} {
+  puts "eco: repair turned off by ECO_REPAIR"
+}
+if {$eco_file ne "" || ($repair && ($setup_slack < $setup_margin || $hold_slack < 0))} {
   set cells [cell_states]
   set nets [net_states]
   remove_fillers
@@ -46,10 +54,9 @@ if {$eco_file ne "" || $setup_slack < 0 || $hold_slack < 0} {
     puts "eco: edits from $eco_file"
     source $eco_file
   }
-  if {$setup_slack < 0} {
-    repair_timing -setup
+  if {$setup_slack < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
   }
-  ease_transmit_lanes 0
   if {[worst_slack -min] < 0} {
     repair_timing -hold -hold_margin 0
   }
@@ -82,13 +89,20 @@ if {$eco_file ne "" || $setup_slack < 0 || $hold_slack < 0} {
       {*}$route_options
     set drc_count [count_drc $results/reports/eco.drc]
   }
+  # pins walled in by their neighbours, as in the route stage
   if {$drc_count > 0} {
+    reroute_around_markers $results/reports/eco.drc 3.0 -bottom_routing_layer M1 -top_routing_layer M7 \
+      {*}$route_options
+    set drc_count [count_drc $results/reports/eco.drc]
+  }
+  if {$drc_count > $drc_allowed} {
     flow_fault "$drc_count routing violations, see $results/reports/eco.drc"
+  } elseif {$drc_count > 0} {
+    puts "eco: $drc_count routing violations left, within ROUTE_DRC_ALLOWED, see $results/reports/eco.drc"
   }
   filler_placement $filler_cells
   global_connect
 } else {
-  ease_transmit_lanes 0
   puts "eco: nothing to mend, the routed database stands as the route stage checked it"
 }
 

@@ -12,6 +12,26 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# macro currents: 2 mW for each register file, as the specification gives for IR analysis, and
+# each partition's power from its own sign-off run
+if {![info exists ::env(PORT_POWER_MW)] || ![string is double -strict $::env(PORT_POWER_MW)]} {
+  error "PORT_POWER_MW is not set: the partition's sign-off run gives it"
+}
+set macro_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match fakeregfile_* $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power 2.0e-3
+    incr macro_count
+  } elseif {$master eq "lle_port"} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$::env(PORT_POWER_MW) * 1e-3}]
+    incr macro_count
+  }
+}
+if {$macro_count != 32} {
+  flow_fault "$macro_count register files and partitions found, not 32"
+}
+
 # the typical corner's supply, from the kit's library
 set supply ""
 set channel [open [lindex [kit_liberty TT] 0]]
@@ -62,6 +82,6 @@ foreach net {VDD VSS} {
   puts $report [format "%-4s %8d %10.2f %10.2f %8.2f" $net [llength [dict get $sources $net]] \
     [expr {$worst * 1000}] [expr {$average * 1000}] [expr {100 * $worst / $supply}]]
 }
-puts $report [format "supply %.3f V" $supply]
+puts $report [format "supply %.3f V, %.2f mW in each partition" $supply $::env(PORT_POWER_MW)]
 close $report
 end_checks ir

@@ -94,6 +94,7 @@ for {set row 0} {$row < $bump_rows} {incr row} {
   }
 }
 set channel [open $results/bumps.toml w]
+puts $channel "# bump feed points, written by flow/lle_top/pdn.tcl from the floorplan; signoff/lle_top.bumps.toml is a copy"
 puts $channel "\[power\]"
 dict for {net points} $feeds {
   puts $channel "sources.$net = \["

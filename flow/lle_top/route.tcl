@@ -25,10 +25,7 @@ report_stage $results global_route $view_corners
 set setup_margin 10
 global_route -start_incremental
 repair_design
-set transmit_insertion [partition_insertion [lindex [macro_libs SS] end] tx_clk_full]
-ease_transmit_lanes $transmit_insertion
 repair_timing -setup -setup_margin $setup_margin
-ease_transmit_lanes 0
 repair_timing -hold -hold_margin 0
 set_placement_padding -global -left 1 -right 1
 detailed_placement

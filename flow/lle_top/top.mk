@@ -124,14 +124,24 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp | libs
 # top: global route and repair, detailed route on M1 to M7, fill
 route-top: $(TOP_DIR)/route.odb
 
-$(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb flow/lle_top/route.tcl flow/lle_top/detail_route.tcl \
-  flow/lle_top/wires.tcl flow/lle_top/clock.tcl $(TOP_SETUP) FORCE
+# global route and repair
+$(TOP_DIR)/route_global.stamp: $(TOP_DIR)/cts.odb flow/lle_top/route.tcl flow/lle_top/clock.tcl $(TOP_SETUP) FORCE
 	$(call stamp)
 
-# global route and repair, then detailed routing in a session of its own
-$(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp | libs
+$(TOP_DIR)/route_global.odb: $(TOP_DIR)/route_global.stamp | libs
 	$(TOP_STAGE) flow/lle_top/route.tcl 2>&1 | tee $(TOP_DIR)/logs/route.log
-	$(TOP_STAGE) flow/lle_top/detail_route.tcl 2>&1 | tee $(TOP_DIR)/logs/detail_route.log
+
+# detailed routing in a session of its own. ROUTE_DRC_ALLOWED lets a build with
+# that many violations left go on, so that sign-off can judge it; it stays 0 by default.
+ROUTE_DRC_ALLOWED ?= 0
+
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/route_global.odb flow/lle_top/detail_route.tcl flow/lle_top/wires.tcl \
+  flow/lle_top/clock.tcl $(TOP_SETUP) FORCE
+	$(call stamp,ROUTE_DRC_ALLOWED=$(ROUTE_DRC_ALLOWED))
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp | libs
+	ROUTE_DRC_ALLOWED=$(ROUTE_DRC_ALLOWED) $(TOP_STAGE) flow/lle_top/detail_route.tcl 2>&1 \
+	  | tee $(TOP_DIR)/logs/detail_route.log
 
 $(TOP_DIR)/route.def $(TOP_DIR)/route.spef: $(TOP_DIR)/route.odb
 
@@ -140,15 +150,19 @@ $(TOP_DIR)/route.def $(TOP_DIR)/route.spef: $(TOP_DIR)/route.odb
 # corner (SS.spef, FF.spef), such as the sign-off's, to repair against.
 ECO_TCL ?=
 ECO_PARASITICS ?=
+# 0 keeps the routed database unrepaired
+ECO_REPAIR ?= 1
 eco-top: $(TOP_DIR)/final.odb
 
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef flow/lle_top/eco.tcl flow/lle_top/wires.tcl \
   flow/lle_top/clock.tcl $(TOP_SETUP) \
   $(ECO_TCL) $(wildcard $(addsuffix /*.spef,$(ECO_PARASITICS))) FORCE
-	$(call stamp,ECO_TCL=$(ECO_TCL) ECO_PARASITICS=$(ECO_PARASITICS))
+	$(call stamp,ECO_TCL=$(ECO_TCL) ECO_PARASITICS=$(ECO_PARASITICS) ROUTE_DRC_ALLOWED=$(ROUTE_DRC_ALLOWED) \
+	  ECO_REPAIR=$(ECO_REPAIR))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp | libs
-	ECO_TCL=$(ECO_TCL) ECO_PARASITICS=$(ECO_PARASITICS) $(TOP_STAGE) flow/lle_top/eco.tcl 2>&1 \
+	ECO_TCL=$(ECO_TCL) ECO_PARASITICS=$(ECO_PARASITICS) ROUTE_DRC_ALLOWED=$(ROUTE_DRC_ALLOWED) ECO_REPAIR=$(ECO_REPAIR) \
+	  $(TOP_STAGE) flow/lle_top/eco.tcl 2>&1 \
 	  | tee $(TOP_DIR)/logs/eco.log
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
@@ -177,9 +191,15 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
 # the top to GDS, as the whole sign-off builds it
 final-top: $(TOP_DIR)/final.gds
 
-# top: static drop of each supply net at the typical corner, fed at the bumps
+# top: static drop of each supply net at the typical corner, fed at the bumps, with
+# each partition drawing the power of the partition's sign-off run
+PORT_SIGNOFF_REPORT ?= build/signoff/lle_port/report.json
+PORT_POWER_MW ?= $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+  $(PORT_SIGNOFF_REPORT) 2>/dev/null)
+
 ir-top: $(TOP_DIR)/final.odb flow/lle_top/ir.tcl | libs
-	RESULTS_DIR=$(TOP_DIR) PORT_VIEWS=$(PORT_VIEWS) $(PNR_RUN) flow/lle_top/ir.tcl 2>&1 \
+	@test -n "$(PORT_POWER_MW)" || { echo "no partition power: $(PORT_SIGNOFF_REPORT) has no power_mw"; exit 1; }
+	RESULTS_DIR=$(TOP_DIR) PORT_VIEWS=$(PORT_VIEWS) PORT_POWER_MW=$(PORT_POWER_MW) $(PNR_RUN) flow/lle_top/ir.tcl 2>&1 \
 	  | tee $(TOP_DIR)/logs/ir.log
 	cat $(TOP_DIR)/reports/final.ir
 

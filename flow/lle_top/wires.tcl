@@ -28,3 +28,48 @@ proc reroute_reported_nets {file args} {
   puts "route: [llength $nets] nets of $file routed again"
   detailed_route -output_drc $file {*}$args
 }
+
+# Where markers remain, every signal net with a pin within the margin of one
+# loses its wires too, so that the router can move the neighbours that wall a
+# pin in. The clock nets keep theirs.
+proc reroute_around_markers {file margin args} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set block [ord::get_db_block]
+  set reach [expr {round($margin * [$block getDbUnitsPerMicron])}]
+  set windows {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline \
+    {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
+    lappend windows [list [expr {[dbu $x0] - $reach}] [expr {[dbu $y0] - $reach}] \
+      [expr {[dbu $x1] + $reach}] [expr {[dbu $y1] + $reach}]]
+  }
+  set nets [dict create]
+  foreach net [reported_nets $file] {
+    dict set nets [$net getName] $net
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        dict set nets [$net getName] $net
+      }
+      break
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "route: [dict size $nets] nets within $margin um of [llength $windows] markers routed again"
+  detailed_route -output_drc $file {*}$args
+}
