@@ -24,18 +24,10 @@ source /opt/signoff/sdc.tcl
 # The tester has 40% of the scan period at every data pin.
 set tester_delay [expr {0.40 * $scan_period}]
 set tester [at_mean_arrival scan_clk]
-set tester_inputs [get_ports {scan_in* scan_en
+set tester_inputs [get_ports {scan_in* scan_en p*_rx_lane*
   eng*_req_ready eng*_rsp_valid eng*_rsp_data* eng*_rsp_port* eng*_rsp_ctx*}]
 set_input_delay {*}$tester -max $tester_delay $tester_inputs
 set_input_delay {*}$tester -min 0 $tester_inputs
-
-# PHY lanes
-# The lanes are launched and captured only inside the partitions, on the trees of the PHY clock
-# pins that the tester drives. The top sees those registers through the views, whose arcs start at
-# the clock pins, so the lanes are timed from the pins as in the functional modes, not from the
-# top's own registers behind the core tree.
-set_input_delay -clock scan_clk -max $tester_delay [get_ports p*_rx_lane*]
-set_input_delay -clock scan_clk -min 0 [get_ports p*_rx_lane*]
 
 # resets and rate selects
 # The tester holds the resets through shift and capture, and they reach the registers through the
@@ -51,10 +43,7 @@ set_false_path -hold -from $async_inputs
 set_input_delay 0 -clock scan_clk $async_inputs
 
 # tester outputs
-set tester_outputs [get_ports {scan_out* eng*_req_valid eng*_req_data* eng*_req_port* eng*_rsp_ready eng*_rst_n}]
-set_output_delay {*}$tester -max $tester_delay $tester_outputs
-set_output_delay {*}$tester -min 0 $tester_outputs
-set_output_delay -clock scan_clk -max $tester_delay [get_ports p*_tx_lane*]
-set_output_delay -clock scan_clk -min 0 [get_ports p*_tx_lane*]
+set_output_delay {*}$tester -max $tester_delay [all_outputs]
+set_output_delay {*}$tester -min 0 [all_outputs]
 
 source constraints/lle_top.derates.sdc

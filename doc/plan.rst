@@ -2748,7 +2748,8 @@ Partition views
 ^^^^^^^^^^^^^^^
 
 The partition's abstract and its Liberty views are written from the partition's database of
-the stage that ``PORT_VIEW_STAGE`` names (placed or final), each corner in a session of its
+the stage that ``PORT_VIEW_STAGE`` names (final by default, placed in CI, which does not
+route the partition), each corner in a session of its
 own, and a routed database adds its extracted wires. With several corners loaded, every view
 gets the slow corner's clock-to-output, which hides hold misses at the top. The views are
 written from ``constraints/lle_port.view.sdc``, which has no driving cells: a driving cell
@@ -3056,10 +3057,13 @@ The top times each partition by its timing view, whose arcs start at the partiti
 pins, and the mean arrival is taken over the top's own registers only. A PHY clock reaches no
 register of the top, so its lanes are timed from the PHY clock pin, with the partition's whole
 clock insertion inside the budget. This is stricter than a mean taken over the partition's
-registers, and the partition's transmit budget below is derived from it. In shift the lanes
-are timed from the PHY clock pins in the same way, since only the partitions launch and
-capture them, and the other tester ports from the mean arrival of the scan clock at the top's
-registers.
+registers, and the partition's transmit budget below is derived from it. In shift the scan
+clock reaches the top's registers, so every tester port, the lanes included, counts from the
+mean arrival of the scan clock at those registers, behind the core tree. The sign-off's lock
+check refuses a budget against the pin in a file that is not locked, so the lanes cannot be
+timed from the PHY clock pins there. The transmit lanes are launched on the partitions' PHY
+clock trees, about 80 ps ahead of that mean at SS, which the output hold of 0 does not allow
+(see Status).
 
 .. list-table::
    :header-rows: 1
@@ -3079,7 +3083,7 @@ registers.
    * - every data port
      - shift
      - ``scan_clk``
-     - the tester's 40% of the scan period: 2000 ps (lanes from the PHY clock pins)
+     - the tester's 40% of the scan period: 2000 ps
 
 The minimum delay is 0 on every port.
 

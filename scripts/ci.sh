@@ -62,7 +62,7 @@ step equiv_port make equiv-port
 # constraints and taps before routing: the partition's placed layout and the top's netlist
 step early_port signoff_step build/ci/so_early_port.txt signoff/lle_port.toml \
   --early build/lle_port/global.def --out build/ci/so_early_port
-step synth_top make views-port synth-top
+step synth_top make views-port synth-top PORT_VIEW_STAGE=placed
 step early_top signoff_step build/ci/so_early_top.txt signoff/lle_top.toml \
   --early build/lle_top/synth.v --out build/ci/so_early_top
 

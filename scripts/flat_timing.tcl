@@ -41,6 +41,10 @@ run_targets "flat_timing $corner" {
   set spefs [list $top_spef $port_spef]
   link_netlists lle_top [list $port_netlist $top_netlist] $spefs
 
+  # With a built tree the port budgets count from the mean arrival at the registers, here over
+  # both levels' registers, as the sign-off reads them after the tree. Without this the
+  # constraints time every port from the ideal clock at its pin.
+  set ::clock_tree_built [expr {$clocks eq "propagated"}]
   foreach mode $modes {
     if {$mode ne [lindex $modes 0]} {
       relink lle_top $spefs

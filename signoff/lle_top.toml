@@ -27,15 +27,6 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# PHY lanes in shift: launched and captured in the partitions on the PHY clock pins' trees, so
-# timed from those pins
-[[timing.port]]
-name = ["p*_rx_lane*", "p*_tx_lane*"]
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-against = "pin"
-
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"

@@ -10,9 +10,9 @@ TOP_COMMON_RTL = rtl/lle_pkg.sv rtl/lle_sync.sv rtl/lle_rst_sync.sv
 TOP_RTL ?= $(filter-out $(filter-out $(TOP_COMMON_RTL),$(PORT_RTL)),$(call design_files,design.json))
 
 # partition views, one session a corner, from the database that PORT_VIEW_STAGE names:
-# placed for an early top, final for the routed partition
+# final for the routed partition, placed for an early top (CI)
 PORT_VIEWS ?= $(PORT_DIR)/views
-PORT_VIEW_STAGE ?= placed
+PORT_VIEW_STAGE ?= final
 PORT_VIEW_SDC ?= constraints/lle_port.view.sdc
 PORT_VIEW_CORNERS = slow typical fast
 view_corner_slow = SS
@@ -188,8 +188,9 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
 	  $(addprefix --cells ,$(TOP_CELL_GDS)) --block lle_port=$(PORT_GDS) \
 	  --allow-empty '$(TOP_EMPTY_CELLS)' --out $@ 2>&1 | tee $(TOP_DIR)/logs/gds.log
 
-# the top to GDS, as the whole sign-off builds it
-final-top: $(TOP_DIR)/final.gds
+# the top to GDS, as the whole sign-off builds it, with every partition view that the
+# sign-off reads
+final-top: $(TOP_DIR)/final.gds $(PORT_LIBS)
 
 # top: static drop of each supply net at the typical corner, fed at the bumps, with
 # each partition drawing the power of the partition's sign-off run
