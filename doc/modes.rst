@@ -18,7 +18,7 @@ pin. At the top, ``core_clk`` leaves the top's scan multiplexer and reaches ever
 register, every macro clock pin and the ``core_clk`` pin of each partition, where the
 partition's own core tree continues.
 
-.. list-table:: Partition clock trees at SS, from the clock's source pin (``scripts/clock_tree.tcl`` on the routed partition, commit 1cb32e4)
+.. list-table:: Partition clock trees at SS, from the clock's source pin (``scripts/clock_tree.tcl`` on the routed partition, commit aba5c14)
    :header-rows: 1
 
    * - tree
@@ -27,25 +27,25 @@ partition's own core tree continues.
      - shift: insertion, skew
      - target
    * - receive, multiplexer included
-     - 275.2 ps, 29.4 ps
-     - 275.8 ps, 30.5 ps
-     - 258.9 ps, 26.3 ps
+     - 278.3 ps, 27.1 ps
+     - 277.9 ps, 28.2 ps
+     - 246.7 ps, 23.9 ps
      - 350 ps, 80 ps
    * - transmit, multiplexer included
-     - 248.6 ps, 19.9 ps
-     - 247.3 ps, 20.9 ps
-     - 230.7 ps, 16.8 ps
+     - 265.1 ps, 19.3 ps
+     - 265.2 ps, 20.4 ps
+     - 234.5 ps, 16.2 ps
      - 350 ps, 80 ps
    * - core, from the partition pin
-     - 128.1 ps, 17.5 ps
-     - 128.1 ps, 17.5 ps
-     - 128.1 ps, 17.5 ps
+     - 130.5 ps, 19.3 ps
+     - 130.5 ps, 19.3 ps
+     - 130.5 ps, 19.3 ps
      - share of the top's 600 ps and 100 ps
 
 Insertion is the latest arrival at a register, and skew the latest late arrival less the
 earliest early arrival, with the derates taken out. At the fast corner the worst port tree
-insertion is 156.2 ps and the worst skew 18.7 ps. The sign-off's port skew at the port
-registers was at most 4.6 ps in every mode and corner (its clocks check, commit 1cb32e4).
+insertion is 156.0 ps and the worst skew 16.7 ps. The sign-off's clocks check passed 27 of
+27 items at commit aba5c14, port skew at the port registers included.
 The partition's slow view gives the top 101 to 154 ps for the core tree, depending on the
 input slew, and the top balances its registers and macros against that.
 
@@ -105,7 +105,54 @@ synchronizers' scan bypass.
 Top level
 ---------
 
-The top's core tree, its balance against the partition pins and the flat figures across
-the hierarchy are measured by ``make targets TARGET_STAGE=final`` and the top's sign-off.
-Neither has run on a routed top yet, because the top's detailed routing still ends with
-two violations (see the README).
+The figures below come from ``make clock-tree TARGET_STAGE=final`` on the routed top built
+from commit c620904 (``ROUTE_DRC_ALLOWED=20``, ``ECO_REPAIR=0``, see ``runs/top_routing.rst``)
+and the partition of commit aba5c14, at SS without derates. The flat rows take both levels'
+netlists and extracted wires together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - level
+     - insertion
+     - skew
+     - target
+     - result
+   * - ``core_clk`` (full, half)
+     - top and flat
+     - 427.9 ps
+     - 144.4 ps
+     - 600 ps, 100 ps
+     - skew missed
+   * - ``scan_clk`` through the core tree (shift)
+     - top and flat
+     - 571.8 ps
+     - 149.3 ps
+     - 100 ps skew
+     - skew missed
+   * - ``pP_rx_clk``, top pin to the partition's registers
+     - flat
+     - 310.6 ps
+     - 27.8 ps
+     - 350 ps, 80 ps
+     - met
+   * - ``pP_tx_clk``, top pin to the partition's registers
+     - flat
+     - 292.2 ps
+     - 20.1 ps
+     - 350 ps, 80 ps
+     - met
+
+The core tree's earliest sink is a register file's clock pin (``u_rob2.u_ram.u_macro/wclk``
+at 283.5 ps) and its latest an ingress flop behind a clock gate (427.9 ps). The register
+files hang on buffers fed from the net of the nearest leaf buffer, which now puts them about
+one buffer ahead of the flops. At the fast corner the core tree's skew is 98.9 ps.
+
+In ``shift`` each partition's port trees take ``scan_clk`` from its ``scan_clk`` pin, which
+the top delays to match its ``core_clk`` pin, and then through the multiplexer and the port
+tree. Flat, they reach their registers at 627 to 670 ps at SS, against 423 to 572 ps on the
+core tree. The top does not see this, since it times each partition by its view. Flat, the
+tester ports that count from the mean arrival over both levels then miss setup by up to
+325.7 ps at SS (``scan_en`` into the partitions' scan enables) and hold by up to 21 ps at FF
+(engine request outputs).

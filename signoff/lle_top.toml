@@ -63,6 +63,25 @@ scheme = "other"
 from = ["p*_rx_rst_n", "p*_tx_rst_n", "p*_rx_half_rate", "p*_tx_half_rate"]
 reason = "wired straight to the partitions, whose own runs check the synchronizers behind these pins"
 
+# into the partitions' views, whose own runs check what lies behind these pins
+[[crossing]]
+scheme = "other"
+from = ["u_core_rst_sync.stage2_q"]
+to = ["u_port*.core_rst_n"]
+reason = "the synchronized core reset; each partition synchronizes it again into its receive and transmit domains, which its own run checks"
+
+[[crossing]]
+scheme = "static"
+from = ["u_cfg.rx_config"]
+to = ["u_port*.cfg_rx"]
+reason = "RX_CFG; the partition copies its one used bit only while its receive domain is held in reset"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+reason = "scan data; the tester holds it outside test, and every scan flop ignores it while scan_en is 0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -57,6 +57,7 @@ if {$drc_count > $drc_allowed} {
 }
 
 # plain fillers only: decap cells placed after routing can break spacing to the wires
+free_pin_room
 filler_placement $filler_cells
 global_connect
 check_placement

@@ -100,6 +100,7 @@ if {$eco_file ne "" || ($repair && ($setup_slack < $setup_margin || $hold_slack 
   } elseif {$drc_count > 0} {
     puts "eco: $drc_count routing violations left, within ROUTE_DRC_ALLOWED, see $results/reports/eco.drc"
   }
+  free_pin_room
   filler_placement $filler_cells
   global_connect
 } else {

@@ -73,3 +73,17 @@ proc reroute_around_markers {file margin args} {
   puts "route: [dict size $nets] nets within $margin um of [llength $windows] markers routed again"
   detailed_route -output_drc $file {*}$args
 }
+
+# The placement blockages in front of the register files' pin edges break the
+# rows' n-wells if they stay empty: the segment between two of them had no tap
+# (719 wells in the sign-off's check). Once the wires are in, fillers may take
+# that room, so the blockages go before filler placement.
+proc free_pin_room {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+    incr count
+  }
+  puts "fill: $count placement blockages removed before filler placement"
+}
