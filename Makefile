@@ -141,7 +141,7 @@ PORT_CELL_GDS = $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(
 gds-port: $(PORT_DIR)/final.gds $(PORT_DIR)/final.png
 
 $(PORT_DIR)/final.png: $(PORT_DIR)/final.def flow/lib/picture.tcl
-	DEF_FILE=$< IMAGE_FILE=$@ $(DRAW) flow/lib/picture.tcl 2>&1 | tee $(PORT_DIR)/logs/picture.final.log
+	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.2 $(DRAW) flow/lib/picture.tcl 2>&1 | tee $(PORT_DIR)/logs/picture.final.log
 
 $(PORT_DIR)/gds.stamp: $(PORT_DIR)/final.def flow/lib/gds.py FORCE
 	$(call stamp,$(PORT_CELL_LEFS) $(PORT_CELL_GDS))

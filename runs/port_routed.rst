@@ -78,3 +78,35 @@ shift-mode hold buffers (about 3,700, 4% of the area) come from the core tree st
 ``core_clk`` while the port trees start at ``scan_clk`` through the multiplexers. DRC ran
 on 36 of the 128 windows that the sign-off draws, and ASAP7 has no LVS deck beyond the
 trace of metal to the cells' pins.
+
+Transmit lanes from the clock pin (commit aba5c14)
+--------------------------------------------------
+
+The top times the partition by its view, whose clock-to-output arcs start at the clock pin,
+so the first routed top missed its transmit lane budget by 91 ps at SS: the partition had
+counted the lanes from its own registers' mean arrival and left its 274 ps of transmit
+insertion out. The partition now times the transmit lanes from its clock pin with the top's
+35% plus 71 ps for the top's buffers and wire. Repair took the lane paths from 303 ps
+(flip-flop to pin, ideal clock) to fit, and the whole sign-off passed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, whole run)
+     - 1cb32e4
+     - aba5c14
+   * - setup, SS, full and half
+     - +27.9 ps
+     - +41.4 ps
+   * - hold, FF, worst mode
+     - +9.8 ps
+     - +10.0 ps
+   * - cell area
+     - 6,605.1 um2
+     - 6,608.0 um2
+   * - power
+     - 26.92 mW
+     - 26.97 mW
+   * - static IR drop
+     - 0.39%
+     - 0.40%
