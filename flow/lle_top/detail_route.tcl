@@ -16,6 +16,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 set route_options {}
 flow_hook route
+flow_hook trial
 # Violations that a build may leave and still go on to the later stages, so that
 # a sign-off can judge a route that is not yet clean. Every flow run keeps 0.
 set drc_allowed [flow_setting ROUTE_DRC_ALLOWED 0]
@@ -38,17 +39,19 @@ if {$drc_count > 0} {
 # route once, but left setup 0.49 ns short, and the ECO's route after it broke
 # M1 spacing at 3,663 places.
 if {$drc_count > 0} {
-  reroute_reported_nets $results/reports/route.drc -bottom_routing_layer M1 -top_routing_layer M7 \
-    {*}$route_options
-  set drc_count [count_drc $results/reports/route.drc]
+  set drc_count [guarded_pass $results/reports/route.drc {
+    reroute_reported_nets $results/reports/route.drc -bottom_routing_layer M1 -top_routing_layer M7 \
+      {*}$route_options
+  }]
 }
 # Pins walled in by their neighbours (18 opens on M1 between the replay and
 # queue macros in one build, 9 after one pass) need the neighbours' wires taken
 # up as well. A second pass left 3,359 on M1 where the first had cleared them.
 if {$drc_count > 0} {
-  reroute_around_markers $results/reports/route.drc 3.0 -bottom_routing_layer M1 -top_routing_layer M7 \
-    {*}$route_options
-  set drc_count [count_drc $results/reports/route.drc]
+  set drc_count [guarded_pass $results/reports/route.drc {
+    reroute_around_markers $results/reports/route.drc 3.0 -bottom_routing_layer M1 -top_routing_layer M7 \
+      {*}$route_options
+  }]
 }
 if {$drc_count > $drc_allowed} {
   flow_fault "$drc_count routing violations, see $results/reports/route.drc"

@@ -13,6 +13,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 set route_options {}
 flow_hook eco
+flow_hook trial
 
 # Timing on the routed stage's extracted wires, or on the sign-off's own, one
 # SPEF a corner in ECO_PARASITICS. Extraction here would drop the router's
@@ -85,15 +86,17 @@ if {$eco_file ne "" || ($repair && ($setup_slack < $setup_margin || $hold_slack 
   # route once, but left setup 0.49 ns short, and the ECO's route after it broke
   # M1 spacing at 3,663 places.
   if {$drc_count > 0} {
-    reroute_reported_nets $results/reports/eco.drc -bottom_routing_layer M1 -top_routing_layer M7 \
-      {*}$route_options
-    set drc_count [count_drc $results/reports/eco.drc]
+    set drc_count [guarded_pass $results/reports/eco.drc {
+      reroute_reported_nets $results/reports/eco.drc -bottom_routing_layer M1 -top_routing_layer M7 \
+        {*}$route_options
+    }]
   }
   # pins walled in by their neighbours, as in the route stage
   if {$drc_count > 0} {
-    reroute_around_markers $results/reports/eco.drc 3.0 -bottom_routing_layer M1 -top_routing_layer M7 \
-      {*}$route_options
-    set drc_count [count_drc $results/reports/eco.drc]
+    set drc_count [guarded_pass $results/reports/eco.drc {
+      reroute_around_markers $results/reports/eco.drc 3.0 -bottom_routing_layer M1 -top_routing_layer M7 \
+        {*}$route_options
+    }]
   }
   if {$drc_count > $drc_allowed} {
     flow_fault "$drc_count routing violations, see $results/reports/eco.drc"

@@ -21,6 +21,92 @@ proc place_at {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
+# The register files' write masks are tied high in the RTL. Synthesis gives
+# them one tie cell, and the repair before the tree gave each pin a tie cell of
+# its own: 64 a register file, which stood in a column at the end of each pin
+# edge's free strip. The router reported their pins and the register files' read
+# data pins beside them as walled in (the reorder buffer of port 1, the replay
+# buffer of port 2), which ended every detailed route with violations left.
+# Pins next to each other on the edge now share a tie cell, a group of them to
+# a cell, and the nets are held so that the repair does not split them again.
+proc share_register_file_ties {insts group} {
+  set block [ord::get_db_block]
+  set tie_pins [dict create {*}$::tie_high_cell {*}$::tie_low_cell]
+  set old_nets [dict create]
+  set tie_nets {}
+  set cells 0
+  set pins 0
+  foreach inst $insts {
+    set tied {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || ![dict exists $tie_pins [[$driver getMaster] getName]]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      lappend tied [list [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [$driver getMaster] $iterm]
+    }
+    set stem [string map {. _ \\ "" [ _ ] _} [$inst getName]]
+    set master ""
+    set count 0
+    foreach entry [lsort -integer -index 0 $tied] {
+      lassign $entry y x pin_master iterm
+      if {$master ne $pin_master || $count >= $group} {
+        set master $pin_master
+        set count 0
+        set tie [odb::dbInst_create $block $master ${stem}_tie_$cells]
+        set tie_net [odb::dbNet_create $block ${stem}_tie_$cells]
+        [$tie findITerm [dict get $tie_pins [$master getName]]] connect $tie_net
+        lappend tie_nets $tie_net
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        incr cells
+      }
+      set net [$iterm getNet]
+      dict set old_nets [$net getName] $net
+      $iterm disconnect
+      $iterm connect $tie_net
+      incr count
+      incr pins
+    }
+  }
+  # held once wired, so that the repairs do not split them again
+  foreach net $tie_nets {
+    $net setDoNotTouch 1
+  }
+  # synthesis' own tie cells go where they are left without a load
+  set removed 0
+  dict for {name net} $old_nets {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach driver $drivers {
+        odb::dbInst_destroy $driver
+        incr removed
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "ties: $pins register file pins on $cells tie cells, up to $group a cell; $removed tie cells of synthesis removed"
+}
+
 # A register file's pins are 24 nm wide on M4. Where an M5 track crosses one,
 # the router puts a via on the pin whose M4 patch reaches the macro's own supply
 # stripe 48 nm inside the edge, which broke spacing at every pin of the replay
@@ -186,6 +272,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 clear_pins_of_tracks $register_files
+share_register_file_ties $register_files 8
 
 # The first rows in front of a register file's pin edge stay free of cells, so
 # that the wires leaving its pins have room. Buffers placed there by repair

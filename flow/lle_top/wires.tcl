@@ -87,3 +87,35 @@ proc free_pin_room {} {
   }
   puts "fill: $count placement blockages removed before filler placement"
 }
+
+# A pass that can leave the route far worse than it found it runs as a trial
+# where the router offers one (the hook 'trial' defines route_trial_begin and
+# route_trial_end), and is taken back, wires and report, if it ends with more
+# than twice the violations it began with and 20 more: in one build a reroute
+# around the last marker left 1,272. A smaller rise stands, since the next pass
+# may clear it (8, then 10 after the reported nets' reroute, then 1 in one
+# build). Without the hook the pass stands as it ends.
+proc guarded_pass {file script} {
+  set before [count_drc $file]
+  set guarded [expr {[info commands route_trial_begin] ne ""}]
+  if {$guarded} {
+    file copy -force $file $file.before
+    route_trial_begin
+  }
+  uplevel 1 $script
+  set after [count_drc $file]
+  if {$guarded} {
+    if {$after > max(2 * $before, $before + 20)} {
+      route_trial_end undo
+      file rename -force $file.before $file
+      puts "route: the pass left $after violations against $before before it, and was taken back"
+      return $before
+    }
+    if {$after > $before} {
+      puts "route: the pass left $after violations against $before before it, and stands"
+    }
+    route_trial_end keep
+    file delete $file.before
+  }
+  return $after
+}
