@@ -16,6 +16,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 set route_options {}
 flow_hook route
+flow_hook top_route
 flow_hook trial
 # Violations that a build may leave and still go on to the later stages, so that
 # a sign-off can judge a route that is not yet clean. Every flow run keeps 0.

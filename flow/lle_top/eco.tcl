@@ -13,6 +13,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 set route_options {}
 flow_hook eco
+flow_hook top_route
 flow_hook trial
 
 # Timing on the routed stage's extracted wires, or on the sign-off's own, one
