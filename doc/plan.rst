@@ -3940,9 +3940,17 @@ four-state simulator. The partition is taken through clock trees, routing, ECO, 
 and its whole sign-off run gives SIGNOFF PASS at commit 1cb32e4. The scan shift simulation
 and the clock tree check pass on its routed netlist.
 
-The top routes clean with the flow of commit cb222b8, on the routed partition's views
-(built once from a scratch folder of views, not yet from a clean checkout). Its sign-off
-slack fails on the transmit lane budget, which the two levels count from different
-references, and on the shift-mode tester budgets; the top's whole sign-off, flat timing
-and the top-level clock, IR-drop, SLVT and channel checks on it are open. The README gives the measured figures with the
-run and commit that produced them.
+The partition was rebuilt with its transmit lanes timed from its clock pin and passes its
+whole sign-off again on the inputs of commit aba5c14, and once more on a build of commit
+76694e0 from an empty build folder, with the same figures. The top was built from its RTL to
+GDS on the routed partition's views and its sign-off run whole in all three modes on that
+build of 76694e0: SIGNOFF FAIL, with 26 checks passed. Its detailed route there ends with 9
+violations and the database has no ECO repair; core setup misses by 122 ps at SS, the
+transmit lanes miss output hold in shift by 101 ps, and the static drop at the register
+files is 4.56% against the top's 2% share. Flat timing, the clock tree checks, the scan
+shift simulation and the SLVT, utilization and channel checks have run on those routed
+databases. From commit 168f61e on, the register files' tied pins share tie cells and the
+top's detailed routes may leave the tracks, and the top routes and passes its ECO with no
+violation; that database has had only part of the sign-off. The README gives the measured
+figures with the run and commit that produced them, and ``signoff/pending`` lists every
+miss.

@@ -155,3 +155,87 @@ with extracted parasitics, hold at FF, and the area of the placed cells.
      - 2
      - -
      - top_routing.rst
+   * - port-3
+     - aba5c14
+     - lle_port
+     - signed off (routed, GDS)
+     - full
+     - +41.4
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 6,608
+     - port_routed.rst
+   * - port-3
+     - aba5c14
+     - lle_port
+     - signed off (routed, GDS)
+     - half
+     - +41.4
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 6,608
+     - port_routed.rst
+   * - port-3
+     - aba5c14
+     - lle_port
+     - signed off (routed, GDS)
+     - shift
+     - +651.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 6,608
+     - port_routed.rst
+   * - top-4
+     - 76694e0
+     - lle_top
+     - detailed route (9 violations), GDS, sign-off FAIL
+     - full
+     - -122.3
+     - -5,423
+     - +0.35
+     - 0
+     - 9
+     - 13,302
+     - top_routing.rst
+   * - top-4
+     - 76694e0
+     - lle_top
+     - detailed route (9 violations), GDS, sign-off FAIL
+     - half
+     - -122.3
+     - -5,423
+     - +0.35
+     - 0
+     - 9
+     - 13,302
+     - top_routing.rst
+   * - top-4
+     - 76694e0
+     - lle_top
+     - detailed route (9 violations), GDS, sign-off FAIL
+     - shift
+     - +951.8
+     - 0
+     - -101.4 (output hold)
+     - 0
+     - 9
+     - 13,302
+     - top_routing.rst
+   * - top-5
+     - 168f61e
+     - lle_top
+     - ECO, GDS; timing by the flow's own extraction and constraints, not the sign-off's
+     - full (flow constraints)
+     - -48.1
+     - -600
+     - -0.0
+     - 0
+     - 0
+     - -
+     - top_routing.rst

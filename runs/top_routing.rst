@@ -119,3 +119,212 @@ are measured against the top's registers behind the whole core tree. The split o
 and tester budgets between the levels is the next constraint decision, ahead of the whole
 top sign-off, flat timing and the IR drop with the partitions' current.
 
+
+Rebuild on the routed partition (commits aba5c14 to 1661835)
+------------------------------------------------------------
+
+The partition was rebuilt with its transmit lanes timed from its clock pin (commit aba5c14)
+and signed off again, and the top was rebuilt from its RTL on the partition's final views.
+Its transmit lanes then met the top's pin budget at SS (+16.8 to +29.3 ps after routing,
+against -91 ps before).
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - change
+     - core setup SS at global route, after repair (ps)
+     - detailed route
+   * - 1
+     - M5 straps at 2.7 um over the rows, for the rails' drop
+     - -134
+     - 2,374 violations, most on M1 at pins: the M2 to M5 via stacks at every strap took the
+       pin access. Reverted.
+   * - 3
+     - clock buffers centred on their M5 strap pair instead
+     - -167.6 (349 ends)
+     - 18 opens on M1 between the replay and queue macros, pins walled in (DRT-9911)
+   * - 4
+     - a reroute of every net within 3 um of a remaining marker
+     - -167.6
+     - 9 violations (end-of-line spacing on M2 to M4 at one place, x 384.6 um, y 132.7 um)
+   * - 5
+     - that reroute up to three times
+     - -167.6
+     - the second pass left 3,359 violations on M1: the router stops after three rounds
+       while pins are walled in. Cut back to one pass.
+
+The repair on the global routes is where this top loses its timing. repair_design added
+10,834 buffers for 8,912 nets over or into macros, after which setup stood at -434 ps over
+2,410 ends; repair_timing ended at -110 ps on the ingress entries' clock gate enables, whose
+gates are clocked about 165 ps ahead of their flops, and hold repair then added 9,514
+buffers and moved setup to -167.6 ps. An earlier build of the same flow ended that step at
+-19 ps with 5,606 hold buffers, so the step is sensitive to the placement it starts from.
+
+The ECO stage then rerouted 407 nets after 206 cell changes and its first detailed route
+stopped at 7,029 violations, since the same walled pins (AO32 gates beside the reorder
+buffer of port 1) end every call after three rounds. The database that was signed off is
+therefore the route stage's own: built from commit c620904 with ``ROUTE_DRC_ALLOWED=20`` and
+``ECO_REPAIR=0``, 9 routing violations, no ECO repair. The flow itself does not read the
+shift constraints that commit 1661835 changed, and a rebuild from it gave the same
+databases, byte for byte at the route stage.
+
+Whole sign-off of the top (commit 76694e0)
+------------------------------------------
+
+Both levels were built again from an empty build folder at commit 76694e0 on a new machine
+(``make handoff-port``, then ``make final-top build/lle_top/final.png`` with
+``PORT_VIEW_STAGE=final ROUTE_DRC_ALLOWED=20 ECO_REPAIR=0``), at 4 threads: the partition in
+5 minutes, the top in 26. Every stage repeated the builds above: the same 10,834 repair and
+9,514 hold buffers at global route, 9 routing violations left at one place (x 384.6 um,
+y 131.5 um), and the partition's sign-off figures equal to those of aba5c14.
+
+``signoff run --record -j 4 signoff/lle_top.toml`` then ran whole on that database
+(excerpt in ``runs/signoff_lle_top.txt``), in 3 hours 38 minutes at 4 jobs beside other runs, most of it in the exception audits of
+the three modes at SS (one and a half to two hours each, side by side), DRC (234 windows) and the router
+rule check.
+
+The verdict is SIGNOFF FAIL: 26 checks passed (among them lvs 7 of 7 and crossings 12 of 12,
+which the fixes of commit c3a3ec3 had failed before, bench, gate-level simulation,
+coverage, mutants, equivalence, electrical and clocks), routing failed, and slack, IR drop
+and DRC stand open under their rows in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause
+   * - slack
+     - 58 of 63: setup -122.3 ps at SS in ``full`` and ``half`` (161 ends,
+       ``u_port1/req_data[198]`` into ``g_ingress[1]``'s entry 0); output hold in ``shift``
+       -101.4 ps at SS, -96.5 ps at TT, -95.4 ps at FF (512 to 542 transmit lane outputs).
+       Hold elsewhere +0.35 ps at FF, shift setup +951.8 ps
+     - no ECO repair; lanes launched ahead of the mean scan clock arrival
+   * - routing
+     - 4 of 10: 12 end-of-line violations of the router's rules on M2 to M4 at
+       (384.6 to 385.0, 131.6 to 132.7) um
+     - the 9 violations that the detailed route left
+   * - drc
+     - 3 of 4: 2 markers of M4.S.2 at (385.05, 131.63) um
+     - the same place
+   * - ir
+     - VDD 4.56% (31.9 mV at ``u_queue1.u_ram3``), VSS 4.12% (28.8 mV at
+       ``u_queue1.u_ram1``), against the top's 2%
+     - the register files draw 337.7 mW of the 396.4 mW that the sign-off's power gives the
+       top; the own analysis gave them 2 mW each and read 1.63%
+   * - mutants
+     - passed: 28 of 30 (93.3%), 18 of 20 in control logic (90%)
+     - survivors: a synchronizer's second stage bit, the unpacker's header crossing flag, a
+       term of the transmit abort, the request output's FIFO pop
+
+Where the route stops
+---------------------
+
+The router names the pins it cannot enter (DRT-9911), and each call that meets them ends
+after three or four rounds with violations left. On the build above they are the reorder
+buffer of port 1's read data pins (``u_rob1.u_ram.u_macro/rdata_out[*]``, 53 pins at the
+first call, before any signal wire exists) and the AO32 gates beside them, and after a
+reroute the tie cells of the replay buffer of port 2. The supply wires at the pin edge of
+the reorder buffer of port 1 match those of port 2's, and all four reorder buffers have the
+same pin phase against the M4 and M5 tracks; what differs is the logic in front of them:
+within 16 um of the pin edge 2,089 and 2,198 cells stand before ports 1 and 2, against 433
+and 492 before ports 0 and 3. The 9 violations left are end-of-line and corner spacing in a
+cluster of AO32, OA21 and OA211 gates at x 382 to 388 um, y 129 to 135 um.
+
+Tried on copies of that routed database, none of them kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - result
+   * - the router's own mending of the last markers (``finish_route``)
+     - 9 left; the exact solver found no answer in any window
+   * - 116 cells within 2 um of the markers padded by two sites and legalized, 112 nets
+       rerouted
+     - 122 violations, then 2,710 in the last round; 1,401 after the router's mending
+   * - every net within 3 um of the markers rerouted with wires off the tracks
+       (``-spread_off_track``)
+     - 3,336 in the last round
+   * - a whole detailed route with wires off the tracks, from the same global route
+     - 3 violations at the end of its first call (6 minutes), against 27 after the flow's
+       first call; the replay buffer of port 2's tie cells were reported walled in; no further
+       pass was run
+
+Shared tie cells at the register files (commit a46fadb)
+-------------------------------------------------------
+
+The write masks of the register files are tied high in the RTL. Synthesis gives them one
+tie cell, and the repair before the tree split it into 1,792, one for each pin (RSZ-9912),
+which the placer set in a column at the end of each pin edge's free strip. Eight
+neighbouring pins now share a tie cell on a held net: 224 tie cells. Built from a clean
+checkout of a46fadb (``make final-top PORT_VIEW_STAGE=final ROUTE_DRC_ALLOWED=20``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - commit 76694e0
+     - commit a46fadb
+   * - setup at SS after the repairs on the global routes
+     - -110.4 ps
+     - -54.5 ps (``u_port3/core_clk`` into ``g_ingress[3]``'s credit register)
+   * - hold buffers at global route
+     - 9,514
+     - 7,357
+   * - detailed route, violations left
+     - 9
+     - 1 (corner spacing on M4 before the replay buffer of port 2's write data pins)
+   * - extracted, before the ECO (SS setup, FF hold)
+     - -137.0 ps, +0.4 ps
+     - -70.0 ps, -12.9 ps
+   * - ECO: repair, then its route
+     - not run (its route diverged to 7,029 violations in an earlier build)
+     - setup -47.4 ps after repair (51 ends), 1,229 hold buffers; the route ends with one open
+       at the replay buffer of port 2's ``wdata_in[21]``, behind a hold buffer
+
+The ECO's reroute around the last marker left 1,272 violations in that build, where it had
+started from 1. The passes after detailed routing are therefore guarded: a pass that ends
+with more than twice its violations and 20 more is taken back with its wiring, through the
+router's trials (hook ``trial``). A smaller rise stands, because the next pass can clear it
+(8, then 10, then 1 in this build's route stage). With the one open the ECO stage fails its
+wiring check, so this flow has no final database yet, and the whole sign-off above stands on
+commit 76694e0's route-stage database.
+
+Wires off the tracks (commits 3b875ff and 168f61e)
+---------------------------------------------------
+
+The router can slide wires off the tracks and move tracks to the pins
+(``-spread_off_track``); on commit 76694e0's global route its first call left 3 violations
+against the flow's 27 (table above). The hook ``top_route`` now gives that option to the
+top's detailed routes, those of the route stage and of the ECO. Built from a clean checkout
+of 168f61e with the Makefile's defaults (``make final-top build/lle_top/final.png
+PORT_VIEW_STAGE=final``, 19 minutes from an empty build folder at 4 threads):
+
+- detailed route: 1 violation after the reroute of the reported nets, 0 after the reroute
+  around the last marker; the route stage's checks passed;
+- ECO: setup -71.3 ps and hold -13.6 ps before; repair to -47.5 ps (49 ends) and 1,218
+  hold buffers; its route ended with 0 violations and no wiring fault;
+- the final database, timed by the flow on its own extraction: setup -48.1 ps at SS on 42
+  core ends (TNS -600.3 ps), hold -0.0 ps at FF on one end; flip-flop skew at SS 110.4 ps,
+  152.4 ps with the register files and partition pins.
+
+The same build from a copy of the hooks gave the same figures before the commits. The
+sign-off has run on this database only in part, on a work tree of 168f61e with its own
+output folders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``signoff run -j 4 --only routing,lvs,slack,electrical,ir,clocks,parasitics,corners``
+     - lvs 7 of 7; the other checks had not finished when this was written
+   * - ``signoff run -j 10 --only drc``
+     - had not finished when this was written
+
+Next: the whole sign-off of commit 168f61e's top; then core setup (the partitions' request
+and credit outputs into the ingress), the core clock skew (register files and gated
+branches), the register files' supply for the IR drop, and the transmit lanes' output hold
+in ``shift``.
