@@ -65,7 +65,9 @@ proc share_register_file_ties {insts group} {
         set master $pin_master
         set count 0
         set tie [odb::dbInst_create $block $master ${stem}_tie_$cells]
-        set tie_net [odb::dbNet_create $block ${stem}_tie_$cells]
+        # a net named like a cell of the same module is no Verilog: the sign-off's
+        # netlist reader stopped on it
+        set tie_net [odb::dbNet_create $block ${stem}_tied_$cells]
         [$tie findITerm [dict get $tie_pins [$master getName]]] connect $tie_net
         lappend tie_nets $tie_net
         $tie setLocation $x $y
