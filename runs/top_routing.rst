@@ -311,20 +311,35 @@ PORT_VIEW_STAGE=final``, 19 minutes from an empty build folder at 4 threads):
   152.4 ps with the register files and partition pins.
 
 The same build from a copy of the hooks gave the same figures before the commits. The
-sign-off has run on this database only in part, on a work tree of 168f61e with its own
-output folders:
+sign-off has judged this database only in part, from a work tree of 168f61e with output
+folders of its own:
 
 .. list-table::
    :header-rows: 1
 
-   * - run
-     - result
-   * - ``signoff run -j 4 --only routing,lvs,slack,electrical,ir,clocks,parasitics,corners``
-     - lvs 7 of 7; the other checks had not finished when this was written
-   * - ``signoff run -j 10 --only drc``
-     - had not finished when this was written
+   * - check
+     - result on commit 168f61e's database
+   * - lvs, electrical, corners
+     - passed: 7 of 7, 19 of 19, 14 of 14
+   * - slack
+     - 58 of 63: setup -43.7 ps at SS in ``full`` and ``half`` on 16 ends
+       (``u_port3/req_data[28]`` into ``g_ingress[3]``'s credit register), against -122.3 ps
+       on 161 ends before; output hold in ``shift`` -93.2 ps at SS, -91.5 ps at TT, -92.2 ps
+       at FF (512 to 534 transmit lane outputs)
+   * - parasitics
+     - failed: the 224 shared tie nets had no parasitics
+   * - ir
+     - error: the gate-level netlist reader stopped at the first shared tie net, which had the
+       name of its tie cell
+   * - drc
+     - stopped after 30 of 234 windows, for time
+   * - routing, clocks
+     - not reached: the run was stopped during the exception audits, for time
 
-Next: the whole sign-off of commit 168f61e's top; then core setup (the partitions' request
+Each shared tie cell and its net had the same name, which is no Verilog; commit 2e60627
+names the nets ``*_tied_N``.
+
+Next: the whole sign-off of the top on the flow of commit 2e60627; then core setup (the partitions' request
 and credit outputs into the ingress), the core clock skew (register files and gated
 branches), the register files' supply for the IR drop, and the transmit lanes' output hold
 in ``shift``.

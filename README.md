@@ -33,8 +33,10 @@ tied write-mask pins share tie cells, the routing passes that blow up are taken 
 the top's detailed routes may slide wires off the tracks. Built from a clean checkout of
 168f61e with the Makefile's defaults, the top now routes and passes its ECO with 0 router
 violations and no wiring fault, which the earlier flow never did. Only part of the
-sign-off has judged that database (LVS 7 of 7; see `runs/top_routing.rst`); its whole run
-is open.
+sign-off has judged that database (`runs/top_routing.rst`): LVS, electrical and corners
+pass, setup misses by 43.7 ps at SS on 16 ends (122.3 ps on 161 before), and its
+parasitics and IR checks stopped on shared tie nets that carried their cells' names, which
+commit 2e60627 renames. The whole run on that flow is open.
 
 `make ci` passed in a fresh clone of c3a3ec3 with an empty home folder (17 passed, 0 failed,
 20 min 0 s); the commits since changed the top's layout scripts, hooks and records, none
@@ -58,13 +60,13 @@ utilization and channel checks on the routed databases.
 
 Open (each with its figure in `signoff/pending`):
 
-- The whole top sign-off on commit 168f61e's flow, whose route is clean.
+- The whole top sign-off on the flow of commit 2e60627, whose route is clean.
 - Top sign-off slack on commit 76694e0's database: setup -122.3 ps at SS in `full` and
   `half` on 161 ends (`u_port1/req_data` into the ingress entries), output hold -101.4 ps
   at SS in `shift` on 512 transmit lane outputs, which the partitions launch about 80 ps
-  ahead of the mean scan clock arrival at the top's registers. Commit 168f61e's flow reads
-  -48.1 ps of setup at SS (42 core ends) and -0.0 ps of hold at FF on its own extraction
-  after the ECO.
+  ahead of the mean scan clock arrival at the top's registers. On commit 168f61e's database the
+  sign-off's slack check reads -43.7 ps of setup at SS on 16 ends and -93.2 ps of output
+  hold in `shift`.
 - Top routing and DRC on commit 76694e0's database: 12 rule violations of the router's
   rules (end-of-line on M2 to M4) and 2 M4.S.2 markers of the deck, all at (384.6 to 385.0,
   131.6 to 132.7) um, where the route left its 9 violations.
