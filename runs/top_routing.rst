@@ -337,7 +337,19 @@ folders of its own:
      - not reached: the run was stopped during the exception audits, for time
 
 Each shared tie cell and its net had the same name, which is no Verilog; commit 2e60627
-names the nets ``*_tied_N``.
+names the nets ``*_tied_N``. A build of 2e60627 from a clean checkout, made as above, gave
+the same route (0 violations), the same ECO figures and the same final timing by the flow.
+The own scripts on that build (``make -k targets TARGET_STAGE=final``,
+``scripts/scan_shift.py``):
+
+- flat timing at SS: setup -47.9 ps on the core (33 ends), -89.7 to -98.7 ps on the receive
+  lanes, -320.8 ps in ``shift`` (``scan_en`` into the partitions); hold at FF -0.0 ps in
+  ``shift``, +24.3 ps or more at SS;
+- core clock at SS: insertion 445.8 ps, skew 155.9 ps (``full``, ``half``) and 161.1 ps
+  (``shift``) against 100 ps, the register files' clock pins earliest at 289.9 ps; port
+  clocks within their limits (340.0 ps and 62.1 ps at the top's pins);
+- SLVT 0%, partition utilization 53.99%, channels 11.880 um; scan shift PASS through the
+  top's 128 chains (50,618 flops).
 
 Next: the whole sign-off of the top on the flow of commit 2e60627; then core setup (the partitions' request
 and credit outputs into the ingress), the core clock skew (register files and gated
