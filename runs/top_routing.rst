@@ -351,6 +351,11 @@ The own scripts on that build (``make -k targets TARGET_STAGE=final``,
 - SLVT 0%, partition utilization 53.99%, channels 11.880 um; scan shift PASS through the
   top's 128 chains (50,618 flops).
 
+``signoff run -j 12 --only parasitics,ir,slack,routing`` on that build of 2e60627: parasitics
+passed (3 of 3, so the renamed tie nets cured that check), slack gave the same figures as on
+168f61e (setup -43.7 ps at SS on 16 ends, shift output hold -93.2 ps). Its ir and routing
+checks had not finished when this was recorded, and the run was left out of the record.
+
 Next: the whole sign-off of the top on the flow of commit 2e60627; then core setup (the partitions' request
 and credit outputs into the ingress), the core clock skew (register files and gated
 branches), the register files' supply for the IR drop, and the transmit lanes' output hold

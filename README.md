@@ -36,7 +36,9 @@ violations and no wiring fault, which the earlier flow never did. Only part of t
 sign-off has judged that database (`runs/top_routing.rst`): LVS, electrical and corners
 pass, setup misses by 43.7 ps at SS on 16 ends (122.3 ps on 161 before), and its
 parasitics and IR checks stopped on shared tie nets that carried their cells' names, which
-commit 2e60627 renames. The whole run on that flow is open.
+commit 2e60627 renames (on a build of 2e60627 parasitics then passed, with the same slack;
+its IR and routing checks had not finished when this was recorded). The whole run on that
+flow is open.
 
 `make ci` passed in a fresh clone of c3a3ec3 with an empty home folder (17 passed, 0 failed,
 20 min 0 s); the commits since changed the top's layout scripts, hooks and records, none
