@@ -44,3 +44,8 @@ name = ["*rx_clk*", "*tx_clk*"]
 modes = ["full"]
 period_ns = 0.888889
 uncertainty_ns = [0.008, 0.026667]
+
+# outline at RTL freeze: 54% utilization of the synthesized cells, 2:1 (152.28 x 76.14 um)
+[[goal]]
+figure = "die_area_um2"
+max = 11600.0

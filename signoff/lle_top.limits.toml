@@ -80,3 +80,8 @@ min = 99.0
 [[goal]]
 figure = "bench_result_rate_pct"
 min = 99.0
+
+# outline at RTL freeze: four partitions in a row with 12 um channels under the top's band (647 x 173 um)
+[[goal]]
+figure = "die_area_um2"
+max = 112000.0
