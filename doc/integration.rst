@@ -101,8 +101,8 @@ Resets
 ------
 
 Each reset is low active, asserted asynchronously and released through a synchronizer in its
-own domain, so the chip may release it at any time. The resets may be asserted and released
-in any order. While a domain is in reset, no port of that domain accepts or offers a
+own domain, so the chip may release it at any time. No order between the resets is
+required, since each crossing FIFO stays empty until both of its sides are out of reset. While a domain is in reset, no port of that domain accepts or offers a
 transfer. The effect of each reset on traffic and credits is given in doc/interface.rst
 (Resets).
 
@@ -114,7 +114,7 @@ transfer. The effect of each reset on traffic and credits is given in doc/interf
      - the clock must run
    * - ``core_rst_n``
      - the top and every partition's core side
-     - for 3 core cycles after the release, before the first engine transfer
+     - from the release on. ``engE_rst_n`` and ``engE_rsp_ready`` rise at its third edge
    * - ``pP_rx_rst_n``
      - receive side of port P
      - from the release on. The multiplexer holds the clock low while the reset is asserted
@@ -122,8 +122,7 @@ transfer. The effect of each reset on traffic and credits is given in doc/interf
      - transmit side of port P
      - from the release on, as for the receive side
 
-The recommended power-up order is ``core_rst_n`` first, then the PHY resets once the PHY
-clocks are stable. A reset of one PHY direction alone is a normal event (link retrain or a
+A reset of one PHY direction alone is a normal event (link retrain or a
 lost link) and leaves every other port in traffic.
 
 Engine reset and the engines' obligations
