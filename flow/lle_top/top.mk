@@ -188,6 +188,11 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
 	  $(addprefix --cells ,$(TOP_CELL_GDS)) --block lle_port=$(PORT_GDS) \
 	  --allow-empty '$(TOP_EMPTY_CELLS)' --out $@ 2>&1 | tee $(TOP_DIR)/logs/gds.log
 
+# the floorplan at 0.5 um a pixel: partitions, register files and pins
+$(TOP_DIR)/floorplan.png: $(TOP_DIR)/floorplan.def flow/lib/picture.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ MACRO_LEFS="$(TOP_MACRO_LEFS)" IMAGE_RESOLUTION=0.5 $(DRAW) flow/lib/picture.tcl 2>&1 \
+	  | tee $(TOP_DIR)/logs/picture.floorplan.log
+
 # the routed top at 0.5 um a pixel
 $(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/lib/picture.tcl
 	DEF_FILE=$< IMAGE_FILE=$@ MACRO_LEFS="$(TOP_MACRO_LEFS)" IMAGE_RESOLUTION=0.5 $(DRAW) flow/lib/picture.tcl 2>&1 \
