@@ -24,7 +24,7 @@ PORT_SDC_FILES = $(wildcard constraints/lle_port.*.sdc) constraints/drivers.sdc 
 PORT_SETUP = flow/lle_port/setup.tcl $(FLOW_LIB) $(TOOL_FILES) $(PORT_SDC) $(PORT_SDC_FILES)
 
 .PHONY: all libs synth-port floorplan-port global-port place-port cts-port route-port eco-port gds-port \
-  handoff-port report-port report-final-port check-port \
+  report-port report-final-port check-port \
   ci ci-flow model bench signoff clean FORCE
 
 all: place-port
@@ -155,46 +155,6 @@ $(PORT_DIR)/final.gds: $(PORT_DIR)/gds.stamp
 # from the database that PORT_VIEW_STAGE names. A routed one adds its parasitics.
 export VIEW_STAGE = $(PORT_VIEW_STAGE)
 
-# partition hand-off: layout, abstract, timing views and parasitics of each corner,
-# netlist and constraints of each mode, all from the final database
-PORT_HANDOFF = $(PORT_DIR)/handoff
-PORT_HANDOFF_CORNERS = SS TT FF
-
-handoff-port: $(PORT_HANDOFF)/MANIFEST
-
-$(PORT_HANDOFF)/views.stamp: $(PORT_DIR)/final.odb flow/lle_port/views.tcl constraints/lle_port.view.sdc \
-  $(FLOW_LIB) $(TOOL_FILES) FORCE
-	$(call stamp,$(PORT_HANDOFF_CORNERS))
-
-$(PORT_HANDOFF)/views.done: $(PORT_HANDOFF)/views.stamp | libs
-	@mkdir -p $(PORT_HANDOFF)/logs
-	for corner in $(PORT_HANDOFF_CORNERS); do \
-	  RESULTS_DIR=$(PORT_DIR) VIEWS_DIR=$(PORT_HANDOFF) VIEW_STAGE=final CORNER=$$corner \
-	    SDC_FILE=constraints/lle_port.view.sdc $(PNR_RUN) flow/lle_port/views.tcl 2>&1 \
-	    | tee $(PORT_HANDOFF)/logs/views.$$corner.log; \
-	done
-	touch $@
-
-$(PORT_HANDOFF)/sdc.stamp: $(PORT_DIR)/final.odb flow/lle_port/handoff.tcl $(PORT_SETUP) FORCE
-	$(call stamp,$(PORT_MODES))
-
-$(PORT_HANDOFF)/sdc.done: $(PORT_HANDOFF)/sdc.stamp | libs
-	@mkdir -p $(PORT_HANDOFF)/logs
-	for mode in $(PORT_MODES); do \
-	  RESULTS_DIR=$(PORT_DIR) HANDOFF_DIR=$(PORT_HANDOFF) SDC_FILE=constraints/lle_port.$$mode.sdc MODE=$$mode \
-	    $(PNR_RUN) flow/lle_port/handoff.tcl 2>&1 | tee $(PORT_HANDOFF)/logs/sdc.$$mode.log; \
-	done
-	touch $@
-
-$(PORT_HANDOFF)/MANIFEST: $(PORT_DIR)/final.gds $(PORT_DIR)/final.v $(PORT_HANDOFF)/views.done \
-  $(PORT_HANDOFF)/sdc.done
-	cp $(PORT_DIR)/final.gds $(PORT_HANDOFF)/lle_port.gds
-	cp $(PORT_DIR)/final.v $(PORT_HANDOFF)/lle_port.v
-	cd $(PORT_HANDOFF) && sha256sum lle_port.gds lle_port.v lle_port.lef \
-	  $(foreach name,slow typical fast,lle_port.$(name).lib lle_port.$(name).spef) \
-	  $(foreach mode,$(PORT_MODES),lle_port.$(mode).sdc) > MANIFEST.next && mv MANIFEST.next MANIFEST
-	cat $@
-
 # placed timing in each mode, from the mode's own constraints
 report-port: $(PORT_DIR)/placed.odb flow/lle_port/report.tcl
 	for mode in $(PORT_MODES); do \
@@ -261,6 +221,7 @@ clean:
 FORCE:
 
 include flow/lle_top/top.mk
+include flow/handoff.mk
 include flow/lle_port/equiv.mk
 include scripts/targets.mk
 include scripts/scan.mk
