@@ -1,16 +1,19 @@
-# included by the root Makefile after top.mk, whose partition views it uses
+# included by the root Makefile after top.mk, whose partition views and top stages it uses
 
 # Each level's hand-off folder holds its GDS, abstract, final netlist, a timing view and
 # parasitics of each corner, the constraints of each mode and a manifest. Every view comes
 # from the final database, which the sign-off judges as its DEF and GDS.
 PORT_HANDOFF = $(PORT_DIR)/handoff
+TOP_HANDOFF = $(TOP_DIR)/handoff
 HANDOFF_STAGE = final
 HANDOFF_CORNERS = slow typical fast
 handoff_corner_slow = SS
 handoff_corner_typical = TT
 handoff_corner_fast = FF
 
-.PHONY: handoff-port
+.PHONY: handoff handoff-port handoff-top
+
+handoff: handoff-port handoff-top
 
 # manifest head: the level, the commit and the database that the views came from
 define handoff_head
@@ -60,6 +63,69 @@ $(PORT_HANDOFF)/MANIFEST: $(PORT_DIR)/final.odb $(PORT_DIR)/final.gds $(PORT_DIR
 	  cd $(PORT_HANDOFF) && sha256sum lle_port.gds lle_port.v lle_port.lef \
 	    $(foreach name,$(HANDOFF_CORNERS),lle_port.$(name).lib lle_port.$(name).spef) \
 	    $(foreach mode,$(PORT_MODES),lle_port.$(mode).sdc); \
+	} >> $@.next
+	mv $@.next $@
+	cat $@
+
+# top: timing views one corner a session, each with the partition's view of that corner
+handoff-top: $(TOP_HANDOFF)/MANIFEST
+
+$(TOP_HANDOFF)/views.stamp: $(TOP_DIR)/final.odb flow/lle_top/views.tcl $(TOP_VIEW_SDC) $(PORT_LIBS) $(TOP_SETUP) FORCE
+	$(call stamp,$(HANDOFF_CORNERS))
+
+$(TOP_HANDOFF)/lle_top.%.lib: $(TOP_HANDOFF)/views.stamp | libs
+	@mkdir -p $(TOP_HANDOFF)/logs
+	@rm -f $@ $(TOP_HANDOFF)/MANIFEST
+	RESULTS_DIR=$(TOP_DIR) VIEWS_DIR=$(TOP_HANDOFF) PORT_VIEWS=$(PORT_VIEWS) SDC_FILE=$(TOP_VIEW_SDC) \
+	  CORNER=$(handoff_corner_$*) $(PNR_RUN) flow/lle_top/views.tcl 2>&1 | tee $(TOP_HANDOFF)/logs/views.$*.log
+	@test -s $@ || { echo "$@ not written"; exit 1; }
+
+# the slow corner's session writes the abstract too
+$(TOP_HANDOFF)/lle_top.lef: $(TOP_HANDOFF)/lle_top.slow.lib
+	@test -s $@ || { echo "$@ missing: remove $< and run again"; exit 1; }
+
+$(TOP_HANDOFF)/sdc.stamp: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef flow/lle_top/handoff.tcl $(TOP_SETUP) FORCE
+	$(call stamp,$(TOP_MODES))
+
+$(TOP_HANDOFF)/lle_top.%.sdc: $(TOP_HANDOFF)/sdc.stamp | libs
+	@mkdir -p $(TOP_HANDOFF)/logs
+	@rm -f $@ $(TOP_HANDOFF)/MANIFEST
+	RESULTS_DIR=$(TOP_DIR) HANDOFF_DIR=$(TOP_HANDOFF) PORT_VIEWS=$(PORT_VIEWS) SDC_FILE=constraints/lle_top.$*.sdc \
+	  MODE=$* $(PNR_RUN) flow/lle_top/handoff.tcl 2>&1 | tee $(TOP_HANDOFF)/logs/sdc.$*.log
+	@test -s $@ || { echo "$@ not written"; exit 1; }
+
+# Every stage of the top must have read the partition's hand-off views. Each stage's
+# stamp holds the hash of every partition view it read: these must equal the hand-off
+# copies', and the final stage must name the abstract and the slow and fast views.
+TOP_PORT_VIEW_LINE = $(subst .,\.,$(PORT_VIEWS))/lle_port\.
+define check_port_views
+	@test $$(grep -cE '  $(TOP_PORT_VIEW_LINE)(lef|slow\.lib|fast\.lib)$$' $(TOP_DIR)/final.stamp) -eq 3 || \
+	  { echo "hand-off: $(TOP_DIR)/final.stamp does not name the partition's views in $(PORT_VIEWS)"; exit 1; }
+	for stamp in $(TOP_DIR)/*.stamp $(TOP_HANDOFF)/views.stamp; do \
+	  grep -E '  $(TOP_PORT_VIEW_LINE)' $$stamp | sed 's|  $(PORT_VIEWS)/|  $(PORT_HANDOFF)/|' || true; \
+	done | sha256sum --check --strict --quiet
+	@echo "hand-off: every stage of the top read the partition's hand-off views"
+endef
+
+$(TOP_HANDOFF)/MANIFEST: $(PORT_HANDOFF)/MANIFEST $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.v \
+  $(foreach name,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/lle_top.$(name).lib) $(TOP_HANDOFF)/lle_top.lef \
+  $(foreach mode,$(TOP_MODES),$(TOP_HANDOFF)/lle_top.$(mode).sdc) flow/handoff.mk | libs
+	@rm -f $@
+	$(check_port_views)
+	cp $(TOP_DIR)/final.gds $(TOP_HANDOFF)/lle_top.gds
+	cp $(TOP_DIR)/final.v $(TOP_HANDOFF)/lle_top.v
+	$(call handoff_head,lle_top,$(TOP_DIR)/final)
+	{ printf '# %-22s %-6s %s\n' \
+	    $(call handoff_row,lle_top.gds,the GDS merge of final.def with lle_port.gds) \
+	    $(call handoff_row,lle_top.v,the ECO stage) \
+	    $(call handoff_row,lle_top.lef,flow/lle_top/views.tcl at SS) \
+	    $(foreach name,$(HANDOFF_CORNERS),$(foreach kind,lib spef, \
+	      $(call handoff_row,lle_top.$(name).$(kind),flow/lle_top/views.tcl at $(handoff_corner_$(name))))) \
+	    $(foreach mode,$(TOP_MODES),$(call handoff_row,lle_top.$(mode).sdc,flow/lle_top/handoff.tcl in $(mode))); \
+	  echo "# built on the partition's views in $(PORT_HANDOFF), as every stage's stamp shows"; \
+	  cd $(TOP_HANDOFF) && sha256sum lle_top.gds lle_top.v lle_top.lef \
+	    $(foreach name,$(HANDOFF_CORNERS),lle_top.$(name).lib lle_top.$(name).spef) \
+	    $(foreach mode,$(TOP_MODES),lle_top.$(mode).sdc); \
 	} >> $@.next
 	mv $@.next $@
 	cat $@

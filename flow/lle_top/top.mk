@@ -3,6 +3,8 @@
 TOP_DIR ?= build/lle_top
 TOP_SDC ?= constraints/lle_top.flow.sdc
 TOP_MODES ?= full half shift
+# the top's own timing view, which only the hand-off reads
+TOP_VIEW_SDC ?= constraints/lle_top.view.sdc
 
 # the partition's own files stay out of the top's synthesis; the package and
 # the synchronizers serve both levels
@@ -26,11 +28,11 @@ TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/f
 TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
   $(PORT_VIEWS)/lle_port.slow.lib
 TOP_MACRO_FAST_LIBS = $(PORT_VIEWS)/lle_port.fast.lib
-TOP_SETUP = flow/lle_top/setup.tcl flow/lle_top/ports.tcl $(FLOW_LIB) $(TOOL_FILES) $(TOP_SDC) $(wildcard constraints/*.sdc) \
+TOP_SETUP = flow/lle_top/setup.tcl flow/lle_top/ports.tcl $(FLOW_LIB) $(TOOL_FILES) $(TOP_SDC) $(filter-out $(TOP_VIEW_SDC),$(wildcard constraints/*.sdc)) \
   $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(TOP_MACRO_FAST_LIBS)
 
 .PHONY: views-port synth-top floorplan-top global-top place-top report-top check-top \
-  cts-top route-top eco-top gds-top final-top ir-top report-final-top handoff-top
+  cts-top route-top eco-top gds-top final-top ir-top report-final-top
 
 views-port: $(PORT_LIBS) $(PORT_LEF)
 
@@ -223,33 +225,3 @@ report-final-top: $(TOP_DIR)/final.odb flow/lle_top/report.tcl | libs
 	    echo "$$mode $$corner $$check"; cat $(TOP_DIR)/reports/final.$$mode.$$corner.$$check; \
 	  done; \
 	done; done
-
-# top hand-off: layout, abstract, timing views and parasitics per corner, netlist and
-# constraints per mode
-TOP_HANDOFF = $(TOP_DIR)/handoff
-TOP_HANDOFF_CORNERS = SS TT FF
-
-handoff-top: $(TOP_HANDOFF)/MANIFEST
-
-$(TOP_HANDOFF)/views.stamp: $(TOP_DIR)/final.odb flow/lle_top/handoff.tcl $(TOP_SETUP) FORCE
-	$(call stamp,$(TOP_HANDOFF_CORNERS) $(TOP_MODES))
-
-# one session a corner for the views, then one a mode for the constraints
-$(TOP_HANDOFF)/views.done: $(TOP_HANDOFF)/views.stamp | libs
-	@mkdir -p $(TOP_HANDOFF)/logs
-	for corner in $(TOP_HANDOFF_CORNERS); do \
-	  RESULTS_DIR=$(TOP_DIR) HANDOFF_DIR=$(TOP_HANDOFF) PORT_VIEWS=$(PORT_VIEWS) CORNER=$$corner \
-	    $(PNR_RUN) flow/lle_top/handoff.tcl 2>&1 | tee $(TOP_HANDOFF)/logs/views.$$corner.log; \
-	done
-	for mode in $(TOP_MODES); do \
-	  RESULTS_DIR=$(TOP_DIR) HANDOFF_DIR=$(TOP_HANDOFF) PORT_VIEWS=$(PORT_VIEWS) MODE=$$mode \
-	    $(PNR_RUN) flow/lle_top/handoff.tcl 2>&1 | tee $(TOP_HANDOFF)/logs/sdc.$$mode.log; \
-	done
-	touch $@
-
-$(TOP_HANDOFF)/MANIFEST: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_HANDOFF)/views.done
-	cp $(TOP_DIR)/final.gds $(TOP_HANDOFF)/lle_top.gds
-	cp $(TOP_DIR)/final.v $(TOP_HANDOFF)/lle_top.v
-	cd $(TOP_HANDOFF) && sha256sum lle_top.gds lle_top.v lle_top.lef lle_top.*.lib lle_top.*.spef \
-	  lle_top.*.sdc > MANIFEST.next && mv MANIFEST.next MANIFEST
-	cat $@
