@@ -45,13 +45,15 @@ $(PORT_HANDOFF)/lle_port.%.sdc: $(PORT_HANDOFF)/sdc.stamp | libs
 	@test -s $@ || { echo "$@ not written"; exit 1; }
 
 $(PORT_HANDOFF)/MANIFEST: $(PORT_DIR)/final.odb $(PORT_DIR)/final.gds $(PORT_DIR)/final.v $(PORT_LIBS) $(PORT_LEF) \
-  $(foreach mode,$(PORT_MODES),$(PORT_HANDOFF)/lle_port.$(mode).sdc) flow/handoff.mk | libs
+  $(foreach mode,$(PORT_MODES),$(PORT_HANDOFF)/lle_port.$(mode).sdc) flow/read_handoff.tcl flow/handoff.mk | libs
 	@rm -f $@
 	@stage=$$(tail -n 1 $(PORT_VIEWS)/views.stamp); test "$$stage" = $(HANDOFF_STAGE) || \
 	  { echo "hand-off: the partition's views come from its $$stage database, not $(HANDOFF_STAGE)"; exit 1; }
 	cp $(PORT_DIR)/final.gds $(PORT_HANDOFF)/lle_port.gds
 	cp $(PORT_DIR)/final.v $(PORT_HANDOFF)/lle_port.v
 	cp $(PORT_VIEW_FILES) $(PORT_HANDOFF)/
+	DESIGN=lle_port HANDOFF_DIR=$(PORT_HANDOFF) CORNER_NAMES="$(HANDOFF_CORNERS)" MODES="$(PORT_MODES)" \
+	  $(PNR_RUN) flow/read_handoff.tcl 2>&1 | tee $(PORT_HANDOFF)/logs/read.log
 	$(call handoff_head,lle_port,$(PORT_DIR)/final)
 	{ printf '# %-22s %-6s %s\n' \
 	    $(call handoff_row,lle_port.gds,the GDS merge of final.def) \
@@ -94,6 +96,10 @@ $(TOP_HANDOFF)/lle_top.%.sdc: $(TOP_HANDOFF)/sdc.stamp | libs
 	  MODE=$* $(PNR_RUN) flow/lle_top/handoff.tcl 2>&1 | tee $(TOP_HANDOFF)/logs/sdc.$*.log
 	@test -s $@ || { echo "$@ not written"; exit 1; }
 
+# the top read back on the register files' views and the partition's hand-off
+TOP_HANDOFF_MACRO_LEFS = $(filter-out $(PORT_LEF),$(TOP_MACRO_LEFS)) $(PORT_HANDOFF)/lle_port.lef
+TOP_HANDOFF_MACRO_LIBS = $(filter-out $(PORT_LIBS),$(TOP_MACRO_LIBS)) $(PORT_HANDOFF)/lle_port.slow.lib
+
 # Every stage of the top must have read the partition's hand-off views. Each stage's
 # stamp holds the hash of every partition view it read: these must equal the hand-off
 # copies', and the final stage must name the abstract and the slow and fast views.
@@ -109,11 +115,14 @@ endef
 
 $(TOP_HANDOFF)/MANIFEST: $(PORT_HANDOFF)/MANIFEST $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.v \
   $(foreach name,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/lle_top.$(name).lib) $(TOP_HANDOFF)/lle_top.lef \
-  $(foreach mode,$(TOP_MODES),$(TOP_HANDOFF)/lle_top.$(mode).sdc) flow/handoff.mk | libs
+  $(foreach mode,$(TOP_MODES),$(TOP_HANDOFF)/lle_top.$(mode).sdc) flow/read_handoff.tcl flow/handoff.mk | libs
 	@rm -f $@
 	$(check_port_views)
 	cp $(TOP_DIR)/final.gds $(TOP_HANDOFF)/lle_top.gds
 	cp $(TOP_DIR)/final.v $(TOP_HANDOFF)/lle_top.v
+	DESIGN=lle_top HANDOFF_DIR=$(TOP_HANDOFF) CORNER_NAMES="$(HANDOFF_CORNERS)" MODES="$(TOP_MODES)" \
+	  MACRO_LEFS="$(TOP_HANDOFF_MACRO_LEFS)" MACRO_LIBS="$(TOP_HANDOFF_MACRO_LIBS)" \
+	  $(PNR_RUN) flow/read_handoff.tcl 2>&1 | tee $(TOP_HANDOFF)/logs/read.log
 	$(call handoff_head,lle_top,$(TOP_DIR)/final)
 	{ printf '# %-22s %-6s %s\n' \
 	    $(call handoff_row,lle_top.gds,the GDS merge of final.def with lle_port.gds) \
