@@ -198,8 +198,9 @@ bench:
 	tb/run.sh
 
 # The whole sign-off: the partition from its RTL to the hand-off and its own run, then the
-# top through the target that finishes it, its run, and the project's own checks on the
-# routed netlists. Every check runs, and any failure fails the target.
+# top through the target that finishes it, its hand-off and its run, and the project's own
+# checks on the routed netlists. Every check runs, and any failure, a hand-off view's
+# included, fails the target.
 TOP_FINAL_TARGET ?= final-top
 # the flat top is the largest run, so it gets fewer parallel jobs to stay within memory
 SIGNOFF_PORT_ARGS ?= -j 8
@@ -210,6 +211,7 @@ signoff:
 	$(MAKE) handoff-port || exit 1; \
 	signoff run --record $(SIGNOFF_PORT_ARGS) signoff/lle_port.toml || status=1; \
 	$(MAKE) $(TOP_FINAL_TARGET) PORT_VIEW_STAGE=final || exit 1; \
+	$(MAKE) handoff-top PORT_VIEW_STAGE=final || status=1; \
 	signoff run --record $(SIGNOFF_TOP_ARGS) signoff/lle_top.toml || status=1; \
 	$(MAKE) scan-port scan-top SCAN_STAGE=final || status=1; \
 	$(MAKE) targets TARGET_STAGE=final || status=1; \
