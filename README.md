@@ -156,6 +156,38 @@ protocol models need the Debian package `rumur`.
 
 The test command is `make ci`. `build/` is where everything is built; it is not committed.
 
+## Hand-off
+
+`make handoff` writes the views that chip integration takes from each level into
+`build/lle_port/handoff` and `build/lle_top/handoff`, and `make signoff` writes them too.
+Every view comes from the level's final database, the one whose DEF and GDS the sign-off
+judges, and a view that fails to build or to read back fails the target.
+
+| file | content |
+|---|---|
+| `LEVEL.gds` | layout (the top's with the partition's GDS merged in, the register files empty) |
+| `LEVEL.lef` | abstract |
+| `LEVEL.v` | final netlist, without fillers |
+| `LEVEL.slow.lib`, `LEVEL.typical.lib`, `LEVEL.fast.lib` | timing views at SS, TT and FF |
+| `LEVEL.slow.spef`, `LEVEL.typical.spef`, `LEVEL.fast.spef` | extracted parasitics of each corner |
+| `LEVEL.full.sdc`, `LEVEL.half.sdc`, `LEVEL.shift.sdc` | each mode's constraints as the timer resolves them on the final layout |
+| `MANIFEST` | the commit, the database, the stage and script of each view, and the SHA-256 of every file |
+
+Each timing view is written in a session of its own with only its corner loaded, from
+constraints without drivers, derates or uncertainty (`constraints/lle_port.view.sdc`,
+`constraints/lle_top.view.sdc`). With several corners loaded every view would get the slow
+corner's clock-to-output, and a driving cell would be counted into every arc. ASAP7 has one
+set of extraction rules, so a level's three SPEF files differ only in rounding.
+
+The partition's abstract, timing views and parasitics are copies of `build/lle_port/views`,
+the files that the top was built on and that the top's sign-off reads. The top's hand-off
+fails unless the stamp of every top stage holds their hashes. Before a manifest is written,
+`flow/read_handoff.tcl` reads the level back: the netlist on the kit's and the macros' views,
+the abstract's and each timing view's pins against the netlist's ports, each SPEF onto the
+netlist and each mode's constraints, in which every name must be found.
+`sha256sum -c MANIFEST` in a hand-off folder checks its files. The rules are in
+`flow/handoff.mk`.
+
 ## Documents
 
 - `doc/plan.rst`: the plan, which is the specification with its floorplan, clocking, budgets
