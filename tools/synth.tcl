@@ -37,7 +37,14 @@ set parameters {}
 foreach assignment $::env(RTL_PARAMS) {
   lappend parameters -parameter $assignment
 }
-read_rtl -top $top {*}$parameters $::env(RTL_FILES)
+# modules left as black boxes, so that a level's own logic can be sized without its units
+set boxes {}
+if {[info exists ::env(RTL_BLACKBOXES)]} {
+  foreach module $::env(RTL_BLACKBOXES) {
+    lappend boxes -blackbox $module
+  }
+}
+read_rtl -top $top {*}$parameters {*}$boxes $::env(RTL_FILES)
 
 # the levels have no memory macros of their own inference, so arrays become flops
 set_memory_limit $::env(SYNTH_MEMORY_MAX_BITS)
@@ -59,11 +66,17 @@ report_results > $results/synth.report
 report_cell_usage -flat > $results/synth.cells
 report_checks -path_count 20 > $results/synth.timing
 write_netlist $results/synth.v
-write_cell_counts -netlist $results/synth.v -top $top $results/synth.cell_counts
+# the netlist of a level with boxed units cannot be read back, so its counts come from the report
+set count_source $results/synth.cell_counts
+if {[llength $boxes] > 0} {
+  set count_source $results/synth.cells
+} else {
+  write_cell_counts -netlist $results/synth.v -top $top $results/synth.cell_counts
+}
 
 # first counts: cells, flops and threshold flavors
 set counts [dict create cells 0 area 0.0 flops 0 flop_area 0.0 scan_twins 0 ties 0]
-set channel [open $results/synth.cell_counts]
+set channel [open $count_source]
 while {[gets $channel line] >= 0} {
   if {![regexp {^\s*(\d+)\s+([0-9.]+)\s+(\S+_ASAP7_75t_([A-Z]+))$} $line -> number area cell flavor]} {
     continue
