@@ -227,3 +227,4 @@ include flow/handoff.mk
 include flow/lle_port/equiv.mk
 include scripts/targets.mk
 include scripts/scan.mk
+include scripts/units.mk
