@@ -13,7 +13,7 @@ REGFILE_LEFS = $(filter-out $(PORT_LEF),$(TOP_MACRO_LEFS))
 REGFILE_LIBS = $(filter-out $(PORT_VIEWS)/%,$(TOP_MACRO_LIBS))
 UNIT_SYNTH = SYNTH_EFFORT=$(SYNTH_EFFORT) $(call SYNTH_RUN,$(@D)) > $(@D)/synth.log 2>&1
 
-.PHONY: units
+.PHONY: units layout-cells
 
 units: $(foreach unit,$(PORT_UNITS) $(TOP_UNITS) lle_port lle_top,$(UNITS_DIR)/$(unit)/synth.counts) \
   $(PORT_DIR)/synth.v $(TOP_DIR)/synth.v
@@ -43,3 +43,14 @@ $(UNITS_DIR)/lle_top/synth.counts: $(TOP_RTL) $(TOP_SDC) $(TOOL_FILES) flow/lib/
 	@mkdir -p $(@D)
 	DESIGN_TOP=lle_top RESULTS_DIR=$(@D) RTL_FILES="$(TOP_RTL)" RTL_BLACKBOXES="$(TOP_UNITS)" RTL_PARAMS= \
 	  SDC_FILE=$(TOP_SDC) MACRO_LIBS="$(TOP_MACRO_LIBS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" $(UNIT_SYNTH)
+
+# Cells that layout added, by step, from the routed databases as they stand; they are never
+# rebuilt from here.
+KIT_LEFS = $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+
+layout-cells:
+	@mkdir -p $(UNITS_DIR)
+	python3 scripts/layout_cells.py --netlist $(PORT_DIR)/synth.v --def $(PORT_DIR)/final.def --lef $(KIT_LEFS) \
+	  | tee $(UNITS_DIR)/layout.lle_port.txt
+	python3 scripts/layout_cells.py --netlist $(TOP_DIR)/synth.v --def $(TOP_DIR)/final.def \
+	  --lef $(KIT_LEFS) $(TOP_MACRO_LEFS) | tee $(UNITS_DIR)/layout.lle_top.txt
