@@ -28,8 +28,9 @@ two-port macro per port for each buffer). Configuration arrives as in-band reque
 reserved types.
 
 Each port takes 8 lane words per port cycle, which is one request a cycle for keys of up to
-7 segments, and releases one result per core cycle. The deskew depth is 4 words per lane
-(3 to 6 accepted). It sets the tolerated lane skew, not the throughput.
+7 segments, and releases one result per core cycle. The deskew depth (``DESKEW_DEPTH``) is 3
+words per lane, where 4 were planned and 3 to 6 are accepted. It sets the tolerated lane skew,
+not the throughput.
 
 Levels and units
 ----------------
@@ -41,17 +42,70 @@ Levels and units
      - module
      - instances
      - planned cells
+     - synthesized cells
+     - routed cells
      - macros
    * - top
      - ``lle_top``
      - one
      - 17,000
+     - 44,997
+     - 103,450
      - 20 ``fakeregfile_64x64``, 8 ``fakeregfile_128x64``
    * - partition
      - ``lle_port``
      - ``u_port0`` to ``u_port3``
      - 26,000 each
+     - 29,856 each
+     - 37,444 each
      - none
+
+The synthesized and routed counts come from the clean build of commit 2e60627 at
+``DESKEW_DEPTH`` 3, without fill, taps and end caps. The top's counts leave out the
+partitions. Synthesis and Size and timing split them by unit and give the reasons for the
+difference from the plan. Layout adds the cells below, as ``make layout-cells`` (commit
+314191f) counts them in the routed DEF by the names that each step gives its cells.
+
+.. list-table:: Cells added by layout (build of commit 2e60627)
+   :header-rows: 1
+
+   * - step
+     - partition
+     - top
+   * - synthesized netlist
+     - 29,856
+     - 44,997
+   * - removed by layout
+     - -169
+     - -250
+   * - input, output and clock pin buffers
+     - 854
+     - 3,089
+   * - clock trees
+     - 250
+     - 574
+   * - timing and design repair
+     - 2,875
+     - 33,286
+   * - hold repair
+     - 3,339
+     - 20,954
+   * - scan enable trees and scan buffers
+     - 424
+     - 575
+   * - tie cells
+     - 15
+     - 225
+   * - routed
+     - 37,444
+     - 103,450
+   * - cell area, synthesized and routed (um2)
+     - 5,224 and 6,608
+     - 6,878 and 13,025
+
+The partition grows by a quarter, mostly in hold and timing repair. The top more than
+doubles, because its timing and design repair adds 33,286 cells and its hold repair 20,954,
+more than the top has flip-flops.
 
 .. list-table:: Partition units
    :header-rows: 1
@@ -990,7 +1044,7 @@ once.
 Size
 ^^^^
 
-.. list-table:: First synthesis (ASAP7 SS, RVT and LVT, 889 ps)
+.. list-table:: Each unit synthesized alone (``make units``, commit 854f04a)
    :header-rows: 1
 
    * - unit
@@ -998,16 +1052,18 @@ Size
      - flip-flops
      - area (um2)
    * - ``lle_rsp_cdc``
-     - 5,410
+     - 5,702
      - 1,346
-     - 794
+     - 821
    * - ``lle_tx_pack``
-     - 2,165
+     - 2,168
      - 390
-     - 322
+     - 321
 
-The FIFO storage takes 1,200 of the FIFO's flip-flops. The balanced build meets 889 ps by
-the synthesis estimate, with its spare time traded for area. Builds for speed left 168 to
+The FIFO storage takes 1,200 of the FIFO's flip-flops. Both units meet 889 ps by the
+synthesis estimate, the FIFO with 5 ps and the packer with 1 ps to spare, since the
+synthesis trades spare time for area. Inside the partition the FIFO comes out smaller, as
+Synthesis explains. At the first synthesis, builds for speed left 168 to
 296 ps of slack between registers, before layout. Their slowest paths run from the FIFO's
 read index through the storage read multiplexer (the head entry's kind), the beat choice
 and ``rd_pop`` back to the read pointers and the burst state.
@@ -1637,12 +1693,14 @@ Size and timing
 ^^^^^^^^^^^^^^^
 
 Synthesis of ``lle_top`` with the partitions as black boxes (SS corner, RVT and LVT, the
-macros' Liberty last, 4 threads, registers kept one for one with the RTL and the same
-polarity, the flow's dont-use list) gives 43,033 cells, of which 12,662 are flip-flops,
-16 are clock gates and 11,057 are INVx1, most of them restoring polarity behind the kit's
-QN-only flops. The estimate of layout meets 888.9 ps with 3 ps to spare, which is where it
-stops sizing, so it says little of the margin in layout. Separate syntheses of the units
-give the split below.
+macros' Liberty last, registers kept one for one with the RTL and the same polarity, the
+flow's dont-use list) gives 44,997 cells, of which 12,960 are flip-flops, 16 are clock gates
+and 10,138 are INVx1, most of them restoring polarity behind the kit's QN-only flops (clean
+build of commit 2e60627). The estimate of layout meets 888.9 ps with 3 ps to spare, which is
+where it stops sizing, so it says little of the margin in layout. Each unit synthesized
+alone with the same setup (``make units``, commit 854f04a) gives the split below. The top's
+own logic is synthesized with its units as black boxes, and the count of a register file
+unit leaves out its macros.
 
 .. list-table::
    :header-rows: 1
@@ -1650,45 +1708,79 @@ give the split below.
    * - unit
      - instances
      - cells each
-     - flops each
+     - flip-flops each
+     - area each (um2)
    * - ``lle_ingress``
      - 4
-     - 4,808
+     - 4,715
      - 1,415
+     - 683
    * - ``lle_engine_queue``
      - 4
-     - 1,947
+     - 1,946
      - 707
+     - 298
    * - ``lle_dispatch``
      - 1
-     - 3,179
+     - 3,136
      - 82
+     - 372
    * - ``lle_result_route``
      - 1
-     - 5,718
-     - 1,756
+     - 6,722
+     - 2,052
+     - 995
    * - ``lle_cfg``
      - 1
-     - 3,974
-     - 998
+     - 5,218
+     - 996
+     - 721
    * - ``lle_result_merge``
      - 4
-     - 375
+     - 353
      - 77
+     - 53
    * - ``lle_rob``
      - 4
-     - 877
+     - 894
      - 153
+     - 127
    * - ``lle_replay``
      - 4
-     - 383
+     - 399
      - 104
+     - 55
+   * - top's own logic
+     - 1
+     - 47
+     - 6
+     - 4
+   * - sum of all instances
+     -
+     - 48,351
+     - 12,960
+     - 6,956
+   * - flat synthesis
+     -
+     - 44,997
+     - 12,960
+     - 6,878
+
+The units add up to 3,354 cells (7.5%) and 78 um2 (1.1%) more than the flat top, with the
+same flip-flops. Of these cells, 2,168 are inverters. In the flat top a flop that keeps its
+value through a multiplexer feeds its own QN into an OAI22 (2,468 in the flat netlist),
+whereas alone the same hold takes an AO32 and an inverter. Another 12 are tie cells of the
+register files' write masks, which each unit alone ties for itself and the flat top shares.
+The remaining 1,174 cells (2.6%) are gates mapped otherwise. Most of that change is in AO21
+and OAI21 gates, of which the four ingress units alone use about 2,500 and the whole flat
+top about 500. Giving the far side of the unit ports 50% of the period instead of 10% raises
+the sum by 383 cells.
 
 Most of the count is storage that the interface fixes: 16 ingress entries and 8 front and
 output registers of 320 bits, 1,024 outstanding and valid flags, 8 result buffer entries
 and 16 hold registers. That storage alone, at a flop and an inverter a bit, is about
-21,000 cells, so the planned 17,000 cells cannot hold. The ingress clock gates save about
-870 cells a port against enable multiplexers (5,674 cells without them).
+21,000 cells, so the planned 17,000 cells cannot hold. At the first synthesis the ingress
+clock gates saved about 870 cells a port against enable multiplexers.
 
 Throughput
 ^^^^^^^^^^
@@ -2054,27 +2146,82 @@ register match can follow them through the layout. Arrays are built from flops. 
 are ``constraints/lle_port.flow.sdc``, and a constraint that fails to read ends the run with a
 nonzero status.
 
-.. list-table:: Partition size at the first synthesis (``DESKEW_DEPTH`` 4)
+.. list-table:: Partition by unit at ``DESKEW_DEPTH`` 3
    :header-rows: 1
 
-   * - figure
-     - value
-   * - cells
-     - 30,626
-   * - flip-flops
-     - 9,682
-   * - cell area
-     - 5,329 um2
-   * - flip-flops with a scan twin
-     - 9,660
-   * - LVT cells
-     - 745
+   * - unit
+     - cells
+     - flip-flops
+     - area (um2)
+   * - ``lle_rx_deskew``
+     - 2,602
+     - 1,098
+     - 425
+   * - ``lle_rx_crc``
+     - 1,408
+     - 122
+     - 236
+   * - ``lle_rx_unpack``
+     - 3,691
+     - 734
+     - 518
+   * - ``lle_req_cdc``
+     - 18,441
+     - 5,192
+     - 2,733
+   * - ``lle_req_out``
+     - 1,036
+     - 333
+     - 154
+   * - ``lle_rsp_cdc``
+     - 5,702
+     - 1,346
+     - 821
+   * - ``lle_credit_cdc``
+     - 300
+     - 88
+     - 46
+   * - ``lle_tx_pack``
+     - 2,168
+     - 390
+     - 321
+   * - partition's own logic
+     - 347
+     - 136
+     - 56
+   * - sum of the above
+     - 35,695
+     - 9,439
+     - 5,310
+   * - flat synthesis
+     - 29,856
+     - 9,439
+     - 5,224
 
-The partition is planned at 26,000 cells and comes out 18% larger. The deskew depth is not the
-cause, as the sweep below shows. The request FIFO alone holds 5,120 of the flops (16 entries of
-320 bits).
+The flat figures are the partition's synthesis in the clean build of commit 2e60627, in which
+9,415 flip-flops have a scan twin and 1,765 cells are LVT. Each unit is synthesized alone by
+``make units`` (commit 854f04a) with the same library, threshold flavors, dont-use list and
+register policy. Its clocks run at 889 ps, and the far side of its ports gets 10% of the
+period (``constraints/units.sdc``). The partition's own logic (clock multiplexers,
+synchronizers, the result boundary register and the ``TX_CFG`` hold registers) is
+synthesized with the units as black boxes.
 
-.. list-table:: Cells against ``DESKEW_DEPTH``
+The units add up to 5,839 cells (19.6%) more than the flat partition, but to only 87 um2
+(1.7%) more area and to the same flip-flops. Of these cells, 6,015 are inverters. In the
+partition, 5,084 of the request FIFO's 5,120 storage flops take their D input from an OAI22
+that is driven by the flop's own QN and by the QN of the unpacker's request register, so no
+inverter is needed. Alone, the FIFO's write data arrives at true polarity, and each storage
+bit takes an AO32 and an inverter. The other cells differ by 176 (0.6%). Giving the far side
+of the ports 50% of the period instead of 10% moves the sum by 73 cells.
+
+The first estimate of 26,000 cells took about 8,400 flip-flops and 17,600 cells of logic. At
+``DESKEW_DEPTH`` 3 the partition has 9,439 flip-flops and 20,417 other cells, of which 5,215
+are OAI22 gates (5,084 of them the request FIFO's holds) and 4,082 are inverters. The request
+FIFO holds 5,192 of the flip-flops (16 entries of 320 bits and its pointers). Each word of
+deskew depth adds 264 flip-flops, as the sweep below shows, and the planned depth of 4 would
+give 30,648 cells.
+
+.. list-table:: Cells against ``DESKEW_DEPTH`` (``make synth-port DESKEW_DEPTH=n``, commit 854f04a)
    :header-rows: 1
 
    * - depth
@@ -2082,21 +2229,21 @@ cause, as the sweep below shows. The request FIFO alone holds 5,120 of the flops
      - flip-flops
      - cell area (um2)
    * - 3
-     - 29,680
-     - 9,418
-     - 5,195
+     - 29,856
+     - 9,439
+     - 5,224
    * - 4
-     - 30,626
-     - 9,682
-     - 5,329
+     - 30,648
+     - 9,703
+     - 5,349
    * - 5
-     - 30,968
-     - 9,946
-     - 5,411
+     - 31,238
+     - 9,967
+     - 5,446
    * - 6
-     - 31,547
-     - 10,210
-     - 5,518
+     - 31,864
+     - 10,231
+     - 5,557
 
 Floorplan
 ^^^^^^^^^
