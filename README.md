@@ -152,6 +152,7 @@ protocol models need the Debian package `rumur`.
 | `make bench` | the testbench runs |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make handoff-port`, `make final-top` | each level from its RTL to GDS, views and hand-off |
+| `make units`, `make layout-cells` | cells, flip-flops and area of every unit synthesized alone against each level's flat synthesis, and the cells that layout added by step (`doc/plan.rst`, Levels and units) |
 | `make signoff` | both levels to GDS, the sign-off command on each, then the scan shift simulation and the own target checks on the routed netlists |
 
 The test command is `make ci`. `build/` is where everything is built; it is not committed.
