@@ -1,6 +1,6 @@
 # included by the root Makefile after the top's rules, whose variables it uses
 
-# Unit sizes: every unit synthesized alone with the level's own setup, and each level with its
+# Every unit is synthesized alone with the level's own setup, and each level once more with its
 # units as black boxes, so that the parts can be added up against the level's flat synthesis.
 UNITS_DIR ?= build/units
 UNITS_SDC ?= constraints/units.sdc
