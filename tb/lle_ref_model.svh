@@ -314,15 +314,22 @@ class lle_ref_model;
     gap_allowed = 0;
   endfunction
 
+  // Rejected requests that met a waiting error entry were merged into it, and the entry
+  // names the latest of them. So an error burst answers its own request and every rejected
+  // one before it.
   function void lane_error(logic [7:0] start);
-    foreach (pending[i]) if (pending[i].expect_error) begin
-      if (pending[i].start != start)
-        fail($sformatf("%s: error burst for seq %0d, expected one for %0d", name(), start, pending[i].start));
-      pending.delete(i);
-      errors_seen++;
+    int match;
+    match = -1;
+    foreach (pending[i]) if (pending[i].expect_error && pending[i].start == start) begin
+      match = i;
+      break;
+    end
+    if (match < 0) begin
+      fail($sformatf("%s: error burst for seq %0d that no rejected replay request explains", name(), start));
       return;
     end
-    fail($sformatf("%s: error burst for seq %0d that no rejected replay request explains", name(), start));
+    for (int i = match; i >= 0; i--) if (pending[i].expect_error) pending.delete(i);
+    errors_seen++;
   endfunction
 
   function void credit_word(logic [15:0] released, logic [7:0] next_seq, realtime t);

@@ -32,21 +32,23 @@
     readout(4'hF);
   endtask
 
-  // While the transmit side is held in reset the error slot cannot empty, so later replay
-  // requests outside the window wait at the ingress head and fill the ingress FIFO behind it.
-  // Each must still come back as an error burst, in order.
+  // While the transmit side is held in reset the error slot cannot empty. Replay requests
+  // take no credit, so 40 of them outside the window would fill the ingress and the request
+  // FIFO behind a waiting one, and bursts would be dropped. Each must be taken at once:
+  // answered by the error burst of a later request that it merged into, or by its own.
   task automatic blocked_replays(int p);
     int offsets[$];
     longint next_release;
     int errors;
+    int bursts_dropped;
 
-    // eight take the error slot, the four ingress entries and three of the partition's request
-    // FIFO, and 22 would overflow that FIFO
     offsets = '{0, 1, -129, -200, 100, -130, 2, 127};
+    for (int i = 0; i < 32; i++) offsets.push_back(rng.chance(50) ? rng.range(0, 127) : -rng.range(129, 255));
     traffic(4'(1 << p), 0);
     wait_quiet(4'(1 << p), 4000, "before the blocked replays");
     next_release = model[p].accepted();
     errors = model[p].errors_seen;
+    bursts_dropped = model[p].bursts_dropped;
 
     settle();
     tx_rst_n[p] = 0;
@@ -58,7 +60,13 @@
     tx_rst_n[p] = 1;
 
     wait_quiet(4'(1 << p), 4000, "after the blocked replays");
-    if (model[p].errors_seen != errors + offsets.size())
-      fail($sformatf("port %0d: %0d error bursts for %0d replay requests outside the window", p,
-                     model[p].errors_seen - errors, offsets.size()));
+    note($sformatf("port %0d: %0d error bursts for %0d replay requests outside the window", p,
+                   model[p].errors_seen - errors, offsets.size()));
+    if (model[p].errors_seen == errors)
+      fail($sformatf("port %0d: no error burst for %0d replay requests outside the window", p, offsets.size()));
+    if (model[p].pending.size() != 0)
+      fail($sformatf("port %0d: %0d replay requests outside the window not answered", p, model[p].pending.size()));
+    if (model[p].bursts_dropped != bursts_dropped)
+      fail($sformatf("port %0d: %0d bursts dropped while the transmit side was in reset", p,
+                     model[p].bursts_dropped - bursts_dropped));
   endtask
