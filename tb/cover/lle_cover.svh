@@ -4,19 +4,12 @@
   // about 10 cycles. A credit age that wrapped during the reset would take 100 or more.
   localparam int CREDIT_AFTER_RESET = 40;
 
-  // a core reset longer than the credit keepalive age, with the credit word zero before and
-  // after it, so only the age, held at its top value, can start the first credit burst
-  task automatic long_core_reset();
+  // the first credit burst of every port after the core reset that ended last
+  task automatic first_credit(string what);
     int earlier[PORTS];
     int waited;
     bit waiting;
-    traffic(4'hF, 0);
-    wait_quiet(4'hF, 6000, "before the long core reset");
-    core_reset(40);
-    cycles(40);
     for (int p = 0; p < PORTS; p++) earlier[p] = host[p].credit_bursts;
-
-    core_reset(300);
     waited = 0;
     do begin
       cycles(1);
@@ -26,9 +19,45 @@
     end while (waiting && waited < CREDIT_AFTER_RESET);
     for (int p = 0; p < PORTS; p++)
       if (host[p].credit_bursts == earlier[p])
-        fail($sformatf("port %0d: no credit burst within %0d cycles of a core reset longer than the keepalive age",
-                       p, CREDIT_AFTER_RESET));
-    note($sformatf("first credit bursts %0d cycles after the long core reset", waited));
+        fail($sformatf("port %0d: no credit burst within %0d cycles of %s", p, CREDIT_AFTER_RESET, what));
+    note($sformatf("first credit bursts %0d cycles after %s", waited, what));
+  endtask
+
+  // A core reset longer than the credit keepalive age, with the credit word zero before and
+  // after it, so only the age, held at its top value, can start the first credit burst. Then
+  // one of ordinary length in the same state, which the age does not cover, and one with a
+  // request from every port as it ends.
+  task automatic long_core_reset();
+    longint index[PORTS];
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "before the long core reset");
+    core_reset(40);
+    cycles(40);
+
+    core_reset(300);
+    first_credit("a core reset longer than the keepalive age");
+    cycles(60);
+
+    core_reset(40);
+    first_credit("a core reset with the credit word zero before and after it");
+    cycles(60);
+
+    core_reset(40);
+    for (int p = 0; p < PORTS; p++) begin
+      index[p] = model[p].accepted();
+      host[p].max_new = host[p].new_count + 1;
+    end
+    traffic(4'hF, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      real delay;
+      wait_for(p, index[p] + 1, 2000, "first request after a core reset");
+      wait_quiet(4'(1 << p), 2000, "first request after a core reset");
+      delay = (model[p].rec[index[p]].t_lane - model[p].rec[index[p]].t_taken) / core_period_ns;
+      note($sformatf("port %0d: first result after the core reset on the lanes %.1f core cycles after its engine", p, delay));
+      if (delay > 20.0) fail($sformatf("port %0d: the first result after a core reset took %.1f core cycles to the lanes", p, delay));
+      host[p].max_new = -1;
+    end
+    traffic(4'hF, 0);
     readout(4'hF);
   endtask
 
