@@ -1451,8 +1451,33 @@ module lle_tb;
       traffic(4'hF, 1);
       cycles(150);
     end
+    // A receive reset inside an alignment run, the host aligning again as soon as it ends.
+    // The clock stops in reset, so the lane words and flags from before it are still in the
+    // lane buffers, and a run start among them must not take part in the next lock.
     traffic(4'hF, 0);
-    wait_quiet(4'hF, 6000, "deskew drain");
+    wait_quiet(4'hF, 6000, "before the resets inside alignment runs");
+    for (int round = 0; round < 16; round++) begin
+      int p;
+      int rewinds;
+      p = round % PORTS;
+      rewinds = host[p].rewinds;
+      host[p].idle_after_reset = 0;
+      host[p].realign = 1;
+      while (rx_bus[p][31:0] != ALIGN_WORD && rx_bus[p][63:32] != ALIGN_WORD && rx_bus[p][95:64] != ALIGN_WORD &&
+             rx_bus[p][127:96] != ALIGN_WORD && rx_bus[p][159:128] != ALIGN_WORD && rx_bus[p][191:160] != ALIGN_WORD &&
+             rx_bus[p][223:192] != ALIGN_WORD && rx_bus[p][255:224] != ALIGN_WORD)
+        #(0.1);
+      #((round / PORTS) * port_period(p, 0));
+      rx_reset(p, 20);
+      host[p].max_new = host[p].new_count + 12;
+      traffic(4'(1 << p), 1);
+      wait_quiet(4'(1 << p), 3000, "after a receive reset inside an alignment run");
+      traffic(4'(1 << p), 0);
+      host[p].max_new = -1;
+      host[p].idle_after_reset = 4;
+      if (host[p].rewinds != rewinds)
+        fail($sformatf("port %0d: the burst after a receive reset inside an alignment run was lost", p));
+    end
     readout(4'hF);
   endtask
 
