@@ -522,6 +522,9 @@ module lle_host #(
       for (int d = 0; d < 4; d++) delay_line[lane][d] = IDLE_WORD;
   end
 
+  // taken as the reset is asserted, because a status word can arrive before the next lane edge
+  always @(negedge rx_rst_n) rx_reset_time = $realtime;
+
   // core reset loses everything in flight
   always @(negedge core_rst_n) begin
     beat_queue.delete();

@@ -1451,7 +1451,7 @@ module lle_tb;
       traffic(4'hF, 1);
       cycles(150);
     end
-    // A receive reset inside an alignment run, the host aligning again as soon as it ends.
+    // A receive reset inside an alignment run, the host aligning again after one idle beat.
     // The clock stops in reset, so the lane words and flags from before it are still in the
     // lane buffers, and a run start among them must not take part in the next lock.
     traffic(4'hF, 0);
@@ -1461,16 +1461,19 @@ module lle_tb;
       int rewinds;
       p = round % PORTS;
       rewinds = host[p].rewinds;
-      host[p].idle_after_reset = 0;
+      host[p].idle_after_reset = 1;
       host[p].realign = 1;
       while (rx_bus[p][31:0] != ALIGN_WORD && rx_bus[p][63:32] != ALIGN_WORD && rx_bus[p][95:64] != ALIGN_WORD &&
              rx_bus[p][127:96] != ALIGN_WORD && rx_bus[p][159:128] != ALIGN_WORD && rx_bus[p][191:160] != ALIGN_WORD &&
              rx_bus[p][223:192] != ALIGN_WORD && rx_bus[p][255:224] != ALIGN_WORD)
         #(0.1);
       #((round / PORTS) * port_period(p, 0));
+      note($sformatf("port %0d: receive reset %0d beats into an alignment run", p, round / PORTS));
       rx_reset(p, 20);
+      first[p] = model[p].accepted();
       host[p].max_new = host[p].new_count + 12;
       traffic(4'(1 << p), 1);
+      wait_for(p, first[p] + 12, 3000, "after a receive reset inside an alignment run");
       wait_quiet(4'(1 << p), 3000, "after a receive reset inside an alignment run");
       traffic(4'(1 << p), 0);
       host[p].max_new = -1;
