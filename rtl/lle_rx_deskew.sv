@@ -29,6 +29,8 @@ module lle_rx_deskew
   logic [LAST:1] flag_q [LANES];
   logic [LAST:0] flag [LANES];
 
+  // The clock stops in reset, so the flags of words from before it are cleared on the
+  // reset's own edges. The input register takes its first new word at the first of them.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       word_q[i][0] <= lanes[32*i +: 32];
@@ -37,7 +39,7 @@ module lle_rx_deskew
       end
       flag_q[i][1] <= word_q[i][0] == ALIGN_WORD;
       for (int k = 2; k <= LAST; k++) begin
-        flag_q[i][k] <= flag_q[i][k-1];
+        flag_q[i][k] <= rst ? 1'b0 : flag_q[i][k-1];
       end
     end
   end
