@@ -72,7 +72,13 @@
     int bursts_dropped;
 
     offsets = '{0, 1, -129, -200, 100, -130, 2, 127};
-    for (int i = 0; i < 32; i++) offsets.push_back(rng.chance(50) ? rng.range(0, 127) : -rng.range(129, 255));
+    // distinct numbers, so that each error burst names exactly one of them
+    while (offsets.size() < 40) begin
+      int offset;
+      offset = rng.chance(50) ? rng.range(0, 127) : -rng.range(129, 255);
+      if (offset inside {offsets}) continue;
+      offsets.push_back(offset);
+    end
     traffic(4'(1 << p), 0);
     wait_quiet(4'(1 << p), 4000, "before the blocked replays");
     next_release = model[p].accepted();
