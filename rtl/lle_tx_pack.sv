@@ -251,6 +251,11 @@ module lle_tx_pack
         credit_age_q <= credit_age_q + 8'd1;
       end
 
+      // the host learns that a core reset has ended from the first credit word after it
+      if (!core_ready) begin
+        credit_sent_q <= 1'b0;
+      end
+
       if (abort) begin
         // the host drops the cut burst for want of its end beat
         phase_q <= PHASE_SLOT;
