@@ -44,9 +44,11 @@ module lle_replay
   logic restart;
   logic reject;
 
-  // a request outside the window waits at the ingress head while the error slot is full
-  assign request_take = request_valid && (in_window || !error_valid);
-  assign request_room_next = !error_valid && !request_valid;
+  // Every request is taken at once, because replay requests hold no credit and a waiting
+  // one would fill the ingress and the request FIFO. A request outside the window while the
+  // error slot is full is merged into the waiting entry, which then names it.
+  assign request_take = request_valid;
+  assign request_room_next = 1'b1;
   assign restart = request_take && in_window;
   assign reject = request_take && !in_window;
 
