@@ -6,7 +6,8 @@ below has its failing case, its severity, the fix taken into the plan and doc/in
 and the run that covers it. Testbench runs are named by their plusargs. M1 to M5 were
 found later by the protocol models in model/ and are fixed in the same way. V1 to V6 come
 from a second review of the plan after the first placements. Cases that the design already
-handled are kept with the test that shows it.
+handled are kept with the test that shows it. P2 to P4 were found in the first full
+sign-off pass, and each covering test failed on the RTL before its fix.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +232,35 @@ handled are kept with the test that shows it.
      - +test=workload (engines of 40 cycles, request rate 99.97%), +test=spread (latencies of
        20 to 60 cycles, 99.97 to 100%), +test=stalls (bursts dropped whole during the stalls,
        99.8 to 99.9% afterwards)
+   * - P2
+     - Replay requests take no credit. While port 0's transmit side is held in reset, its
+       error slot cannot empty, and each further replay request outside the window waits at
+       the ingress head. 40 of them fill the ingress and the request FIFO, and the last
+       burst of them is dropped whole (2 requests never answered).
+     - serious
+     - The replay controller takes every request as it reaches the ingress head. A rejected
+       request that meets a waiting error entry is merged into it: the entry takes the new
+       sequence number, one error burst answers both, and ``RSP_ERR`` counts each.
+     - +test=replay (40 distinct requests outside the window during one transmit reset, each
+       answered, no burst dropped), model ``link`` and ``link_replay_waits``
+   * - P3
+     - A core reset of 40 cycles with the credit word zero before and after it. The packer
+       sends a credit burst only when the word differs from the last one sent, so the first
+       one after the reset waits for the keepalive age (177 cycles seen), and the host cannot
+       tell that the reset has ended.
+     - minor
+     - The packer forgets the last credit word sent while ``core_ready`` is low, so the first
+       credit burst leaves as soon as the core side is ready (10 cycles after the release).
+     - +test=resets (first credit burst of every port within 40 cycles of an ordinary core
+       reset, first result after another within 20 cycles of its engine)
+   * - P4
+     - A receive reset asserted 0 to 3 beats into an alignment run. The clock stops in reset,
+       so the flags of the last words before it stay in the lane buffers and make run starts
+       at the third and fourth edge after the release. With one idle beat before the host's
+       next alignment run, 15 of 16 such resets locked with wrong lane delays and lost the
+       next burst.
+     - serious
+     - The two edges at which the reset synchronizer holds the reset clear every lane flag
+       behind the first. doc/interface.rst asks the host for one beat other than an alignment
+       beat after the reset, because the receiver takes words again only from the second beat.
+     - +test=deskew (16 receive resets inside an alignment run, every port, no burst lost)

@@ -267,7 +267,11 @@ to back. Between bursts the host sends idle and alignment beats. Outside a burst
 whose lane 0 is neither the start word nor the alignment word is taken as idle. A start
 word with ``N`` of 0 or above 8 is taken as idle. The host sends at least one alignment
 beat in every 64 beats, never inside a burst, and at least 4 alignment beats after the
-receive reset ends before its first burst.
+receive reset ends before its first burst. The receiver takes lane words again from the
+second beat after the receive reset ends, when its clock has restarted, so the host sends
+at least one beat other than an alignment beat after the reset ends and before those 4. A
+run that is already under way at the second beat is taken as starting there, and no word
+from before the reset takes part in alignment.
 
 Burst CRC
 ^^^^^^^^^
@@ -460,7 +464,10 @@ alignment beat at least every ``TX_CFG.align_interval`` beats (never inside a bu
 starts a result burst as soon as a result waits, with all the results that it can see in
 its FIFO at that moment that continue the sequence, up to ``TX_CFG.burst_max``. It sends a
 credit burst when the credit word differs from the one last sent and no result waits,
-and at least once every 256 beats.
+and at least once every 256 beats. After a core reset the first credit word is sent as
+soon as the core side is ready, even when it equals the last one sent, because the host
+learns from it that the reset has ended. In the testbench it leaves 10 core cycles after
+``core_rst_n`` is released.
 
 Boundary transfers and throughput
 ---------------------------------
@@ -576,6 +583,15 @@ arrives during a replay is checked in the same way and, if in the window, restar
 resend from its own ``S`` once the entry in progress has been sent. Replay requests use
 no credit and no context.
 
+The controller takes every replay request in the cycle it reaches the head of the
+ingress FIFO, so replay requests never wait at the top. A request outside the window that
+arrives while an error entry still waits to be sent (the transmit side may be held in
+reset) is merged into that entry: the entry takes the new request's ``S``, one error burst
+answers both, and ``RSP_ERR`` counts each. A host that gets an error burst for ``S`` takes it
+as the answer to every rejected request it sent before the one for ``S``. Without the merge,
+replay requests, which take no credit, would wait behind the error entry and fill the
+ingress FIFO and the request FIFO, and bursts would be dropped.
+
 The host sends a new request with sequence number ``s`` only while ``(s - u) mod 256`` is
 below 128, where ``u`` is its oldest result not yet received. At most 128 results are then
 released after ``u``, so a replay of ``u`` is always in the window. Without this rule a lost
@@ -677,6 +693,8 @@ Cases in which requests meet
      - The new request restarts the resend from its own first sequence number, if in the window; otherwise an error entry and the current replay goes on
    * - Replay request outside the window
      - Error entry, nothing else changes
+   * - Replay request outside the window while an error entry waits
+     - Merged into the waiting entry, which takes its sequence number. One error burst answers both, and ``RSP_ERR`` counts both
    * - Result for a context that is being released, or not outstanding, or already holding a result
      - Dropped and counted in ``RSP_ERR``
    * - Request whose context is still outstanding

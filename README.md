@@ -90,11 +90,10 @@ Open (each with its figure in `signoff/pending`):
   unpacker's header crossing flag, a term of the transmit abort, and the request output's
   FIFO pop).
 - Weaknesses found on the way: with 128 host credits an engine stall under full load fills
-  the request FIFO, and the burst that finds it full is dropped whole and resent; replay
-  requests use no credit, so a host that sends more than about 20 while the transmit side
-  is held in reset overflows the request FIFO; after a core reset the first credit word can
-  wait for the keepalive (177 cycles seen); the deskew relies on both reset edges to flush
-  lane words from before a receive reset.
+  the request FIFO, and the burst that finds it full is dropped whole and resent. Three
+  more (replay requests behind a waiting error entry, the first credit word after a core
+  reset, lane flags kept across a receive reset) are fixed and listed in
+  doc/design_review.rst as P2 to P4.
 - Both levels are larger than planned (see below).
 
 | target (specification) | measured | run, commit |
