@@ -551,13 +551,16 @@ FIFO is never committed. With the 64 credits of the first plan, the four regions
 entries held all of a port's outstanding requests and the FIFO never filled in that run. A
 simulation whose credits came back 3 to 12 cycles late overflowed in the same way.
 
-Replay requests take no credit, so a host that keeps to the credit rule can fill the FIFO
-too. While a port's transmit side is held in reset, its replay controller cannot send an
-error entry, and a replay request outside the window then waits at the ingress head behind
-the full error slot. The error slot, the 4 ingress entries and the 16 FIFO entries hold 21
-such requests. In a bench simulation, 21 replay requests outside the window sent during one
-transmit reset all came back as error bursts, and 22 overflowed the FIFO and fired the
-overflow assertion.
+Replay requests take no credit, so they must never wait at the top, or a host that keeps
+to the credit rule could fill the ingress and this FIFO with them. While a port's transmit
+side is held in reset its replay controller cannot send an error entry, and a replay
+request outside the window used to wait at the ingress head behind the full error slot.
+The error slot, the 4 ingress entries and the 16 FIFO entries held 21 such requests, and
+in a bench simulation a burst of them that found the FIFO full was dropped whole. The
+controller now takes every replay request as it reaches the ingress head, and merges a
+rejected one into an error entry that is still waiting (doc/interface.rst gives the rule).
+In ``+test=replay`` 40 such requests during one transmit reset were answered by one error
+burst, and no burst was dropped.
 
 Deskew
 ^^^^^^
@@ -584,7 +587,11 @@ lane shows a recent run start.
 Taking run starts rather than every alignment word keeps a run of several alignment
 beats (4 after reset) from setting a lane's age by a word inside the run. Taking them at
 word 3 keeps the first word of a run that arrives as the receive reset releases, because
-the input registers and flags run without reset.
+the input registers run without reset. The clock stops in reset, so the flags of the last
+words before it stay in the lane buffers. The two edges at which the reset synchronizer
+still holds the reset clear every flag behind the first, which already belongs to a new
+word, so no run start from before the reset reaches the lock. Before this was done, 15 of
+16 receive resets inside an alignment run lost the next burst in ``+test=deskew``.
 
 Resets
 ^^^^^^
@@ -797,7 +804,7 @@ the following order of priority.
        ``burst_max`` results would end within ``align_interval`` beats of the last
        alignment beat
      - alignment
-   * - ``core_ready`` is 0
+   * - ``core_ready`` is 0 (this also clears the record of the last credit word sent)
      - idle
    * - 239 beats or more since the last credit burst started
      - credit burst
@@ -805,7 +812,8 @@ the following order of priority.
      - error burst (kind 1, count 0, ``first_seq`` = the entry's sequence number)
    * - The head entry is a result
      - result burst
-   * - The credit word differs from the one last sent, or none was sent since the transmit reset
+   * - The credit word differs from the one last sent, or none was sent since the transmit
+       reset or since ``core_ready`` was last 0
      - credit burst
    * - otherwise
      - idle
@@ -1758,9 +1766,11 @@ Message model
 ^^^^^^^^^^^^^
 
 link.m holds the host, a request link and a result link that each carry one burst and
-may lose it, the partition's sequence check, the top's outstanding and result flags,
-release, the replay buffer and controller, the result FIFO with its count of free
-entries, and the transmit side with its copy of the credit word.
+may lose it, a request FIFO of 2 entries, the partition's sequence check, the top's
+outstanding and result flags, release, the replay buffer and controller, the result FIFO
+with its count of free entries, and the transmit side with its copy of the credit word.
+The core side takes a request as it arrives, so a request waits in the FIFO only behind
+one that cannot be taken, and a request that finds the FIFO full is an error.
 
 .. list-table::
    :header-rows: 1
@@ -1787,7 +1797,10 @@ entries, and the transmit side with its copy of the credit word.
 The host sends new requests within its credits and its send limit, resends from the
 ``next_seq`` of the latest credit word at any time (a time-out), asks for a replay from its
 oldest undelivered result when the released count shows a result it lacks, and delivers
-results in order. The environment may lose any burst, apply a transmit reset at any time,
+results in order. In ``link_replay_merge`` and ``link_replay_waits`` it also sends 2 replay
+requests outside the window (for the next result to be released) while the transmit side
+is in reset, with one credit and only while its counts are 0, which keeps the run within
+the limit. The environment may lose any burst, apply a transmit reset at any time,
 and at some point stop resetting. The checks are assertions on every message the host
 takes, invariants on contexts, credits, the free count and the replay window, and the
 liveness property that from every state the host can finish all its requests. Liveness
@@ -1842,7 +1855,9 @@ Results
 ^^^^^^^
 
 Measured with ``MODEL_BUILD=/var/cache/lle/G/model model/run.sh``, 4 threads, wall-clock
-times on a shared machine. A full run takes about 7 minutes.
+times on a shared machine. A full run takes about 7 minutes. The two ``link_replay`` runs
+were added later and measured with 2 threads (``link`` took 171.7 s there, with the same
+state count).
 
 .. list-table::
    :header-rows: 1
@@ -1862,6 +1877,14 @@ times on a shared machine. A full run takes about 7 minutes.
    * - ``link_stale_credit_word``
      - fails as required, credit word moves back
      - 763
+     - 0.0 s
+   * - ``link_replay_merge``
+     - no error
+     - 7,464,900
+     - 255.6 s
+   * - ``link_replay_waits``
+     - fails as required, request FIFO full behind a rejected replay request
+     - 758
      - 0.0 s
    * - ``release_merge``
      - no error
@@ -1940,8 +1963,9 @@ Decisions
   single losses.
 - The replay request is checked against the head at the start of its cycle. Release
   stops in that cycle. A request in the window during a replay restarts it from the next
-  cycle with the same end. A request outside the window takes the single error slot,
-  and a further one waits at the ingress while the slot is full.
+  cycle with the same end. A request outside the window takes the single error slot.
+  The design merges a further one into a waiting entry. The release model offers one only
+  while the slot is empty, and the message model checks the merge.
 - One entry a cycle enters the read register, error first, then replay, then release,
   and each takes a free FIFO entry.
 - The merge checks the flags after the cycle's release, so a result for the context
@@ -1953,9 +1977,11 @@ Left out
 Rates and depths are left to the specification and the testbench runs (+test=workload,
 +test=stalls, +test=halfrate): the request FIFO depth, the skid depth against four
 engines at full load, and the length of the release loop. At the model's sizes a skid
-cannot overflow, so that assertion is not exercised. The request FIFO is not modelled.
-Resends and replay requests take no credit, so a burst that finds the request FIFO
-full must be dropped whole like a bad burst. Configuration completions as the fifth
+cannot overflow, so that assertion is not exercised. The message model's request FIFO
+fills only behind a request that must wait, which engine stalls (left to +test=stalls)
+and, before the merge, a rejected replay request could cause. Resends and replay requests
+take no credit, so a burst that finds the request FIFO full must be dropped whole like a
+bad burst. Configuration completions as the fifth
 merge input, packing of several results per burst, ``burst_max``, CRC and alignment, and
 dispatch are not in the models. With the send limit no replay request of the message
 model falls outside the window, so error entries are checked in the release model only.

@@ -8,11 +8,14 @@ const
   COUNT_MOD: 8;
   RESULT_FIFO_DEPTH: 2;
   LINK_DEPTH: 1;
+  REQUEST_FIFO_DEPTH: 2;
+  STRAY_REPLAYS: 0;
 
 -- fixes this model needed; run.sh clears each in turn and expects its check
 -- to fail
   HOST_WINDOW_GATE: true;
   TX_COPY_WAITS: true;
+  REPLAY_MERGES: true;
 
 type
   count_t: 0..COUNT_MOD-1;
@@ -49,6 +52,11 @@ type
     count: 0..LINK_DEPTH;
   end;
 
+  request_fifo_t: record
+    items: array [0..REQUEST_FIFO_DEPTH-1] of request_t;
+    count: 0..REQUEST_FIFO_DEPTH;
+  end;
+
   result_fifo_t: record
     items: array [0..RESULT_FIFO_DEPTH-1] of entry_t;
     count: 0..RESULT_FIFO_DEPTH;
@@ -71,6 +79,7 @@ var
   result_link: burst_queue_t;
 
   -- partition, core side
+  request_fifo: request_fifo_t;
   next_expected: seq_t;
 
   -- top
@@ -93,6 +102,9 @@ var
 
   -- once set, no further reset is applied
   settled: boolean;
+
+  -- replay requests outside the window that the host may still send
+  strays_left: 0..STRAY_REPLAYS;
 
 function distance(later: count_t; earlier: count_t): count_t;
 begin
@@ -119,6 +131,16 @@ begin
   return total;
 end;
 
+-- Without the merge, a replay request outside the window waits while the
+-- error slot is full.
+function must_wait(request: request_t): boolean;
+var back: seq_t;
+begin
+  if REPLAY_MERGES | request.kind = SEARCH then return false; endif;
+  back := seq_distance(head_seq(), request.first);
+  return error_pending & !(back >= 1 & back <= REPLAY_DEPTH);
+end;
+
 -- queue helpers
 
 procedure send_request(kind: request_kind_t; number: count_t; first: seq_t);
@@ -143,6 +165,18 @@ begin
     endif;
   endfor;
   request_link.count := request_link.count - 1;
+end;
+
+procedure pop_request_fifo();
+begin
+  for i: 0..REQUEST_FIFO_DEPTH-1 do
+    if i < REQUEST_FIFO_DEPTH - 1 then
+      request_fifo.items[i] := request_fifo.items[i + 1];
+    else
+      undefine request_fifo.items[i];
+    endif;
+  endfor;
+  request_fifo.count := request_fifo.count - 1;
 end;
 
 procedure push_entry(kind: entry_kind_t; seq: seq_t; data: count_t);
@@ -228,7 +262,8 @@ begin
       replay_next := request.first;
       replay_end := head_seq();
     else
-      assert !error_pending "replay request taken while the error slot is full";
+      -- a rejected request that meets a waiting error entry is merged into it
+      assert REPLAY_MERGES | !error_pending "replay request taken while the error slot is full";
       error_pending := true;
       error_seq := request.first;
     endif;
@@ -262,6 +297,19 @@ rule "host asks for a replay"
 ==>
 begin
   send_request(REPLAY, 0, host_deliver % SEQ_COUNT);
+end;
+
+-- a replay request outside the window (for the next result to be released),
+-- answered by an error burst or merged into one; sent while the transmit side
+-- is in reset, when the error slot cannot empty, and, to keep the state count
+-- within the limit, only while the host's counts are 0
+rule "host sends a replay request outside the window"
+  strays_left > 0 & tx_in_reset & host_next_new = 0 & host_released = 0
+  & request_link.count < LINK_DEPTH
+==>
+begin
+  send_request(REPLAY, 0, head_seq());
+  strays_left := strays_left - 1;
 end;
 
 rule "host takes a burst"
@@ -321,15 +369,39 @@ begin
   pop_result_link();
 end;
 
--- the core side takes requests as they arrive, so the request FIFO is not
--- modelled
+-- The core side takes a request as it arrives unless it must wait, or
+-- others wait ahead of it in the request FIFO. The core side takes one a cycle
+-- and the link brings at most one a beat, so the FIFO fills only behind a
+-- waiting head. Replay requests hold no credit. A burst that finds the FIFO
+-- full is dropped whole, so the model calls that an error: the host would lose
+-- a replay request that it has no means to resend.
 rule "core side takes a request"
-  request_link.count > 0
+  request_link.count > 0 & request_fifo.count = 0 & !must_wait(request_link.items[0])
 ==>
 var request: request_t;
 begin
   request := request_link.items[0];
   pop_request_link();
+  core_take(request);
+end;
+
+rule "request waits in the request FIFO"
+  request_link.count > 0 & (request_fifo.count > 0 | must_wait(request_link.items[0]))
+==>
+begin
+  assert request_fifo.count < REQUEST_FIFO_DEPTH "request FIFO full, a burst is dropped";
+  request_fifo.items[request_fifo.count] := request_link.items[0];
+  request_fifo.count := request_fifo.count + 1;
+  pop_request_link();
+end;
+
+rule "core side takes a waiting request"
+  request_fifo.count > 0 & !must_wait(request_fifo.items[0])
+==>
+var request: request_t;
+begin
+  request := request_fifo.items[0];
+  pop_request_fifo();
   core_take(request);
 end;
 
@@ -443,6 +515,8 @@ begin
   clear result_link;
   for i: 0..LINK_DEPTH-1 do undefine result_link.items[i]; endfor;
 
+  clear request_fifo;
+  for i: 0..REQUEST_FIFO_DEPTH-1 do undefine request_fifo.items[i]; endfor;
   next_expected := 0;
 
   for c: context_t do
@@ -476,6 +550,7 @@ begin
   reset_all();
   tx_in_reset := false;
   settled := false;
+  strays_left := STRAY_REPLAYS;
 end;
 
 invariant "free count matches the result FIFO"

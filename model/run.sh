@@ -83,6 +83,13 @@ run link_no_window_gate link.m \
 run link_stale_credit_word link.m \
   'credit word next expected number outside the requests sent' \
   TX_COPY_WAITS=false
+# replay requests outside the window during a transmit reset, with one credit
+# to stay within the limit
+strays=(STRAY_REPLAYS=2 CREDIT_COUNT=1)
+run link_replay_merge link.m pass "${strays[@]}"
+run link_replay_waits link.m \
+  'request FIFO full, a burst is dropped' \
+  "${strays[@]}" REPLAY_MERGES=false
 
 # release path, in three parts
 merge=(ENGINES_USED=2 STRAY_LIMIT=1 REPLAY_CHOICES=0 RESET_CHOICES=0)
