@@ -70,5 +70,16 @@ a credit burst, the burst clears the age, and the lanes carry the same beats. No
 the ports can tell the mutant apart. Whether the same mutant survived the draw of 9f743b6
 was not checked.
 
+The same checks on ``signoff/lle_top.toml`` (``-j 2``):
+
+.. code-block:: text
+
+   PASS  bench        32 of 32 items passed, 349 s
+   PASS  coverage     4 of 4 items passed, 358 s
+   PASS  mutants      2 of 2 items passed, 1591 s
+
+The top catches 28 of 30 and 18 of 20 in control logic, with the four survivors already
+listed for class 7. No mutant of either draw lies on a line that these fixes changed.
+
 The partition's equivalence flow (``make equiv-port``, synthesis to global placement, 29,971
 cells) proved the netlist of global placement equal to the RTL of 7dfedac.
