@@ -25,6 +25,10 @@ module lle_tb;
   logic [3:0] rx_rst_n = '0;
   logic [3:0] tx_rst_n = '0;
 
+  // a PHY transmit clock held high at the pins, and the PHY clock of each port's transmit rate
+  logic [3:0] tx_clock_held = '0;
+  wire [3:0] tx_phy_clock;
+
   wire [3:0] rx_clk_full;
   wire [3:0] rx_clk_half;
   wire [3:0] tx_clk_full;
@@ -210,8 +214,9 @@ module lle_tb;
     // in scan mode every clock of the block is scan_clk, and the link clocks at the pins stay low
     assign rx_clk_full[p] = !scan_mode & clock[0];
     assign rx_clk_half[p] = !scan_mode & clock[1];
-    assign tx_clk_full[p] = !scan_mode & clock[2];
-    assign tx_clk_half[p] = !scan_mode & clock[3];
+    assign tx_clk_full[p] = !scan_mode & (clock[2] | tx_clock_held[p]);
+    assign tx_clk_half[p] = !scan_mode & (clock[3] | tx_clock_held[p]);
+    assign tx_phy_clock[p] = tx_half_rate[p] ? clock[3] : clock[2];
 
     lle_host #(.PORT(p)) u_host (
       .rx_clk_full(clock[0]),
@@ -1456,6 +1461,85 @@ module lle_tb;
     readout(4'hF);
   endtask
 
+  // transmit restarts
+  // The multiplexer's output starts on the rising PHY edge after two falling ones. The domain
+  // takes its reset on its first two edges, TX_CFG's frozen flag crosses on the next two and
+  // is loaded on the third, and the packer's first edge loads an alignment beat. Counted in
+  // rising PHY edges from the release, that is the 7th when the release falls in a high phase
+  // and the 8th in a low phase. A PHY clock that stopped high across the reset keeps the
+  // output high, and its restart (a falling edge) counts as the first falling edge.
+  task automatic aim_tx_phase(int p, bit high);
+    longint now;
+    longint target;
+    int quarter;
+    if (high) @(posedge tx_phy_clock[p]);
+    else @(negedge tx_phy_clock[p]);
+    quarter = (tx_half_rate[p] ? 2 : 1) * port_ps[p][1] / 4;
+    now = longint'($realtime * 1000.0);
+    target = now + rng.range(quarter / 2, 3 * quarter / 2);
+    while (on_clock_edge(target)) target += 5;
+    #((target - now) / 1000.0);
+  endtask
+
+  task automatic edges_to_align(int p, output int edges);
+    bit idle_seen;
+    edges = 0;
+    idle_seen = 0;
+    do begin
+      @(posedge tx_phy_clock[p]);
+      edges++;
+      @(negedge tx_phy_clock[p]);
+      if (tx_bus[p] == {4{IDLE_WORD}}) idle_seen = 1;
+    end while (!(idle_seen && tx_bus[p] == {4{ALIGN_WORD}}) && edges < 40);
+  endtask
+
+  task automatic tx_restart(int p, int kind);
+    int edges;
+    int expected;
+    bit high;
+    string start;
+    traffic(4'(1 << p), 0);
+    wait_quiet(4'(1 << p), 4000, "before a transmit restart");
+    high = kind != 0;
+    aim_tx_phase(p, high);
+    if (kind == 2) tx_clock_held[p] = 1;
+    tx_rst_n[p] = 0;
+    #(12 * port_period(p, 1));
+    if (kind == 2) begin
+      settle();
+      host[p].tx_cfg = registers.tx_cfg[p];
+      tx_rst_n[p] = 1;
+      #(12 * port_period(p, 1));
+      @(negedge tx_phy_clock[p]);
+      tx_clock_held[p] = 0;
+      expected = 7;
+    end else begin
+      aim_tx_phase(p, high);
+      host[p].tx_cfg = registers.tx_cfg[p];
+      tx_rst_n[p] = 1;
+      expected = high ? 7 : 8;
+    end
+    edges_to_align(p, edges);
+    case (kind)
+      0: start = "a release in a low phase";
+      1: start = "a release in a high phase";
+      default: start = "the restart of a clock held high";
+    endcase
+    note($sformatf("port %0d: first alignment beat on rising PHY edge %0d after %s", p, edges, start));
+    if (edges != expected)
+      fail($sformatf("port %0d: first alignment beat on rising PHY edge %0d after %s, expected %0d", p, edges, start, expected));
+    traffic(4'(1 << p), 1);
+    cycles(80);
+  endtask
+
+  task automatic tx_restarts(int p);
+    budget_cycles += 2000;
+    for (int i = 0; i < 8; i++) tx_restart(p, i % 3);
+    traffic(4'(1 << p), 0);
+    wait_quiet(4'(1 << p), 4000, "after the transmit restarts");
+    readout(4'(1 << p));
+  endtask
+
   task automatic run_scan();
     budget_cycles = 6000;
     // each port writes a register that no other port touches until the read-back
@@ -1526,7 +1610,10 @@ module lle_tb;
       "workload": run_workload(workload_latency_min, workload_latency_max, "");
       "spread": run_workload(20, 60, "spread_");
       "mixed": run_mixed();
-      "halfrate": run_halfrate();
+      "halfrate": begin
+        run_halfrate();
+        tx_restarts(0);
+      end
       "crc": run_crc();
       "config": run_config();
       "stalls": run_stalls();
