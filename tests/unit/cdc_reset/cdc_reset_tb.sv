@@ -268,13 +268,22 @@ module cdc_reset_tb;
     end
   endtask
 
+  // the top's core reset, released through two flops as in the top
+  logic [1:0] top_run_q = '0;
+  wire top_run = top_run_q[1];
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) top_run_q <= '0;
+    else top_run_q <= {top_run_q[0], 1'b1};
+  end
+
   // the top, request side: credits return three cycles after each request
   logic [2:0] credit_pipe = '0;
 
   always @(posedge core_clk) begin
-    credit_pipe <= core_rst_n ? {credit_pipe[1:0], req_valid} : '0;
-    req_credit <= core_rst_n && credit_pipe[2];
-    if (core_rst_n && req_valid) check_request(req_data);
+    credit_pipe <= top_run ? {credit_pipe[1:0], req_valid} : '0;
+    req_credit <= top_run && credit_pipe[2];
+    if (top_run && req_valid) check_request(req_data);
   end
 
   function automatic void check_request(logic [319:0] data);
@@ -323,7 +332,7 @@ module cdc_reset_tb;
   always @(posedge core_clk) begin
     bit send;
     int next_free;
-    send = core_rst_n && rsp_tx_ready && free_count > 0 && result_budget > 0 && range(1, 100) <= result_percent;
+    send = top_run && rsp_tx_ready && free_count > 0 && result_budget > 0 && range(1, 100) <= result_percent;
     rsp_valid <= send;
     rsp_kind <= 2'd0;
     rsp_seq <= result_seq;
@@ -336,7 +345,7 @@ module cdc_reset_tb;
       released++;
     end
     next_free = rsp_tx_ready ? free_count - int'(send) + int'(rsp_freed) : 16;
-    if (core_rst_n && next_free > 16) fail($sformatf("free result entries counted up to %0d", next_free));
+    if (top_run && next_free > 16) fail($sformatf("free result entries counted up to %0d", next_free));
     free_count = next_free;
   end
 
@@ -538,6 +547,11 @@ module cdc_reset_tb;
   int resets_done [3] = '{0, 0, 0};
   int quiet_resets = 0;
 
+  // +test=pulse makes every core reset a pulse that starts just after a core edge and ends
+  // before the next one. The transmit side then leaves its reset while core_ready, which
+  // passes a core register and two transmit stages, is still high.
+  bit core_pulses = 0;
+
   task automatic fifo_trial(int trial);
     int domain;
     bit quiet;
@@ -558,7 +572,8 @@ module cdc_reset_tb;
     end
 
     target = range(0, 2);
-    aim(target, (trial * 97 + range(0, 40)) % (target == 0 ? CORE_PERIOD : link_period()));
+    if (domain == 0 && core_pulses) aim(0, range(5, 80));
+    else aim(target, (trial * 97 + range(0, 40)) % (target == 0 ? CORE_PERIOD : link_period()));
     case (domain)
       0: core_rst_n = 0;
       1: rx_rst_n = 0;
@@ -580,11 +595,14 @@ module cdc_reset_tb;
     end
     mark_lost(domain != 2, domain != 1);
     hold = range(2, 30);
-    if (domain == 0) core_cycles(hold);
-    else #(hold * link_period());
-
-    target = range(0, 2);
-    aim(target, (trial * 61 + range(0, 40)) % (target == 0 ? CORE_PERIOD : link_period()));
+    if (domain == 0 && core_pulses) begin
+      #(range(20, CORE_PERIOD / 3));
+    end else begin
+      if (domain == 0) core_cycles(hold);
+      else #(hold * link_period());
+      target = range(0, 2);
+      aim(target, (trial * 61 + range(0, 40)) % (target == 0 ? CORE_PERIOD : link_period()));
+    end
     case (domain)
       0: core_rst_n = 1;
       1: rx_rst_n = 1;
@@ -696,7 +714,8 @@ module cdc_reset_tb;
       host_loop();
     join_none
     power_on();
-    if (test == "fifo") begin
+    core_pulses = test == "pulse";
+    if (test == "fifo" || test == "pulse") begin
       for (int t = 0; t < trials; t++) fifo_trial(t);
       host_on = 1;
       result_budget = 40;

@@ -1,15 +1,16 @@
 #!/usr/bin/env bash
-# usage: run.sh [--seed N] [--rate full|half|both] [--test fifo|config|both] [--trials N]
+# usage: run.sh [--seed N] [--rate full|half|both] [--test fifo|pulse|config|all] [--trials N]
 #   [--simulator verilator|fourstate|both] [--no-jitter|--capture-only] [--no-assertions]
 #   [--rtl FILE]... [--mutant NAME]; run.sh --mutants [...] passes when every mutant fails
 # --rtl and --mutant give a run that must fail, and --no-assertions leaves the design's out
+# JOBS sets the threads of the build, BUILD_DIR moves it
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 seed=1
 rates=both
-tests=both
+tests=all
 trials=""
 simulators=verilator
 jitter=yes
@@ -105,7 +106,7 @@ for file in "${sources[@]}"; do
 done
 
 case $rates in both) rate_list=(full half) ;; *) rate_list=("$rates") ;; esac
-case $tests in both) test_list=(fifo config) ;; *) test_list=("$tests") ;; esac
+case $tests in all) test_list=(fifo pulse config) ;; *) test_list=("$tests") ;; esac
 
 failed=0
 run_all() {
@@ -138,7 +139,7 @@ run_all() {
 if [ "$simulators" = verilator ] || [ "$simulators" = both ]; then
   status=0
   verilator --binary --timing --assert --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-    -j 4 --top-module cdc_reset_tb -Mdir "$build/verilator" "${sources[@]}" > "$build/verilator.build.log" 2>&1 || status=$?
+    -j "${JOBS:-4}" --top-module cdc_reset_tb -Mdir "$build/verilator" "${sources[@]}" > "$build/verilator.build.log" 2>&1 || status=$?
   if [ "$status" -ne 0 ]; then
     tail -n 20 "$build/verilator.build.log"
     echo "cdc_reset verilator build: FAIL (log $build/verilator.build.log)"
