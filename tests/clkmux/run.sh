@@ -4,11 +4,13 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 seed=1
 plain=0
+mux=$root/rtl/lle_clkmux.sv
 while [ $# -gt 0 ]; do
   case "$1" in
     --plain) plain=1 ;;
     --seed) seed=$2; shift ;;
-    *) echo "usage: $0 [--plain] [--seed N]" >&2; exit 2 ;;
+    --rtl) mux=$(realpath "$2"); shift ;;
+    *) echo "usage: $0 [--plain] [--seed N] [--rtl FILE]" >&2; exit 2 ;;
   esac
   shift
 done
@@ -21,13 +23,14 @@ sources=(
   "$cells/asap7sc7p5t_AO_RVT_TT_201020.v"
   "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
 )
-# the plain stand-in has no synchronizers, and a run on it must fail
+# the plain stand-in has no synchronizers, and a run on it must fail, as must one on a
+# mutant given by --rtl
 defines=()
 if [ "$plain" = 1 ]; then
   sources+=("$root/tests/cases/plain_clkmux.sv")
   defines+=(-D PLAIN_CLKMUX)
 else
-  sources+=("$root/rtl/lle_clkmux.sv")
+  sources+=("$mux")
 fi
 sources+=("$root/tests/clkmux/clkmux_tb.sv")
 
