@@ -323,6 +323,7 @@ module lle_host #(
       CORRUPT_OVERRUN: begin
         if (8 * beats - last_start < 10) begin
           words[last_start][27:24] = 4'd9;
+          if (last_start >= 8 * (beats - 1)) control.overruns_crossing++;
         end else begin
           beats--;
         end

@@ -70,6 +70,9 @@ class lle_port_ctl;
   int status_aligned;
   int status_cleared;
 
+  // overrun faults whose last request starts in the last data beat
+  int overruns_crossing;
+
   function new();
     traffic_on = 0;
     max_new = -1;

@@ -270,6 +270,48 @@ module lle_tb;
     end
   end
 
+  // result bursts cut by a core reset
+  // A burst with entries still to take stops at the first transmit edge after core_rst_n
+  // falls, because the result FIFO shows none from then on. Only a last data beat, already
+  // taken from the FIFO, may follow the fall.
+  int cuts_seen[PORTS] = '{0, 0, 0, 0};
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_reset_cut
+    int left = 0;
+    int left_at_fall = 0;
+    int rises = 0;
+    bit watching = 0;
+
+    always @(negedge core_rst_n) begin
+      watching = tx_rst_n[p] && !scan_mode && clocks_set;
+      rises = 0;
+      left_at_fall = left;
+    end
+
+    always @(posedge tx_phy_clock[p]) if (watching) rises++;
+
+    always @(negedge tx_phy_clock[p]) begin
+      logic [127:0] beat;
+      bit data;
+      beat = tx_bus[p];
+      data = left > 0 && beat != {4{IDLE_WORD}} && beat != {4{ALIGN_WORD}};
+      if (data) left--;
+      else if (beat[31:24] == START_BYTE && beat[19:16] == 4'd0) left = (int'(beat[15:8]) + 1) / 2;
+      else left = 0;
+      if (watching) begin
+        if (rises == 0) begin
+          left_at_fall = left;
+        end else begin
+          if (rises == 1 && left_at_fall > 1) cuts_seen[p]++;
+          if (data && (rises > 1 || left_at_fall > 1))
+            fail($sformatf("port %0d: result data beat on transmit edge %0d after the core reset began, %0d were still to come",
+                           p, rises, left_at_fall));
+          if (rises >= 6) watching = 0;
+        end
+      end
+    end
+  end
+
   // watchdog
   initial begin
     wait (clocks_set);
@@ -1540,6 +1582,77 @@ module lle_tb;
     readout(4'(1 << p));
   endtask
 
+  // Overruns whose last request starts in the last data beat and runs past it, on every
+  // port, until each port has had three. Each must be dropped and sent again.
+  task automatic crossing_overruns();
+    int sent[PORTS];
+    int waited;
+    bit short_of;
+    budget_cycles += 8000;
+    for (int p = 0; p < PORTS; p++) begin
+      profile_mixed(p, 0);
+      host[p].burst_beats_min = 8;
+      host[p].burst_beats_max = 8;
+      sent[p] = host[p].overruns_crossing;
+    end
+    traffic(4'hF, 1);
+    for (int round = 0; round < 24; round++) begin
+      int crossing_before[PORTS];
+      int rewinds[PORTS];
+      cycles(40);
+      for (int p = 0; p < PORTS; p++) begin
+        crossing_before[p] = host[p].overruns_crossing;
+        rewinds[p] = host[p].rewinds;
+        host[p].corrupt_queue.push_back(CORRUPT_OVERRUN);
+      end
+      waited = 0;
+      while ((host[0].corrupt_queue.size() | host[1].corrupt_queue.size() | host[2].corrupt_queue.size()
+              | host[3].corrupt_queue.size()) != 0 && waited < 2000) begin
+        cycles(4);
+        waited += 4;
+      end
+      for (int p = 0; p < PORTS; p++)
+        if (host[p].overruns_crossing != crossing_before[p]) wait_rewind(p, rewinds[p] + 1, "an overrun from the last data beat");
+      short_of = 0;
+      for (int p = 0; p < PORTS; p++) if (host[p].overruns_crossing - sent[p] < 3) short_of = 1;
+      if (!short_of) break;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("port %0d: %0d overruns from the last data beat", p, host[p].overruns_crossing - sent[p]));
+      if (host[p].overruns_crossing - sent[p] < 3)
+        fail($sformatf("port %0d: only %0d overruns from the last data beat", p, host[p].overruns_crossing - sent[p]));
+    end
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "after the overruns");
+  endtask
+
+  // core resets under full load, which cut result bursts on the lanes (g_reset_cut)
+  task automatic loaded_core_resets();
+    int cut_before;
+    budget_cycles += 4000;
+    cut_before = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      profile_full(p);
+      cut_before += cuts_seen[p];
+    end
+    engines(100, 4, 8);
+    for (int i = 0; i < 8; i++) begin
+      traffic(4'hF, 1);
+      cycles(rng.range(150, 250));
+      core_reset(8);
+    end
+    traffic(4'hF, 1);
+    cycles(300);
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "after the loaded core resets");
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("port %0d: %0d result bursts with data beats still to take at a core reset", p, cuts_seen[p]));
+      cut_before -= cuts_seen[p];
+    end
+    if (cut_before == 0) fail("no core reset found a result burst with data beats still to take");
+    readout(4'hF);
+  endtask
+
   task automatic run_scan();
     budget_cycles = 6000;
     // each port writes a register that no other port touches until the read-back
@@ -1614,10 +1727,16 @@ module lle_tb;
         run_halfrate();
         tx_restarts(0);
       end
-      "crc": run_crc();
+      "crc": begin
+        run_crc();
+        crossing_overruns();
+      end
       "config": run_config();
       "stalls": run_stalls();
-      "resets": run_resets();
+      "resets": begin
+        run_resets();
+        loaded_core_resets();
+      end
       "replay": run_replay();
       "latency": run_latency();
       "deskew": run_deskew();
