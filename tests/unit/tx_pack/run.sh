@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: run.sh [--seed N] [--simulator fourstate|verilator|both] [--pack FILE] [--fifo FILE]
 # --pack and --fifo take another lle_tx_pack or lle_rsp_cdc, for a run that must fail
+# JOBS sets the threads of the build, BUILD_DIR moves it
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -81,7 +82,7 @@ fi
 
 if [ "$simulators" = verilator ] || [ "$simulators" = both ]; then
   status=0
-  verilator --binary --timing --assert --timescale 1ps/1ps -j 4 --top-module tx_pack_tb \
+  verilator --binary --timing --assert --timescale 1ps/1ps -j "${JOBS:-4}" --top-module tx_pack_tb \
     -Mdir "$build/verilator" "${sources[@]}" >"$build/verilator.build.log" 2>&1 || status=$?
   if [ "$status" -ne 0 ]; then
     echo "tx_pack verilator build: FAIL (log $build/verilator.build.log)"

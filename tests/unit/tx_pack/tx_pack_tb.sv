@@ -10,6 +10,9 @@ module tx_pack_tb;
   localparam logic [23:0] INIT = 24'hFFFFFF;
   localparam int DEPTH = 16;
   localparam int KEEPALIVE_BEATS = 256;
+  // a credit burst is chosen ahead of a waiting result from this many beats after the last
+  // one started, or after the transmit reset
+  localparam int KEEPALIVE_AGE = 239;
   localparam int CORE_RESETS = 30;
 
   typedef struct {
@@ -388,6 +391,8 @@ module tx_pack_tb;
   int since_align = 0;
   bit align_tracked = 1'b0;
   int since_credit = 0;
+  int credit_age = 0;
+  int bursts_forced = 0;
   bit credit_tracked = 1'b0;
   logic [23:0] credit_last;
   bit credit_known = 1'b0;
@@ -524,6 +529,15 @@ module tx_pack_tb;
       if (burst_count > burst_max || (burst_kind == 1 && burst_count != 0)) begin
         fail($sformatf("burst of kind %0d with count %0d", burst_kind, burst_count));
       end
+      // the packer's credit age at the edge that chose this burst
+      if (burst_kind == 0 && burst_count == 0) begin
+        if (ready_at_load && burst_avail != 0 && credit_age - 1 < KEEPALIVE_AGE)
+          fail($sformatf("credit burst %0d beats after the last one while a result waited", credit_age - 1));
+        if (credit_age - 1 >= KEEPALIVE_AGE) bursts_forced++;
+        credit_age = 0;
+      end else if (credit_age - 1 >= KEEPALIVE_AGE) begin
+        fail($sformatf("result burst %0d beats after the last credit burst", credit_age - 1));
+      end
       if (burst_kind == 0 && burst_count == 0) begin
         if (credit_tracked && since_credit >= KEEPALIVE_BEATS) fail($sformatf("credit bursts %0d beats apart", since_credit + 1));
         since_credit = 0;
@@ -572,8 +586,10 @@ module tx_pack_tb;
       since_credit = 0;
       credit_tracked = 1'b0;
       credit_known = 1'b0;
+      credit_age = 0;
     end else begin
       beats_total++;
+      credit_age++;
       if (ready_at_load && avail_at_load != 0) beats_waiting++;
       if (!ready_at_load || fifo_reset_at_load) begin
         cut_allowed = 1'b1;
