@@ -1653,6 +1653,37 @@ module lle_tb;
     readout(4'hF);
   endtask
 
+  // Every engine stalled under full load, twelve times after a random stretch of traffic, so
+  // that each request FIFO fills while its reader waits at every pointer value modulo 4. The
+  // bursts that find a FIFO full are dropped whole and sent again, and the model fails a
+  // drop that starts inside a burst whose first requests were taken.
+  task automatic full_fifo_stalls();
+    int dropped[PORTS];
+    budget_cycles += 10000;
+    for (int p = 0; p < PORTS; p++) begin
+      profile_full(p);
+      model[p].drops_allowed = 1;
+      dropped[p] = model[p].bursts_dropped;
+    end
+    engines(100, 3, 3);
+    traffic(4'hF, 1);
+    for (int i = 0; i < 12; i++) begin
+      cycles(rng.range(100, 200));
+      for (int e = 0; e < ENGINES; e++) engine[e].stall_count = 300;
+      cycles(rng.range(300, 400));
+    end
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "after the full FIFO stalls");
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("port %0d: %0d dropped runs of bursts sent again in the full FIFO stalls", p,
+                     model[p].bursts_dropped - dropped[p]));
+      if (model[p].bursts_dropped - dropped[p] < 6)
+        fail($sformatf("port %0d: only %0d dropped runs in twelve full FIFO stalls", p, model[p].bursts_dropped - dropped[p]));
+      model[p].drops_allowed = 0;
+    end
+    readout(4'hF);
+  endtask
+
   task automatic run_scan();
     budget_cycles = 6000;
     // each port writes a register that no other port touches until the read-back
@@ -1732,7 +1763,10 @@ module lle_tb;
         crossing_overruns();
       end
       "config": run_config();
-      "stalls": run_stalls();
+      "stalls": begin
+        run_stalls();
+        full_fifo_stalls();
+      end
       "resets": begin
         run_resets();
         loaded_core_resets();
