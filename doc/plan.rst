@@ -1310,6 +1310,11 @@ the two-state and the four-state simulator, at full and half rate. Each port clo
        result in a burst with a good CRC is new and in order. The free result count never
        exceeds 16, and credit words never move back or count more than was released. The
        FIFO and credit crossing assertions hold
+   * - ``pulse``
+     - As ``fifo``, but every core reset is a pulse that falls 5 to 80 ps after a core edge
+       and rises 20 to 296 ps later, before the next edge. The testbench's top takes and
+       offers transfers only once its own two-flop copy of the reset is released
+     - As ``fifo``
    * - ``config``
      - 90 transmit resets. ``TX_CFG`` changes between ``16'h1F03`` and ``16'h2004``
        (``burst_max`` 3 and 4, ``align_interval`` 31 and 32) at the 1st to 8th core edge
@@ -3906,6 +3911,95 @@ while it is below ``align_limit`` (``align_interval`` less the longest burst of
 the next alignment beat is chosen. The overflow branch of the request FIFO
 (``wr_valid && full`` in ``lle_req_cdc``) is left uncovered and not excluded. Its assertion
 ends any run that reaches it, and legal traffic can reach it (see FIFO depth).
+
+Mutants
+^^^^^^^
+
+The sign-off's mutant check runs the bench alone, so a mutant that only a unit test or the
+clock multiplexer's simulation kills still counts as a survivor there. The survivors of the
+check on commit 9f743b6 and the tests written for them are listed below. Each test was seen
+to fail on a copy of the RTL with the mutant applied, and to pass on the RTL.
+
+.. list-table:: Survivors of the mutant check and their tests
+   :header-rows: 1
+
+   * - level, mutant
+     - test
+     - failure on the mutant
+   * - partition, stage 1 of ``u_tx_rst_sync`` clocked by the inverted transmit clock
+     - ``+test=halfrate``, transmit restarts of port 0 (the PHY clock held high across the
+       reset)
+     - first alignment beat on the 6th rising PHY edge after the restart, 7 expected
+   * - partition, ``clk_half`` inverted into the half leg's synchronizer of ``u_tx_clkmux``
+     - ``+test=halfrate``, transmit restarts of port 0 (a release in a high phase);
+       ``tests/clkmux/run.sh`` on the module
+     - first alignment beat on the 8th rising PHY edge, 7 expected; ``clk_half`` reaches
+       ``clk_out`` after up to 6588 ps, bound 6302 ps
+   * - partition, bit 2 of the second stage's reset value in ``u_rsp_cdc.u_wr_sync``
+     - ``tests/unit/cdc_reset/run.sh --test pulse`` (not reachable from the bench, see below)
+     - free result entries counted up to 17, also with ``--no-assertions``
+   * - partition, ``wr_error_q`` stuck at 0 in the break bit of ``u_rsp_cdc``
+     - none, equivalent at the ports (see below)
+     -
+   * - partition (control), ``credit_age_q`` reset to 1 in ``u_tx_pack``
+     - ``tests/unit/tx_pack/run.sh``, credit age check
+     - a credit burst 238 beats after the last one while a result waited
+   * - top, ``header_cross`` stuck at 0 in port 3's unpacker
+     - ``+test=crc``, three overruns from the last data beat on every port
+     - an engine gets a request that was never accepted
+   * - top (control), the FIFO term of port 2's transmit abort removed
+     - ``+test=resets``, result bursts cut by core resets (``g_reset_cut``) and eight core
+       resets under full load
+     - a data beat on the first transmit edge after the core reset began, with two to come
+   * - top, bit 0 of ``u_read_sync``'s second stage stuck at 0 in port 1's request FIFO
+     - ``+test=stalls``, twelve stalls of every engine that fill the request FIFOs
+     - a drop that starts inside a burst whose first requests were taken
+   * - top (control), ``!pass`` stuck at 0 in port 1's ``fifo_pop``
+     - none yet
+     -
+
+The transmit restarts count rising PHY edges from the release of ``tx_rst_n`` to the first
+alignment beat. The multiplexer's output starts on the rising edge after two falling ones,
+the domain takes its reset on its first two edges, the frozen ``TX_CFG`` flag crosses on two
+more and is loaded on a third, and the packer's first edge loads the alignment beat. That is
+the 7th edge after a release in a high phase and the 8th after one in a low phase. A PHY
+clock held high across the reset keeps ``clk_out`` high (see Clock multiplexers), and its
+restart is a falling edge on which a falling-edge stage would take the released reset.
+
+``wr_error_q`` marks the entry written after an error entry as a break, and the mutant
+clears that mark. The break bits reach the packer only through ``rd_brk[15:1]`` and only
+while it chooses a result burst, where they form the run ``take``. Let an error entry sit at
+position i from the head and the entry after it at i + 1. If i is 0, the head is an error
+entry, the packer chooses an error burst ahead of a result burst, pops that entry alone and
+does not use ``take``. If i is 1 or more, the error entry's own break bit is set by its kind,
+which the mutant keeps, so the run ends at i and ``take`` is 0 from i on whatever the next
+entry's bit is. ``take`` therefore never changes, and neither do ``rd_pop``, the start word,
+``rest_q`` or the lanes. The term is redundant, and the design keeps it.
+
+The second-stage reset value of ``u_wr_sync`` shows an entry to the packer for one transmit
+cycle, the one after the FIFO's transmit-side reset falls. After a transmit reset the packer
+is still in reset then, because it waits for the frozen ``TX_CFG``. After a core reset it
+needs ``core_ready`` low at that edge. ``core_ready_q`` falls at the first core edge of the
+reset, and ``core_ready`` at the second transmit edge after it. The top's reset synchronizer
+keeps the partition's ``core_rst_n`` low until at least the next core edge, so the FIFO's
+transmit side leaves reset at the second transmit edge after that one, and the cycle that
+shows the entry comes later still. Only a core reset at the partition's own pin that ends
+before the next core edge, which the top never gives in functional mode, opens the window,
+and the ``pulse`` test gives it.
+
+The request FIFO's read pointer bit shows the writer one entry more room when the reader
+waits with its pointer at 2 modulo 4. A write into the FIFO that is then full overwrites the
+oldest unread request, which is lost, and the host's go-back-N then starts inside a burst
+whose first requests were taken. The stalls of ``+test=stalls`` fill every request FIFO twelve
+times, each after a random stretch of traffic, so that the reader waits at every pointer
+value.
+
+The ``fifo_pop`` mutant takes a request that fails the sequence check off the FIFO only with
+a credit, so such requests stay in the FIFO while the top holds all four credits. That
+delays the next request by a cycle once a credit returns, and leaves less room for the
+bursts behind it. No run sees either, because the host cannot tell a burst dropped for want
+of room from one dropped for the requests ahead of it. A test needs the FIFO's room counted
+by a model of the partition's boundary, which the bench does not have (see Limits).
 
 Limits
 ^^^^^^
