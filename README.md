@@ -83,12 +83,11 @@ Open (each with its figure in `signoff/pending`):
 - Core clock skew across the hierarchy 144.4 ps (`full`, `half`) and 149.3 ps (`shift`) at
   SS against 100 ps: the register files' clock pins arrive at 283.5 ps, the latest gated
   ingress flops at 427.9 ps.
-- Mutant survivors: at the partition 4 of 30 (a reset synchronizer clocked on the wrong
-  edge, a synchronizer's reset value bit, the half-rate clock inverted in the multiplexer,
-  and an error-entry flag of the result FIFO that could not be made visible at the lanes);
-  at the top 2 of 30 and 2 of 20 in control logic (a synchronizer's second stage bit, the
-  unpacker's header crossing flag, a term of the transmit abort, and the request output's
-  FIFO pop).
+- Mutant survivors (runs/mutants.rst): at the partition 2 of 30 and 1 of 20 in control
+  logic, the error-entry term of the result FIFO's break bit (equivalent at the ports,
+  proof in doc/plan.rst), the reset value of a synchronizer's second stage and the credit
+  age's reset value (both killed only by unit tests, which the sign-off does not run); at
+  the top 1 of 20 in control logic, the sequence term of the request output's FIFO pop.
 - Weaknesses found on the way: with 128 host credits an engine stall under full load fills
   the request FIFO, and the burst that finds it full is dropped whole and resent; replay
   requests use no credit, so a host that sends more than about 20 while the transmit side
@@ -103,7 +102,7 @@ Open (each with its figure in `signoff/pending`):
 | Workload result rate at least 99% | 100.00% | sign-off bench, `+test=workload`, 76694e0 |
 | Request rate with engine latencies of 20 to 60 cycles | 100.00% (`+test=spread`) | sign-off bench, 76694e0 |
 | Coverage 90% of lines and branches | partition 100% and 100%; top 100% and 100% | `signoff run`, both levels, 76694e0 |
-| Mutants: 85% of 30, 70% of 20 in control logic | partition 26 of 30 (86.7%), 19 of 20 (95%); top 28 of 30 (93.3%), 18 of 20 (90%) | `signoff run`, both levels, 76694e0 |
+| Mutants: 85% of 30, 70% of 20 in control logic | partition 28 of 30 (93.3%), 19 of 20 (95%); top 30 of 30 (100%), 19 of 20 (95%) | `signoff run --only mutants`, both levels, b3740a7 (runs/mutants.rst) |
 | Partition setup, every mode (SS, routed, OCV) | +41.4 ps (full and half), +651.1 ps (shift) | `signoff run signoff/lle_port.toml`, 76694e0 |
 | Partition hold (FF, routed) | +11.5 ps (full), +11.0 ps (half), +10.0 ps (shift) | `signoff run signoff/lle_port.toml`, 76694e0 |
 | Top setup (SS, routed, partitions by their views) | -122.3 ps (full and half, 161 ends), +951.8 ps (shift) | `signoff run signoff/lle_top.toml`, 76694e0 |
