@@ -3987,6 +3987,15 @@ shows the entry comes later still. Only a core reset at the partition's own pin 
 before the next core edge, which the top never gives in functional mode, opens the window,
 and the ``pulse`` test gives it.
 
+The ``pulse`` test passes its own checks in both simulators, and its assertions in the
+two-state one. In the four-state simulator ``next_seq_step``, ``released_gray_step`` and
+``seq_gray_step`` of ``lle_credit_cdc`` fail at the second core edge of every pulse, where
+the synchronizer releases the reset: the counts were cleared at the first edge, and unlike
+``released_step`` these properties have no ``!$past(core_rst)`` guard, so they compare the
+cleared count with the one before the reset. A reset that spans three or more core edges
+never shows it. The RTL is frozen, so the test stays out of ``run.sh``'s default list (and
+CI) and is run with ``--test pulse``.
+
 The request FIFO's read pointer bit shows the writer one entry more room when the reader
 waits with its pointer at 2 modulo 4. A write into the FIFO that is then full overwrites the
 oldest unread request, which is lost, and the host's go-back-N then starts inside a burst
