@@ -119,6 +119,15 @@ chosen for want of a result; the unit tests above kill both. Survivor 111 at the
 test: a request that fails the sequence check waits for a credit before it leaves the FIFO,
 which only a model of the FIFO's room would notice.
 
+The ``pulse`` test fails in the four-state simulator on three assertions of
+``lle_credit_cdc`` at the second core edge of every pulse (doc/plan.rst, Mutants), so it is
+not in ``run.sh``'s default list or CI.
+
+The bench's jitter build (``tests/unit/cdc_reset/bench_jitter.sh --seeds 1 2``) passes
+``+test=resets``, ``+test=crc`` and ``+test=stalls`` and fails ``+test=halfrate``, with and
+without ``+sync_jitter``: the first alignment beat after a release in a low phase comes on
+PHY edge 6, where the bench and the sign-off see 8. That build takes the kit's own cell
+models in place of the project's (``tests/models``), and the difference was not traced.
+
 The transmit restarts run on port 0 only, at half rate. The monitor of cut bursts saw no
-cut on port 3 in ``+test=resets`` (4, 3, 3 and 0 on ports 0 to 3). The bench's jitter
-build (``tests/unit/cdc_reset/bench_jitter.sh``) was not run on these commits.
+cut on port 3 in ``+test=resets`` (4, 3, 3 and 0 on ports 0 to 3).
