@@ -25,6 +25,10 @@ module lle_tb;
   logic [3:0] rx_rst_n = '0;
   logic [3:0] tx_rst_n = '0;
 
+  // a PHY transmit clock held high at the pins, and the PHY clock of each port's transmit rate
+  logic [3:0] tx_clock_held = '0;
+  wire [3:0] tx_phy_clock;
+
   wire [3:0] rx_clk_full;
   wire [3:0] rx_clk_half;
   wire [3:0] tx_clk_full;
@@ -210,8 +214,9 @@ module lle_tb;
     // in scan mode every clock of the block is scan_clk, and the link clocks at the pins stay low
     assign rx_clk_full[p] = !scan_mode & clock[0];
     assign rx_clk_half[p] = !scan_mode & clock[1];
-    assign tx_clk_full[p] = !scan_mode & clock[2];
-    assign tx_clk_half[p] = !scan_mode & clock[3];
+    assign tx_clk_full[p] = !scan_mode & (clock[2] | tx_clock_held[p]);
+    assign tx_clk_half[p] = !scan_mode & (clock[3] | tx_clock_held[p]);
+    assign tx_phy_clock[p] = tx_half_rate[p] ? clock[3] : clock[2];
 
     lle_host #(.PORT(p)) u_host (
       .rx_clk_full(clock[0]),
@@ -262,6 +267,48 @@ module lle_tb;
         fail($sformatf("engine request valid %b or result ready %b during core reset", eng_req_valid, eng_rsp_ready));
       if (reset_cycles > 1 && eng_rst_n !== 4'h0)
         fail($sformatf("engine reset %b not low in cycle %0d of a core reset", eng_rst_n, reset_cycles));
+    end
+  end
+
+  // result bursts cut by a core reset
+  // A burst with entries still to take stops at the first transmit edge after core_rst_n
+  // falls, because the result FIFO shows none from then on. Only a last data beat, already
+  // taken from the FIFO, may follow the fall.
+  int cuts_seen[PORTS] = '{0, 0, 0, 0};
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_reset_cut
+    int left = 0;
+    int left_at_fall = 0;
+    int rises = 0;
+    bit watching = 0;
+
+    always @(negedge core_rst_n) begin
+      watching = tx_rst_n[p] && !scan_mode && clocks_set;
+      rises = 0;
+      left_at_fall = left;
+    end
+
+    always @(posedge tx_phy_clock[p]) if (watching) rises++;
+
+    always @(negedge tx_phy_clock[p]) begin
+      logic [127:0] beat;
+      bit data;
+      beat = tx_bus[p];
+      data = left > 0 && beat != {4{IDLE_WORD}} && beat != {4{ALIGN_WORD}};
+      if (data) left--;
+      else if (beat[31:24] == START_BYTE && beat[19:16] == 4'd0) left = (int'(beat[15:8]) + 1) / 2;
+      else left = 0;
+      if (watching) begin
+        if (rises == 0) begin
+          left_at_fall = left;
+        end else begin
+          if (rises == 1 && left_at_fall > 1) cuts_seen[p]++;
+          if (data && (rises > 1 || left_at_fall > 1))
+            fail($sformatf("port %0d: result data beat on transmit edge %0d after the core reset began, %0d were still to come",
+                           p, rises, left_at_fall));
+          if (rises >= 6) watching = 0;
+        end
+      end
     end
   end
 
@@ -1484,6 +1531,187 @@ module lle_tb;
     readout(4'hF);
   endtask
 
+  // transmit restarts
+  // The multiplexer's output starts on the rising PHY edge after two falling ones. The domain
+  // takes its reset on its first two edges, TX_CFG's frozen flag crosses on the next two and
+  // is loaded on the third, and the packer's first edge loads an alignment beat. Counted in
+  // rising PHY edges from the release, that is the 7th when the release falls in a high phase
+  // and the 8th in a low phase. A PHY clock that stopped high across the reset keeps the
+  // output high, and its restart (a falling edge) counts as the first falling edge.
+  task automatic aim_tx_phase(int p, bit high);
+    longint now;
+    longint target;
+    int quarter;
+    if (high) @(posedge tx_phy_clock[p]);
+    else @(negedge tx_phy_clock[p]);
+    quarter = (tx_half_rate[p] ? 2 : 1) * port_ps[p][1] / 4;
+    now = longint'($realtime * 1000.0);
+    target = now + rng.range(quarter / 2, 3 * quarter / 2);
+    while (on_clock_edge(target)) target += 5;
+    #((target - now) / 1000.0);
+  endtask
+
+  task automatic edges_to_align(int p, output int edges);
+    bit idle_seen;
+    edges = 0;
+    idle_seen = 0;
+    do begin
+      @(posedge tx_phy_clock[p]);
+      edges++;
+      @(negedge tx_phy_clock[p]);
+      if (tx_bus[p] == {4{IDLE_WORD}}) idle_seen = 1;
+    end while (!(idle_seen && tx_bus[p] == {4{ALIGN_WORD}}) && edges < 40);
+  endtask
+
+  task automatic tx_restart(int p, int kind);
+    int edges;
+    int expected;
+    bit high;
+    string start;
+    traffic(4'(1 << p), 0);
+    wait_quiet(4'(1 << p), 4000, "before a transmit restart");
+    high = kind != 0;
+    aim_tx_phase(p, high);
+    if (kind == 2) tx_clock_held[p] = 1;
+    tx_rst_n[p] = 0;
+    #(12 * port_period(p, 1));
+    if (kind == 2) begin
+      settle();
+      host[p].tx_cfg = registers.tx_cfg[p];
+      tx_rst_n[p] = 1;
+      #(12 * port_period(p, 1));
+      @(negedge tx_phy_clock[p]);
+      tx_clock_held[p] = 0;
+      expected = 7;
+    end else begin
+      aim_tx_phase(p, high);
+      host[p].tx_cfg = registers.tx_cfg[p];
+      tx_rst_n[p] = 1;
+      expected = high ? 7 : 8;
+    end
+    edges_to_align(p, edges);
+    case (kind)
+      0: start = "a release in a low phase";
+      1: start = "a release in a high phase";
+      default: start = "the restart of a clock held high";
+    endcase
+    note($sformatf("port %0d: first alignment beat on rising PHY edge %0d after %s", p, edges, start));
+    if (edges != expected)
+      fail($sformatf("port %0d: first alignment beat on rising PHY edge %0d after %s, expected %0d", p, edges, start, expected));
+    traffic(4'(1 << p), 1);
+    cycles(80);
+  endtask
+
+  task automatic tx_restarts(int p);
+    budget_cycles += 2000;
+    for (int i = 0; i < 8; i++) tx_restart(p, i % 3);
+    traffic(4'(1 << p), 0);
+    wait_quiet(4'(1 << p), 4000, "after the transmit restarts");
+    readout(4'(1 << p));
+  endtask
+
+  // Overruns whose last request starts in the last data beat and runs past it, on every
+  // port, until each port has had three. Each must be dropped and sent again.
+  task automatic crossing_overruns();
+    int sent[PORTS];
+    int waited;
+    bit short_of;
+    budget_cycles += 8000;
+    for (int p = 0; p < PORTS; p++) begin
+      profile_mixed(p, 0);
+      host[p].burst_beats_min = 8;
+      host[p].burst_beats_max = 8;
+      sent[p] = host[p].overruns_crossing;
+    end
+    traffic(4'hF, 1);
+    for (int round = 0; round < 24; round++) begin
+      int crossing_before[PORTS];
+      int rewinds[PORTS];
+      cycles(40);
+      for (int p = 0; p < PORTS; p++) begin
+        crossing_before[p] = host[p].overruns_crossing;
+        rewinds[p] = host[p].rewinds;
+        host[p].corrupt_queue.push_back(CORRUPT_OVERRUN);
+      end
+      waited = 0;
+      while ((host[0].corrupt_queue.size() | host[1].corrupt_queue.size() | host[2].corrupt_queue.size()
+              | host[3].corrupt_queue.size()) != 0 && waited < 2000) begin
+        cycles(4);
+        waited += 4;
+      end
+      for (int p = 0; p < PORTS; p++)
+        if (host[p].overruns_crossing != crossing_before[p]) wait_rewind(p, rewinds[p] + 1, "an overrun from the last data beat");
+      short_of = 0;
+      for (int p = 0; p < PORTS; p++) if (host[p].overruns_crossing - sent[p] < 3) short_of = 1;
+      if (!short_of) break;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("port %0d: %0d overruns from the last data beat", p, host[p].overruns_crossing - sent[p]));
+      if (host[p].overruns_crossing - sent[p] < 3)
+        fail($sformatf("port %0d: only %0d overruns from the last data beat", p, host[p].overruns_crossing - sent[p]));
+    end
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "after the overruns");
+  endtask
+
+  // core resets under full load, which cut result bursts on the lanes (g_reset_cut)
+  task automatic loaded_core_resets();
+    int cut_before;
+    budget_cycles += 4000;
+    cut_before = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      profile_full(p);
+      cut_before += cuts_seen[p];
+    end
+    engines(100, 4, 8);
+    for (int i = 0; i < 8; i++) begin
+      traffic(4'hF, 1);
+      cycles(rng.range(150, 250));
+      core_reset(8);
+    end
+    traffic(4'hF, 1);
+    cycles(300);
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "after the loaded core resets");
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("port %0d: %0d result bursts with data beats still to take at a core reset", p, cuts_seen[p]));
+      cut_before -= cuts_seen[p];
+    end
+    if (cut_before == 0) fail("no core reset found a result burst with data beats still to take");
+    readout(4'hF);
+  endtask
+
+  // Every engine stalled under full load, twelve times after a random stretch of traffic, so
+  // that each request FIFO fills while its reader waits at every pointer value modulo 4. The
+  // bursts that find a FIFO full are dropped whole and sent again, and the model fails a
+  // drop that starts inside a burst whose first requests were taken.
+  task automatic full_fifo_stalls();
+    int dropped[PORTS];
+    budget_cycles += 10000;
+    for (int p = 0; p < PORTS; p++) begin
+      profile_full(p);
+      model[p].drops_allowed = 1;
+      dropped[p] = model[p].bursts_dropped;
+    end
+    engines(100, 3, 3);
+    traffic(4'hF, 1);
+    for (int i = 0; i < 12; i++) begin
+      cycles(rng.range(100, 200));
+      for (int e = 0; e < ENGINES; e++) engine[e].stall_count = 300;
+      cycles(rng.range(300, 400));
+    end
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "after the full FIFO stalls");
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("port %0d: %0d dropped runs of bursts sent again in the full FIFO stalls", p,
+                     model[p].bursts_dropped - dropped[p]));
+      if (model[p].bursts_dropped - dropped[p] < 6)
+        fail($sformatf("port %0d: only %0d dropped runs in twelve full FIFO stalls", p, model[p].bursts_dropped - dropped[p]));
+      model[p].drops_allowed = 0;
+    end
+    readout(4'hF);
+  endtask
+
   task automatic run_scan();
     budget_cycles = 6000;
     // each port writes a register that no other port touches until the read-back
@@ -1554,11 +1782,23 @@ module lle_tb;
       "workload": run_workload(workload_latency_min, workload_latency_max, "");
       "spread": run_workload(20, 60, "spread_");
       "mixed": run_mixed();
-      "halfrate": run_halfrate();
-      "crc": run_crc();
+      "halfrate": begin
+        run_halfrate();
+        tx_restarts(0);
+      end
+      "crc": begin
+        run_crc();
+        crossing_overruns();
+      end
       "config": run_config();
-      "stalls": run_stalls();
-      "resets": run_resets();
+      "stalls": begin
+        run_stalls();
+        full_fifo_stalls();
+      end
+      "resets": begin
+        run_resets();
+        loaded_core_resets();
+      end
       "replay": run_replay();
       "latency": run_latency();
       "deskew": run_deskew();
