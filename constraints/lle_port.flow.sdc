@@ -48,7 +48,11 @@ set scan_inputs [get_ports {scan_in* scan_en rx_half_rate tx_half_rate rx_lane*
   req_credit rsp_valid rsp_data* rsp_seq* rsp_kind* cfg_rx* cfg_tx*}]
 set_input_delay {*}$tester -max $scan_delay -add_delay $scan_inputs
 set_input_delay {*}$tester -min 0 -add_delay $scan_inputs
-set_output_delay {*}$tester -max $scan_delay -add_delay [all_outputs]
-set_output_delay {*}$tester -min 0 -add_delay [all_outputs]
+set tester_outputs [get_ports {scan_out* req_valid req_data* rsp_freed* rsp_tx_ready}]
+set_output_delay {*}$tester -max $scan_delay -add_delay $tester_outputs
+set_output_delay {*}$tester -min 0 -add_delay $tester_outputs
+# the transmit lanes count from the scan clock's edge at the pins, as in the shift mode's file
+set_output_delay -clock scan_clk -max $scan_delay -add_delay $tx_lanes
+set_output_delay -clock scan_clk -min 0 -add_delay $tx_lanes
 
 source constraints/derates.sdc

@@ -4,14 +4,15 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # PHY lanes
-# The top gives the PHY 35% of the port period at its pins. The partition abuts the PHY edge and
-# the top's lane buffers are matched by its PHY clock buffer, so 5% of the full-rate period
-# covers the difference and the wire at either rate.
+# Both lane directions count from the PHY clock's edge at this partition's clock pin, as the PHY
+# and the top see them. The top gives the PHY 35% of the port period at its pins. The partition
+# abuts the PHY edge and the top's lane buffers are matched by its PHY clock buffer, so 5% of the
+# full-rate period covers the difference and the wire at either rate. The hold delay that the
+# receive insertion calls for is repaired here, ahead of the capture registers.
 set lane_delay [expr {0.35 * $port_period + 0.05 * 888.889}]
-set rx_outside [at_mean_arrival rx_clk]
 set rx_lanes [get_ports rx_lane*]
-set_input_delay {*}$rx_outside -max $lane_delay $rx_lanes
-set_input_delay {*}$rx_outside -min 0 $rx_lanes
+set_input_delay -clock rx_clk -max $lane_delay $rx_lanes
+set_input_delay -clock rx_clk -min 0 $rx_lanes
 
 # core-side boundary, inputs
 # Registered on both sides. The top's register and wire take 55% of the core period,
@@ -36,10 +37,8 @@ set_input_delay 0 -clock rx_clk [get_ports rx_half_rate]
 set_input_delay 0 -clock tx_clk [get_ports tx_half_rate]
 
 # PHY lanes, outputs
-# The top times this partition by its view, whose clock-to-output arcs start at the clock pin, and
-# it has no transmit register of its own to take a mean arrival from. The lanes are therefore
-# timed from the clock pin here too, as the top sees them, with 8% of the full-rate period for the
-# top's PHY clock buffer, lane buffer and wire (54 ps seen at SS).
+# 8% of the full-rate period allows for the top's PHY clock buffer, lane buffer and wire
+# (54 ps seen at SS).
 set tx_lane_delay [expr {0.35 * $port_period + 0.08 * 888.889}]
 set tx_lanes [get_ports tx_lane*]
 set_output_delay -clock tx_clk -max $tx_lane_delay $tx_lanes

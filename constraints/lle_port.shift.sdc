@@ -43,7 +43,13 @@ set_false_path -hold -from $resets
 set_input_delay 0 -clock scan_clk $resets
 
 # tester outputs
-set_output_delay {*}$tester -max $scan_delay [all_outputs]
-set_output_delay {*}$tester -min 0 [all_outputs]
+# The transmit lanes count from the scan clock's edge at the pins, as they do from the PHY
+# clock's in the functional modes.
+set tx_lanes [get_ports tx_lane*]
+set tester_outputs [get_ports {scan_out* req_valid req_data* rsp_freed* rsp_tx_ready}]
+set_output_delay {*}$tester -max $scan_delay $tester_outputs
+set_output_delay {*}$tester -min 0 $tester_outputs
+set_output_delay -clock scan_clk -max $scan_delay $tx_lanes
+set_output_delay -clock scan_clk -min 0 $tx_lanes
 
 source constraints/derates.sdc

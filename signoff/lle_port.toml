@@ -18,19 +18,21 @@ sdc = ["constraints/lle_port.half.sdc"]
 name = "shift"
 sdc = ["constraints/lle_port.shift.sdc"]
 
-# receive lanes: the top's 35% of the port period plus 44 ps for the top's pin-to-partition path
+# PHY lanes, both directions from the PHY clock's edge at the partition's pin, as the top and the
+# PHY see them. Receive: the top's 35% of the port period plus 44 ps for the top's pin-to-partition
+# path. Transmit: the top's 35% plus 71 ps for the top's PHY clock buffer, lane buffer and wire.
 [[timing.port]]
 name = ["rx_lane*"]
 modes = ["full"]
 input_ns = [0.0, 0.3555]
+against = "pin"
 
 [[timing.port]]
 name = ["rx_lane*"]
 modes = ["half"]
 input_ns = [0.0, 0.6666]
+against = "pin"
 
-# transmit lanes from the clock pin, as the top times them through the view: the top's 35% plus
-# 71 ps for the top's PHY clock buffer, lane buffer and wire
 [[timing.port]]
 name = ["tx_lane*"]
 modes = ["full"]
@@ -41,6 +43,14 @@ against = "pin"
 name = ["tx_lane*"]
 modes = ["half"]
 output_ns = [0.0, 0.6933]
+against = "pin"
+
+# In shift the tester drives the PHY clock pins, and the transmit lanes count from its edge
+# there. The receive lanes count from the mean scan clock arrival, as every other tester input.
+[[timing.port]]
+name = ["tx_lane*"]
+modes = ["shift"]
+output_ns = [0.0, 2.5]
 against = "pin"
 
 # core-side boundary: 55% of the core period outside the partition; the scan ports outside test too
