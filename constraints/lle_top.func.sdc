@@ -4,11 +4,13 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # PHY lanes
+# The PHY sees only the pins, so both lane directions count from the PHY clock's edge at its pin,
+# never from a mean over registers. Written so, the flat timing, where the partitions' registers
+# are visible, keeps the same reference.
 set lane_delay [expr {0.35 * $port_period}]
 foreach port {0 1 2 3} {
-  set outside [at_mean_arrival p${port}_rx_clk]
-  set_input_delay {*}$outside -max $lane_delay [get_ports p${port}_rx_lane*]
-  set_input_delay {*}$outside -min 0 [get_ports p${port}_rx_lane*]
+  set_input_delay -clock p${port}_rx_clk -max $lane_delay [get_ports p${port}_rx_lane*]
+  set_input_delay -clock p${port}_rx_clk -min 0 [get_ports p${port}_rx_lane*]
 }
 
 # engine interfaces
@@ -35,9 +37,8 @@ foreach port {0 1 2 3} {
 
 # PHY lanes, outputs
 foreach port {0 1 2 3} {
-  set outside [at_mean_arrival p${port}_tx_clk]
-  set_output_delay {*}$outside -max $lane_delay [get_ports p${port}_tx_lane*]
-  set_output_delay {*}$outside -min 0 [get_ports p${port}_tx_lane*]
+  set_output_delay -clock p${port}_tx_clk -max $lane_delay [get_ports p${port}_tx_lane*]
+  set_output_delay -clock p${port}_tx_clk -min 0 [get_ports p${port}_tx_lane*]
 }
 
 # engine interfaces, outputs

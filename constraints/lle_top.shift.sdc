@@ -43,7 +43,17 @@ set_false_path -hold -from $async_inputs
 set_input_delay 0 -clock scan_clk $async_inputs
 
 # tester outputs
-set_output_delay {*}$tester -max $tester_delay [all_outputs]
-set_output_delay {*}$tester -min 0 [all_outputs]
+# The transmit lanes count from the scan clock's edge at each port's PHY clock pin, which the
+# tester drives, as they do from the PHY clock's in the functional modes. The partitions launch
+# them on their transmit trees, and the mean over the top's registers behind the core tree would
+# ask them for hold that the view's arcs from the PHY clock pin cannot show.
+set tester_outputs [get_ports {scan_out* eng*_req_valid eng*_req_data* eng*_req_port* eng*_rsp_ready eng*_rst_n}]
+set_output_delay {*}$tester -max $tester_delay $tester_outputs
+set_output_delay {*}$tester -min 0 $tester_outputs
+foreach port {0 1 2 3} {
+  set tx_pin [get_ports p${port}_tx_clk_full]
+  set_output_delay -clock scan_clk -reference_pin $tx_pin -max $tester_delay [get_ports p${port}_tx_lane*]
+  set_output_delay -clock scan_clk -reference_pin $tx_pin -min 0 [get_ports p${port}_tx_lane*]
+}
 
 source constraints/lle_top.derates.sdc

@@ -43,7 +43,8 @@ run_targets "flat_timing $corner" {
 
   # With a built tree the port budgets count from the mean arrival at the registers, here over
   # both levels' registers, as the sign-off reads them after the tree. Without this the
-  # constraints time every port from the ideal clock at its pin.
+  # constraints time every port from the ideal clock at its pin. The PHY lanes count from their
+  # clock pins either way, as at both levels.
   set ::clock_tree_built [expr {$clocks eq "propagated"}]
   foreach mode $modes {
     if {$mode ne [lindex $modes 0]} {
