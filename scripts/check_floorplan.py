@@ -30,6 +30,7 @@ TARGETS = {
         "row_beside_macro": 14.0,
         "partition": "lle_port",
         "partition_channel": 12.0,
+        "lane_pins": ["p?_rx_lane*", "p?_tx_lane*"],
     },
 }
 
@@ -150,8 +151,11 @@ def parse_section(design, section, body):
             connections = []
             layers = set()
             index = 2
+            # connections come before the first "+", routing points after it
+            wiring = False
             while index < len(words):
-                if words[index] == "(" and index + 3 < len(words) and words[index + 3] == ")":
+                wiring = wiring or words[index] == "+"
+                if not wiring and words[index] == "(" and index + 3 < len(words) and words[index + 3] == ")":
                     connections.append((words[index + 1].replace("\\", ""), words[index + 2]))
                     index += 4
                     continue
@@ -362,6 +366,47 @@ def check_macros(design, macros, targets, settings):
         passed("no row beside a macro shorter than %.0f um" % targets["row_beside_macro"])
 
 
+def check_lane_nets(design, macros, targets):
+    """Each top lane pin reaches its partition pin through its port buffer alone."""
+    pin_net = {}
+    for net_name, net in design["nets"].items():
+        for owner, pin in net["connections"]:
+            pin_net[(owner, pin)] = net_name
+    lanes = sorted(name for name in design["pins"] if any(wildcard(pattern, name.split("[")[0]) for pattern in targets["lane_pins"]))
+    if not lanes:
+        fail("no lane pins at the top")
+        return
+    crowded = []
+    for name in lanes:
+        outer = pin_net.get(("PIN", name))
+        if outer is None:
+            crowded.append("lane %s has no net" % name)
+            continue
+        cells = [(owner, pin) for owner, pin in design["nets"][outer]["connections"] if owner != "PIN"]
+        buffers = [(owner, pin) for owner, pin in cells
+                   if re.match(r"BUF", design["components"][owner]["master"]) and pin in ("A", "Y")]
+        if len(cells) != 1 or len(buffers) != 1:
+            crowded.append("lane %s: its net %s meets %s" % (name, outer, " ".join("%s/%s" % cell for cell in cells) or "no cell"))
+            continue
+        buffer, side = buffers[0]
+        inner = pin_net.get((buffer, "Y" if side == "A" else "A"))
+        if inner is None:
+            crowded.append("lane %s: port buffer %s has no net on its other side" % (name, buffer))
+            continue
+        others = [(owner, pin) for owner, pin in design["nets"][inner]["connections"] if owner != buffer]
+        partition = [(owner, pin) for owner, pin in others
+                     if owner != "PIN" and design["components"][owner]["master"] == targets["partition"]]
+        if len(others) != 1 or len(partition) != 1:
+            crowded.append("lane %s: net %s beyond port buffer %s meets %s" % (
+                name, inner, buffer, " ".join("%s/%s" % cell for cell in others) or "nothing"))
+    for text in crowded[:10]:
+        fail(text)
+    if crowded:
+        fail("%d of %d lane pins reach their partition through more than their port buffer" % (len(crowded), len(lanes)))
+    else:
+        passed("%d lane pins, each through its port buffer alone to its partition" % len(lanes))
+
+
 def clock_root(design, macros, drivers, instance, pin, depth=0):
     """Follow a clock pin back through buffers, inverters and clock gates to a port or another cell."""
     net = drivers["pin_net"].get((instance, pin))
@@ -489,6 +534,8 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--floorplan", help="DEF of the floorplan, for utilization and aspect")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a macro")
+    parser.add_argument("--only", choices=["lanes"],
+                        help="only this part, for a database after placement, where repair has added cells")
     parser.add_argument("layout", help="DEF of the placed design")
     arguments = parser.parse_args()
 
@@ -505,16 +552,24 @@ def main():
     first_stage = re.findall(r"set scan_first_stage \{([^}]*)\}", setup)
     first_stage = first_stage[0].split() if first_stage else ["*stage1_q*"]
 
-    if arguments.level == "lle_port":
+    if arguments.only == "lanes":
+        if "lane_pins" not in targets:
+            fail("%s has no lane nets to check" % arguments.level)
+        else:
+            check_lane_nets(read_def(arguments.layout), macros, targets)
+    elif arguments.level == "lle_port":
         if not arguments.floorplan:
             fail("the partition's check needs the floorplan DEF")
         else:
             check_floorplan(read_def(arguments.floorplan), macros, targets, settings)
-    design = read_def(arguments.layout)
-    check_pins(design, targets)
-    check_layers(design, targets, settings)
-    check_macros(design, macros, targets, settings)
-    check_scan(design, macros, targets, first_stage, settings)
+    if arguments.only is None:
+        design = read_def(arguments.layout)
+        check_pins(design, targets)
+        check_layers(design, targets, settings)
+        check_macros(design, macros, targets, settings)
+        if "lane_pins" in targets:
+            check_lane_nets(design, macros, targets)
+        check_scan(design, macros, targets, first_stage, settings)
 
     if failures:
         print("FLOORPLAN CHECK FAIL: %d items" % len(failures))

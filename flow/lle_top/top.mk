@@ -29,7 +29,7 @@ TOP_MACRO_FAST_LIBS = $(PORT_VIEWS)/lle_port.fast.lib
 TOP_SETUP = flow/lle_top/setup.tcl flow/lle_top/ports.tcl $(FLOW_LIB) $(TOOL_FILES) $(TOP_SDC) $(wildcard constraints/*.sdc) \
   $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(TOP_MACRO_FAST_LIBS)
 
-.PHONY: views-port synth-top floorplan-top global-top place-top report-top check-top \
+.PHONY: views-port synth-top floorplan-top global-top place-top report-top check-top check-top-lanes \
   cts-top route-top eco-top gds-top final-top ir-top report-final-top handoff-top
 
 views-port: $(PORT_LIBS) $(PORT_LEF)
@@ -110,6 +110,11 @@ report-top: $(TOP_DIR)/placed.odb flow/lle_top/report.tcl
 check-top: $(TOP_DIR)/placed.def
 	python3 scripts/check_floorplan.py --level lle_top --floorplan $(TOP_DIR)/floorplan.def \
 	  $(addprefix --lef ,$(TOP_MACRO_LEFS)) $<
+
+# repair after placement may buffer a lane at the top, which only the final database shows
+check-top-lanes: $(TOP_DIR)/final.def
+	python3 scripts/check_floorplan.py --level lle_top --only lanes $(addprefix --lef ,$(TOP_MACRO_LEFS)) $< \
+	  | tee $(TOP_DIR)/reports/lane_nets.txt
 
 # top: clock trees, repair at the slow and fast corners
 cts-top: $(TOP_DIR)/cts.odb
@@ -195,7 +200,7 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/lib/picture.tcl
 
 # the top to GDS, as the whole sign-off builds it, with every partition view that the
 # sign-off reads
-final-top: $(TOP_DIR)/final.gds $(PORT_LIBS)
+final-top: $(TOP_DIR)/final.gds $(PORT_LIBS) check-top-lanes
 
 # top: static drop of each supply net at the typical corner, fed at the bumps, with
 # each partition drawing the power of the partition's sign-off run
