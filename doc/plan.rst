@@ -2474,6 +2474,8 @@ flow's scripts, and fails on any of the following:
 - at the top, a macro that is not fixed, in an orientation other than N, FN, S or FS, with a
   cell inside its 2 um keep-out, or a row beside it shorter than 14 um, and in the partition any
   macro at all,
+- at the top, a lane pin whose net, or the net beyond its port buffer, meets any other cell than
+  that buffer and the partition's pin,
 - a scan chain that is broken, does not reach its ``scan_out``, mixes clock roots, ends on a
   synchronizer's first stage or holds more than 440 flops, a scan flop in no chain, an unused
   ``scan_out`` that is not tied low, or a scan enable that ``scan_en`` does not reach through
@@ -2481,6 +2483,10 @@ flow's scripts, and fails on any of the following:
 
 The chain limit of the check is a tenth above the planned 400, because the 24 ports cannot hold
 the partition's flops in chains of 400 in every domain.
+
+Hold and repair buffers arrive after placement, so the lane nets are also checked on the top's
+final database alone (``--only lanes``, ``make check-top-lanes``, on which ``final-top``
+depends).
 
 Equivalence of the partition netlist
 ------------------------------------
@@ -3047,23 +3053,55 @@ closed leg is set where its enable leaves the synchronizer, which is also the in
 other leg's interlock. In shift, ``scan_mode`` closes both legs and holds both requests low,
 so the rate selects reach nothing there.
 
+Lane reference
+^^^^^^^^^^^^^^
+
+The PHY sees only the block's pins, and the specification gives it 35% of the port period
+there. The lanes therefore count from the edge of their PHY clock at its pin, in both
+directions, at the partition, at the top and in the flat timing. The sign-off's port budget
+check restates every budget against the mean arrival of the port's clock at the registers of
+the level it times, and takes it as written where that clock reaches none of them or where
+the delay names a port as its ``-reference_pin``. It takes the mean over the top's own
+registers, because the partitions are macros there. A PHY clock reaches no register of the
+top, so in full and half rate the check applies the pin whatever the constraints say. The
+top's mode files write the lanes against the clock itself rather than through
+``at_mean_arrival``, so that the flat timing, which sees the partitions' registers, keeps the
+pin too. The partition times its lanes from its own PHY clock pins, and its sign-off takes
+them against the pin.
+
+Counted from the pin, the receive lanes need a hold delay as long as the partition's receive
+insertion, about 165 ps at FF. The partition's own hold repair puts it ahead of the capture
+registers, and its view then asks the top for no hold on the lane pins. At the top a lane
+net carries its port buffer and nothing else, which ``scripts/check_floorplan.py`` holds on
+the final database (``make check-top-lanes``). The partition used to count its receive lanes
+from the mean arrival at its receive registers, while the top, through the view, counted the
+same lanes from the pin. The top then repaired the partition's whole receive insertion as hold
+on the 1,024 receive lane bits, and the flat timing, where that mean stood, missed setup on
+them by up to 98.7 ps at SS.
+
+In shift the tester drives the PHY clock pins with the scan clock, and the scan clock reaches
+the top's registers, so the check takes every port on it from their mean arrival, behind the
+core tree. The transmit lanes count from the scan clock's edge at their port's transmit clock
+pin (``-reference_pin`` on the port), as they count from the PHY clock's in the other modes.
+Against the top's mean they missed output hold by 93.2 ps at SS, because the view launches
+them on the partition's transmit tree from that pin, ahead of the mean. The partition takes
+them from its pins in shift too.
+
+The receive lanes in shift count from the mean scan clock arrival at the registers, as every
+other tester input, at both levels and flat. In shift their registers are clocked through the
+scan leg of the partition's clock multiplexer, whose scan clock pin the top delays to its core
+clock pin, behind the core tree. Counted from the PHY clock pin, their hold there would call
+for a delay about as long as the whole scan insertion, about twice the full-rate one, which
+takes most of the full-rate setup margin at SS. Flat, with the partition's full-rate delay,
+that reference missed hold by 196.7 ps at FF on 1,863 ends. With the mean, no path across a
+partition's edge in shift had less than 26.9 ps of hold slack there (commit e571302, the top
+at global route, ``runs/lanes.rst``).
+
 Top port budgets
 ^^^^^^^^^^^^^^^^
 
-Budgets count from the mean clock arrival at the registers. Every port is driven by
-``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
-
-The top times each partition by its timing view, whose arcs start at the partition's clock
-pins, and the mean arrival is taken over the top's own registers only. A PHY clock reaches no
-register of the top, so its lanes are timed from the PHY clock pin, with the partition's whole
-clock insertion inside the budget. This is stricter than a mean taken over the partition's
-registers, and the partition's transmit budget below is derived from it. In shift the scan
-clock reaches the top's registers, so every tester port, the lanes included, counts from the
-mean arrival of the scan clock at those registers, behind the core tree. The sign-off's lock
-check refuses a budget against the pin in a file that is not locked, so the lanes cannot be
-timed from the PHY clock pins there. The transmit lanes are launched on the partitions' PHY
-clock trees, about 80 ps ahead of that mean at SS, which the output hold of 0 does not allow
-(see Status).
+Budgets count from the mean clock arrival at the registers, and the lanes from the PHY clock
+pins as above. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -3074,13 +3112,17 @@ clock trees, about 80 ps ahead of that mean at SS, which the output hold of 0 do
      - input or output delay
    * - ``pP_rx_lane*``, ``pP_tx_lane*``
      - full, half
-     - ``pP_rx_clk``, ``pP_tx_clk``
+     - ``pP_rx_clk``, ``pP_tx_clk`` at the pin
      - 35% of the port period: 311.111 ps, 622.222 ps
    * - ``eng*``
      - full, half
      - ``core_clk``
      - 45% of the core period: 400.000 ps
-   * - every data port
+   * - ``pP_tx_lane*``
+     - shift
+     - ``scan_clk`` at ``pP_tx_clk_full``
+     - the tester's 40% of the scan period: 2000 ps
+   * - every other data port
      - shift
      - ``scan_clk``
      - the tester's 40% of the scan period: 2000 ps
@@ -3099,17 +3141,16 @@ but the buffer on the PHY clock input delays the partition's clock by about as m
 allowance covers the difference between the two paths and the wire: 5% of the full-rate
 period, 44.444 ps, in both functional modes, because it does not grow at half rate. The
 partition's receive lane budget is the top's 35% plus this allowance, 355.556 ps at full rate
-and 666.667 ps at half rate, from the mean arrival of its receive clock. At the top the
-receive lanes then need hold buffers for the partition's receive insertion, which sit in the
-rows under the partitions.
+and 666.667 ps at half rate, from the receive clock's edge at the pin, with a minimum of 0.
+The flow repairs hold on it with its margin of 10 ps at FF, which covers the two buffers'
+difference at the minimum.
 
-The transmit lanes are timed from the partition's clock pin, as the top times them. Their
-budget is the top's 35% plus the top's PHY clock buffer, lane buffer and wire, which took 54 ps
-at the slow corner. It is allowed 8% of the full-rate period, 71.111 ps, so the transmit lane
-budget is 382.222 ps at full rate and 693.333 ps at half rate with the clock ideal at the pin.
-The partition's whole transmit insertion, about 275 ps at the slow corner, then lies inside
-the budget. Counted from the mean register arrival, as the receive lanes are, the first routed
-top missed this budget by 91 ps at the slow corner.
+The transmit lanes' budget is the top's 35% plus the top's PHY clock buffer, lane buffer and
+wire, which took 54 ps at the slow corner. It is allowed 8% of the full-rate period, 71.111
+ps, so the transmit lane budget is 382.222 ps at full rate and 693.333 ps at half rate from
+the transmit clock's edge at the pin. The partition's whole transmit insertion, about 275 ps
+at the slow corner, then lies inside the budget. Counted from the mean register arrival, the
+first routed top missed this budget by 91 ps at the slow corner.
 
 The core-side boundary (``req_*``, ``rsp_*``, ``cfg_*``, ``rsp_freed``, ``rsp_tx_ready``,
 ``req_credit``) is registered on both sides, so one core period is shared between the
@@ -3124,7 +3165,8 @@ The scan ports come from the top's scan pins, which may lie on another edge of t
 top's route to the partition is allowed 10% of the scan period on top of the tester's 40%,
 so ``scan_in``, ``scan_en`` and ``scan_out`` have 2500 ps in shift. The other data ports get
 the same budget in shift, as the top's registers or the tester launch and capture them on
-the same scan clock.
+the same scan clock. The transmit lanes count from the scan clock's edge at the pins there,
+and every other port from its mean arrival.
 
 .. list-table::
    :header-rows: 1
@@ -3135,11 +3177,11 @@ the same scan clock.
      - input or output delay
    * - ``rx_lane*``
      - full, half
-     - ``rx_clk``
+     - ``rx_clk`` at the pin
      - 355.556 ps, 666.667 ps
    * - ``tx_lane*``
      - full, half
-     - ``tx_clk``, ideal at the pin
+     - ``tx_clk`` at the pin
      - 382.222 ps, 693.333 ps
    * - core-side boundary
      - full, half
@@ -3149,7 +3191,11 @@ the same scan clock.
      - full, half
      - ``core_clk``
      - 488.889 ps
-   * - every data port
+   * - ``tx_lane*``
+     - shift
+     - ``scan_clk`` at the pin
+     - 2500 ps
+   * - every other data port
      - shift
      - ``scan_clk``
      - 2500 ps

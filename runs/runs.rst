@@ -239,3 +239,63 @@ with extracted parasitics, hold at FF, and the area of the placed cells.
      - 0
      - -
      - top_routing.rst
+   * - port-lanes
+     - e571302
+     - lle_port
+     - routed, GDS, hand-off; sign-off slack and electrical pass
+     - full
+     - +56.1
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 6,830
+     - lanes.rst
+   * - port-lanes
+     - e571302
+     - lle_port
+     - routed, GDS, hand-off; sign-off slack and electrical pass
+     - half
+     - +56.1
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 6,830
+     - lanes.rst
+   * - port-lanes
+     - e571302
+     - lle_port
+     - routed, GDS, hand-off; sign-off slack and electrical pass
+     - shift
+     - +4,273
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 6,830
+     - lanes.rst
+   * - top-lanes
+     - e571302
+     - lle_top
+     - global route; detailed route left 304 violations and 13 wiring faults; flow timing with placement parasitics
+     - full
+     - -269.6
+     - -63,432
+     - +2.3
+     - 0
+     - 304
+     - 12,929
+     - lanes.rst
+   * - top-lanes
+     - e571302
+     - lle_top
+     - global route; detailed route left 304 violations and 13 wiring faults; flow timing with placement parasitics
+     - shift
+     - +761.0
+     - 0
+     - -34.3 (scan outputs)
+     - 0
+     - 304
+     - 12,929
+     - lanes.rst
