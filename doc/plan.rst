@@ -3090,10 +3090,12 @@ them from its pins in shift too.
 The receive lanes in shift count from the mean scan clock arrival at the registers, as every
 other tester input, at both levels and flat. In shift their registers are clocked through the
 scan leg of the partition's clock multiplexer, whose scan clock pin the top delays to its core
-clock pin, behind the core tree. Counted from the PHY clock pin, their hold there would call
-for a delay about as long as the whole scan insertion, about twice the full-rate one, which
-takes most of the full-rate setup margin at SS. Flat, with the partition's full-rate delay,
-that reference missed hold by 196.7 ps at FF on 1,863 ends. With the mean, no path across a
+clock pin, behind the core tree. Flat at FF they were clocked 360 to 381 ps after the pin in
+shift, against 154 to 174 ps in full rate (clean build of commit 9f743b6). Counted from the
+PHY clock pin, their hold in shift would call for some 200 ps more delay at FF than the
+full-rate hold, more than the receive clock's 105 ps of setup slack at SS in the partition
+can carry. Flat, with the partition's full-rate delay, that reference missed hold by 196.7 ps
+at FF on 1,863 ends. With the mean, no path across a
 partition's edge in shift had less than 26.9 ps of hold slack there (commit e571302, the top
 at global route, ``runs/lanes.rst``).
 
