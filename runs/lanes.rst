@@ -142,3 +142,12 @@ What was not run
   routed ones, and the clock tree check did not run.
 - The partition's ``sdc`` check (the budgets against the pin) was started with the slack run
   and had not ended when this record was written.
+
+Found on the way
+----------------
+
+- The floorplan check's scan part fails on the top's placed and final databases of commit
+  9f743b6 alike: its 96 unused scan outputs reach their tie cells through output buffers,
+  and the check asks for the tie cell on the pin's net.
+- ``p3_tx_lane0[14]`` carried a ``max_length`` repeater ahead of its port buffer on that final
+  database, which the lane check now fails on.
