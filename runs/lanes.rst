@@ -81,7 +81,7 @@ over its hold repairs.
      - 62.9%
    * - partition sign-off, setup at SS, full and half (ps)
      - +41.4 (port-3, aba5c14)
-     - +56.1
+     - +40.1 (output ``tx_lane0[14]``; registers +56.1)
    * - partition sign-off, hold at FF, every mode (ps)
      - +10.0 to +11.5 (port-3, aba5c14)
      - +12.7
@@ -114,9 +114,11 @@ over its hold repairs.
      - above +54.1, the tenth worst path across an edge
      - +29.6
 
-The partition's sign-off figures are from ``signoff run --only slack,electrical`` on
-``/var/cache/lle/h-lanes/so-port``: slack passed 54 of 54 items and electrical 19 of 19. Its
-setup at SS in shift is +4,273 ps and its hold at SS +36.5 ps.
+The partition's sign-off figures are from ``signoff run --only slack,electrical,sdc`` on
+``/var/cache/lle/h-lanes/so-port`` (SIGNOFF PARTIAL, 3 checks run and passed): slack passed
+54 of 54 items, electrical 19 of 19 and sdc, which holds the lane budgets against the pin,
+34 of 34. Its setup at SS in shift is +627.7 ps (``scan_en``), its hold at SS +36.5 ps and its
+output hold in shift at FF +37.0 ps.
 
 The top's rows after the change come from its global-route database with placement
 parasitics (flow reports ``route_global.*``, flat timing in
@@ -140,8 +142,6 @@ What was not run
   top's sign-off slack was not run, and its hold buffers after the ECO are not known.
 - The flat timing ran on the top's global-route database with placement parasitics, not on
   routed ones, and the clock tree check did not run.
-- The partition's ``sdc`` check (the budgets against the pin) was started with the slack run
-  and had not ended when this record was written.
 
 Found on the way
 ----------------

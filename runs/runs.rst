@@ -244,7 +244,7 @@ with extracted parasitics, hold at FF, and the area of the placed cells.
      - lle_port
      - routed, GDS, hand-off; sign-off slack and electrical pass
      - full
-     - +56.1
+     - +40.1
      - 0
      - +12.7
      - 0
@@ -256,7 +256,7 @@ with extracted parasitics, hold at FF, and the area of the placed cells.
      - lle_port
      - routed, GDS, hand-off; sign-off slack and electrical pass
      - half
-     - +56.1
+     - +40.1
      - 0
      - +12.7
      - 0
@@ -268,7 +268,7 @@ with extracted parasitics, hold at FF, and the area of the placed cells.
      - lle_port
      - routed, GDS, hand-off; sign-off slack and electrical pass
      - shift
-     - +4,273
+     - +627.7
      - 0
      - +12.7
      - 0
