@@ -242,7 +242,7 @@ with extracted parasitics, hold at FF, and the area of the placed cells.
    * - port-lanes
      - e571302
      - lle_port
-     - routed, GDS, hand-off; sign-off slack and electrical pass
+     - routed, GDS, hand-off; sign-off slack, electrical and sdc pass
      - full
      - +40.1
      - 0
@@ -254,7 +254,7 @@ with extracted parasitics, hold at FF, and the area of the placed cells.
    * - port-lanes
      - e571302
      - lle_port
-     - routed, GDS, hand-off; sign-off slack and electrical pass
+     - routed, GDS, hand-off; sign-off slack, electrical and sdc pass
      - half
      - +40.1
      - 0
@@ -266,7 +266,7 @@ with extracted parasitics, hold at FF, and the area of the placed cells.
    * - port-lanes
      - e571302
      - lle_port
-     - routed, GDS, hand-off; sign-off slack and electrical pass
+     - routed, GDS, hand-off; sign-off slack, electrical and sdc pass
      - shift
      - +627.7
      - 0
