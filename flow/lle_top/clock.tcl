@@ -68,15 +68,27 @@ proc iterm_xy {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each register file's clock pins get a buffer of their own, driven from the
-# net that feeds the nearest leaf buffer, so they sit as deep in the tree as
-# the flops.
+# Each register file's clock pins get a buffer of their own, placed at the
+# pins and fed from the net ahead of the nearest leaf that clocks flops, so
+# that they sit as deep in the tree as those flops. Leaves of the partitions'
+# and the clock gates' branches come some 110 to 150 ps earlier and are never
+# taken. The pins (25 fF each) stay off the leaf nets themselves: three register
+# files on one leaf put its flops 100 ps late.
 proc attach_register_files {root pins buffer} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]
-  set leaves [tree_leaves $root]
+  set leaves {}
+  foreach leaf [tree_leaves $root] {
+    foreach load [[output_net $leaf] getITerms] {
+      set load_master [[[$load getInst] getMaster] getName]
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK" && ![string match ICG* $load_master]} {
+        lappend leaves $leaf
+        break
+      }
+    }
+  }
   if {[llength $leaves] == 0} {
-    error "clock: no tree below [$root getName]"
+    error "clock: no leaf below [$root getName] clocks a flop"
   }
   set by_inst [dict create]
   foreach iterm $pins {
@@ -86,7 +98,7 @@ proc attach_register_files {root pins buffer} {
     lassign [iterm_xy [lindex $iterms 0]] x y
     set nearest ""
     foreach leaf $leaves {
-      lassign [$leaf getLocation] lx ly
+      lassign [iterm_xy [$leaf findITerm A]] lx ly
       set distance [expr {abs($lx - $x) + abs($ly - $y)}]
       if {$nearest eq "" || $distance < $best} {
         set nearest $leaf
@@ -105,8 +117,38 @@ proc attach_register_files {root pins buffer} {
     foreach iterm $iterms {
       $iterm connect $net
     }
+    puts [format "clock: %s fed ahead of leaf %s, %.1f um away" $name [$nearest getName] [um $best]]
   }
-  puts "clock: [dict size $by_inst] register files on their own leaf buffers"
+  puts "clock: [dict size $by_inst] register files on their own buffers at flop leaf depth"
+}
+
+# Each clock gate moves to the centre of the registers that it clocks, so that
+# its branch starts where its sinks are. Legalization follows.
+proc place_clock_gates {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [iterm_xy $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    $inst setLocation [expr {$sum_x / $count - [$box getDX] / 2}] [expr {$sum_y / $count - [$box getDY] / 2}]
+    incr moved
+  }
+  puts "clock gates: $moved moved to the centre of their registers"
 }
 
 # midpoint of the early and late arrival of a clock's rising edge at a pin

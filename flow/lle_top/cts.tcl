@@ -45,6 +45,9 @@ set_cts_config -skip_nets $phy_clock_nets
 # hung on the register tree after it.
 set register_file_pins [detach_register_files $clock_root]
 
+place_clock_gates
+detailed_placement
+
 # the router's own options for the tree, such as its bound on skew
 set cts_options {}
 flow_hook top_cts
