@@ -239,3 +239,75 @@ with extracted parasitics, hold at FF, and the area of the placed cells.
      - 0
      - -
      - top_routing.rst
+   * - clock-1
+     - 9f743b6 with ingress regions (not committed)
+     - lle_top
+     - detailed placement
+     - full (flow constraints)
+     - -666.7
+     - -18,797
+     - -
+     - -
+     - -
+     - -
+     - top_setup.rst
+   * - clock-2
+     - 9f743b6 with register files on leaf nets (not committed)
+     - lle_top
+     - clock tree; skew 244 ps over all sinks at SS
+     - full (flow constraints)
+     - +3.9
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - top_clock.rst
+   * - clock-3
+     - 498387d
+     - lle_top
+     - detailed route; timing by the flow's own extraction
+     - full (flow constraints)
+     - -22.8
+     - -101
+     - -1.4
+     - 0
+     - 0
+     - -
+     - top_clock.rst
+   * - clock-3
+     - 498387d
+     - lle_top
+     - ECO, GDS, sign-off slack, clocks and electrical (so-1)
+     - full
+     - -2.9
+     - -2.9
+     - +6.2
+     - 0
+     - 0
+     - -
+     - top_setup.rst
+   * - clock-3
+     - 498387d
+     - lle_top
+     - ECO, GDS, sign-off slack, clocks and electrical (so-1)
+     - half
+     - -2.9
+     - -2.9
+     - +6.2
+     - 0
+     - 0
+     - -
+     - top_setup.rst
+   * - clock-3
+     - 498387d
+     - lle_top
+     - ECO, GDS, sign-off slack, clocks and electrical (so-1)
+     - shift
+     - +1,189.8
+     - 0
+     - -97.3 (output hold)
+     - 0
+     - 0
+     - -
+     - top_setup.rst

@@ -1,0 +1,133 @@
+Top: core clock skew across the hierarchy
+=========================================
+
+The core clock reaches three kinds of sinks at the top: the top's own flip-flops (12,960,
+of which 5,120 sit behind the 16 ingress clock gates), the 28 register files with two
+clock pins each, and the four partitions' ``core_clk`` pins, behind which each partition
+adds its own tree (111 to 131 ps at SS, 66 to 80 ps at FF, by the partition's own run of
+``scripts/clock_tree.tcl``). The specification allows 100 ps of skew over all of them and
+600 ps of insertion, in full, half and shift. Figures below are from
+``scripts/clock_tree.tcl`` (``make clock-tree TARGET_STAGE=final``), rising edges without
+derates, unless a flow report is named.
+
+Before
+------
+
+On the final database of the flow at commit 9f743b6 (a copy of the clean build of
+2e60627's flow, logs kept as ``/var/cache/lle/h-clock/base/targets``)::
+
+   full   core  core_clk  13020  289.9  445.8  145.1  155.9  100  600  miss
+   shift  core  scan_clk  13020  424.1  585.1  145.1  161.1  100    -  miss
+   full   core  289.9 u_rob2.u_ram.u_macro/rclk
+                445.8 u_rob2.released_seq[5]$_DFF_P_/CLK
+
+The register files came anywhere from 268 to 425 ps after the tree was built (placement
+wires, SS) against 351 to 407 ps for the flip-flops. The flow takes their clock pins off
+the net while the tree is built, so that the tree builder does not put them on a macro
+tree of their own, and then gives each a buffer fed from the net ahead of the nearest leaf
+buffer. The nearest leaf was often one of the partitions' branches, which the builder
+clocks some 110 ps early to make room for the partitions' own trees, or one that drives a
+clock gate, 130 to 150 ps ahead of its registers: ``u_rob2`` hung ahead of the leaf of
+``u_port2``'s pin and came at 268 ps.
+
+Routing then moved whole branches. Against the tree's own estimate, the long trunks to
+the die's west end came up to 45 ps early and the branches behind the ingress clock gates
+up to 35 ps late (stage by stage, long trunk nets were 6 to 10 ps faster once extracted,
+and the gated branches' nets 5 to 12 ps slower). The flip-flops alone spread from 56 ps
+after the tree to 120 ps on the final database.
+
+Changes
+-------
+
+- Each register file's buffer is fed ahead of the nearest leaf that clocks flip-flops,
+  never one of a partition's or a clock gate's branch (``attach_register_files`` in
+  ``flow/lle_top/clock.tcl``). Hanging the register files on the leaf nets themselves was
+  tried first and failed: their clock pins take 25 fF each, and a leaf with three register
+  files put its flip-flops 100 ps late (skew 244 ps after the tree).
+- Each clock gate is moved to the centre of its registers before the tree is built, so
+  that its branch starts among them (``place_clock_gates``).
+- The partitions' pins keep the builder's own balancing, which counts each partition's
+  insertion from its timing view (113.3 ps at SS, 72.4 ps at FF); after the tree the
+  partitions' registers stood at 357 to 385 ps and the flip-flops at 355 to 412 ps.
+
+The laypnr command ``repair_clock_tree``, run on the routed database in a session of its
+own, evened the flow's 103.6 ps only to 102.0 ps (and 156.5 to 151.0 ps on the database
+before), and is not used.
+
+Results
+-------
+
+Build ``clock-3`` (commit 498387d, ``make final-top PORT_VIEW_STAGE=final THREADS=3``
+from the placed database of the same flow), clock trees at SS without derates, all sinks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - before (ps)
+     - after (ps)
+   * - after the tree, placement wires
+     - 156.6
+     - 73.0
+   * - detailed route, the flow's extraction
+     - not measured
+     - 102.3
+   * - final, the flow's own report (``final.clock_tree``, derates included)
+     - 152.4
+     - 90.4
+
+``scripts/clock_tree.tcl`` on the final databases, core tree (``build/targets-clock``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, corner
+     - mode
+     - skew before (ps)
+     - skew after (ps)
+     - insertion after (ps)
+   * - lle_top, slow
+     - full, half
+     - 155.9
+     - 106.6
+     - 420.9
+   * - lle_top, slow
+     - shift
+     - 161.1
+     - 111.4
+     - 559.7 (not judged)
+   * - lle_top, fast
+     - full, half
+     - 106.3
+     - 70.2
+     - 265.5
+   * - lle_top, fast
+     - shift
+     - 108.7
+     - 72.4
+     - 348.7
+   * - flat, slow
+     - full, half
+     - 155.9
+     - 102.7
+     - 420.9
+   * - flat, slow
+     - shift
+     - 161.1
+     - 107.5
+     - 559.7
+
+The earliest sink is now a partition's register (``u_port1/u_req_out.data_q[275]``, 318.2
+ps at SS, flat) and the latest the gated head entry of port 1's ingress queue
+(``g_ingress[1].u_ingress.g_entry[0].value[275]``, 420.9 ps). The hold buffers fell from
+7,445 to 3,844 at global route and from 1,218 to 613 in the ECO; the tree's stage inserted
+12,652 against 12,297, most of them on the receive lanes.
+
+Open
+----
+
+Skew at SS misses 100 ps by 2.7 to 11.4 ps. The remaining error is the routed wires'
+against the tree's estimate: laypnr estimates clock trunks by the layers that they will be
+routed on and ignores ``set_wire_rc -clock`` for them (EST-0326), so the tree is balanced
+for wires that come out up to 45 ps faster on the long trunks and up to 35 ps slower behind
+the clock gates.
