@@ -311,3 +311,15 @@ with extracted parasitics, hold at FF, and the area of the placed cells.
      - 0
      - -
      - top_setup.rst
+   * - clock-4
+     - 498387d with wire estimates from the extraction rules (not committed)
+     - lle_top
+     - global route; detailed route stopped at 86 violations
+     - full (flow constraints)
+     - -79.7
+     - -2,598
+     - +1.2
+     - -
+     - 86
+     - -
+     - top_clock.rst

@@ -27,14 +27,14 @@ the net while the tree is built, so that the tree builder does not put them on a
 tree of their own, and then gives each a buffer fed from the net ahead of the nearest leaf
 buffer. The nearest leaf was often one of the partitions' branches, which the builder
 clocks some 110 ps early to make room for the partitions' own trees, or one that drives a
-clock gate, 130 to 150 ps ahead of its registers: ``u_rob2`` hung ahead of the leaf of
-``u_port2``'s pin and came at 268 ps.
+clock gate, 130 to 150 ps ahead of its registers. ``u_rob2`` hung on the net that feeds
+the leaves of ``u_port2``'s and ``u_port3``'s pins and came at 268 ps.
 
-Routing then moved whole branches. Against the tree's own estimate, the long trunks to
-the die's west end came up to 45 ps early and the branches behind the ingress clock gates
-up to 35 ps late (stage by stage, long trunk nets were 6 to 10 ps faster once extracted,
-and the gated branches' nets 5 to 12 ps slower). The flip-flops alone spread from 56 ps
-after the tree to 120 ps on the final database.
+Routing then moved whole branches: between the tree's stage and the final database the
+flip-flops under one branch came 40 ps earlier (``u_replay0``, at the die's west end) and
+those under another up to 57 ps later (``u_rob2``, whose branch runs some 220 um to reach
+leaves 55 um from where it starts), and the flip-flops alone spread from 56 ps after the
+tree to 120 ps.
 
 Changes
 -------
@@ -123,11 +123,27 @@ ps at SS, flat) and the latest the gated head entry of port 1's ingress queue
 7,445 to 3,844 at global route and from 1,218 to 613 in the ECO; the tree's stage inserted
 12,652 against 12,297, most of them on the receive lanes.
 
+A trial (build ``clock-4``, not committed) had the tree's stage and the global route
+estimate wires from the kit's extraction rules, through laypnr's
+``set_extraction_rules_file`` in a hook. After the tree the skew over all sinks was 77.7
+ps at SS with derates (69.8 ps by the platform's values, which the estimates differ from),
+setup +4.9 ps and hold +6.5 ps. The global route then put in 6,498 hold buffers against
+3,844 and ended its repair at -79.7 ps (80 ends) against -73.7 ps (68 ends), and the
+detailed route did not close: 86 violations after the router's own passes, 527 to 556 in
+the passes that reroute around them.
+The build was stopped there, so whether the rules bring the routed tree closer to its
+estimate is not known.
+
 Open
 ----
 
 Skew at SS misses 100 ps by 2.7 to 11.4 ps. The remaining error is the routed wires'
-against the tree's estimate: laypnr estimates clock trunks by the layers that they will be
-routed on and ignores ``set_wire_rc -clock`` for them (EST-0326), so the tree is balanced
-for wires that come out up to 45 ps faster on the long trunks and up to 35 ps slower behind
-the clock gates.
+against the tree's estimate. On build ``clock-3`` the long trunks to the die's west end
+came up to 45 ps earlier than estimated and the branches behind port 1's clock gates up to
+35 ps later; stage by stage, long trunk nets were 6 to 10 ps faster once extracted and the
+gated branches' nets 5 to 12 ps slower. laypnr prices clock trunks by the layers that they
+will be routed on and ignores ``set_wire_rc -clock`` for them (EST-0326): a trial that
+estimated them as M6 across and M5 up built the same tree. The partitions' pins are now
+the earliest sinks, so a delay of some 15 ps at each partition's ``core_clk`` pin would
+narrow the skew, at the cost of that much setup on the request outputs, which still miss
+by 2.9 ps (``runs/top_setup.rst``).

@@ -51,7 +51,9 @@ Three causes show in them:
   meet the partition's shift-mode budget, which holds every output against the scan
   clock's mean arrival over all the partition's registers (about 212 ps at SS, set by the
   7,131 receive flip-flops at 222 to 247 ps) while the request registers are clocked at
-  111 to 131 ps.
+  111 to 131 ps. In shift at FF the reference is ``u_rsp_cdc.rd_index_q[3]``, behind the
+  transmit clock multiplexer, at 139.9 ps, and ``u_req_out.data_q[28]`` is clocked at 63.4
+  ps: the three buffers (53.7 ps at FF) leave 30.8 ps of hold slack.
 - Hold padding at the top. The five buffers on ``g_entry[2].value[46]`` were put in against
   the skew between the entries' gated branches as the clock tree's and the global route's
   estimates gave it. On the final wires that path met hold at FF by 90.6 ps.
