@@ -50,7 +50,7 @@ Changes
   insertion from its timing view (113.3 ps at SS, 72.4 ps at FF); after the tree the
   partitions' registers stood at 357 to 385 ps and the flip-flops at 355 to 412 ps.
 
-The laypnr command ``repair_clock_tree``, run on the routed database in a session of its
+The router's own repair of a routed tree, run on the routed database in a session of its
 own, evened the flow's 103.6 ps only to 102.0 ps (and 156.5 to 151.0 ps on the database
 before), and is not used.
 
@@ -124,8 +124,7 @@ ps at SS, flat) and the latest the gated head entry of port 1's ingress queue
 12,652 against 12,297, most of them on the receive lanes.
 
 A trial (build ``clock-4``, not committed) had the tree's stage and the global route
-estimate wires from the kit's extraction rules, through laypnr's
-``set_extraction_rules_file`` in a hook. After the tree the skew over all sinks was 77.7
+estimate wires from the kit's extraction rules, by a router command in a hook. After the tree the skew over all sinks was 77.7
 ps at SS with derates (69.8 ps by the platform's values, which the estimates differ from),
 setup +4.9 ps and hold +6.5 ps. The global route then put in 6,498 hold buffers against
 3,844 and ended its repair at -79.7 ps (80 ends) against -73.7 ps (68 ends), and the
@@ -141,9 +140,9 @@ Skew at SS misses 100 ps by 2.7 to 11.4 ps. The remaining error is the routed wi
 against the tree's estimate. On build ``clock-3`` the long trunks to the die's west end
 came up to 45 ps earlier than estimated and the branches behind port 1's clock gates up to
 35 ps later; stage by stage, long trunk nets were 6 to 10 ps faster once extracted and the
-gated branches' nets 5 to 12 ps slower. laypnr prices clock trunks by the layers that they
-will be routed on and ignores ``set_wire_rc -clock`` for them (EST-0326): a trial that
-estimated them as M6 across and M5 up built the same tree. The partitions' pins are now
+gated branches' nets 5 to 12 ps slower. The router prices clock trunks by the layers that
+they will be routed on and ignores ``set_wire_rc -clock`` for them: a trial that estimated
+them as M6 across and M5 up built the same tree. The partitions' pins are now
 the earliest sinks, so a delay of some 15 ps at each partition's ``core_clk`` pin would
 narrow the skew, at the cost of that much setup on the request outputs, which still miss
 by 2.9 ps (``runs/top_setup.rst``).

@@ -43,9 +43,9 @@ kind). The flow's own final report on that database (``reports/final.SS.setup``)
 Three causes show in them:
 
 - Placement. All four ingress queues stood in the middle of the die, over x = 197 to 451
-  um, because their head entries feed all four engine queues. Port 0's entries had
-  median x of 343 to 353 um against request pins at 47 to 126 um, port 3's 430 um against 540 to
-  618 um. The request wires ran 100 to 300 um.
+  um, because their head entries feed all four engine queues. Port 0's entries had a
+  median x of 343 to 353 um against request pins at 47 to 126 um, port 3's about 430 um
+  against 540 to 618 um. The request wires ran 100 to 300 um.
 - Hold padding inside the partition. Each request output carries 3 or 4 hold buffers
   (``hold5822`` to ``hold5824`` on ``req_data[28]``, 125 ps of the 371 ps at SS). They
   meet the partition's shift-mode budget, which holds every output against the scan
@@ -113,8 +113,10 @@ Open
 Setup misses by 2.9 ps at SS in full and half on one end. The remaining budget is held by
 the partition's hold buffers on its request outputs (about 125 ps at SS), which only the
 shift-mode output reference asks for: measured from the mean arrival of the core domain's
-registers, as the top's ingress registers capture them, those outputs need none. That
-reference belongs to the lane budgets' single reference (class 1 of the closure), and is
-not changed here. If it stays, a boundary register at the top between each partition's
-request outputs and its ingress queue would give the request wire a whole cycle; it costs a
-cycle of request latency and the credit loop's spare cycle, and is not made.
+registers, as the top's ingress registers capture them, those outputs need none. Which
+register the partition's shift budgets count from is the same choice as the single
+reference for the lane budgets across the levels, and is not changed here. If the padding
+stays, a boundary register at the top between each partition's request outputs and its
+ingress queue would give the request wire a whole cycle. It adds a cycle of request
+latency and lengthens the credit loop by one cycle, which the spare cycle of the four
+credits would have to cover, and it is not made.
