@@ -116,6 +116,16 @@ from the placed database of the same flow), clock trees at SS without derates, a
      - 161.1
      - 107.5
      - 559.7
+   * - flat, fast
+     - full, half
+     - 106.3
+     - 68.3
+     - 265.5
+   * - flat, fast
+     - shift
+     - 108.7
+     - 70.5
+     - 348.7
 
 The earliest sink is now a partition's register (``u_port1/u_req_out.data_q[275]``, 318.2
 ps at SS, flat) and the latest the gated head entry of port 1's ingress queue
