@@ -143,6 +143,11 @@ the passes that reroute around them.
 The build was stopped there, so whether the rules bring the routed tree closer to its
 estimate is not known.
 
+The sign-off run on this build (``--only slack,clocks,electrical``, run folder
+``/var/cache/lle/h-clock/so-1``) passed electrical and gave the slack of
+``runs/top_setup.rst``; its clocks check was stopped unfinished after 50 minutes in its
+first mode and corner, so the sign-off's port skew is not known for this build.
+
 Open
 ----
 
