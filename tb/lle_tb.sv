@@ -1108,6 +1108,94 @@ module lle_tb;
     readout(4'hF);
   endtask
 
+  // One engine, then two, held not ready for 1,000 cycles each under the workload. The host
+  // keeps more requests outstanding than the top holds for a port, so the bench lets the
+  // model follow a go-back-N and counts it: every burst here has a good CRC, and none may
+  // be dropped. The rates are measured once the backlog of each hold has cleared.
+  task automatic backlog_hold(logic [3:0] held, output int dropped, output real request_rate,
+                              output real result_rate);
+    realtime t0;
+    realtime t1[PORTS];
+    realtime stop;
+    int earlier_drops[PORTS];
+    for (int p = 0; p < PORTS; p++) earlier_drops[p] = model[p].bursts_dropped;
+    for (int e = 0; e < ENGINES; e++) if (held[e]) engine[e].stall_count = 1000;
+    cycles(1002);
+    for (int e = 0; e < ENGINES; e++)
+      if (engine[e].stall_count != 0) fail($sformatf("engine %0d hold still has %0d cycles to run", e, engine[e].stall_count));
+
+    cycles(600);
+    t0 = $realtime;
+    stop = t0;
+    for (int p = 0; p < PORTS; p++) begin
+      t1[p] = t0 + 4096.0 * port_period(p, 0);
+      if (t1[p] > stop) stop = t1[p];
+    end
+    #(stop - t0);
+
+    dropped = 0;
+    request_rate = 1.0e9;
+    result_rate = 1.0e9;
+    for (int p = 0; p < PORTS; p++) begin
+      int releases;
+      real head_valid;
+      real request_pct;
+      real result_pct;
+      int count;
+      count = model[p].bursts_dropped - earlier_drops[p];
+      request_pct = 100.0 * model[p].engine_arrivals(t0, t1[p]) / 4096.0 / framing_share(host[p].align_limit);
+      result_pct = model[p].result_rate(model[p].release_lag() + lag_allowance, t0 / core_period_ns,
+                                        t1[p] / core_period_ns, releases, head_valid);
+      note($sformatf("port %0d: engines %b held, %0d go-back-N resends, then %.2f%% requests, %.2f%% results",
+                     p, held, count, request_pct, result_pct));
+      dropped += count;
+      if (request_pct < request_rate) request_rate = request_pct;
+      if (result_pct < result_rate) result_rate = result_pct;
+    end
+  endtask
+
+  task automatic run_backlog();
+    int dropped[2];
+    real request_rate[2];
+    real result_rate[2];
+    int waited;
+    budget_cycles = 24000;
+    for (int p = 0; p < PORTS; p++) profile_full(p);
+    engines(100, workload_latency_min, workload_latency_max);
+    power_on();
+    for (int p = 0; p < PORTS; p++) model[p].drops_allowed = 1;
+    traffic(4'hF, 1);
+    waited = 0;
+    while (!(host[0].released > 0 && host[1].released > 0 && host[2].released > 0 && host[3].released > 0)) begin
+      cycles(8);
+      waited += 8;
+      if (waited > 2000) begin
+        fail("no credits returned");
+        break;
+      end
+    end
+    cycles(300);
+
+    backlog_hold(4'b0001, dropped[0], request_rate[0], result_rate[0]);
+    backlog_hold(4'b0011, dropped[1], request_rate[1], result_rate[1]);
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 4000, "backlog drain");
+    for (int p = 0; p < PORTS; p++) model[p].drops_allowed = 0;
+    readout(4'hF);
+
+    $display("FIGURE backlog_one_resends %0d", dropped[0]);
+    $display("FIGURE backlog_one_request_rate_pct %.2f", request_rate[0]);
+    $display("FIGURE backlog_one_result_rate_pct %.2f", result_rate[0]);
+    $display("FIGURE backlog_two_resends %0d", dropped[1]);
+    $display("FIGURE backlog_two_request_rate_pct %.2f", request_rate[1]);
+    $display("FIGURE backlog_two_result_rate_pct %.2f", result_rate[1]);
+    for (int i = 0; i < 2; i++) begin
+      if (dropped[i] != 0) fail($sformatf("%0d go-back-N resends of good bursts during hold %0d", dropped[i], i + 1));
+      if (request_rate[i] < 99.0) fail($sformatf("request rate %.2f%% below 99%% after hold %0d", request_rate[i], i + 1));
+      if (result_rate[i] < 99.0) fail($sformatf("result rate %.2f%% below 99%% after hold %0d", result_rate[i], i + 1));
+    end
+  endtask
+
   // Each port's next request is held in its engine across a core reset. After the reset,
   // the new request with the same context reaches an engine before the old result is let
   // go, so an engine that kept the old result would answer it with the old data.
@@ -1530,6 +1618,7 @@ module lle_tb;
       "crc": run_crc();
       "config": run_config();
       "stalls": run_stalls();
+      "backlog": run_backlog();
       "resets": run_resets();
       "replay": run_replay();
       "latency": run_latency();
