@@ -191,6 +191,10 @@ scan multiplexer. The ports toward the top are:
      - in
      - 1
      - One ingress entry freed at the top. The partition starts with 4 credits after core reset and sends only with a credit
+   * - ``req_taken``
+     - in
+     - 3
+     - Requests of this port taken from the top's request buffers in this core cycle (0 to 5), counted into ``taken``
    * - ``rsp_valid``
      - in
      - 1
@@ -356,18 +360,111 @@ credit word carries.
 Credits
 ^^^^^^^
 
-The host holds 128 request credits for each port after core reset and spends one for each
-request of type 1, 2 or 3 that it sends for the first time. A credit returns when the
-request's result or completion is released, and the host learns of it from the released
-count in the credit word. So at most 128 requests of a port are outstanding, one for each
-context, and their contexts never collide. A resent request uses no new credit.
+Two limits hold for each port, and the host must keep both. A context credit stands for
+a context, and a queue credit stands for an entry of the port's request buffers between
+the lanes and the engines (the request FIFO, the top's ingress FIFO and the port's four
+engine queue regions).
 
-The credits cover the loop from the host through the engines and back, engine latency
-included, so a port may have more requests outstanding than the top's queues hold for it.
-When the engines take a port's requests more slowly than its link delivers them for long
-enough, the request FIFO fills. The burst that finds it full is dropped whole, as a bad
-burst is, later bursts fail the sequence check, and the host resends from the next
-expected sequence number.
+- Context limit. The host holds 128 context credits after core reset and spends one for
+  each request of type 1, 2 or 3 that it sends for the first time. The credit returns when
+  the request's result or completion is released, which the host learns from ``released``
+  in the credit word. So at most 128 requests of a port are outstanding, one for each
+  context, and their contexts never collide. A resent request uses no new context credit.
+- Queue limit. The host sends a request of type 1, 2 or 3 with sequence number ``s``, for
+  the first time or again, only while ``(s - taken) mod 256`` is below ``QUEUE_CREDITS``
+  (40), where ``taken`` is the field of the latest credit word. A request counts as taken
+  when it leaves the top's request buffers: a search at its engine transfer, a
+  configuration request as it enters its port's configuration slot, and a request that the
+  context check drops, as it is dropped.
+
+Because the queue limit is kept in sequence numbers, a request lost on the link or in a
+receive reset holds no credit once the host goes back to it, and no count has to be
+repaired. The host goes back to ``next_seq`` (go-back-N) only after a credit word in which
+``taken`` equals ``next_seq`` and in which neither has changed for the host's time-out.
+Then the top holds none of the port's requests, the request FIFO drains, and no earlier
+copy of a resent request is still queued. The time-out must exceed the request link's
+delay by at least 64 core cycles. An engine may hold ``engE_req_ready`` low for any time,
+but not for ever, or a port whose requests wait in that engine's queue stops.
+
+Replay requests take no credit of either kind. The host keeps at most one replay request
+on its way, and sends the next one only after the previous one was answered or its
+time-out has passed, and a replay request never waits at the top's ingress head (see
+Replay). The request FIFO keeps one entry for it.
+
+.. list-table:: Credit counters
+   :header-rows: 1
+
+   * - counter
+     - kept by
+     - width
+     - counts
+     - core reset
+     - receive reset
+     - transmit reset
+   * - ``next_seq``
+     - partition, core side
+     - 8
+     - Requests of types 1 to 3 passed by the sequence check
+     - 0
+     - kept
+     - kept
+   * - ``released``
+     - partition, core side
+     - 16
+     - Results and completions released (kind 0)
+     - 0
+     - kept
+     - kept
+   * - ``taken``
+     - partition, core side, from ``req_taken``
+     - 8
+     - Requests of types 1 to 3 that left the top's request buffers
+     - 0
+     - kept
+     - kept
+   * - ingress credits
+     - partition, core side
+     - 3
+     - Free entries of the top's ingress FIFO (4 after core reset)
+     - 4
+     - kept
+     - kept
+   * - region room
+     - top
+     - 5 each
+     - Free entries of each engine queue region (16 after core reset)
+     - 16
+     - kept
+     - kept
+   * - context credits
+     - host
+     -
+     - Requests sent for the first time less ``released``, at most 128
+     - 0
+     - kept
+     - kept
+   * - queue window
+     - host
+     -
+     - ``(s - taken) mod 256`` for the next request ``s`` it sends, below 40
+     - 0
+     - kept
+     - kept
+
+``next_seq``, ``released`` and ``taken`` cross to the transmit side together, and the
+transmit side sends no burst after its reset until all three have crossed again, so no
+field of the credit word ever moves back. ``taken`` never passes ``next_seq``, and
+``(next_seq - taken) mod 256`` is the number of the port's requests at the top, at most
+40. The requests of the port in the request FIFO, at the top and on the lanes together
+never exceed ``QUEUE_CREDITS``, and doc/plan.rst derives from this that the request FIFO
+never overflows, so a burst is dropped only for its own faults. A burst that finds the
+request FIFO full is still dropped whole, as a bad burst is, and the host resends it as
+above.
+
+With 40 queue credits a port keeps its full rate with engines of any pipelined latency,
+because the queue credit returns when the engine takes the request. The context credits
+cover the loop through the engines and back, and keep a port at full rate with engines of
+up to about 110 cycles of pipelined latency.
 
 Deskew
 ^^^^^^
@@ -437,8 +534,8 @@ request, with its requested sequence number as ``first_seq``.
      - next_seq
      - Next expected request sequence number
    * - 7:0
-     - reserved
-     - Zero
+     - taken
+     - Requests of types 1 to 3 taken from the top's request buffers since core reset, modulo 256
 
 .. list-table:: Status word (lane 2 of every start-of-burst beat)
    :header-rows: 1
@@ -453,9 +550,8 @@ request, with its requested sequence number as ``first_seq``.
      - rx_aligned
      - The receive side of this port is aligned
 
-After a transmit reset the transmitter sends no burst until the released count and the
-next expected sequence number have crossed from the core side again, so a credit word
-never moves back. The transmitter sends at least 4 alignment beats after the transmit reset ends, then one
+After a transmit reset the transmitter sends no burst until ``released``, ``next_seq`` and
+``taken`` have crossed from the core side again, so a credit word never moves back. The transmitter sends at least 4 alignment beats after the transmit reset ends, then one
 alignment beat at least every ``TX_CFG.align_interval`` beats (never inside a burst). It
 starts a result burst as soon as a result waits, with all the results that it can see in
 its FIFO at that moment that continue the sequence, up to ``TX_CFG.burst_max``. It sends a
@@ -468,9 +564,8 @@ Boundary transfers and throughput
 At full rate each port takes one request a port cycle for keys of up to 7 segments, and
 each port's reorder buffer releases one result a core cycle. The request FIFO holds a
 whole burst until its CRC has been checked, so its depth covers the longest burst
-(8 requests) and the backlog that the credit loop to the top allows. The host's credits
-keep a port at full rate with engines of up to about 110 cycles of pipelined latency
-(doc/plan.rst derives the loop).
+(8 requests), the backlog that the ingress credit loop allows and what the queue limit
+leaves outside the top (doc/plan.rst derives the loops).
 
 Resets
 ------
@@ -483,10 +578,10 @@ Resets
      - effect on traffic and credits
    * - ``core_rst_n``
      - Queues, reorder buffers, replay buffers, configuration registers, the partitions' core side (request sequence check, released count, boundary registers, both crossing FIFOs), and through ``engE_rst_n`` the requests and results held in the engines
-     - Every request and result in the block is lost. The next expected sequence number and the released count return to 0, and the host starts again from sequence 0 with 128 credits. The transmit side sends no burst while the core side is in reset
+     - Every request and result in the block is lost. ``next_seq``, ``released`` and ``taken`` return to 0, and the host starts again from sequence 0 with 128 context credits and an empty queue window. The transmit side sends no burst while the core side is in reset
    * - ``pP_rx_rst_n``
      - Deskew, CRC and unpack state of port P, and the request FIFO on both sides
-     - Requests of port P not yet passed to the core side are lost. The next expected sequence number is kept, so the host resends from it, as after a dropped burst. ``RX_CFG`` is copied at the release of this reset
+     - Requests of port P not yet passed to the core side are lost. ``next_seq`` and ``taken`` are kept, so the host resends from ``next_seq``, as after a dropped burst, and the lost requests hold no queue credit. ``RX_CFG`` is copied at the release of this reset
    * - ``pP_tx_rst_n``
      - Packing, CRC and alignment state of port P, and the result FIFO on both sides
      - Results of port P in the result FIFO are lost (they stay counted as released). The top stops releasing for port P while ``rsp_tx_ready`` is low, and the host asks for the lost results by replay. ``TX_CFG`` is copied at the release of this reset
@@ -574,7 +669,9 @@ as kind 1, in order, and lets release go on. A request outside the window (inclu
 transmitter turns into an error burst, and changes nothing else. A replay request that
 arrives during a replay is checked in the same way and, if in the window, restarts the
 resend from its own ``S`` once the entry in progress has been sent. Replay requests use
-no credit and no context.
+no credit and no context. Searches wait behind a replay request at the ingress head, so
+the queue limit holds only while a replay request is taken within a few cycles of
+reaching the head, whatever the transmit side does.
 
 The host sends a new request with sequence number ``s`` only while ``(s - u) mod 256`` is
 below 128, where ``u`` is its oldest result not yet received. At most 128 results are then
@@ -680,7 +777,9 @@ Cases in which requests meet
    * - Result for a context that is being released, or not outstanding, or already holding a result
      - Dropped and counted in ``RSP_ERR``
    * - Request whose context is still outstanding
-     - Dropped and counted in ``CTX_ERR``
+     - Dropped and counted in ``CTX_ERR``, and counted in ``taken``
+   * - An engine holds ``engE_req_ready`` low while every port sends at full rate
+     - Each port's region of that engine fills, and its requests go to the other engines in their slots. Each port's host runs out of queue credits before its request FIFO fills, so no burst is dropped
    * - Request with a sequence number other than the next expected one
      - Dropped by the partition, no count. The credit word tells the host where to resume
    * - Release and replay in one cycle

@@ -537,19 +537,15 @@ traffic, with credits returned 4 core cycles after they were spent and a port cl
 delivers a request at most every 2.5 core cycles and the FIFO stays well below this.
 Depth 16 is kept.
 
-The depth does not cover a top that stops returning credits. A port's 128 host credits
-exceed what its four queue regions (64 entries), the ingress FIFO (4) and this FIFO (16)
-hold. When engines stall under full traffic, the regions of the stalled engines fill, the
-port dispatches only in the slots of the engines still running, and its requests back up
-into this FIFO. With engines 2 and 3 stalled under four ports at full rate it fills about
-100 core cycles after the stall begins. The burst that finds it full is dropped whole,
-later bursts fail the sequence check, and the host resends from the next expected sequence
-number that every credit word carries. In ``+test=stalls`` each port goes back three or four
-times over the run's two long stalls, and 600 cycles after the stall of engines 2 and 3 the
-request rate is 99.8 to 99.9%. The FIFO's assertion checks that a burst that met a full
-FIFO is never committed. With the 64 credits of the first plan, the four regions of 16
-entries held all of a port's outstanding requests and the FIFO never filled in that run. A
-simulation whose credits came back 3 to 12 cycles late overflowed in the same way.
+The depth does not cover a port whose requests back up from the top. With the 128 context
+credits alone, a port could have more requests on their way than its four queue regions
+(64 entries), the ingress FIFO (4) and this FIFO (16) hold. When engines stall under full
+traffic, the regions of the stalled engines fill, the port dispatches only in the slots of
+the engines still running, and its requests back up into this FIFO. The burst that finds
+it full is dropped whole, later bursts fail the sequence check, and the host resends from
+``next_seq``. The queue limit of doc/interface.rst (Credits) bounds that backlog, and
+Queue credits below derives it. The FIFO's assertion checks that a burst that met a full
+FIFO is never committed.
 
 Replay requests take no credit, so a host that keeps to the credit rule can fill the FIFO
 too. While a port's transmit side is held in reset, its replay controller cannot send an
@@ -1735,9 +1731,126 @@ latency. Engines whose latency varies release in request order, so the loop foll
 slower results: with latencies of 20 to 60 cycles it is 108 to 113 cycles and the request
 rate stays at 99.97 to 100% (``+test=spread``, seeds 1 to 3), where 64 credits gave 80%.
 
-The credits exceed what the top holds for a port (its four queue regions of 16 entries and
-the ingress FIFO of 4), so a stall of the engines can back a port's requests up into its
-request FIFO (see FIFO depth).
+The context credits exceed what the top holds for a port (its four queue regions of 16
+entries and the ingress FIFO of 4), so on their own they let a stall of the engines back a
+port's requests up into its request FIFO until it overflows (see FIFO depth). The queue
+credits below bound that backlog.
+
+Queue credits
+~~~~~~~~~~~~~
+
+A queue credit is spent with every transmission of a request of type 1 to 3 and comes
+back when the top counts the request as taken (doc/interface.rst, Credits). The count of
+taken requests is made at the top and kept in the partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - where
+     - cycles after the engine transfer
+   * - Take pulses of the port counted (engine output registers, configuration slot, context drop)
+     - top, ``req_taken`` register
+     - 1
+   * - Partition input register
+     - ``lle_port``
+     - 2
+   * - ``taken`` count, 0 to 5 added a cycle
+     - ``lle_port``, core side
+     - 3
+   * - Crossing register, one step a cycle toward ``taken``, Gray coded
+     - ``lle_credit_cdc``
+     - 4 or more
+   * - Two synchronizer flops in the transmit clock
+     - ``lle_credit_cdc``
+     - 6 to 7
+   * - Next start-of-burst beat on the lanes
+     - ``lle_tx_pack``
+     - 7 to 12 at full load, up to 17 behind a burst of 16 results
+
+The crossing register moves by one step a core cycle, so its Gray code changes in one bit,
+as the released count's does. It falls behind ``taken`` only while more than one request a
+cycle is taken, which the dispatch rotation allows for at most a few cycles, because a
+port writes at most one request a cycle into the queues.
+
+The loop of a queue credit is the host's burst to the engine (28.5 core cycles on average
+in the workload run) and the return above (about 11 at full load, with the host's receive
+pipeline), about 40 core cycles. With the framing formula of the context credits the port
+needs 48 / 61 x 40 + 8 = 39.5 credits at full rate. At half rate the link parts of the loop
+take twice as long, the loop grows to about 57 core cycles, and the port delivers 24
+requests in 61 core cycles, so it needs 24 / 61 x 57 + 8 = 30.4 credits. ``QUEUE_CREDITS``
+is 40.
+
+The request FIFO overflows only if the requests of the port that are not yet taken leave
+more than the FIFO can hold outside the top. Those requests are at most the 40 that the
+host's queue window allows, less the takes that the host has not seen yet. The table
+counts where they stand when the FIFO is fullest, as the write side sees it (the read
+pointer crossing hides up to 3 free entries from it).
+
+.. list-table:: Request FIFO bound, requests of one port not yet taken
+   :header-rows: 1
+
+   * - case
+     - stuck at the top
+     - ingress FIFO
+     - taken, not yet seen by the host
+     - left for the lanes and the FIFO
+     - FIFO as the write side sees it
+   * - Engines ready
+     - 0
+     - up to 4
+     - about 9
+     - the core side drains one a cycle
+     - 14 (FIFO depth table)
+   * - One engine not ready
+     - 17 (its region and its output register)
+     - 4
+     - 7 or more (three engines take 0.75 a cycle, 9 cycles of return)
+     - 12 or fewer
+     - 15 or fewer
+   * - Two engines not ready
+     - 34
+     - 4
+     - 0 or more
+     - 2 or fewer
+     - 5 or fewer
+   * - Three or four engines not ready
+     - 40
+     - 0
+     - 0 or more
+     - 0
+     - 3 or fewer
+   * - A replay request waits at the ingress head (transmit side in reset)
+     - 0
+     - 4
+     - 0 or more
+     - 36
+     - overflows
+
+With one engine not ready the port dispatches in three slots of four (0.75 requests a
+cycle) against 0.79 that the link brings, so the FIFO would gain slowly, but the host is
+held by its queue window first. The return of at least 9 cycles, during which the three
+engines take 0.75 a cycle, keeps 7 more credits away from the host. The one-engine case has
+one entry to spare, and the full-rate need leaves half a credit. Both figures are estimates
+from the loop stages, and the ``backlog`` and ``workload`` runs must confirm them once the
+RTL keeps the rule. A FIFO of 24 entries would give 8 entries of margin for about 2,560
+flip-flops more in each partition.
+
+The last row is why a replay request must never wait at the ingress head. While the
+transmit side is held in reset, a replay request outside the window waits there for the
+error slot and every search of the port waits behind it, so the queue window no longer
+bounds the FIFO. The replay rule (a replay request that finds the error slot full is merged
+into it) has to take every replay request in the cycle it reaches the head.
+
+The rule gives no new bound on contexts: the context credits keep at most 128 requests of a
+port outstanding, as before. The ingress credits between the partition and the top and the
+region room counters are unchanged.
+
+The RTL does not keep the queue limit yet: the credit word carries zero in bits 7 to 0, and
+``req_taken`` does not exist. The ``backlog`` run is the failing test that stands for it.
+With the context credits alone it shows no resend while one engine is held not ready for
+1,000 cycles, because the host runs out of context credits first, and 8 go-back-N resends
+(two a port) while two engines are held (seed 1, commit 65264cb).
 
 Protocol models
 ---------------
@@ -1758,9 +1871,10 @@ Message model
 ^^^^^^^^^^^^^
 
 link.m holds the host, a request link and a result link that each carry one burst and
-may lose it, the partition's sequence check, the top's outstanding and result flags,
-release, the replay buffer and controller, the result FIFO with its count of free
-entries, and the transmit side with its copy of the credit word.
+may lose it, the request FIFO, the partition's sequence check, the requests held at the
+top until an engine takes them, the count of taken requests, the top's outstanding and
+result flags, release, the replay buffer and controller, the result FIFO with its count of
+free entries, and the transmit side with its copy of the credit word.
 
 .. list-table::
    :header-rows: 1
@@ -1774,9 +1888,18 @@ entries, and the transmit side with its copy of the credit word.
    * - contexts
      - 4
      - 128
-   * - credits
+   * - context credits
      - 2
      - 128
+   * - queue credits
+     - 1
+     - 40
+   * - requests held at the top
+     - 1
+     - 68 (ingress FIFO and four regions)
+   * - request FIFO
+     - 1
+     - 16
    * - replay buffer
      - 4
      - 128
@@ -1784,13 +1907,21 @@ entries, and the transmit side with its copy of the credit word.
      - 2
      - 16
 
-The host sends new requests within its credits and its send limit, resends from the
-``next_seq`` of the latest credit word at any time (a time-out), asks for a replay from its
-oldest undelivered result when the released count shows a result it lacks, and delivers
-results in order. The environment may lose any burst, apply a transmit reset at any time,
-and at some point stop resetting. The checks are assertions on every message the host
-takes, invariants on contexts, credits, the free count and the replay window, and the
-liveness property that from every state the host can finish all its requests. Liveness
+The host sends new requests within its context credits, its queue window and its send
+limit, resends from the ``next_seq`` of the latest credit word within its queue window
+(a time-out), asks for a replay from its oldest undelivered result when the released count
+shows a result it lacks, and delivers results in order. A resend needs a credit word with
+``taken`` equal to ``next_seq``, and the time-out is modelled as the request link and the
+request FIFO being empty. The host keeps one replay request on its way. A request enters
+the request FIFO only when the FIFO head cannot leave, because the core side drains the
+FIFO faster than the link fills it. An engine takes a request held at the top at any time
+or never, which is an engine held not ready for any length. The environment may lose any
+burst, apply a core, receive or transmit reset at any time, and at some point stop
+resetting. A core reset takes host and block back to the start state, and a receive reset
+empties the request FIFO. The checks are assertions on every message the host
+takes and on every request that reaches the request FIFO (it must not be full),
+invariants on contexts, credits, the taken count, the free count and the replay window,
+and the liveness property that from every state the host can finish all its requests. Liveness
 is checked in states where resets have stopped, so a reset cannot stand in for
 progress.
 
@@ -1932,9 +2063,11 @@ Decisions
 ^^^^^^^^^
 
 - A core reset is told to the host, which sends nothing while it lasts. Host and block
-  restart from the initial state, so core reset is not in the message model.
-- A receive reset loses the requests not yet passed to the core side, which is request
-  loss in the message model. The core side takes requests as they arrive.
+  restart from the initial state.
+- A receive reset loses the requests not yet passed to the core side: it empties the
+  request FIFO, and the link may lose the request on its way.
+- The credit word carries the counts as they stand when the burst starts. Their crossing
+  delay only makes the host more careful, and is left out.
 - The credit word is sampled whole when a burst starts.
 - A result burst carries one result, so a lost burst of several results is a run of
   single losses.
@@ -1951,11 +2084,18 @@ Left out
 ^^^^^^^^
 
 Rates and depths are left to the specification and the testbench runs (+test=workload,
-+test=stalls, +test=halfrate): the request FIFO depth, the skid depth against four
-engines at full load, and the length of the release loop. At the model's sizes a skid
-cannot overflow, so that assertion is not exercised. The request FIFO is not modelled.
-Resends and replay requests take no credit, so a burst that finds the request FIFO
-full must be dropped whole like a bad burst. Configuration completions as the fifth
++test=stalls, +test=backlog, +test=halfrate): the skid depth against four engines at full
+load, and the length of the release loop. At the model's sizes a skid cannot overflow, so
+that assertion is not exercised. The message model has no clock, so it checks the queue
+limit's counting (every request not yet taken is inside the host's window, across a wrap,
+resends, a lost burst and each reset) but not the rate argument of Queue credits: the
+top's room is one request, which no rate splits among engines, and the dispatch rotation
+is not modelled. With one queue credit the window holds at most one request outside the
+top, so the run ``link`` cannot fill the request FIFO, and the two runs that must fail show
+that the FIFO check can fire: without the queue window, and with a host that resends
+before ``taken`` has caught up with ``next_seq`` (with two queue credits and a FIFO of
+two). Configuration requests and the context check's drops are not in the model, and
+neither is the step of one a cycle in which ``taken`` crosses. Configuration completions as the fifth
 merge input, packing of several results per burst, ``burst_max``, CRC and alignment, and
 dispatch are not in the models. With the send limit no replay request of the message
 model falls outside the window, so error entries are checked in the release model only.
