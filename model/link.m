@@ -1,5 +1,6 @@
--- sizes, scaled from 8-bit sequence numbers, 128 contexts, 64 credits,
--- 128 replay entries and a 16-entry result FIFO
+-- sizes, scaled from 8-bit sequence numbers, 128 contexts and credits,
+-- 44 queue credits, 128 replay entries, a 16-entry result FIFO, a 16-entry
+-- request FIFO and the top's 68 entries for a port's requests
 const
   SEQ_COUNT: 8;
   CONTEXT_COUNT: 4;
@@ -8,11 +9,16 @@ const
   COUNT_MOD: 8;
   RESULT_FIFO_DEPTH: 2;
   LINK_DEPTH: 1;
+  QUEUE_CREDITS: 1;
+  TOP_DEPTH: 1;
+  REQUEST_FIFO_DEPTH: 1;
 
 -- fixes this model needed; run.sh clears each in turn and expects its check
 -- to fail
   HOST_WINDOW_GATE: true;
   TX_COPY_WAITS: true;
+  QUEUE_GATE: true;
+  RESEND_WAITS: true;
 
 type
   count_t: 0..COUNT_MOD-1;
@@ -42,6 +48,7 @@ type
     data: count_t;
     released: count_t;
     next_seq: seq_t;
+    taken: count_t;
   end;
 
   request_queue_t: record
@@ -52,6 +59,11 @@ type
   result_fifo_t: record
     items: array [0..RESULT_FIFO_DEPTH-1] of entry_t;
     count: 0..RESULT_FIFO_DEPTH;
+  end;
+
+  request_fifo_t: record
+    items: array [0..REQUEST_FIFO_DEPTH-1] of request_t;
+    count: 0..REQUEST_FIFO_DEPTH;
   end;
 
   burst_queue_t: record
@@ -65,18 +77,22 @@ var
   host_acked: count_t;
   host_released: count_t;
   host_deliver: count_t;
+  host_taken: count_t;
 
   -- links
   request_link: request_queue_t;
   result_link: burst_queue_t;
 
-  -- partition, core side
+  -- partition, request FIFO and core side
+  request_fifo: request_fifo_t;
   next_expected: seq_t;
 
   -- top
   outstanding: array [context_t] of boolean;
   result_valid: array [context_t] of boolean;
   request_number: array [context_t] of count_t;
+  queued: array [context_t] of boolean;
+  taken: count_t;
   released: count_t;
   replay_buffer: array [slot_t] of count_t;
   replay_active: boolean;
@@ -117,6 +133,27 @@ begin
     if outstanding[c] then total := total + 1; endif;
   endfor;
   return total;
+end;
+
+function queued_count(): 0..CONTEXT_COUNT;
+var total: 0..CONTEXT_COUNT;
+begin
+  total := 0;
+  for c: context_t do
+    if queued[c] then total := total + 1; endif;
+  endfor;
+  return total;
+end;
+
+function replay_in_flight(): boolean;
+begin
+  for i: 0..LINK_DEPTH-1 do
+    if i < request_link.count & request_link.items[i].kind = REPLAY then return true; endif;
+  endfor;
+  for i: 0..REQUEST_FIFO_DEPTH-1 do
+    if i < request_fifo.count & request_fifo.items[i].kind = REPLAY then return true; endif;
+  endfor;
+  return false;
 end;
 
 -- queue helpers
@@ -184,10 +221,12 @@ begin
   if tx_credit_fresh then
     result_link.items[slot].released := released;
     result_link.items[slot].next_seq := next_expected;
+    result_link.items[slot].taken := taken;
   else
     -- reset value of the transmit side's copy
     result_link.items[slot].released := 0;
     result_link.items[slot].next_seq := 0;
+    result_link.items[slot].taken := 0;
   endif;
   result_link.count := result_link.count + 1;
 end;
@@ -217,7 +256,9 @@ begin
       context := seq % CONTEXT_COUNT;
       assert !outstanding[context] "two outstanding requests share a context";
       assert outstanding_count() < CREDIT_COUNT "more requests outstanding than credits";
+      assert queued_count() < TOP_DEPTH "request passed to a full top";
       outstanding[context] := true;
+      queued[context] := true;
       request_number[context] := request.number;
       next_expected := (next_expected + 1) % SEQ_COUNT;
     endif;
@@ -235,10 +276,29 @@ begin
   endif;
 end;
 
+-- The core side drains the request FIFO faster than the link fills it, so
+-- the head leaves as soon as its consumer has room: a search of the
+-- expected number needs room at the top, a replay request outside the
+-- window needs the error slot, and every other entry is dropped or taken at
+-- once.
+function head_can_move(): boolean;
+var request: request_t;
+var distance_back: seq_t;
+begin
+  if request_fifo.count = 0 then return false; endif;
+  request := request_fifo.items[0];
+  if request.kind = SEARCH then
+    return request.number % SEQ_COUNT != next_expected | queued_count() < TOP_DEPTH;
+  endif;
+  distance_back := seq_distance(head_seq(), request.first);
+  return (distance_back >= 1 & distance_back <= REPLAY_DEPTH) | !error_pending;
+end;
+
 -- host
 
 rule "host sends a new request"
   distance(host_next_new, host_released) < CREDIT_COUNT
+  & (!QUEUE_GATE | distance(host_next_new, host_taken) < QUEUE_CREDITS)
   & (!HOST_WINDOW_GATE | distance(host_next_new, host_deliver) < REPLAY_DEPTH)
   & request_link.count < LINK_DEPTH
 ==>
@@ -247,18 +307,25 @@ begin
   host_next_new := (host_next_new + 1) % COUNT_MOD;
 end;
 
--- time-out: resend from the next expected number of the last credit word
+-- time-out: resend from the next expected number of the last credit word.
+-- The host goes back only after a credit word with taken equal to next_seq,
+-- when the top holds none of the port's requests and the request FIFO
+-- drains. The time-out is longer than a request spends in the link and the
+-- FIFO then, which the model states as both being empty.
 ruleset k: 0..CREDIT_COUNT-1 do
   rule "host resends"
     k < distance(host_next_new, host_acked) & request_link.count < LINK_DEPTH
+    & (!QUEUE_GATE | distance((host_acked + k) % COUNT_MOD, host_taken) < QUEUE_CREDITS)
+    & (!RESEND_WAITS | (host_taken = host_acked & request_link.count = 0 & request_fifo.count = 0))
   ==>
   begin
     send_request(SEARCH, (host_acked + k) % COUNT_MOD, 0);
   end;
 end;
 
+-- one replay request in flight, which the request FIFO keeps room for
 rule "host asks for a replay"
-  host_released != host_deliver & request_link.count < LINK_DEPTH
+  host_released != host_deliver & request_link.count < LINK_DEPTH & !replay_in_flight()
 ==>
 begin
   send_request(REPLAY, 0, host_deliver % SEQ_COUNT);
@@ -285,6 +352,11 @@ begin
   assert step <= distance(host_next_new, host_acked)
     "credit word next expected number outside the requests sent";
   host_acked := (host_acked + step) % COUNT_MOD;
+
+  step := distance(burst.taken, host_taken);
+  assert step <= distance(host_next_new, host_taken)
+    "credit word counts more requests taken than the host sent";
+  host_taken := burst.taken;
 
   -- results in order, copies from before a gap or a replay are discarded
   if burst.kind = RESULT_BURST then
@@ -321,21 +393,47 @@ begin
   pop_result_link();
 end;
 
--- the core side takes requests as they arrive, so the request FIFO is not
--- modelled
+rule "request reaches the request FIFO"
+  request_link.count > 0 & !head_can_move()
+==>
+begin
+  assert request_fifo.count < REQUEST_FIFO_DEPTH "request FIFO full, good burst dropped";
+  request_fifo.items[request_fifo.count] := request_link.items[0];
+  request_fifo.count := request_fifo.count + 1;
+  pop_request_link();
+end;
+
 rule "core side takes a request"
-  request_link.count > 0
+  head_can_move()
 ==>
 var request: request_t;
 begin
-  request := request_link.items[0];
-  pop_request_link();
+  request := request_fifo.items[0];
+  for i: 0..REQUEST_FIFO_DEPTH-1 do
+    if i < REQUEST_FIFO_DEPTH - 1 then
+      request_fifo.items[i] := request_fifo.items[i + 1];
+    else
+      undefine request_fifo.items[i];
+    endif;
+  endfor;
+  request_fifo.count := request_fifo.count - 1;
   core_take(request);
+end;
+
+-- an engine may stay not ready for any time
+ruleset c: context_t do
+  rule "engine takes a request"
+    queued[c]
+  ==>
+  begin
+    queued[c] := false;
+    taken := (taken + 1) % COUNT_MOD;
+  end;
 end;
 
 ruleset c: context_t do
   rule "engine returns a result"
-    outstanding[c] & !result_valid[c]
+    outstanding[c] & !queued[c] & !result_valid[c]
   ==>
   begin
     result_valid[c] := true;
@@ -431,26 +529,39 @@ begin
   tx_in_reset := false;
 end;
 
+rule "receive reset"
+  !settled
+==>
+begin
+  clear request_fifo;
+  for i: 0..REQUEST_FIFO_DEPTH-1 do undefine request_fifo.items[i]; endfor;
+end;
+
 procedure reset_all();
 begin
   host_next_new := 0;
   host_acked := 0;
   host_released := 0;
   host_deliver := 0;
+  host_taken := 0;
 
   clear request_link;
   for i: 0..LINK_DEPTH-1 do undefine request_link.items[i]; endfor;
   clear result_link;
   for i: 0..LINK_DEPTH-1 do undefine result_link.items[i]; endfor;
 
+  clear request_fifo;
+  for i: 0..REQUEST_FIFO_DEPTH-1 do undefine request_fifo.items[i]; endfor;
   next_expected := 0;
 
   for c: context_t do
+    queued[c] := false;
     outstanding[c] := false;
     result_valid[c] := false;
     undefine request_number[c];
   endfor;
   released := 0;
+  taken := 0;
   for s: slot_t do undefine replay_buffer[s]; endfor;
   replay_active := false;
   undefine replay_next;
@@ -462,6 +573,15 @@ begin
   clear result_fifo;
   for i: 0..RESULT_FIFO_DEPTH-1 do undefine result_fifo.items[i]; endfor;
   tx_credit_fresh := true;
+end;
+
+-- the host is told of a core reset and starts again with the block
+rule "core reset"
+  !settled
+==>
+begin
+  reset_all();
+  tx_in_reset := false;
 end;
 
 rule "resets stop"
@@ -483,6 +603,9 @@ invariant "free count matches the result FIFO"
 
 invariant "every result the host still needs is in the replay buffer"
   distance(released, host_deliver) <= REPLAY_DEPTH;
+
+invariant "requests passed and not taken are those held at the top"
+  seq_distance(next_expected, taken % SEQ_COUNT) = queued_count();
 
 invariant "released count stays behind the host"
   distance(host_next_new, released) <= CREDIT_COUNT;

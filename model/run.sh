@@ -76,13 +76,19 @@ run() {
 }
 
 # message model
-run link link.m pass
+run link link.m pass RESULT_FIFO_DEPTH=1
 run link_no_window_gate link.m \
   'invariant "every result the host still needs is in the replay buffer" failed' \
   HOST_WINDOW_GATE=false
 run link_stale_credit_word link.m \
   'credit word next expected number outside the requests sent' \
   TX_COPY_WAITS=false
+run link_no_queue_gate link.m \
+  'request FIFO full, good burst dropped' \
+  QUEUE_GATE=false
+run link_early_resend link.m \
+  'request FIFO full, good burst dropped' \
+  RESEND_WAITS=false QUEUE_CREDITS=2 REQUEST_FIFO_DEPTH=2
 
 # release path, in three parts
 merge=(ENGINES_USED=2 STRAY_LIMIT=1 REPLAY_CHOICES=0 RESET_CHOICES=0)
