@@ -1904,7 +1904,7 @@ free entries, and the transmit side with its copy of the credit word.
      - 4
      - 128
    * - result FIFO
-     - 2
+     - 1 (2 in the runs that must fail)
      - 16
 
 The host sends new requests within its context credits, its queue window and its send
@@ -1973,7 +1973,12 @@ Results
 ^^^^^^^
 
 Measured with ``MODEL_BUILD=/var/cache/lle/G/model model/run.sh``, 4 threads, wall-clock
-times on a shared machine. A full run takes about 7 minutes.
+times on a shared machine. A full run takes about 7 minutes. The ``link`` rows are from
+``MODEL_THREADS=2 model/run.sh`` at commit 461f5db, which added the request FIFO and the
+queue credits and runs ``link`` with a result FIFO of one entry. Most of its time goes to
+the liveness check. In that run with 2 threads, ``release_merge`` took 253.2 s and
+``release_replay``, which that commit did not change, ran past the 300 s limit, so a full
+run needs 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -1984,15 +1989,23 @@ times on a shared machine. A full run takes about 7 minutes.
      - time
    * - ``link``
      - no error
-     - 5,613,906
-     - 79.8 s
+     - 5,726,662
+     - 173.9 s
    * - ``link_no_window_gate``
      - fails as required, replay window invariant
-     - 122,041
-     - 1.0 s
+     - 352,230
+     - 4.7 s
    * - ``link_stale_credit_word``
      - fails as required, credit word moves back
-     - 763
+     - 443
+     - 0.0 s
+   * - ``link_no_queue_gate``
+     - fails as required, request FIFO full
+     - 11,372
+     - 0.2 s
+   * - ``link_early_resend``
+     - fails as required, request FIFO full
+     - 786
      - 0.0 s
    * - ``release_merge``
      - no error
