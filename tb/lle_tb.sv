@@ -1112,7 +1112,7 @@ module lle_tb;
   // keeps more requests outstanding than the top holds for a port, so the bench lets the
   // model follow a go-back-N and counts it: every burst here has a good CRC, and none may
   // be dropped. The rates are measured once the backlog of each hold has cleared.
-  task automatic backlog_hold(logic [3:0] held, output int dropped, output real request_rate,
+  task automatic backlog_hold(logic [3:0] held, output int resends, output real request_rate,
                               output real result_rate);
     realtime t0;
     realtime t1[PORTS];
@@ -1133,7 +1133,7 @@ module lle_tb;
     end
     #(stop - t0);
 
-    dropped = 0;
+    resends = 0;
     request_rate = 1.0e9;
     result_rate = 1.0e9;
     for (int p = 0; p < PORTS; p++) begin
@@ -1148,14 +1148,14 @@ module lle_tb;
                                         t1[p] / core_period_ns, releases, head_valid);
       note($sformatf("port %0d: engines %b held, %0d go-back-N resends, then %.2f%% requests, %.2f%% results",
                      p, held, count, request_pct, result_pct));
-      dropped += count;
+      resends += count;
       if (request_pct < request_rate) request_rate = request_pct;
       if (result_pct < result_rate) result_rate = result_pct;
     end
   endtask
 
   task automatic run_backlog();
-    int dropped[2];
+    int resends[2];
     real request_rate[2];
     real result_rate[2];
     int waited;
@@ -1176,21 +1176,21 @@ module lle_tb;
     end
     cycles(300);
 
-    backlog_hold(4'b0001, dropped[0], request_rate[0], result_rate[0]);
-    backlog_hold(4'b0011, dropped[1], request_rate[1], result_rate[1]);
+    backlog_hold(4'b0001, resends[0], request_rate[0], result_rate[0]);
+    backlog_hold(4'b0011, resends[1], request_rate[1], result_rate[1]);
     traffic(4'hF, 0);
     wait_quiet(4'hF, 4000, "backlog drain");
     for (int p = 0; p < PORTS; p++) model[p].drops_allowed = 0;
     readout(4'hF);
 
-    $display("FIGURE backlog_one_resends %0d", dropped[0]);
+    $display("FIGURE backlog_one_resends %0d", resends[0]);
     $display("FIGURE backlog_one_request_rate_pct %.2f", request_rate[0]);
     $display("FIGURE backlog_one_result_rate_pct %.2f", result_rate[0]);
-    $display("FIGURE backlog_two_resends %0d", dropped[1]);
+    $display("FIGURE backlog_two_resends %0d", resends[1]);
     $display("FIGURE backlog_two_request_rate_pct %.2f", request_rate[1]);
     $display("FIGURE backlog_two_result_rate_pct %.2f", result_rate[1]);
     for (int i = 0; i < 2; i++) begin
-      if (dropped[i] != 0) fail($sformatf("%0d go-back-N resends of good bursts during hold %0d", dropped[i], i + 1));
+      if (resends[i] != 0) fail($sformatf("%0d go-back-N resends of good bursts during hold %0d", resends[i], i + 1));
       if (request_rate[i] < 99.0) fail($sformatf("request rate %.2f%% below 99%% after hold %0d", request_rate[i], i + 1));
       if (result_rate[i] < 99.0) fail($sformatf("result rate %.2f%% below 99%% after hold %0d", result_rate[i], i + 1));
     end
