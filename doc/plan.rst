@@ -1849,8 +1849,11 @@ region room counters are unchanged.
 The RTL does not keep the queue limit yet: the credit word carries zero in bits 7 to 0, and
 ``req_taken`` does not exist. The ``backlog`` run is the failing test that stands for it.
 With the context credits alone it shows no resend while one engine is held not ready for
-1,000 cycles, because the host runs out of context credits first, and 8 go-back-N resends
-(two a port) while two engines are held (seed 1, commit 65264cb).
+1,000 cycles, and 8 go-back-N resends (two a port) while two engines are held (seed 1,
+commit 65264cb). By the loop figures the one-engine hold loses only 0.04 requests a cycle
+to the rotation, and release stops at the first request in the held engine, so the host
+runs out of context credits before the FIFO's two spare entries are gone. The run does
+not count this.
 
 Protocol models
 ---------------
