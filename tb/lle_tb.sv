@@ -1108,11 +1108,12 @@ module lle_tb;
     readout(4'hF);
   endtask
 
-  // One engine, then two, held not ready for 1,000 cycles each under the workload. The host
-  // keeps more requests outstanding than the top holds for a port, so the bench lets the
-  // model follow a go-back-N and counts it: every burst here has a good CRC, and none may
-  // be dropped. The rates are measured once the backlog of each hold has cleared.
-  task automatic backlog_hold(logic [3:0] held, output int resends, output real request_rate,
+  // One engine, then two, held not ready for 1,000 cycles each under the workload, then one
+  // again with a pause of the host once the held regions are full. The host keeps more
+  // requests outstanding than the top holds for a port, so the bench lets the model follow
+  // a go-back-N and counts it: every burst here has a good CRC, and none may be dropped.
+  // The rates are measured once the backlog of each hold has cleared.
+  task automatic backlog_hold(logic [3:0] held, bit pause, output int resends, output real request_rate,
                               output real result_rate);
     realtime t0;
     realtime t1[PORTS];
@@ -1120,7 +1121,17 @@ module lle_tb;
     int earlier_drops[PORTS];
     for (int p = 0; p < PORTS; p++) earlier_drops[p] = model[p].bursts_dropped;
     for (int e = 0; e < ENGINES; e++) if (held[e]) engine[e].stall_count = 1000;
-    cycles(1002);
+    if (pause) begin
+      // After the pause the host has seen every take, so it sends a whole window at once
+      // into a port that the held engine slows to three slots of four.
+      cycles(300);
+      traffic(4'hF, 0);
+      cycles(300);
+      traffic(4'hF, 1);
+      cycles(402);
+    end else begin
+      cycles(1002);
+    end
     for (int e = 0; e < ENGINES; e++)
       if (engine[e].stall_count != 0) fail($sformatf("engine %0d hold still has %0d cycles to run", e, engine[e].stall_count));
 
@@ -1155,11 +1166,11 @@ module lle_tb;
   endtask
 
   task automatic run_backlog();
-    int resends[2];
-    real request_rate[2];
-    real result_rate[2];
+    int resends[3];
+    real request_rate[3];
+    real result_rate[3];
     int waited;
-    budget_cycles = 24000;
+    budget_cycles = 34000;
     for (int p = 0; p < PORTS; p++) profile_full(p);
     engines(100, workload_latency_min, workload_latency_max);
     power_on();
@@ -1176,8 +1187,9 @@ module lle_tb;
     end
     cycles(300);
 
-    backlog_hold(4'b0001, resends[0], request_rate[0], result_rate[0]);
-    backlog_hold(4'b0011, resends[1], request_rate[1], result_rate[1]);
+    backlog_hold(4'b0001, 0, resends[0], request_rate[0], result_rate[0]);
+    backlog_hold(4'b0011, 0, resends[1], request_rate[1], result_rate[1]);
+    backlog_hold(4'b0001, 1, resends[2], request_rate[2], result_rate[2]);
     traffic(4'hF, 0);
     wait_quiet(4'hF, 4000, "backlog drain");
     for (int p = 0; p < PORTS; p++) model[p].drops_allowed = 0;
@@ -1189,11 +1201,66 @@ module lle_tb;
     $display("FIGURE backlog_two_resends %0d", resends[1]);
     $display("FIGURE backlog_two_request_rate_pct %.2f", request_rate[1]);
     $display("FIGURE backlog_two_result_rate_pct %.2f", result_rate[1]);
-    for (int i = 0; i < 2; i++) begin
+    $display("FIGURE backlog_pause_resends %0d", resends[2]);
+    $display("FIGURE backlog_pause_request_rate_pct %.2f", request_rate[2]);
+    $display("FIGURE backlog_pause_result_rate_pct %.2f", result_rate[2]);
+    for (int i = 0; i < 3; i++) begin
       if (resends[i] != 0) fail($sformatf("%0d go-back-N resends of good bursts during hold %0d", resends[i], i + 1));
       if (request_rate[i] < 99.0) fail($sformatf("request rate %.2f%% below 99%% after hold %0d", request_rate[i], i + 1));
       if (result_rate[i] < 99.0) fail($sformatf("result rate %.2f%% below 99%% after hold %0d", result_rate[i], i + 1));
     end
+  endtask
+
+  // Searches at full rate, then configuration requests only. The searches' results still
+  // reach the merge at full rate for an engine latency, and meanwhile the configuration
+  // slot must go on taking a request a cycle, or configuration requests wait at the ingress
+  // head and back up into the request FIFO. No good burst may be dropped.
+  task automatic run_cfgload();
+    int resends;
+    int waited;
+    budget_cycles = 12000;
+    for (int p = 0; p < PORTS; p++) profile_full(p);
+    engines(100, 40, 40);
+    power_on();
+    for (int p = 0; p < PORTS; p++) model[p].drops_allowed = 1;
+    traffic(4'hF, 1);
+    waited = 0;
+    while (!(host[0].released > 0 && host[1].released > 0 && host[2].released > 0 && host[3].released > 0)) begin
+      cycles(8);
+      waited += 8;
+      if (waited > 2000) begin
+        fail("no credits returned");
+        break;
+      end
+    end
+    cycles(200);
+
+    for (int p = 0; p < PORTS; p++) begin
+      host[p].config_percent = 100;
+      for (int i = 0; i < 100; i++) config_op(p, TYPE_READ, i % 2 == 0 ? REG_ID : reg_rx_cfg(p), 0);
+    end
+    waited = 0;
+    while (host[0].config_queue.size() + host[1].config_queue.size() + host[2].config_queue.size() +
+           host[3].config_queue.size() > 0) begin
+      cycles(8);
+      waited += 8;
+      if (waited > 4000) begin
+        fail("configuration requests not sent");
+        break;
+      end
+    end
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 4000, "configuration drain");
+
+    resends = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("port %0d: %0d go-back-N resends", p, model[p].bursts_dropped));
+      resends += model[p].bursts_dropped;
+      model[p].drops_allowed = 0;
+    end
+    readout(4'hF);
+    $display("FIGURE cfgload_resends %0d", resends);
+    if (resends != 0) fail($sformatf("%0d go-back-N resends of good bursts", resends));
   endtask
 
   // Each port's next request is held in its engine across a core reset. After the reset,
@@ -1647,6 +1714,7 @@ module lle_tb;
       "config": run_config();
       "stalls": run_stalls();
       "backlog": run_backlog();
+      "cfgload": run_cfgload();
       "resets": run_resets();
       "replay": run_replay();
       "latency": run_latency();

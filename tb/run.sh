@@ -9,7 +9,7 @@ seed=1
 jobs=4
 hook=""
 runs=()
-all_runs=(workload mixed halfrate crc config stalls backlog resets replay latency deskew scan spread)
+all_runs=(workload mixed halfrate crc config stalls backlog cfgload resets replay latency deskew scan spread)
 period_ns=0.888889
 
 while [ $# -gt 0 ]; do
