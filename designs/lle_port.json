@@ -98,6 +98,7 @@
       "+test=crc",
       "+test=config",
       "+test=stalls",
+      "+test=backlog",
       "+test=resets",
       "+test=replay",
       "+test=latency",

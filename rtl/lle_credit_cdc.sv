@@ -3,10 +3,12 @@ module lle_credit_cdc (
   input  logic core_rst,
   input  logic released_inc,
   input  logic [7:0] next_seq,
+  input  logic [2:0] taken_add,
   input  logic tx_clk,
   input  logic tx_rst,
   output logic [15:0] tx_released,
-  output logic [7:0] tx_next_seq
+  output logic [7:0] tx_next_seq,
+  output logic [7:0] tx_taken
 );
 
   // the sequence number takes these with its upper byte zero
@@ -44,9 +46,37 @@ module lle_credit_cdc (
     end
   end
 
+  // taken count
+  // Up to 5 requests are taken in a cycle, so the crossing register follows the count one
+  // step a cycle and keeps its Gray code to one bit an edge. It can fall behind after a
+  // burst of takes, which only delays the host's queue credits.
+  logic [7:0] taken_q;
+  logic [7:0] shown_taken_q;
+  logic [7:0] taken_gray_q;
+  logic taken_step;
+  logic [7:0] shown_taken_next;
+
+  assign taken_step = shown_taken_q != taken_q;
+  assign shown_taken_next = shown_taken_q + 8'd1;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      taken_q <= '0;
+      shown_taken_q <= '0;
+      taken_gray_q <= '0;
+    end else begin
+      taken_q <= taken_q + 8'(taken_add);
+      if (taken_step) begin
+        shown_taken_q <= shown_taken_next;
+        taken_gray_q <= 8'(to_gray(16'(shown_taken_next)));
+      end
+    end
+  end
+
   // transmit side
   logic [15:0] released_gray_tx;
   logic [7:0] seq_gray_tx;
+  logic [7:0] taken_gray_tx;
 
   lle_sync #(.WIDTH(16)) u_released_sync (
     .clk(tx_clk),
@@ -62,11 +92,19 @@ module lle_credit_cdc (
     .q(seq_gray_tx)
   );
 
+  lle_sync #(.WIDTH(8)) u_taken_sync (
+    .clk(tx_clk),
+    .rst(tx_rst),
+    .d(taken_gray_q),
+    .q(taken_gray_tx)
+  );
+
   // Decoded straight from the second stage, without a register, so that the outputs hold
   // crossed values from the second transmit edge after the reset. The packer sends four
   // alignment beats before its first burst, and this leaves it one cycle of margin.
   assign tx_released = from_gray(released_gray_tx);
   assign tx_next_seq = 8'(from_gray(16'(seq_gray_tx)));
+  assign tx_taken = 8'(from_gray(16'(taken_gray_tx)));
 
 `ifndef SYNTHESIS
   // checks wait for the first reset, because the counts and their past values are
@@ -82,8 +120,21 @@ module lle_credit_cdc (
   end
 
   inputs_known: assert property (@(posedge core_clk) disable iff (core_rst || !reset_seen_q)
-      !$isunknown({released_inc, next_seq}))
-    else $error("lle_credit_cdc: released_inc or next_seq unknown");
+      !$isunknown({released_inc, next_seq, taken_add}))
+    else $error("lle_credit_cdc: released_inc, next_seq or taken_add unknown");
+
+  taken_add_range: assert property (@(posedge core_clk) disable iff (core_rst || !reset_seen_q)
+      taken_add <= 3'd5)
+    else $error("lle_credit_cdc: %0d requests taken in one cycle", $sampled(taken_add));
+
+  // a request is taken only after the sequence check passed it
+  taken_behind_seq: assert property (@(posedge core_clk) disable iff (core_rst || !reset_seen_q)
+      8'(next_seq - taken_q) < 8'h80)
+    else $error("lle_credit_cdc: taken %0d passed next_seq %0d", $sampled(taken_q), $sampled(next_seq));
+
+  taken_shown_behind: assert property (@(posedge core_clk) disable iff (core_rst || !reset_seen_q)
+      8'(taken_q - shown_taken_q) < 8'h80)
+    else $error("lle_credit_cdc: crossing register %0d passed taken %0d", $sampled(shown_taken_q), $sampled(taken_q));
 
   next_seq_step: assert property (@(posedge core_clk) disable iff (core_rst || !reset_seen_q)
       next_seq == $past(next_seq) || next_seq == $past(next_seq) + 8'd1)
@@ -101,16 +152,23 @@ module lle_credit_cdc (
       $countones(seq_gray_q ^ $past(seq_gray_q)) <= 1)
     else $error("lle_credit_cdc: sequence Gray code changed in more than one bit");
 
+  taken_gray_step: assert property (@(posedge core_clk) disable iff (core_rst || !reset_seen_q)
+      $countones(taken_gray_q ^ $past(taken_gray_q)) <= 1)
+    else $error("lle_credit_cdc: taken Gray code changed in more than one bit");
+
   // From the second transmit edge after its reset the transmit side shows counts that the
   // core side has held, never ahead of the core side, and from the third never back from
   // what it showed the edge before. Until then it shows the reset value, which the packer
   // does not send.
   logic [7:0] core_seq;
+  logic [7:0] core_taken;
   logic [1:0] crossed_q;
   logic [15:0] shown_released_q;
   logic [7:0] shown_seq_q;
+  logic [7:0] tx_shown_taken_q;
 
   assign core_seq = 8'(from_gray(16'(seq_gray_q)));
+  assign core_taken = 8'(from_gray(16'(taken_gray_q)));
 
   always_ff @(posedge tx_clk) begin
     if (tx_rst) begin
@@ -120,20 +178,25 @@ module lle_credit_cdc (
     end
     shown_released_q <= tx_released;
     shown_seq_q <= tx_next_seq;
+    tx_shown_taken_q <= tx_taken;
   end
 
   // The guards are in the antecedent, not in disable iff, because disable iff reads current
   // values. At the edge that makes crossed_q 2 it would already see 2 while the checked
   // values are still the reset value from before that edge.
   crossed_behind: assert property (@(posedge tx_clk) tx_rst === 1'b0 && crossed_q >= 2'd2
-      |-> 16'(released_q - tx_released) < 16'h8000 && 8'(core_seq - tx_next_seq) < 8'h80)
-    else $error("lle_credit_cdc: transmit side shows released %0d and next_seq %0d, core side holds %0d and %0d",
-                $sampled(tx_released), $sampled(tx_next_seq), $sampled(released_q), $sampled(core_seq));
+      |-> 16'(released_q - tx_released) < 16'h8000 && 8'(core_seq - tx_next_seq) < 8'h80
+          && 8'(core_taken - tx_taken) < 8'h80)
+    else $error("lle_credit_cdc: transmit side shows released %0d, next_seq %0d and taken %0d, core side holds %0d, %0d and %0d",
+                $sampled(tx_released), $sampled(tx_next_seq), $sampled(tx_taken),
+                $sampled(released_q), $sampled(core_seq), $sampled(core_taken));
 
   crossed_forward: assert property (@(posedge tx_clk) tx_rst === 1'b0 && crossed_q == 2'd3
-      |-> 16'(tx_released - shown_released_q) < 16'h8000 && 8'(tx_next_seq - shown_seq_q) < 8'h80)
-    else $error("lle_credit_cdc: transmit side moved back from released %0d and next_seq %0d to %0d and %0d",
-                $sampled(shown_released_q), $sampled(shown_seq_q), $sampled(tx_released), $sampled(tx_next_seq));
+      |-> 16'(tx_released - shown_released_q) < 16'h8000 && 8'(tx_next_seq - shown_seq_q) < 8'h80
+          && 8'(tx_taken - tx_shown_taken_q) < 8'h80)
+    else $error("lle_credit_cdc: transmit side moved back from released %0d, next_seq %0d and taken %0d to %0d, %0d and %0d",
+                $sampled(shown_released_q), $sampled(shown_seq_q), $sampled(tx_shown_taken_q),
+                $sampled(tx_released), $sampled(tx_next_seq), $sampled(tx_taken));
 `endif
 
 endmodule

@@ -23,6 +23,7 @@ module lle_ingress
   input  logic release_valid,
   input  logic [CTX_BITS-1:0] release_ctx,
   output logic [2**CTX_BITS-1:0] outstanding,
+  output logic ctx_drop,
   output logic ctx_error
 );
 
@@ -98,6 +99,7 @@ module lle_ingress
 
   // other types never pass the partition and are dropped without a count
   assign drop = head_valid && ((is_search || is_config) ? busy : !is_replay);
+  assign ctx_drop = head_valid && (is_search || is_config) && busy;
 
   assign search_valid = head_valid && is_search && !busy;
   assign config_valid = head_valid && is_config && !busy;
@@ -149,7 +151,7 @@ module lle_ingress
     if (!rst_n) begin
       ctx_error <= 1'b0;
     end else begin
-      ctx_error <= head_valid && (is_search || is_config) && busy;
+      ctx_error <= ctx_drop;
     end
   end
 

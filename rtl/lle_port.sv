@@ -31,6 +31,7 @@ module lle_port #(
   output logic req_valid,
   output logic [319:0] req_data,
   input  logic req_credit,
+  input  logic [2:0] req_taken,
   input  logic rsp_valid,
   input  logic [63:0] rsp_data,
   input  logic [7:0] rsp_seq,
@@ -386,20 +387,30 @@ module lle_port #(
   assign rsp_freed = rsp_freed_q;
   assign rsp_tx_ready = rsp_tx_ready_q;
 
+  // taken requests from the top
+  logic [2:0] req_taken_q;
+
+  always_ff @(posedge core_clk) begin
+    req_taken_q <= req_taken;
+  end
+
   // credit word crossing
-  // the released count and next sequence number survive a transmit reset
+  // the released count, next sequence number and taken count survive a transmit reset
   logic [15:0] tx_released;
   logic [SEQ_BITS-1:0] tx_next_seq;
+  logic [SEQ_BITS-1:0] tx_taken;
 
   lle_credit_cdc u_credit_cdc (
     .core_clk(core_clk),
     .core_rst(core_rst),
     .released_inc(released_inc),
     .next_seq(next_seq),
+    .taken_add(req_taken_q),
     .tx_clk(tx_clk),
     .tx_rst(tx_core_rst),
     .tx_released(tx_released),
-    .tx_next_seq(tx_next_seq)
+    .tx_next_seq(tx_next_seq),
+    .tx_taken(tx_taken)
   );
 
   // status into the transmit clock
@@ -446,6 +457,7 @@ module lle_port #(
     .rd_pop(rd_pop),
     .tx_released(tx_released),
     .tx_next_seq(tx_next_seq),
+    .tx_taken(tx_taken),
     .rx_aligned(rx_aligned_tx),
     .core_ready(core_ready_tx),
     .tx_lane0(tx_lane0),

@@ -152,6 +152,7 @@ module lle_top (
   logic [PORTS-1:0] port_req_valid;
   logic [PORTS-1:0][REQ_BITS-1:0] port_req_data;
   logic [PORTS-1:0] port_req_credit;
+  logic [PORTS-1:0][2:0] port_req_taken;
   logic [PORTS-1:0] port_rsp_valid;
   logic [PORTS-1:0][RSP_BITS-1:0] port_rsp_data;
   logic [PORTS-1:0][SEQ_BITS-1:0] port_rsp_seq;
@@ -203,6 +204,7 @@ module lle_top (
     .req_valid(port_req_valid[0]),
     .req_data(port_req_data[0]),
     .req_credit(port_req_credit[0]),
+    .req_taken(port_req_taken[0]),
     .rsp_valid(port_rsp_valid[0]),
     .rsp_data(port_rsp_data[0]),
     .rsp_seq(port_rsp_seq[0]),
@@ -244,6 +246,7 @@ module lle_top (
     .req_valid(port_req_valid[1]),
     .req_data(port_req_data[1]),
     .req_credit(port_req_credit[1]),
+    .req_taken(port_req_taken[1]),
     .rsp_valid(port_rsp_valid[1]),
     .rsp_data(port_rsp_data[1]),
     .rsp_seq(port_rsp_seq[1]),
@@ -285,6 +288,7 @@ module lle_top (
     .req_valid(port_req_valid[2]),
     .req_data(port_req_data[2]),
     .req_credit(port_req_credit[2]),
+    .req_taken(port_req_taken[2]),
     .rsp_valid(port_rsp_valid[2]),
     .rsp_data(port_rsp_data[2]),
     .rsp_seq(port_rsp_seq[2]),
@@ -326,6 +330,7 @@ module lle_top (
     .req_valid(port_req_valid[3]),
     .req_data(port_req_data[3]),
     .req_credit(port_req_credit[3]),
+    .req_taken(port_req_taken[3]),
     .rsp_valid(port_rsp_valid[3]),
     .rsp_data(port_rsp_data[3]),
     .rsp_seq(port_rsp_seq[3]),
@@ -416,6 +421,7 @@ module lle_top (
   logic [PORTS-1:0] release_valid;
   logic [PORTS-1:0][CTX_BITS-1:0] release_ctx;
   logic [PORTS-1:0][2**CTX_BITS-1:0] outstanding;
+  logic [PORTS-1:0] ctx_drop;
   logic [PORTS-1:0] ctx_error;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_ingress
@@ -439,6 +445,7 @@ module lle_top (
       .release_valid(release_valid[p]),
       .release_ctx(release_ctx[p]),
       .outstanding(outstanding[p]),
+      .ctx_drop(ctx_drop[p]),
       .ctx_error(ctx_error[p])
     );
   end
@@ -513,6 +520,24 @@ module lle_top (
     .req_port(eng_req_port[3]),
     .freed(freed[3])
   );
+
+  // queue credits
+  // A port's request leaves the top's buffers at its engine transfer, as it enters the
+  // configuration slot, or as the context check drops it. The partition counts these.
+  for (genvar p = 0; p < PORTS; p++) begin : g_taken
+    logic [2:0] count;
+
+    always_comb begin
+      count = 3'(config_take[p]) + 3'(ctx_drop[p]);
+      for (int e = 0; e < ENGINES; e++) begin
+        count += 3'(eng_req_valid[e] && eng_req_ready[e] && eng_req_port[e] == 2'(p));
+      end
+    end
+
+    always_ff @(posedge core_clk_muxed) begin
+      port_req_taken[p] <= count;
+    end
+  end
 
   // results
   logic [PORTS-1:0][ENGINES-1:0] hold_valid;

@@ -18,6 +18,7 @@ module lle_tx_pack
   output logic [1:0] rd_pop,
   input  logic [15:0] tx_released,
   input  logic [7:0] tx_next_seq,
+  input  logic [7:0] tx_taken,
   input  logic rx_aligned,
   input  logic core_ready,
   output logic [31:0] tx_lane0,
@@ -93,8 +94,8 @@ module lle_tx_pack
 
   // status and credit inputs
   logic aligned_tx;
-  logic [23:0] credit_word_q;
-  logic [23:0] credit_last_q;
+  logic [31:0] credit_word_q;
+  logic [31:0] credit_last_q;
   logic credit_sent_q;
 
   lle_sync #(.WIDTH(1)) u_aligned_sync (
@@ -105,7 +106,7 @@ module lle_tx_pack
   );
 
   always_ff @(posedge tx_clk) begin
-    credit_word_q <= {tx_released, tx_next_seq};
+    credit_word_q <= {tx_released, tx_next_seq, tx_taken};
   end
 
   // state
@@ -290,7 +291,7 @@ module lle_tx_pack
           end
           CHOICE_RESULT, CHOICE_ERROR, CHOICE_CREDIT: begin
             lane_q[0] <= start_word;
-            lane_q[1] <= {credit_word_q, 8'h00};
+            lane_q[1] <= credit_word_q;
             lane_q[2] <= status_word;
             lane_q[3] <= '0;
             lanes_start_q <= 1'b1;

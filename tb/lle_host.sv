@@ -140,7 +140,16 @@ module lle_host #(
     else if (control.new_count - control.delivered >= REPLAY_WINDOW) control.window_limited++;
   endfunction
 
-  // go-back-N from the credit word's next_seq once it has stopped moving
+  // the queue window: a request of types 1 to 3, sent first or again, only within
+  // queue_credits of the latest taken count, also for a host that breaks the context rule
+  function automatic bit queue_open();
+    lle_port_ctl control;
+    control = host[PORT];
+    return 8'(control.send_count[7:0] - control.taken) < 9'(queue_credits);
+  endfunction
+
+  // go-back-N from the credit word's next_seq once it has stopped moving, and only once the
+  // top holds none of the port's requests (taken equals next_seq)
   function automatic void check_rewind();
     lle_port_ctl control;
     longint acked;
@@ -148,6 +157,7 @@ module lle_host #(
     control = host[PORT];
     acked = control.new_count - longint'(8'(control.new_count[7:0] - control.next_seq));
     if (acked >= control.send_count) return;
+    if (control.taken != control.next_seq) return;
     limit = control.ack_timeout * rx_period();
     if ($realtime - ack_time < limit) return;
     if (control.credit_time - sent_time[acked[7:0]] < limit) return;
@@ -225,6 +235,10 @@ module lle_host #(
       end
       is_new = 0;
       is_staged = 0;
+      if (!poison && (control.send_count < control.new_count || staged_valid || may_send_new()) && !queue_open()) begin
+        control.queue_limited++;
+        break;
+      end
       if (poison) begin
         if (requests >= 4) break;
         entry = '0;
@@ -570,8 +584,9 @@ module lle_host #(
       return;
     end
     control.released += longint'(16'(start[63:48] - control.released[15:0]));
-    if (start[47:40] != control.next_seq) ack_time = $realtime;
+    if (start[47:40] != control.next_seq || start[39:32] != control.taken) ack_time = $realtime;
     control.next_seq = start[47:40];
+    control.taken = start[39:32];
     control.credit_time = $realtime;
     if (start[19:16] == 4'd0) begin
       for (int i = 0; i < count; i++) begin
@@ -611,10 +626,10 @@ module lle_host #(
     start = burst[0];
     kind = start[19:16];
     count = int'(start[15:8]);
-    if (start[127:96] != 0 || start[39:32] != 0)
-      fail($sformatf("port %0d: start-of-burst lanes 1 or 3 carry reserved bits %032h", PORT, start));
+    if (start[127:96] != 0)
+      fail($sformatf("port %0d: start-of-burst lane 3 carries reserved bits %032h", PORT, start));
     check_status(start[95:64]);
-    model[PORT].credit_word(start[63:48], start[47:40], burst_time[0]);
+    model[PORT].credit_word(start[63:48], start[47:40], start[39:32], burst_time[0]);
     if (kind == 4'd1) begin
       control.error_bursts++;
       model[PORT].lane_error(start[7:0]);

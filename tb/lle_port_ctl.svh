@@ -40,6 +40,7 @@ class lle_port_ctl;
   longint released;
   longint delivered;
   logic [7:0] next_seq;
+  logic [7:0] taken;
   realtime credit_time;
   bit replay_wait;
   bit in_burst;
@@ -56,6 +57,7 @@ class lle_port_ctl;
   int largest_gap_start;
   int credit_limited;
   int window_limited;
+  int queue_limited;
   int rewinds;
 
   // data beats and requests of each burst while the packing is watched
@@ -106,6 +108,7 @@ class lle_port_ctl;
     largest_gap_start = 0;
     credit_limited = 0;
     window_limited = 0;
+    queue_limited = 0;
     rewinds = 0;
     pack_watch = 0;
     watch_from = 0;
@@ -121,6 +124,7 @@ class lle_port_ctl;
     released = 0;
     delivered = 0;
     next_seq = 0;
+    taken = 0;
     credit_time = 0;
     replay_wait = 0;
   endfunction

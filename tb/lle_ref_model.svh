@@ -34,6 +34,11 @@ class lle_ref_model;
   bit credit_valid;
   longint released_seen;
   logic [7:0] next_seq_seen;
+  longint taken_seen;
+
+  // requests that may have left the top's buffers: at an engine, configuration requests
+  // and context drops
+  longint leavable;
 
   // released-count samples for the rate figures
   realtime sample_time[$];
@@ -71,6 +76,8 @@ class lle_ref_model;
     credit_valid = 0;
     released_seen = 0;
     next_seq_seen = 0;
+    taken_seen = 0;
+    leavable = 0;
     sample_time.delete();
     sample_count.delete();
   endfunction
@@ -114,13 +121,16 @@ class lle_ref_model;
       if (index >= 128 && rec[index - 128].ctx_dropped == 0 && index - 128 >= fresh) begin
         r.ctx_dropped = 1;
         registers.ctx_errors[port]++;
+        leavable++;
       end else if (kind == TYPE_SEARCH) begin
         r.result = result_hash(2'(port), entry);
       end else if (kind == TYPE_WRITE) begin
         registers.write(entry[47:32], entry[95:64]);
         r.result = completion(kind, entry[47:32], 32'd0);
+        leavable++;
       end else begin
         r.result = completion(kind, entry[47:32], registers.read(entry[47:32]));
+        leavable++;
       end
       rec.push_back(r);
     end
@@ -145,7 +155,10 @@ class lle_ref_model;
         fail($sformatf("%s: seq %0d reached an engine, but the partition dropped its burst", name(), rec[i].seq));
       if (rec[i].kind != TYPE_SEARCH)
         fail($sformatf("%s: configuration request seq %0d in a dropped burst", name(), rec[i].seq));
-      if (rec[i].ctx_dropped) registers.ctx_errors[port]--;
+      if (rec[i].ctx_dropped) begin
+        registers.ctx_errors[port]--;
+        leavable--;
+      end
     end
     while (rec.size() > first) void'(rec.pop_back());
     if (complete_prefix > first) complete_prefix = first;
@@ -192,6 +205,7 @@ class lle_ref_model;
       fail($sformatf("%s: engine %0d got seq %0d after a later request of the same port", name(), engine, seq));
     last_engine_index[engine] = found;
     rec[found].at_engine = 1;
+    leavable++;
     rec[found].engine = engine;
     rec[found].t_engine = t;
     return found;
@@ -332,9 +346,20 @@ class lle_ref_model;
     errors_seen++;
   endfunction
 
-  function void credit_word(logic [15:0] released, logic [7:0] next_seq, realtime t);
+  function void credit_word(logic [15:0] released, logic [7:0] next_seq, logic [7:0] taken, realtime t);
     logic [15:0] delta;
     logic [7:0] behind;
+    logic [7:0] taken_delta;
+    taken_delta = taken - taken_seen[7:0];
+    if (credit_valid && taken_delta >= 8'h80) begin
+      fail($sformatf("%s: taken count fell from %0d to %0d", name(), taken_seen[7:0], taken));
+      taken_delta = 0;
+    end
+    taken_seen += longint'(taken_delta);
+    if (taken_seen > leavable)
+      fail($sformatf("%s: credit word counts %0d taken, only %0d could have left the top", name(), taken_seen, leavable));
+    if (8'(next_seq - taken) >= 8'h80)
+      fail($sformatf("%s: credit word taken %0d passes next_seq %0d", name(), taken, next_seq));
     if (credit_valid) begin
       delta = released - released_seen[15:0];
       if (delta >= 16'h8000) begin
@@ -362,12 +387,13 @@ class lle_ref_model;
 
   function bit quiet();
     return fresh == rec.size() && !replay_on && pending.size() == 0 &&
-           credit_valid && released_seen == rec.size() && next_seq_seen == next_expected;
+           credit_valid && released_seen == rec.size() && next_seq_seen == next_expected &&
+           taken_seen == rec.size();
   endfunction
 
   function string state();
-    return $sformatf("%s: accepted %0d, seen %0d, released count %0d, next_seq %0d/%0d, replay %0d, pending %0d",
-                     name(), rec.size(), fresh, released_seen, next_seq_seen, next_expected, replay_on, pending.size());
+    return $sformatf("%s: accepted %0d, seen %0d, released count %0d, taken count %0d, next_seq %0d/%0d, replay %0d, pending %0d",
+                     name(), rec.size(), fresh, released_seen, taken_seen, next_seq_seen, next_expected, replay_on, pending.size());
   endfunction
 
 

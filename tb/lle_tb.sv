@@ -870,6 +870,12 @@ module lle_tb;
       end
     end
     cycles(200);
+
+    // The queue window stops the host about 40 requests after a dropped burst, so each
+    // framing fault takes a go-back-N of its own, and the last one can still be due here.
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 4000, "framing faults");
+    traffic(4'hF, 1);
     bad_bits();
     traffic(4'hF, 0);
     wait_quiet(4'hF, 6000, "crc drain");
@@ -1127,6 +1133,12 @@ module lle_tb;
       cycles(300);
       traffic(4'hF, 0);
       cycles(300);
+      for (int p = 0; p < PORTS; p++) begin
+        int held_at_top;
+        held_at_top = int'(8'(host[p].next_seq - host[p].taken));
+        note($sformatf("port %0d: %0d requests held at the top during the pause", p, held_at_top));
+        if (held_at_top < 16) fail($sformatf("port %0d: only %0d requests held at the top, the held region is not full", p, held_at_top));
+      end
       traffic(4'hF, 1);
       cycles(402);
     end else begin
@@ -1254,7 +1266,8 @@ module lle_tb;
 
     resends = 0;
     for (int p = 0; p < PORTS; p++) begin
-      note($sformatf("port %0d: %0d go-back-N resends", p, model[p].bursts_dropped));
+      note($sformatf("port %0d: %0d go-back-N resends, %0d bursts cut short by queue credits", p,
+                     model[p].bursts_dropped, host[p].queue_limited));
       resends += model[p].bursts_dropped;
       model[p].drops_allowed = 0;
     end
@@ -1671,6 +1684,7 @@ module lle_tb;
     void'($value$plusargs("latency_min=%d", workload_latency_min));
     void'($value$plusargs("latency_max=%d", workload_latency_max));
     void'($value$plusargs("host_credits=%d", host_credits));
+    void'($value$plusargs("queue_credits=%d", queue_credits));
     for (int i = 0; i < test_name.len(); i++) run_seed = run_seed * 31 + longint'(test_name[i]);
     if (test_name == "scan") begin
       scan_mode = 1;

@@ -27,6 +27,7 @@ package lle_tb_pkg;
   localparam int PORTS = 4;
   localparam int ENGINES = 4;
   localparam int HOST_CREDITS = 128;
+  localparam int QUEUE_CREDITS = 40;
   localparam int REPLAY_WINDOW = 128;
   localparam int DESKEW_DEPTH = 3;
 
@@ -84,6 +85,7 @@ package lle_tb_pkg;
   longint run_seed = 1;
   bit show_bursts = 0;
   int host_credits = HOST_CREDITS;
+  int queue_credits = QUEUE_CREDITS;
 
   function automatic void fail(string message);
     failures++;
