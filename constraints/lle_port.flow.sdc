@@ -45,7 +45,7 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 set scan_delay [expr {0.50 * $scan_period}]
 set tester [at_mean_arrival scan_clk]
 set scan_inputs [get_ports {scan_in* scan_en rx_half_rate tx_half_rate rx_lane*
-  req_credit rsp_valid rsp_data* rsp_seq* rsp_kind* cfg_rx* cfg_tx*}]
+  req_credit req_taken* rsp_valid rsp_data* rsp_seq* rsp_kind* cfg_rx* cfg_tx*}]
 set_input_delay {*}$tester -max $scan_delay -add_delay $scan_inputs
 set_input_delay {*}$tester -min 0 -add_delay $scan_inputs
 set_output_delay {*}$tester -max $scan_delay -add_delay [all_outputs]

@@ -18,7 +18,7 @@ set_input_delay {*}$rx_outside -min 0 $rx_lanes
 # the partition's own path the remaining 45%.
 set boundary_delay [expr {0.55 * $core_period}]
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {req_credit rsp_valid rsp_data* rsp_seq* rsp_kind* cfg_rx* cfg_tx*}]
+set core_inputs [get_ports {req_credit req_taken* rsp_valid rsp_data* rsp_seq* rsp_kind* cfg_rx* cfg_tx*}]
 set_input_delay {*}$core_outside -max $boundary_delay $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 

@@ -102,9 +102,9 @@ reason = "each domain releases its reset, and the AND of its own and the other s
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_req_cdc.publish_gray_q*", "u_req_cdc.read_gray_q*", "u_rsp_cdc.wr_gray_q*", "u_rsp_cdc.window_q[0][0]*", "u_rsp_cdc.window_q[1][0]*",
-  "u_credit_cdc.released_gray_q*", "u_credit_cdc.seq_gray_q*"]
+  "u_credit_cdc.released_gray_q*", "u_credit_cdc.seq_gray_q*", "u_credit_cdc.taken_gray_q*"]
 gated_by = ["u_tx_loaded_sync.stage2_q"]
-reason = "Gray-coded FIFO pointers, released count and next sequence number, one bit changing at a time"
+reason = "Gray-coded FIFO pointers, released count, next sequence number and taken count, one bit changing at a time"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -101,7 +101,7 @@ pin_groups bottom [expr {$die_left + $edge_margin}] [expr {$die_width - 2 * $edg
 }
 pin_groups top [expr {$die_left + $edge_margin}] [expr {$die_width - 2 * $edge_margin}] 0 {
   result {rsp_valid rsp_kind rsp_seq rsp_data}
-  flow_control {req_credit rsp_freed rsp_tx_ready}
+  flow_control {req_credit req_taken rsp_freed rsp_tx_ready}
   core_clock {core_clk core_rst_n}
   request {req_valid req_data}
   configuration {cfg_rx cfg_tx}
