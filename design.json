@@ -189,6 +189,7 @@
       "+test=config",
       "+test=stalls",
       "+test=backlog",
+      "+test=cfgload",
       "+test=resets",
       "+test=replay",
       "+test=latency",

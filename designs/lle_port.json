@@ -99,6 +99,7 @@
       "+test=config",
       "+test=stalls",
       "+test=backlog",
+      "+test=cfgload",
       "+test=resets",
       "+test=replay",
       "+test=latency",

@@ -22,38 +22,40 @@ module lle_result_merge
   localparam int SOURCES = ENGINES + 1;
 
   // this port's hold registers of the engines, then the configuration completion
-  logic [SOURCES-1:0] request;
   logic [SOURCES-1:0] grant;
   logic [SOURCES-1:0][CTX_BITS-1:0] source_ctx;
   logic [SOURCES-1:0][RSP_BITS-1:0] source_data;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
-    assign request[e] = route_valid[e];
     assign source_ctx[e] = route_ctx[e];
     assign source_data[e] = route_data[e];
   end
 
-  assign request[ENGINES] = completion_valid;
   assign source_ctx[ENGINES] = completion_ctx;
   assign source_data[ENGINES] = completion_data;
 
-  // round robin, starting after the last source served
-  logic [SOURCES-1:0] last;
+  // The configuration completion goes first, so that its slot takes a request every cycle
+  // and configuration requests never wait at the ingress head, where they would hold back
+  // the port's queue credits. The engines' results wait in their hold registers meanwhile.
+  // Round robin over the engines, starting after the last one served.
+  logic [ENGINES-1:0] engine_grant;
+  logic [ENGINES-1:0] last;
   logic picked;
   logic [CTX_BITS-1:0] selected_ctx;
   logic [RSP_BITS-1:0] selected_data;
 
   always_comb begin
-    grant = '0;
-    for (int offset = 1; offset <= SOURCES; offset++) begin
-      for (int source = 0; source < SOURCES; source++) begin
-        if (grant == '0 && request[source] && last[(source + SOURCES - offset) % SOURCES]) begin
-          grant[source] = 1'b1;
+    engine_grant = '0;
+    for (int offset = 1; offset <= ENGINES; offset++) begin
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        if (engine_grant == '0 && route_valid[engine] && last[(engine + ENGINES - offset) % ENGINES]) begin
+          engine_grant[engine] = 1'b1;
         end
       end
     end
   end
 
+  assign grant = completion_valid ? SOURCES'(1) << ENGINES : {1'b0, engine_grant};
   assign picked = grant != '0;
   assign route_take = grant[ENGINES-1:0];
   assign completion_take = grant[ENGINES];
@@ -72,11 +74,11 @@ module lle_result_merge
   // one pipeline register toward the reorder buffer, never stalled
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last <= SOURCES'(1) << (SOURCES - 1);
+      last <= ENGINES'(1) << (ENGINES - 1);
       write_valid <= 1'b0;
     end else begin
-      if (picked) begin
-        last <= grant;
+      if (route_take != '0) begin
+        last <= route_take;
       end
       write_valid <= picked;
     end

@@ -140,9 +140,12 @@ module lle_engine #(
         else model[offer.port].stray_result();
       end
 
-      // the top keeps rsp_ready high unless its two-entry buffer for this engine is full
+      // The top keeps rsp_ready high unless its two-entry buffer for this engine is full.
+      // A port's merge takes configuration completions ahead of results, so the buffer may
+      // stay full while configuration requests stream; the check pauses for 64 cycles
+      // (request path and merge) after each one sent.
       if (!rsp_ready && cycle - reset_cycle > 8 && core_cycle - core_reset_end > 8 &&
-          $countones(taken_history[15:1]) < 2)
+          core_cycle - config_sent_cycle > 64 && $countones(taken_history[15:1]) < 2)
         fail($sformatf("engine %0d: rsp_ready low with fewer than two results taken in 16 cycles", ENGINE));
 
       // request side

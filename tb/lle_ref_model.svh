@@ -101,6 +101,7 @@ class lle_ref_model;
       seq = entry[23:16];
       if (kind != TYPE_SEARCH && kind != TYPE_WRITE && kind != TYPE_READ) continue;
       if (seq != next_expected) continue;
+      if (kind != TYPE_SEARCH) config_sent_cycle = core_cycle;
       next_expected++;
       index = rec.size();
       r.entry = entry;

@@ -85,6 +85,9 @@ package lle_tb_pkg;
   longint run_seed = 1;
   bit show_bursts = 0;
   int host_credits = HOST_CREDITS;
+
+  // core cycle of the latest configuration request that the host sent
+  longint config_sent_cycle = -1000;
   int queue_credits = QUEUE_CREDITS;
 
   function automatic void fail(string message);
