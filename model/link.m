@@ -1,5 +1,5 @@
 -- sizes, scaled from 8-bit sequence numbers, 128 contexts and credits,
--- 44 queue credits, 128 replay entries, a 16-entry result FIFO, a 16-entry
+-- 40 queue credits, 128 replay entries, a 16-entry result FIFO, a 16-entry
 -- request FIFO and the top's 68 entries for a port's requests
 const
   SEQ_COUNT: 8;
