@@ -547,13 +547,16 @@ it full is dropped whole, later bursts fail the sequence check, and the host res
 Queue credits below derives it. The FIFO's assertion checks that a burst that met a full
 FIFO is never committed.
 
-Replay requests take no credit, so a host that keeps to the credit rule can fill the FIFO
-too. While a port's transmit side is held in reset, its replay controller cannot send an
-error entry, and a replay request outside the window then waits at the ingress head behind
-the full error slot. The error slot, the 4 ingress entries and the 16 FIFO entries hold 21
-such requests. In a bench simulation, 21 replay requests outside the window sent during one
-transmit reset all came back as error bursts, and 22 overflowed the FIFO and fired the
-overflow assertion.
+Replay requests take no credit, so they must never wait at the top, or a host that keeps
+to the credit rule could fill the ingress and this FIFO with them. While a port's transmit
+side is held in reset its replay controller cannot send an error entry, and a replay
+request outside the window used to wait at the ingress head behind the full error slot.
+The error slot, the 4 ingress entries and the 16 FIFO entries held 21 such requests, and
+in a bench simulation a burst of them that found the FIFO full was dropped whole. The
+controller now takes every replay request as it reaches the ingress head, and merges a
+rejected one into an error entry that is still waiting (doc/interface.rst gives the rule).
+In ``+test=replay`` 40 such requests during one transmit reset were answered by one error
+burst, and no burst was dropped.
 
 Deskew
 ^^^^^^
@@ -580,7 +583,11 @@ lane shows a recent run start.
 Taking run starts rather than every alignment word keeps a run of several alignment
 beats (4 after reset) from setting a lane's age by a word inside the run. Taking them at
 word 3 keeps the first word of a run that arrives as the receive reset releases, because
-the input registers and flags run without reset.
+the input registers run without reset. The clock stops in reset, so the flags of the last
+words before it stay in the lane buffers. The two edges at which the reset synchronizer
+still holds the reset clear every flag behind the first, which already belongs to a new
+word, so no run start from before the reset reaches the lock. Before this was done, 15 of
+16 receive resets inside an alignment run lost the next burst in ``+test=deskew``.
 
 Resets
 ^^^^^^
@@ -793,7 +800,7 @@ the following order of priority.
        ``burst_max`` results would end within ``align_interval`` beats of the last
        alignment beat
      - alignment
-   * - ``core_ready`` is 0
+   * - ``core_ready`` is 0 (this also clears the record of the last credit word sent)
      - idle
    * - 239 beats or more since the last credit burst started
      - credit burst
@@ -801,7 +808,8 @@ the following order of priority.
      - error burst (kind 1, count 0, ``first_seq`` = the entry's sequence number)
    * - The head entry is a result
      - result burst
-   * - The credit word differs from the one last sent, or none was sent since the transmit reset
+   * - The credit word differs from the one last sent, or none was sent since the transmit
+       reset or since ``core_ready`` was last 0
      - credit burst
    * - otherwise
      - idle
@@ -1915,7 +1923,10 @@ limit, resends from the ``next_seq`` of the latest credit word within its queue 
 (a time-out), asks for a replay from its oldest undelivered result when the released count
 shows a result it lacks, and delivers results in order. A resend needs a credit word with
 ``taken`` equal to ``next_seq``, and the time-out is modelled as the request link and the
-request FIFO being empty. The host keeps one replay request on its way. A request enters
+request FIFO being empty. The host keeps one replay request on its way. In ``link_replay_merge`` and
+``link_replay_waits`` it also sends 2 replay requests outside the window (for the next
+result to be released) while the transmit side is in reset, with one credit and only
+while its counts are 0, which keeps the run within the limit. A request enters
 the request FIFO only when the FIFO head cannot leave, because the core side drains the
 FIFO faster than the link fills it. An engine takes a request held at the top at any time
 or never, which is an engine held not ready for any length. The environment may lose any
@@ -2010,6 +2021,14 @@ run needs 4 threads.
      - fails as required, request FIFO full
      - 786
      - 0.0 s
+   * - ``link_replay_merge``
+     - no error
+     - 7,464,900
+     - 255.6 s
+   * - ``link_replay_waits``
+     - fails as required, request FIFO full behind a rejected replay request
+     - 758
+     - 0.0 s
    * - ``release_merge``
      - no error
      - 2,688,119
@@ -2089,8 +2108,9 @@ Decisions
   single losses.
 - The replay request is checked against the head at the start of its cycle. Release
   stops in that cycle. A request in the window during a replay restarts it from the next
-  cycle with the same end. A request outside the window takes the single error slot,
-  and a further one waits at the ingress while the slot is full.
+  cycle with the same end. A request outside the window takes the single error slot.
+  The design merges a further one into a waiting entry. The release model offers one only
+  while the slot is empty, and the message model checks the merge.
 - One entry a cycle enters the read register, error first, then replay, then release,
   and each takes a free FIFO entry.
 - The merge checks the flags after the cycle's release, so a result for the context
@@ -2110,8 +2130,9 @@ is not modelled. With one queue credit the window holds at most one request outs
 top, so the run ``link`` cannot fill the request FIFO, and the two runs that must fail show
 that the FIFO check can fire: without the queue window, and with a host that resends
 before ``taken`` has caught up with ``next_seq`` (with two queue credits and a FIFO of
-two). Configuration requests and the context check's drops are not in the model, and
-neither is the step of one a cycle in which ``taken`` crosses. Configuration completions as the fifth
+two). Before the merge, a rejected replay request waited at the head behind a full error slot
+(``link_replay_waits``). Configuration requests and the context check's drops are not in
+the model, and neither is the step of one a cycle in which ``taken`` crosses. Configuration completions as the fifth
 merge input, packing of several results per burst, ``burst_max``, CRC and alignment, and
 dispatch are not in the models. With the send limit no replay request of the message
 model falls outside the window, so error entries are checked in the release model only.

@@ -12,6 +12,7 @@ const
   QUEUE_CREDITS: 1;
   TOP_DEPTH: 1;
   REQUEST_FIFO_DEPTH: 1;
+  STRAY_REPLAYS: 0;
 
 -- fixes this model needed; run.sh clears each in turn and expects its check
 -- to fail
@@ -19,6 +20,7 @@ const
   TX_COPY_WAITS: true;
   QUEUE_GATE: true;
   RESEND_WAITS: true;
+  REPLAY_MERGES: true;
 
 type
   count_t: 0..COUNT_MOD-1;
@@ -109,6 +111,9 @@ var
 
   -- once set, no further reset is applied
   settled: boolean;
+
+  -- replay requests outside the window that the host may still send
+  strays_left: 0..STRAY_REPLAYS;
 
 function distance(later: count_t; earlier: count_t): count_t;
 begin
@@ -269,7 +274,8 @@ begin
       replay_next := request.first;
       replay_end := head_seq();
     else
-      assert !error_pending "replay request taken while the error slot is full";
+      -- a rejected request that meets a waiting error entry is merged into it
+      assert REPLAY_MERGES | !error_pending "replay request taken while the error slot is full";
       error_pending := true;
       error_seq := request.first;
     endif;
@@ -278,9 +284,9 @@ end;
 
 -- The core side drains the request FIFO faster than the link fills it, so
 -- the head leaves as soon as its consumer has room: a search of the
--- expected number needs room at the top, a replay request outside the
--- window needs the error slot, and every other entry is dropped or taken at
--- once.
+-- expected number needs room at the top, and every other entry is dropped or
+-- taken at once. Without the merge, a replay request outside the window
+-- needs the error slot.
 function head_can_move(): boolean;
 var request: request_t;
 var distance_back: seq_t;
@@ -291,7 +297,7 @@ begin
     return request.number % SEQ_COUNT != next_expected | queued_count() < TOP_DEPTH;
   endif;
   distance_back := seq_distance(head_seq(), request.first);
-  return (distance_back >= 1 & distance_back <= REPLAY_DEPTH) | !error_pending;
+  return REPLAY_MERGES | (distance_back >= 1 & distance_back <= REPLAY_DEPTH) | !error_pending;
 end;
 
 -- host
@@ -329,6 +335,19 @@ rule "host asks for a replay"
 ==>
 begin
   send_request(REPLAY, 0, host_deliver % SEQ_COUNT);
+end;
+
+-- a replay request outside the window (for the next result to be released),
+-- answered by an error burst or merged into one; sent while the transmit side
+-- is in reset, when the error slot cannot empty, and, to keep the state count
+-- within the limit, only while the host's counts are 0
+rule "host sends a replay request outside the window"
+  strays_left > 0 & tx_in_reset & host_next_new = 0 & host_released = 0
+  & request_link.count < LINK_DEPTH
+==>
+begin
+  send_request(REPLAY, 0, head_seq());
+  strays_left := strays_left - 1;
 end;
 
 rule "host takes a burst"
@@ -596,6 +615,7 @@ begin
   reset_all();
   tx_in_reset := false;
   settled := false;
+  strays_left := STRAY_REPLAYS;
 end;
 
 invariant "free count matches the result FIFO"

@@ -89,6 +89,13 @@ run link_no_queue_gate link.m \
 run link_early_resend link.m \
   'request FIFO full, good burst dropped' \
   RESEND_WAITS=false QUEUE_CREDITS=2 REQUEST_FIFO_DEPTH=2
+# replay requests outside the window during a transmit reset, with one credit
+# to stay within the limit
+strays=(STRAY_REPLAYS=2 CREDIT_COUNT=1)
+run link_replay_merge link.m pass "${strays[@]}"
+run link_replay_waits link.m \
+  'request FIFO full, good burst dropped' \
+  "${strays[@]}" REPLAY_MERGES=false
 
 # release path, in three parts
 merge=(ENGINES_USED=2 STRAY_LIMIT=1 REPLAY_CHOICES=0 RESET_CHOICES=0)
