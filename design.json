@@ -188,8 +188,6 @@
       "+test=crc",
       "+test=config",
       "+test=stalls",
-      "+test=backlog",
-      "+test=cfgload",
       "+test=resets",
       "+test=replay",
       "+test=latency",

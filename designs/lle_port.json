@@ -98,8 +98,6 @@
       "+test=crc",
       "+test=config",
       "+test=stalls",
-      "+test=backlog",
-      "+test=cfgload",
       "+test=resets",
       "+test=replay",
       "+test=latency",

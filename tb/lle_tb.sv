@@ -1177,15 +1177,13 @@ module lle_tb;
     end
   endtask
 
-  task automatic run_backlog();
+  task automatic backlog_holds();
     int resends[3];
     real request_rate[3];
     real result_rate[3];
     int waited;
-    budget_cycles = 34000;
     for (int p = 0; p < PORTS; p++) profile_full(p);
     engines(100, workload_latency_min, workload_latency_max);
-    power_on();
     for (int p = 0; p < PORTS; p++) model[p].drops_allowed = 1;
     traffic(4'hF, 1);
     waited = 0;
@@ -1223,29 +1221,29 @@ module lle_tb;
     end
   endtask
 
+  task automatic run_backlog();
+    budget_cycles = 34000;
+    power_on();
+    backlog_holds();
+  endtask
+
   // Searches at full rate, then configuration requests only. The searches' results still
   // reach the merge at full rate for an engine latency, and meanwhile the configuration
   // slot must go on taking a request a cycle, or configuration requests wait at the ingress
   // head and back up into the request FIFO. No good burst may be dropped.
-  task automatic run_cfgload();
+  task automatic config_after_searches();
     int resends;
+    int earlier_drops[PORTS];
     int waited;
-    budget_cycles = 12000;
-    for (int p = 0; p < PORTS; p++) profile_full(p);
-    engines(100, 40, 40);
-    power_on();
-    for (int p = 0; p < PORTS; p++) model[p].drops_allowed = 1;
-    traffic(4'hF, 1);
-    waited = 0;
-    while (!(host[0].released > 0 && host[1].released > 0 && host[2].released > 0 && host[3].released > 0)) begin
-      cycles(8);
-      waited += 8;
-      if (waited > 2000) begin
-        fail("no credits returned");
-        break;
-      end
+    for (int p = 0; p < PORTS; p++) begin
+      profile_full(p);
+      host[p].config_percent = 0;
+      earlier_drops[p] = model[p].bursts_dropped;
+      model[p].drops_allowed = 1;
     end
-    cycles(200);
+    engines(100, 40, 40);
+    traffic(4'hF, 1);
+    cycles(300);
 
     for (int p = 0; p < PORTS; p++) begin
       host[p].config_percent = 100;
@@ -1266,14 +1264,23 @@ module lle_tb;
 
     resends = 0;
     for (int p = 0; p < PORTS; p++) begin
-      note($sformatf("port %0d: %0d go-back-N resends, %0d bursts cut short by queue credits", p,
-                     model[p].bursts_dropped, host[p].queue_limited));
-      resends += model[p].bursts_dropped;
+      int count;
+      count = model[p].bursts_dropped - earlier_drops[p];
+      note($sformatf("port %0d: configuration after searches, %0d go-back-N resends, %0d bursts cut short by queue credits",
+                     p, count, host[p].queue_limited));
+      resends += count;
       model[p].drops_allowed = 0;
+      host[p].config_percent = 0;
     end
     readout(4'hF);
     $display("FIGURE cfgload_resends %0d", resends);
     if (resends != 0) fail($sformatf("%0d go-back-N resends of good bursts", resends));
+  endtask
+
+  task automatic run_cfgload();
+    budget_cycles = 12000;
+    power_on();
+    config_after_searches();
   endtask
 
   // Each port's next request is held in its engine across a core reset. After the reset,
@@ -1725,8 +1732,15 @@ module lle_tb;
       "mixed": run_mixed();
       "halfrate": run_halfrate();
       "crc": run_crc();
-      "config": run_config();
-      "stalls": run_stalls();
+      "config": begin
+        run_config();
+        config_after_searches();
+      end
+      "stalls": begin
+        run_stalls();
+        budget_cycles += 24000;
+        backlog_holds();
+      end
       "backlog": run_backlog();
       "cfgload": run_cfgload();
       "resets": run_resets();

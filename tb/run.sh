@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # usage: tb/run.sh [--seed N] [--jobs N] [--hook] [RUN ...], all runs by default
+# (backlog and cfgload run inside stalls and config, and alone by name)
 # SIM_ARGS adds options to the hook's simulator, BUILD_DIR moves the build
 set -euo pipefail
 
@@ -9,7 +10,7 @@ seed=1
 jobs=4
 hook=""
 runs=()
-all_runs=(workload mixed halfrate crc config stalls backlog cfgload resets replay latency deskew scan spread)
+all_runs=(workload mixed halfrate crc config stalls resets replay latency deskew scan spread)
 period_ns=0.888889
 
 while [ $# -gt 0 ]; do
