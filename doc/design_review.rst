@@ -6,8 +6,10 @@ below has its failing case, its severity, the fix taken into the plan and doc/in
 and the run that covers it. Testbench runs are named by their plusargs. M1 to M5 were
 found later by the protocol models in model/ and are fixed in the same way. V1 to V6 come
 from a second review of the plan after the first placements. Cases that the design already
-handled are kept with the test that shows it. P2 to P4 were found in the first full
-sign-off pass, and each covering test failed on the RTL before its fix.
+handled are kept with the test that shows it. P1 to P4 were found in the first full
+sign-off pass, and each covering test failed on the RTL before its fix. Q1 to Q5 come from
+a review of the queue credit rule of P1 against the requirements and doc/plan.rst, before
+its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +234,23 @@ sign-off pass, and each covering test failed on the RTL before its fix.
      - +test=workload (engines of 40 cycles, request rate 99.97%), +test=spread (latencies of
        20 to 60 cycles, 99.97 to 100%), +test=stalls (bursts dropped whole during the stalls,
        99.8 to 99.9% afterwards)
+   * - P1
+     - A credit stood for a context, not for buffer space. With 128 host credits and two
+       engines held not ready for 1,000 cycles under the full workload, each port's
+       requests back up through its engine regions and ingress FIFO into the request FIFO,
+       and the burst that finds it full is dropped whole although its CRC was good: 8
+       go-back-N resends, two a port (seed 1). One engine held shows none, because the host
+       runs out of context credits first.
+     - serious
+     - Queue credits (doc/interface.rst, Credits). The top counts each port's requests as
+       they leave its buffers (engine transfer, configuration slot, context drop) into the
+       partition input ``req_taken``. The partition keeps the 8-bit count ``taken``, which
+       crosses one step a cycle in Gray code into bits 7:0 of the credit word. The host
+       sends a request of type 1 to 3 only while ``(s - taken) mod 256`` is below 40, and
+       goes back N only after a credit word with ``taken`` equal to ``next_seq``.
+     - +test=stalls (the ``backlog`` holds: one engine, two engines, one engine with a host
+       pause, 0 resends each, request rate 99.97 to 100% afterwards), model ``link``,
+       ``link_no_queue_gate`` and ``link_early_resend``
    * - P2
      - Replay requests take no credit. While port 0's transmit side is held in reset, its
        error slot cannot empty, and each further replay request outside the window waits at
@@ -264,3 +283,51 @@ sign-off pass, and each covering test failed on the RTL before its fix.
        behind the first. doc/interface.rst asks the host for one beat other than an alignment
        beat after the reset, because the receiver takes words again only from the second beat.
      - +test=deskew (16 receive resets inside an alignment run, every port, no burst lost)
+   * - Q1
+     - Searches at the full rate, then configuration requests only. While the searches'
+       results still reach the merge, the round robin gives the configuration completion
+       about one cycle in four, so the slot takes about 0.25 requests a cycle against 0.79
+       arriving. The requests wait at the ingress head, where no queue credit counts them,
+       and 40 in the window overflow the request FIFO. A burst of configuration requests
+       was dropped at cycle 675 with and without the queue credits.
+     - serious
+     - The merge takes the configuration completion ahead of the engines' results, so the
+       slot takes a request every cycle and the results wait in their engines' buffers.
+       The plan's claim that a port's slot is served at most every second cycle was wrong
+       and is corrected, and the FIFO bound gains a row for configuration requests.
+     - +test=config (its last part: searches at the full rate with engines of 40 cycles, then
+       100 configuration reads a port, 0 resends)
+   * - Q2
+     - Replay requests take no credit. Two or more sent during a long transmit reset: the
+       second waits at the ingress head behind the full error slot, and the searches behind
+       it overflow the request FIFO.
+     - serious
+     - Settled by P2: every replay request is taken as it reaches the head, and a rejected
+       one is merged into the waiting error entry.
+     - As P2 (+test=replay, model ``link_replay_merge`` and ``link_replay_waits``, run
+       with the queue credit model)
+   * - Q3
+     - The one-engine row of the request FIFO bound counted 7 or more takes not yet seen by
+       the host. After a pause of the host with the held region full it has seen every take,
+       and sends 23 requests in three bursts. The row also left out the running engines'
+       queue pipelines and the partition's boundary register.
+     - minor
+     - The bound rests on the backlog of at most 23 draining at 0.75 a cycle against 0.79
+       arriving, as the plan now argues, and the static column is gone.
+     - +test=stalls (``backlog`` hold with a host pause from cycle 300 to 600 of the hold:
+       16 or 17 requests of each port held at the top, 0 resends, 100% afterwards)
+   * - Q4
+     - The plan said the crossing register of ``taken`` lags by at most a few cycles. With
+       four engines held, each with 10 requests of port 0, and then released, 40 are taken
+       in about 10 cycles and the register shows the last about 30 cycles late.
+     - minor
+     - The sentence is corrected. A late ``taken`` only narrows the host's window, so the
+       design is unchanged.
+     - ``lle_credit_cdc`` assertions (the register never passes ``taken``, one Gray bit an
+       edge, ``taken`` never passes ``next_seq``)
+   * - Q5
+     - The message model's opening comment scaled from 44 queue credits, where the rule
+       has 40.
+     - minor
+     - The comment says 40.
+     - model ``link``

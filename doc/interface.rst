@@ -647,8 +647,11 @@ Each engine result is registered at the engine interface with a two-entry buffer
 each engine, so ``engE_rsp_ready`` falls only when that buffer is full. Each port's merge
 stage takes up to four engine results and one configuration completion for its port in
 a cycle and writes one a cycle into the port's reorder buffer, at the result's context.
-The sources are served in round-robin order, so none waits more than four cycles behind
-the others.
+The configuration completion is taken first, so that the port's configuration slot takes a
+request every cycle and a configuration request never waits at the ingress head. The
+engine results are served in round-robin order among themselves. An engine result
+therefore waits only while the port's configuration completions follow one another, which
+the request link limits to 48 in 61 core cycles.
 
 A result is written only if its context is outstanding and holds no result yet.
 Otherwise it is dropped and counted in ``RSP_ERR`` of its port. This covers a result for a
@@ -676,9 +679,7 @@ as kind 1, in order, and lets release go on. A request outside the window (inclu
 transmitter turns into an error burst, and changes nothing else. A replay request that
 arrives during a replay is checked in the same way and, if in the window, restarts the
 resend from its own ``S`` once the entry in progress has been sent. Replay requests use
-no credit and no context. Searches wait behind a replay request at the ingress head, so
-the queue limit holds only while a replay request is taken within a few cycles of
-reaching the head, whatever the transmit side does.
+no credit and no context.
 
 The controller takes every replay request in the cycle it reaches the head of the
 ingress FIFO, so replay requests never wait at the top. A request outside the window that
@@ -779,11 +780,13 @@ Cases in which requests meet
    * - Four engine results for one port in one cycle
      - All are kept. The merge stage writes one a cycle; the others wait in their engines' two-entry buffers, whose ready falls when full
    * - Engine result and configuration completion for one port in one cycle
-     - Both are kept and written in round-robin order
+     - Both are kept. The completion is written first and the result waits in its engine's buffer
    * - Two ports' requests for one engine
      - Cannot meet: the dispatch rotation gives each engine one port a cycle
    * - Configuration requests of several ports in one cycle
      - All are served in that cycle. Writes to one register take effect in port order (the highest port's value stays), and a read sees the value from before the cycle's writes
+   * - Configuration requests back to back while the port's search results arrive
+     - Each leaves the ingress head in the cycle it gets there and counts in ``taken``. The results wait in their engines' buffers, whose ready falls when full
    * - Configuration write during traffic
      - Takes effect at the end of its service cycle. ``RX_CFG`` and ``TX_CFG`` reach their domain only at the release of its next reset, whole, and a write that lands at that release reaches it then or at the following one
    * - Replay request during a replay

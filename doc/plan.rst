@@ -1612,7 +1612,7 @@ Boundary timing
 from registers. ``engE_req_ready`` reaches the output register's load and the selects of the
 queue's region counts, and ``engE_rsp_valid`` with its payload reaches the buffer and hold
 register loads, each through one or two gates. Toward the partitions, ``req_credit``,
-``rsp_valid``, ``rsp_data``, ``rsp_seq``, ``rsp_kind``, ``cfg_rx`` and ``cfg_tx`` come from
+``req_taken``, ``rsp_valid``, ``rsp_data``, ``rsp_seq``, ``rsp_kind``, ``cfg_rx`` and ``cfg_tx`` come from
 registers, and ``rsp_tx_ready`` goes into a register. ``rsp_freed`` goes into the free
 count through a 5-bit adder, the one boundary input without a register of its own. The
 partition's ``req_data`` goes into the ingress entries and, for an entry that lands in the
@@ -1623,14 +1623,20 @@ Configuration
 ^^^^^^^^^^^^^
 
 A configuration request moves from the ingress head into its port's slot when the slot is
-empty or is served in that cycle. Every slot whose port's completion register is empty
-is served in the same cycle, so one port is served at most every second cycle and no port
+empty or is served in that cycle. A slot is served when its port's completion register is
+empty or is taken by the merge in that cycle, and the merge takes the completion ahead of
+the engines' results. Each port's slot therefore takes a request every cycle, and no port
 waits for another. A write changes the register at the end of its service cycle, and
 writes of several ports to one register in one cycle take effect in port order. A read
 sees the registers as they were before that cycle's writes. The service was one slot a
 cycle over all four ports at first; with 30% configuration traffic on every port that
 backed requests up into the partition's request FIFO until it overflowed (bench run
-``+test=config``), so each port now has its own service. The completion
+``+test=config``), so each port now has its own service. The merge then still served the
+completion register in round robin with the four engines' results. While a port's search
+results arrived at the full rate, the slot took about one request in four cycles against
+0.79 arriving, and configuration requests waited at the ingress head. The queue credits
+do not count them there, so they backed up into the request FIFO until it overflowed (run
+``cfgload``). The completion now goes first. The completion
 ``{8'hC0, 4'h0, type, address, data}`` waits in the port's completion register until the
 merge takes it.
 The registers hold all 32 bits as written. ``cfg_rx`` and ``cfg_tx`` come straight from
@@ -1764,7 +1770,7 @@ taken requests is made at the top and kept in the partition:
      - ``lle_port``
      - 2
    * - ``taken`` count, 0 to 5 added a cycle
-     - ``lle_port``, core side
+     - ``lle_credit_cdc``, core side
      - 3
    * - Crossing register, one step a cycle toward ``taken``, Gray coded
      - ``lle_credit_cdc``
@@ -1777,9 +1783,13 @@ taken requests is made at the top and kept in the partition:
      - 7 to 12 at full load, up to 17 behind a burst of 16 results
 
 The crossing register moves by one step a core cycle, so its Gray code changes in one bit,
-as the released count's does. It falls behind ``taken`` only while more than one request a
-cycle is taken, which the dispatch rotation allows for at most a few cycles, because a
-port writes at most one request a cycle into the queues.
+as the released count's does. It falls behind ``taken`` while more than one request of the
+port is taken in a cycle. A port writes at most one request a cycle into the queues, so
+with the engines ready it keeps up. Engines held not ready and then released take their
+backlog at once: with 10 requests of port 0 in each of the four regions, the four engines
+take 40 in about 10 cycles, and the register shows the last take about 30 cycles late. A
+late count only narrows the host's window, so this costs throughput for that time and
+never overflows a buffer.
 
 The loop of a queue credit is the host's burst to the engine (28.5 core cycles on average
 in the workload run) and the return above (about 11 at full load, with the host's receive
@@ -1791,77 +1801,107 @@ is 40.
 
 The request FIFO overflows only if the requests of the port that are not yet taken leave
 more than the FIFO can hold outside the top. Those requests are at most the 40 that the
-host's queue window allows, less the takes that the host has not seen yet. The table
-counts where they stand when the FIFO is fullest, as the write side sees it (the read
-pointer crossing hides up to 3 free entries from it).
+host's queue window allows. The table counts where they stand when the FIFO is fullest, as
+the write side sees it (the read pointer crossing hides up to 3 free entries from it).
 
 .. list-table:: Request FIFO bound, requests of one port not yet taken
    :header-rows: 1
 
    * - case
-     - stuck at the top
-     - ingress FIFO
-     - taken, not yet seen by the host
+     - held at the top
      - left for the lanes and the FIFO
      - FIFO as the write side sees it
    * - Engines ready
-     - 0
-     - up to 4
-     - about 9
+     - up to 4 (ingress FIFO)
      - the core side drains one a cycle
      - 14 (FIFO depth table)
    * - One engine not ready
-     - 17 (its region and its output register)
-     - 4
-     - 7 or more (three engines take 0.75 a cycle, 9 cycles of return)
-     - 12 or fewer
-     - 15 or fewer
+     - 17 (its region and output register), 4 in the ingress FIFO, 1 in the boundary
+       register, about 3 in the running engines' queue pipelines
+     - 15 or fewer, arriving at 0.79 a cycle and leaving at 0.75
+     - 15 or fewer (see below)
    * - Two engines not ready
-     - 34
-     - 4
-     - 0 or more
+     - 34 and 4 in the ingress FIFO
      - 2 or fewer
      - 5 or fewer
    * - Three or four engines not ready
      - 40
      - 0
-     - 0 or more
-     - 0
      - 3 or fewer
-   * - A replay request waits at the ingress head (transmit side in reset)
-     - 0
-     - 4
-     - 0 or more
-     - 36
-     - overflows
+   * - Configuration requests only, after searches at the full rate
+     - up to 4 in the ingress FIFO and 1 in the configuration slot
+     - the core side drains one a cycle
+     - 14, as with engines ready
+   * - Replay request at the ingress head (transmit side in reset)
+     - up to 4 in the ingress FIFO
+     - the core side drains one a cycle
+     - 14, as with engines ready
 
 With one engine not ready the port dispatches in three slots of four (0.75 requests a
-cycle) against 0.79 that the link brings, so the FIFO would gain slowly, but the host is
-held by its queue window first. The return of at least 9 cycles, during which the three
-engines take 0.75 a cycle, keeps 7 more credits away from the host. The one-engine case has
-one entry to spare, and the full-rate need leaves half a credit. Both figures are estimates
-from the loop stages, and the ``backlog`` and ``workload`` runs must confirm them once the
-RTL keeps the rule. A FIFO of 24 entries would give 8 entries of margin for about 2,560
-flip-flops more in each partition.
+cycle) against 0.79 that the link brings. After a pause in the host's traffic with the
+held region full, the host has seen every take, so it may send 40 - 17 = 23 requests in
+three bursts at once. The bound holds because that backlog is limited to 23 and drains at
+0.75 a cycle while it arrives at 0.79, not because of takes that the host has not seen. A
+cycle model of the request path, swept over 1,536 cases (return of 8, 11 and 15 cycles,
+start and length of the hold and the pause, with and without engine contention), peaked at
+15 entries, the same as with the engines ready. The ``backlog`` part of +test=stalls holds
+one engine with such a pause.
 
-The last row is why a replay request must never wait at the ingress head. While the
-transmit side is held in reset, a replay request outside the window waits there for the
-error slot and every search of the port waits behind it, so the queue window no longer
-bounds the FIFO. The replay rule (a replay request that finds the error slot full is merged
-into it) has to take every replay request in the cycle it reaches the head.
+A configuration request at the ingress head moves into its port's configuration slot,
+which the merge empties every cycle, because it takes the configuration completion ahead
+of the engines' results (Configuration). It is taken in the cycle it reaches the head,
+so configuration requests back up no more than searches with the engines ready.
+Under round robin with the engines, the slot took about 0.25 requests a cycle while the
+searches' results still arrived at the full rate, so configuration requests waited at the
+head outside every count of this table, and 40 of them in the window overflowed the FIFO.
+The last part of +test=config (``cfgload``) sends searches at the full rate and then only
+configuration requests.
+
+The last row relies on the replay rule: the controller takes every replay request in the
+cycle it reaches the head, and one outside the window that meets a waiting error entry is
+merged into it (Replay, doc/interface.rst). Before that rule a replay request waited at the
+head while the transmit side was held in reset, every search of the port waited behind
+it, and the queue window no longer bounded the FIFO.
 
 The rule gives no new bound on contexts: the context credits keep at most 128 requests of a
 port outstanding, as before. The ingress credits between the partition and the top and the
 region room counters are unchanged.
 
-The RTL does not keep the queue limit yet: the credit word carries zero in bits 7 to 0, and
-``req_taken`` does not exist. The ``backlog`` run is the failing test that stands for it.
-With the context credits alone it shows no resend while one engine is held not ready for
-1,000 cycles, and 8 go-back-N resends (two a port) while two engines are held (seed 1,
-commit 65264cb). By the loop figures the one-engine hold loses only 0.04 requests a cycle
-to the rotation, and release stops at the first request in the held engine, so the host
-runs out of context credits before the FIFO's two spare entries are gone. The run does
-not count this.
+Before the RTL kept the queue limit, the ``backlog`` run showed no resend while one engine
+was held not ready for 1,000 cycles and 8 go-back-N resends (two a port) while two were held
+(seed 1, commit 65264cb), and ``cfgload`` dropped a burst of configuration requests at cycle
+675 (commit acb999c). With the rule and the merge change (commit 89b9cb3) both pass. They
+run alone as +test=backlog and +test=cfgload, and at the end of +test=stalls and
++test=config, which keeps the signed-off bench within twelve runs:
+
+.. list-table:: Queue credit runs alone, seed 1, commit 4fc7c9b
+   :header-rows: 1
+
+   * - run
+     - go-back-N resends
+     - requests afterwards
+     - results afterwards
+   * - ``backlog``, one engine held
+     - 0
+     - 99.97%
+     - 100.00%
+   * - ``backlog``, two engines held
+     - 0 (8 before)
+     - 99.94%
+     - 100.00%
+   * - ``backlog``, one engine held, host paused with the region full
+     - 0
+     - 100.00%
+     - 100.00%
+   * - ``cfgload``
+     - 0 (a dropped burst before)
+     -
+     -
+
+During the pause 16 or 17 requests of each port were held at the top, as the credit word
+showed them (its region, and the output register of one port). The ``workload`` request rate
+stayed at 99.97%, so the queue window of 40 costs no throughput at the full rate with
+engines of 40 cycles.
 
 Protocol models
 ---------------
