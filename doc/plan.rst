@@ -2382,7 +2382,7 @@ run them straight to its PHY edge. The north groups spread over their stretches.
      - ``rsp_valid``, ``rsp_kind``, ``rsp_seq``, ``rsp_data``
    * - north
      - flow control
-     - ``req_credit``, ``rsp_freed``, ``rsp_tx_ready``
+     - ``req_credit``, ``req_taken``, ``rsp_freed``, ``rsp_tx_ready``
    * - north
      - core clock and reset
      - ``core_clk``, ``core_rst_n``
