@@ -120,6 +120,7 @@ module cdc_reset_tb;
   wire req_valid;
   wire [319:0] req_data;
   logic req_credit = 0;
+  logic [2:0] req_taken = '0;
   logic rsp_valid = 0;
   logic [63:0] rsp_data = '0;
   logic [7:0] rsp_seq = '0;
@@ -160,6 +161,7 @@ module cdc_reset_tb;
     .req_valid(req_valid),
     .req_data(req_data),
     .req_credit(req_credit),
+    .req_taken(req_taken),
     .rsp_valid(rsp_valid),
     .rsp_data(rsp_data),
     .rsp_seq(rsp_seq),
@@ -268,12 +270,16 @@ module cdc_reset_tb;
     end
   endtask
 
-  // the top, request side: credits return three cycles after each request
+  // the top, request side: credits return three cycles after each request, and a request
+  // of types 1 to 3 counts as taken two cycles after it
   logic [2:0] credit_pipe = '0;
+  logic taken_next = 0;
 
   always @(posedge core_clk) begin
     credit_pipe <= core_rst_n ? {credit_pipe[1:0], req_valid} : '0;
     req_credit <= core_rst_n && credit_pipe[2];
+    taken_next <= core_rst_n && req_valid && req_data[31:28] >= 4'd1 && req_data[31:28] <= 4'd3;
+    req_taken <= 3'(core_rst_n && taken_next);
     if (core_rst_n && req_valid) check_request(req_data);
   end
 
@@ -360,6 +366,7 @@ module cdc_reset_tb;
   int credit_bursts = 0;
   int released_seen = 0;
   logic [7:0] seq_seen = 0;
+  logic [7:0] taken_seen = 0;
   realtime core_reset_at = -1.0e9;
 
   function automatic void abort_burst();
@@ -377,8 +384,11 @@ module cdc_reset_tb;
     if (count < released_seen) fail($sformatf("released count fell from %0d to %0d", released_seen, count));
     if (8'(expected_seq - seq) >= 8'h80) fail($sformatf("credit word next_seq %0d ahead of %0d", seq, expected_seq));
     if (8'(seq - seq_seen) >= 8'h80) fail($sformatf("credit word next_seq fell from %0d to %0d", seq_seen, seq));
+    if (8'(seq - word[7:0]) >= 8'h80) fail($sformatf("credit word taken %0d passes next_seq %0d", word[7:0], seq));
+    if (8'(word[7:0] - taken_seen) >= 8'h80) fail($sformatf("credit word taken fell from %0d to %0d", taken_seen, word[7:0]));
     released_seen = count;
     seq_seen = seq;
+    taken_seen = word[7:0];
   endfunction
 
   function automatic void check_results();
@@ -576,6 +586,7 @@ module cdc_reset_tb;
       released = 0;
       released_seen = 0;
       seq_seen = 0;
+      taken_seen = 0;
       result_seq = 0;
     end
     mark_lost(domain != 2, domain != 1);

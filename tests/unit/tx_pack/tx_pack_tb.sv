@@ -139,6 +139,7 @@ module tx_pack_tb;
   logic [15:0] cfg_tx;
   logic [15:0] tx_released = '0;
   logic [7:0] tx_next_seq = '0;
+  logic [7:0] tx_taken = '0;
   logic rx_aligned = 1'b0;
   logic [31:0] tx_lane0;
   logic [31:0] tx_lane1;
@@ -183,6 +184,7 @@ module tx_pack_tb;
     .rd_pop(rd_pop),
     .tx_released(tx_released),
     .tx_next_seq(tx_next_seq),
+    .tx_taken(tx_taken),
     .rx_aligned(rx_aligned),
     .core_ready(core_ready),
     .tx_lane0(tx_lane0),
@@ -335,7 +337,7 @@ module tx_pack_tb;
   end
 
   // credit and status inputs on the transmit side
-  logic [23:0] credit_history [8];
+  logic [31:0] credit_history [8];
   logic aligned_history [8];
 
   always @(posedge tx_clk) begin
@@ -343,6 +345,9 @@ module tx_pack_tb;
       tx_released <= tx_released + 16'($urandom % 5);
       if (($urandom % 4) == 0) begin
         tx_next_seq <= tx_next_seq + 8'd1;
+      end
+      if (($urandom % 4) == 1 && tx_taken != tx_next_seq) begin
+        tx_taken <= tx_taken + 8'd1;
       end
     end
     if (($urandom % 2000) == 0) begin
@@ -352,7 +357,7 @@ module tx_pack_tb;
       credit_history[i] <= credit_history[i-1];
       aligned_history[i] <= aligned_history[i-1];
     end
-    credit_history[0] <= {tx_released, tx_next_seq};
+    credit_history[0] <= {tx_released, tx_next_seq, tx_taken};
     aligned_history[0] <= rx_aligned;
   end
 
@@ -389,7 +394,7 @@ module tx_pack_tb;
   bit align_tracked = 1'b0;
   int since_credit = 0;
   bit credit_tracked = 1'b0;
-  logic [23:0] credit_last;
+  logic [31:0] credit_last;
   bit credit_known = 1'b0;
   int tx_reset_count = 0;
   int core_reset_count = 0;
@@ -479,7 +484,7 @@ module tx_pack_tb;
     end
   endfunction
 
-  function automatic bit credit_recent(logic [23:0] word);
+  function automatic bit credit_recent(logic [31:0] word);
     for (int i = 1; i < 6; i++) begin
       if (credit_history[i] == word) return 1'b1;
     end
@@ -514,7 +519,7 @@ module tx_pack_tb;
       if (!ready_at_load) fail("burst while the core side was in reset");
       if (aligns_since_reset < 4) fail($sformatf("burst after %0d alignment beats", aligns_since_reset));
       if (beat[23:20] != 4'h0 || beat[19:16] > 4'h1) fail($sformatf("start word %h", beat[31:0]));
-      if (beat[39:32] != 8'h00 || !credit_recent(beat[63:40])) fail($sformatf("credit word %h", beat[63:32]));
+      if (!credit_recent(beat[63:32])) fail($sformatf("credit word %h", beat[63:32]));
       if (beat[95:65] != '0 || !aligned_recent(beat[64])) fail($sformatf("status word %h", beat[95:64]));
       if (beat[127:96] != '0) fail("lane 3 of a start beat is not zero");
       burst_kind = int'(beat[19:16]);
@@ -531,7 +536,7 @@ module tx_pack_tb;
       end else begin
         since_credit++;
       end
-      credit_last = beat[63:40];
+      credit_last = beat[63:32];
       credit_known = 1'b1;
       crc = crc_update(INIT, beat);
       received.delete();
