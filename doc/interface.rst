@@ -194,7 +194,7 @@ scan multiplexer. The ports toward the top are:
    * - ``req_taken``
      - in
      - 3
-     - Requests of this port taken from the top's request buffers in this core cycle (0 to 5), counted into ``taken``
+     - Requests of this port that left the top's request buffers in the previous core cycle (0 to 5), counted into ``taken``. Driven from a register
    * - ``rsp_valid``
      - in
      - 1
