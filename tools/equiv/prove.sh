@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-for name in DESIGN_TOP RTL_FILES LIBERTY_FILES NETLIST STAGES_DIR SCAN_OUTPUTS EQUIV_DIR; do
+for name in DESIGN_TOP RTL_FILES LIBERTY_FILES NETLIST STAGES_DIR EQUIV_DIR; do
   if [ -z "${!name:-}" ]; then
     echo "prove: $name is not set" >&2
     exit 1
@@ -36,7 +36,8 @@ for file in $LIBERTY_FILES; do
   reference_options+=(--lib "$(realpath "$file")")
   liberty+=("'$(realpath "$file")'")
 done
-for port in $SCAN_OUTPUTS; do
+# a netlist whose scan chains are not stitched keeps its scan outputs
+for port in ${SCAN_OUTPUTS:-}; do
   reference_options+=(--remove-port "$port")
 done
 "$SYNTH" ref "${reference_options[@]}" --findings "$work/in/ref.findings" \
