@@ -262,5 +262,6 @@ FORCE:
 
 include flow/lle_top/top.mk
 include flow/lle_port/equiv.mk
+include flow/lle_top/equiv.mk
 include scripts/targets.mk
 include scripts/scan.mk
