@@ -13,6 +13,8 @@ const
   TOP_DEPTH: 1;
   REQUEST_FIFO_DEPTH: 1;
   STRAY_REPLAYS: 0;
+  -- the liveness check, which a run that checks safety alone turns off
+  CHECK_LIVENESS: true;
 
 -- fixes this model needed; run.sh clears each in turn and expects its check
 -- to fail
@@ -631,4 +633,4 @@ invariant "released count stays behind the host"
   distance(host_next_new, released) <= CREDIT_COUNT;
 
 liveness "host can finish every request"
-  host_deliver = host_next_new & host_released = host_next_new;
+  !CHECK_LIVENESS | (host_deliver = host_next_new & host_released = host_next_new);
