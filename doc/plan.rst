@@ -1966,7 +1966,9 @@ shows a result it lacks, and delivers results in order. A resend needs a credit 
 request FIFO being empty. The host keeps one replay request on its way. In ``link_replay_merge`` and
 ``link_replay_waits`` it also sends 2 replay requests outside the window (for the next
 result to be released) while the transmit side is in reset, with one credit and only
-while its counts are 0, which keeps the run within the limit. A request enters
+while its counts are 0, which keeps the run within the limit. These two runs check safety
+alone, with a result FIFO of one entry: with the queue credits in the model, the liveness
+check of ``link_replay_merge`` no longer finished within the limit. A request enters
 the request FIFO only when the FIFO head cannot leave, because the core side drains the
 FIFO faster than the link fills it. An engine takes a request held at the top at any time
 or never, which is an engine held not ready for any length. The environment may lose any
@@ -2026,13 +2028,10 @@ FIFO depth whenever no reset is in progress.
 Results
 ^^^^^^^
 
-Measured with ``MODEL_BUILD=/var/cache/lle/G/model model/run.sh``, 4 threads, wall-clock
-times on a shared machine. A full run takes about 7 minutes. The ``link`` rows are from
-``MODEL_THREADS=2 model/run.sh`` at commit 461f5db, which added the request FIFO and the
-queue credits and runs ``link`` with a result FIFO of one entry. Most of its time goes to
-the liveness check. In that run with 2 threads, ``release_merge`` took 253.2 s and
-``release_replay``, which that commit did not change, ran past the 300 s limit, so a full
-run needs 4 threads.
+Measured with ``MODEL_THREADS=3 model/run.sh`` at commit 6350063, wall-clock times on a
+shared machine. A full run takes about 14 minutes, and most of ``link``'s time goes to the
+liveness check. ``release_replay``, which the queue credits did not change, took 253.4 s
+of its 300 s limit, and ran past it with 2 threads, so a full run needs 3 threads or more.
 
 .. list-table::
    :header-rows: 1
@@ -2044,11 +2043,11 @@ run needs 4 threads.
    * - ``link``
      - no error
      - 5,726,662
-     - 173.9 s
+     - 158.5 s
    * - ``link_no_window_gate``
      - fails as required, replay window invariant
      - 352,230
-     - 4.7 s
+     - 5.4 s
    * - ``link_stale_credit_word``
      - fails as required, credit word moves back
      - 443
@@ -2056,39 +2055,39 @@ run needs 4 threads.
    * - ``link_no_queue_gate``
      - fails as required, request FIFO full
      - 11,372
-     - 0.2 s
+     - 0.1 s
    * - ``link_early_resend``
      - fails as required, request FIFO full
      - 786
      - 0.0 s
    * - ``link_replay_merge``
-     - no error
-     - 7,464,900
-     - 255.6 s
+     - no error (safety alone)
+     - 13,230,616
+     - 113.5 s
    * - ``link_replay_waits``
      - fails as required, request FIFO full behind a rejected replay request
-     - 758
+     - 592
      - 0.0 s
    * - ``release_merge``
      - no error
      - 2,688,119
-     - 137.9 s
+     - 179.4 s
    * - ``release_reset``
      - no error
      - 319,252
-     - 5.5 s
+     - 8.9 s
    * - ``release_replay``
      - no error
      - 4,537,141
-     - 161.5 s
+     - 253.4 s
    * - ``release_short_reset_hold``
      - fails as required, free count invariant
      - 1,589
-     - 0.0 s
+     - 0.1 s
    * - ``release_freed_not_cleared``
      - fails as required, free count invariant
      - 54,335
-     - 1.3 s
+     - 1.6 s
    * - ``release_replay_no_wait``
      - fails as required, replay buffer read before its write
      - 737
@@ -4043,7 +4042,9 @@ seeds 2 to 20.
      - ``spread_request_rate_pct`` 100.00, ``spread_result_rate_pct`` 99.04
 
 The twelve runs take 13.5 s together on a shared machine, and 24 s through the simulator
-hook (``tb/run.sh --hook``). Every run passes from zero, from all ones and from five random
+hook (``tb/run.sh --hook``). Since commit 4fc7c9b ``+test=config`` and ``+test=stalls``
+end with the ``cfgload`` and ``backlog`` parts (Queue credits), and with seed 1 take 8,173
+and 21,731 core cycles, with the twelve runs at 18.7 s together. Every run passes from zero, from all ones and from five random
 starts of the registers (see Random-start check).
 
 Checks of the bench
