@@ -1596,8 +1596,9 @@ window. An in-window request is taken at once, and the controller reads the repl
 from the next cycle on, one entry a cycle as the free count allows, ``S`` to ``R - 1`` as
 kind 1, which reach the boundary 2 cycles after their read. Release resumes in the cycle
 after ``R - 1`` is sent. An in-window request during a replay restarts it from its own
-``S`` in the next cycle. A request outside the window is taken into the single error slot
-if it is free and otherwise waits at the ingress head. The error entry (kind 2, data
+``S`` in the next cycle. A request outside the window is taken into the single error slot,
+or, while an error entry still waits there, merged into it, so that no replay request
+waits at the ingress head. The error entry (kind 2, data
 zero, ``rsp_seq`` = ``S``) is sent before any replayed or released entry and counts in
 ``RSP_ERR[31:16]``.
 
