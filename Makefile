@@ -225,6 +225,7 @@ FORCE:
 include flow/lle_top/top.mk
 include flow/handoff.mk
 include flow/lle_port/equiv.mk
+include flow/lle_top/equiv.mk
 include scripts/targets.mk
 include scripts/scan.mk
 include scripts/units.mk

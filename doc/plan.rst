@@ -591,19 +591,15 @@ traffic, with credits returned 4 core cycles after they were spent and a port cl
 delivers a request at most every 2.5 core cycles and the FIFO stays well below this.
 Depth 16 is kept.
 
-The depth does not cover a top that stops returning credits. A port's 128 host credits
-exceed what its four queue regions (64 entries), the ingress FIFO (4) and this FIFO (16)
-hold. When engines stall under full traffic, the regions of the stalled engines fill, the
-port dispatches only in the slots of the engines still running, and its requests back up
-into this FIFO. With engines 2 and 3 stalled under four ports at full rate it fills about
-100 core cycles after the stall begins. The burst that finds it full is dropped whole,
-later bursts fail the sequence check, and the host resends from the next expected sequence
-number that every credit word carries. In ``+test=stalls`` each port goes back three or four
-times over the run's two long stalls, and 600 cycles after the stall of engines 2 and 3 the
-request rate is 99.8 to 99.9%. The FIFO's assertion checks that a burst that met a full
-FIFO is never committed. With the 64 credits of the first plan, the four regions of 16
-entries held all of a port's outstanding requests and the FIFO never filled in that run. A
-simulation whose credits came back 3 to 12 cycles late overflowed in the same way.
+The depth does not cover a port whose requests back up from the top. With the 128 context
+credits alone, a port could have more requests on their way than its four queue regions
+(64 entries), the ingress FIFO (4) and this FIFO (16) hold. When engines stall under full
+traffic, the regions of the stalled engines fill, the port dispatches only in the slots of
+the engines still running, and its requests back up into this FIFO. The burst that finds
+it full is dropped whole, later bursts fail the sequence check, and the host resends from
+``next_seq``. The queue limit of doc/interface.rst (Credits) bounds that backlog, and
+Queue credits below derives it. The FIFO's assertion checks that a burst that met a full
+FIFO is never committed.
 
 Replay requests take no credit, so they must never wait at the top, or a host that keeps
 to the credit rule could fill the ingress and this FIFO with them. While a port's transmit
@@ -1661,8 +1657,9 @@ window. An in-window request is taken at once, and the controller reads the repl
 from the next cycle on, one entry a cycle as the free count allows, ``S`` to ``R - 1`` as
 kind 1, which reach the boundary 2 cycles after their read. Release resumes in the cycle
 after ``R - 1`` is sent. An in-window request during a replay restarts it from its own
-``S`` in the next cycle. A request outside the window is taken into the single error slot
-if it is free and otherwise waits at the ingress head. The error entry (kind 2, data
+``S`` in the next cycle. A request outside the window is taken into the single error slot,
+or, while an error entry still waits there, merged into it, so that no replay request
+waits at the ingress head. The error entry (kind 2, data
 zero, ``rsp_seq`` = ``S``) is sent before any replayed or released entry and counts in
 ``RSP_ERR[31:16]``.
 
@@ -1677,7 +1674,7 @@ Boundary timing
 from registers. ``engE_req_ready`` reaches the output register's load and the selects of the
 queue's region counts, and ``engE_rsp_valid`` with its payload reaches the buffer and hold
 register loads, each through one or two gates. Toward the partitions, ``req_credit``,
-``rsp_valid``, ``rsp_data``, ``rsp_seq``, ``rsp_kind``, ``cfg_rx`` and ``cfg_tx`` come from
+``req_taken``, ``rsp_valid``, ``rsp_data``, ``rsp_seq``, ``rsp_kind``, ``cfg_rx`` and ``cfg_tx`` come from
 registers, and ``rsp_tx_ready`` goes into a register. ``rsp_freed`` goes into the free
 count through a 5-bit adder, the one boundary input without a register of its own. The
 partition's ``req_data`` goes into the ingress entries and, for an entry that lands in the
@@ -1688,14 +1685,20 @@ Configuration
 ^^^^^^^^^^^^^
 
 A configuration request moves from the ingress head into its port's slot when the slot is
-empty or is served in that cycle. Every slot whose port's completion register is empty
-is served in the same cycle, so one port is served at most every second cycle and no port
+empty or is served in that cycle. A slot is served when its port's completion register is
+empty or is taken by the merge in that cycle, and the merge takes the completion ahead of
+the engines' results. Each port's slot therefore takes a request every cycle, and no port
 waits for another. A write changes the register at the end of its service cycle, and
 writes of several ports to one register in one cycle take effect in port order. A read
 sees the registers as they were before that cycle's writes. The service was one slot a
 cycle over all four ports at first; with 30% configuration traffic on every port that
 backed requests up into the partition's request FIFO until it overflowed (bench run
-``+test=config``), so each port now has its own service. The completion
+``+test=config``), so each port now has its own service. The merge then still served the
+completion register in round robin with the four engines' results. While a port's search
+results arrived at the full rate, the slot took about one request in four cycles against
+0.79 arriving, and configuration requests waited at the ingress head. The queue credits
+do not count them there, so they backed up into the request FIFO until it overflowed (run
+``cfgload``). The completion now goes first. The completion
 ``{8'hC0, 4'h0, type, address, data}`` waits in the port's completion register until the
 merge takes it.
 The registers hold all 32 bits as written. ``cfg_rx`` and ``cfg_tx`` come straight from
@@ -1840,9 +1843,163 @@ latency. Engines whose latency varies release in request order, so the loop foll
 slower results: with latencies of 20 to 60 cycles it is 108 to 113 cycles and the request
 rate stays at 99.97 to 100% (``+test=spread``, seeds 1 to 3), where 64 credits gave 80%.
 
-The credits exceed what the top holds for a port (its four queue regions of 16 entries and
-the ingress FIFO of 4), so a stall of the engines can back a port's requests up into its
-request FIFO (see FIFO depth).
+The context credits exceed what the top holds for a port (its four queue regions of 16
+entries and the ingress FIFO of 4), so on their own they let a stall of the engines back a
+port's requests up into its request FIFO until it overflows (see FIFO depth). The queue
+credits below bound that backlog.
+
+Queue credits
+~~~~~~~~~~~~~
+
+A queue credit is spent with every transmission of a request of type 1 to 3 and comes
+back when the top counts the request as taken (doc/interface.rst, Credits). The count of
+taken requests is made at the top and kept in the partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - where
+     - cycles after the engine transfer
+   * - Take pulses of the port counted (engine output registers, configuration slot, context drop)
+     - top, ``req_taken`` register
+     - 1
+   * - Partition input register
+     - ``lle_port``
+     - 2
+   * - ``taken`` count, 0 to 5 added a cycle
+     - ``lle_credit_cdc``, core side
+     - 3
+   * - Crossing register, one step a cycle toward ``taken``, Gray coded
+     - ``lle_credit_cdc``
+     - 4 or more
+   * - Two synchronizer flops in the transmit clock
+     - ``lle_credit_cdc``
+     - 6 to 7
+   * - Next start-of-burst beat on the lanes
+     - ``lle_tx_pack``
+     - 7 to 12 at full load, up to 17 behind a burst of 16 results
+
+The crossing register moves by one step a core cycle, so its Gray code changes in one bit,
+as the released count's does. It falls behind ``taken`` while more than one request of the
+port is taken in a cycle. A port writes at most one request a cycle into the queues, so
+with the engines ready it keeps up. Engines held not ready and then released take their
+backlog at once: with 10 requests of port 0 in each of the four regions, the four engines
+take 40 in about 10 cycles, and the register shows the last take about 30 cycles late. A
+late count only narrows the host's window, so this costs throughput for that time and
+never overflows a buffer.
+
+The loop of a queue credit is the host's burst to the engine (28.5 core cycles on average
+in the workload run) and the return above (about 11 at full load, with the host's receive
+pipeline), about 40 core cycles. With the framing formula of the context credits the port
+needs 48 / 61 x 40 + 8 = 39.5 credits at full rate. At half rate the link parts of the loop
+take twice as long, the loop grows to about 57 core cycles, and the port delivers 24
+requests in 61 core cycles, so it needs 24 / 61 x 57 + 8 = 30.4 credits. ``QUEUE_CREDITS``
+is 40.
+
+The request FIFO overflows only if the requests of the port that are not yet taken leave
+more than the FIFO can hold outside the top. Those requests are at most the 40 that the
+host's queue window allows. The table counts where they stand when the FIFO is fullest, as
+the write side sees it (the read pointer crossing hides up to 3 free entries from it).
+
+.. list-table:: Request FIFO bound, requests of one port not yet taken
+   :header-rows: 1
+
+   * - case
+     - held at the top
+     - left for the lanes and the FIFO
+     - FIFO as the write side sees it
+   * - Engines ready
+     - up to 4 (ingress FIFO)
+     - the core side drains one a cycle
+     - 14 (FIFO depth table)
+   * - One engine not ready
+     - 17 (its region and output register), 4 in the ingress FIFO, 1 in the boundary
+       register, about 3 in the running engines' queue pipelines
+     - 15 or fewer, arriving at 0.79 a cycle and leaving at 0.75
+     - 15 or fewer (see below)
+   * - Two engines not ready
+     - 34 and 4 in the ingress FIFO
+     - 2 or fewer
+     - 5 or fewer
+   * - Three or four engines not ready
+     - 40
+     - 0
+     - 3 or fewer
+   * - Configuration requests only, after searches at the full rate
+     - up to 4 in the ingress FIFO and 1 in the configuration slot
+     - the core side drains one a cycle
+     - 14, as with engines ready
+   * - Replay request at the ingress head (transmit side in reset)
+     - up to 4 in the ingress FIFO
+     - the core side drains one a cycle
+     - 14, as with engines ready
+
+With one engine not ready the port dispatches in three slots of four (0.75 requests a
+cycle) against 0.79 that the link brings. After a pause in the host's traffic with the
+held region full, the host has seen every take, so it may send 40 - 17 = 23 requests in
+three bursts at once. The bound holds because that backlog is limited to 23 and drains at
+0.75 a cycle while it arrives at 0.79, not because of takes that the host has not seen. A
+cycle model of the request path, swept over 1,536 cases (return of 8, 11 and 15 cycles,
+start and length of the hold and the pause, with and without engine contention), peaked at
+15 entries, the same as with the engines ready. The ``backlog`` part of +test=stalls holds
+one engine with such a pause.
+
+A configuration request at the ingress head moves into its port's configuration slot,
+which the merge empties every cycle, because it takes the configuration completion ahead
+of the engines' results (Configuration). It is taken in the cycle it reaches the head,
+so configuration requests back up no more than searches with the engines ready.
+Under round robin with the engines, the slot took about 0.25 requests a cycle while the
+searches' results still arrived at the full rate, so configuration requests waited at the
+head outside every count of this table, and 40 of them in the window overflowed the FIFO.
+The last part of +test=config (``cfgload``) sends searches at the full rate and then only
+configuration requests.
+
+The last row relies on the replay rule: the controller takes every replay request in the
+cycle it reaches the head, and one outside the window that meets a waiting error entry is
+merged into it (Replay, doc/interface.rst). Before that rule a replay request waited at the
+head while the transmit side was held in reset, every search of the port waited behind
+it, and the queue window no longer bounded the FIFO.
+
+The rule gives no new bound on contexts: the context credits keep at most 128 requests of a
+port outstanding, as before. The ingress credits between the partition and the top and the
+region room counters are unchanged.
+
+Before the RTL kept the queue limit, the ``backlog`` run showed no resend while one engine
+was held not ready for 1,000 cycles and 8 go-back-N resends (two a port) while two were held
+(seed 1, commit 65264cb), and ``cfgload`` dropped a burst of configuration requests at cycle
+675 (commit acb999c). With the rule and the merge change (commit 89b9cb3) both pass. They
+run alone as +test=backlog and +test=cfgload, and at the end of +test=stalls and
++test=config, which keeps the signed-off bench within twelve runs:
+
+.. list-table:: Queue credit runs alone, seed 1, commit 4fc7c9b
+   :header-rows: 1
+
+   * - run
+     - go-back-N resends
+     - requests afterwards
+     - results afterwards
+   * - ``backlog``, one engine held
+     - 0
+     - 99.97%
+     - 100.00%
+   * - ``backlog``, two engines held
+     - 0 (8 before)
+     - 99.94%
+     - 100.00%
+   * - ``backlog``, one engine held, host paused with the region full
+     - 0
+     - 100.00%
+     - 100.00%
+   * - ``cfgload``
+     - 0 (a dropped burst before)
+     -
+     -
+
+During the pause 16 or 17 requests of each port were held at the top, as the credit word
+showed them (its region, and the output register of one port). The ``workload`` request rate
+stayed at 99.97%, so the queue window of 40 costs no throughput at the full rate with
+engines of 40 cycles.
 
 Protocol models
 ---------------
@@ -1863,11 +2020,10 @@ Message model
 ^^^^^^^^^^^^^
 
 link.m holds the host, a request link and a result link that each carry one burst and
-may lose it, a request FIFO of 2 entries, the partition's sequence check, the top's
-outstanding and result flags, release, the replay buffer and controller, the result FIFO
-with its count of free entries, and the transmit side with its copy of the credit word.
-The core side takes a request as it arrives, so a request waits in the FIFO only behind
-one that cannot be taken, and a request that finds the FIFO full is an error.
+may lose it, the request FIFO, the partition's sequence check, the requests held at the
+top until an engine takes them, the count of taken requests, the top's outstanding and
+result flags, release, the replay buffer and controller, the result FIFO with its count of
+free entries, and the transmit side with its copy of the credit word.
 
 .. list-table::
    :header-rows: 1
@@ -1881,26 +2037,45 @@ one that cannot be taken, and a request that finds the FIFO full is an error.
    * - contexts
      - 4
      - 128
-   * - credits
+   * - context credits
      - 2
      - 128
+   * - queue credits
+     - 1
+     - 40
+   * - requests held at the top
+     - 1
+     - 68 (ingress FIFO and four regions)
+   * - request FIFO
+     - 1
+     - 16
    * - replay buffer
      - 4
      - 128
    * - result FIFO
-     - 2
+     - 1 (2 in the runs that must fail)
      - 16
 
-The host sends new requests within its credits and its send limit, resends from the
-``next_seq`` of the latest credit word at any time (a time-out), asks for a replay from its
-oldest undelivered result when the released count shows a result it lacks, and delivers
-results in order. In ``link_replay_merge`` and ``link_replay_waits`` it also sends 2 replay
-requests outside the window (for the next result to be released) while the transmit side
-is in reset, with one credit and only while its counts are 0, which keeps the run within
-the limit. The environment may lose any burst, apply a transmit reset at any time,
-and at some point stop resetting. The checks are assertions on every message the host
-takes, invariants on contexts, credits, the free count and the replay window, and the
-liveness property that from every state the host can finish all its requests. Liveness
+The host sends new requests within its context credits, its queue window and its send
+limit, resends from the ``next_seq`` of the latest credit word within its queue window
+(a time-out), asks for a replay from its oldest undelivered result when the released count
+shows a result it lacks, and delivers results in order. A resend needs a credit word with
+``taken`` equal to ``next_seq``, and the time-out is modelled as the request link and the
+request FIFO being empty. The host keeps one replay request on its way. In ``link_replay_merge`` and
+``link_replay_waits`` it also sends 2 replay requests outside the window (for the next
+result to be released) while the transmit side is in reset, with one credit and only
+while its counts are 0, which keeps the run within the limit. These two runs check safety
+alone, with a result FIFO of one entry: with the queue credits in the model, the liveness
+check of ``link_replay_merge`` no longer finished within the limit. A request enters
+the request FIFO only when the FIFO head cannot leave, because the core side drains the
+FIFO faster than the link fills it. An engine takes a request held at the top at any time
+or never, which is an engine held not ready for any length. The environment may lose any
+burst, apply a core, receive or transmit reset at any time, and at some point stop
+resetting. A core reset takes host and block back to the start state, and a receive reset
+empties the request FIFO. The checks are assertions on every message the host
+takes and on every request that reaches the request FIFO (it must not be full),
+invariants on contexts, credits, the taken count, the free count and the replay window,
+and the liveness property that from every state the host can finish all its requests. Liveness
 is checked in states where resets have stopped, so a reset cannot stand in for
 progress.
 
@@ -1951,10 +2126,10 @@ FIFO depth whenever no reset is in progress.
 Results
 ^^^^^^^
 
-Measured with ``MODEL_BUILD=/var/cache/lle/G/model model/run.sh``, 4 threads, wall-clock
-times on a shared machine. A full run takes about 7 minutes. The two ``link_replay`` runs
-were added later and measured with 2 threads (``link`` took 171.7 s there, with the same
-state count).
+Measured with ``MODEL_THREADS=3 model/run.sh`` at commit 6350063, wall-clock times on a
+shared machine. A full run takes about 14 minutes, and most of ``link``'s time goes to the
+liveness check. ``release_replay``, which the queue credits did not change, took 253.4 s
+of its 300 s limit, and ran past it with 2 threads, so a full run needs 3 threads or more.
 
 .. list-table::
    :header-rows: 1
@@ -1965,44 +2140,52 @@ state count).
      - time
    * - ``link``
      - no error
-     - 5,613,906
-     - 79.8 s
+     - 5,726,662
+     - 158.5 s
    * - ``link_no_window_gate``
      - fails as required, replay window invariant
-     - 122,041
-     - 1.0 s
+     - 352,230
+     - 5.4 s
    * - ``link_stale_credit_word``
      - fails as required, credit word moves back
-     - 763
+     - 443
+     - 0.0 s
+   * - ``link_no_queue_gate``
+     - fails as required, request FIFO full
+     - 11,372
+     - 0.1 s
+   * - ``link_early_resend``
+     - fails as required, request FIFO full
+     - 786
      - 0.0 s
    * - ``link_replay_merge``
-     - no error
-     - 7,464,900
-     - 255.6 s
+     - no error (safety alone)
+     - 13,230,616
+     - 113.5 s
    * - ``link_replay_waits``
      - fails as required, request FIFO full behind a rejected replay request
-     - 758
+     - 592
      - 0.0 s
    * - ``release_merge``
      - no error
      - 2,688,119
-     - 137.9 s
+     - 179.4 s
    * - ``release_reset``
      - no error
      - 319,252
-     - 5.5 s
+     - 8.9 s
    * - ``release_replay``
      - no error
      - 4,537,141
-     - 161.5 s
+     - 253.4 s
    * - ``release_short_reset_hold``
      - fails as required, free count invariant
      - 1,589
-     - 0.0 s
+     - 0.1 s
    * - ``release_freed_not_cleared``
      - fails as required, free count invariant
      - 54,335
-     - 1.3 s
+     - 1.6 s
    * - ``release_replay_no_wait``
      - fails as required, replay buffer read before its write
      - 737
@@ -2052,9 +2235,11 @@ Decisions
 ^^^^^^^^^
 
 - A core reset is told to the host, which sends nothing while it lasts. Host and block
-  restart from the initial state, so core reset is not in the message model.
-- A receive reset loses the requests not yet passed to the core side, which is request
-  loss in the message model. The core side takes requests as they arrive.
+  restart from the initial state.
+- A receive reset loses the requests not yet passed to the core side: it empties the
+  request FIFO, and the link may lose the request on its way.
+- The credit word carries the counts as they stand when the burst starts. Their crossing
+  delay only makes the host more careful, and is left out.
 - The credit word is sampled whole when a burst starts.
 - A result burst carries one result, so a lost burst of several results is a run of
   single losses.
@@ -2072,13 +2257,19 @@ Left out
 ^^^^^^^^
 
 Rates and depths are left to the specification and the testbench runs (+test=workload,
-+test=stalls, +test=halfrate): the request FIFO depth, the skid depth against four
-engines at full load, and the length of the release loop. At the model's sizes a skid
-cannot overflow, so that assertion is not exercised. The message model's request FIFO
-fills only behind a request that must wait, which engine stalls (left to +test=stalls)
-and, before the merge, a rejected replay request could cause. Resends and replay requests
-take no credit, so a burst that finds the request FIFO full must be dropped whole like a
-bad burst. Configuration completions as the fifth
++test=stalls, +test=backlog, +test=halfrate): the skid depth against four engines at full
+load, and the length of the release loop. At the model's sizes a skid cannot overflow, so
+that assertion is not exercised. The message model has no clock, so it checks the queue
+limit's counting (every request not yet taken is inside the host's window, across a wrap,
+resends, a lost burst and each reset) but not the rate argument of Queue credits: the
+top's room is one request, which no rate splits among engines, and the dispatch rotation
+is not modelled. With one queue credit the window holds at most one request outside the
+top, so the run ``link`` cannot fill the request FIFO, and the two runs that must fail show
+that the FIFO check can fire: without the queue window, and with a host that resends
+before ``taken`` has caught up with ``next_seq`` (with two queue credits and a FIFO of
+two). Before the merge, a rejected replay request waited at the head behind a full error slot
+(``link_replay_waits``). Configuration requests and the context check's drops are not in
+the model, and neither is the step of one a cycle in which ``taken`` crosses. Configuration completions as the fifth
 merge input, packing of several results per burst, ``burst_max``, CRC and alignment, and
 dispatch are not in the models. With the send limit no replay request of the message
 model falls outside the window, so error entries are checked in the release model only.
@@ -2343,7 +2534,7 @@ run them straight to its PHY edge. The north groups spread over their stretches.
      - ``rsp_valid``, ``rsp_kind``, ``rsp_seq``, ``rsp_data``
    * - north
      - flow control
-     - ``req_credit``, ``rsp_freed``, ``rsp_tx_ready``
+     - ``req_credit``, ``req_taken``, ``rsp_freed``, ``rsp_tx_ready``
    * - north
      - core clock and reset
      - ``core_clk``, ``core_rst_n``
@@ -4052,7 +4243,9 @@ seeds 2 to 20.
      - ``spread_request_rate_pct`` 100.00, ``spread_result_rate_pct`` 99.04
 
 The twelve runs take 13.5 s together on a shared machine, and 24 s through the simulator
-hook (``tb/run.sh --hook``). Every run passes from zero, from all ones and from five random
+hook (``tb/run.sh --hook``). Since commit 4fc7c9b ``+test=config`` and ``+test=stalls``
+end with the ``cfgload`` and ``backlog`` parts (Queue credits), and with seed 1 take 8,173
+and 21,731 core cycles, with the twelve runs at 18.7 s together. Every run passes from zero, from all ones and from five random
 starts of the registers (see Random-start check).
 
 Checks of the bench

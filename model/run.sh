@@ -76,19 +76,26 @@ run() {
 }
 
 # message model
-run link link.m pass
+run link link.m pass RESULT_FIFO_DEPTH=1
 run link_no_window_gate link.m \
   'invariant "every result the host still needs is in the replay buffer" failed' \
   HOST_WINDOW_GATE=false
 run link_stale_credit_word link.m \
   'credit word next expected number outside the requests sent' \
   TX_COPY_WAITS=false
+run link_no_queue_gate link.m \
+  'request FIFO full, good burst dropped' \
+  QUEUE_GATE=false
+run link_early_resend link.m \
+  'request FIFO full, good burst dropped' \
+  RESEND_WAITS=false QUEUE_CREDITS=2 REQUEST_FIFO_DEPTH=2
 # replay requests outside the window during a transmit reset, with one credit
-# to stay within the limit
-strays=(STRAY_REPLAYS=2 CREDIT_COUNT=1)
+# and a result FIFO of one entry; with the queue credits the liveness check no
+# longer finishes within the limit, so these runs check safety alone
+strays=(STRAY_REPLAYS=2 CREDIT_COUNT=1 RESULT_FIFO_DEPTH=1 CHECK_LIVENESS=false)
 run link_replay_merge link.m pass "${strays[@]}"
 run link_replay_waits link.m \
-  'request FIFO full, a burst is dropped' \
+  'request FIFO full, good burst dropped' \
   "${strays[@]}" REPLAY_MERGES=false
 
 # release path, in three parts

@@ -917,6 +917,12 @@ module lle_tb;
       end
     end
     cycles(200);
+
+    // The queue window stops the host about 40 requests after a dropped burst, so each
+    // framing fault takes a go-back-N of its own, and the last one can still be due here.
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 4000, "framing faults");
+    traffic(4'hF, 1);
     bad_bits();
     traffic(4'hF, 0);
     wait_quiet(4'hF, 6000, "crc drain");
@@ -1153,6 +1159,175 @@ module lle_tb;
       model[p].drops_allowed = 0;
     end
     readout(4'hF);
+  endtask
+
+  // One engine, then two, held not ready for 1,000 cycles each under the workload, then one
+  // again with a pause of the host once the held regions are full. The host keeps more
+  // requests outstanding than the top holds for a port, so the bench lets the model follow
+  // a go-back-N and counts it: every burst here has a good CRC, and none may be dropped.
+  // The rates are measured once the backlog of each hold has cleared.
+  task automatic backlog_hold(logic [3:0] held, bit pause, output int resends, output real request_rate,
+                              output real result_rate);
+    realtime t0;
+    realtime t1[PORTS];
+    realtime stop;
+    int earlier_drops[PORTS];
+    for (int p = 0; p < PORTS; p++) earlier_drops[p] = model[p].bursts_dropped;
+    for (int e = 0; e < ENGINES; e++) if (held[e]) engine[e].stall_count = 1000;
+    if (pause) begin
+      // After the pause the host has seen every take, so it sends a whole window at once
+      // into a port that the held engine slows to three slots of four.
+      cycles(300);
+      traffic(4'hF, 0);
+      cycles(300);
+      for (int p = 0; p < PORTS; p++) begin
+        int held_at_top;
+        held_at_top = int'(8'(host[p].next_seq - host[p].taken));
+        note($sformatf("port %0d: %0d requests held at the top during the pause", p, held_at_top));
+        if (held_at_top < 16) fail($sformatf("port %0d: only %0d requests held at the top, the held region is not full", p, held_at_top));
+      end
+      traffic(4'hF, 1);
+      cycles(402);
+    end else begin
+      cycles(1002);
+    end
+    for (int e = 0; e < ENGINES; e++)
+      if (engine[e].stall_count != 0) fail($sformatf("engine %0d hold still has %0d cycles to run", e, engine[e].stall_count));
+
+    cycles(600);
+    t0 = $realtime;
+    stop = t0;
+    for (int p = 0; p < PORTS; p++) begin
+      t1[p] = t0 + 4096.0 * port_period(p, 0);
+      if (t1[p] > stop) stop = t1[p];
+    end
+    #(stop - t0);
+
+    resends = 0;
+    request_rate = 1.0e9;
+    result_rate = 1.0e9;
+    for (int p = 0; p < PORTS; p++) begin
+      int releases;
+      real head_valid;
+      real request_pct;
+      real result_pct;
+      int count;
+      count = model[p].bursts_dropped - earlier_drops[p];
+      request_pct = 100.0 * model[p].engine_arrivals(t0, t1[p]) / 4096.0 / framing_share(host[p].align_limit);
+      result_pct = model[p].result_rate(model[p].release_lag() + lag_allowance, t0 / core_period_ns,
+                                        t1[p] / core_period_ns, releases, head_valid);
+      note($sformatf("port %0d: engines %b held, %0d go-back-N resends, then %.2f%% requests, %.2f%% results",
+                     p, held, count, request_pct, result_pct));
+      resends += count;
+      if (request_pct < request_rate) request_rate = request_pct;
+      if (result_pct < result_rate) result_rate = result_pct;
+    end
+  endtask
+
+  task automatic backlog_holds();
+    int resends[3];
+    real request_rate[3];
+    real result_rate[3];
+    int waited;
+    for (int p = 0; p < PORTS; p++) profile_full(p);
+    engines(100, workload_latency_min, workload_latency_max);
+    for (int p = 0; p < PORTS; p++) model[p].drops_allowed = 1;
+    traffic(4'hF, 1);
+    waited = 0;
+    while (!(host[0].released > 0 && host[1].released > 0 && host[2].released > 0 && host[3].released > 0)) begin
+      cycles(8);
+      waited += 8;
+      if (waited > 2000) begin
+        fail("no credits returned");
+        break;
+      end
+    end
+    cycles(300);
+
+    backlog_hold(4'b0001, 0, resends[0], request_rate[0], result_rate[0]);
+    backlog_hold(4'b0011, 0, resends[1], request_rate[1], result_rate[1]);
+    backlog_hold(4'b0001, 1, resends[2], request_rate[2], result_rate[2]);
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 4000, "backlog drain");
+    for (int p = 0; p < PORTS; p++) model[p].drops_allowed = 0;
+    readout(4'hF);
+
+    $display("FIGURE backlog_one_resends %0d", resends[0]);
+    $display("FIGURE backlog_one_request_rate_pct %.2f", request_rate[0]);
+    $display("FIGURE backlog_one_result_rate_pct %.2f", result_rate[0]);
+    $display("FIGURE backlog_two_resends %0d", resends[1]);
+    $display("FIGURE backlog_two_request_rate_pct %.2f", request_rate[1]);
+    $display("FIGURE backlog_two_result_rate_pct %.2f", result_rate[1]);
+    $display("FIGURE backlog_pause_resends %0d", resends[2]);
+    $display("FIGURE backlog_pause_request_rate_pct %.2f", request_rate[2]);
+    $display("FIGURE backlog_pause_result_rate_pct %.2f", result_rate[2]);
+    for (int i = 0; i < 3; i++) begin
+      if (resends[i] != 0) fail($sformatf("%0d go-back-N resends of good bursts during hold %0d", resends[i], i + 1));
+      if (request_rate[i] < 99.0) fail($sformatf("request rate %.2f%% below 99%% after hold %0d", request_rate[i], i + 1));
+      if (result_rate[i] < 99.0) fail($sformatf("result rate %.2f%% below 99%% after hold %0d", result_rate[i], i + 1));
+    end
+  endtask
+
+  task automatic run_backlog();
+    budget_cycles = 34000;
+    power_on();
+    backlog_holds();
+  endtask
+
+  // Searches at full rate, then configuration requests only. The searches' results still
+  // reach the merge at full rate for an engine latency, and meanwhile the configuration
+  // slot must go on taking a request a cycle, or configuration requests wait at the ingress
+  // head and back up into the request FIFO. No good burst may be dropped.
+  task automatic config_after_searches();
+    int resends;
+    int earlier_drops[PORTS];
+    int waited;
+    for (int p = 0; p < PORTS; p++) begin
+      profile_full(p);
+      host[p].config_percent = 0;
+      earlier_drops[p] = model[p].bursts_dropped;
+      model[p].drops_allowed = 1;
+    end
+    engines(100, 40, 40);
+    traffic(4'hF, 1);
+    cycles(300);
+
+    for (int p = 0; p < PORTS; p++) begin
+      host[p].config_percent = 100;
+      for (int i = 0; i < 100; i++) config_op(p, TYPE_READ, i % 2 == 0 ? REG_ID : reg_rx_cfg(p), 0);
+    end
+    waited = 0;
+    while (host[0].config_queue.size() + host[1].config_queue.size() + host[2].config_queue.size() +
+           host[3].config_queue.size() > 0) begin
+      cycles(8);
+      waited += 8;
+      if (waited > 4000) begin
+        fail("configuration requests not sent");
+        break;
+      end
+    end
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 4000, "configuration drain");
+
+    resends = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      int count;
+      count = model[p].bursts_dropped - earlier_drops[p];
+      note($sformatf("port %0d: configuration after searches, %0d go-back-N resends, %0d bursts cut short by queue credits",
+                     p, count, host[p].queue_limited));
+      resends += count;
+      model[p].drops_allowed = 0;
+      host[p].config_percent = 0;
+    end
+    readout(4'hF);
+    $display("FIGURE cfgload_resends %0d", resends);
+    if (resends != 0) fail($sformatf("%0d go-back-N resends of good bursts", resends));
+  endtask
+
+  task automatic run_cfgload();
+    budget_cycles = 12000;
+    power_on();
+    config_after_searches();
   endtask
 
   // Each port's next request is held in its engine across a core reset. After the reset,
@@ -1744,6 +1919,7 @@ module lle_tb;
     void'($value$plusargs("latency_min=%d", workload_latency_min));
     void'($value$plusargs("latency_max=%d", workload_latency_max));
     void'($value$plusargs("host_credits=%d", host_credits));
+    void'($value$plusargs("queue_credits=%d", queue_credits));
     for (int i = 0; i < test_name.len(); i++) run_seed = run_seed * 31 + longint'(test_name[i]);
     if (test_name == "scan") begin
       scan_mode = 1;
@@ -1790,11 +1966,18 @@ module lle_tb;
         run_crc();
         crossing_overruns();
       end
-      "config": run_config();
+      "config": begin
+        run_config();
+        config_after_searches();
+      end
       "stalls": begin
         run_stalls();
         full_fifo_stalls();
+        budget_cycles += 24000;
+        backlog_holds();
       end
+      "backlog": run_backlog();
+      "cfgload": run_cfgload();
       "resets": begin
         run_resets();
         loaded_core_resets();

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # usage: tb/run.sh [--seed N] [--jobs N] [--hook] [RUN ...], all runs by default
+# (backlog and cfgload run inside stalls and config, and alone by name)
 # SIM_ARGS adds options to the hook's simulator, BUILD_DIR moves the build
 set -euo pipefail
 
