@@ -1862,7 +1862,10 @@ module lle_tb;
   // drop that starts inside a burst whose first requests were taken.
   task automatic full_fifo_stalls();
     int dropped[PORTS];
+    int window = queue_credits;
     budget_cycles += 10000;
+    // a host that ignores the queue window, so that the stalls fill the request FIFO
+    queue_credits = 256;
     for (int p = 0; p < PORTS; p++) begin
       profile_full(p);
       model[p].drops_allowed = 1;
@@ -1877,6 +1880,7 @@ module lle_tb;
     end
     traffic(4'hF, 0);
     wait_quiet(4'hF, 6000, "after the full FIFO stalls");
+    queue_credits = window;
     for (int p = 0; p < PORTS; p++) begin
       note($sformatf("port %0d: %0d dropped runs of bursts sent again in the full FIFO stalls", p,
                      model[p].bursts_dropped - dropped[p]));
