@@ -152,7 +152,8 @@ one buffer ahead of the flops. At the fast corner the core tree's skew is 98.9 p
 In ``shift`` each partition's port trees take ``scan_clk`` from its ``scan_clk`` pin, which
 the top delays to match its ``core_clk`` pin, and then through the multiplexer and the port
 tree. Flat, they reach their registers at 627 to 670 ps at SS, against 423 to 572 ps on the
-core tree. The top does not see this, since it times each partition by its view. Flat, the
-tester ports that count from the mean arrival over both levels then miss setup by up to
-325.7 ps at SS (``scan_en`` into the partitions' scan enables) and hold by up to 21 ps at FF
-(engine request outputs).
+core tree. The top does not see this, since it times each partition by its view. Flat,
+``scan_en`` into the partitions' scan enables missed setup by up to 325.7 ps at SS, because
+the partitions' ``scan_en`` pins hung on the top's own scan enable tree, which repair had
+lengthened to 0.9 to 1.45 ns from the pin (``runs/flat_shift.rst``). The tester outputs missed
+hold by up to 21 ps at FF (engine request outputs).

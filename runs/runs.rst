@@ -239,3 +239,51 @@ with extracted parasitics, hold at FF, and the area of the placed cells.
      - 0
      - -
      - top_routing.rst
+   * - shift-1
+     - draft of c71604e
+     - lle_top
+     - detailed route (14 violations, 13 opens), stopped
+     - shift
+     - -
+     - -
+     - -
+     - -
+     - 14
+     - -
+     - flat_shift.rst
+   * - shift-2
+     - draft of c71604e
+     - lle_top
+     - detailed route (1 open), stopped; flat timing at global route
+     - shift (flat)
+     - +626.9
+     - 0
+     - -9.5
+     - -
+     - 1
+     - -
+     - flat_shift.rst
+   * - shift-3
+     - draft of c71604e
+     - lle_top
+     - detailed route (4 opens), stopped
+     - shift
+     - -
+     - -
+     - -
+     - -
+     - 4
+     - -
+     - flat_shift.rst
+   * - shift-4
+     - 729e41b
+     - lle_top
+     - detailed route (0 violations); ECO route left 1 open, stopped; flat timing on the route stage
+     - shift (flat)
+     - +428.4
+     - 0
+     - -6.3
+     - -
+     - 0
+     - -
+     - flat_shift.rst
