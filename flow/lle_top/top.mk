@@ -198,16 +198,20 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/lib/picture.tcl
 final-top: $(TOP_DIR)/final.gds $(PORT_LIBS)
 
 # top: static drop of each supply net at the typical corner, fed at the bumps, with
-# each partition drawing the power of the partition's sign-off run
+# each instance drawing the power of the top's sign-off run and each partition
+# that of the partition's run. IR_STAGE=floorplan judges a grid change on the
+# macros alone.
 PORT_SIGNOFF_REPORT ?= build/signoff/lle_port/report.json
 PORT_POWER_MW ?= $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
   $(PORT_SIGNOFF_REPORT) 2>/dev/null)
+TOP_POWER_TABLE ?= build/signoff/lle_top/power/instances.tsv
+IR_STAGE ?= final
 
-ir-top: $(TOP_DIR)/final.odb flow/lle_top/ir.tcl | libs
+ir-top: $(TOP_DIR)/$(IR_STAGE).odb flow/lle_top/ir.tcl | libs
 	@test -n "$(PORT_POWER_MW)" || { echo "no partition power: $(PORT_SIGNOFF_REPORT) has no power_mw"; exit 1; }
-	RESULTS_DIR=$(TOP_DIR) PORT_VIEWS=$(PORT_VIEWS) PORT_POWER_MW=$(PORT_POWER_MW) $(PNR_RUN) flow/lle_top/ir.tcl 2>&1 \
-	  | tee $(TOP_DIR)/logs/ir.log
-	cat $(TOP_DIR)/reports/final.ir
+	RESULTS_DIR=$(TOP_DIR) PORT_VIEWS=$(PORT_VIEWS) PORT_POWER_MW=$(PORT_POWER_MW) IR_STAGE=$(IR_STAGE) \
+	  POWER_TABLE=$(TOP_POWER_TABLE) $(PNR_RUN) flow/lle_top/ir.tcl 2>&1 | tee $(TOP_DIR)/logs/ir.$(IR_STAGE).log
+	cat $(TOP_DIR)/reports/$(IR_STAGE).ir
 
 # final timing in each mode at the slow and fast corners, on the extracted wires
 TOP_REPORT_CORNERS ?= SS FF
