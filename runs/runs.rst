@@ -239,3 +239,15 @@ with extracted parasitics, hold at FF, and the area of the placed cells.
      - 0
      - -
      - top_routing.rst
+   * - ir-1
+     - f2e205d (earlier grid variant)
+     - lle_top
+     - global route; stopped in detailed route
+     - full
+     - -
+     - -
+     - -
+     - 2,624 (free tracks left)
+     - -
+     - -
+     - top_ir.rst
