@@ -240,7 +240,7 @@ with extracted parasitics, hold at FF, and the area of the placed cells.
      - -
      - top_routing.rst
    * - ir-1
-     - f2e205d (earlier grid variant)
+     - uncommitted variant of f2e205d
      - lle_top
      - global route; stopped in detailed route
      - full
