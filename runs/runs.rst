@@ -431,3 +431,15 @@ with extracted parasitics, hold at FF, and the area of the placed cells.
      - 0
      - -
      - flat_shift.rst
+   * - ir-1
+     - uncommitted variant of f2e205d
+     - lle_top
+     - global route; stopped in detailed route
+     - full
+     - -
+     - -
+     - -
+     - 2,624 (free tracks left)
+     - -
+     - -
+     - top_ir.rst
