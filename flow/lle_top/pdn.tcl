@@ -5,11 +5,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2 and straps on M5 and M6 as in the partition, then M7
 # straps and a mesh on M8 and M9 under the bumps. The deck's via spacing needs
-# the cut pitches on M6 to M7 and M8 to M9. The mesh straps are as wide as the
-# deck allows (2 um) at its spacing for wide metal (1 um), since the mesh took
-# most of the drop between the bumps and the register files.
-set mesh_width 2.0
-set mesh_pitch 6.0
+# the cut pitches on M6 to M7 and M8 to M9.
+set mesh_width 1.6
+set mesh_pitch 8.0
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -27,34 +25,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions: their M6 supply pins under the M7 straps
 define_pdn_grid -name partitions -macro -cells {^lle_port$} -voltage_domains CORE
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.8 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid partitions -layers {M7 M8}
 
-# Register files: M4 supply pins at 1.536 um (64x64) or 0.768 um (128x64),
-# each macro drawing about 12 mA at the sign-off's power, five of them in an
-# engine queue group. Over each macro M5 straps cross every pin with vias, M6
-# straps run over the pins at 1.536 um, and M7 straps at twice the core's
-# density take the current up to the mesh. The queues' M5 pitch is half the
-# buffers', since a queue group carries two and a half times a buffer pair's
-# current. The halo keeps the core straps 1 um off the pin edge and lets the
-# grid reach under the rows' keep-out above and below; where two queue macros
-# abut there is none, since two halos there left 4 um of pins without a strap.
-foreach {grid master orientations halo m5_pitch m6_pitch} {
-  queues_r0 fakeregfile_64x64 R0 {1.0 1.0 0 0} 0.9 1.536
-  queues_my fakeregfile_64x64 MY {0 1.0 1.0 0} 0.9 1.536
-  buffers fakeregfile_128x64 {R0 MY} 1.0 2.7 3.072
-} {
-  define_pdn_grid -name $grid -macro -cells ^$master\$ -orient $orientations -voltage_domains CORE \
-    -halo $halo
-  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.6
-  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.48 -pitch $m6_pitch -offset 0.24
-  add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.8 -pitch 5.4 -offset 0.6
-  add_pdn_connect -grid $grid -layers {M4 M5}
-  add_pdn_connect -grid $grid -layers {M5 M6}
-  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
-  add_pdn_connect -grid $grid -layers {M7 M8}
-}
+# Register files: M4 supply pins, joined by M5 straps across each macro. The
+# halo is under the rows' keep-out, so the last rail below a macro still meets
+# the core straps.
+define_pdn_grid -name register_files -macro -cells {^fakeregfile_} -voltage_domains CORE \
+  -halo 1.0
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
 
 pdngen
 
@@ -68,10 +48,7 @@ set die [[ord::get_db_block] getDieArea]
 set columns [expr {int([um [$die dx]] / $bump_pitch)}]
 set bump_rows [expr {int([um [$die dy]] / $bump_pitch)}]
 set first_x [expr {[um [$die xMin]] + ([um [$die dx]] - ($columns - 1) * $bump_pitch) / 2}]
-# the array stands 10 um above the die's centre, so that its top row lies over
-# the engine queue groups along the north edge
-set bump_lift 14.0
-set first_y [expr {[um [$die yMin]] + ([um [$die dy]] - ($bump_rows - 1) * $bump_pitch) / 2 + $bump_lift}]
+set first_y [expr {[um [$die yMin]] + ([um [$die dy]] - ($bump_rows - 1) * $bump_pitch) / 2}]
 
 proc mesh_straps {net_name} {
   set straps {}
