@@ -331,3 +331,20 @@ its RTL.
      - minor
      - The comment says 40.
      - model ``link``
+   * - L1
+     - The receive lanes were timed from two references. The partition counted them from the
+       mean clock arrival at its own receive registers, and the top through the partition's
+       view, whose arcs start at the clock pin, so the top met the partition's whole receive
+       insertion (about 275 ps) as hold at the partition pin. The top put 7,357 hold buffers
+       on the 1,024 receive lane bits at global route and 1,218 more in the ECO, and flat
+       timing then missed setup by up to 98.7 ps on those lanes. In shift the transmit lanes
+       missed output hold by 93.2 ps at SS on 512 outputs for the same reason.
+     - serious
+     - Both lane directions count from the PHY clock's edge at its own pin, at the partition,
+       at the top and in the flat script, in the functional modes and for the transmit lanes
+       in shift (doc/plan.rst, Lane reference). The receive lanes' hold delay sits inside the
+       partition beside the capture flops, and the floorplan check fails on any cell other
+       than the port buffer on a top lane net.
+     - runs/lanes.rst (partition slack, electrical and sdc checks), runs/closure_integration.rst
+       (flat receive lanes +89.0 ps setup at SS, +11.5 ps hold at FF),
+       ``scripts/check_floorplan.py --only lanes``
