@@ -55,7 +55,7 @@ against = "pin"
 
 # core-side boundary: 55% of the core period outside the partition; the scan ports outside test too
 [[timing.port]]
-name = ["req_credit", "rsp_valid", "rsp_data*", "rsp_seq*", "rsp_kind*", "cfg_rx*", "cfg_tx*", "scan_in*"]
+name = ["req_credit", "req_taken*", "rsp_valid", "rsp_data*", "rsp_seq*", "rsp_kind*", "cfg_rx*", "cfg_tx*", "scan_in*"]
 modes = ["full", "half"]
 input_ns = [0.0, 0.4888]
 
