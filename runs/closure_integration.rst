@@ -102,9 +102,24 @@ The shift setup miss is the one that ``runs/flat_shift.rst`` found (the partitio
 ``scan_en`` pins on the top's own scan enable tree), grown with the longer tree of this
 build, since the split was taken back.
 
+Sign-off slack of merged-1
+--------------------------
+
+``signoff run --only slack,electrical -j 4`` on merged-1's final database (44 min), the
+reasons quoted from ``signoff/pending`` cut::
+
+   PASS  electrical   19 of 19 items passed
+   OPEN  slack        59 of 63 items passed
+         fail setup/full/SS: -0.084288 ns, eng3_rsp_valid to u_result_route.g_engine[3].cap_data[51]$_DFF_P_/D; 1112 of 29634 endpoints miss
+         fail setup/half/SS: -0.084288 ns, the same
+         fail output_hold/shift/TT: -0.013766 ns, u_port3/scan_out[23] to scan_out[95]; 4 of 1940 endpoints miss
+         fail output_hold/shift/FF: -0.035333 ns, u_port3/scan_out[23] to scan_out[95]; 43 of 1940 endpoints miss
+
+The transmit lanes' output hold in shift, -93.2 ps at SS on 512 outputs in the whole run on
+2e60627's flow, passes at every corner. Hold in full and half passes at FF.
+
 Not run
 -------
 
-The whole sign-off of merged-1 was not run. Its slack and electrical checks are recorded
-in ``runs/signoff.csv`` and ``signoff/pending`` where they finished; the clocks, IR, routing
-and DRC checks were not run on it. The scan shift simulation was not run on it.
+The whole sign-off of merged-1 was not run: its clocks, IR, routing and DRC checks and the
+rest were not run on it, and neither was the scan shift simulation.

@@ -26,16 +26,16 @@ lle_top,bench_request_rate_pct,99.97
 lle_top,bench_result_rate_pct,100
 lle_top,bench_spread_request_rate_pct,100
 lle_top,bench_spread_result_rate_pct,99.04
-lle_top,cell_area_um2,13302.1
+lle_top,cell_area_um2,13024.7
 lle_top,core_area_um2,109674
 lle_top,die_area_um2,111967
 lle_top,excepted_endpoints,5532
 lle_top,exceptions,19
-lle_top,hold_slack_ns,-0.101429
+lle_top,hold_slack_ns,-0.093171
 lle_top,max_delays_ns,7.66667
 lle_top,period_ns,0.888889
-lle_top,power_mw,396.368
-lle_top,setup_slack_ns,-0.12228
+lle_top,power_mw,288.245
+lle_top,setup_slack_ns,-0.043748
 lle_top,synth_cells,44997
 lle_top,timed_endpoints,107701
-lle_top,wire_length_um,1.20661e+06
+lle_top,wire_length_um,1.1955e+06
