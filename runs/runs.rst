@@ -443,3 +443,51 @@ with extracted parasitics, hold at FF, and the area of the placed cells.
      - -
      - -
      - top_ir.rst
+   * - top-base
+     - 2e60627 (configuration of 9f743b6)
+     - lle_top
+     - ECO, GDS, whole sign-off (SIGNOFF FAIL: slack and IR open; routing and DRC fail only on pending rows that nothing fails under)
+     - full
+     - -43.7
+     - -
+     - -93.2 (shift output, SS); full passes at FF
+     - 0
+     - 0
+     - 13,025
+     - signoff_lle_top.txt
+   * - merged-1
+     - 7812813
+     - lle_top
+     - ECO, GDS; sign-off slack and electrical
+     - full
+     - -84.3
+     - -
+     - -35.3 (shift output, FF)
+     - 0
+     - 0
+     - -
+     - closure_integration.rst
+   * - merged-2
+     - 690f541
+     - lle_top
+     - detailed route left 37 violations; extraction refused the layout
+     - full (flow constraints)
+     - -
+     - -
+     - -
+     - -
+     - 37
+     - -
+     - closure_integration.rst
+   * - merged-3
+     - 80f6920
+     - lle_top
+     - detailed route left 60 violations; extraction refused the layout
+     - full (flow constraints)
+     - -
+     - -
+     - -
+     - -
+     - 60
+     - -
+     - closure_integration.rst
