@@ -74,53 +74,6 @@ proc u_order {flops} {
   return [concat $down $up]
 }
 
-# The clock gate behind a clock pin, or "" for a flop on an ungated branch.
-proc clock_gate {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
-    set driver [driver_iterm $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$inst getName]
-    }
-    if {![string match BUF* $master] && ![string match INV* $master] && ![string match HB* $master]} {
-      return ""
-    }
-    set net [[input_iterm $inst A] getNet]
-  }
-  return ""
-}
-
-# Each clock gate's flops as one U, the groups from west to east. A chain then
-# crosses between gated branches once a group, since every such hop carries the
-# skew between two gated branches and needs hold buffers.
-proc gate_order {flops} {
-  set groups [dict create]
-  foreach flop $flops {
-    dict lappend groups [clock_gate [$flop findITerm CLK]] $flop
-  }
-  if {[dict size $groups] == 1} {
-    return [u_order $flops]
-  }
-  set keyed {}
-  dict for {gate members} $groups {
-    set x 0
-    foreach member $members {
-      incr x [inst_x $member]
-    }
-    lappend keyed [list [expr {$x / [llength $members]}] $members]
-  }
-  set chain {}
-  foreach group [lsort -integer -index 0 $keyed] {
-    lappend chain {*}[u_order [lindex $group 1]]
-  }
-  return $chain
-}
-
 proc connect_iterm {iterm net} {
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
@@ -180,7 +133,7 @@ proc buffer_tree {port_net loads buffer fanout prefix} {
 
 # Stitch the scan flops into chains of at most limit flops within a clock
 # domain, by location, and hang scan_en on a buffer tree.
-proc scan_stitch {domains limit first_stage buffer fanout report {by_gate 0}} {
+proc scan_stitch {domains limit first_stage buffer fanout report} {
   set block [ord::get_db_block]
   set members [dict create]
   set unknown {}
@@ -231,12 +184,7 @@ proc scan_stitch {domains limit first_stage buffer fanout report {by_gate 0}} {
     set size [expr {int(ceil([llength $flops] / double($count)))}]
     set by_x [lsort -command {apply {{a b} {expr {[inst_x $a] - [inst_x $b]}}}} $flops]
     for {set index 0} {$index < [llength $by_x]} {incr index $size} {
-      set stripe [lrange $by_x $index [expr {$index + $size - 1}]]
-      if {$by_gate} {
-        set chain [gate_order $stripe]
-      } else {
-        set chain [u_order $stripe]
-      }
+      set chain [u_order [lrange $by_x $index [expr {$index + $size - 1}]]]
       # a synchronizer's first stage never ends a chain
       set last [expr {[llength $chain] - 1}]
       set move $last

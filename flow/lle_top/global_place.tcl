@@ -46,7 +46,7 @@ set chain_limit 400
 lassign $scan_ports first last
 with_scan_ports $first $last {
   scan_stitch $scan_domains $chain_limit $scan_first_stage BUFx4f$cell_suffix 24 \
-    $results/reports/scan_chains.rpt 1
+    $results/reports/scan_chains.rpt
 }
 global_connect
 
