@@ -98,6 +98,15 @@ The lane build alone had the same growth (12,654 at global route), the clock bui
 did not, and the cause of the difference was not found in this pass. Stitching each chain
 within one clock gate's registers would take the gated skew off the scan hops.
 
+A trial stitched each clock gate's flip-flops together in a chain (build stitch-1, commit
+dd207f9, merged-1 otherwise). Hold buffers at global route fell to 9,225, but setup at the
+route stage fell to -211.7 ps on 1,002 ends, worst on the same kind of path
+(``g_ingress[0].u_ingress.count[1]`` to ``g_entry[0].value[138]``), and the ECO ended with 3
+violations and 3 wiring faults. The data paths into the gated entries thus keep their hold
+padding without the scan hops, so the gated branches stand late against the queue's
+ungated count and select registers, and that skew is the next cause to take up. The
+grouping was taken back (commit e047960).
+
 The shift setup miss is the one that ``runs/flat_shift.rst`` found (the partitions'
 ``scan_en`` pins on the top's own scan enable tree), grown with the longer tree of this
 build, since the split was taken back.

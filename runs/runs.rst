@@ -491,3 +491,15 @@ with extracted parasitics, hold at FF, and the area of the placed cells.
      - 60
      - -
      - closure_integration.rst
+   * - stitch-1
+     - dd207f9
+     - lle_top
+     - ECO left 3 violations and 3 wiring faults
+     - full (flow constraints)
+     - -211.7
+     - -48,699
+     - -9.2 (FF, before the ECO)
+     - -
+     - 3
+     - -
+     - closure_integration.rst
