@@ -157,7 +157,7 @@ Port budgets
      - reference
    * - PHY receive and transmit lanes
      - 35% of the port period outside the macro (311 ps at full rate, 622 ps at half rate)
-     - see doc/plan.rst (Lane budgets)
+     - the PHY clock's edge at its own pin (doc/plan.rst, Lane reference)
    * - engine interfaces
      - 45% of the core period outside the macro (400 ps)
      - the mean ``core_clk`` arrival at the top's registers
