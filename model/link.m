@@ -163,7 +163,7 @@ begin
   return false;
 end;
 
--- queue helpers
+-- queue procedures
 
 procedure send_request(kind: request_kind_t; number: count_t; first: seq_t);
 begin
