@@ -58,7 +58,7 @@ levels.
   after both were merged, and the mutant check has not been run again since.
 
 `make ci` passed on commit 8431c1e in a fresh clone with an empty home folder (17 passed,
-0 failed, 24 min). The commits after it change only the README, a model comment and
+0 failed, 22 min). The commits after it change only the README, a model comment and
 `doc/integration.rst`, which CI does not run. Every open sign-off item, with its figure and
 cause, is in `signoff/pending`.
 
