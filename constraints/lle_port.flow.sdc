@@ -8,14 +8,17 @@ set scan_period 5000
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name rx_clk -period $port_period [get_ports {rx_clk_full rx_clk_half}]
 create_clock -name tx_clk -period $port_period [get_ports {tx_clk_full tx_clk_half}]
-# the core clock input carries the scan clock in test, from the top's scan multiplexer
-create_clock -name scan_clk -add -period $scan_period [get_ports {scan_clk core_clk}]
+# In test the scan clock input carries the tester's clock to the PHY domains, and the core clock
+# input the same clock from the top's scan multiplexer. Each is a clock of its own, so that the
+# core-side ports count from the core registers' mean arrival, as the top's registers capture them.
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+create_clock -name scan_core_clk -add -period $scan_period [get_ports core_clk]
 set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core_clk]
 set_clock_uncertainty -setup [expr {0.03 * $port_period}] [get_clocks {rx_clk tx_clk}]
-set_clock_uncertainty -setup [expr {0.03 * $scan_period}] [get_clocks scan_clk]
+set_clock_uncertainty -setup [expr {0.03 * $scan_period}] [get_clocks {scan_clk scan_core_clk}]
 set_clock_uncertainty -hold 8 [all_clocks]
 # scan_mode selects the scan clock or the functional clocks at every clock multiplexer
-set_clock_groups -physically_exclusive -group scan_clk -group {core_clk rx_clk tx_clk}
+set_clock_groups -physically_exclusive -group {scan_clk scan_core_clk} -group {core_clk rx_clk tx_clk}
 # once the tree is built, the flow times it as built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -44,13 +47,18 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # shift mode's budgets, which the functional clocks' delays above do not cover.
 set scan_delay [expr {0.50 * $scan_period}]
 set tester [at_mean_arrival scan_clk]
-set scan_inputs [get_ports {scan_in* scan_en rx_half_rate tx_half_rate rx_lane*
-  req_credit req_taken* rsp_valid rsp_data* rsp_seq* rsp_kind* cfg_rx* cfg_tx*}]
+set core_tester [at_mean_arrival scan_core_clk]
+set scan_inputs [get_ports {scan_in* scan_en rx_half_rate tx_half_rate rx_lane*}]
 set_input_delay {*}$tester -max $scan_delay -add_delay $scan_inputs
 set_input_delay {*}$tester -min 0 -add_delay $scan_inputs
-set tester_outputs [get_ports {scan_out* req_valid req_data* rsp_freed* rsp_tx_ready}]
-set_output_delay {*}$tester -max $scan_delay -add_delay $tester_outputs
-set_output_delay {*}$tester -min 0 -add_delay $tester_outputs
+set core_inputs [get_ports {req_credit req_taken* rsp_valid rsp_data* rsp_seq* rsp_kind* cfg_rx* cfg_tx*}]
+set_input_delay {*}$core_tester -max $scan_delay -add_delay $core_inputs
+set_input_delay {*}$core_tester -min 0 -add_delay $core_inputs
+set_output_delay {*}$tester -max $scan_delay -add_delay [get_ports scan_out*]
+set_output_delay {*}$tester -min 0 -add_delay [get_ports scan_out*]
+set core_outputs [get_ports {req_valid req_data* rsp_freed* rsp_tx_ready}]
+set_output_delay {*}$core_tester -max $scan_delay -add_delay $core_outputs
+set_output_delay {*}$core_tester -min 0 -add_delay $core_outputs
 # the transmit lanes count from the scan clock's edge at the pins, as in the shift mode's file
 set_output_delay -clock scan_clk -max $scan_delay -add_delay $tx_lanes
 set_output_delay -clock scan_clk -min 0 -add_delay $tx_lanes

@@ -1,5 +1,8 @@
 include = "signoff/lle_port.limits.toml"
 design = "designs/lle_port.json"
+# In shift the tester drives the scan, PHY and core clock inputs from one clock, which the
+# constraints split in two so that the core-side ports count from the core registers.
+related_clocks = [["scan_clk", "scan_core_clk"]]
 
 [files]
 synth = "build/lle_port/synth.v"
