@@ -40,6 +40,7 @@ global_connect
 detailed_placement
 check_placement
 check_scan_enable_tree scan_en $scan_enable_fanout
+check_port_buffers
 check_supplies
 end_checks cts
 save_stage $results cts

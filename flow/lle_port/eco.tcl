@@ -59,6 +59,7 @@ if {$drc_count > 0} {
 }
 check_placement
 check_scan_enable_tree scan_en $scan_enable_fanout
+check_port_buffers
 flow_hook route_checks
 check_supplies
 end_checks eco

@@ -14,6 +14,7 @@ foreach port {rx_clk_full rx_clk_half tx_clk_full tx_clk_half scan_clk} {
   insert_buffer -net $port -buffer_cell BUFx4f$clock_suffix -buffer_name ${port}_port_buf \
     -net_name ${port}_port
 }
+hold_port_buffers
 
 estimate_parasitics -placement
 repair_design

@@ -67,6 +67,7 @@ filler_placement $filler_cells
 global_connect
 check_placement
 check_scan_enable_tree scan_en $scan_enable_fanout
+check_port_buffers
 flow_hook route_checks
 check_supplies
 end_checks route

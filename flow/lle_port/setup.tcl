@@ -1,6 +1,7 @@
 source flow/lib/flow.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan_stitch.tcl
+source flow/lib/port_buffers.tcl
 
 set design lle_port
 set results [flow_setting RESULTS_DIR build/lle_port]

@@ -2,7 +2,7 @@ source flow/lib/flow.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan_stitch.tcl
 source flow/lib/reports.tcl
-source flow/lle_top/ports.tcl
+source flow/lib/port_buffers.tcl
 
 set design lle_top
 set results [flow_setting RESULTS_DIR build/lle_top]

@@ -28,7 +28,7 @@ TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/f
 TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
   $(PORT_VIEWS)/lle_port.slow.lib
 TOP_MACRO_FAST_LIBS = $(PORT_VIEWS)/lle_port.fast.lib
-TOP_SETUP = flow/lle_top/setup.tcl flow/lle_top/ports.tcl $(FLOW_LIB) $(TOOL_FILES) $(TOP_SDC) $(filter-out $(TOP_VIEW_SDC),$(wildcard constraints/*.sdc)) \
+TOP_SETUP = flow/lle_top/setup.tcl $(FLOW_LIB) $(TOOL_FILES) $(TOP_SDC) $(filter-out $(TOP_VIEW_SDC),$(wildcard constraints/*.sdc)) \
   $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(TOP_MACRO_FAST_LIBS)
 
 .PHONY: views-port synth-top floorplan-top global-top place-top report-top check-top check-top-lanes \

@@ -4,7 +4,7 @@ proc is_buffer {inst} {
 
 # The nets between the ports and their buffers are held, so that no repair
 # takes a port buffer out again: setup repair after the tree once left an
-# engine input on a logic gate.
+# engine input of the top, and a reset input of the partition, on logic.
 proc hold_port_buffers {} {
   set held 0
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -21,7 +21,8 @@ proc hold_port_buffers {} {
   puts "ports: $held nets between ports and their buffers held"
 }
 
-# Every port that switches meets a buffer and nothing else; tied outputs are left out.
+# Every port that switches meets buffers and nothing else; tied outputs and unread
+# inputs are left out.
 proc check_port_buffers {} {
   set bare {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -29,14 +30,13 @@ proc check_port_buffers {} {
     if {$net eq "NULL" || [lsearch -exact {POWER GROUND} [$net getSigType]] >= 0} {
       continue
     }
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 1} {
-      set master [[[[lindex $iterms 0] getInst] getMaster] getName]
-      if {[string match TIE* $master] || [string match BUF* $master]} {
-        continue
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match TIE* $master] && ![string match BUF* $master]} {
+        lappend bare [$bterm getName]
+        break
       }
     }
-    lappend bare [$bterm getName]
   }
   if {[llength $bare] > 0} {
     flow_fault "[llength $bare] ports without a buffer of their own, such as [lrange $bare 0 4]"
