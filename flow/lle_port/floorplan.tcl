@@ -7,8 +7,10 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 flow_hook floorplan
 
-# core for 54% utilization after the scan swap, width twice the height
-set utilization 0.54
+# The core keeps the outline of RTL freeze, sized then for 54% utilization after the
+# scan swap, width twice the height. Sized anew, the queue credit logic took it one row
+# over the die area goal.
+set rows 274
 set aspect 2.0
 foreach lib [[ord::get_db] getLibs] {
   set site_master [$lib findSite $site]
@@ -19,9 +21,9 @@ foreach lib [[ord::get_db] getLibs] {
 set row_height [um [$site_master getHeight]]
 set site_width [um [$site_master getWidth]]
 set cell_area [scan_swapped_area $scan_exclude]
-set rows [expr {round(sqrt($cell_area / $utilization / $aspect) / $row_height)}]
 set sites [expr {round($aspect * $rows * $row_height / $site_width)}]
-puts [format "floorplan: %.1f um2 of cells, %d rows of %d sites" $cell_area $rows $sites]
+puts [format "floorplan: %.1f um2 of cells, %d rows of %d sites, %.1f%% utilization" $cell_area $rows \
+  $sites [expr {100.0 * $cell_area / ($rows * $row_height * $sites * $site_width)}]]
 
 # Margins of whole rows and sites keep the die at the core's aspect and the
 # rows on the tracks, which start at the die's corner.
