@@ -3154,6 +3154,18 @@ flops are swapped for their scan twins at the floorplan and stitched by location
 first global placement into chains of at most 400 flops on ``scan_in[127:96]`` and
 ``scan_out[127:96]``. Bits 95 to 0 pass straight to the partitions' scan pins.
 
+``scan_en`` enters through a root buffer (``scan_en_root``) beside its pin, which drives two
+buffers. The top's own scan enables and the clock gates' test enables hang on the stitched
+tree behind ``scan_en_core``. The four partitions' ``scan_en`` pins hang on a net of their own
+behind ``scan_en_partitions``, which carries no endpoint of the top, so that only design
+repair buffers it for its length. The split is made after the timing-driven placement, and
+the nets from the pin to the split are held (dont_touch), so that no hold buffer lands ahead of
+it. The partitions' views hold ``scan_en`` at 0, so neither the top's repair nor its sign-off
+times this path. The partition counts on the 10% of the scan period that the partition port
+budgets leave the top's route, and flat timing measures the whole path. The stages from the
+clock tree on fail unless every partition's pin reaches ``scan_en`` through buffers alone, on
+nets without a scan flop of the top, and through the held nets.
+
 Stages
 ^^^^^^
 

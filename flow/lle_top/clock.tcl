@@ -309,6 +309,37 @@ proc check_scan_enable {{fanout_max 32}} {
     flow_fault "scan enable tree reaches $reached of $flops scan flops"
   }
   puts "scan enable: $reached scan flops through $level levels"
+
+  # Each partition's pin reaches the port through buffers whose nets carry no scan
+  # enable of the top, and the last nets before the port are held.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lle_port"} {
+      continue
+    }
+    set net [[$inst findITerm scan_en] getNet]
+    set hops 0
+    set held 0
+    while {$net ne "NULL" && $net ne $port_net && $hops < 64} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+          flow_fault "scan enable of [$inst getName] shares net [$net getName] with the top's scan flops"
+        }
+      }
+      incr held [$net isDoNotTouch]
+      set driver [driver_iterm $net]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        flow_fault "scan enable of [$inst getName] is driven by other than buffers at net [$net getName]"
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      incr hops
+    }
+    if {$net ne $port_net || ![$net isDoNotTouch] || $held == 0} {
+      flow_fault "scan enable of [$inst getName] does not reach the port through held nets"
+    } else {
+      puts "scan enable: [$inst getName] through $hops buffers"
+    }
+  }
 }
 
 # The partition's own clock tree insertion at one of its clock pins, from its

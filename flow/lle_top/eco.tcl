@@ -35,9 +35,12 @@ report_stage $results eco.before $view_corners
 # repair touch some 2,000 nets that already met hold.
 # Setup is repaired to a small margin, since the sign-off's own extraction read
 # the engine ready inputs 2 ps worse than the flow's.
+# Hold misses are mended to 2 ps: mended to zero, an ingress scan hop read a
+# fraction of a picosecond short once the edited routes were extracted again.
 set drc_allowed [flow_setting ROUTE_DRC_ALLOWED 0]
 set eco_file [flow_setting ECO_TCL ""]
 set setup_margin 5
+set hold_margin 2
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "eco: setup %.1f ps, hold %.1f ps before" $setup_slack $hold_slack]
@@ -60,7 +63,7 @@ if {$eco_file ne "" || ($repair && ($setup_slack < $setup_margin || $hold_slack 
     repair_timing -setup -setup_margin $setup_margin
   }
   if {[worst_slack -min] < 0} {
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $hold_margin
   }
   set changed [changed_cells $cells]
   lock_cells_except $changed
