@@ -18,18 +18,30 @@ global_route -congestion_report_file $results/reports/route.congestion -verbose
 estimate_parasitics -global_routing
 report_stage $results global_route $view_corners
 
-# Repair on the global routes, the routes following each change. Hold is only
-# mended where it misses: the tree's stage kept a margin, and keeping it again
-# on the global routes took some 17,000 more hold buffers, and the detailed
-# route then left knots by the register files.
-set setup_margin 10
+# Design repair on the global routes, the routes following each change
+set_placement_padding -global -left 1 -right 1
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin 0
-set_placement_padding -global -left 1 -right 1
 detailed_placement
 global_route -end_incremental
+
+# Timing repair starts from fresh routes. The incremental routes around the new
+# buffers detour the clock trunks (one from 42 guides to 241), which read up to
+# 200 ps of false skew into the clock gates' branches, and hold repair then put
+# in some 17,000 buffers that the extracted wires did not need. Hold is only
+# mended where it misses, since the tree's stage kept a margin.
+set setup_margin 10
+global_route -congestion_report_file $results/reports/route_repaired.congestion
+estimate_parasitics -global_routing
+report_clock_trees $results/reports/route_repaired.clocks $view_corners
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin 0
+detailed_placement
+global_route -end_incremental
+
+# fresh routes again for the detailed router
+global_route -congestion_report_file $results/reports/route_final.congestion
 global_connect
 check_placement
 estimate_parasitics -global_routing
