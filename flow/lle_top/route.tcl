@@ -18,10 +18,12 @@ global_route -congestion_report_file $results/reports/route.congestion -verbose
 estimate_parasitics -global_routing
 report_stage $results global_route $view_corners
 
-# Design repair on the global routes, the routes following each change
-set_placement_padding -global -left 1 -right 1
+# Design repair on the global routes, the routes following each change. The
+# padding comes after it: set before, it made the repair put in 19,808 buffers
+# for 12,047.
 global_route -start_incremental
 repair_design
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 global_route -end_incremental
 
