@@ -36,7 +36,13 @@ report_stage $results eco.before $view_corners
 # Setup is repaired to a small margin, since the sign-off's own extraction read
 # the engine ready inputs 2 ps worse than the flow's.
 set drc_allowed [flow_setting ROUTE_DRC_ALLOWED 0]
-set eco_file [flow_setting ECO_TCL ""]
+# ECO_TCL lists files of own edits; an empty one asks for none
+set eco_files [lmap file [flow_setting ECO_TCL ""] {
+  if {[file size $file] == 0} {
+    continue
+  }
+  set file
+}]
 set setup_margin 5
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
@@ -47,14 +53,14 @@ set repair [flow_setting ECO_REPAIR 1]
 if {!$repair} {
   puts "eco: repair turned off by ECO_REPAIR"
 }
-if {$eco_file ne "" || ($repair && ($setup_slack < $setup_margin || $hold_slack < 0))} {
+if {[llength $eco_files] > 0 || ($repair && ($setup_slack < $setup_margin || $hold_slack < 0))} {
   set cells [cell_states]
   set nets [net_states]
   remove_fillers
   global_route -start_incremental
-  if {$eco_file ne ""} {
-    puts "eco: edits from $eco_file"
-    source $eco_file
+  foreach file $eco_files {
+    puts "eco: edits from $file"
+    source $file
   }
   if {$setup_slack < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
