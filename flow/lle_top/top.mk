@@ -32,7 +32,7 @@ TOP_SETUP = flow/lle_top/setup.tcl flow/lle_top/ports.tcl $(FLOW_LIB) $(TOOL_FIL
   $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(TOP_MACRO_FAST_LIBS)
 
 .PHONY: views-port synth-top floorplan-top global-top place-top report-top check-top check-top-lanes \
-  cts-top route-top eco-top gds-top final-top ir-top report-final-top
+  cts-top route-top eco-top gds-top final-top ir-top report-final-top check-top-shift-hold
 
 views-port: $(PORT_LIBS) $(PORT_LEF)
 
@@ -152,9 +152,29 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp | libs
 
 $(TOP_DIR)/route.def $(TOP_DIR)/route.spef: $(TOP_DIR)/route.odb
 
+# top: scan outputs padded for hold in shift, which the flow's constraints leave
+# untimed where a chain ends in a partition's PHY clock domain. The pads are
+# found on the routed database at FF, where this hold is tightest, and the ECO
+# puts them in.
+SHIFT_HOLD_SDC = constraints/lle_top.shift.sdc
+SHIFT_HOLD_MARGIN ?= 10
+SHIFT_HOLD_CORNER ?= FF
+SHIFT_HOLD_CHECK_CORNERS ?= SS TT FF
+SHIFT_HOLD_EDITS = $(TOP_DIR)/shift_hold.tcl
+
+$(TOP_DIR)/shift_hold.stamp: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef flow/lle_top/shift_hold.tcl $(SHIFT_HOLD_SDC) \
+  $(TOP_SETUP) FORCE
+	$(call stamp,SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) SHIFT_HOLD_CORNER=$(SHIFT_HOLD_CORNER))
+
+$(SHIFT_HOLD_EDITS): $(TOP_DIR)/shift_hold.stamp | libs
+	RESULTS_DIR=$(TOP_DIR) SDC_FILE=$(SHIFT_HOLD_SDC) PORT_VIEWS=$(PORT_VIEWS) SHIFT_HOLD_STAGE=route \
+	  SHIFT_HOLD_CORNER=$(SHIFT_HOLD_CORNER) SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) SHIFT_HOLD_EDITS=$@ \
+	  $(PNR_RUN) flow/lle_top/shift_hold.tcl 2>&1 | tee $(TOP_DIR)/logs/shift_hold.log
+
 # top: repair on extracted wires by small edits, which gives the final database.
-# ECO_TCL names a file of own edits, ECO_PARASITICS a folder of SPEF files by
-# corner (SS.spef, FF.spef), such as the sign-off's, to repair against.
+# ECO_TCL names files of own edits, made after the scan output pads, and
+# ECO_PARASITICS a folder of SPEF files by corner (SS.spef, FF.spef), such as
+# the sign-off's, to repair against.
 ECO_TCL ?=
 ECO_PARASITICS ?=
 # 0 keeps the routed database unrepaired
@@ -162,17 +182,30 @@ ECO_REPAIR ?= 1
 eco-top: $(TOP_DIR)/final.odb
 
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef flow/lle_top/eco.tcl flow/lle_top/wires.tcl \
-  flow/lle_top/clock.tcl $(TOP_SETUP) \
+  flow/lle_top/clock.tcl $(TOP_SETUP) $(SHIFT_HOLD_EDITS) \
   $(ECO_TCL) $(wildcard $(addsuffix /*.spef,$(ECO_PARASITICS))) FORCE
 	$(call stamp,ECO_TCL=$(ECO_TCL) ECO_PARASITICS=$(ECO_PARASITICS) ROUTE_DRC_ALLOWED=$(ROUTE_DRC_ALLOWED) \
 	  ECO_REPAIR=$(ECO_REPAIR))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp | libs
-	ECO_TCL=$(ECO_TCL) ECO_PARASITICS=$(ECO_PARASITICS) ROUTE_DRC_ALLOWED=$(ROUTE_DRC_ALLOWED) ECO_REPAIR=$(ECO_REPAIR) \
-	  $(TOP_STAGE) flow/lle_top/eco.tcl 2>&1 \
+	ECO_TCL="$(SHIFT_HOLD_EDITS) $(ECO_TCL)" ECO_PARASITICS=$(ECO_PARASITICS) ROUTE_DRC_ALLOWED=$(ROUTE_DRC_ALLOWED) \
+	  ECO_REPAIR=$(ECO_REPAIR) $(TOP_STAGE) flow/lle_top/eco.tcl 2>&1 \
 	  | tee $(TOP_DIR)/logs/eco.log
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
+
+# The final database is held to the shift hold of the scan outputs at each
+# corner, one session a corner, without a margin. The pads must also leave the
+# scan outputs within the full mode's bound at SS, which the half mode shares.
+check-top-shift-hold: $(TOP_DIR)/final.odb | libs
+	for corner in $(SHIFT_HOLD_CHECK_CORNERS); do \
+	  RESULTS_DIR=$(TOP_DIR) SDC_FILE=$(SHIFT_HOLD_SDC) PORT_VIEWS=$(PORT_VIEWS) SHIFT_HOLD_STAGE=final \
+	    SHIFT_HOLD_CORNER=$$corner $(PNR_RUN) flow/lle_top/shift_hold.tcl 2>&1 \
+	    | tee $(TOP_DIR)/logs/shift_hold.final.$$corner.log; \
+	done
+	RESULTS_DIR=$(TOP_DIR) SDC_FILE=constraints/lle_top.full.sdc PORT_VIEWS=$(PORT_VIEWS) SHIFT_HOLD_STAGE=final \
+	  SHIFT_HOLD_CORNER=SS SHIFT_HOLD_DELAY=max $(PNR_RUN) flow/lle_top/shift_hold.tcl 2>&1 \
+	  | tee $(TOP_DIR)/logs/shift_hold.final.full.log
 
 # top: GDS from the final DEF with the kit's cells and the partition's own GDS; the
 # register files have no layout
@@ -207,7 +240,7 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/lib/picture.tcl
 
 # the top to GDS, as the whole sign-off builds it, with every partition view that the
 # sign-off reads
-final-top: $(TOP_DIR)/final.gds $(PORT_LIBS) check-top-lanes
+final-top: $(TOP_DIR)/final.gds $(PORT_LIBS) check-top-lanes check-top-shift-hold
 
 # top: static drop of each supply net at the typical corner, fed at the bumps, with
 # each instance drawing the power of the top's sign-off run and each partition
