@@ -25,8 +25,9 @@ read_sdc_checked $sdc_file
 # The sign-off times this hold from the reference register's early clock
 # arrival, where the router's timer takes its late one, some 40 ps later at FF.
 # Padded to that, the worst outputs took 9 buffers and missed the full mode's
-# bound at SS. The late clock paths are derated as the early ones of
-# constraints/derates.sdc here, which reads about 7 ps under the sign-off.
+# bound at SS. Here the late clock paths are derated as the early ones of
+# constraints/derates.sdc, and the check then reads about 7 ps below the
+# sign-off.
 if {$delay eq "min"} {
   set_timing_derate -late -clock -cell_delay 0.95
   set_timing_derate -late -clock -net_delay 0.95
