@@ -3193,11 +3193,17 @@ Stages
    * - ``route-top``
      - detailed routing in a session of its own, fill
      - ``route.odb``, ``route.spef``
+   * - ``shift_hold.tcl``
+     - buffers ahead of the scan outputs for hold in shift, found on the routed database at FF
+     - ``shift_hold.tcl``, ``reports/shift_hold.route.FF``
    * - ``eco-top``
-     - repair by small edits on the extracted wires
+     - those buffers, then repair by small edits on the extracted wires
      - ``final.odb``, ``final.v``, ``final.spef``
+   * - ``check-top-shift-hold``
+     - hold of the scan outputs in shift on the final database, at SS, TT and FF
+     - ``reports/shift_hold.final.*``
    * - ``final-top``
-     - GDS with the partitions' GDS merged
+     - GDS with the partitions' GDS merged, after ``check-top-lanes`` and ``check-top-shift-hold``
      - ``final.gds``
    * - ``ir-top``
      - static drop at TT from the bumps
@@ -3467,6 +3473,16 @@ can carry. Flat, with the partition's full-rate delay, that reference missed hol
 at FF on 1,863 ends. With the mean, no path across a
 partition's edge in shift had less than 26.9 ps of hold slack there (commit e571302, the top
 at global route, ``runs/lanes.rst``).
+
+The scan outputs count from the same mean. A chain that ends in a partition's receive or
+transmit domain is launched, through the view, from the PHY clock pin, which the tester
+drives with the scan clock, and reaches its scan output well ahead of the mean (211 against
+304 ps at FF on ``scan_out[95]``). The flow's constraints take the PHY clocks as functional
+clocks, exclusive with the scan clock, so no repair sees that hold. ``flow/lle_top/shift_hold.tcl``
+times the routed database with the shift constraints at FF and puts ``BUFx2`` cells ahead of
+each such output's port buffer until it has 10 ps of hold slack, and the ECO puts them in.
+The pads' delay at SS is bounded by the full mode's one core period on the scan outputs, and
+``check-top-shift-hold`` holds the final database to both (``runs/top_shift_hold.rst``).
 
 Top port budgets
 ^^^^^^^^^^^^^^^^

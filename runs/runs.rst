@@ -503,3 +503,39 @@ with extracted parasitics, hold at FF, and the area of the placed cells.
      - 3
      - -
      - closure_integration.rst
+   * - scanhold-1
+     - merged-1's route, ECO with the scan output pads at the router's reading (draft of dcf30f5)
+     - lle_top
+     - ECO, sign-off slack (so-1)
+     - shift
+     - +723.2
+     - 0
+     - +51.3 (output hold)
+     - -
+     - 0
+     - -
+     - top_shift_hold.rst
+   * - scanhold-2
+     - merged-1's route, ECO of dcf30f5
+     - lle_top
+     - ECO, sign-off slack (so-2)
+     - full
+     - -85.2
+     - -39,780
+     - +9.1
+     - -
+     - 0
+     - -
+     - top_shift_hold.rst
+   * - scanhold-2
+     - merged-1's route, ECO of dcf30f5
+     - lle_top
+     - ECO, sign-off slack (so-2)
+     - shift
+     - +722.3
+     - 0
+     - +8.6 (+17.3 output hold)
+     - -
+     - 0
+     - -
+     - top_shift_hold.rst
