@@ -69,7 +69,7 @@ cause, is in `signoff/pending`.
 | Mutants: 85% of 30, 70% of 20 in control logic | partition 28 of 30, 19 of 20; top 30 of 30, 19 of 20 | `signoff run --only mutants`, b3740a7 |
 | Partition setup and hold, every mode | +40.1 ps at SS, +12.7 ps at FF (full, half); +627.7 ps shift | `signoff run --only slack,electrical,sdc`, e571302 (runs/lanes.rst) |
 | Top setup (SS, routed) | -43.7 ps (16 ends) on 2e60627; -84.3 ps (1,112 ends) on 7812813 | whole top run; `--only slack` on merged-1 |
-| Top output hold in shift | -93.2 ps at SS (512 lanes) on 2e60627; -35.3 ps at FF (43 ends, `scan_out[95]`) on 7812813 | as above |
+| Top output hold in shift | -93.2 ps at SS (512 lanes) on 2e60627; -35.3 ps at FF (43 ends, `scan_out[95]`) on 7812813; +17.3 ps at FF, +55.6 ps at TT, +114.0 ps at SS with the scan output pads | as above; `--only slack` on merged-1's route with the ECO of dcf30f5 (runs/top_shift_hold.rst) |
 | Flat timing (SS setup, FF hold) | core -87.6 ps, receive lanes +89.0 ps, shift -1,100.5 ps; hold receive lanes +11.5 ps, shift -26.5 ps | `make targets TARGET_STAGE=final`, 7812813 |
 | core_clk skew 100 ps, insertion 600 ps across the hierarchy (SS) | 88.9 ps top, 85.5 ps flat; 428.9 ps | `scripts/clock_tree.tcl`, 7812813 |
 | Port clock skew 80 ps, insertion 350 ps (SS) | 65.3 ps and 336.1 ps at the top pins, 38.8 ps and 306.6 ps flat, 28.9 ps and 288.9 ps in the partition | `scripts/clock_tree.tcl`, 7812813 |
