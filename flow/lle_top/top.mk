@@ -177,7 +177,7 @@ $(SHIFT_HOLD_EDITS): $(TOP_DIR)/shift_hold.stamp | libs
 # the sign-off's, to repair against.
 ECO_TCL ?=
 ECO_PARASITICS ?=
-# 0 keeps the routed database unrepaired
+# 0 keeps the routed database unrepaired, without the scan output pads
 ECO_REPAIR ?= 1
 eco-top: $(TOP_DIR)/final.odb
 
@@ -188,7 +188,7 @@ $(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef flow/lle_top/
 	  ECO_REPAIR=$(ECO_REPAIR))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp | libs
-	ECO_TCL="$(SHIFT_HOLD_EDITS) $(ECO_TCL)" ECO_PARASITICS=$(ECO_PARASITICS) ROUTE_DRC_ALLOWED=$(ROUTE_DRC_ALLOWED) \
+	ECO_TCL="$(if $(filter 0,$(ECO_REPAIR)),,$(SHIFT_HOLD_EDITS)) $(ECO_TCL)" ECO_PARASITICS=$(ECO_PARASITICS) ROUTE_DRC_ALLOWED=$(ROUTE_DRC_ALLOWED) \
 	  ECO_REPAIR=$(ECO_REPAIR) $(TOP_STAGE) flow/lle_top/eco.tcl 2>&1 \
 	  | tee $(TOP_DIR)/logs/eco.log
 
