@@ -3,6 +3,7 @@ source flow/lle_top/setup.tcl
 source flow/lle_top/clock.tcl
 source flow/lle_top/wires.tcl
 source flow/lib/eco.tcl
+source flow/lle_top/pads.tcl
 
 read_db $results/route.odb
 set ::clock_tree_built 1

@@ -181,7 +181,7 @@ ECO_PARASITICS ?=
 ECO_REPAIR ?= 1
 eco-top: $(TOP_DIR)/final.odb
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef flow/lle_top/eco.tcl flow/lle_top/wires.tcl \
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef flow/lle_top/eco.tcl flow/lle_top/pads.tcl flow/lle_top/wires.tcl \
   flow/lle_top/clock.tcl $(TOP_SETUP) $(SHIFT_HOLD_EDITS) \
   $(ECO_TCL) $(wildcard $(addsuffix /*.spef,$(ECO_PARASITICS))) FORCE
 	$(call stamp,ECO_TCL=$(ECO_TCL) ECO_PARASITICS=$(ECO_PARASITICS) ROUTE_DRC_ALLOWED=$(ROUTE_DRC_ALLOWED) \
