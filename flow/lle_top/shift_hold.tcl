@@ -1,6 +1,7 @@
 source flow/lib/flow.tcl
 set view_corners [flow_setting SHIFT_HOLD_CORNER FF]
 source flow/lle_top/setup.tcl
+source flow/lle_top/pads.tcl
 
 # On the routed database the scan outputs are padded for hold and the edits
 # written for the ECO. On the final one they are only checked, against no

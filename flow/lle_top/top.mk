@@ -162,7 +162,7 @@ SHIFT_HOLD_CORNER ?= FF
 SHIFT_HOLD_CHECK_CORNERS ?= SS TT FF
 SHIFT_HOLD_EDITS = $(TOP_DIR)/shift_hold.tcl
 
-$(TOP_DIR)/shift_hold.stamp: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef flow/lle_top/shift_hold.tcl $(SHIFT_HOLD_SDC) \
+$(TOP_DIR)/shift_hold.stamp: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef flow/lle_top/shift_hold.tcl flow/lle_top/pads.tcl $(SHIFT_HOLD_SDC) \
   $(TOP_SETUP) FORCE
 	$(call stamp,SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) SHIFT_HOLD_CORNER=$(SHIFT_HOLD_CORNER))
 
