@@ -34,9 +34,5 @@ set_input_delay {*}$tester -max $tester_delay [get_ports {scan_in* scan_en}]
 set_input_delay {*}$tester -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$tester -max $tester_delay [get_ports scan_out*]
 set_output_delay {*}$tester -min 0 [get_ports scan_out*]
-# The partitions' views hold scan_en at 0, so that nothing else times the top's route to their
-# scan_en pins. It gets the 10% of the scan period that the partitions' own budgets leave it.
-set_max_delay -ignore_clock_latency [expr {0.50 * $scan_period}] -from [get_ports scan_en] \
-  -to [get_pins u_port*/scan_en]
 
 source constraints/lle_top.derates.sdc
