@@ -3154,7 +3154,7 @@ flops are swapped for their scan twins at the floorplan and stitched by location
 first global placement into chains of at most 400 flops on ``scan_in[127:96]`` and
 ``scan_out[127:96]``. Bits 95 to 0 pass straight to the partitions' scan pins.
 
-``scan_en`` enters through a root buffer (``scan_en_root``) beside its pin, which drives two
+``scan_en`` enters through a root buffer (``scan_en_root_buf``) beside its pin, which drives two
 buffers. The top's own scan enables and the clock gates' test enables hang on the stitched
 tree behind ``scan_en_core``. The four partitions' ``scan_en`` pins hang on a net of their own
 behind ``scan_en_partitions``, which carries no endpoint of the top, so that only design

@@ -99,12 +99,13 @@ proc scan_enable_split {buffer} {
   set others [$port_net getITerms]
 
   # a root at the port, then one buffer for the top's tree and one for the partitions
-  set root [new_inst $block $master scan_en_root $port_x $port_y]
+  # a cell and a net of one name break the netlist's Verilog
+  set root [new_inst $block $master scan_en_root_buf $port_x $port_y]
   [$root findITerm A] connect $port_net
   set root_net [odb::dbNet_create $block scan_en_root]
   [$root findITerm Y] connect $root_net
   foreach {name loads} [list scan_en_core $others scan_en_partitions $partition_pins] {
-    set inst [new_inst $block $master $name $port_x $port_y]
+    set inst [new_inst $block $master ${name}_buf $port_x $port_y]
     [$inst findITerm A] connect $root_net
     set net [odb::dbNet_create $block $name]
     [$inst findITerm Y] connect $net
