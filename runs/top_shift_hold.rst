@@ -50,7 +50,7 @@ whose hold slack is under 10 ps it puts a ``BUFx2_ASAP7_75t_R`` just ahead of th
 port buffer, times the output again, and repeats, up to 12 cells an output. The cells are
 placed on the port buffer and held with ``set_dont_touch``. It writes one line an output
 (``pad_output {scan_out[95]} BUFx2_ASAP7_75t_R 5``) into ``build/lle_top/shift_hold.tcl``,
-which the ECO sources before its own repair (``pad_output`` in ``flow/lle_top/ports.tcl``).
+which the ECO sources before its own repair (``pad_output`` in ``flow/lle_top/pads.tcl``).
 The file is made again whenever the content of the routed database, the constraints or the
 script changes, every ECO applies it, and a clean ``make final-top`` makes it.
 ``make check-top-shift-hold``, which ``final-top`` runs, times the final database with the
