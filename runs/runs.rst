@@ -539,3 +539,75 @@ with extracted parasitics, hold at FF, and the area of the placed cells.
      - 0
      - -
      - top_shift_hold.rst
+   * - rel
+     - ef4f13d
+     - lle_port
+     - GDS, whole sign-off (failed electrical and goals)
+     - all
+     - +32.6
+     - 0
+     - +13.3
+     - -
+     - 0
+     - 6,960
+     - port_shift_reference.rst
+   * - grfix
+     - c52784e
+     - lle_top
+     - ECO, GDS (flow's final report)
+     - full
+     - +5.7
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 65,736
+     - top_global_route.rst
+   * - grfixir
+     - f71eb46
+     - lle_top
+     - global route, stopped
+     - full
+     - -
+     - -
+     - -
+     - 5,505
+     - -
+     - -
+     - closure_second_pass.rst
+   * - portref
+     - 659efaa
+     - lle_port
+     - ECO, GDS (flow's final report)
+     - full
+     - +69.2
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 6,795
+     - port_shift_reference.rst
+   * - combo
+     - 11023bb
+     - lle_top
+     - ECO, GDS (flow's final report)
+     - full
+     - +15.9
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 65,626
+     - closure_second_pass.rst
+   * - combo3
+     - c904925
+     - lle_top
+     - ECO, GDS (flow's final report)
+     - full
+     - -114.4
+     - -12,543
+     - +3.0
+     - 0
+     - 0
+     - -
+     - closure_second_pass.rst

@@ -1,0 +1,126 @@
+Closure pass: global route repair, partition boundary and the combined build
+============================================================================
+
+This pass started from commit ef4f13d, whose flow is that of build merged-1
+(``runs/closure_integration.rst``) with the queue credit RTL, and ended with one build of
+both levels carrying every change below. Each build ran from synthesis unless named
+otherwise.
+
+Builds
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - commit
+     - changes
+     - result
+   * - rel
+     - ef4f13d
+     - none (``make signoff`` from an empty build folder, 6 jobs)
+     - partition run SIGNOFF FAIL in 52 minutes: ``electrical`` (``tx_rst_n`` on logic) and
+       ``goals`` (die 11,677 um2 against 11,600); every other check passed, mutants
+       included. Stopped at the top's clock tree, since grfix replaced its flow.
+   * - grfix
+     - c52784e
+     - global route repair from fresh routes, cell padding after the design repair, scan
+       enable split and the ECO's 2 ps hold margin back in (``runs/top_global_route.rst``)
+     - top routes clean; flow's final setup +5.7 ps at SS, hold +8.6 ps at FF; 7,486 hold
+       cells against 24,817
+   * - grfixir
+     - f71eb46
+     - grfix and the denser grid over the register files
+     - stopped at global route: 19,935 buffers of the design repair, overflow 5,505 tracks
+       (tightest 132% at (386.5, 145.9) um over the queues), then some 24,000 hold buffers
+   * - portref
+     - 659efaa
+     - partition only: its own shift clock for the core-side ports, held port buffers,
+       outline of RTL freeze (``runs/port_shift_reference.rst``)
+     - flow's final setup +69.2 ps at SS, hold +14.2 ps at FF, die 11,595 um2
+   * - combo
+     - 11023bb
+     - grfix with portref's partition
+     - top routes clean; flow's final setup +15.9 ps at SS, hold +5.0 ps at FF; die
+       111,967 um2. The whole top run was stopped after its IR check failed to read the
+       netlist (below).
+   * - combo3
+     - c904925
+     - combo and a bound on the top's route from ``scan_en`` to the partitions' pins in
+       ``constraints/lle_top.flow.sdc`` (taken back in 990169b)
+     - the bound missed by 340.6 ps (the route fell from 1,137 to about 840 ps to
+       ``u_port3``), and setup at SS fell to -114.4 ps on the engine ready inputs
+   * - final
+     - abe26a4
+     - combo, the scan output pads (``runs/top_shift_hold.rst``) and the scan enable split's
+       buffers renamed
+     - see below
+
+The netlist's names
+-------------------
+
+The whole top run on combo stopped its IR check with::
+
+   error run: yosys exited with 1: .../layout/final.v:356814: ERROR: Cannot add cell
+   `\scan_en_core' because a signal with the same name was already created
+
+The scan enable split named each of its three buffers as its output net
+(``scan_en_root``, ``scan_en_core``, ``scan_en_partitions``), which Verilog does not allow
+in one module. The buffers are now ``scan_en_root_buf``, ``scan_en_core_buf`` and
+``scan_en_partitions_buf``. A scan of combo's final netlists found no other name shared by
+a cell and a net, at either level.
+
+Own scripts on combo
+--------------------
+
+``make targets TARGET_STAGE=final`` on combo's routed databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - merged-1 (7812813)
+     - grfix (c52784e)
+     - combo (11023bb)
+   * - core_clk skew across the hierarchy, SS, top and flat
+     - 88.9 and 85.5 ps
+     - 90.2 and 86.5 ps
+     - 82.0 and 80.1 ps
+   * - core_clk insertion, SS
+     - 428.9 ps
+     - 405.1 ps
+     - 398.7 ps
+   * - flat setup at SS, full and half
+     - -87.6 ps
+     - +10.1 ps
+     - +6.9 ps (``eng3_req_valid``)
+   * - flat setup at SS, shift
+     - -1,100.5 ps
+     - passes (+1,561.8 ps at the scan enables)
+     - -469.7 ps (871 ends, ``scan_en`` into ``u_port3``)
+   * - flat hold at SS and FF, shift
+     - -9.6 and -26.5 ps
+     - -19.9 and -20.1 ps (502 ends, ``eng1_rst_n``)
+     - +3.6 and -10.4 ps (112 ends, ``eng2_req_data[172]``)
+   * - flat hold at FF, full and half
+     - (not recorded)
+     - +8.6 ps
+     - +5.0 ps
+
+Two faults remain in flat shift timing, and neither shows at either level alone.
+
+- Output hold. Flat timing reads the top's shift constraints with the partitions' netlists
+  linked in, so ``at_mean_arrival`` takes the mean over the partitions' registers too, and
+  its reference register is a partition's transmit flip-flop (``u_port2/u_tx_pack
+  .burst_room_q[1]``, 365.3 ps at FF on grfix) where the top's own sign-off takes one of the
+  top's registers (about 300 ps). The engine outputs and the engine resets, timed from the
+  top's registers, then miss by 10 to 20 ps at FF.
+- ``scan_en`` setup on combo. The tester's 2,000 ps count from that later reference (609.7 ps
+  at SS), the top's route to ``u_port3/scan_en`` took 1,137 ps against the 500 ps that the
+  partitions' budget leaves it (17 repair buffers on an untimed net), and the partition took
+  1,943 ps from its pin, 16 hold buffers at the pin among them. On grfix, with the
+  partition of commit ef4f13d, the worst shift setup end had 1,561.8 ps to spare; the
+  difference between the two builds was not traced in full (the partition's own path from
+  ``scan_en`` grew from 1,620 to 1,943 ps at SS). The bound in combo3 did not get the top's
+  route under 840 ps. The partition's hold delay on ``scan_en`` at its pin, rather than on
+  the branches that need it, is the next cause to take up.
