@@ -11,6 +11,7 @@ import sys
 # clock domains, so a domain's chains may run up to a tenth longer.
 TARGETS = {
     "lle_port": {
+        "rows": 274,
         "utilization": 0.54,
         "utilization_tolerance": 0.01,
         "aspect": 2.0,
@@ -171,7 +172,7 @@ def read_settings(level):
         with open(path) as handle:
             text += handle.read()
     settings = {}
-    for key in ("utilization", "aspect", "chain_limit", "keepout", "row_min", "channel_max"):
+    for key in ("rows", "aspect", "chain_limit", "keepout", "row_min", "channel_max"):
         found = re.findall(r"^\s*set\s+%s\s+([0-9.]+)" % key, text, re.M)
         if len(found) == 1:
             settings[key] = float(found[0])
@@ -217,8 +218,9 @@ def check_floorplan(design, macros, targets, settings):
     else:
         fail("utilization %.1f%% is not %.0f%% +- %.0f" % (100 * utilization, 100 * targets["utilization"],
                                                           100 * targets["utilization_tolerance"]))
-    if settings.get("utilization") != targets["utilization"]:
-        fail("flow setting utilization is %s, not %s" % (settings.get("utilization"), targets["utilization"]))
+    # the outline of RTL freeze, which the die area goal holds
+    if "rows" in targets and settings.get("rows") != targets["rows"]:
+        fail("flow setting rows is %s, not %s" % (settings.get("rows"), targets["rows"]))
 
 
 def check_pins(design, targets):
