@@ -18,7 +18,7 @@ pin. At the top, ``core_clk`` leaves the top's scan multiplexer and reaches ever
 register, every macro clock pin and the ``core_clk`` pin of each partition, where the
 partition's own core tree continues.
 
-.. list-table:: Partition clock trees at SS, from the clock's source pin (``scripts/clock_tree.tcl`` on the routed partition, commit aba5c14)
+.. list-table:: Partition clock trees at SS, from the clock's source pin (``scripts/clock_tree.tcl`` on the routed partition of build final, commit abe26a4)
    :header-rows: 1
 
    * - tree
@@ -27,33 +27,33 @@ partition's own core tree continues.
      - shift: insertion, skew
      - target
    * - receive, multiplexer included
-     - 278.3 ps, 27.1 ps
-     - 277.9 ps, 28.2 ps
-     - 246.7 ps, 23.9 ps
+     - 275.7 ps, 27.0 ps
+     - 275.7 ps, 28.1 ps
+     - 257.9 ps, 23.9 ps
      - 350 ps, 80 ps
    * - transmit, multiplexer included
-     - 265.1 ps, 19.3 ps
-     - 265.2 ps, 20.4 ps
-     - 234.5 ps, 16.2 ps
+     - 259.4 ps, 19.0 ps
+     - 260.4 ps, 20.1 ps
+     - 240.8 ps, 15.9 ps
      - 350 ps, 80 ps
    * - core, from the partition pin
-     - 130.5 ps, 19.3 ps
-     - 130.5 ps, 19.3 ps
-     - 130.5 ps, 19.3 ps
+     - 143.2 ps, 18.8 ps
+     - 143.2 ps, 18.8 ps
+     - 143.2 ps, 18.8 ps
      - share of the top's 600 ps and 100 ps
 
 Insertion is the latest arrival at a register, and skew the latest late arrival less the
 earliest early arrival, with the derates taken out. At the fast corner the worst port tree
-insertion is 156.0 ps and the worst skew 16.7 ps. The sign-off's clocks check passed 27 of
-27 items at commit aba5c14, port skew at the port registers included.
-The partition's slow view gives the top 101 to 154 ps for the core tree, depending on the
-input slew, and the top balances its registers and macros against that.
+insertion is 153.7 ps and the worst skew 16.6 ps (receive, half).
 
-In ``shift`` the core tree and the two port trees are driven from ``scan_clk`` through
-different paths (the core clock through the top's scan multiplexer, the port clocks through
-each partition's multiplexers), and they differ by up to about 180 ps before repair. The
-crossings between them are ordinary timed paths in this mode, so hold repair pads them.
-This costs about 3,700 hold buffers in each partition (4% of its area).
+In ``shift`` the core tree and the two port trees are driven by the tester's clock through
+different paths: the core clock through the top's scan multiplexer, the port clocks through
+each partition's multiplexers. The partition's constraints name the clock at its core clock
+input ``scan_core_clk`` and the one at its scan and PHY clock inputs ``scan_clk``, one
+tester clock with two names, so that the core-side ports count from the core registers'
+mean arrival and the scan and PHY-side ports from the port trees'. The paths between the
+trees are ordinary timed paths in this mode, and hold repair pads them. The partition's
+final netlist holds 4,623 hold cells.
 
 Crossings
 ---------
@@ -105,10 +105,9 @@ synchronizers' scan bypass.
 Top level
 ---------
 
-The figures below come from ``make clock-tree TARGET_STAGE=final`` on the routed top built
-from commit c620904 (``ROUTE_DRC_ALLOWED=20``, ``ECO_REPAIR=0``, see ``runs/top_routing.rst``)
-and the partition of commit aba5c14, at SS without derates. The flat rows take both levels'
-netlists and extracted wires together.
+The figures below come from ``make targets TARGET_STAGE=final`` on build final (commit
+abe26a4, both levels), at SS without derates. The top rows time each partition by its view,
+the flat rows take both levels' netlists and extracted wires together.
 
 .. list-table::
    :header-rows: 1
@@ -118,42 +117,50 @@ netlists and extracted wires together.
      - insertion
      - skew
      - target
-     - result
    * - ``core_clk`` (full, half)
-     - top and flat
-     - 427.9 ps
-     - 144.4 ps
+     - top
+     - 398.7 ps
+     - 77.2 ps
      - 600 ps, 100 ps
-     - skew missed
+   * - ``core_clk`` (full, half)
+     - flat
+     - 396.8 ps
+     - 75.3 ps
+     - 600 ps, 100 ps
    * - ``scan_clk`` through the core tree (shift)
-     - top and flat
-     - 571.8 ps
-     - 149.3 ps
+     - top, flat
+     - 535.3 ps, 533.4 ps
+     - 82.0 ps, 80.1 ps
      - 100 ps skew
-     - skew missed
+   * - ``pP_rx_clk``, top pin to the partition's pin
+     - top
+     - 324.2 ps
+     - 61.4 ps
+     - 350 ps, 80 ps
    * - ``pP_rx_clk``, top pin to the partition's registers
      - flat
-     - 310.6 ps
-     - 27.8 ps
+     - 293.7 ps
+     - 28.7 ps
      - 350 ps, 80 ps
-     - met
+   * - ``pP_tx_clk``, top pin to the partition's pin
+     - top
+     - 307.7 ps
+     - 53.3 ps
+     - 350 ps, 80 ps
    * - ``pP_tx_clk``, top pin to the partition's registers
      - flat
-     - 292.2 ps
-     - 20.1 ps
+     - 278.4 ps
+     - 20.7 ps
      - 350 ps, 80 ps
-     - met
 
-The core tree's earliest sink is a register file's clock pin (``u_rob2.u_ram.u_macro/wclk``
-at 283.5 ps) and its latest an ingress flop behind a clock gate (427.9 ps). The register
-files hang on buffers fed from the net of the nearest leaf buffer, which now puts them about
-one buffer ahead of the flops. At the fast corner the core tree's skew is 98.9 ps.
+Every figure meets its target. The core tree's earliest sink is ``u_queue0.used[11]`` at
+321.5 ps, and the register files hang at flop depth on buffers of their own. At the fast
+corner the core tree's skew is 50.2 ps at the top.
 
 In ``shift`` each partition's port trees take ``scan_clk`` from its ``scan_clk`` pin, which
 the top delays to match its ``core_clk`` pin, and then through the multiplexer and the port
-tree. Flat, they reach their registers at 627 to 670 ps at SS, against 423 to 572 ps on the
-core tree. The top does not see this, since it times each partition by its view. Flat,
-``scan_en`` into the partitions' scan enables missed setup by up to 325.7 ps at SS, because
-the partitions' ``scan_en`` pins hung on the top's own scan enable tree, which repair had
-lengthened to 0.9 to 1.45 ns from the pin (``runs/flat_shift.rst``). The tester outputs missed
-hold by up to 21 ps at FF (engine request outputs).
+tree. Flat, they reach their registers at 556 to 670 ps at SS, against 453 to 533 ps on the
+core tree. The top does not see this, since it times each partition by its view, and two
+flat figures in shift miss on build final (``runs/closure_second_pass.rst``): setup from
+``scan_en`` into the partitions' scan enables, and hold at FF on the engine outputs, whose
+tester reference flat timing takes from the mean over both levels' registers.

@@ -2484,6 +2484,11 @@ many sites in a row as it has rows, so the row count fixes the core:
 The die adds 1.08 um above and below the core and 2.16 um at each side, so it keeps the core's
 aspect.
 
+The outline was fixed at RTL freeze, at 274 rows (11,595 um2 of die), and the floorplan now
+keeps those rows. Sized anew from the queue credit RTL's cells, the rule above gave 275 rows
+and 11,677 um2, over the die area goal of 11,600 um2. The queue credit netlist fills the
+fixed core to 54.3%.
+
 .. list-table:: Partition outline
    :header-rows: 1
 
@@ -2836,7 +2841,7 @@ flow's scripts, and fails on any of the following:
 
 - a partition outline whose aspect is more than 1% from 2:1, or a flow setting other than 2,
 - a utilization at the floorplan (cells without taps over the rows) more than 1 point from 54%,
-  or a flow setting other than 0.54,
+  or a partition row count other than the 274 of RTL freeze,
 - a signal pin off its edge, or lanes that overlap or are out of order along the south edge,
 - a signal pin or wire above M6 in the partition (M7 at the top), or signal routing layers in
   the flow that end elsewhere,
