@@ -1,4 +1,14 @@
 name,figure,value
+lle_port,bench_backlog_one_request_rate_pct,99.97
+lle_port,bench_backlog_one_resends,0
+lle_port,bench_backlog_one_result_rate_pct,100
+lle_port,bench_backlog_pause_request_rate_pct,99.97
+lle_port,bench_backlog_pause_resends,0
+lle_port,bench_backlog_pause_result_rate_pct,100
+lle_port,bench_backlog_two_request_rate_pct,99.97
+lle_port,bench_backlog_two_resends,0
+lle_port,bench_backlog_two_result_rate_pct,100
+lle_port,bench_cfgload_resends,0
 lle_port,bench_cycles,4741
 lle_port,bench_held_release_cycles,64
 lle_port,bench_lone_result_max_cycles,12.4
@@ -6,19 +16,19 @@ lle_port,bench_request_rate_pct,99.97
 lle_port,bench_result_rate_pct,100
 lle_port,bench_spread_request_rate_pct,100
 lle_port,bench_spread_result_rate_pct,99.04
-lle_port,cell_area_um2,6607.95
+lle_port,cell_area_um2,6758.59
 lle_port,core_area_um2,10946.1
 lle_port,die_area_um2,11594.6
-lle_port,excepted_endpoints,7488
+lle_port,excepted_endpoints,7664
 lle_port,exceptions,22
-lle_port,hold_slack_ns,0.010042
+lle_port,hold_slack_ns,0.0101
 lle_port,max_delays_ns,7.66667
 lle_port,period_ns,0.888889
-lle_port,power_mw,26.9717
-lle_port,setup_slack_ns,0.041427
-lle_port,synth_cells,29856
-lle_port,timed_endpoints,67482
-lle_port,wire_length_um,242404
+lle_port,power_mw,28.067
+lle_port,setup_slack_ns,0.043414
+lle_port,synth_cells,29900
+lle_port,timed_endpoints,67895
+lle_port,wire_length_um,254473
 lle_top,bench_cycles,4741
 lle_top,bench_held_release_cycles,64
 lle_top,bench_lone_result_max_cycles,12.4
