@@ -86,3 +86,171 @@ Not run, and open
 - In a sign-off run without a partition report beside it the partitions draw nothing,
   although with their power they are the second-worst place.
 - DRC of the wide M8/M9 straps and the new via arrays, and routing, are unchecked.
+
+Second pass: a grid that leaves the signal layers alone
+=======================================================
+
+The grid of f2e205d reached its drop with M5 at 0.9 um, M6 at 1.536 um and M7 at 5.4 um over
+the register files. At global route the top's busiest layers are M6 (40.9% of its tracks) and
+M4 (36.3%), while M7 carries 6.9% and M8 and M9 carry no signal (baseline build of the global
+route fix). So this pass spends metal on M8, M9 and M7 only, adds no M6, and keeps every new
+strap clear of the register files' pin edges.
+
+Method
+------
+
+Each candidate was built to the floorplan in a scratch copy of the flow and solved with
+OpenROAD's analyze_power_grid the way the sign-off solves it: the sign-off's sheet and cut
+resistances, one source box a feed point as wide as the M9 strap under it, each register file
+at its Liberty power from the earlier top run plus 2 mW, and each partition at its own run's
+28.45 mW. At the floorplan only macros draw current. This reproduces the first table's
+29.4 / 27.1 mV for the old grid.
+
+Halving one layer's sheet resistance at a time on the old grid showed where the drop arises
+(VDD, u_queue1.u_ram3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - halved
+     - worst VDD (mV)
+     - share of 29.4 mV
+   * - none
+     - 29.4
+     -
+   * - M8 and M9
+     - 23.5
+     - about 12 mV
+   * - M6
+     - 24.9
+     - about 9 mV
+   * - M5 and V4
+     - 27.2
+     - about 4 mV
+   * - M7 and V7
+     - 27.8
+     - about 3 mV
+   * - M4
+     - 28.3
+     - about 2 mV
+
+The M6 term is current that runs sideways along the core's 0.288 um M6 straps to M7 straps
+10.8 um apart, which often miss a 8.36 um queue macro altogether. The M4 term is the macro's
+own pin bars beyond the last M5 strap.
+
+Candidates
+----------
+
+Figures are the worst instance at the floorplan, by the method above. Each row adds to the one
+before unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD (mV)
+     - VSS (mV)
+     - note
+   * - old grid (9f743b6)
+     - 29.4
+     - 27.1
+     - queues
+   * - mesh 2 um at 6 um
+     - 24.5
+     - 22.4
+     -
+   * - bump array 14 um higher
+     - 23.0
+     - 20.5
+     - top row over the queues
+   * - M7 at 5.4 um over every register file
+     - 18.6
+     - 16.3
+     - twice the M7 of the next row
+   * - instead, one M7 pair centred on each register file
+     - 19.1
+     - 16.9
+     -
+   * - mesh of 0.48 um straps at 0.04 um spacing
+     - 16.5
+     - 16.1
+     - 46% of each layer a net
+   * - no halo at queue joints, M7 at 5.4 um over the partitions
+     - 16.3
+     - 15.0
+     - the partitions left the worst list
+   * - M6 of 0.544 um over the register files
+     - 16.3
+     - 14.5
+     - not kept: costs M6
+   * - staggered bumps (75 at 40 um)
+     - 15.9
+     - 17.2
+     - not kept
+   * - bumps at 41.04 um, a quarter of the partition step
+     - 16.6
+     - 15.6
+     - not kept: 60 bumps, the east queue far from one
+   * - queues: an M7 strap on every M5 strap, 2.55 um
+     - 13.1
+     - 11.9
+     - current climbs M5, M6, M7 in one stack
+   * - the same at 2.04 um
+     - 11.9
+     - 10.9
+     - not kept: a strap on the pin edge of R0 macros
+   * - the same at 2.35 um, 0.2 um off both edges (3b95839)
+     - 12.3
+     - 11.7
+     - built
+
+On the built grid, halving M8 and M9 takes the floorplan's VDD figure from 12.3 to 9.2 mV and
+halving M5 and V4 takes it to 11.1 mV, so the mesh's spread from the bumps is now half of the
+drop. A queue cluster lies up to 40 um from the nearest bump of one net, since the two nets
+alternate along the top row. A trial with the queues' M5 straps at 0.216 um (spacing 0.4 um,
+same centres) read 10.6 mV on VDD at the floorplan. It was not built.
+
+The router's own solver (``make ir-top IR_STAGE=floorplan``, same power) read 13.7 mV on VDD
+and 12.9 mV on VSS for the built grid, against 37.6 and 33.8 mV for the old one. On the placed
+database of the build, with every placed cell drawing its power from the earlier top run, the
+OpenROAD solve read 12.6 mV on VDD, so the cells add about 0.3 mV.
+
+Routing of the built grid
+-------------------------
+
+The build of 3b95839 (4 threads, /var/cache/lle/h-ir2/build) against the build of this
+branch's flow without grid changes (h-grfix):
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - without grid changes
+     - 3b95839
+   * - design repair buffers
+     - 12,047
+     - 10,711
+   * - overflow before repair (all with free tracks)
+     - 2,047 tracks on 1,969 edges
+     - 2,150 tracks on 2,057 edges
+   * - tightest place
+     - (377.3, 87.8) um, 110%
+     - (351.1, 92.3) um, 111%
+   * - hold buffers
+     - 2,744
+     - 10,925 (2,188 of them taken back)
+   * - overflow after the hold repair
+     - 3,897 tracks on 3,574 edges
+     - 2,618 tracks on 1,851 edges, one edge without a free track
+   * - congestion items over the queues (y above 140 um)
+     - 540
+     - 251
+
+The tightest places lie at the lower edge of the reorder and replay buffers of port 2, as
+before, where the grid did not change. The queue band, which broke f2e205d, is less crowded
+than in the baseline. The hold repair did worse: after setup repair was taken back for its
+hold cost, the last hold pass found 74 failing ends at -11.1 ps and put in 8,737 buffers,
+ending at -43.1 ps, with the note that the rows are packed where 344 of its fixes want their
+cells. The baseline's last pass put in 2,429. Whether the grid causes this is not known: the
+grid changes no row, halo of the rows or blockage, and the design repair differed by 1,300
+buffers before it.
