@@ -242,9 +242,9 @@ branch's flow without grid changes (h-grfix):
    * - overflow after the hold repair
      - 3,897 tracks on 3,574 edges
      - 2,618 tracks on 1,851 edges, one edge without a free track
-   * - congestion items over the queues (y above 140 um)
-     - 540
-     - 251
+   * - congestion items after the hold repair, all and over the queues (y above 140 um)
+     - 2,912 and 513
+     - 1,851 and 251
 
 The tightest places lie at the lower edge of the reorder and replay buffers of port 2, as
 before, where the grid did not change. The queue band, which broke f2e205d, is less crowded
