@@ -254,3 +254,46 @@ ending at -43.1 ps, with the note that the rows are packed where 344 of its fixe
 cells. The baseline's last pass put in 2,429. Whether the grid causes this is not known: the
 grid changes no row, halo of the rows or blockage, and the design repair differed by 1,300
 buffers before it.
+
+Detailed routing left one short
+-------------------------------
+
+Detailed routing of the build ended with one violation, a short between two signal nets on
+M4 at (362.39, 92.21) um, in the channel between the reorder and replay buffers of port 2 at
+their lower edge (``_028680_`` and ``net17855``). The flow's later passes (a second call, the
+reported nets and then every net within 3 um of the marker routed again) did not clear it, and
+a second run of the stage with ``ROUTE_DRC_ALLOWED=1`` ended with the same short, after which
+extraction refused the layout (RCX-0577), so no route database and no final database exist.
+The grid near the marker is the same as before this pass (core M5 at 5.4 um, buffers' M5 at
+2.7 um, core M6 and M7). The place is the baseline's tightest, now also packed with the last
+hold pass's buffers.
+
+Drop on the routed layout
+-------------------------
+
+With no final database the sign-off's ``--only ir`` could not run. The OpenROAD solve of the
+method above was first checked against the sign-off on the old final database (the layout
+that the whole sign-off exported, its own sources and instance power, partitions at 0). It
+read 31.6 mV on VDD, equal to the sign-off. On the routed DEF of this build (fillers left out,
+partitions at their run's 28.07 mW, cells at their power from the earlier top run where the
+names match, 39.0 of its 58.4 mW) it read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - worst (mV)
+     - share of 0.7 V
+     - worst place
+   * - VDD
+     - 12.6
+     - 1.80%
+     - u_queue2.u_ram2 (424.4, 157.3)
+   * - VSS
+     - 11.8
+     - 1.69%
+     - u_queue1.u_ram0 (225.1, 157.3)
+
+The cells without a matching name (repair buffers) draw the other 19 mW. On the placed
+database 39 mW of cells added 0.3 mV, so the full figure should lie near 12.8 mV on VDD,
+within the 14 mV share.
