@@ -297,3 +297,18 @@ names match, 39.0 of its 58.4 mW) it read:
 The cells without a matching name (repair buffers) draw the other 19 mW. On the placed
 database 39 mW of cells added 0.3 mV, so the full figure should lie near 12.8 mV on VDD,
 within the 14 mV share.
+
+Not run, and open
+-----------------
+
+- The one M4 short at (362.39, 92.21) um keeps the top from a route database, and so from
+  extraction, the ECO, GDS and every sign-off check of this grid, the drop included. The
+  short lies where the grid did not change, but whether it came from this grid's influence on
+  placement and repair, or would meet any build, is not known.
+- The last hold pass put in 8,737 buffers against the baseline's 2,429, cause unknown.
+- DRC of the new straps is unchecked. The technology LEF allows 0.04 um between M8 or M9
+  straps under 0.5 um wide, but the kit's KLayout deck asks up to 1 um beside any edge of
+  1 um or more (M8.S.6 to S.8, M9 alike). The sign-off counts those rules among the classes
+  that stock blocks break. The M7 straps over the queues and their V5, V6 and V7 stacks are
+  also unchecked by the deck.
+- The queues' M5 at 0.216 um (10.6 mV at the floorplan on VDD) is not built.
