@@ -611,3 +611,15 @@ with extracted parasitics, hold at FF, and the area of the placed cells.
      - 0
      - -
      - closure_second_pass.rst
+   * - ir-2
+     - 3b95839
+     - lle_top
+     - detailed route left 1 short (twice); extraction refused the layout
+     - full (flow constraints)
+     - -
+     - -
+     - -
+     - 2,150 (free tracks left)
+     - 1
+     - -
+     - top_ir.rst
