@@ -306,9 +306,14 @@ Not run, and open
   short lies where the grid did not change, but whether it came from this grid's influence on
   placement and repair, or would meet any build, is not known.
 - The last hold pass put in 8,737 buffers against the baseline's 2,429, cause unknown.
-- DRC of the new straps is unchecked. The technology LEF allows 0.04 um between M8 or M9
-  straps under 0.5 um wide, but the kit's KLayout deck asks up to 1 um beside any edge of
-  1 um or more (M8.S.6 to S.8, M9 alike). The sign-off counts those rules among the classes
-  that stock blocks break. The M7 straps over the queues and their V5, V6 and V7 stacks are
-  also unchecked by the deck.
+- DRC of the whole grid is unchecked. The kit's KLayout deck was run on the grid of the
+  floorplan (M6 to M9 and their cuts) in a window of 50 by 53 um over the queues of engine 1
+  (x 250 to 300 um, y 120 to 173 um). Away from the window's edges it reported only
+  V7.M8.AUX.2 (28,436) and V6.M7.AUX.2 (1,836), and along the straps M8.S.6, M8.S.8, M9.S.6
+  and M9.S.8 (about 100 each): the technology LEF allows 0.04 um between M8 or M9 straps under
+  0.5 um wide, while the deck asks up to 1 um beside any edge of 1 um or more. The sign-off
+  counts all of these among the classes that stock blocks break. V8.W.1 showed only where the
+  window cut the cuts.
+- A scratch session that routed again every signal net within 6 um of the short (1,434 nets,
+  without the flow's own route options) ended with 426 violations, so that is no cure.
 - The queues' M5 at 0.216 um (10.6 mV at the floorplan on VDD) is not built.
