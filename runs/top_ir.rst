@@ -250,8 +250,7 @@ The tightest places lie at the lower edge of the reorder and replay buffers of p
 before, where the grid did not change. The queue band, which broke f2e205d, is less crowded
 than in the baseline. The hold repair did worse: after setup repair was taken back for its
 hold cost, the last hold pass found 74 failing ends at -11.1 ps and put in 8,737 buffers,
-ending at -43.1 ps, with the note that the rows are packed where 344 of its fixes want their
-cells. The baseline's last pass put in 2,429. Whether the grid causes this is not known: the
+ending at -43.1 ps, since the rows where its fixes belong were full. The baseline's last pass put in 2,429. Whether the grid causes this is not known: the
 grid changes no row, halo of the rows or blockage, and the design repair differed by 1,300
 buffers before it.
 
@@ -263,7 +262,7 @@ M4 at (362.39, 92.21) um, in the channel between the reorder and replay buffers 
 their lower edge (``_028680_`` and ``net17855``). The flow's later passes (a second call, the
 reported nets and then every net within 3 um of the marker routed again) did not clear it, and
 a second run of the stage with ``ROUTE_DRC_ALLOWED=1`` ended with the same short, after which
-extraction refused the layout (RCX-0577), so no route database and no final database exist.
+extraction refused the layout, so no route database and no final database exist.
 The grid near the marker is the same as before this pass (core M5 at 5.4 um, buffers' M5 at
 2.7 um, core M6 and M7). The place is the baseline's tightest, now also packed with the last
 hold pass's buffers.
