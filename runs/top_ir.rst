@@ -135,7 +135,7 @@ Halving one layer's sheet resistance at a time on the old grid showed where the 
      - about 2 mV
 
 The M6 term is current that runs sideways along the core's 0.288 um M6 straps to M7 straps
-10.8 um apart, which often miss a 8.36 um queue macro altogether. The M4 term is the macro's
+10.8 um apart, which often miss an 8.36 um queue macro altogether. The M4 term is the macro's
 own pin bars beyond the last M5 strap.
 
 Candidates
@@ -218,8 +218,8 @@ OpenROAD solve read 12.6 mV on VDD, so the cells add about 0.3 mV.
 Routing of the built grid
 -------------------------
 
-The build of 3b95839 (4 threads, /var/cache/lle/h-ir2/build) against the build of this
-branch's flow without grid changes (h-grfix):
+The build of 3b95839 (/var/cache/lle/h-ir2/build, 3 threads) against the grfix build, which
+is this branch's flow without the grid changes:
 
 .. list-table::
    :header-rows: 1
@@ -250,9 +250,9 @@ The tightest places lie at the lower edge of the reorder and replay buffers of p
 before, where the grid did not change. The queue band, which broke f2e205d, is less crowded
 than in the baseline. The hold repair did worse: after setup repair was taken back for its
 hold cost, the last hold pass found 74 failing ends at -11.1 ps and put in 8,737 buffers,
-ending at -43.1 ps, since the rows where its fixes belong were full. The baseline's last pass put in 2,429. Whether the grid causes this is not known: the
-grid changes no row, halo of the rows or blockage, and the design repair differed by 1,300
-buffers before it.
+ending at -43.1 ps, since the rows where its fixes belong were full. The baseline's last pass
+put in 2,429. Whether the grid causes this is not known: the grid changes no row, halo of the
+rows or blockage, and the design repair differed by 1,300 buffers before it.
 
 Detailed routing left one short
 -------------------------------
@@ -261,8 +261,8 @@ Detailed routing of the build ended with one violation, a short between two sign
 M4 at (362.39, 92.21) um, in the channel between the reorder and replay buffers of port 2 at
 their lower edge (``_028680_`` and ``net17855``). The flow's later passes (a second call, the
 reported nets and then every net within 3 um of the marker routed again) did not clear it, and
-a second run of the stage with ``ROUTE_DRC_ALLOWED=1`` ended with the same short, after which
-extraction refused the layout, so no route database and no final database exist.
+a second run of the stage with ``ROUTE_DRC_ALLOWED=1`` (4 threads) ended with the same short,
+after which extraction refused the layout, so no route database and no final database exist.
 The grid near the marker is the same as before this pass (core M5 at 5.4 um, buffers' M5 at
 2.7 um, core M6 and M7). The place is the baseline's tightest, now also packed with the last
 hold pass's buffers.
