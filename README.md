@@ -11,74 +11,60 @@ has three timing modes: full rate, half rate and scan shift.
 ![Top floorplan](doc/images/lle_top_floorplan.png)
 
 The picture is the top's floorplan (647 x 173 um), drawn by `flow/lib/picture.tcl` from the
-floorplan DEF of a clean build of commit 2e60627's flow at 0.5 um a pixel: the four
+floorplan DEF of build final (commit abe26a4) at 0.5 um a pixel: the four
 partitions `u_port0` to `u_port3` (blue) along the PHY edge at the bottom, with their lane
 pins below them, the 28 register files (green) in the band above, and the engine, scan and
 control pins on the top edge. `doc/images/lle_top_routed.png` and
-`doc/images/lle_port_routed.png` show the routed top and partition.
+`doc/images/lle_port_routed.png` show the routed top (build final) and partition.
 
 ## Status
 
-The design is not signed off. This pass ran the whole top sign-off on the clean-route flow
-and built the closure changes together; no build of one commit has yet passed at both
-levels.
+The design is not signed off. Both levels were built from one commit (build final, flow of
+commit abe26a4, `runs/closure_second_pass.rst`), each from synthesis, and judged by the
+sign-off command:
 
-- Whole top sign-off on a clean build of commit 2e60627's flow (configuration of 9f743b6,
-  `runs/signoff_lle_top.txt`): SIGNOFF FAIL, 25 checks passed. Routing and DRC pass; they
-  failed only on their pending rows, which nothing failed under and which are removed.
-  Levels failed because no partition run had judged that build's partition GDS. Open:
-  setup -43.7 ps at SS on 16 ends, shift output hold -93.2 ps at SS on 512 transmit lane
-  outputs, IR drop 4.51% (VDD) and 4.10% (VSS).
-- The partition's last whole run is SIGNOFF PASS on commit 76694e0
-  (`runs/signoff_lle_port.txt`). Its constraints and RTL have changed since (lane reference,
-  protocol fixes, queue credits), and it has not had a whole run on them.
-- Built together (`runs/closure_integration.rst`, build merged-1 of commit 7812813, lane
-  reference and clock tree): the top routes clean. The core clock skew across the
-  hierarchy passes (88.9 ps at the top, 85.5 ps flat, against 100 ps), the transmit lanes'
-  shift output hold passes and flat receive lanes pass. Setup misses by 84.3 ps at SS on
-  1,112 ends (sign-off slack check), behind 21,389 hold buffers at global route in front of
-  the gated ingress entries, and flat shift setup misses by 1,100.5 ps (`scan_en`).
-- The scan enable split, the denser grid over the register files and a clock-gate scan
-  stitch each fixed their own figure alone but did not route or close with the others, and
-  were taken back (records in `runs/flat_shift.rst`, `runs/top_ir.rst`,
-  `runs/closure_integration.rst`).
-- RTL after the freeze, each change with a failing test as its reason
-  (`runs/protocol_fixes.rst`, `runs/queue_credits.rst`, `doc/design_review.rst` rows P1 to
-  P4, Q1 to Q5): replay requests merge into a waiting error entry, the first credit word
-  follows a core reset at once, the deskew flush clears on the reset, and queue credits
-  (the partition input `req_taken`, credit word bits 7:0) keep a good burst from being
-  dropped when engines stall. An independent review of the credit rule found five faults,
-  all fixed. The queue-credit RTL (from commit f4970e2) has had no layout build: merged-1
-  predates it.
-- Mutants (`runs/mutants.rst`): partition 28 of 30 and 19 of 20, top 30 of 30 and 19 of 20
-  on b3740a7; the queue-credit RTL drew 27 of 30 and 18 of 20 at the partition, 28 of 30
-  and 18 of 20 at the top (`runs/queue_credits.rst`), every mutant in the new logic caught.
-  Survivors with their tests or proofs are listed in `runs/mutants.rst`. The bench's full
-  FIFO stalls, which kill one of them, were changed to a host that ignores the queue window
-  after both were merged, and the mutant check has not been run again since.
+- Partition: whole run SIGNOFF PASS, 27 checks passed (`runs/signoff_lle_port.txt`).
+- Top: the whole run on the same build was still running when this README was written. Its
+  slack check passed every timing item at every corner in full, half and shift (setup
+  +27.2 ps at SS, hold +5.8 ps at FF), and failed only on the pending setup row, under which
+  nothing fails any more. Every check that had finished had passed.
+- Open at the top: static IR drop. The flow's grid read 4.51% (VDD) and 4.10% (VSS) against
+  the top's 2% in the last whole run that measured it (build of commit 2e60627's flow). A new
+  grid (branch `ir2`, commit 3b95839, `runs/top_ir.rst`) reads 1.80% and 1.69% on its routed
+  layout by the sign-off's method, but its detailed route left one M4 short between port 2's
+  reorder and replay buffers, so it is not in the flow.
+- Open in the project's own flat timing: shift setup -469.7 ps at SS (`scan_en` into the
+  partitions' scan enables) and shift hold -10.4 ps at FF (engine outputs). Full and half
+  pass flat, as do the clock tree, SLVT, utilization and channel scripts.
 
-`make ci` passed on commit 8431c1e in a fresh clone with an empty home folder (17 passed,
-0 failed, 22 min). The commits after it change only the README, a model comment and
-`doc/integration.rst`, which CI does not run. Every open sign-off item, with its figure and
-cause, is in `signoff/pending`.
+This pass found why the top's setup had missed: the global route's incremental repair
+detoured the clock trunks and read up to 200 ps of false skew into the gated ingress
+branches, and hold repair then put in 21,389 buffers (`runs/top_global_route.rst`). With
+repair from fresh routes the top takes 2,744. The partition's core-side ports now count
+from its core registers in shift, its port buffers are held, and it keeps its outline of
+RTL freeze (`runs/port_shift_reference.rst`). The scan outputs are padded for shift hold
+(`runs/top_shift_hold.rst`). The RTL is unchanged in this pass.
+
+`make ci` passed on commit 5af902d in a fresh clone with an empty home folder (17 passed,
+0 failed, 31 min). The commits after it change only documents and records. Every open
+sign-off item, with its figure and cause, is in `signoff/pending`.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| Workload request and result rate at least 99% | 99.97% and 100.00% | sign-off bench, `+test=workload`, 2e60627 build, configuration 9f743b6 |
-| Coverage 90% of lines and branches | partition 99.66% and 99.50%, top 99.56% and 99.72% (queue-credit RTL) | `signoff run --only coverage`, runs/queue_credits.rst |
-| Mutants: 85% of 30, 70% of 20 in control logic | partition 28 of 30, 19 of 20; top 30 of 30, 19 of 20 | `signoff run --only mutants`, b3740a7 |
-| Partition setup and hold, every mode | +40.1 ps at SS, +12.7 ps at FF (full, half); +627.7 ps shift | `signoff run --only slack,electrical,sdc`, e571302 (runs/lanes.rst) |
-| Top setup (SS, routed) | -43.7 ps (16 ends) on 2e60627; -84.3 ps (1,112 ends) on 7812813 | whole top run; `--only slack` on merged-1 |
-| Top output hold in shift | -93.2 ps at SS (512 lanes) on 2e60627; -35.3 ps at FF (43 ends, `scan_out[95]`) on 7812813; +17.3 ps at FF, +55.6 ps at TT, +114.0 ps at SS with the scan output pads | as above; `--only slack` on merged-1's route with the ECO of dcf30f5 (runs/top_shift_hold.rst) |
-| Flat timing (SS setup, FF hold) | core -87.6 ps, receive lanes +89.0 ps, shift -1,100.5 ps; hold receive lanes +11.5 ps, shift -26.5 ps | `make targets TARGET_STAGE=final`, 7812813 |
-| core_clk skew 100 ps, insertion 600 ps across the hierarchy (SS) | 88.9 ps top, 85.5 ps flat; 428.9 ps | `scripts/clock_tree.tcl`, 7812813 |
-| Port clock skew 80 ps, insertion 350 ps (SS) | 65.3 ps and 336.1 ps at the top pins, 38.8 ps and 306.6 ps flat, 28.9 ps and 288.9 ps in the partition | `scripts/clock_tree.tcl`, 7812813 |
-| Static IR drop 3% per rail (2% top, 1% partition) | top 4.51% (VDD), 4.10% (VSS), missed; partition 0.40% | whole top run, 2e60627 build; partition run, 76694e0 |
-| Routing and DRC, no class beyond a stock block's | pass (DRC on 234 of 1,170 windows, as the sign-off draws them) | whole top run, 2e60627 build |
-| SLVT at most 32% of cells | 0% (RVT and LVT only) | `scripts/targets.py`, 76694e0 |
-| Die outline at RTL freeze | partition 11,595 um2 (goal 11,600); top 111,967 um2 (goal 112,000) | partition run 76694e0; whole top run, 2e60627 build |
-| Channels between partitions at most 12 um | 11.880 um | `scripts/targets.py`, 76694e0 |
-| Scan shift through every chain | PASS at both levels | `scripts/scan_shift.py`, 76694e0 |
+| Workload request and result rate at least 99% | 99.97% and 100.00% (partition); top bench passed (32 of 32 items) | whole partition run and top run, build final |
+| Coverage 90% of lines and branches | passed at both levels | whole partition run and top run, build final |
+| Mutants: 85% of 30, 70% of 20 in control logic | passed at both levels | whole partition run and top run, build final |
+| Partition setup and hold, every mode | passed (54 of 54 items), setup +43.4 ps at SS, hold +10.1 ps at FF | whole partition run, build final |
+| Top setup and hold, every mode | passed (63 of 63 timing items), setup +27.2 ps at SS, hold +5.8 ps at FF, shift output hold included | top run's slack check, build final |
+| Flat timing (SS setup, FF hold) | full and half: setup +12.5 ps, hold +5.0 ps; shift: setup -469.7 ps, hold -10.4 ps | `make targets TARGET_STAGE=final`, build final |
+| core_clk skew 100 ps, insertion 600 ps across the hierarchy (SS) | 82.0 ps top, 80.1 ps flat (shift); 398.7 ps | `scripts/clock_tree.tcl`, build final |
+| Port clock skew 80 ps, insertion 350 ps (SS) | 61.4 ps and 324.2 ps at the top pins, 28.7 ps and 293.7 ps flat, 28.1 ps and 275.7 ps in the partition | `scripts/clock_tree.tcl`, build final |
+| Static IR drop 3% per rail (2% top, 1% partition) | partition passed; top 4.51% (VDD), 4.10% (VSS) on the flow's grid, missed | whole partition run, build final; whole top run, 2e60627 build |
+| Routing and DRC, no class beyond a stock block's | partition passed; top pass on the 2e60627 build | whole partition run, build final; whole top run, 2e60627 build |
+| SLVT at most 32% of cells | 0% (RVT and LVT only) | `scripts/targets.py`, build final |
+| Die outline at RTL freeze | partition 11,595 um2 (goal 11,600); top 111,967 um2 (goal 112,000) | whole partition run, build final; top floorplan, build final |
+| Channels between partitions at most 12 um | 11.880 um | `scripts/targets.py`, build final |
+| Partition utilization at the floorplan 54% | 54.31% | `scripts/targets.py`, build final |
 | Mux simulation: no pulse under 444.444 ps over 1,000 selects | shortest 444.446 ps | `tests/clkmux/run.sh --seed 1`, f7d917d |
 
 Both levels are larger than planned. `doc/plan.rst` (Levels and units) gives cells by unit
