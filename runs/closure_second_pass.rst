@@ -124,3 +124,57 @@ Two faults remain in flat shift timing, and neither shows at either level alone.
   ``scan_en`` grew from 1,620 to 1,943 ps at SS). The bound in combo3 did not get the top's
   route under 840 ps. The partition's hold delay on ``scan_en`` at its pin, rather than on
   the branches that need it, is the next cause to take up.
+
+Build final
+-----------
+
+Build final carries the flow of commit abe26a4 at both levels, each level from synthesis in
+its own steps (the partition with ``make handoff-port`` in build portref's flow, unchanged
+since, the top with ``make final-top`` from combo's synthesis, whose inputs are unchanged).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - top detailed route and ECO
+     - 0 violations, 0 antenna violations
+     - flow logs
+   * - top setup at SS, hold at FF (flow's final report)
+     - +15.9 ps, +5.0 ps
+     - ``reports/final.SS.setup``, ``final.FF.hold``
+   * - hold cells in the top's final netlist
+     - 6,379 (merged-1: 24,817)
+     - final netlist
+   * - scan outputs in shift (flow's check), SS, TT, FF
+     - +117.9, +50.5, +10.3 ps; +96.9 ps against the full mode's bound at SS
+     - ``make check-top-shift-hold``
+   * - partition whole sign-off
+     - SIGNOFF PASS, 27 checks passed
+     - ``runs/signoff_lle_port.txt``
+   * - top sign-off, slack check
+     - every timing item passes: setup +27.2 ps at SS (full, half), hold +5.8 ps at FF, shift
+       setup +275.2 ps at SS; it failed only on the pending setup row, under which nothing
+       fails
+     - whole top run on build final, ``timing/MODE/CORNER`` reports
+   * - flat timing, full and half
+     - setup +12.5 ps at SS, hold +5.0 ps at FF
+     - ``make targets``
+   * - flat timing, shift
+     - setup -469.7 ps at SS, hold -10.4 ps at FF (as on combo)
+     - ``make targets``
+   * - clock trees
+     - every tree within its targets (``doc/modes.rst``)
+     - ``make targets``
+   * - SLVT share, partition utilization, channels
+     - 0%, 54.31% at the floorplan, 11.880 um
+     - ``make targets-layout``
+   * - scan shift simulation, partition
+     - PASS, 24 chains, 9,474 flops
+     - ``make scan-port SCAN_STAGE=final``
+
+The picture of the routed top (``doc/images/lle_top_routed.png``) shows a dense band of
+vertical wires over ``u_port2`` down to the strip of rows along the PHY edge, where the
+global router also reported its tightest place in every build of this pass (x 355 to 380 um).
+Which nets they are was not traced in this pass.
