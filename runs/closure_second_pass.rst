@@ -170,9 +170,10 @@ since, the top with ``make final-top`` from combo's synthesis, whose inputs are 
    * - SLVT share, partition utilization, channels
      - 0%, 54.31% at the floorplan, 11.880 um
      - ``make targets-layout``
-   * - scan shift simulation, partition
-     - PASS, 24 chains, 9,474 flops
-     - ``make scan-port SCAN_STAGE=final``
+   * - scan shift simulation
+     - PASS at both levels: 24 chains and 9,474 flops in the partition, 128 chains and 50,862
+       flops flat at the top
+     - ``make scan-port scan-top SCAN_STAGE=final``
 
 The picture of the routed top (``doc/images/lle_top_routed.png``) shows a dense band of
 vertical wires over ``u_port2`` down to the strip of rows along the PHY edge, where the

@@ -65,6 +65,7 @@ sign-off item, with its figure and cause, is in `signoff/pending`.
 | Die outline at RTL freeze | partition 11,595 um2 (goal 11,600); top 111,967 um2 (goal 112,000) | whole partition run, build final; top floorplan, build final |
 | Channels between partitions at most 12 um | 11.880 um | `scripts/targets.py`, build final |
 | Partition utilization at the floorplan 54% | 54.31% | `scripts/targets.py`, build final |
+| Scan shift through every chain | PASS at both levels (24 chains in the partition, 128 at the top) | `scripts/scan_shift.py`, build final |
 | Mux simulation: no pulse under 444.444 ps over 1,000 selects | shortest 444.446 ps | `tests/clkmux/run.sh --seed 1`, f7d917d |
 
 Both levels are larger than planned. `doc/plan.rst` (Levels and units) gives cells by unit
