@@ -178,4 +178,10 @@ since, the top with ``make final-top`` from combo's synthesis, whose inputs are 
 The picture of the routed top (``doc/images/lle_top_routed.png``) shows a dense band of
 vertical wires over ``u_port2`` down to the strip of rows along the PHY edge, where the
 global router also reported its tightest place in every build of this pass (x 355 to 380 um).
-Which nets they are was not traced in this pass.
+In build final's database 2,052 cells stand in that strip below the partitions: the lanes'
+1,552 port buffers and 16 PHY clock buffers it was made for, and 484 of the top's own logic
+and repair cells (281 rebuffers, 114 logic gates, 72 slew buffers, 11 hold buffers, 3 ingress
+flip-flops, 3 others). Their nets reach the logic band above the partitions across the
+partitions, 460 of them over ``u_port2`` alone. Keeping that strip for the lane buffers, by a
+placement blockage once they are placed, is the next step for the route's tightest place;
+it was not built in this pass.
