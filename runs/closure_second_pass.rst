@@ -185,3 +185,59 @@ flip-flops, 3 others). Their nets reach the logic band above the partitions acro
 partitions, 460 of them over ``u_port2`` alone. Keeping that strip for the lane buffers, by a
 placement blockage once they are placed, is the next step for the route's tightest place;
 it was not built in this pass.
+
+Top sign-off on build final
+---------------------------
+
+``signoff run --record -j 8 signoff/lle_top.toml`` on build final started at 02:06 with
+the configuration of commit abe26a4 and the pending rows of the pass's start. Check lines
+as they came (the run had not ended when this record was written)::
+
+   PASS  equiv        6 of 6 items passed, 334 s
+   PASS  bench        32 of 32 items passed, 394 s
+   PASS  coverage     4 of 4 items passed, 412 s
+   PASS  rtl          6 of 6 items passed, 421 s
+   PASS  crossings    12 of 12 items passed, 1348 s
+   PASS  gatesim      24 of 24 items passed, 1433 s
+   PASS  mutants      2 of 2 items passed, 2925 s
+   PASS  power        19 of 19 items passed, 3356 s
+   PASS  grid         7 of 7 items passed, 3548 s
+   PASS  electrical   19 of 19 items passed, 3767 s
+   FAIL  slack        63 of 64 items passed, 3775 s
+         fail pending/setup/*: nothing fails under the pending row lle_top:slack:setup/*: remove the row
+   PASS  corners      14 of 14 items passed, 3775 s
+   PASS  placement    4 of 4 items passed, 3780 s
+   PASS  lvs          7 of 7 items passed, 3813 s
+   FAIL  drc          3 of 4 items passed, 4519 s
+         fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction
+         perpendicular to the M1 length' at (202.74, 135.94) in lle_top; stock blocks have none
+         note: the deck ran on 234 of the die's 1170 windows; --seed draws others
+
+The pending setup row was removed after this run started. The DRC marker is the one that the
+partition met in its first routed pass (``runs/port_routed.rst``): the router's M1 patch
+beside a pin widens the metal over the cell's V0 cut. The partition routes from M2 up and
+uses M1 only to reach pins. The top still routed from M1.
+
+Trials after it
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - commit
+     - change on build final
+     - result
+   * - m2
+     - e90c18f
+     - the top's detailed route and ECO from M2 up, M1 only to reach pins (from build
+       final's global route)
+     - detailed route 0 violations after its second call, ECO 0; flow's final setup +14.4 ps
+       at SS, hold +7.8 ps at FF; scan outputs in shift +10.1 ps at FF
+   * - strip
+     - 5ec549c (branch strip)
+     - a soft placement blockage over the strip under the partitions (from global placement)
+     - stopped at detailed route: the global route's hold repair put in 12,454 and 17,321
+       buffers in its last two passes (2,744 in all on build final), with hold at FF at
+       -41.5 ps on 1,482 ends before it; tightest place (352.3, 85.5) um at 111%. The cause
+       was not traced.

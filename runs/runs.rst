@@ -623,3 +623,51 @@ with extracted parasitics, hold at FF, and the area of the placed cells.
      - 1
      - -
      - top_ir.rst
+   * - final
+     - abe26a4
+     - lle_top
+     - ECO, GDS; whole sign-off (slack passing every timing item, one DRC marker)
+     - all
+     - +27.2
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 65,626
+     - closure_second_pass.rst
+   * - final
+     - abe26a4
+     - lle_port
+     - GDS, whole sign-off PASS
+     - all
+     - +43.4
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 6,795
+     - signoff_lle_port.txt
+   * - m2
+     - e90c18f
+     - lle_top
+     - ECO, GDS (flow's final report)
+     - full
+     - +14.4
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - -
+     - closure_second_pass.rst
+   * - strip
+     - 5ec549c
+     - lle_top
+     - global route, stopped
+     - full
+     - -
+     - -
+     - -41.5 (before repair)
+     - 0
+     - -
+     - -
+     - closure_second_pass.rst
