@@ -633,7 +633,7 @@ with extracted parasitics, hold at FF, and the area of the placed cells.
      - +5.8
      - 0
      - 0
-     - 65,626
+     - 65,629
      - closure_second_pass.rst
    * - final
      - abe26a4
