@@ -24,10 +24,14 @@ commit abe26a4, `runs/closure_second_pass.rst`), each from synthesis, and judged
 sign-off command:
 
 - Partition: whole run SIGNOFF PASS, 27 checks passed (`runs/signoff_lle_port.txt`).
-- Top: the whole run on the same build was still running when this README was written. Its
-  slack check passed every timing item at every corner in full, half and shift (setup
-  +27.2 ps at SS, hold +5.8 ps at FF), and failed only on the pending setup row, under which
-  nothing fails any more. Every check that had finished had passed.
+- Top: the whole run on the same build was still running when this README was written
+  (`runs/closure_second_pass.rst`). Its slack check passed every timing item at every corner
+  in full, half and shift (setup +27.2 ps at SS, hold +5.8 ps at FF), and failed only on the
+  pending setup row, under which nothing fails any more. Its DRC check found one marker of
+  a rule that stock blocks do not break (V0.M1.AUX.3, an M1 patch over a V0 cut), which the
+  partition had met and cured by routing from M2 up. Every other check that had finished
+  had passed (bench, coverage, mutants, equivalence, crossings, gate simulation, power,
+  grid, electrical, corners, placement, LVS).
 - Open at the top: static IR drop. The flow's grid read 4.51% (VDD) and 4.10% (VSS) against
   the top's 2% in the last whole run that measured it (build of commit 2e60627's flow). A new
   grid (branch `ir2`, commit 3b95839, `runs/top_ir.rst`) reads 1.80% and 1.69% on its routed
@@ -60,7 +64,7 @@ sign-off item, with its figure and cause, is in `signoff/pending`.
 | core_clk skew 100 ps, insertion 600 ps across the hierarchy (SS) | 82.0 ps top, 80.1 ps flat (shift); 398.7 ps | `scripts/clock_tree.tcl`, build final |
 | Port clock skew 80 ps, insertion 350 ps (SS) | 61.4 ps and 324.2 ps at the top pins, 28.7 ps and 293.7 ps flat, 28.1 ps and 275.7 ps in the partition | `scripts/clock_tree.tcl`, build final |
 | Static IR drop 3% per rail (2% top, 1% partition) | partition passed; top 4.51% (VDD), 4.10% (VSS) on the flow's grid, missed | whole partition run, build final; whole top run, 2e60627 build |
-| Routing and DRC, no class beyond a stock block's | partition passed; top pass on the 2e60627 build | whole partition run, build final; whole top run, 2e60627 build |
+| Routing and DRC, no class beyond a stock block's | partition passed; top: routes clean, DRC one V0.M1.AUX.3 marker on build final | whole partition run, build final; top run, build final |
 | SLVT at most 32% of cells | 0% (RVT and LVT only) | `scripts/targets.py`, build final |
 | Die outline at RTL freeze | partition 11,595 um2 (goal 11,600); top 111,967 um2 (goal 112,000) | whole partition run, build final; top floorplan, build final |
 | Channels between partitions at most 12 um | 11.880 um | `scripts/targets.py`, build final |
