@@ -60,8 +60,10 @@ Crossings
 
 In ``full`` and ``half`` the core clock and the eight port clocks are asynchronous to each
 other. Every crossing uses one of the schemes below, and the sign-off's crossings check
-verifies the synchronizer and qualified ones on the final netlist (17 of 17 items at
-commit 1cb32e4).
+verifies the synchronizer and qualified ones on the final netlist (17 of 17 items in the
+partition's whole run and 12 of 12 in the top's run on build final, commit abe26a4). In
+``shift`` the partition's constraints name the tester's clock twice (``scan_clk``,
+``scan_core_clk``), and its configuration lists the two as related clocks.
 
 .. list-table::
    :header-rows: 1
