@@ -213,6 +213,13 @@ as they came (the run had not ended when this record was written)::
          perpendicular to the M1 length' at (202.74, 135.94) in lle_top; stock blocks have none
          note: the deck ran on 234 of the die's 1170 windows; --seed draws others
 
+Later in the same run::
+
+   PASS  macros       15 of 15 items passed, 7036 s
+   OPEN  ir           0 of 2 items passed, 7558 s
+         fail drop/VDD: 4.505 % (at most 2), 31.5 mV at u_queue1.u_ram3.u_macro (268.552, 157.344)
+         fail drop/VSS: 4.1199 % (at most 2), 28.8 mV at u_queue1.u_ram1.u_macro (233.416, 157.344)
+
 The pending setup row was removed after this run started. The DRC marker is the one that the
 partition met in its first routed pass (``runs/port_routed.rst``): the router's M1 patch
 beside a pin widens the metal over the cell's V0 cut. The partition routes from M2 up and

@@ -32,8 +32,9 @@ sign-off command:
   partition had met and cured by routing from M2 up. Every other check that had finished
   had passed (bench, coverage, mutants, equivalence, crossings, gate simulation, power,
   grid, electrical, corners, placement, LVS).
-- Open at the top: static IR drop. The flow's grid read 4.51% (VDD) and 4.10% (VSS) against
-  the top's 2% in the last whole run that measured it (build of commit 2e60627's flow). A new
+- Open at the top: static IR drop, 4.505% (VDD) and 4.12% (VSS) against the top's 2% in the
+  run on build final, worst at the engine queue register files, as on the flow's earlier
+  builds (4.51% and 4.10% on commit 2e60627's flow). A new
   grid (branch `ir2`, commit 3b95839, `runs/top_ir.rst`) reads 1.80% and 1.69% on its routed
   layout by the sign-off's method, but its detailed route left one M4 short between port 2's
   reorder and replay buffers, so it is not in the flow.
@@ -63,7 +64,7 @@ sign-off item, with its figure and cause, is in `signoff/pending`.
 | Flat timing (SS setup, FF hold) | full and half: setup +12.5 ps, hold +5.0 ps; shift: setup -469.7 ps, hold -10.4 ps | `make targets TARGET_STAGE=final`, build final |
 | core_clk skew 100 ps, insertion 600 ps across the hierarchy (SS) | 82.0 ps top, 80.1 ps flat (shift); 398.7 ps | `scripts/clock_tree.tcl`, build final |
 | Port clock skew 80 ps, insertion 350 ps (SS) | 61.4 ps and 324.2 ps at the top pins, 28.7 ps and 293.7 ps flat, 28.1 ps and 275.7 ps in the partition | `scripts/clock_tree.tcl`, build final |
-| Static IR drop 3% per rail (2% top, 1% partition) | partition passed; top 4.51% (VDD), 4.10% (VSS) on the flow's grid, missed | whole partition run, build final; whole top run, 2e60627 build |
+| Static IR drop 3% per rail (2% top, 1% partition) | partition passed; top 4.505% (VDD), 4.12% (VSS), missed | whole partition run and top run, build final |
 | Routing and DRC, no class beyond a stock block's | partition passed; top: routes clean, DRC one V0.M1.AUX.3 marker on build final | whole partition run, build final; top run, build final |
 | SLVT at most 32% of cells | 0% (RVT and LVT only) | `scripts/targets.py`, build final |
 | Die outline at RTL freeze | partition 11,595 um2 (goal 11,600); top 111,967 um2 (goal 112,000) | whole partition run, build final; top floorplan, build final |
