@@ -22,7 +22,10 @@ flow_hook trial
 # a sign-off can judge a route that is not yet clean. Every flow run keeps 0.
 set drc_allowed [flow_setting ROUTE_DRC_ALLOWED 0]
 
-detailed_route -output_drc $results/reports/route.drc -bottom_routing_layer M1 \
+# M1 only to reach the pins, as in the partition: the router's M1 patches beside a
+# pin widen the metal over the cell's V0 cut, which the kit's rule V0.M1.AUX.3
+# forbids (one marker in the top's sign-off on build final)
+detailed_route -output_drc $results/reports/route.drc -bottom_routing_layer M2 \
   -top_routing_layer M7 {*}$route_options
 set antennas [check_antennas -report_file $results/reports/route.antenna]
 if {$antennas > 0} {
@@ -31,7 +34,7 @@ if {$antennas > 0} {
 set drc_count [count_drc $results/reports/route.drc]
 # a further call goes on from the wires there are
 if {$drc_count > 0} {
-  detailed_route -output_drc $results/reports/route.drc -bottom_routing_layer M1 \
+  detailed_route -output_drc $results/reports/route.drc -bottom_routing_layer M2 \
     -top_routing_layer M7 {*}$route_options
   set drc_count [count_drc $results/reports/route.drc]
 }
@@ -41,7 +44,7 @@ if {$drc_count > 0} {
 # M1 spacing at 3,663 places.
 if {$drc_count > 0} {
   set drc_count [guarded_pass $results/reports/route.drc {
-    reroute_reported_nets $results/reports/route.drc -bottom_routing_layer M1 -top_routing_layer M7 \
+    reroute_reported_nets $results/reports/route.drc -bottom_routing_layer M2 -top_routing_layer M7 \
       {*}$route_options
   }]
 }
@@ -50,7 +53,7 @@ if {$drc_count > 0} {
 # up as well. A second pass left 3,359 on M1 where the first had cleared them.
 if {$drc_count > 0} {
   set drc_count [guarded_pass $results/reports/route.drc {
-    reroute_around_markers $results/reports/route.drc 3.0 -bottom_routing_layer M1 -top_routing_layer M7 \
+    reroute_around_markers $results/reports/route.drc 3.0 -bottom_routing_layer M2 -top_routing_layer M7 \
       {*}$route_options
   }]
 }

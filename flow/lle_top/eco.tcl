@@ -83,12 +83,12 @@ if {[llength $eco_files] > 0 || ($repair && ($setup_slack < $setup_margin || $ho
     odb::dbWire_destroy [$net getWire]
   }
   global_route -end_incremental
-  detailed_route -output_drc $results/reports/eco.drc -bottom_routing_layer M1 \
+  detailed_route -output_drc $results/reports/eco.drc -bottom_routing_layer M2 \
     -top_routing_layer M7 {*}$route_options
   set drc_count [count_drc $results/reports/eco.drc]
   # a further call goes on from the wires there are
   if {$drc_count > 0} {
-    detailed_route -output_drc $results/reports/eco.drc -bottom_routing_layer M1 \
+    detailed_route -output_drc $results/reports/eco.drc -bottom_routing_layer M2 \
       -top_routing_layer M7 {*}$route_options
     set drc_count [count_drc $results/reports/eco.drc]
   }
@@ -98,14 +98,14 @@ if {[llength $eco_files] > 0 || ($repair && ($setup_slack < $setup_margin || $ho
   # M1 spacing at 3,663 places.
   if {$drc_count > 0} {
     set drc_count [guarded_pass $results/reports/eco.drc {
-      reroute_reported_nets $results/reports/eco.drc -bottom_routing_layer M1 -top_routing_layer M7 \
+      reroute_reported_nets $results/reports/eco.drc -bottom_routing_layer M2 -top_routing_layer M7 \
         {*}$route_options
     }]
   }
   # pins walled in by their neighbours, as in the route stage
   if {$drc_count > 0} {
     set drc_count [guarded_pass $results/reports/eco.drc {
-      reroute_around_markers $results/reports/eco.drc 3.0 -bottom_routing_layer M1 -top_routing_layer M7 \
+      reroute_around_markers $results/reports/eco.drc 3.0 -bottom_routing_layer M2 -top_routing_layer M7 \
         {*}$route_options
     }]
   }
