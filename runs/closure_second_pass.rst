@@ -240,7 +240,9 @@ Trials after it
      - the top's detailed route and ECO from M2 up, M1 only to reach pins (from build
        final's global route)
      - detailed route 0 violations after its second call, ECO 0; flow's final setup +14.4 ps
-       at SS, hold +7.8 ps at FF; scan outputs in shift +10.1 ps at FF
+       at SS, hold +7.8 ps at FF; scan outputs in shift +10.1 ps at FF. ``signoff run --only
+       drc,slack -j 8`` on it (49 minutes): DRC 3 of 3 items passed on the same 234 windows,
+       slack 63 of 63 items passed. The change is in the flow from here on.
    * - strip
      - 5ec549c (branch strip)
      - a soft placement blockage over the strip under the partitions (from global placement)

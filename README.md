@@ -29,7 +29,9 @@ sign-off command:
   in full, half and shift (setup +27.2 ps at SS, hold +5.8 ps at FF), and failed only on the
   pending setup row, under which nothing fails any more. Its DRC check found one marker of
   a rule that stock blocks do not break (V0.M1.AUX.3, an M1 patch over a V0 cut), which the
-  partition had met and cured by routing from M2 up. Every other check that had finished
+  partition had met and cured by routing from M2 up. The top now routes from M2 up as well:
+  on build m2 (commit e90c18f, build final rerouted) the sign-off's DRC and slack checks
+  passed (`--only drc,slack`), and the whole run has not been repeated on it. Every other check that had finished
   had passed (bench, coverage, mutants, equivalence, crossings, gate simulation, power,
   grid, electrical, corners, placement, LVS).
 - Open at the top: static IR drop, 4.505% (VDD) and 4.12% (VSS) against the top's 2% in the
@@ -65,7 +67,7 @@ sign-off item, with its figure and cause, is in `signoff/pending`.
 | core_clk skew 100 ps, insertion 600 ps across the hierarchy (SS) | 82.0 ps top, 80.1 ps flat (shift); 398.7 ps | `scripts/clock_tree.tcl`, build final |
 | Port clock skew 80 ps, insertion 350 ps (SS) | 61.4 ps and 324.2 ps at the top pins, 28.7 ps and 293.7 ps flat, 28.1 ps and 275.7 ps in the partition | `scripts/clock_tree.tcl`, build final |
 | Static IR drop 3% per rail (2% top, 1% partition) | partition passed; top 4.505% (VDD), 4.12% (VSS), missed | whole partition run and top run, build final |
-| Routing and DRC, no class beyond a stock block's | partition passed; top: routes clean, DRC one V0.M1.AUX.3 marker on build final | whole partition run, build final; top run, build final |
+| Routing and DRC, no class beyond a stock block's | partition passed; top: routes clean, DRC one V0.M1.AUX.3 marker on build final, DRC passed on build m2 | whole partition run, build final; top run, build final; `--only drc,slack`, build m2 |
 | SLVT at most 32% of cells | 0% (RVT and LVT only) | `scripts/targets.py`, build final |
 | Die outline at RTL freeze | partition 11,595 um2 (goal 11,600); top 111,967 um2 (goal 112,000) | whole partition run, build final; top floorplan, build final |
 | Channels between partitions at most 12 um | 11.880 um | `scripts/targets.py`, build final |
