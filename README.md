@@ -53,7 +53,8 @@ RTL freeze (`runs/port_shift_reference.rst`). The scan outputs are padded for sh
 (`runs/top_shift_hold.rst`). The RTL is unchanged in this pass.
 
 `make ci` passed on commit 5af902d in a fresh clone with an empty home folder (17 passed,
-0 failed, 31 min). The commits after it change only documents and records. Every open
+0 failed, 31 min). The commits after it change documents, records and the top's detailed
+route, which CI does not run. Every open
 sign-off item, with its figure and cause, is in `signoff/pending`.
 
 | target (specification) | measured | run, commit |
