@@ -52,9 +52,8 @@ from its core registers in shift, its port buffers are held, and it keeps its ou
 RTL freeze (`runs/port_shift_reference.rst`). The scan outputs are padded for shift hold
 (`runs/top_shift_hold.rst`). The RTL is unchanged in this pass.
 
-`make ci` passed on commit 5af902d in a fresh clone with an empty home folder (17 passed,
-0 failed, 31 min). The commits after it change documents, records and the top's detailed
-route, which CI does not run. Every open
+`make ci` passed on commit 988e03b in a fresh clone with an empty home folder (17 passed,
+0 failed, 19 min), as it had on 5af902d. The commits after it change only the README. Every open
 sign-off item, with its figure and cause, is in `signoff/pending`.
 
 | target (specification) | measured | run, commit |
