@@ -190,8 +190,9 @@ Top sign-off on build final
 ---------------------------
 
 ``signoff run --record -j 8 signoff/lle_top.toml`` on build final started at 02:06 with
-the configuration of commit abe26a4 and the pending rows of the pass's start. Check lines
-as they came (the run had not ended when this record was written)::
+the configuration of commit abe26a4 and the pending rows of the pass's start, and ended at
+05:10 with SIGNOFF FAIL, 26 checks passed (whole excerpt in ``runs/signoff_lle_top.txt``;
+failed: slack on the stale setup row, DRC, levels; open: IR). Check lines up to the DRC::
 
    PASS  equiv        6 of 6 items passed, 334 s
    PASS  bench        32 of 32 items passed, 394 s

@@ -29,6 +29,16 @@ lle_port,setup_slack_ns,0.043414
 lle_port,synth_cells,29900
 lle_port,timed_endpoints,67895
 lle_port,wire_length_um,254473
+lle_top,bench_backlog_one_request_rate_pct,99.97
+lle_top,bench_backlog_one_resends,0
+lle_top,bench_backlog_one_result_rate_pct,100
+lle_top,bench_backlog_pause_request_rate_pct,99.97
+lle_top,bench_backlog_pause_resends,0
+lle_top,bench_backlog_pause_result_rate_pct,100
+lle_top,bench_backlog_two_request_rate_pct,99.97
+lle_top,bench_backlog_two_resends,0
+lle_top,bench_backlog_two_result_rate_pct,100
+lle_top,bench_cfgload_resends,0
 lle_top,bench_cycles,4741
 lle_top,bench_held_release_cycles,64
 lle_top,bench_lone_result_max_cycles,12.4
@@ -36,16 +46,16 @@ lle_top,bench_request_rate_pct,99.97
 lle_top,bench_result_rate_pct,100
 lle_top,bench_spread_request_rate_pct,100
 lle_top,bench_spread_result_rate_pct,99.04
-lle_top,cell_area_um2,13024.7
+lle_top,cell_area_um2,12072.6
 lle_top,core_area_um2,109674
 lle_top,die_area_um2,111967
-lle_top,excepted_endpoints,5532
+lle_top,excepted_endpoints,5524
 lle_top,exceptions,19
-lle_top,hold_slack_ns,-0.093171
+lle_top,hold_slack_ns,0.005841
 lle_top,max_delays_ns,7.66667
 lle_top,period_ns,0.888889
-lle_top,power_mw,288.245
-lle_top,setup_slack_ns,-0.043748
-lle_top,synth_cells,44997
-lle_top,timed_endpoints,107701
-lle_top,wire_length_um,1.1955e+06
+lle_top,power_mw,285.113
+lle_top,setup_slack_ns,0.027185
+lle_top,synth_cells,44350
+lle_top,timed_endpoints,107793
+lle_top,wire_length_um,1.18519e+06

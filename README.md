@@ -24,16 +24,17 @@ commit abe26a4, `runs/closure_second_pass.rst`), each from synthesis, and judged
 sign-off command:
 
 - Partition: whole run SIGNOFF PASS, 27 checks passed (`runs/signoff_lle_port.txt`).
-- Top: the whole run on the same build was still running when this README was written
-  (`runs/closure_second_pass.rst`). Its slack check passed every timing item at every corner
-  in full, half and shift (setup +27.2 ps at SS, hold +5.8 ps at FF), and failed only on the
-  pending setup row, under which nothing fails any more. Its DRC check found one marker of
-  a rule that stock blocks do not break (V0.M1.AUX.3, an M1 patch over a V0 cut), which the
-  partition had met and cured by routing from M2 up. The top now routes from M2 up as well:
-  on build m2 (commit e90c18f, build final rerouted) the sign-off's DRC and slack checks
-  passed (`--only drc,slack`), and the whole run has not been repeated on it. Every other check that had finished
-  had passed (bench, coverage, mutants, equivalence, crossings, gate simulation, power,
-  grid, electrical, corners, placement, LVS).
+- Top: whole run SIGNOFF FAIL, 26 checks passed (`runs/signoff_lle_top.txt`). Its slack
+  check passed every timing item at every corner in full, half and shift (setup +27.2 ps at
+  SS, hold +5.8 ps at FF), and failed only on the pending setup row, under which nothing
+  fails any more (the row is removed). Levels failed: the partition's run of the same GDS
+  was still going when the top's run started, and the check did not find it; `--only
+  levels` afterwards passed. The DRC check found one marker of a rule that stock blocks do
+  not break (V0.M1.AUX.3, an M1 patch over a V0 cut), which the partition had met and cured
+  by routing from M2 up. The top now routes from M2 up as well: on build m2 (commit
+  e90c18f, build final rerouted) the sign-off's DRC and slack checks passed (`--only
+  drc,slack`), and the whole run has not been repeated on it. Every other check passed,
+  routing, clocks, exceptions and LVS among them.
 - Open at the top: static IR drop, 4.505% (VDD) and 4.12% (VSS) against the top's 2% in the
   run on build final, worst at the engine queue register files, as on the flow's earlier
   builds (4.51% and 4.10% on commit 2e60627's flow). A new
