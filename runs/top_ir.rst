@@ -316,3 +316,31 @@ Not run, and open
 - A scratch session that routed again every signal net within 6 um of the short (1,434 nets,
   without the flow's own route options) ended with 426 violations, so that is no cure.
 - The queues' M5 at 0.216 um (10.6 mV at the floorplan on VDD) is not built.
+
+Third pass: the dense grid rebuilt on the present flow
+======================================================
+
+The second pass's grid (3b95839) did not survive into this repository, so it was written again
+from the description above as ``flow/lle_top/pdn_dense.tcl`` (not sourced by the flow): the
+M8 and M9 mesh of 0.48 um straps at 1.04 um with 0.04 um between the nets, M7 at 5.4 um over
+the partitions and over the reorder and replay buffers, each queue's M5 at 2.35 um with an M7
+strap of 0.16 um on every M5 pair (M5 to M7 stacks), no halo at queue joints or above the
+queues, and the bump array 14 um higher (64 bumps, 4,428 VDD and 4,446 VSS feed points).
+M7 takes only the widths 0.032, 0.16, 0.288, 0.416 and 0.544 um and at least 0.072 um of
+spacing at 0.16 um (PDN-0114, PDN-0108), so the queue M7 straps are 0.16 um wide, 0.16 um
+inside the macro edge, covering both M5 straps of a pair.
+
+Build: the flow of 26cfa2b with this grid in place of ``flow/lle_top/pdn.tcl``, partition
+views from the same day's clean partition build, ``make final-top PORT_VIEW_STAGE=final
+THREADS=8`` (/var/cache/lle/ir/build). Result: the route stage failed its check with 93
+routing violations (53 shorts, 25 end-of-line keep-out, 7 end-of-line spacing, the rest
+corner, cut and metal spacing); 90 of them lie in x 360 to 400 um, y 120 to 160 um, the
+channel between port 2's reorder and replay buffers and engine queue 2, the place where the
+second pass left its short and the baseline's tightest. Global route after the hold repair
+reported an overflow of 12,540; the hold repairs at global route put in 3,015, 1,002, 1,692,
+16, 145 and 4,404 buffers. No route database, extraction or drop figure exists for this
+build; the drop of this grid stays the second pass's 12.6 mV (VDD) and 11.8 mV (VSS) estimate.
+
+Open: the channel at port 2 (x 360 to 400 um) must be relieved before this grid can be taken
+(the top cells in the PHY strip under the partitions, whose nets cross port 2, are the leading
+suspect); the cause of the larger hold repair is not traced.
