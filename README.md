@@ -24,6 +24,13 @@ commit abe26a4, `runs/closure_second_pass.rst`), each from synthesis, and judged
 sign-off command:
 
 - Partition: whole run SIGNOFF PASS, 27 checks passed (`runs/signoff_lle_port.txt`).
+- Partition again, on a new machine: the flow of commit 26cfa2b from an empty build folder
+  (`make handoff-port PORT_VIEW_STAGE=final THREADS=8`) and `signoff run --record -j 6`
+  (22 minutes 39 seconds) gave SIGNOFF PASS, 27 checks passed, with the same figures (setup
+  +43.4 ps, hold +10.1 ps, die 11,595 um2, 28.067 mW).
+- The third IR pass (`runs/top_ir.rst`, "Third pass") rebuilt the dense grid on this flow;
+  its top route left 93 violations in port 2's channel, so the flow keeps its grid and the
+  drop stays open.
 - Top: whole run SIGNOFF FAIL, 26 checks passed (`runs/signoff_lle_top.txt`). Its slack
   check passed every timing item at every corner in full, half and shift (setup +27.2 ps at
   SS, hold +5.8 ps at FF), and failed only on the pending setup row, under which nothing
