@@ -197,21 +197,25 @@ model:
 bench:
 	tb/run.sh
 
-# The whole sign-off: the partition from its RTL to the hand-off and its own run, then the
-# top through the target that finishes it, its hand-off and its run, and the project's own
-# checks on the routed netlists. Every check runs, and any failure, a hand-off view's
-# included, fails the target.
+# The whole sign-off: the partition from its RTL to the hand-off, then its own run beside the
+# top's build through the target that finishes it and its hand-off, then the top's run once the
+# partition's has ended, and the project's own checks on the routed netlists. Every check runs,
+# and any failure, a hand-off view's included, fails the target.
 TOP_FINAL_TARGET ?= final-top
-# the flat top is the largest run, so it gets fewer parallel jobs to stay within memory
-SIGNOFF_PORT_ARGS ?= -j 8
+# the partition's run shares the cores with the top's build (6 jobs and THREADS); the flat top
+# is the largest run, so it gets fewer parallel jobs to stay within memory
+SIGNOFF_PORT_ARGS ?= -j 6
 SIGNOFF_TOP_ARGS ?= -j 4
 
 signoff:
 	status=0; \
 	$(MAKE) handoff-port || exit 1; \
-	signoff run --record $(SIGNOFF_PORT_ARGS) signoff/lle_port.toml || status=1; \
-	$(MAKE) $(TOP_FINAL_TARGET) PORT_VIEW_STAGE=final || exit 1; \
+	signoff run --record $(SIGNOFF_PORT_ARGS) signoff/lle_port.toml > build/signoff_lle_port.log 2>&1 & \
+	port_run=$$!; \
+	$(MAKE) $(TOP_FINAL_TARGET) PORT_VIEW_STAGE=final || { wait $$port_run; cat build/signoff_lle_port.log; exit 1; }; \
 	$(MAKE) handoff-top PORT_VIEW_STAGE=final || status=1; \
+	wait $$port_run || status=1; \
+	cat build/signoff_lle_port.log; \
 	signoff run --record $(SIGNOFF_TOP_ARGS) signoff/lle_top.toml || status=1; \
 	$(MAKE) scan-port scan-top SCAN_STAGE=final || status=1; \
 	$(MAKE) targets TARGET_STAGE=final || status=1; \
