@@ -321,7 +321,7 @@ Third pass: the dense grid rebuilt on the present flow
 ======================================================
 
 The second pass's grid (3b95839) did not survive into this repository, so it was written again
-from the description above as ``flow/lle_top/pdn_dense.tcl`` (not sourced by the flow): the
+from the description above as a trial script beside the flow (removed with the fourth pass): the
 M8 and M9 mesh of 0.48 um straps at 1.04 um with 0.04 um between the nets, M7 at 5.4 um over
 the partitions and over the reorder and replay buffers, each queue's M5 at 2.35 um with an M7
 strap of 0.16 um on every M5 pair (M5 to M7 stacks), no halo at queue joints or above the
@@ -344,3 +344,103 @@ build; the drop of this grid stays the second pass's 12.6 mV (VDD) and 11.8 mV (
 Open: the channel at port 2 (x 360 to 400 um) must be relieved before this grid can be taken
 (the top cells in the PHY strip under the partitions, whose nets cross port 2, are the leading
 suspect); the cause of the larger hold repair is not traced.
+
+Fourth pass: the channel at port 2 traced to the queues' M5 to M7 join
+=====================================================================
+
+Cause of the third pass's congestion
+------------------------------------
+
+The third pass's queue grids joined each M5 strap straight to the M7 strap above it
+(``add_pdn_connect -layers {M5 M7}``). M5 and M7 both run vertically, so the two overlap along
+the whole macro, and the joint is a via stack as long as the overlap: the floorplan DEF of the
+trial holds M6 pads of 0.12 by 28 um (``via6_7_120_28000_...``) under every queue strap, one
+every 2.35 um. M6 is the top's horizontal layer above the register files' M4 pins, so these
+pads closed M6 over all 20 queues, and the horizontal wires that crossed the queues went round
+them through the band below, the channel between queue 2 and port 2's reorder and replay
+buffers. A build of the third pass's mesh, bumps and queue grids alone, without its M7 straps
+over the partitions and buffers (branch ``ir4``, 4 threads), had the same channel as its
+tightest place at global route, (383.0, 139.1) um at 126%, with 6,538 tracks of overflow
+against 1,805 on the flow's old grid (the first release run's build of a40727e), and its
+detailed route stayed between 70 and 230 violations; it was stopped.
+
+Method
+------
+
+Each candidate grid was built to the floorplan (``make floorplan-top``) and solved in a scratch
+OpenROAD session the way the sign-off's drop check solves it: the sign-off's sheet and via
+resistances and per-instance power from the ``--only ir`` run below (partitions at 28.07 mW
+each), the floorplan's bump feed points as sources, macros and partitions only. On the routed
+layout of the same grid this session reads 14.82 mV on VSS at ``u_port3``, against the
+sign-off's 14.7 mV (2.0953%); at the floorplan it read 14.80 mV. Standard cells add about
+0.7 mV at the queues on the routed layout.
+
+Results
+-------
+
+.. list-table:: Worst drop at the floorplan (mV, 14 mV is the top's 2%)
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+     - worst place
+   * - mesh, bumps and queue grids of the third pass without the M5 to M7 join (``ir4b``)
+     - 13.66
+     - 14.80
+     - ``u_port3``, then the queues (13.0 / 12.2)
+   * - and M7 over the partitions at 5.4 um, 0.544 um wide
+     - 12.98
+     - 12.16
+     - queues; partitions 9.6
+   * - instead, one M7 strap of 0.288 um at 10.8 um over the partitions
+     - 14.86
+     - 15.04
+     - partitions: a partition grid replaces the core's M7 over the macro
+   * - instead, the core's M7 and a 0.288 um pair between (6% of M7 over the partitions)
+     - 12.98
+     - 12.16
+     - queues; partitions 10.0
+   * - and the queues' M7 at 0.288 um
+     - 12.32
+     - 11.67
+     - queues
+   * - instead, the queues' M5 at 0.216 um
+     - 11.25
+     - 10.45
+     - queues
+   * - both (8bd3fca)
+     - 10.55
+     - 9.86
+     - queues; partitions 10.0
+
+On the 0.288 um pair grid, halving one layer's resistance at a time moved the worst VDD figure
+(12.98 mV) by 3.2 mV for M8 and M9, 1.3 mV for M4, 1.2 mV for M5 and V4, 0.7 mV for M6 and for
+M7: the mesh's spread from the bumps is still the largest share.
+
+.. list-table:: Builds of this pass (``make final-top PORT_VIEW_STAGE=final THREADS=8``, partition of a40727e)
+   :header-rows: 1
+
+   * - figure
+     - old grid (first release run, a40727e)
+     - ``ir4b``
+     - 8bd3fca
+   * - global-route overflow, before and after hold repair (tracks)
+     - 1,805 and 2,364
+     - 1,978 and 2,815
+     - 2,006 and 882
+   * - detailed route and ECO
+     - clean
+     - clean
+     - clean
+   * - flow's timing at final, core_clk setup SS and hold FF
+     - +14.4 ps, +7.8 ps
+     - +6.1 ps, +0.9 ps
+     - +12.5 ps, +7.7 ps
+   * - static drop on the routed layout
+     - (4.505% / 4.12% on build final)
+     - sign-off ``--only ir``: VDD passed, VSS 2.0953% (14.7 mV at ``u_port3``), 29 min
+     - scratch solve as above: VDD 10.92 mV (1.56%) at ``u_queue2.u_ram2``, VSS 10.13 mV
+       (1.45%) at ``u_queue1.u_ram0``; partitions about 10 mV
+
+The grid of 8bd3fca is the flow's. Its sign-off figure is the release run's (``runs/release.rst``).
