@@ -138,13 +138,16 @@ its payload must stay unchanged until the top takes the result.
 Supply
 ------
 
-The macro has one supply pair, VDD and VSS, with its pins on M9. The grid ends in straps of
-1.6 um at a pitch of 8 um on M8 and M9. The chip must place its bumps on a 40 um array over
-the die, VDD and VSS alternating like a checkerboard, each with a pad of at least 16 um that
-covers the M9 straps of its net under it. The floorplan writes the feed points that the
-sign-off uses (``build/lle_top/bumps.toml``). The static IR drop budget of 3% per rail is
-shared as 2% for the top's own grid and 1% inside each partition, and the chip's grid above
-the bumps is not in it.
+The macro has one supply pair, VDD and VSS, with its pins on M9. The grid ends in a mesh of
+0.48 um straps on M8 and M9, VDD and VSS alternating at 0.52 um, so each net holds 46% of
+both layers. The chip must place its bumps on a 40 um array of 16 columns and 4 rows over the
+die, VDD and VSS alternating like a checkerboard, each with a pad of at least 16 um. The
+columns are centred on the die (x = 23.7 um to 623.7 um) and the rows stand 14 um above
+centre (y = 40.5 um to 160.5 um), so the top row lies over the engine queues, which draw the
+most current. The floorplan writes the feed points that the sign-off uses
+(``build/lle_top/bumps.toml``, committed as ``signoff/lle_top.bumps.toml``). The static IR
+drop budget of 3% per rail is shared as 2% for the top's own grid and 1% inside each
+partition, and the chip's grid above the bumps is not in it.
 
 Port budgets
 ------------
