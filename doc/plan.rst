@@ -3089,22 +3089,43 @@ Power grid
      - 0.12 um, 0.288 um
      - 5.4 um
    * - M5
-     - straps over each register file (M4 pins)
+     - straps over each reorder and replay buffer (M4 pins)
      - 0.12 um
      - 2.7 um
+   * - M5
+     - straps over each engine queue (M4 pins)
+     - 0.216 um
+     - 2.35 um
    * - M7
      - straps over the whole core, joining the partitions' M6 pins
      - 0.544 um
      - 10.8 um
+   * - M7
+     - a second pair over the partitions, between the core's pairs
+     - 0.288 um
+     - 10.8 um
+   * - M7
+     - straps over each engine queue, above its M5 straps
+     - 0.288 um
+     - 2.35 um
    * - M8, M9
      - mesh under the bumps; M9 is the grid's pin layer
-     - 1.6 um
-     - 8 um
+     - 0.48 um
+     - 1.04 um
 
 The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 a cut
-pitch of 0.114 um, since the default arrays break the deck's via spacing. The register
-files' grid has a 1 um halo, under the rows' 2 um keep-out, so the last rail below a macro
-still meets a strap.
+pitch of 0.114 um, since the default arrays break the deck's via spacing. The reorder and
+replay buffers' grid has a 1 um halo, under the rows' 2 um keep-out, so the last rail below a
+macro still meets a strap. The queues' grids have the halo only on the sides where no other
+queue abuts.
+
+The queues' M5 and M7 straps meet only through the core's M6 straps where these cross them.
+Both layers run vertically, so a direct join would be a via stack as long as the macro, with
+an M6 pad under every strap that closes M6 over the queues and pushes the horizontal wiring
+into the channel below them. A grid with such a join left 93 routing violations in that
+channel (``runs/top_ir.rst``, Third pass). Signals are routed on M7 and below, so the mesh
+takes the most metal that the spacing rules allow. A partition's grid replaces the core's
+straps over the macro, which is why it draws the core's M7 pairs as well as its own.
 
 The top is allowed 2% of drop and each partition 1%. On this kit, a grid up to M9 at
 1.6 W/mm2 with bumps of one rail 50 um apart dropped 1.3% when each bump fed the straps
