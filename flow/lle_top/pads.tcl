@@ -29,3 +29,22 @@ proc pad_output {port master count} {
   }
   return $cells
 }
+
+# Buffers of the given master put in one by one ahead of a register's data pin,
+# on the register's place, held as the output pads are.
+proc pad_input_end {pin master count} {
+  set load [get_pins $pin]
+  if {[llength $load] != 1} {
+    error "pad_input_end: no pin $pin"
+  }
+  lassign [[sta::sta_to_db_inst [get_property $load instance]] getLocation] x y
+  set name [string map {[ _ ] "" / _ . _ $ ""} $pin]_hold
+  set cells {}
+  for {set i 0} {$i < $count} {incr i} {
+    set cell [insert_buffer -buffer_cell $master -load_pins $load -location [list [um $x] [um $y]] \
+      -buffer_name $name -net_name $name]
+    set_dont_touch $cell
+    lappend cells [get_name $cell]
+  }
+  return $cells
+}

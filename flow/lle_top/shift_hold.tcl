@@ -22,6 +22,50 @@ if {![file exists $spef]} {
 }
 read_spef $spef
 read_sdc_checked $sdc_file
+set edits {}
+
+proc worst_input_slack {} {
+  global delay
+  set paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay $delay]
+  if {[llength $paths] == 0} {
+    flow_fault "shift hold: no $delay path from an input"
+    return 0
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Tester inputs, timed with the mode's own derates, before the outputs' change
+# below, which would shorten their capture clocks as well. The flow's own mode
+# times the engine inputs from the core clock only, so nothing else sees these
+# ends. An end that misses is padded at its data pin, so that the input's other
+# ends keep their timing.
+if {$delay eq "min"} {
+  set input_ends 0
+  set input_padded 0
+  set paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay $delay \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin]
+  foreach path $paths {
+    set pin [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    set cells 0
+    while {$pad && $slack < $margin && $cells < $pads_max} {
+      pad_input_end $pin $pad_cell 1
+      incr cells
+      set slack [get_property [lindex [find_timing_paths -from [all_inputs -no_clocks] -to $pin -path_delay $delay] 0] slack]
+    }
+    if {$cells > 0} {
+      lappend edits [list pad_input_end $pin $pad_cell $cells]
+      incr input_padded
+    }
+    if {$slack < $margin} {
+      flow_fault [format "shift hold: input end %s at %.1f ps, under the margin of %s ps" $pin $slack $margin]
+    }
+    incr input_ends
+  }
+  set input_worst [worst_input_slack]
+  puts [format "shift hold at %s, %s: worst input end %.1f ps against %s ps, %d under the margin, %d padded" \
+    $view_corners $delay $input_worst $margin $input_ends $input_padded]
+}
 
 # The sign-off times this hold from the reference register's early clock
 # arrival, where the router's timer takes its late one, some 40 ps later at FF.
@@ -50,7 +94,6 @@ if {[llength $ports] == 0} {
 }
 set report [open $results/reports/shift_hold.$stage.$view_corners.$delay w]
 puts $report [format "%-14s %10s %6s %10s" port before_ps cells after_ps]
-set edits {}
 set padded 0
 set worst ""
 foreach port $ports {
