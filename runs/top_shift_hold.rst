@@ -149,3 +149,55 @@ electrical checks and the scan shift simulation were not run on the padded layou
 own checks passed (no routing violation, no wiring fault, no antenna violation, placement
 legal). merged-1 predates the partition input ``req_taken``, so these databases carry the
 RTL of 7812813. The pads' delay at FF rests on the partition's fast view.
+
+Tester inputs in shift
+======================
+
+The first release run's build (commit 8bd3fca) failed one item of the sign-off's slack check,
+on an engine input in shift at FF::
+
+    fail hold/shift/FF: -0.0029 ns (at least 0), eng2_req_ready to u_queue2.req_valid$_SDFFE_PP0P_/D;
+    1 of 42619 endpoints miss, by 0.0029 ns in all
+
+Cause
+-----
+
+In shift the tester's inputs count from the reference register's clock arrival, as the scan
+outputs do. The flow's own mode times the engine inputs from ``core_clk`` only, so its repair
+never saw this end in shift, and ``flow/lle_top/shift_hold.tcl`` looked at the scan outputs
+alone. Its derate of the late clock paths, which brings the outputs' reference to the
+sign-off's early arrival, also shortens the capture clock of an input path, so inputs cannot
+be timed under it: the final database read +28.6 ps at FF on the inputs with the derate and
+-2.2 ps without it, against the sign-off's -2.9 ps.
+
+Fix
+---
+
+``flow/lle_top/shift_hold.tcl`` times every tester input's ends with the mode's own derates,
+before the outputs' derate. At the route stage each end under 10 ps gets ``BUFx2`` pads at its
+data pin (``pad_input_end`` in ``flow/lle_top/pads.tcl``), written to the ECO's edits like the
+output pads, and on the final database every end must meet 0 ps at SS, TT and FF. On the
+final database of 8bd3fca (built without the pads) the new check failed as it should:
+``shift hold: input end u_queue2.req_valid$_SDFFE_PP0P_/D at -2.2 ps``.
+
+.. list-table:: Top built with the flow of 8bd3fca and with this fix (36f74c2), partition of the same flow
+   :header-rows: 1
+
+   * - figure
+     - 8bd3fca (release run)
+     - 36f74c2
+   * - input ends padded at the route stage
+     - none
+     - 5 (``u_queue2.req_valid``, three ``u_queue2.req_data`` scan inputs, ``u_queue3.front_port[0]``)
+   * - flow check, worst input end in shift at FF on the final database
+     - -2.2 ps
+     - +10.6 ps
+   * - sign-off slack check
+     - 62 of 63 items, hold/shift/FF -2.9 ps
+     - 63 of 63 items, setup +37.3 ps, hold +6.9 ps (``--only slack``)
+   * - detailed route and ECO
+     - clean
+     - clean
+
+Not checked: only the slack check ran on the padded top. Its whole sign-off, the scan shift
+simulation and the flat timing of that build were not run.
