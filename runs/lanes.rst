@@ -115,14 +115,14 @@ over its hold repairs.
      - +29.6
 
 The partition's sign-off figures are from ``signoff run --only slack,electrical,sdc`` on
-``/var/cache/lle/h-lanes/so-port`` (SIGNOFF PARTIAL, 3 checks run and passed): slack passed
+that build (SIGNOFF PARTIAL, 3 checks run and passed): slack passed
 54 of 54 items, electrical 19 of 19 and sdc, which holds the lane budgets against the pin,
 34 of 34. Its setup at SS in shift is +627.7 ps (``scan_en``), its hold at SS +36.5 ps and its
 output hold in shift at FF +37.0 ps.
 
 The top's rows after the change come from its global-route database with placement
-parasitics (flow reports ``route_global.*``, flat timing in
-``/var/cache/lle/h-lanes/targets-gr``). The transmit lanes' output hold in shift was measured
+parasitics (flow reports ``route_global.*``, flat timing on the same
+database). The transmit lanes' output hold in shift was measured
 on that same database with the constraints before and after the change. The flat figure
 before is from ``build/targets`` of the clean build (``signoff/pending``, ``top_flat``).
 

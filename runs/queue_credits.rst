@@ -59,8 +59,7 @@ Sign-off checks
 ---------------
 
 ``signoff run --only lock,design,bench,coverage,mutants -j 2`` (partition) and ``-j 3``
-(top), RTL and bench of 4fc7c9b, folders ``/var/cache/lle/h-credit/so-port`` and
-``so-top``:
+(top), RTL and bench of 4fc7c9b:
 
 .. code-block:: text
 

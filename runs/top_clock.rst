@@ -14,7 +14,7 @@ Before
 ------
 
 On the final database of the flow at commit 9f743b6 (a copy of the clean build of
-2e60627's flow, logs kept as ``/var/cache/lle/h-clock/base/targets``)::
+2e60627's flow)::
 
    full   core  core_clk  13020  289.9  445.8  145.1  155.9  100  600  miss
    shift  core  scan_clk  13020  424.1  585.1  145.1  161.1  100    -  miss
@@ -143,8 +143,7 @@ the passes that reroute around them.
 The build was stopped there, so whether the rules bring the routed tree closer to its
 estimate is not known.
 
-The sign-off run on this build (``--only slack,clocks,electrical``, run folder
-``/var/cache/lle/h-clock/so-1``) passed electrical and gave the slack of
+The sign-off run on this build (``--only slack,clocks,electrical``) passed electrical and gave the slack of
 ``runs/top_setup.rst``; its clocks check was stopped unfinished after 50 minutes in its
 first mode and corner, so the sign-off's port skew is not known for this build.
 

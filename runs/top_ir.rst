@@ -1,9 +1,13 @@
 Top: static IR drop
 ===================
 
-The sign-off's drop check on the clean build of 76694e0 (runs/signoff_lle_top.txt) failed
+The grid in the flow is the fourth pass's (last section). The first pass, below, straps the
+register files of f2e205d and was never built.
+
+The sign-off's drop check on the clean build of 76694e0 (whose excerpt was later replaced by
+build final's in ``runs/signoff_lle_top.txt``) failed
 on both rails, and a partial run on a copy of that build repeated it
-(``signoff run --only ir``, /var/cache/lle/h-ir/so-0, partitions drawing nothing since no
+(``signoff run --only ir``, partitions drawing nothing since no
 partition report lay beside it)::
 
     fail drop/VDD: 4.5129 % (at most 2), 31.6 mV at u_queue1.u_ram3.u_macro (268.552, 157.344)
@@ -218,7 +222,7 @@ OpenROAD solve read 12.6 mV on VDD, so the cells add about 0.3 mV.
 Routing of the built grid
 -------------------------
 
-The build of 3b95839 (/var/cache/lle/h-ir2/build, 3 threads) against the grfix build, which
+The build of 3b95839 (3 threads) against the grfix build, which
 is this branch's flow without the grid changes:
 
 .. list-table::
@@ -332,7 +336,7 @@ inside the macro edge, covering both M5 straps of a pair.
 
 Build: the flow of 26cfa2b with this grid in place of ``flow/lle_top/pdn.tcl``, partition
 views from the same day's clean partition build, ``make final-top PORT_VIEW_STAGE=final
-THREADS=8`` (/var/cache/lle/ir/build). Result: the route stage failed its check with 93
+THREADS=8``). Result: the route stage failed its check with 93
 routing violations (53 shorts, 25 end-of-line keep-out, 7 end-of-line spacing, the rest
 corner, cut and metal spacing); 90 of them lie in x 360 to 400 um, y 120 to 160 um, the
 channel between port 2's reorder and replay buffers and engine queue 2, the place where the
@@ -343,7 +347,8 @@ build; the drop of this grid stays the second pass's 12.6 mV (VDD) and 11.8 mV (
 
 Open: the channel at port 2 (x 360 to 400 um) must be relieved before this grid can be taken
 (the top cells in the PHY strip under the partitions, whose nets cross port 2, are the leading
-suspect); the cause of the larger hold repair is not traced.
+suspect); the cause of the larger hold repair is not traced. The fourth pass traced the
+channel's congestion to the queues' M5 to M7 join instead.
 
 Fourth pass: the channel at port 2 traced to the queues' M5 to M7 join
 =====================================================================
@@ -443,4 +448,14 @@ M7: the mesh's spread from the bumps is still the largest share.
      - scratch solve as above: VDD 10.92 mV (1.56%) at ``u_queue2.u_ram2``, VSS 10.13 mV
        (1.45%) at ``u_queue1.u_ram0``; partitions about 10 mV
 
-The grid of 8bd3fca is the flow's. Its sign-off figure is the release run's (``runs/release.rst``).
+The grid of 8bd3fca is the flow's. The sign-off's own drop check on it is the release run's.
+
+Not run, and open
+-----------------
+
+- Until the release run, the sign-off's drop and DRC checks had not run on this grid. The
+  second pass's KLayout window on a mesh of the same straps found M8.S.6, M8.S.8, M9.S.6 and
+  M9.S.8 along them and V7.M8.AUX.2 at their cuts, classes that the sign-off counts among
+  those that stock blocks break.
+- The partitions' extra M7 pair (6% of M7 over them) was routed in this pass's two builds
+  only.

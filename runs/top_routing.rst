@@ -37,7 +37,7 @@ State at commit 73108c2
 
 The committed flow, run from a clean checkout with the routed partition's views, ends its
 detailed route with 2 violations and 2 open pins that the router reports as walled in
-(DRT-9911, at about (373, 103) and (384, 101) um). The route stage fails its own check, so
+(at about (373, 103) and (384, 101) um). The route stage fails its own check, so
 no routed top database, GDS or top-level sign-off run exists on a committed flow.
 
 A sign-off run of slack and electrical on an earlier top (placement-level partition views,
@@ -143,7 +143,7 @@ against -91 ps before).
    * - 3
      - clock buffers centred on their M5 strap pair instead
      - -167.6 (349 ends)
-     - 18 opens on M1 between the replay and queue macros, pins walled in (DRT-9911)
+     - 18 opens on M1 between the replay and queue macros, pins walled in
    * - 4
      - a reroute of every net within 3 um of a remaining marker
      - -167.6
@@ -180,7 +180,7 @@ Both levels were built again from an empty build folder at commit 76694e0 on a n
 y 131.5 um), and the partition's sign-off figures equal to those of aba5c14.
 
 ``signoff run --record -j 4 signoff/lle_top.toml`` then ran whole on that database
-(excerpt in ``runs/signoff_lle_top.txt``), in 3 hours 38 minutes at 4 jobs beside other runs, most of it in the exception audits of
+(its excerpt was later replaced by build final's), in 3 hours 38 minutes at 4 jobs beside other runs, most of it in the exception audits of
 the three modes at SS (one and a half to two hours each, side by side), DRC (234 windows) and the router
 rule check.
 
@@ -221,7 +221,7 @@ and DRC stand open under their rows in ``signoff/pending``.
 Where the route stops
 ---------------------
 
-The router names the pins it cannot enter (DRT-9911), and each call that meets them ends
+The router names the pins it cannot enter, and each call that meets them ends
 after three or four rounds with violations left. On the build above they are the reorder
 buffer of port 1's read data pins (``u_rob1.u_ram.u_macro/rdata_out[*]``, 53 pins at the
 first call, before any signal wire exists) and the AO32 gates beside them, and after a
@@ -239,13 +239,13 @@ Tried on copies of that routed database, none of them kept:
 
    * - try
      - result
-   * - the router's own mending of the last markers (``finish_route``)
+   * - the router's own mending of the last markers
      - 9 left; the exact solver found no answer in any window
    * - 116 cells within 2 um of the markers padded by two sites and legalized, 112 nets
        rerouted
      - 122 violations, then 2,710 in the last round; 1,401 after the router's mending
    * - every net within 3 um of the markers rerouted with wires off the tracks
-       (``-spread_off_track``)
+       (the hook ``top_route``)
      - 3,336 in the last round
    * - a whole detailed route with wires off the tracks, from the same global route
      - 3 violations at the end of its first call (6 minutes), against 27 after the flow's
@@ -256,7 +256,7 @@ Shared tie cells at the register files (commit a46fadb)
 -------------------------------------------------------
 
 The write masks of the register files are tied high in the RTL. Synthesis gives them one
-tie cell, and the repair before the tree split it into 1,792, one for each pin (RSZ-9912),
+tie cell, and the repair before the tree split it into 1,792, one for each pin,
 which the placer set in a column at the end of each pin edge's free strip. Eight
 neighbouring pins now share a tie cell on a held net: 224 tie cells. Built from a clean
 checkout of a46fadb (``make final-top PORT_VIEW_STAGE=final ROUTE_DRC_ALLOWED=20``):
@@ -296,7 +296,7 @@ Wires off the tracks (commits 3b875ff and 168f61e)
 ---------------------------------------------------
 
 The router can slide wires off the tracks and move tracks to the pins
-(``-spread_off_track``); on commit 76694e0's global route its first call left 3 violations
+(the hook ``top_route``); on commit 76694e0's global route its first call left 3 violations
 against the flow's 27 (table above). The hook ``top_route`` now gives that option to the
 top's detailed routes, those of the route stage and of the ECO. Built from a clean checkout
 of 168f61e with the Makefile's defaults (``make final-top build/lle_top/final.png

@@ -102,7 +102,7 @@ before (3,844 against 7,445, and 613 against 1,218), and the request paths kept 
      - (not recorded here)
      - +6.2 ps
 
-The one end that misses in the sign-off (run folder ``/var/cache/lle/h-clock/so-1``):
+The one end that misses in the sign-off's run on that build:
 ``u_port0/req_data[133]`` to ``g_ingress[0].u_ingress.g_entry[0].value[133]``, -2.9 ps, with
 397.7 ps from the partition's clock pin to its output, 13 buffers of wire (445 ps) from
 port 0's pins to the entry at the middle of the die, and two hold buffers (88 ps).

@@ -153,7 +153,7 @@ RTL of 7812813. The pads' delay at FF rests on the partition's fast view.
 Tester inputs in shift
 ======================
 
-The first release run's build (commit 8bd3fca) failed one item of the sign-off's slack check,
+The release run's build (commit 8bd3fca) failed one item of the sign-off's slack check,
 on an engine input in shift at FF::
 
     fail hold/shift/FF: -0.0029 ns (at least 0), eng2_req_ready to u_queue2.req_valid$_SDFFE_PP0P_/D;
