@@ -2,13 +2,13 @@ Tulcana-LLE design review
 =========================
 
 The plan was reviewed against the requirements before design work started. Each finding
-below has its failing case, its severity, the fix taken into the plan and doc/interface.rst,
+below has its failing case, its severity, the fix taken into the implementation plan and the interface,
 and the run that covers it. Testbench runs are named by their plusargs. M1 to M5 were
 found later by the protocol models in model/ and are fixed in the same way. V1 to V6 come
 from a second review of the plan after the first placements. Cases that the design already
 handled are kept with the test that shows it. P1 to P4 were found in the first full
 sign-off pass, and each covering test failed on the RTL before its fix. Q1 to Q5 come from
-a review of the queue credit rule of P1 against the requirements and doc/plan.rst, before
+a review of the queue credit rule of P1 against the requirements and the implementation plan, before
 its RTL.
 
 .. list-table::
@@ -242,7 +242,7 @@ its RTL.
        go-back-N resends, two a port (seed 1). One engine held shows none, because the host
        runs out of context credits first.
      - serious
-     - Queue credits (doc/interface.rst, Credits). The top counts each port's requests as
+     - Queue credits (Tulcana-LLE interface, Credits). The top counts each port's requests as
        they leave its buffers (engine transfer, configuration slot, context drop) into the
        partition input ``req_taken``. The partition keeps the 8-bit count ``taken``, which
        crosses one step a cycle in Gray code into bits 7:0 of the credit word. The host
@@ -280,7 +280,7 @@ its RTL.
        next burst.
      - serious
      - The two edges at which the reset synchronizer holds the reset clear every lane flag
-       behind the first. doc/interface.rst asks the host for one beat other than an alignment
+       behind the first. The interface asks the host for one beat other than an alignment
        beat after the reset, because the receiver takes words again only from the second beat.
      - +test=deskew (16 receive resets inside an alignment run, every port, no burst lost)
    * - Q1
@@ -342,7 +342,7 @@ its RTL.
      - serious
      - Both lane directions count from the PHY clock's edge at its own pin, at the partition,
        at the top and in the flat script, in the functional modes and for the transmit lanes
-       in shift (doc/plan.rst, Lane reference). The receive lanes' hold delay sits inside the
+       in shift (implementation plan, Lane reference). The receive lanes' hold delay sits inside the
        partition beside the capture flops, and the floorplan check fails on any cell other
        than the port buffer on a top lane net.
      - runs/lanes.rst (partition slack, electrical and sdc checks), runs/closure_integration.rst

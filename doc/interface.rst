@@ -460,7 +460,7 @@ transmit side sends no burst after its reset until all three have crossed again,
 field of the credit word ever moves back. ``taken`` never passes ``next_seq``, and
 ``(next_seq - taken) mod 256`` is the number of the port's requests at the top, at most
 40. The requests of the port in the request FIFO, at the top and on the lanes together
-never exceed ``QUEUE_CREDITS``, and doc/plan.rst derives from this that the request FIFO
+never exceed ``QUEUE_CREDITS``, and the implementation plan (Top level, Queue credits) derives from this that the request FIFO
 never overflows, so a burst is dropped only for its own faults. A burst that finds the
 request FIFO full is still dropped whole, as a bad burst is, and the host resends it as
 above.
@@ -572,7 +572,7 @@ At full rate each port takes one request a port cycle for keys of up to 7 segmen
 each port's reorder buffer releases one result a core cycle. The request FIFO holds a
 whole burst until its CRC has been checked, so its depth covers the longest burst
 (8 requests), the backlog that the ingress credit loop allows and what the queue limit
-leaves outside the top (doc/plan.rst derives the loops).
+leaves outside the top (the implementation plan derives the loops).
 
 Resets
 ------
@@ -696,12 +696,8 @@ released after ``u``, so a replay of ``u`` is always in the window. Without this
 result burst followed by a lost replay request lets the credits run on until ``u`` is
 overwritten, and request ``u`` never completes (found by the link model).
 
-The host's replay window follows from what can be in flight. A result that the host has
-not received when it sends a replay request may have been overwritten only if 128 later
-results were released before the request arrives. The doc/plan.rst derivation gives the
-number of results that can be released between the host seeing a bad burst and its
-replay request reaching the controller; the host may ask for a result only while fewer
-than 128 less that number have been released after it.
+The send limit above is the only bound that the host needs on its replay requests
+(implementation plan, Top level, Host credit loop).
 
 Configuration registers
 ^^^^^^^^^^^^^^^^^^^^^^^

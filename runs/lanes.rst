@@ -33,7 +33,7 @@ The sign-off's budget check restates each port budget against the mean arrival o
 at the registers of the level it times, the partitions being macros at the top. A PHY clock
 reaches no register of the top, so there it applies the pin, whatever the constraints say.
 The lanes now count from the PHY clock's edge at its pin at both levels and in the flat
-timing (doc/plan.rst, Lane reference):
+timing (implementation plan, Lane reference):
 
 - the partition's receive lanes from ``rx_clk`` at its pin, minimum 0, so that its own hold
   repair puts the receive insertion's hold delay ahead of the capture registers (commit

@@ -5,7 +5,7 @@ The sign-off's mutant check passed at both levels on commit 9f743b6, but left su
 four of 30 at the partition and one of 20 in its control logic, two of 30 and two of 20 at
 the top. Each was answered with a test, written from the change that the check reports,
 seen to fail on a copy of the RTL with that change made by hand and to pass on the RTL. The
-RTL is unchanged. doc/plan.rst (Mutants) gives the tests and the proof for the one
+RTL is unchanged. The implementation plan (Mutants) gives the tests and the proof for the one
 equivalent survivor.
 
 Survivors before
@@ -67,7 +67,7 @@ runs, since the sign-off takes at most twelve runs and the bench has twelve.
      - ``+test=stalls``, twelve full FIFO stalls (b3740a7)
      - the host's go-back-N starts inside a burst whose first requests were taken
    * - 12
-     - none: equivalent at the ports (doc/plan.rst, Mutants)
+     - none: equivalent at the ports (implementation plan, Mutants)
      -
    * - 111
      - none
@@ -120,7 +120,7 @@ test: a request that fails the sequence check waits for a credit before it leave
 which only a model of the FIFO's room would notice.
 
 The ``pulse`` test fails in the four-state simulator on three assertions of
-``lle_credit_cdc`` at the second core edge of every pulse (doc/plan.rst, Mutants), so it is
+``lle_credit_cdc`` at the second core edge of every pulse (implementation plan, Mutants), so it is
 not in ``run.sh``'s default list or CI.
 
 The bench's jitter build (``tests/unit/cdc_reset/bench_jitter.sh --seeds 1 2``) passes

@@ -2,7 +2,7 @@ Protocol fixes of the first full pass
 =====================================
 
 Three weaknesses found in the first full sign-off pass were each given a testbench case
-that failed on the RTL of 9f743b6, then fixed in the RTL. doc/design_review.rst lists
+that failed on the RTL of 9f743b6, then fixed in the RTL. The design review lists
 them as P2 to P4.
 
 Cause and fix

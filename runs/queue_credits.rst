@@ -1,8 +1,8 @@
 Queue credits in the RTL
 ========================
 
-The queue credit rule of doc/interface.rst (Credits) was written and modelled before its
-RTL. The RTL now keeps it at both levels, and the review of the rule (doc/design_review.rst,
+The queue credit rule of the interface (Credits) was written and modelled before its
+RTL. The RTL now keeps it at both levels, and the review of the rule (design review,
 Q1 to Q5) is answered. P1 is the case that the rule fixes.
 
 Cause and fix

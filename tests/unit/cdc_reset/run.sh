@@ -107,7 +107,7 @@ done
 
 case $rates in both) rate_list=(full half) ;; *) rate_list=("$rates") ;; esac
 # pulse is left out of all: in the four-state simulator three lle_credit_cdc assertions fire
-# at the second reset edge of every pulse (see doc/plan.rst, Mutants)
+# at the second reset edge of every pulse (implementation plan, Mutants)
 case $tests in all) test_list=(fifo config) ;; *) test_list=("$tests") ;; esac
 
 failed=0
