@@ -199,8 +199,8 @@ bench:
 
 # The whole sign-off: the partition from its RTL to the hand-off, then its own run beside the
 # top's build through the target that finishes it and its hand-off, then the top's run once the
-# partition's has ended, and the project's own checks on the routed netlists. Every check runs,
-# and any failure, a hand-off view's included, fails the target.
+# partition's has ended, and the project's own checks on the routed netlists. Once both levels
+# are built every check runs, and any failure, a hand-off view's included, fails the target.
 TOP_FINAL_TARGET ?= final-top
 # the partition's run shares the cores with the top's build (6 jobs and THREADS); the flat top
 # is the largest run, so it gets fewer parallel jobs to stay within memory

@@ -5,8 +5,8 @@ The block closes timing in three modes on one layout. ``full`` runs every port c
 1.125 GHz, ``half`` runs the port clocks at 562.5 MHz, and ``shift`` replaces every clock
 by the tester's 200 MHz ``scan_clk``. The core clock is 1.125 GHz in ``full`` and ``half``.
 Each mode has its own constraints (``constraints/LEVEL.MODE.sdc``), which select the clock
-multiplexer legs by case analysis. Figures below are at SS with the sign-off's 5% derates
-unless a corner is named, and name the run that measured them.
+multiplexer legs by case analysis. Figures below are at SS, without derates, unless a corner is
+named, and name the run that measured them.
 
 Clock trees
 -----------

@@ -151,7 +151,6 @@ proc place_clock_gates {} {
   puts "clock gates: $moved moved to the centre of their registers"
 }
 
-# midpoint of the early and late arrival of a clock's rising edge at a pin
 # A clock buffer draws its whole net's switching current through one spot of
 # its row's rails. Midway between the M5 straps, the rails' own drop put the
 # leaf buffers at 16.5 mV against the 14 mV share, so each buffer of the given
@@ -211,6 +210,7 @@ proc center_on_straps {masters} {
   puts "clock buffers: $moved centred on the M5 strap pairs"
 }
 
+# midpoint of the early and late arrival of a clock's rising edge at a pin
 proc pin_latency {pin clock scene} {
   set times [pin_arrival $pin $clock $scene]
   if {$times eq ""} {

@@ -13,7 +13,7 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 set route_options {}
-flow_hook eco
+flow_hook route
 flow_hook top_route
 flow_hook trial
 
@@ -34,10 +34,6 @@ report_stage $results eco.before $view_corners
 # misses on the extracted wires or an ECO_TCL file makes its own edits. The
 # tree's stage kept a hold margin, so none is asked for here: a margin made the
 # repair touch some 2,000 nets that already met hold.
-# Setup is repaired to a small margin, since the sign-off's own extraction read
-# the engine ready inputs 2 ps worse than the flow's.
-# Hold misses are mended to 2 ps: mended to zero, an ingress scan hop read a
-# fraction of a picosecond short once the edited routes were extracted again.
 set drc_allowed [flow_setting ROUTE_DRC_ALLOWED 0]
 # ECO_TCL lists files of own edits; an empty one asks for none
 set eco_files [lmap file [flow_setting ECO_TCL ""] {
@@ -46,6 +42,10 @@ set eco_files [lmap file [flow_setting ECO_TCL ""] {
   }
   set file
 }]
+# Setup is repaired to a small margin, since the sign-off's own extraction read
+# the engine ready inputs 2 ps worse than the flow's.
+# Hold misses are mended to 2 ps: mended to zero, an ingress scan hop read a
+# fraction of a picosecond short once the edited routes were extracted again.
 set setup_margin 5
 set hold_margin 2
 set setup_slack [worst_slack -max]

@@ -5,12 +5,12 @@ read_sdc_checked $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7
+set placer_options {}
 flow_hook global_place
 
 # first placement by wire length alone, for the scan order
 set density 0.6
-set seed 1
-global_placement -density $density -random_seed $seed
+global_placement -density $density {*}$placer_options
 
 # The stitcher takes every scan_in[*] port from 0 up, and the first 96 carry the
 # partitions' chains. While it runs, the top's own ports stand in as 0 to 31
@@ -120,7 +120,7 @@ proc scan_enable_split {buffer} {
 }
 global_connect
 
-global_placement -timing_driven -incremental -density $density -random_seed $seed
+global_placement -timing_driven -incremental -density $density {*}$placer_options
 
 # after placement, which would otherwise buffer the partitions' pins into the top's tree
 scan_enable_split BUFx4f$cell_suffix

@@ -5,7 +5,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2 and straps on M5 and M6 as in the partition, then M7
 # straps and a mesh on M8 and M9 under the bumps. Signals stay on M7 and below,
-# so the mesh takes as much metal as the spacing rules allow: each net holds 46%
+# so the mesh takes as much metal as the technology LEF's spacing allows: each net holds 46%
 # of each layer. The deck's via spacing needs the cut pitches on M6 to M7 and
 # M8 to M9.
 set mesh_width 0.48
@@ -73,6 +73,8 @@ set die [[ord::get_db_block] getDieArea]
 set columns [expr {int([um [$die dx]] / $bump_pitch)}]
 set bump_rows [expr {int([um [$die dy]] / $bump_pitch)}]
 set first_x [expr {[um [$die xMin]] + ([um [$die dx]] - ($columns - 1) * $bump_pitch) / 2}]
+# the array stands above the die's centre, so that its top row lies over the
+# engine queues, the largest current
 set bump_rise 14.0
 set first_y [expr {[um [$die yMin]] + ([um [$die dy]] - ($bump_rows - 1) * $bump_pitch) / 2 + $bump_rise}]
 if {$first_y + ($bump_rows - 1) * $bump_pitch + $bump_pad / 2 > [um [$die yMax]]} {

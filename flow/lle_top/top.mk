@@ -128,10 +128,9 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp | libs
 	$(TOP_STAGE) flow/lle_top/cts.tcl 2>&1 | tee $(TOP_DIR)/logs/cts.log
 	cat $(TOP_DIR)/reports/cts.clock_tree
 
-# top: global route and repair, detailed route on M1 to M7, fill
+# top: global route and repair, detailed route on M2 to M7 (M1 only at the pins), fill
 route-top: $(TOP_DIR)/route.odb
 
-# global route and repair
 $(TOP_DIR)/route_global.stamp: $(TOP_DIR)/cts.odb flow/lle_top/route.tcl flow/lle_top/clock.tcl $(TOP_SETUP) FORCE
 	$(call stamp)
 
