@@ -40,7 +40,8 @@ if {$master eq "NULL"} {
   check_names $design.lef $ports $pins
 }
 
-# each corner's timing view, its pins against the ports, and its parasitics on the netlist
+# each corner's timing view, its pins against the ports, and its parasitics read onto the
+# netlist; the annotation report is printed for the log and not checked
 foreach name $corners {
   read_liberty $handoff/$design.$name.lib
   set cell [get_lib_cells -quiet ${design}_$name/$design]

@@ -21,8 +21,8 @@ for file in "${sources[@]}"; do
   [ -f "$file" ] || { echo "rx_unpack: missing $file" >&2; exit 1; }
 done
 
-work=$(mktemp -d)
-trap 'rm -rf "$work"' EXIT
+work=${BUILD_DIR:-$root/build/unit/rx_unpack}
+mkdir -p "$work"
 
 # a run passes only with a zero exit and the bench's own PASS line
 check() {
@@ -38,8 +38,8 @@ check() {
 status=0
 TIMESCALE=1ns/1ps "$root/tools/simulate.sh" rx_unpack_tb "$seed" "${sources[@]}" > "$work/sim.log" 2>&1 || status=$?
 cat "$work/sim.log"
-sim_ok=0
-check simulator "$status" "$work/sim.log" || sim_ok=1
+sim_status=0
+check simulator "$status" "$work/sim.log" || sim_status=1
 
 # verilator build of the same bench
 status=0
@@ -55,4 +55,4 @@ fi
 cat "$work/verilator.log"
 check verilator "$status" "$work/verilator.log" || exit 1
 
-exit "$sim_ok"
+exit "$sim_status"
