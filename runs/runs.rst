@@ -6,7 +6,8 @@ slack at the slow corner over the clocks of the mode, TNS its total, both in ps.
 the placer's design area, which at the top includes the macros and partitions. Placed
 timing uses placement parasitics and ideal clocks. Hold, overflow and DRC are not measured
 before clock tree and routing, and stand as a dash. Routed rows give the sign-off's slack
-with extracted parasitics, hold at FF, and the area of the placed cells.
+with extracted parasitics where the stage column says so and the flow's own final report
+otherwise, hold at FF, and the area of the placed cells.
 
 .. list-table::
    :header-rows: 1
@@ -671,3 +672,63 @@ with extracted parasitics, hold at FF, and the area of the placed cells.
      - -
      - -
      - closure_second_pass.rst
+   * - ir3
+     - 26cfa2b
+     - lle_top
+     - detailed route failed, 93 violations (trial grid)
+     - full
+     - -
+     - -
+     - -
+     - 12,540 after hold repair
+     - 93
+     - -
+     - top_ir.rst
+   * - ir4
+     - 8bd3fca (grid without the partition straps, with the M5 to M7 join)
+     - lle_top
+     - detailed route, stopped
+     - full
+     - -
+     - -
+     - -
+     - 6,538
+     - 70 to 230
+     - -
+     - top_ir.rst
+   * - ir4b
+     - 8bd3fca (grid without the partition straps)
+     - lle_top
+     - ECO, GDS; sign-off ``--only ir``: VSS 2.0953%
+     - full
+     - +6.1
+     - 0
+     - +0.9
+     - 2,815 after hold repair
+     - 0
+     - -
+     - top_ir.rst
+   * - c3
+     - 8bd3fca
+     - lle_top
+     - ECO, GDS (flow's final report)
+     - full
+     - +12.5
+     - 0
+     - +7.7
+     - 882 after hold repair
+     - 0
+     - -
+     - top_ir.rst
+   * - hold
+     - 36f74c2
+     - lle_top
+     - ECO, GDS; sign-off ``--only slack`` 63 of 63
+     - all
+     - +37.3
+     - 0
+     - +6.9
+     - -
+     - 0
+     - -
+     - top_shift_hold.rst
