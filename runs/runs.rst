@@ -685,7 +685,7 @@ otherwise, hold at FF, and the area of the placed cells.
      - -
      - top_ir.rst
    * - ir4
-     - 8bd3fca (grid without the partition straps, with the M5 to M7 join)
+     - a40727e with a trial grid (no partition straps, M5 to M7 join)
      - lle_top
      - detailed route, stopped
      - full
@@ -697,7 +697,7 @@ otherwise, hold at FF, and the area of the placed cells.
      - -
      - top_ir.rst
    * - ir4b
-     - 8bd3fca (grid without the partition straps)
+     - a40727e with a trial grid (no partition straps)
      - lle_top
      - ECO, GDS; sign-off ``--only ir``: VSS 2.0953%
      - full
