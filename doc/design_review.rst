@@ -1,15 +1,15 @@
 Tulcana-LLE design review
 =========================
 
-The plan was reviewed against the requirements before design work started. Each finding
-below has its failing case, its severity, the fix taken into the implementation plan and the interface,
-and the run that covers it. Testbench runs are named by their plusargs. M1 to M5 were
-found later by the protocol models in model/ and are fixed in the same way. V1 to V6 come
-from a second review of the plan after the first placements. Cases that the design already
-handled are kept with the test that shows it. P1 to P4 were found in the first full
-sign-off pass, and each covering test failed on the RTL before its fix. Q1 to Q5 come from
-a review of the queue credit rule of P1 against the requirements and the implementation plan, before
-its RTL.
+The findings below are faults of the plan and the design, each with its failing case, its
+severity, the fix taken into the implementation plan and the interface, and the run that
+covers it. Testbench runs are named by their plusargs. R1 to R11 were found in the plan
+before the RTL, M1 to M5 by the protocol models in model/, V1 to V6 after the first
+placements, and P1 to P4 in the first full sign-off pass, where each covering test failed on
+the RTL before its fix, and L1 in the layout of that pass. Q1 to Q5 are cases of the queue
+credit rule of P1, worked against the
+requirements and the implementation plan before its RTL. Cases that the design already
+handled are kept with the test that shows it.
 
 .. list-table::
    :header-rows: 1
