@@ -7,8 +7,8 @@ covers it. Testbench runs are named by their plusargs. R1 to R11 were found in t
 before the RTL, M1 to M5 by the protocol models in model/, V1 to V6 after the first
 placements, and P1 to P4 in the first full sign-off pass, where each covering test failed on
 the RTL before its fix, and L1 in the layout of that pass. Q1 to Q5 are cases of the queue
-credit rule of P1, worked against the
-requirements and the implementation plan before its RTL. Cases that the design already
+credit rule of P1, worked against the requirements and the implementation plan before its
+RTL. Cases that the design already
 handled are kept with the test that shows it.
 
 .. list-table::
