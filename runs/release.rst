@@ -32,8 +32,9 @@ checks.
      - PASS: core insertion 413.9 ps and skew 91.0 ps at the top, 85.6 ps flat (shift); port
        insertion 324.2 ps and skew 61.4 ps at the top pins, 293.7 ps and 36.6 ps flat
    * - flat timing
-     - full and half pass (setup +225.6 ps at FF, hold +3.3 ps at SS in shift); shift fails,
-       setup -9.8 ps at SS (``scan_en`` into ``u_port3``), hold -10.2 ps at FF (engine outputs)
+     - full and half pass (setup +33.6 ps at SS, hold +4.6 ps at FF); shift fails, setup
+       -9.8 ps at SS on 18 ends (``scan_en`` into ``u_port3``), hold -10.2 ps at FF on 210 ends
+       (engine outputs such as ``eng0_req_data[223]``)
    * - SLVT, utilization and channel checks
      - not run: ``make targets`` stopped at the flat timing's failure
 
