@@ -218,7 +218,7 @@ signoff:
 	cat build/signoff_lle_port.log; \
 	signoff run --record $(SIGNOFF_TOP_ARGS) signoff/lle_top.toml || status=1; \
 	$(MAKE) scan-port scan-top SCAN_STAGE=final || status=1; \
-	$(MAKE) targets TARGET_STAGE=final || status=1; \
+	$(MAKE) -k targets TARGET_STAGE=final || status=1; \
 	exit $$status
 
 clean:
