@@ -36,7 +36,10 @@ checks.
        -9.8 ps at SS on 18 ends (``scan_en`` into ``u_port3``), hold -10.2 ps at FF on 210 ends
        (engine outputs such as ``eng0_req_data[223]``)
    * - SLVT, utilization and channel checks
-     - not run: ``make targets`` stopped at the flat timing's failure
+     - not run by the release run, since ``make targets`` stopped at the flat timing's failure
+       (``make -k`` since); ``make targets-layout TARGET_STAGE=final`` on the same build
+       afterwards: SLVT 0.00%, partition utilization 54.31% at the floorplan, channels
+       11.880 um, all met
 
 The one slack miss is the tester input's shift hold traced and fixed in
 ``runs/top_shift_hold.rst`` (Tester inputs in shift). An earlier release run of a40727e, with
