@@ -18,7 +18,7 @@ pin. At the top, ``core_clk`` leaves the top's scan multiplexer and reaches ever
 register, every macro clock pin and the ``core_clk`` pin of each partition, where the
 partition's own core tree continues.
 
-.. list-table:: Partition clock trees at SS, from the clock's source pin (``scripts/clock_tree.tcl`` on the routed partition of build final, commit abe26a4)
+.. list-table:: Partition clock trees at SS, from the clock's source pin (``scripts/clock_tree.tcl`` on the routed partition of the release run of 2594a43)
    :header-rows: 1
 
    * - tree
@@ -52,8 +52,7 @@ each partition's multiplexers. The partition's constraints name the clock at its
 input ``scan_core_clk`` and the one at its scan and PHY clock inputs ``scan_clk``, one
 tester clock with two names, so that the core-side ports count from the core registers'
 mean arrival and the scan and PHY-side ports from the port trees'. The paths between the
-trees are ordinary timed paths in this mode, and hold repair pads them. The partition's
-final netlist holds 4,623 hold cells.
+trees are ordinary timed paths in this mode, and hold repair pads them.
 
 Crossings
 ---------
@@ -61,7 +60,7 @@ Crossings
 In ``full`` and ``half`` the core clock and the eight port clocks are asynchronous to each
 other. Every crossing uses one of the schemes below, and the sign-off's crossings check
 verifies the synchronizer and qualified ones on the final netlist (17 of 17 items in the
-partition's whole run and 12 of 12 in the top's run on build final, commit abe26a4). In
+partition's whole run and 12 of 12 in the top's, the release run of 2594a43). In
 ``shift`` the partition's constraints name the tester's clock twice (``scan_clk``,
 ``scan_core_clk``), and its configuration lists the two as related clocks.
 
@@ -107,8 +106,8 @@ synchronizers' scan bypass.
 Top level
 ---------
 
-The figures below come from ``make targets TARGET_STAGE=final`` on build final (commit
-abe26a4, both levels), at SS without derates. The top rows time each partition by its view,
+The figures below come from ``make targets TARGET_STAGE=final`` in the release run of 2594a43 (both
+levels), at SS without derates. The top rows time each partition by its view,
 the flat rows take both levels' netlists and extracted wires together.
 
 .. list-table::
@@ -121,18 +120,18 @@ the flat rows take both levels' netlists and extracted wires together.
      - target
    * - ``core_clk`` (full, half)
      - top
-     - 398.7 ps
-     - 77.2 ps
+     - 413.9 ps
+     - 87.1 ps
      - 600 ps, 100 ps
    * - ``core_clk`` (full, half)
      - flat
-     - 396.8 ps
-     - 75.3 ps
+     - 413.9 ps
+     - 81.8 ps
      - 600 ps, 100 ps
    * - ``scan_clk`` through the core tree (shift)
      - top, flat
-     - 535.3 ps, 533.4 ps
-     - 82.0 ps, 80.1 ps
+     - 536.1 ps, 536.1 ps
+     - 91.0 ps, 85.6 ps
      - 100 ps skew
    * - ``pP_rx_clk``, top pin to the partition's pin
      - top
@@ -142,11 +141,11 @@ the flat rows take both levels' netlists and extracted wires together.
    * - ``pP_rx_clk``, top pin to the partition's registers
      - flat
      - 293.7 ps
-     - 28.7 ps
+     - 28.8 ps
      - 350 ps, 80 ps
    * - ``pP_tx_clk``, top pin to the partition's pin
      - top
-     - 307.7 ps
+     - 307.8 ps
      - 53.3 ps
      - 350 ps, 80 ps
    * - ``pP_tx_clk``, top pin to the partition's registers
@@ -155,14 +154,15 @@ the flat rows take both levels' netlists and extracted wires together.
      - 20.7 ps
      - 350 ps, 80 ps
 
-Every figure meets its target. The core tree's earliest sink is ``u_queue0.used[11]`` at
-321.5 ps, and the register files hang at flop depth on buffers of their own. At the fast
-corner the core tree's skew is 50.2 ps at the top.
+Every figure meets its target. The core tree's earliest sink is ``u_port1``'s ``core_clk`` pin at
+326.8 ps and its latest a queue macro's clock pin at 413.9 ps. At the fast corner the core
+tree's skew is 61.4 ps at the top (same run).
 
 In ``shift`` each partition's port trees take ``scan_clk`` from its ``scan_clk`` pin, which
 the top delays to match its ``core_clk`` pin, and then through the multiplexer and the port
-tree. Flat, they reach their registers at 556 to 670 ps at SS, against 453 to 533 ps on the
-core tree. The top does not see this, since it times each partition by its view, and two
-flat figures in shift miss on build final (``runs/closure_second_pass.rst``): setup from
-``scan_en`` into the partitions' scan enables, and hold at FF on the engine outputs, whose
-tester reference flat timing takes from the mean over both levels' registers.
+tree. Flat, they reach their registers at 549 to 659 ps at SS, against 451 to 536 ps on the
+core tree (same run). The top does not see this, since it times each partition by its view,
+and two flat figures in shift miss in that run: setup at SS by 9.8 ps on 18 ends, from
+``scan_en`` into ``u_port3``'s scan enables, and hold at FF by 10.2 ps on 210 ends, at the
+engine outputs, whose tester reference flat timing takes from the mean over both levels'
+registers (``runs/flat_shift.rst``).
