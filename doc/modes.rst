@@ -44,7 +44,7 @@ partition's own core tree continues.
 
 Insertion is the latest arrival at a register, and skew the latest late arrival less the
 earliest early arrival, with the derates taken out. At the fast corner the worst port tree
-insertion is 153.7 ps and the worst skew 16.6 ps (receive, half).
+insertion is 153.7 ps and the worst skew 16.6 ps (receive, half, same run).
 
 In ``shift`` the core tree and the two port trees are driven by the tester's clock through
 different paths: the core clock through the top's scan multiplexer, the port clocks through
