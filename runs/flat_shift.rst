@@ -160,3 +160,172 @@ Not run
   register files' pin edges and in the band above the partitions, where earlier builds of
   this floorplan also left walled-in pins. Whether the split raised that risk is not known
   from four builds.
+
+Fifth pass: the partition's scan enable padding and the engine outputs (branch shift5)
+-----------------------------------------------------------------------------------
+
+The commits of this pass are on branch ``shift5`` and are not in the flow.
+
+On a copy of the build of the flow of commit 8bd3fca (build shift5-0), ``make targets
+TARGET_STAGE=final`` failed only in ``shift``, and each level's own timing passed::
+
+   FAIL flat setup, slow corner, propagated clocks: worst slack -9.8 ps (shift scan_clk)
+   FAIL flat hold, fast corner, propagated clocks: worst slack -10.2 ps (shift scan_clk)
+
+The 18 setup ends are scan enables of ``u_port3``. The worst path at SS, timed flat with the
+clock paths expanded (ps)::
+
+   2000.0 2600.4 ^ input external delay            (reference u_port2/u_tx_pack.stage0_q[10]/CLK)
+     25.8 2629.7 ^ scan_en_root_buf/Y
+     42.5 3284.9 ^ load_slew34110/Y                 (13 repeaters of scan_en_partitions)
+     50.7 3341.2 ^ u_port3/hold4560/Y               (8 hold buffers, hold4560 to hold4567)
+     48.1 3720.7 ^ u_port3/hold4490/Y               (8 more, hold4490 to hold4497)
+     99.8 5243.7 ^ u_port3/scan_en_tree_l0_86/Y     (12 chained leaf drivers, 14 to 46 loads each)
+          5247.9   data arrival time
+          5238.0   data required time (capture clock 451.0, uncertainty 150, setup 63.0)
+            -9.8   slack (VIOLATED)
+
+The top took 690 ps from its pin to ``u_port3``'s, against the 500 ps that the partition's
+2500 ps leave it, and the partition took 1,957 ps from its pin, 586 ps of them in the 16 hold
+buffers. The 210 hold ends at FF are engine outputs::
+
+   278.2  ^ u_queue0.req_data[223]$_DFFE_PP_/CLK
+   350.1  v eng0_req_data[223] (out)
+   357.8  ^ u_port2/u_credit_cdc.u_released_sync.stage1_q[15]$_SDFF_PP0_/CLK   (reference)
+   360.3    data required time (uncertainty 8.0, reconvergence -5.5)
+   -10.2    slack (VIOLATED)
+
+Causes
+^^^^^^
+
+The partition's hold buffers on ``scan_en`` come from its tree stage. That stage reads the
+flow's constraints before the tree and again after it. The flow's file adds the shift budgets
+beside the functional ones (``-add_delay``), and ``scan_en`` has no functional budget, so the
+second read kept the first one's delays, which count from the ideal clock edge, beside the new
+ones from the mean arrival. The earlier of the two set hold. In the tree stage's own session,
+after setup repair and before hold repair, the worst scan enable read -144.3 ps at FF with
+its input delay at 0 ps. The stage's result, read once in a fresh session, gave +178.6 ps
+with the delay counted from the reference register's 150.0 ps; read twice it gave +27.1 ps
+from 0 ps, and read twice with every port delay removed in between +177.0 ps. Hold repair
+therefore padded the whole tree by about the mean scan clock latency, 84 hold buffers on the
+tree and 16 of them in series to ``u_port3``'s flops. The later stages time from a fresh
+session, so the final partition showed 168.7 ps of hold on ``scan_en`` at FF, which no check
+questioned. No other port is hit: each of them has a functional delay
+set without ``-add_delay``, which replaces the stale ones.
+
+The engine outputs count from the mean scan clock arrival at the registers. The top and its
+sign-off take the mean over the top's registers, flat timing over both levels', which at FF is
+32.6 ps later (333.1 against 300.5 ps), since the partitions' receive and transmit registers
+hang behind their scan clock pins and their own trees. The router's timer also takes the
+requirement from the reference register's late arrival, 357.8 ps against 311.9 ps early. The
+route stage pads these outputs only to the top's reading, where the sign-off found +5.8 ps.
+
+Fixes
+^^^^^
+
+- The partition's tree stage (``flow/lle_port/cts.tcl``) removes every input and output delay
+  before it reads the constraints again (commit f0d6aaa).
+- ``flow/lle_top/shift_hold.tcl`` pads the engine outputs too, to a margin of 75 ps on its own
+  reading (``SHIFT_HOLD_ENGINE_MARGIN`` in ``flow/lle_top/top.mk``), and
+  ``check-top-shift-hold`` bounds them by the full mode's engine budget at SS (commit d34b2f7).
+  On build shift5-1's routed top the script read each of the 1,300 engine outputs 69.1 to
+  70.5 ps above flat timing at FF,, which sets the margin.
+- A budget of 3000 ps for ``scan_en`` at the partition (20% of the scan period for the top's
+  route) was tried and taken back (commits 370ae9e, df0d33a). The tree stage's setup repair
+  then put an inverter pair into the scan enable tree (``rebuffer4345``, ``INVx1``), so that
+  ``scan_en`` reached only 7,662 of 9,474 scan flops through buffers and the stage failed its
+  check.
+
+Results
+^^^^^^^
+
+Build shift5-1 is the partition rebuilt with the first fix and the top rebuilt from synthesis
+on its views (commit f0d6aaa). Build shift5-1x times shift5-0's top, netlist and SPEF as
+exported by ``make targets``, with shift5-1's partition, by ``scripts/flat_timing.tcl``
+unchanged; it was run by hand and is no build of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - shift5-0
+     - shift5-1x
+     - shift5-1
+   * - flat setup at SS, full and half
+     - +33.6 ps
+     - +33.6 ps
+     - -115.4 ps, 334 ends
+   * - flat setup at SS, shift
+     - -9.8 ps, 18 ends
+     - +151.4 ps
+     - -127.5 ps, 51 ends
+   * - flat hold at FF, full and half
+     - +4.6 ps
+     - +4.9 ps
+     - +0.9 ps
+   * - flat hold at FF, shift
+     - -10.2 ps, 210 ends (``eng0_req_data[223]``)
+     - -11.0 ps, 226 ends (``eng0_req_data[223]``); ``scan_in[23]`` into ``u_port0`` -3.1 ps
+     - -19.3 ps, 309 ends (``scan_out[109]``)
+   * - flat hold at SS, shift
+     - +3.3 ps
+     - +1.4 ps
+     - -17.2 ps, 72 ends (``eng1_rst_n``)
+   * - ``scan_en`` tree in the partition: hold buffers, deepest level
+     - 84, 31
+     - 3, 20
+     - 3, 20
+   * - hold buffers in the partition, in the top
+     - 4,623, 6,420
+     - 4,682, 6,420
+     - 4,682, 19,242
+   * - top's route to ``u_port3``'s ``scan_en``, partition's path from it (SS)
+     - 690, 1,957 ps
+     - 690 ps, not reported
+     - 941, 1,909 ps
+
+The partition's own sign-off on shift5-1 (``signoff run signoff/lle_port.toml --only
+slack,electrical``) passed both checks: setup +47.9 ps, hold +12.0 ps, shift setup at SS
++361.3 ps on ``scan_en``. The fix alone clears the flat setup miss against the old top, by
+161 ps. The partition's path did not shorten as much as its 16 hold buffers cost, because
+repair chained the leaf drivers of the tree deeper instead (20 buffers in series on the
+worst path of shift5-1, of 57 to 121 ps each): the tree keeps whatever slack the 2500 ps
+budget leaves.
+
+The top rebuilt on shift5-1's views came out worse. At its route stage, setup repair reached
+-24.7 ps and was then taken back whole, since the repair cost hold slack,, which left
+-406.5 ps, and hold repair put in 14,894 buffers. Its ECO started at -464.8 ps and the flow's
+final report read -110.9 ps (core clock, SS), and the route to ``u_port3``'s ``scan_en`` grew to 941 ps. The
+partition's views changed in every arc, since the partition was routed again, and that alone
+sent the top through another synthesis and placement. The top's miss is this run's, not a
+figure of the fix.
+
+Build shift5-2 is shift5-1's routed top with the engine output pads (commit d34b2f7). The
+script padded 552 engine outputs with 666 cells (1 or 2 each) and 45 scan outputs, and read
+every engine output at 75.0 ps or more at FF on the routed database. The ECO then failed: its
+own repair changed 11,732 cells on a top that started at -464.8 ps, and its detailed route
+left 172 violations, all within (352 to 367, 85 to 97) um in the band above the partitions, none
+on a pad's net. No final database was written, so the pads were not timed flat, and the 5 ps
+that the margin should leave there is a reading of the script, not a measurement.
+
+Not run or unchecked
+^^^^^^^^^^^^^^^^^^^^
+
+- No build of this pass has both levels passing. The flat hold fix is untested on a routed
+  top, and the top's reading of 69.1 to 70.5 ps above flat timing comes from one build.
+- The top's own sign-off slack check was run on shift5-1 only, and failed 3 of 63 items::
+
+     fail setup/full/SS: -0.091897 ns (at least 0), u_port0/req_data[115] to g_ingress[0].u_ingress.g_entry[0].value[115]$_DFF_P_/D; 248 of 29662 endpoints miss, by 5.77 ns in all
+     fail setup/half/SS: -0.091897 ns (at least 0), u_port0/req_data[115] to g_ingress[0].u_ingress.g_entry[0].value[115]$_DFF_P_/D; 248 of 29662 endpoints miss, by 5.77 ns in all
+     fail hold/shift/FF: -0.001213 ns (at least 0), eng3_req_ready to u_queue3.req_valid$_SDFFE_PP0P_/D; 1 of 42619 endpoints miss, by 0.001213 ns in all
+
+  Its setup in shift at SS was +797.9 ps. The whole sign-off, the scan shift simulation and
+  equivalence of the new partition netlist were not run.
+- shift5-1x times the partition against a top that was not built on its views.
+- The new hold miss of ``scan_in[23]`` into ``u_port0`` at FF (-3.1 ps in shift5-1x) was not
+  traced.
+- The top's route to ``u_port3``'s ``scan_en`` still overruns the 500 ps that the partition's
+  budget leaves it (690 and 941 ps). A larger budget at the partition needs its tree stage to
+  keep inverters out of the scan enable tree, which was not tried.
+- The comments of ``flow/lle_top/shift_hold.tcl`` and ``flow/lle_top/top.mk`` were changed
+  after the builds (commit 7af7614), so their stamps no longer match the build folder.
