@@ -35,4 +35,13 @@ set_input_delay {*}$tester -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$tester -max $tester_delay [get_ports scan_out*]
 set_output_delay {*}$tester -min 0 [get_ports scan_out*]
 
+# scan enable to the partitions
+# The partitions' views hold scan_en at 0, so nothing else at this level times the net
+# behind scan_en_partitions. Each partition counts on 10% of the scan period for this
+# level's route from the pin, which starts at the root buffer beside it once placement has
+# put that in.
+if {[llength [get_cells -quiet scan_en_root_buf]] > 0} {
+  set_max_delay -from [get_pins scan_en_root_buf/A] -to [get_pins u_port*/scan_en] [expr {0.10 * $scan_period}]
+}
+
 source constraints/lle_top.derates.sdc
