@@ -3,13 +3,17 @@ set view_corners [flow_setting SHIFT_HOLD_CORNER FF]
 source flow/lle_top/setup.tcl
 source flow/lle_top/pads.tcl
 
-# On the routed database the scan outputs are padded for hold and the edits
-# written for the ECO. On the final one they are only checked, against no
-# margin, for hold in shift (min) or for the bound of another mode (max).
+# On the routed database the scan and engine outputs are padded for hold and
+# the edits written for the ECO. On the final one they are only checked, against
+# no margin, for hold in shift (min) or for the bound of another mode (max).
 set stage [flow_setting SHIFT_HOLD_STAGE route]
 set pad [expr {$stage eq "route"}]
 set delay [expr {$pad ? "min" : [flow_setting SHIFT_HOLD_DELAY min]}]
 set margin [flow_setting SHIFT_HOLD_MARGIN [expr {$pad ? 10 : 0}]]
+# The whole block's reading of each output (flow/lle_top/shift_flat.tcl), which
+# the pads must also bring to its margin.
+set flat_file [flow_setting SHIFT_HOLD_FLAT ""]
+set flat_margin [flow_setting SHIFT_HOLD_FLAT_MARGIN 10]
 set edits_file [flow_setting SHIFT_HOLD_EDITS $results/shift_hold.tcl]
 set pad_cell BUFx2$cell_suffix
 set pads_max 12
@@ -87,25 +91,64 @@ proc port_slack {port} {
   return [get_property [lindex $paths 0] slack]
 }
 
-# every scan output, from the partitions' chains and the top's own
-set ports [get_ports scan_out*]
-if {[llength $ports] == 0} {
+# every scan output, from the partitions' chains and the top's own, and every
+# engine output
+set scan_ports [get_ports scan_out*]
+if {[llength $scan_ports] == 0} {
   flow_fault "shift hold: no scan outputs"
 }
+set engine_ports [get_ports {eng*_req_valid eng*_req_data* eng*_req_port* eng*_rsp_ready eng*_rst_n}]
+if {[llength $engine_ports] == 0} {
+  flow_fault "shift hold: no engine outputs"
+}
+# This level counts the tester's reference from the mean scan clock arrival over
+# its own registers, the whole block over both levels' registers, which is later.
+# An output that the flat reading puts under its margin is padded by the
+# difference, on top of this level's own margin.
+set flat_slack [dict create]
+if {$pad} {
+  if {$flat_file eq "" || ![file readable $flat_file]} {
+    flow_fault "shift hold: no flat reading of the outputs ($flat_file)"
+  } else {
+    set channel [open $flat_file]
+    foreach line [split [string trim [read $channel]] \n] {
+      if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+        flow_fault "shift hold: line of $flat_file not understood: $line"
+        continue
+      }
+      dict set flat_slack {*}$line
+    }
+    close $channel
+  }
+}
 set report [open $results/reports/shift_hold.$stage.$view_corners.$delay w]
-puts $report [format "%-14s %10s %6s %10s" port before_ps cells after_ps]
+puts $report [format "%-20s %10s %10s %10s %6s %10s" port before_ps flat_ps target_ps cells after_ps]
 set padded 0
+set flat_padded 0
 set worst ""
-foreach port $ports {
+foreach port [concat $scan_ports $engine_ports] {
   set name [get_name $port]
   set before [port_slack $port]
   if {$before eq ""} {
     flow_fault "shift hold: $name has no $delay path in $sdc_file"
     continue
   }
+  set target $margin
+  set flat -
+  if {$pad} {
+    if {![dict exists $flat_slack $name]} {
+      flow_fault "shift hold: $name has no flat reading"
+      continue
+    }
+    set flat [dict get $flat_slack $name]
+    if {$flat < $flat_margin && $before + $flat_margin - $flat > $target} {
+      set target [expr {$before + $flat_margin - $flat}]
+      incr flat_padded
+    }
+  }
   set slack $before
   set cells 0
-  while {$pad && $slack < $margin && $cells < $pads_max} {
+  while {$pad && $slack < $target && $cells < $pads_max} {
     pad_output $name $pad_cell 1
     incr cells
     set slack [port_slack $port]
@@ -114,18 +157,18 @@ foreach port $ports {
     lappend edits [list pad_output $name $pad_cell $cells]
     incr padded
   }
-  if {$slack < $margin} {
-    flow_fault [format "shift hold: %s at %.1f ps, under the margin of %s ps" $name $slack $margin]
+  if {$slack < $target} {
+    flow_fault [format "shift hold: %s at %.1f ps, under its target of %.1f ps" $name $slack $target]
   }
   if {$worst eq "" || $slack < $worst} {
     set worst $slack
   }
-  puts $report [format "%-14s %10.1f %6d %10.1f" $name $before $cells $slack]
+  puts $report [format "%-20s %10.1f %10s %10.1f %6d %10.1f" $name $before $flat $target $cells $slack]
 }
 close $report
 if {$worst ne ""} {
-  puts [format "shift hold at %s, %s: worst %.1f ps against %s ps over %d scan outputs, %d padded" \
-    $view_corners $delay $worst $margin [llength $ports] $padded]
+  puts [format "shift hold at %s, %s: worst %.1f ps against %s ps over %d scan and %d engine outputs, %d under the flat margin of %s ps, %d padded" \
+    $view_corners $delay $worst $margin [llength $scan_ports] [llength $engine_ports] $flat_padded $flat_margin $padded]
 }
 
 # one edit a line; an empty file asks the ECO for none

@@ -151,23 +151,39 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp | libs
 
 $(TOP_DIR)/route.def $(TOP_DIR)/route.spef: $(TOP_DIR)/route.odb
 
-# top: scan outputs padded for hold in shift, which the flow's constraints leave
-# untimed where a chain ends in a partition's PHY clock domain. The pads are
-# found on the routed database at FF, where this hold is tightest, and the ECO
-# puts them in.
+# top: scan and engine outputs padded for hold in shift. The flow's constraints
+# leave a scan output untimed where its chain ends in a partition's PHY clock
+# domain, and the top reads every output from the mean scan clock arrival over
+# its own registers, where the whole block's mean, read flat with the partitions'
+# netlists, is later. The pads are found on the routed database at FF, where this
+# hold is tightest, against both readings, and the ECO puts them in.
 SHIFT_HOLD_SDC = constraints/lle_top.shift.sdc
 SHIFT_HOLD_MARGIN ?= 10
+SHIFT_HOLD_FLAT_MARGIN ?= 10
 SHIFT_HOLD_CORNER ?= FF
 SHIFT_HOLD_CHECK_CORNERS ?= SS TT FF
 SHIFT_HOLD_EDITS = $(TOP_DIR)/shift_hold.tcl
+SHIFT_FLAT_DIR = $(TOP_DIR)/shift_flat
+SHIFT_FLAT_CORNER = $(if $(filter SS,$(SHIFT_HOLD_CORNER)),slow,$(if $(filter TT,$(SHIFT_HOLD_CORNER)),typical,fast))
 
 $(TOP_DIR)/shift_hold.stamp: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef flow/lle_top/shift_hold.tcl flow/lle_top/pads.tcl $(SHIFT_HOLD_SDC) \
-  $(TOP_SETUP) FORCE
-	$(call stamp,SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) SHIFT_HOLD_CORNER=$(SHIFT_HOLD_CORNER))
+  flow/lle_top/shift_flat.tcl scripts/targets_export.tcl scripts/targets_lib.tcl scripts/flat_timing.sdc \
+  $(PORT_DIR)/$(PORT_VIEW_STAGE).odb $(TOP_SETUP) FORCE
+	$(call stamp,SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) SHIFT_HOLD_FLAT_MARGIN=$(SHIFT_HOLD_FLAT_MARGIN) \
+	  SHIFT_HOLD_CORNER=$(SHIFT_HOLD_CORNER))
 
 $(SHIFT_HOLD_EDITS): $(TOP_DIR)/shift_hold.stamp | libs
+	@mkdir -p $(SHIFT_FLAT_DIR)
+	LEVEL=lle_port DATABASE=$(PORT_DIR)/$(PORT_VIEW_STAGE).odb TARGETS_DIR=$(SHIFT_FLAT_DIR) $(PNR_RUN) \
+	  scripts/targets_export.tcl 2>&1 | tee $(TOP_DIR)/logs/shift_flat.export.lle_port.log
+	LEVEL=lle_top DATABASE=$(TOP_DIR)/route.odb TARGETS_DIR=$(SHIFT_FLAT_DIR) PORT_VIEWS=$(PORT_VIEWS) $(PNR_RUN) \
+	  scripts/targets_export.tcl 2>&1 | tee $(TOP_DIR)/logs/shift_flat.export.lle_top.log
+	CORNER=$(SHIFT_FLAT_CORNER) PORT_NETLIST=$(SHIFT_FLAT_DIR)/lle_port.v PORT_SPEF=$(SHIFT_FLAT_DIR)/lle_port.spef \
+	  TOP_NETLIST=$(SHIFT_FLAT_DIR)/lle_top.v TOP_SPEF=$(SHIFT_FLAT_DIR)/lle_top.spef SHIFT_FLAT_SLACKS=$(SHIFT_FLAT_DIR)/slack \
+	  $(PNR_RUN) flow/lle_top/shift_flat.tcl 2>&1 | tee $(TOP_DIR)/logs/shift_flat.log
 	RESULTS_DIR=$(TOP_DIR) SDC_FILE=$(SHIFT_HOLD_SDC) PORT_VIEWS=$(PORT_VIEWS) SHIFT_HOLD_STAGE=route \
-	  SHIFT_HOLD_CORNER=$(SHIFT_HOLD_CORNER) SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) SHIFT_HOLD_EDITS=$@ \
+	  SHIFT_HOLD_CORNER=$(SHIFT_HOLD_CORNER) SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) \
+	  SHIFT_HOLD_FLAT=$(SHIFT_FLAT_DIR)/slack SHIFT_HOLD_FLAT_MARGIN=$(SHIFT_HOLD_FLAT_MARGIN) SHIFT_HOLD_EDITS=$@ \
 	  $(PNR_RUN) flow/lle_top/shift_hold.tcl 2>&1 | tee $(TOP_DIR)/logs/shift_hold.log
 
 # top: repair on extracted wires by small edits, which gives the final database.
