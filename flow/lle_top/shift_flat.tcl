@@ -1,9 +1,12 @@
-# Hold in shift of every output of the top, read on the whole block: the routed top
-# with each partition's netlist and parasitics under its instance, at one corner.
+# Hold in shift of every output of the top, and of every scan input that ends in a
+# partition, read on the whole block: the routed top with each partition's netlist
+# and parasitics under its instance, at one corner.
 # The top's own constraints see the partitions through their views, so they count
 # the tester's reference from the mean scan clock arrival over the top's registers
 # alone; read flat, the mean takes in the partitions' registers as well. The
 # output pads of flow/lle_top/shift_hold.tcl take this reading as a target too.
+# The scan inputs into the partitions have no other reading in shift, since the
+# views hold scan_en at 0. Each row is: out or in, the port, the slack in ps.
 source scripts/targets_lib.tcl
 
 set corner [target_setting CORNER fast]
@@ -29,7 +32,18 @@ run_targets "shift flat $corner" {
       target_fault "[get_name $port] has no hold path"
       continue
     }
-    lappend rows "[get_name $port] [ps [get_property [lindex $paths 0] slack]]"
+    lappend rows "out [get_name $port] [ps [get_property [lindex $paths 0] slack]]"
+  }
+  foreach port [get_ports -quiet scan_in*] {
+    set paths [find_timing_paths -from $port -path_delay min]
+    if {[llength $paths] == 0} {
+      target_fault "[get_name $port] has no hold path"
+      continue
+    }
+    set path [lindex $paths 0]
+    if {[regexp {^u_port[0-9]+/} [get_full_name [get_property $path endpoint]]]} {
+      lappend rows "in [get_name $port] [ps [get_property $path slack]]"
+    }
   }
   if {[llength $rows] == 0} {
     error "no output timed"
@@ -37,5 +51,5 @@ run_targets "shift flat $corner" {
   set channel [open $out w]
   puts $channel [join $rows \n]
   close $channel
-  puts "shift flat $corner: hold of [llength $rows] outputs in $out"
+  puts "shift flat $corner: hold of [llength $rows] ports in $out"
 }

@@ -28,6 +28,31 @@ read_spef $spef
 read_sdc_checked $sdc_file
 set edits {}
 
+# The whole block's reading of the outputs and of the scan inputs that end in a
+# partition (flow/lle_top/shift_flat.tcl).
+set flat_slack [dict create]
+set flat_inputs [dict create]
+if {$pad} {
+  if {$flat_file eq "" || ![file readable $flat_file]} {
+    flow_fault "shift hold: no flat reading of the outputs ($flat_file)"
+  } else {
+    set channel [open $flat_file]
+    foreach line [split [string trim [read $channel]] \n] {
+      if {[llength $line] != 3 || [lindex $line 0] ni {in out} || ![string is double -strict [lindex $line 2]]} {
+        flow_fault "shift hold: line of $flat_file not understood: $line"
+        continue
+      }
+      lassign $line kind name slack
+      if {$kind eq "out"} {
+        dict set flat_slack $name $slack
+      } else {
+        dict set flat_inputs $name $slack
+      }
+    }
+    close $channel
+  }
+}
+
 proc worst_input_slack {} {
   global delay
   set paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay $delay]
@@ -71,6 +96,46 @@ if {$delay eq "min"} {
     $view_corners $delay $input_worst $margin $input_ends $input_padded]
 }
 
+# Scan inputs that end in a partition. The views hold scan_en at 0, so this level
+# does not time them in shift, and the flat reading is their only one. One that
+# it puts under its margin is padded ahead of its partition pin until the pin's
+# earliest arrival has moved by the difference.
+proc earliest_arrival {pin} {
+  set pin [get_pins $pin]
+  return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+}
+if {$pad} {
+  set partition_padded 0
+  dict for {name flat} $flat_inputs {
+    if {$flat >= $flat_margin} {
+      continue
+    }
+    set pins [partition_inputs_of_port $name]
+    if {[llength $pins] != 1} {
+      flow_fault "shift hold: $name reaches [llength $pins] partition pins through buffers, not one"
+      continue
+    }
+    set pin [lindex $pins 0]
+    set need [expr {$flat_margin - $flat}]
+    set start [earliest_arrival $pin]
+    set moved 0
+    set cells 0
+    while {$moved < $need && $cells < $pads_max} {
+      pad_partition_input $pin $pad_cell 1
+      incr cells
+      set moved [expr {[earliest_arrival $pin] - $start}]
+    }
+    lappend edits [list pad_partition_input $pin $pad_cell $cells]
+    incr partition_padded
+    if {$moved < $need} {
+      flow_fault [format "shift hold: %s moved %.1f ps, under the %.1f ps that its flat reading needs" $pin $moved $need]
+    }
+    puts [format "shift hold: %s flat %.1f ps, %d cells ahead of %s, %.1f ps later" $name $flat $cells $pin $moved]
+  }
+  puts [format "shift hold at %s: %d scan inputs into the partitions read flat, %d padded" \
+    $view_corners [dict size $flat_inputs] $partition_padded]
+}
+
 # The sign-off times this hold from the reference register's early clock
 # arrival, where the router's timer takes its late one, some 40 ps later at FF.
 # Padded to that, the worst outputs took 9 buffers and missed the full mode's
@@ -100,26 +165,6 @@ if {[llength $scan_ports] == 0} {
 set engine_ports [get_ports {eng*_req_valid eng*_req_data* eng*_req_port* eng*_rsp_ready eng*_rst_n}]
 if {[llength $engine_ports] == 0} {
   flow_fault "shift hold: no engine outputs"
-}
-# This level counts the tester's reference from the mean scan clock arrival over
-# its own registers, the whole block over both levels' registers, which is later.
-# An output that the flat reading puts under its margin is padded by the
-# difference, on top of this level's own margin.
-set flat_slack [dict create]
-if {$pad} {
-  if {$flat_file eq "" || ![file readable $flat_file]} {
-    flow_fault "shift hold: no flat reading of the outputs ($flat_file)"
-  } else {
-    set channel [open $flat_file]
-    foreach line [split [string trim [read $channel]] \n] {
-      if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
-        flow_fault "shift hold: line of $flat_file not understood: $line"
-        continue
-      }
-      dict set flat_slack {*}$line
-    }
-    close $channel
-  }
 }
 set report [open $results/reports/shift_hold.$stage.$view_corners.$delay w]
 puts $report [format "%-20s %10s %10s %10s %6s %10s" port before_ps flat_ps target_ps cells after_ps]

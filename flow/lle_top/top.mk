@@ -155,8 +155,10 @@ $(TOP_DIR)/route.def $(TOP_DIR)/route.spef: $(TOP_DIR)/route.odb
 # leave a scan output untimed where its chain ends in a partition's PHY clock
 # domain, and the top reads every output from the mean scan clock arrival over
 # its own registers, where the whole block's mean, read flat with the partitions'
-# netlists, is later. The pads are found on the routed database at FF, where this
-# hold is tightest, against both readings, and the ECO puts them in.
+# netlists, is later. The scan inputs that end in a partition are timed in shift
+# only flat, since the views hold scan_en at 0. The pads are found on the routed
+# database at FF, where this hold is tightest, against both readings, and the ECO
+# puts them in.
 SHIFT_HOLD_SDC = constraints/lle_top.shift.sdc
 SHIFT_HOLD_MARGIN ?= 10
 SHIFT_HOLD_FLAT_MARGIN ?= 10
