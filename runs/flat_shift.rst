@@ -329,3 +329,129 @@ Not run or unchecked
   keep inverters out of the scan enable tree, which was not tried.
 - The comments of ``flow/lle_top/shift_hold.tcl`` and ``flow/lle_top/top.mk`` were changed
   after the builds (commit 7af7614), so their stamps no longer match the build folder.
+
+Sixth pass: the scan enable route bounded and the outputs padded to the flat reading
+-------------------------------------------------------------------------------------
+
+This pass leaves the partition alone and mends both misses at the top. Build shift6-0 is the
+release run of commit 8338c07 on the current machine (``runs/release.rst``), whose
+``make flat-timing TARGET_STAGE=final`` read the same two misses as the run of 2594a43,
+-9.8 ps of setup at SS and -10.2 ps of hold at FF, to the tenth of a picosecond. Builds
+shift6-1 and shift6-2 are copies of it with only the top rebuilt by ``make final-top``, so
+the partition, its views and its sign-off are those of shift6-0.
+
+Setup: the top's route to ``scan_en``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+On shift6-0's routed top, with a bound of 500 ps set by hand from the root buffer's input to
+the partitions' ``scan_en`` pins, the timer read 684.6 ps to ``u_port3`` and 485.7 ps to
+``u_port0`` at SS: 15 repeaters, all of them design repair's slew and load buffers of one to
+three times the smallest drive. The partition's budget leaves this route 500 ps
+(``doc/plan.rst``, Top-level flow). Nothing at the top timed it, since the views hold
+``scan_en`` at 0.
+
+Fix (commit be3cbf8): the flow's constraints carry that bound, once placement has put the
+root buffer in, so that the repair of every later stage sees it. It does not reach the
+sign-off's mode files, which set no bound on this net.
+
+Hold: the outputs against the whole block's reference
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each output's hold at FF in shift was read two ways on shift6-0's final database: by
+``flow/lle_top/shift_hold.tcl``, the top with the partitions' views, and flat, with the
+partitions' netlists and parasitics (an unsaved script with the links of
+``scripts/flat_timing.tcl``). On the 1,300 engine outputs the top's reading was 65.7 to
+68.4 ps above the flat one, and on the 32 scan outputs of the top's own chains the same;
+on the partitions' chains the flat reading was the higher. Flat timing takes the tester's
+reference from the mean over both levels' registers, later than the top's mean, and from the
+reference register's late arrival; the top's script derates its late clock paths by 0.95.
+
+A first rebuild (shift6-1) padded the outputs launched by the top's registers to 75 ps on the
+top's own reading: 577 outputs padded, and flat hold at FF in shift still missed by 5.0 ps on
+148 ends (``eng0_req_data[112]``). On that build the gap was 76.6 to 80.9 ps, so a fixed
+margin does not hold from one top to the next.
+
+Fix (commit 1f827a5): the stage that pads the outputs reads each of them flat first, on the
+routed top with the partition's final netlist and wires (``flow/lle_top/shift_flat.tcl``),
+and pads an output whose flat reading is under 10 ps by the difference, besides the top's
+own 10 ps margin. A line of the flat reading that cannot be parsed fails the step, which was
+seen on a file with a non-numeric slack (``scan_out[0] abc``).
+
+The scan inputs into the partitions
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+On shift6-0, 3 of the 211 failing hold ends at FF were scan inputs into ``u_port0``
+(``scan_in[10]`` at -9.2 ps, ``scan_in[23]`` at -3.0 ps); on shift6-2 ``scan_in[10]`` read
++0.4 ps, the worst flat hold of that build. The views hold ``scan_en`` at 0, so the top does
+not time these paths in shift, and no stage padded them: their margin was whatever the
+top's route gave.
+
+Fix (commit d90cf28): the flat reading also takes each scan input whose worst hold path ends
+in a partition, and the stage pads one under 10 ps ahead of the partition pin that the port
+reaches through buffers, until the pin's earliest arrival has moved by the difference. On
+shift6-3 (shift6-2 with this stage and the ECO run again) 8 of the 96 such inputs took one
+``BUFx2`` each (13.3 to 14.9 ps) and all read 10.0 ps or more flat. A flat reading's row
+without a slack (``in scan_in[0]``) fails the step, as seen.
+
+Results
+^^^^^^^
+
+``make flat-timing TARGET_STAGE=final`` on each build; sign-off ``--only slack,electrical``
+on shift6-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - shift6-0
+     - shift6-1
+     - shift6-2
+     - shift6-3
+   * - flat setup at SS (worst of all modes)
+     - -9.8 ps, 18 ends (shift)
+     - +23.2 ps (full, ``core_clk``)
+     - +23.2 ps (full, ``core_clk``)
+     - +23.2 ps (full, ``core_clk``)
+   * - flat setup at SS, shift
+     - -9.8 ps
+     - +271.3 ps
+     - +271.3 ps
+     - not read
+   * - flat hold at FF (worst of all modes)
+     - -10.2 ps, 211 ends (shift)
+     - -5.0 ps, 148 ends (shift)
+     - +0.4 ps (shift, ``scan_in[10]`` into ``u_port0``)
+     - +1.6 ps (shift, inside ``u_port0``)
+   * - flat hold at SS
+     - +3.3 ps
+     - +17.0 ps
+     - +20.8 ps
+     - +25.8 ps
+   * - top's route to ``u_port3``'s ``scan_en`` at SS
+     - 684.6 ps
+     - 402.0 ps
+     - 402.0 ps
+     - 402.0 ps
+   * - pads in shift (cells at the route stage)
+     - 52 scan outputs
+     - 577 outputs
+     - 996 outputs (960 under the flat margin)
+     - 996 outputs, 8 scan inputs
+   * - hold buffers of the top's repair: tree stage, route stage, ECO
+     - 3,940, 937, 1,546
+     - not counted
+     - 4,267, 3,867, 0
+     - 4,267, 3,867, 0
+   * - top sign-off ``--only slack,electrical``
+     - (whole run: setup +37.3 ps, hold +6.9 ps)
+     - not run
+     - PASS, setup +27.6 ps at SS, hold +1.2 ps at FF (full, a scan hop between two
+       ingress entries), electrical 19 of 19
+     - not run
+
+Not run or unchecked
+^^^^^^^^^^^^^^^^^^^^
+
+- The top's own hold slack went from +6.9 to +1.2 ps at FF, on a path between two of its own
+  registers that the tree and route stages repair; the cause of the change was not traced.
+- The partition fix of the fifth pass (commit f0d6aaa, branch ``shift5``) was not taken.

@@ -732,3 +732,39 @@ otherwise, hold at FF, and the area of the placed cells.
      - 0
      - -
      - top_shift_hold.rst
+   * - shift6-1
+     - 8338c07 with the scan enable bound of be3cbf8 and a fixed 75 ps pad margin on the top's outputs (not committed)
+     - lle_top
+     - ECO, GDS; flat timing
+     - shift (flat)
+     - +271.3
+     - 0
+     - -5.0
+     - -
+     - 0
+     - -
+     - flat_shift.rst
+   * - shift6-2
+     - 1f827a5
+     - lle_top
+     - ECO, GDS; flat timing; sign-off ``--only slack,electrical``
+     - all
+     - +27.6
+     - 0
+     - +1.2
+     - -
+     - 0
+     - -
+     - flat_shift.rst
+   * - shift6-3
+     - d90cf28
+     - lle_top
+     - shift hold pads, ECO, GDS; flat timing
+     - all (flat)
+     - +23.2
+     - 0
+     - +1.6
+     - -
+     - 0
+     - -
+     - flat_shift.rst
