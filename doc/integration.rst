@@ -188,5 +188,10 @@ corner (SS, TT, FF) and the SDC of each mode (full, half, shift).
 Known limits
 ------------
 
-The design is not signed off. The open items, each with its figure and cause, are listed in
-the README (Status) and in ``signoff/pending``.
+Release 1.0 is the build of commit d90cf28 by its release run (``runs/release.rst``), in
+which both levels gave SIGNOFF PASS in all three modes and the project's own target checks,
+flat timing of both levels together among them, passed. ``signoff/pending`` lists nothing.
+The register files have typical-only abstract views, so timing, power and drop figures that
+depend on them are estimates. The partition's scan inputs are timed in shift only by flat
+timing, since its views hold ``scan_en`` at 0: an integration that rebuilds the top must pad
+them as ``flow/lle_top/shift_hold.tcl`` does (``doc/plan.rst``, Top-level flow).

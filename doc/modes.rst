@@ -18,7 +18,7 @@ pin. At the top, ``core_clk`` leaves the top's scan multiplexer and reaches ever
 register, every macro clock pin and the ``core_clk`` pin of each partition, where the
 partition's own core tree continues.
 
-.. list-table:: Partition clock trees at SS, from the clock's source pin (``scripts/clock_tree.tcl`` on the routed partition of the release run of 2594a43)
+.. list-table:: Partition clock trees at SS, from the clock's source pin (``scripts/clock_tree.tcl`` on the routed partition of the release run of d90cf28)
    :header-rows: 1
 
    * - tree
@@ -60,7 +60,7 @@ Crossings
 In ``full`` and ``half`` the core clock and the eight port clocks are asynchronous to each
 other. Every crossing uses one of the schemes below, and the sign-off's crossings check
 verifies the synchronizer and qualified ones on the final netlist (17 of 17 items in the
-partition's whole run and 12 of 12 in the top's, the release run of 2594a43). In
+partition's whole run and 12 of 12 in the top's, the release run of d90cf28). In
 ``shift`` the partition's constraints name the tester's clock twice (``scan_clk``,
 ``scan_core_clk``), and its configuration lists the two as related clocks.
 
@@ -106,7 +106,7 @@ synchronizers' scan bypass.
 Top level
 ---------
 
-The figures below come from ``make targets TARGET_STAGE=final`` in the release run of 2594a43 (both
+The figures below come from ``make targets TARGET_STAGE=final`` in the release run of d90cf28 (both
 levels), at SS without derates. The top rows time each partition by its view,
 the flat rows take both levels' netlists and extracted wires together.
 
@@ -120,18 +120,18 @@ the flat rows take both levels' netlists and extracted wires together.
      - target
    * - ``core_clk`` (full, half)
      - top
-     - 413.9 ps
-     - 87.1 ps
+     - 412.1 ps
+     - 80.6 ps
      - 600 ps, 100 ps
    * - ``core_clk`` (full, half)
      - flat
-     - 413.9 ps
-     - 81.8 ps
+     - 403.2 ps
+     - 68.8 ps
      - 600 ps, 100 ps
    * - ``scan_clk`` through the core tree (shift)
      - top, flat
-     - 536.1 ps, 536.1 ps
-     - 91.0 ps, 85.6 ps
+     - 533.3 ps, 524.4 ps
+     - 84.4 ps, 72.6 ps
      - 100 ps skew
    * - ``pP_rx_clk``, top pin to the partition's pin
      - top
@@ -155,14 +155,17 @@ the flat rows take both levels' netlists and extracted wires together.
      - 350 ps, 80 ps
 
 Every figure meets its target. The core tree's earliest sink is ``u_port1``'s ``core_clk`` pin at
-326.8 ps and its latest a queue macro's clock pin at 413.9 ps. At the fast corner the core
-tree's skew is 61.4 ps at the top (same run).
+331.6 ps and its latest ``u_port3``'s at 412.1 ps. At the fast corner the core tree's skew
+is 53.4 ps at the top (54.5 ps in shift, same run).
 
 In ``shift`` each partition's port trees take ``scan_clk`` from its ``scan_clk`` pin, which
 the top delays to match its ``core_clk`` pin, and then through the multiplexer and the port
-tree. Flat, they reach their registers at 549 to 659 ps at SS, against 451 to 536 ps on the
-core tree (same run). The top does not see this, since it times each partition by its view,
-and two flat figures in shift miss in that run: setup at SS by 9.8 ps on 18 ends, from
-``scan_en`` into ``u_port3``'s scan enables, and hold at FF by 10.2 ps on 210 ends, at the
-engine outputs, whose tester reference flat timing takes from the mean over both levels'
-registers (``runs/flat_shift.rst``).
+tree. Flat, they reach their registers at 548 to 655 ps at SS, against 452 to 524 ps on the
+core tree (same run). The top does not see this, since it times each partition by its view.
+Flat timing does, and passes in shift: setup +271.3 ps at SS, hold +1.6 ps at FF,
+the worst inside ``u_port0``. Two things at the top's flow keep it so
+(``runs/flat_shift.rst``, sixth pass): the route from ``scan_en`` to the partitions is
+bounded by the 500 ps that their budget leaves it, and the route stage pads the tester
+outputs and the scan inputs into the partitions to 10 ps of hold on a flat reading, since
+the top counts the tester's reference from the mean over its own registers and the whole
+block from the mean over both levels'.

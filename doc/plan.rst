@@ -3186,11 +3186,15 @@ tree behind ``scan_en_core``. The four partitions' ``scan_en`` pins hang on a ne
 behind ``scan_en_partitions``, which carries no endpoint of the top, so that only design
 repair buffers it for its length. The split is made after the timing-driven placement, and
 the nets from the pin to the split are held (dont_touch), so that no hold buffer lands ahead of
-it. The partitions' views hold ``scan_en`` at 0, so neither the top's repair nor its sign-off
-times this path. The partition counts on the 10% of the scan period that the partition port
-budgets leave the top's route, and flat timing measures the whole path. The stages from the
-clock tree on fail unless every partition's pin reaches ``scan_en`` through buffers alone, on
-nets without a scan flop of the top, and through the held nets.
+it. The partitions' views hold ``scan_en`` at 0, so the top's sign-off does not time this
+path. The partition counts on the 10% of the scan period that the partition port budgets
+leave the top's route (500 ps), and the flow's constraints hold the top's repair to it: a
+bound from the root buffer's input to the four partitions' ``scan_en`` pins. Unbounded, only
+design repair buffered the net, and it reached ``u_port3`` 685 ps after the root buffer at SS,
+which missed flat setup by 9.8 ps; bounded, 402 ps (``runs/flat_shift.rst``, sixth pass).
+Flat timing measures the whole path. The stages from the clock tree on fail unless every
+partition's pin reaches ``scan_en`` through buffers alone, on nets without a scan flop of the
+top, and through the held nets.
 
 Stages
 ^^^^^^
@@ -3521,6 +3525,19 @@ times the routed database with the shift constraints at FF and puts ``BUFx2`` ce
 each such output's port buffer until it has 10 ps of hold slack, and the ECO puts them in.
 The pads' delay at SS is bounded by the full mode's one core period on the scan outputs, and
 ``check-top-shift-hold`` holds the final database to both (``runs/top_shift_hold.rst``).
+
+The top counts every tester output from the mean scan clock arrival over its own registers,
+since it sees the partitions only through their views. The whole block's mean also takes in
+the partitions' registers, behind their scan clock pins and their own trees, and is later:
+read flat at FF, the top's registers' outputs had 65.7 to 80.9 ps less hold than the script
+above read on two builds, and the engine outputs missed by up to 10.2 ps. The same stage
+therefore reads every scan and engine output flat first, the routed top with the
+partition's netlist and parasitics under each instance (``flow/lle_top/shift_flat.tcl``), and
+pads an output that the flat reading puts under 10 ps by the difference as well. The scan
+inputs that end in a partition are timed in shift only flat, since the views hold
+``scan_en`` at 0; the same reading pads one that it puts under 10 ps ahead of its partition
+pin, until the pin's earliest arrival has moved by the difference. The check stays with
+flat timing, which reads the final databases.
 
 Top port budgets
 ^^^^^^^^^^^^^^^^
@@ -4500,28 +4517,14 @@ window is not made. The scan ports are not exercised.
 Status
 ------
 
-RTL freeze is declared at commit abf2dd0. The synthesizable RTL last changed at ec5b9bd,
-which added the engine reset outputs and freed a result hold register in the cycle its
-merge takes it; abf2dd0 changed only simulation-only assertions. From this commit on an RTL
-change needs a reason from a report, a review or a failing test.
+RTL freeze was declared at commit abf2dd0. After it the RTL changed for the findings of the
+first full sign-off pass (design review, P1 to P4, ``runs/protocol_fixes.rst`` and
+``runs/queue_credits.rst``), and last at 89b9cb3, which lets the configuration completion go
+ahead of the engines' results in the result merge. From then on an RTL change needs a
+reason from a report, a review or a failing test.
 
-The RTL of both levels passes the top-level testbench's twelve runs from zero and from
-random register start values in Verilator with the own cell models, and from zero in the
-four-state simulator. The partition is taken through clock trees, routing, ECO, GDS and its hand-off,
-and its whole sign-off run gives SIGNOFF PASS at commit 1cb32e4. The scan shift simulation
-and the clock tree check pass on its routed netlist.
-
-The partition was rebuilt with its transmit lanes timed from its clock pin and passes its
-whole sign-off again on the inputs of commit aba5c14, and once more on a build of commit
-76694e0 from an empty build folder, with the same figures. The top was built from its RTL to
-GDS on the routed partition's views and its sign-off run whole in all three modes on that
-build of 76694e0: SIGNOFF FAIL, with 26 checks passed. Its detailed route there ends with 9
-violations and the database has no ECO repair; core setup misses by 122 ps at SS, the
-transmit lanes miss output hold in shift by 101 ps, and the static drop at the register
-files is 4.56% against the top's 2% share. Flat timing, the clock tree checks, the scan
-shift simulation and the SLVT, utilization and channel checks have run on those routed
-databases. From commit 168f61e on, the register files' tied pins share tie cells and the
-top's detailed routes may leave the tracks, and the top routes and passes its ECO with no
-violation; that database has had only part of the sign-off. The README gives the measured
-figures with the run and commit that produced them, and ``signoff/pending`` lists every
-miss.
+Release 1.0 is the build of commit d90cf28 by its release run (``runs/release.rst``). Both
+levels pass their whole sign-off in all three modes, the top with the static drop of its
+fourth grid within the 2% share. The scan shift simulation and the clock tree, flat timing,
+SLVT, utilization and channel checks pass on those routed databases. The README gives the
+measured figures with the run that produced them; ``signoff/pending`` lists nothing.

@@ -6,6 +6,120 @@ build folder: both levels from their RTL to GDS and hand-off, the sign-off comma
 (the partition's run at 6 jobs beside the top's build, the top's at 4 jobs), then the scan
 shift simulation and the own target checks on the routed netlists.
 
+Run of d90cf28: release 1.0
+---------------------------
+
+On the current machine, in a fresh clone with an empty build folder. Wall time 7,283 s
+(121.4 minutes), exit status 0. For its first half hour it shared the machine with the
+stopped run of a58ffec below, and for its last hour with the release-bar runs on its own
+build; alone it would have been shorter. Excerpts of both sign-off reports are in
+``runs/signoff_lle_port.txt`` and ``runs/signoff_lle_top.txt``, its figures in
+``runs/signoff.csv``, and the pictures in ``doc/images`` are drawn from its DEF files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - partition sign-off
+     - SIGNOFF PASS, 27 passed; setup +43.4 ps at SS, hold +10.1 ps at FF, static drop
+       0.42%, 28.07 mW, die 11,595 um2, 38,664 placed cells
+   * - top sign-off
+     - SIGNOFF PASS, 30 passed (not applicable: frozen, antenna, faults, record); setup
+       +27.6 ps at SS in full and half, +1,475.7 ps in shift; hold +1.2 ps at FF; static drop
+       1.593% (VDD) and 1.434% (VSS); DRC and router violations 0; 91,065 placed cells,
+       395.6 mW, die 111,967 um2; bench 32 of 32
+   * - scan shift simulation
+     - PASS at both levels (24 chains, 9,474 scan flops; 128 chains, 50,862; 904 shifts each)
+   * - clock tree (``scripts/clock_tree.tcl``)
+     - PASS: core insertion 412.1 ps and skew 80.6 ps at the top in full, 84.4 ps in shift;
+       flat 403.2 ps, 68.8 ps and 72.6 ps; port insertion 324.2 ps and skew 61.4 ps at the
+       top pins, 293.7 ps and 36.5 ps flat; partition 275.7 ps and 28.1 ps
+   * - flat timing
+     - PASS in every mode: setup +23.2 ps at SS (full and half), +271.3 ps (shift); hold
+       +1.6 ps at FF (shift, inside ``u_port0``), +2.1 ps (full and half)
+   * - SLVT, utilization and channel checks
+     - PASS: SLVT 0.00%, partition utilization 54.31% at the floorplan, channels 11.880 um
+   * - ``signoff run --release`` on the same build, ``signoff/lle_port.toml``
+     - SIGNOFF PASS, 28 passed (1,834 s)
+   * - ``signoff run --release`` on the same build, ``signoff/lle_top.toml``
+     - not ended when this record was committed
+
+The pads of the sixth flat shift pass (``runs/flat_shift.rst``) are in: 996 outputs and 8
+scan inputs padded at the route stage, as on build shift6-3, whose figures this run repeats.
+
+Run of a58ffec
+--------------
+
+Stopped after 5,099 s, to leave the machine to the run of d90cf28, which adds the scan input
+pads of the sixth flat shift pass. By then the partition had SIGNOFF PASS (27 passed) and
+the top's sign-off had passed 17 checks, among them slack (63 of 63 items); the top's
+mutants, ir, drc, routing, clocks, sdc, exceptions and constrained checks, the scan shift
+simulation and the own target checks did not run.
+
+Run of 8338c07
+--------------
+
+On the current machine, in a fresh clone with an empty build folder. Wall time 7,457 s
+(124.3 minutes), while the machine also ran the trial builds of the sixth flat shift pass,
+a CI run and, for its last hour, the next release run; exit status 2 (flat timing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - partition sign-off
+     - SIGNOFF PASS, 27 passed
+   * - top sign-off
+     - SIGNOFF PASS, 30 passed (not applicable: frozen, antenna, faults, record)
+   * - scan shift simulation
+     - PASS at both levels (24 chains, 9,474 scan flops in the partition; 128 chains, 50,862
+       at the top; 904 shifts each)
+   * - clock tree (``scripts/clock_tree.tcl``)
+     - PASS: core insertion 413.9 ps and skew 91.0 ps at the top, 85.6 ps flat (shift); port
+       insertion 324.2 ps and skew 61.4 ps at the top pins, 293.7 ps and 36.6 ps flat;
+       partition 275.7 ps and 28.1 ps
+   * - flat timing
+     - FAIL in shift: setup -9.8 ps at SS, hold -10.2 ps at FF on 211 ends; full and half
+       pass
+   * - SLVT, utilization and channel checks
+     - PASS: SLVT 0.00%, partition utilization 54.31% at the floorplan, channels 11.880 um
+
+Every figure above equals the run of 2594a43 on the previous machine.
+
+Run of 2594a43
+--------------
+
+On the previous machine, in a fresh clone with an empty build folder. Wall time 4,408 s
+(73.5 minutes), exit status 2 (flat timing). Its build folder and logs went with that
+machine before their excerpts and pictures were committed; the figures below are those
+that its log printed, and the run of 8338c07 repeated them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - partition sign-off
+     - SIGNOFF PASS, 27 passed; setup +43.4 ps at SS, hold +10.1 ps at FF, static drop 0.42%,
+       28.067 mW, die 11,595 um2, coverage 100% and 100%, mutants 93.3% and 95.0%
+   * - top sign-off
+     - SIGNOFF PASS, 30 passed; setup +37.3 ps at SS, hold +6.9 ps at FF, shift setup
+       +534.8 ps, static drop 1.565% (VDD) and 1.43% (VSS), DRC and router violations 0,
+       87,972 placed cells, 395.0 mW, die 111,967 um2, bench 32 of 32
+   * - scan shift simulation
+     - PASS at both levels
+   * - clock tree
+     - PASS, the figures of the run of 8338c07 above
+   * - flat timing
+     - FAIL in shift: setup -9.8 ps at SS on 18 ends (``scan_en`` into ``u_port3``), hold
+       -10.2 ps at FF (engine outputs); full and half setup +33.6 ps at SS, hold +7.6 ps at FF
+   * - SLVT, utilization and channel checks
+     - not run by the run, whose ``make targets`` stopped at the flat timing's failure;
+       ``make targets-layout TARGET_STAGE=final`` on its build afterwards: SLVT 0.00%,
+       utilization 54.31%, channels 11.880 um
+
 Run of 8bd3fca
 --------------
 

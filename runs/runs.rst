@@ -768,3 +768,15 @@ otherwise, hold at FF, and the area of the placed cells.
      - 0
      - -
      - flat_shift.rst
+   * - release 1.0
+     - d90cf28
+     - both
+     - ``make signoff``: sign-off of both levels, scan shift, target checks
+     - all
+     - +27.6
+     - 0
+     - +1.2
+     - -
+     - 0
+     - -
+     - release.rst

@@ -46,16 +46,16 @@ lle_top,bench_request_rate_pct,99.97
 lle_top,bench_result_rate_pct,100
 lle_top,bench_spread_request_rate_pct,100
 lle_top,bench_spread_result_rate_pct,99.04
-lle_top,cell_area_um2,12072.6
+lle_top,cell_area_um2,11840
 lle_top,core_area_um2,109674
 lle_top,die_area_um2,111967
 lle_top,excepted_endpoints,5524
 lle_top,exceptions,19
-lle_top,hold_slack_ns,0.005841
+lle_top,hold_slack_ns,0.001166
 lle_top,max_delays_ns,7.66667
 lle_top,period_ns,0.888889
-lle_top,power_mw,285.113
-lle_top,setup_slack_ns,0.027185
+lle_top,power_mw,395.55
+lle_top,setup_slack_ns,0.027616
 lle_top,synth_cells,44350
 lle_top,timed_endpoints,107793
-lle_top,wire_length_um,1.18519e+06
+lle_top,wire_length_um,1.10697e+06

@@ -11,81 +11,73 @@ has three timing modes: full rate, half rate and scan shift.
 ![Top floorplan](doc/images/lle_top_floorplan.png)
 
 The picture is the top's floorplan (647 x 173 um), drawn by `flow/lib/picture.tcl` from the
-floorplan DEF of build final (commit abe26a4) at 0.5 um a pixel: the four
+floorplan DEF of the release run of d90cf28 at 0.5 um a pixel: the four
 partitions `u_port0` to `u_port3` (blue) along the PHY edge at the bottom, with their lane
 pins below them, the 28 register files (green) in the band above, and the engine, scan and
 control pins on the top edge. `doc/images/lle_top_routed.png` and
-`doc/images/lle_port_routed.png` show the routed top (build final) and partition.
+`doc/images/lle_port_routed.png` show the routed top and partition of the same run.
 
 ## Status
 
-The design is not signed off. Both levels were built from one commit (build final, flow of
-commit abe26a4, `runs/closure_second_pass.rst`), each from synthesis, and judged by the
-sign-off command:
+Release 1.0 is the build of commit d90cf28 by its release run (`runs/release.rst`): `make
+signoff THREADS=8` in a fresh clone with an empty build folder, in 7,283 s (121.4 minutes)
+on a machine that it shared for its first half hour with a stopped earlier run and for its
+last hour with the release-bar runs below. Its figures below are that run's unless a row
+names another. The commits after d90cf28 add only these records and documents. Short excerpts of both sign-off reports are in
+`runs/signoff_lle_port.txt` and `runs/signoff_lle_top.txt`, and its figures in
+`runs/signoff.csv`.
 
-- Partition: whole run SIGNOFF PASS, 27 checks passed (`runs/signoff_lle_port.txt`).
-- Partition again, on a new machine: the flow of commit 26cfa2b from an empty build folder
-  (`make handoff-port PORT_VIEW_STAGE=final THREADS=8`) and `signoff run --record -j 6`
-  (22 minutes 39 seconds) gave SIGNOFF PASS, 27 checks passed, with the same figures (setup
-  +43.4 ps, hold +10.1 ps, die 11,595 um2, 28.067 mW).
-- The third IR pass (`runs/top_ir.rst`, "Third pass") rebuilt the dense grid on this flow;
-  its top route left 93 violations in port 2's channel, so the flow keeps its grid and the
-  drop stays open.
-- Top: whole run SIGNOFF FAIL, 26 checks passed (`runs/signoff_lle_top.txt`). Its slack
-  check passed every timing item at every corner in full, half and shift (setup +27.2 ps at
-  SS, hold +5.8 ps at FF), and failed only on the pending setup row, under which nothing
-  fails any more (the row is removed). Levels failed: the partition's run of the same GDS
-  was still going when the top's run started, and the check did not find it; `--only
-  levels` afterwards passed. The DRC check found one marker of a rule that stock blocks do
-  not break (V0.M1.AUX.3, an M1 patch over a V0 cut), which the partition had met and cured
-  by routing from M2 up. The top now routes from M2 up as well: on build m2 (commit
-  e90c18f, build final rerouted) the sign-off's DRC and slack checks passed (`--only
-  drc,slack`), and the whole run has not been repeated on it. Every other check passed,
-  routing, clocks, exceptions and LVS among them.
-- Open at the top: static IR drop, 4.505% (VDD) and 4.12% (VSS) against the top's 2% in the
-  run on build final, worst at the engine queue register files, as on the flow's earlier
-  builds (4.51% and 4.10% on commit 2e60627's flow). A new
-  grid (branch `ir2`, commit 3b95839, `runs/top_ir.rst`) reads 1.80% and 1.69% on its routed
-  layout by the sign-off's method, but its detailed route left one M4 short between port 2's
-  reorder and replay buffers, so it is not in the flow.
-- Open in the project's own flat timing: shift setup -469.7 ps at SS (`scan_en` into the
-  partitions' scan enables) and shift hold -10.4 ps at FF (engine outputs). Full and half
-  pass flat, as do the clock tree, SLVT, utilization and channel scripts.
+- Partition (`lle_port`): SIGNOFF PASS, 27 checks passed.
+- Top (`lle_top`): SIGNOFF PASS, 30 checks passed.
+- Both levels in all three modes (`full`, `half`, `shift`): the slack check's 54 and 63
+  items passed.
+- Scan shift simulation: PASS at both levels.
+- Own target checks: clock trees, flat timing in every mode, SLVT share, partition
+  utilization and channels pass.
+- `signoff run --release` on each level's configuration, on the same build: partition
+  SIGNOFF PASS (28 passed); the top's had not ended when this record was committed.
+- Nothing is listed in `signoff/pending`.
 
-This pass found why the top's setup had missed: the global route's incremental repair
-detoured the clock trunks and read up to 200 ps of false skew into the gated ingress
-branches, and hold repair then put in 21,389 buffers (`runs/top_global_route.rst`). With
-repair from fresh routes the top takes 2,744. The partition's core-side ports now count
-from its core registers in shift, its port buffers are held, and it keeps its outline of
-RTL freeze (`runs/port_shift_reference.rst`). The scan outputs are padded for shift hold
-(`runs/top_shift_hold.rst`). The RTL is unchanged in this pass.
+Known weaknesses, not failures:
 
-`make ci` passed on commit 988e03b in a fresh clone with an empty home folder (17 passed,
-0 failed, 19 min), as it had on 5af902d. The commits after it change only the README. Every open
-sign-off item, with its figure and cause, is in `signoff/pending`.
+- The register files have typical-only abstract views, so timing, power and drop figures that
+  depend on them are estimates (the sign-off says so in its notes).
+- The hand-off's read-back prints the parasitic annotation of each SPEF without checking it.
+  On the release build it reports 745 unannotated drivers in the partition's SPEF and 20 in
+  the top's. Listed by hand (`report_parasitic_annotation -report_unannotated` on the slow
+  SPEF of each), every one is the carry output (`CON`) of a full adder cell whose net has
+  no load, which extraction leaves out; no check holds the read-back to that.
+- The top's own hold margin is thin: +1.2 ps at FF on a scan hop between two ingress
+  entries, against +6.9 ps before the sixth flat shift pass rebuilt the top; the cause of the
+  change was not traced.
+- CI builds the partition only to global placement; the top's flow runs only in `make
+  signoff`.
 
-| target (specification) | measured | run, commit |
+`make ci` (`.ci/run`) passed on commit 5d5e69e, which holds the flow of the release build,
+in a fresh clone with an empty home folder: 17 passed, 0 failed, 629 s.
+
+| target (specification) | measured | run |
 |---|---|---|
-| Workload request and result rate at least 99% | 99.97% and 100.00% (partition); top bench passed (32 of 32 items) | whole partition run and top run, build final |
-| Coverage 90% of lines and branches | passed at both levels | whole partition run and top run, build final |
-| Mutants: 85% of 30, 70% of 20 in control logic | passed at both levels | whole partition run and top run, build final |
-| Partition setup and hold, every mode | passed (54 of 54 items), setup +43.4 ps at SS, hold +10.1 ps at FF | whole partition run, build final |
-| Top setup and hold, every mode | passed (63 of 63 timing items), setup +27.2 ps at SS, hold +5.8 ps at FF, shift output hold included | top run's slack check, build final |
-| Flat timing (SS setup, FF hold) | full and half: setup +12.5 ps, hold +5.0 ps; shift: setup -469.7 ps, hold -10.4 ps | `make targets TARGET_STAGE=final`, build final |
-| core_clk skew 100 ps, insertion 600 ps across the hierarchy (SS) | 82.0 ps top, 80.1 ps flat (shift); 398.7 ps | `scripts/clock_tree.tcl`, build final |
-| Port clock skew 80 ps, insertion 350 ps (SS) | 61.4 ps and 324.2 ps at the top pins, 28.7 ps and 293.7 ps flat, 28.1 ps and 275.7 ps in the partition | `scripts/clock_tree.tcl`, build final |
-| Static IR drop 3% per rail (2% top, 1% partition) | partition passed; top 4.505% (VDD), 4.12% (VSS), missed | whole partition run and top run, build final |
-| Routing and DRC, no class beyond a stock block's | partition passed; top: routes clean, DRC one V0.M1.AUX.3 marker on build final, DRC passed on build m2 | whole partition run, build final; top run, build final; `--only drc,slack`, build m2 |
-| SLVT at most 32% of cells | 0% (RVT and LVT only) | `scripts/targets.py`, build final |
-| Die outline at RTL freeze | partition 11,595 um2 (goal 11,600); top 111,967 um2 (goal 112,000) | whole partition run, build final; top floorplan, build final |
-| Channels between partitions at most 12 um | 11.880 um | `scripts/targets.py`, build final |
-| Partition utilization at the floorplan 54% | 54.31% | `scripts/targets.py`, build final |
-| Scan shift through every chain | PASS at both levels (24 chains in the partition, 128 at the top) | `scripts/scan_shift.py`, build final |
+| Workload request and result rate at least 99% | 99.97% and 100.00% (partition); top bench 32 of 32 items | release run |
+| Coverage 90% of lines and branches | passed at both levels (partition 100% and 100%) | release run |
+| Mutants: 85% of 30, 70% of 20 in control logic | passed at both levels (partition 93.3% and 95.0%) | release run |
+| Partition setup and hold, every mode | 54 of 54 items; setup +43.4 ps at SS, hold +10.1 ps at FF | release run |
+| Top setup and hold, every mode | 63 of 63 items; setup +27.6 ps at SS, hold +1.2 ps at FF | release run |
+| Flat timing (SS setup, FF hold), every mode | setup +23.2 ps at SS (full and half), +271.3 ps in shift; hold +1.6 ps at FF (shift, inside `u_port0`), +2.1 ps in full and half | release run, `make targets` |
+| core_clk skew 100 ps, insertion 600 ps across the hierarchy (SS) | 84.4 ps at the top, 72.6 ps flat (shift); insertion 412.1 ps at the top, 403.2 ps flat (full) | release run, `scripts/clock_tree.tcl` |
+| Port clock skew 80 ps, insertion 350 ps (SS) | 61.4 ps and 324.2 ps at the top pins, 28.8 ps and 293.7 ps flat (36.5 ps skew in shift), 28.1 ps and 275.7 ps in the partition | release run, `scripts/clock_tree.tcl` |
+| Static IR drop 3% per rail (2% top, 1% partition) | partition 0.42%; top 1.593% (VDD) and 1.434% (VSS) | release run |
+| Routing and DRC, no class beyond a stock block's | passed at both levels, 0 router violations | release run |
+| SLVT at most 32% of cells | 0.00% (RVT and LVT only) | release run, `make targets` |
+| Die outline at RTL freeze | partition 11,595 um2 (goal 11,600); top 111,967 um2 (goal 112,000) | release run |
+| Channels between partitions at most 12 um | 11.880 um | release run, `make targets` |
+| Partition utilization at the floorplan 54% | 54.31% | release run, `make targets` |
+| Scan shift through every chain | PASS at both levels (24 chains in the partition, 128 at the top) | release run, `scripts/scan_shift.py` |
 | Mux simulation: no pulse under 444.444 ps over 1,000 selects | shortest 444.446 ps | `tests/clkmux/run.sh --seed 1`, f7d917d |
 
-Both levels are larger than planned. `doc/plan.rst` (Levels and units) gives cells by unit
-and why they differ from the first estimate. The register-file macros have typical-only,
-abstract views, so figures that depend on them are estimates.
+Both levels are larger than planned. The implementation plan (`doc/plan.rst`, Levels and
+units) gives cells by unit and why they differ from the first estimate. The register-file
+macros have typical-only, abstract views, so figures that depend on them are estimates.
 
 ## Tools
 
@@ -138,7 +130,8 @@ the files that the top was built on and that the top's sign-off reads. The top's
 fails unless the stamp of every top stage holds their hashes. Before a manifest is written,
 `flow/read_handoff.tcl` reads the level back: the netlist on the kit's and the macros' views,
 the abstract's and each timing view's pins against the netlist's ports, each SPEF onto the
-netlist and each mode's constraints, in which every name must be found.
+netlist (its annotation report is printed, not checked) and each mode's constraints, in
+which every name must be found.
 `sha256sum -c MANIFEST` in a hand-off folder checks its files. The rules are in
 `flow/handoff.mk`.
 
@@ -146,8 +139,10 @@ netlist and each mode's constraints, in which every name must be found.
 
 - `doc/plan.rst`: the plan, which is the specification with its floorplan, clocking, budgets
   and derivations.
-- `doc/modes.rst`: skew, insertion and crossings in each mode, as measured so far.
+- `doc/modes.rst`: skew, insertion and crossings in each mode, from the release run.
+- `doc/integration.rst`: what the chip must provide and may expect.
 - `doc/interface.rst`: ports, registers, link formats and the outcome of every conflict.
 - `doc/design_review.rst`: the review of the plan and the faults the models found.
-- `runs/`: the table of runs and a record of each run that decided something.
+- `runs/`: the table of runs, the release runs (`runs/release.rst`) and a record of each run
+  that decided something.
 - `signoff/pending`: every open sign-off item with its figure.
