@@ -343,8 +343,8 @@ the partition, its views and its sign-off are those of shift6-0.
 Setup: the top's route to ``scan_en``
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-On shift6-0's routed top, with a bound of 500 ps set by hand from the root buffer's input to
-the partitions' ``scan_en`` pins, the timer read 684.6 ps to ``u_port3`` and 485.7 ps to
+On shift6-0's routed top, with a bound of 500 ps set in a session outside the flow from the
+root buffer's input to the partitions' ``scan_en`` pins, the timer read 684.6 ps to ``u_port3`` and 485.7 ps to
 ``u_port0`` at SS: 15 repeaters, all of them design repair's slew and load buffers of one to
 three times the smallest drive. The partition's budget leaves this route 500 ps
 (``doc/plan.rst``, Top-level flow). Nothing at the top timed it, since the views hold

@@ -44,9 +44,9 @@ Known weaknesses, not failures:
   depend on them are estimates (the sign-off says so in its notes).
 - The hand-off's read-back prints the parasitic annotation of each SPEF without checking it.
   On the release build it reports 745 unannotated drivers in the partition's SPEF and 20 in
-  the top's. Listed by hand (`report_parasitic_annotation -report_unannotated` on the slow
-  SPEF of each), every one is the carry output (`CON`) of a full adder cell whose net has
-  no load, which extraction leaves out; no check holds the read-back to that.
+  the top's. Listed outside the flow (`report_parasitic_annotation -report_unannotated` on
+  the slow SPEF of each), every one is the carry output (`CON`) of a full adder cell whose
+  net has no load, which extraction leaves out; no check holds the read-back to that.
 - The top's own hold margin is thin: +1.2 ps at FF on a scan hop between two ingress
   entries, against +6.9 ps before the sixth flat shift pass rebuilt the top; the cause of the
   change was not traced.
