@@ -43,7 +43,7 @@ build; alone it would have been shorter. Excerpts of both sign-off reports are i
    * - ``signoff run --release`` on the same build, ``signoff/lle_port.toml``
      - SIGNOFF PASS, 28 passed (1,834 s)
    * - ``signoff run --release`` on the same build, ``signoff/lle_top.toml``
-     - not ended when this record was committed
+     - SIGNOFF PASS, 31 passed (not applicable: frozen, antenna, faults; 5,543 s)
 
 The pads of the sixth flat shift pass (``runs/flat_shift.rst``) are in: 996 outputs and 8
 scan inputs padded at the route stage, as on build shift6-3, whose figures this run repeats.

@@ -35,7 +35,7 @@ names another. The commits after d90cf28 add only these records and documents. S
 - Own target checks: clock trees, flat timing in every mode, SLVT share, partition
   utilization and channels pass.
 - `signoff run --release` on each level's configuration, on the same build: partition
-  SIGNOFF PASS (28 passed); the top's had not ended when this record was committed.
+  SIGNOFF PASS (28 passed); top SIGNOFF PASS (31 passed).
 - Nothing is listed in `signoff/pending`.
 
 Known weaknesses, not failures:
