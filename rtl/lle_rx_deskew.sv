@@ -50,47 +50,62 @@ module lle_rx_deskew
     end
   end
 
-  // age of the latest run start on each lane, DEPTH when none is in the window
+  // age of the latest run start on each lane, DEPTH when none is in the window; age_next
+  // is the age that the lane takes at the coming edge, counting a run start seen now
   logic [AGE_BITS-1:0] age_q [LANES];
-  logic [LANES-1:0] seen;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      if (rst) begin
-        age_q[i] <= AGE_BITS'(DEPTH);
-      end else if (flag[i][EDGE] && !flag[i][EDGE+1]) begin
-        age_q[i] <= '0;
-      end else if (age_q[i] != AGE_BITS'(DEPTH)) begin
-        age_q[i] <= age_q[i] + 1'b1;
-      end
-    end
-  end
+  logic [AGE_BITS-1:0] age_next [LANES];
+  logic [LANES-1:0] seen_next;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      seen[i] = age_q[i] != AGE_BITS'(DEPTH);
+      if (flag[i][EDGE] && !flag[i][EDGE+1]) begin
+        age_next[i] = '0;
+      end else if (age_q[i] != AGE_BITS'(DEPTH)) begin
+        age_next[i] = age_q[i] + 1'b1;
+      end else begin
+        age_next[i] = age_q[i];
+      end
+      seen_next[i] = age_next[i] != AGE_BITS'(DEPTH);
     end
   end
 
-  // lock
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      age_q[i] <= rst ? AGE_BITS'(DEPTH) : age_next[i];
+    end
+  end
+
+  // lock, in the cycle in which the last lane's run start is seen: the output takes each
+  // lane's word by its new age at once, so the word after the fourth alignment beat of a
+  // run is already locked
   logic locked_q;
+  logic lock_now;
   logic [DELAY_BITS-1:0] delay_q [LANES];
+  logic [DELAY_BITS-1:0] select [LANES];
   logic partial;
+
+  assign lock_now = !rst && !locked_q && &seen_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       locked_q <= 1'b0;
     end else if (locked_q) begin
       locked_q <= !partial;
-    end else if (&seen) begin
+    end else if (lock_now) begin
       locked_q <= 1'b1;
     end
   end
 
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      select[i] = lock_now ? DELAY_BITS'(age_next[i]) : delay_q[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!locked_q && &seen) begin
+    if (lock_now) begin
       for (int i = 0; i < LANES; i++) begin
-        delay_q[i] <= DELAY_BITS'(age_q[i]);
+        delay_q[i] <= select[i];
       end
     end
   end
@@ -104,8 +119,8 @@ module lle_rx_deskew
     for (int i = 0; i < LANES; i++) begin
       logic [DEPTH-1:0] flags;
       flags = flag[i][DEPTH-1:0];
-      out_q[i] <= word_q[i][delay_q[i]];
-      out_align_q[i] <= flags[delay_q[i]];
+      out_q[i] <= word_q[i][select[i]];
+      out_align_q[i] <= flags[select[i]];
     end
   end
 
@@ -113,7 +128,7 @@ module lle_rx_deskew
     if (rst) begin
       out_locked_q <= 1'b0;
     end else begin
-      out_locked_q <= locked_q && !partial;
+      out_locked_q <= (locked_q && !partial) || lock_now;
     end
   end
 
