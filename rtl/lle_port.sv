@@ -441,6 +441,24 @@ module lle_port #(
 
   assign rx_aligned_tx = rx_up_tx && rx_locked_tx;
 
+  // The packer takes the core side as not ready from the transmit edge after core_rst_n
+  // falls, through the transmit side's own reset of the core-side logic, which asserts
+  // without delay; the synchronized flag alone would show the reset two or three edges
+  // late, after the result FIFO reader and the credit crossing had been cleared.
+  logic core_ready_pack;
+
+  assign core_ready_pack = core_ready_tx && !tx_core_rst;
+
+  // transmit-clock copy of the rate select: a change restarts the packer's alignment beats
+  logic tx_half_rate_tx;
+
+  lle_sync u_tx_rate_sync (
+    .clk(tx_clk),
+    .rst(tx_rst),
+    .d(tx_half_rate),
+    .q(tx_half_rate_tx)
+  );
+
   // transmit
   lle_tx_pack u_tx_pack (
     .tx_clk(tx_clk),
@@ -459,7 +477,8 @@ module lle_port #(
     .tx_next_seq(tx_next_seq),
     .tx_taken(tx_taken),
     .rx_aligned(rx_aligned_tx),
-    .core_ready(core_ready_tx),
+    .core_ready(core_ready_pack),
+    .half_rate(tx_half_rate_tx),
     .tx_lane0(tx_lane0),
     .tx_lane1(tx_lane1),
     .tx_lane2(tx_lane2),

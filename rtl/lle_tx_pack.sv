@@ -21,6 +21,7 @@ module lle_tx_pack
   input  logic [7:0] tx_taken,
   input  logic rx_aligned,
   input  logic core_ready,
+  input  logic half_rate,
   output logic [31:0] tx_lane0,
   output logic [31:0] tx_lane1,
   output logic [31:0] tx_lane2,
@@ -116,6 +117,7 @@ module lle_tx_pack
   logic [63:0] stage1_q;
   logic [13:0] rest_q;
   logic [2:0] align_count_q;
+  logic half_rate_q;
   logic [7:0] since_align_q;
   logic [7:0] credit_age_q;
   logic lanes_start_q;
@@ -239,6 +241,7 @@ module lle_tx_pack
       lanes_start_q <= 1'b0;
       rest_q <= '0;
       align_count_q <= '0;
+      half_rate_q <= half_rate;
       since_align_q <= '0;
       credit_age_q <= '0;
       credit_sent_q <= 1'b0;
@@ -309,6 +312,13 @@ module lle_tx_pack
             end
           end
         endcase
+      end
+
+      // a change of the rate select restarts the alignment beats that start the link, so
+      // that a retrain without a reset gets them too; a burst under way ends first
+      half_rate_q <= half_rate;
+      if (half_rate != half_rate_q) begin
+        align_count_q <= '0;
       end
     end
   end

@@ -190,6 +190,7 @@ module tx_pack_tb;
     .tx_taken(tx_taken),
     .rx_aligned(rx_aligned),
     .core_ready(core_ready),
+    .half_rate(1'b0),
     .tx_lane0(tx_lane0),
     .tx_lane1(tx_lane1),
     .tx_lane2(tx_lane2),
