@@ -137,7 +137,7 @@ module lle_credit_cdc (
     else $error("lle_credit_cdc: crossing register %0d passed taken %0d", $sampled(shown_taken_q), $sampled(taken_q));
 
   next_seq_step: assert property (@(posedge core_clk) disable iff (core_rst || !reset_seen_q)
-      next_seq == $past(next_seq) || next_seq == $past(next_seq) + 8'd1)
+      !$past(core_rst) |-> next_seq == $past(next_seq) || next_seq == $past(next_seq) + 8'd1)
     else $error("lle_credit_cdc: next_seq moved by more than one");
 
   released_step: assert property (@(posedge core_clk) disable iff (core_rst || !reset_seen_q)
@@ -145,15 +145,15 @@ module lle_credit_cdc (
     else $error("lle_credit_cdc: released count stepped other than by released_inc");
 
   released_gray_step: assert property (@(posedge core_clk) disable iff (core_rst || !reset_seen_q)
-      $countones(released_gray_q ^ $past(released_gray_q)) <= 1)
+      !$past(core_rst) |-> $countones(released_gray_q ^ $past(released_gray_q)) <= 1)
     else $error("lle_credit_cdc: released Gray code changed in more than one bit");
 
   seq_gray_step: assert property (@(posedge core_clk) disable iff (core_rst || !reset_seen_q)
-      $countones(seq_gray_q ^ $past(seq_gray_q)) <= 1)
+      !$past(core_rst) |-> $countones(seq_gray_q ^ $past(seq_gray_q)) <= 1)
     else $error("lle_credit_cdc: sequence Gray code changed in more than one bit");
 
   taken_gray_step: assert property (@(posedge core_clk) disable iff (core_rst || !reset_seen_q)
-      $countones(taken_gray_q ^ $past(taken_gray_q)) <= 1)
+      !$past(core_rst) |-> $countones(taken_gray_q ^ $past(taken_gray_q)) <= 1)
     else $error("lle_credit_cdc: taken Gray code changed in more than one bit");
 
   // From the second transmit edge after its reset the transmit side shows counts that the

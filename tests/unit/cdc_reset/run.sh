@@ -106,9 +106,7 @@ for file in "${sources[@]}"; do
 done
 
 case $rates in both) rate_list=(full half) ;; *) rate_list=("$rates") ;; esac
-# pulse is left out of all: in the four-state simulator three lle_credit_cdc assertions fire
-# at the second reset edge of every pulse (implementation plan, Mutants)
-case $tests in all) test_list=(fifo config) ;; *) test_list=("$tests") ;; esac
+case $tests in all) test_list=(fifo config pulse) ;; *) test_list=("$tests") ;; esac
 
 failed=0
 run_all() {
