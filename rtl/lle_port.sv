@@ -415,20 +415,19 @@ module lle_port #(
 
   // status into the transmit clock
   // the lock flag holds its last value while the receive clock is stopped in reset
-  logic core_ready_q;
   logic core_ready_tx;
   logic rx_up_tx;
   logic rx_locked_tx;
   logic rx_aligned_tx;
 
-  always_ff @(posedge core_clk) begin
-    core_ready_q <= !core_rst;
-  end
-
+  // The core side counts as ready from the release of its reset synchronizer, whose output
+  // falls at once with core_rst_n. The copy is held clear while the transmit side's own view
+  // of the core reset is asserted, so it never shows a ready from before a core reset, even
+  // one shorter than a core cycle at this partition's pin.
   lle_sync u_core_ready_sync (
     .clk(tx_clk),
-    .rst(tx_rst),
-    .d(core_ready_q),
+    .rst(tx_core_rst),
+    .d(core_rst_sync_n),
     .q(core_ready_tx)
   );
 

@@ -121,7 +121,7 @@ reason = "Gray-coded FIFO pointers, released count, next sequence number and tak
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_ready_q*", "u_rx_core_rst_sync.stage2_q", "u_rx_rst_sync.stage2_q", "u_tx_core_rst_sync.stage2_q", "u_rx_deskew.out_locked_q*"]
+from = ["u_core_rst_sync.stage2_q", "u_rx_core_rst_sync.stage2_q", "u_rx_rst_sync.stage2_q", "u_tx_core_rst_sync.stage2_q", "u_rx_deskew.out_locked_q*"]
 reason = "single status bits: a domain out of reset, the receive side aligned"
 
 [[crossing]]
