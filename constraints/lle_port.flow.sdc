@@ -62,5 +62,9 @@ set_output_delay {*}$core_tester -min 0 -add_delay $core_outputs
 # the transmit lanes count from the scan clock's edge at the pins, as in the shift mode's file
 set_output_delay -clock scan_clk -max $scan_delay -add_delay $tx_lanes
 set_output_delay -clock scan_clk -min 0 -add_delay $tx_lanes
+# The transmit rate select also reaches a scan flip-flop (the packer's copy of it), which the
+# tester's capture times on the scan clock. The one-period bound on the asynchronous inputs
+# is the functional clocks' and stays theirs.
+set_max_delay -ignore_clock_latency -from [get_ports {rx_half_rate tx_half_rate}] -to [get_clocks scan_clk] $scan_period
 
 source constraints/derates.sdc
