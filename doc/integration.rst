@@ -94,6 +94,9 @@ runs as follows:
    aligns again.
 #. Traffic resumes. The transmit side sends at least 4 alignment beats before its next burst.
 
+A retrain needs no reset. The chip may instead hold the direction's reset while it changes the
+rate select; the direction then restarts as after that reset.
+
 The multiplexer switches without a pulse shorter than half the faster period. Its simulation
 with inputs at random phase over 1,000 selects is run by ``tests/clkmux/run.sh``.
 

@@ -342,10 +342,10 @@ The partition turns each request into a 320-bit entry: the header in bits 31 to 
      - key segment 0
      - key segments 1 to ``L-1``
    * - configuration write
-     - register address in bits 15:0
+     - register address in bits 15:0, bits 31:16 ignored
      - word 2 is the data
    * - configuration read
-     - register address in bits 15:0
+     - register address in bits 15:0, bits 31:16 ignored
      - ignored
    * - replay request
      - ignored
@@ -479,7 +479,9 @@ alignment word within ``DESKEW_DEPTH`` beats of the first, each lane is delayed 
 words line up with the latest one, and the link is aligned. Skew of up to
 ``DESKEW_DEPTH - 1`` beats between lanes is tolerated. While aligned, an alignment word on
 only some lanes (after deskew) drops alignment and any burst in progress, and the receiver
-aligns again on the next alignment beats. No burst is taken while the link is not aligned.
+aligns again on a run of 4 alignment beats, as after a receive reset. The beat after the
+fourth alignment beat of the run is already aligned, so a burst may start there. No burst
+is taken while the link is not aligned.
 
 Result link (transmit)
 ----------------------
@@ -555,14 +557,18 @@ request, with its requested sequence number as ``first_seq``.
      - The receive side of this port is aligned
 
 After a transmit reset the transmitter sends no burst until ``released``, ``next_seq`` and
-``taken`` have crossed from the core side again, so a credit word never moves back. The transmitter sends at least 4 alignment beats after the transmit reset ends, then one
-alignment beat at least every ``TX_CFG.align_interval`` beats (never inside a burst). It
+``taken`` have crossed from the core side again, so a credit word never moves back. The
+transmitter sends at least 4 alignment beats after the transmit reset ends and after each
+change of ``pP_tx_half_rate``, and then the next alignment beat at most
+``TX_CFG.align_interval`` beats after the last one (never inside a burst). It
 starts a result burst as soon as a result waits, with all the results that it can see in
 its FIFO at that moment that continue the sequence, up to ``TX_CFG.burst_max``. It sends a
 credit burst when the credit word differs from the one last sent and no result waits,
-and at least once every 256 beats. After a core reset the first credit word is sent as
-soon as the core side is ready, even when it equals the last one sent, because the host
-learns from it that the reset has ended. In the testbench it leaves 10 core cycles after
+and at least once every 256 beats. From the transmit edge after ``core_rst_n`` falls until
+the core side is ready, the transmit side cuts any burst under way and starts none, so the
+first credit burst that ends after the reset is asserted carries zero counts and marks its
+end. That first credit word is sent as soon as the core side is ready, even when it equals
+the last one sent, because the host learns from it that the reset has ended. In the testbench it leaves 10 core cycles after
 ``core_rst_n`` is released.
 
 Boundary transfers and throughput
@@ -584,7 +590,7 @@ Resets
      - what it clears
      - effect on traffic and credits
    * - ``core_rst_n``
-     - Queues, reorder buffers, replay buffers, configuration registers, the partitions' core side (request sequence check, released count, boundary registers, both crossing FIFOs), and through ``engE_rst_n`` the requests and results held in the engines
+     - Queues, reorder buffers, the replay buffers' state (not their contents), configuration registers, the partitions' core side (request sequence check, released count, boundary registers, both crossing FIFOs), and through ``engE_rst_n`` the requests and results held in the engines
      - Every request and result in the block is lost. ``next_seq``, ``released`` and ``taken`` return to 0, and the host starts again from sequence 0 with 128 context credits and an empty queue window. The transmit side sends no burst while the core side is in reset
    * - ``pP_rx_rst_n``
      - Deskew, CRC and unpack state of port P, and the request FIFO on both sides
@@ -679,7 +685,9 @@ as kind 1, in order, and lets release go on. A request outside the window (inclu
 transmitter turns into an error burst, and changes nothing else. A replay request that
 arrives during a replay is checked in the same way and, if in the window, restarts the
 resend from its own ``S`` once the entry in progress has been sent. Replay requests use
-no credit and no context.
+no credit and no context. After a core reset, a replay of sequence numbers not released
+since the reset resends undefined data; the host asks only for results released since
+then.
 
 The controller takes every replay request in the cycle it reaches the head of the
 ingress FIFO, so replay requests never wait at the top. A request outside the window that
@@ -740,7 +748,7 @@ write there is ignored, as is a write to a read-only register.
      - ``TX_CFG``
      - read and write
      - ``32'h0000_4010``
-     - bits 4:0 ``burst_max``, results in a burst (2 to 16, other values read back as written and act as 16); bits 15:8 ``align_interval``, beats between alignment beats (16 to 255, smaller values act as 16). Copied into the transmit side at the release of ``pP_tx_rst_n``
+     - bits 4:0 ``burst_max``, results in a burst (2 to 16, other values read back as written and act as 16); bits 15:8 ``align_interval``, the most beats from one alignment beat to the next (16 to 255, smaller values act as 16). Copied into the transmit side at the release of ``pP_tx_rst_n``
    * - ``16'h0108 + 16'h10*P``
      - ``CTX_ERR``
      - read

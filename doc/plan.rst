@@ -621,12 +621,17 @@ older, up to word ``DESKEW_DEPTH - 1``. The start of an alignment run on a lane 
 flag whose older neighbour is clear, taken at word 3. Each lane keeps the age in beats of
 its latest run start, or ``DESKEW_DEPTH`` when none lies within the window.
 
-While the link is not locked, it locks in the first cycle in which every lane has an age
-below ``DESKEW_DEPTH``, that is when all 8 lanes have started an alignment run within
-``DESKEW_DEPTH`` beats. Each lane's delay is then set to its age, so that the lane with
-the latest run start has the shortest delay and the words line up with it. Skew of up to
-``DESKEW_DEPTH - 1`` beats is taken. The output register takes word ``delay`` of each
-lane with its flag.
+While the link is not locked, it locks in the cycle in which every lane's age at the
+coming edge (0 for a lane whose run start is seen in that cycle) lies below
+``DESKEW_DEPTH``, that is when all 8 lanes have started an alignment run within
+``DESKEW_DEPTH`` beats. Each lane's delay is set to that age, so that the lane with the
+latest run start has the shortest delay and the words line up with it. Skew of up to
+``DESKEW_DEPTH - 1`` beats is taken. The output register takes word ``delay`` of each lane
+with its flag; in the locking cycle it takes the word by the new age and sets the output
+lock at once. A run start is taken at word 3, so the locking cycle is the one in which the
+latest lane's fourth alignment word is in its input register: that word leaves the output
+locked, and the beat after it, the earliest in which the host may start a burst after 4
+alignment beats, is taken.
 
 While locked, a deskewed beat in which some but not all lanes carry the alignment word
 drops the lock in the next cycle. The unpack logic treats that beat as not clean, so a
@@ -850,7 +855,8 @@ the following order of priority.
 
    * - condition
      - beat
-   * - Fewer than 4 alignment beats sent since the transmit reset, or no burst of
+   * - Fewer than 4 alignment beats sent since the transmit reset or the last change of
+       the rate select, or no burst of
        ``burst_max`` results would end within ``align_interval`` beats of the last
        alignment beat
      - alignment
@@ -912,11 +918,22 @@ loaded while the packer is held in reset (see Resets and configuration load). Va
 16. ``rx_aligned`` passes through a two-flop synchronizer before it enters the status word.
 
 When ``core_ready`` falls during a burst, the packer stops the burst at once and sends idle
-beats. The host drops the burst because its end beat never comes. The packer also stops a
-burst that still has entries to take while ``rd_avail`` reads 0, which happens only when
-the FIFO has been reset under it. ``core_ready`` may therefore fall a few cycles after the
-FIFO's transmit-side reset (it passes a core register and a synchronizer in the port)
-without a burst of stale entries ever ending with a good CRC.
+beats. The host drops the burst because its end beat never comes. ``core_ready`` is low
+while the transmit side's own view of the core reset (``tx_core_rst``) is asserted, which
+it is from the first transmit edge after ``core_rst_n`` falls, the edge at which the result
+FIFO's reader and the credit crossing's transmit side are cleared. It stays low until a
+two-flop copy of the core reset synchronizer's output (``u_core_ready_sync``, held clear
+while ``tx_core_rst`` is asserted) shows the core side out of reset. So no burst starts
+between the fall of ``core_rst_n`` and the core side's release, and the first credit word
+sent after it is the cleared one. The packer also stops a burst that still has entries to
+take while ``rd_avail`` reads 0, which happens only when the FIFO has been reset under it.
+
+``tx_half_rate`` reaches the packer through a two-flop synchronizer in the transmit clock
+(``u_tx_rate_sync``). The packer keeps the value that it saw last, and a change restarts its
+count of starting alignment beats, so a retrain without a reset also gets 4 alignment beats
+before the next burst. A burst under way ends first, since the count is read only between
+bursts. In reset the packer takes the synchronizer's value, so a rate changed under a
+transmit reset gives the usual 4.
 
 The alignment rule is conservative. A burst starts only if a burst of the configured
 ``burst_max`` would still end before the alignment deadline, so at most
@@ -3794,14 +3811,14 @@ inserted at layout.
    * - Gray pointers of both FIFOs, Gray released count and next sequence number
      - synchroniser
      - One bit changes at a time
-   * - ``core_ready_q``, the reset synchronizers' outputs, ``u_rx_deskew.out_locked_q``,
+   * - The reset synchronizers' outputs, ``u_rx_deskew.out_locked_q``,
        ``tx_cfg_frozen_q``, ``tx_cfg_loaded_q``
      - synchroniser (``tx_cfg_loaded_q`` gated by the transmit side's release)
      - Single status bits: a domain out of reset, the receive side aligned, ``TX_CFG`` held
        or loaded
    * - ``rx_half_rate``, ``tx_half_rate``
      - synchroniser, gated by the other leg's enable
-     - Change only at retrain
+     - Change only at retrain; ``tx_half_rate`` also reaches the packer's two-flop copy
    * - FIFO words
      - qualified
      - Read only once the synchronized write pointer shows them written
@@ -4464,22 +4481,18 @@ entry's bit is. ``take`` therefore never changes, and neither do ``rd_pop``, the
 The second-stage reset value of ``u_wr_sync`` shows an entry to the packer for one transmit
 cycle, the one after the FIFO's transmit-side reset falls. After a transmit reset the packer
 is still in reset then, because it waits for the frozen ``TX_CFG``. After a core reset it
-needs ``core_ready`` low at that edge. ``core_ready_q`` falls at the first core edge of the
-reset, and ``core_ready`` at the second transmit edge after it. The top's reset synchronizer
-keeps the partition's ``core_rst_n`` low until at least the next core edge, so the FIFO's
-transmit side leaves reset at the second transmit edge after that one, and the cycle that
-shows the entry comes later still. Only a core reset at the partition's own pin that ends
-before the next core edge, which the top never gives in functional mode, opens the window,
-and the ``pulse`` test gives it.
+needs ``core_ready`` low at that edge. ``u_core_ready_sync`` is held clear while the FIFO's
+transmit side is in reset (both take ``tx_core_rst``), and takes two transmit edges after
+that to show the core side ready, so ``core_ready`` is low at that edge after any core
+reset, also one shorter than a core cycle at the partition's own pin, which the top never
+gives in functional mode and the ``pulse`` test does.
 
-The ``pulse`` test passes its own checks in both simulators, and its assertions in the
-two-state one. In the four-state simulator ``next_seq_step``, ``released_gray_step`` and
-``seq_gray_step`` of ``lle_credit_cdc`` fail at the second core edge of every pulse, where
-the synchronizer releases the reset: the counts were cleared at the first edge, and unlike
-``released_step`` these properties have no ``!$past(core_rst)`` guard, so they compare the
-cleared count with the one before the reset. A reset that spans three or more core edges
-never shows it. The RTL is frozen, so the test stays out of ``run.sh``'s default list (and
-CI) and is run with ``--test pulse``.
+The ``pulse`` test is in ``run.sh``'s default list, and so in CI. It passes its own checks
+and the design's assertions in both simulators at both rates. The step assertions of
+``lle_credit_cdc`` (``next_seq_step``, ``released_step``, ``released_gray_step``,
+``seq_gray_step`` and ``taken_gray_step``) skip the edge after one at which the core side is
+in reset, where the counts cleared by the reset would be compared with their values from
+before it.
 
 The request FIFO's read pointer bit shows the writer one entry more room when the reader
 waits with its pointer at 2 modulo 4. A write into the FIFO that is then full overwrites the
