@@ -568,8 +568,7 @@ and at least once every 256 beats. From the transmit edge after ``core_rst_n`` f
 the core side is ready, the transmit side cuts any burst under way and starts none, so the
 first credit burst that ends after the reset is asserted carries zero counts and marks its
 end. That first credit word is sent as soon as the core side is ready, even when it equals
-the last one sent, because the host learns from it that the reset has ended. In the testbench it leaves 10 core cycles after
-``core_rst_n`` is released.
+the last one sent, because the host learns from it that the reset has ended.
 
 Boundary transfers and throughput
 ---------------------------------
