@@ -4439,7 +4439,10 @@ to fail on a copy of the RTL with the mutant applied, and to pass on the RTL.
        ``clk_out`` after up to 6588 ps, bound 6302 ps
    * - partition, bit 2 of the second stage's reset value in ``u_rsp_cdc.u_wr_sync``
      - ``tests/unit/cdc_reset/run.sh --test pulse`` (not reachable from the bench, see below)
-     - free result entries counted up to 17, also with ``--no-assertions``
+     - the assertion ``read_from_epoch`` (an entry shown to the reader from before the last
+       reset); with ``--no-assertions`` the run passes, because the packer's ``core_ready``
+       is low in the one cycle that shows the entry, so the mutant is equivalent at the
+       ports
    * - partition, ``wr_error_q`` stuck at 0 in the break bit of ``u_rsp_cdc``
      - none, equivalent at the ports (see below)
      -
