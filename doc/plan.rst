@@ -4453,9 +4453,11 @@ to fail on a copy of the RTL with the mutant applied, and to pass on the RTL.
      - ``+test=crc``, three overruns from the last data beat on every port
      - an engine gets a request that was never accepted
    * - top (control), the FIFO term of port 2's transmit abort removed
-     - ``+test=resets``, result bursts cut by core resets (``g_reset_cut``) and eight core
-       resets under full load
-     - a data beat on the first transmit edge after the core reset began, with two to come
+     - none in the bench: in ``lle_port`` the packer's ``core_ready`` falls at the edge at
+       which the result FIFO's reader is reset, so the term is equivalent at the partition's
+       ports and ``+test=resets`` passes the mutant. ``tests/unit/tx_pack/run.sh``, whose
+       bench lets ``core_ready`` fall late, fails it
+     - ``full_out_of_range``, seed 1: the assertion ``pair_in_sequence``
    * - top, bit 0 of ``u_read_sync``'s second stage stuck at 0 in port 1's request FIFO
      - ``+test=stalls``, twelve stalls of every engine that fill the request FIFOs
      - a drop that starts inside a burst whose first requests were taken
