@@ -793,6 +793,111 @@ module lle_tb;
     readout(4'hF);
   endtask
 
+  // transmit rate changes at retrain, with both PHY clocks running
+  task automatic tx_leg_fall(int p, bit half);
+    if (half) @(negedge tx_clk_half[p]);
+    else @(negedge tx_clk_full[p]);
+  endtask
+
+  // The old clock launches a beat at each of its rising edges before its second falling edge
+  // after the change, and the new clock from the rising edge after two of its own falling
+  // edges from then. The multiplexer holds its output in between, and the lanes their last
+  // beat. Each beat is taken once, at the falling edge after its launch, and the beat already
+  // on the lanes at the change is not taken.
+  task automatic aligns_before_burst(int p, bit half, output int aligns, output int beats);
+    bit old_low;
+    old_low = half ? !tx_clk_full[p] : !tx_clk_half[p];
+    aligns = 0;
+    beats = 0;
+    for (int fall = 1; beats < 400; fall++) begin
+      tx_leg_fall(p, fall <= 2 ? !half : half);
+      if ((fall == 1 && !old_low) || fall == 3 || fall == 4) continue;
+      beats++;
+      if (tx_bus[p][31:24] == START_BYTE) return;
+      if (tx_bus[p] == {4{ALIGN_WORD}}) aligns++;
+    end
+    fail($sformatf("port %0d: no burst in %0d beats after the transmit rate change", p, beats));
+  endtask
+
+  // A change just after a credit burst, so that no keepalive burst can start before the
+  // packer sees the new rate.
+  task automatic await_credit_burst(int p);
+    for (int beats = 0; beats < 600; beats++) begin
+      @(negedge tx_phy_clock[p]);
+      if (tx_bus[p][31:24] == START_BYTE && tx_bus[p][19:8] == 0) begin
+        repeat (rng.range(2, 40)) @(negedge tx_phy_clock[p]);
+        return;
+      end
+    end
+    fail($sformatf("port %0d: no credit burst in 600 beats on a quiet link", p));
+  endtask
+
+  task automatic tx_rate_change(int p);
+    bit half;
+    int aligns;
+    int beats;
+    traffic(4'(1 << p), 0);
+    wait_quiet(4'(1 << p), 4000, "before a transmit rate change");
+    await_credit_burst(p);
+    settle();
+    half = !tx_half_rate[p];
+    host[p].switching = 1;
+    tx_half_rate[p] = half;
+    fork
+      aligns_before_burst(p, half, aligns, beats);
+      begin
+        #16ns;
+        host[p].switching = 0;
+        traffic(4'(1 << p), 1);
+      end
+    join
+    note($sformatf("port %0d: %0d alignment beats in %0d beats from the change to %s rate to the first burst",
+                   p, aligns, beats, half ? "half" : "full"));
+    if (aligns < 4)
+      fail($sformatf("port %0d: first burst after a transmit rate change to %s rate after only %0d alignment beats",
+                     p, half ? "half" : "full", aligns));
+    cycles(rng.range(150, 300));
+  endtask
+
+  // checked by the host's decoder as after any transmit reset
+  task automatic tx_rate_change_in_reset(int p);
+    traffic(4'(1 << p), 0);
+    wait_quiet(4'(1 << p), 4000, "before a transmit rate change in reset");
+    settle();
+    tx_rst_n[p] = 0;
+    #(8 * port_period(p, 1));
+    settle();
+    tx_half_rate[p] = !tx_half_rate[p];
+    #16ns;
+    settle();
+    host[p].tx_cfg = registers.tx_cfg[p];
+    tx_rst_n[p] = 1;
+    traffic(4'(1 << p), 1);
+    cycles(rng.range(150, 300));
+  endtask
+
+  // four changes with the clocks running, two each way, and two in reset
+  task automatic tx_rate_changes_on(int p);
+    repeat (2) begin
+      repeat (2) tx_rate_change(p);
+      tx_rate_change_in_reset(p);
+    end
+  endtask
+
+  task automatic tx_rate_changes();
+    budget_cycles += 12000;
+    traffic(4'hF, 1);
+    fork
+      tx_rate_changes_on(0);
+      tx_rate_changes_on(1);
+      tx_rate_changes_on(2);
+      tx_rate_changes_on(3);
+    join
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "after the transmit rate changes");
+    readout(4'hF);
+  endtask
+
   task automatic wait_rewind(int p, int count, string what);
     int waited;
     waited = 0;
@@ -1965,6 +2070,7 @@ module lle_tb;
       "halfrate": begin
         run_halfrate();
         tx_restarts(0);
+        tx_rate_changes();
       end
       "crc": begin
         run_crc();

@@ -14,6 +14,7 @@ module tx_pack_tb;
   // one started, or after the transmit reset
   localparam int KEEPALIVE_AGE = 239;
   localparam int CORE_RESETS = 30;
+  localparam int RATE_CHANGES = 40;
 
   typedef struct {
     logic [1:0] kind;
@@ -144,6 +145,7 @@ module tx_pack_tb;
   logic [7:0] tx_next_seq = '0;
   logic [7:0] tx_taken = '0;
   logic rx_aligned = 1'b0;
+  logic half_rate = 1'b0;
   logic [31:0] tx_lane0;
   logic [31:0] tx_lane1;
   logic [31:0] tx_lane2;
@@ -190,7 +192,7 @@ module tx_pack_tb;
     .tx_taken(tx_taken),
     .rx_aligned(rx_aligned),
     .core_ready(core_ready),
-    .half_rate(1'b0),
+    .half_rate(half_rate),
     .tx_lane0(tx_lane0),
     .tx_lane1(tx_lane1),
     .tx_lane2(tx_lane2),
@@ -385,6 +387,8 @@ module tx_pack_tb;
   logic ready_at_load = 1'b0;
   logic reset_at_load = 1'b1;
   logic fifo_reset_at_load = 1'b1;
+  logic rate_at_load = 1'b0;
+  logic rate_before_load = 1'b0;
   logic [23:0] crc;
   int burst_kind;
   int burst_count;
@@ -407,6 +411,9 @@ module tx_pack_tb;
   logic pack_rst_q = 1'b1;
   logic core_ready_q = 1'b0;
   int tx_edges = 0;
+  int rate_restarts = 0;
+  int restarts_in_burst = 0;
+  int restarts_waiting = 0;
 
   // coverage and figures
   int bursts_full = 0;
@@ -657,12 +664,23 @@ module tx_pack_tb;
         fail($sformatf("%0d beats without a credit burst", since_credit));
         since_credit = 0;
       end
+
+      // The packer took a new rate select at the edge that loaded this beat, so the beat
+      // was chosen before it, and four alignment beats must come before the next burst.
+      if (rate_at_load != rate_before_load) begin
+        rate_restarts++;
+        if (state != OUTSIDE) restarts_in_burst++;
+        if (ready_at_load && avail_at_load != 0) restarts_waiting++;
+        aligns_since_reset = 0;
+      end
     end
 
     avail_at_load <= rd_avail;
     ready_at_load <= core_ready;
     reset_at_load <= pack_rst;
     fifo_reset_at_load <= fifo_tx_rst;
+    rate_at_load <= half_rate;
+    rate_before_load <= rate_at_load;
   end
 
   // schedule
@@ -774,6 +792,20 @@ module tx_pack_tb;
     load_percent = 30;
     core_cycles(2000);
 
+    // rate select changes under load, the transmit clock following at half or full period
+    // Retrain stops traffic first, but a burst under way must still end whole, and four
+    // alignment beats must still come before the next one.
+    load_percent = 100;
+    repeat (RATE_CHANGES) begin
+      core_cycles(40 + $urandom % 200);
+      @(posedge tx_clk);
+      #(1 + $urandom % 300);
+      half_rate = !half_rate;
+      tx_half = half_rate ? 2 * tx_half : tx_half / 2;
+    end
+    load_percent = 30;
+    core_cycles(1000);
+
     // drain
     load_percent = 0;
     core_cycles(400);
@@ -788,10 +820,16 @@ module tx_pack_tb;
     if (replayed_received == 0) fail("no replayed result");
     if (tx_reset_count != 1 || core_reset_count != CORE_RESETS) fail("resets not seen");
     if (results_after_tx_reset < 200 || results_after_core_reset < 200) fail("too few results after the resets");
+    if (rate_restarts != RATE_CHANGES || restarts_in_burst == 0 || restarts_waiting == 0) begin
+      fail($sformatf("%0d rate changes seen, %0d inside a burst, %0d with a result waiting",
+                     rate_restarts, restarts_in_burst, restarts_waiting));
+    end
     $display("tx_pack: %0d results (%0d replayed), bursts: %0d full, %0d odd, %0d error, %0d credit (%0d while results waited), %0d cut, %0d entries lost to resets",
              results_received, replayed_received, bursts_full, bursts_odd, bursts_error, bursts_credit,
              bursts_keepalive, bursts_cut, entries_lost);
     $display("tx_pack: %0d beats, %0d data beats, %0d beats with a result waiting", beats_total, beats_data, beats_waiting);
+    $display("tx_pack: %0d rate changes, %0d inside a burst, %0d with a result waiting",
+             rate_restarts, restarts_in_burst, restarts_waiting);
     if (errors == 0) begin
       $display("tx_pack: PASS");
     end else begin
