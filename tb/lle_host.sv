@@ -460,6 +460,19 @@ module lle_host #(
       beat_queue.push_back(align_beat());
       return;
     end
+    // a partial beat right after an alignment beat would only lengthen its run on some lanes
+    if (control.partial_lanes != 0) begin
+      logic [255:0] beat;
+      beat = idle_beat();
+      if (since_align >= 8) begin
+        for (int lane = 0; lane < 8; lane++) if (control.partial_lanes[lane]) beat[32*lane +: 32] = ALIGN_WORD;
+        control.partial_lanes = 0;
+        idle_before_align = control.idle_after_partial;
+        force_align = control.align_beats;
+      end
+      beat_queue.push_back(beat);
+      return;
+    end
     if (control.switching) begin
       beat_queue.push_back(idle_beat());
       return;
@@ -499,7 +512,7 @@ module lle_host #(
     end
     if (!rx_rst_n) begin
       idle_before_align = control.idle_after_reset;
-      force_align = 8;
+      force_align = control.align_beats;
       if (!rx_was_reset) rx_reset_time = $realtime;
       rx_was_reset = 1;
       align_since_reset = 0;

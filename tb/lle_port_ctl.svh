@@ -23,6 +23,12 @@ class lle_port_ctl;
   int replay_timeout;
   int idle_after_reset;
 
+  // alignment beats after a receive reset or a partial alignment beat, and the lanes of a
+  // partial alignment beat to send between bursts, then idle_after_partial idle beats
+  int align_beats;
+  logic [7:0] partial_lanes;
+  int idle_after_partial;
+
   // lane skew taken at the next receive reset
   int lane_skew[8];
   bit skew_change;
@@ -97,6 +103,9 @@ class lle_port_ctl;
     ack_timeout = 160;
     replay_timeout = 600;
     idle_after_reset = 4;
+    align_beats = 8;
+    partial_lanes = 0;
+    idle_after_partial = 8;
     skew_change = 0;
     crc_check = 1;
     status_aligned = 0;

@@ -1706,6 +1706,141 @@ module lle_tb;
     readout(4'hF);
   endtask
 
+  // Exactly 4 alignment beats, after a receive reset or after a partial alignment beat on an
+  // aligned link, and right after them a burst of one search request, which must be taken at
+  // once. Reset rounds alternate between no lane skew and random skew, and each relock round
+  // keeps the skew of the reset before it.
+  bit short_run_watch = 0;
+  int short_run_seen[PORTS];
+
+  // alignment beats on lane 0 right before the first start word of each round
+  task automatic watch_short_runs(int p);
+    int run;
+    run = 0;
+    while (short_run_watch) begin
+      logic [31:0] word;
+      @(posedge rx_clk_full[p]);
+      word = rx_bus[p][31:0];
+      if (word == ALIGN_WORD) begin
+        run++;
+      end else begin
+        if (word[31:24] == START_BYTE && short_run_seen[p] < 0) short_run_seen[p] = run;
+        run = 0;
+      end
+    end
+  endtask
+
+  task automatic short_alignment_runs();
+    int taken[2];
+    int tried[2];
+    real slowest;
+    budget_cycles += 8000;
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "before the runs of 4 alignment beats");
+    // a burst of one beat has no room for a request of 8 or 9 words, which would wait a beat
+    for (int p = 0; p < PORTS; p++) begin
+      host[p].align_beats = 4;
+      host[p].burst_beats_min = 2;
+    end
+    taken = '{0, 0};
+    tried = '{0, 0};
+    slowest = 0.0;
+
+    short_run_watch = 1;
+    fork
+      watch_short_runs(0);
+      watch_short_runs(1);
+      watch_short_runs(2);
+      watch_short_runs(3);
+    join_none
+
+    for (int round = 0; round < 24; round++) begin
+      bit relock;
+      string what;
+      longint first[PORTS];
+      int rewinds[PORTS];
+      int waited;
+      bit waiting;
+      real delay;
+      relock = round % 2 == 1;
+      for (int p = 0; p < PORTS; p++) begin
+        first[p] = model[p].accepted();
+        rewinds[p] = host[p].rewinds;
+        short_run_seen[p] = -1;
+        host[p].max_new = host[p].new_count + 1;
+        if (relock) begin
+          host[p].partial_lanes = 8'(rng.range(1, 254));
+          host[p].idle_after_partial = 8;
+          host[p].traffic_on = 1;
+        end else begin
+          host[p].idle_after_reset = rng.range(12, 28);
+          if (round % 4 == 0) begin
+            for (int lane = 0; lane < 8; lane++) host[p].lane_skew[lane] = 0;
+            host[p].skew_change = 1;
+          end else begin
+            next_skew(p, 8 + round);
+          end
+        end
+      end
+      if (relock) begin
+        what = "after a partial alignment beat";
+      end else begin
+        what = "after a receive reset";
+        fork
+          begin rx_reset(0, 20); host[0].traffic_on = 1; end
+          begin rx_reset(1, 20); host[1].traffic_on = 1; end
+          begin rx_reset(2, 20); host[2].traffic_on = 1; end
+          begin rx_reset(3, 20); host[3].traffic_on = 1; end
+        join
+      end
+
+      // The host resends only after ack_timeout port cycles, so a request at an engine
+      // within 120 core cycles of its burst was taken at the first try.
+      for (int p = 0; p < PORTS; p++) wait_for(p, first[p] + 1, 400, {"burst ", what});
+      waited = 0;
+      do begin
+        cycles(2);
+        waited += 2;
+        waiting = 0;
+        for (int p = 0; p < PORTS; p++)
+          if (model[p].accepted() > first[p] && !model[p].rec[first[p]].at_engine) waiting = 1;
+      end while (waiting && waited < 120);
+      for (int p = 0; p < PORTS; p++) begin
+        if (model[p].accepted() <= first[p]) continue;
+        tried[relock]++;
+        if (short_run_seen[p] != 4)
+          fail($sformatf("port %0d: round %0d, %s: the burst followed %0d alignment beats on lane 0, not 4", p, round, what,
+                         short_run_seen[p]));
+        delay = (model[p].rec[first[p]].t_engine - model[p].rec[first[p]].t_sent) / core_period_ns;
+        if (model[p].rec[first[p]].at_engine && delay <= 120.0) begin
+          taken[relock]++;
+          if (delay > slowest) slowest = delay;
+        end else begin
+          fail($sformatf("port %0d: round %0d, %s: the burst right after exactly 4 alignment beats was not taken (seq %0d)",
+                         p, round, what, model[p].rec[first[p]].seq));
+        end
+      end
+      wait_quiet(4'hF, 3000, {"after the burst ", what});
+      for (int p = 0; p < PORTS; p++) begin
+        if (host[p].rewinds != rewinds[p])
+          fail($sformatf("port %0d: round %0d, %s: go-back-N resend of the burst", p, round, what));
+        host[p].traffic_on = 0;
+        host[p].max_new = -1;
+      end
+    end
+
+    short_run_watch = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      host[p].align_beats = 8;
+      host[p].idle_after_reset = 4;
+      profile_mixed(p, 0);
+    end
+    note($sformatf("bursts right after exactly 4 alignment beats taken at once: %0d of %0d after a receive reset, %0d of %0d after a partial alignment beat, host to engine at most %.1f core cycles",
+                   taken[0], tried[0], taken[1], tried[1], slowest));
+    if (tried[0] != 12 * PORTS || tried[1] != 12 * PORTS)
+      fail($sformatf("%0d and %0d bursts sent after 4 alignment beats, expected %0d each", tried[0], tried[1], 12 * PORTS));
+  endtask
+
   // transmit restarts
   // The multiplexer's output starts on the rising PHY edge after two falling ones. The domain
   // takes its reset on its first two edges, TX_CFG's frozen flag crosses on the next two and
@@ -1988,7 +2123,10 @@ module lle_tb;
       end
       "replay": run_replay();
       "latency": run_latency();
-      "deskew": run_deskew();
+      "deskew": begin
+        run_deskew();
+        short_alignment_runs();
+      end
       "scan": run_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
