@@ -46,6 +46,7 @@ step function_port signoff_step build/ci/so_function_port.txt signoff/lle_port.t
 # own simulations
 step unit_rx_unpack env BUILD_DIR=build/ci/rx_unpack tests/unit/rx_unpack/run.sh --seed 1
 step unit_tx_pack env BUILD_DIR=build/ci/tx_pack tests/unit/tx_pack/run.sh --seed 1
+step unit_rx_deskew env BUILD_DIR=build/ci/rx_deskew tests/unit/rx_deskew/run.sh --seed 1
 step clkmux tests/clkmux/run.sh --seed 1
 step xcheck env BUILD_DIR=build/ci/xcheck tests/xcheck/run.sh --seed 1
 step cell_models env BUILD_DIR=build/ci/cell_models tests/models/run.sh

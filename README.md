@@ -91,7 +91,7 @@ protocol models need the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | every check of a landing (`scripts/ci.sh`): sign-off lock, design, bench, coverage and mutants (bench and coverage at both levels), the unit tests, the cell-model, random-start and crossing reset checks, the mux simulation, the four-state reset check, the partition's flow through global placement with its floorplan and scan check, equivalence of that netlist, and the early sign-off of both levels |
+| `make ci` | every check of a landing (`scripts/ci.sh`): sign-off lock, design, bench, coverage and mutants (bench and coverage at both levels), the unit tests (receive deskew, unpack and packer), the cell-model, random-start and crossing reset checks, the mux simulation, the four-state reset check, the partition's flow through global placement with its floorplan and scan check, equivalence of that netlist, and the early sign-off of both levels |
 | `make place-port`, `make report-port` | partition synthesis, floorplan, placement and per-mode timing |
 | `make place-top`, `make report-top` | the top, on the placed partition's views |
 | `make bench` | the testbench runs |
