@@ -60,6 +60,7 @@ module lle_host #(
   logic [127:0] held_beat = '0;
   realtime core_reset_time = 0;
   bit core_in_reset = 1;
+  bit core_fell = 0;
   int core_grace = 0;
   realtime rx_reset_time = 0;
   longint replay_target = 0;
@@ -654,6 +655,9 @@ module lle_host #(
     burst_time.delete();
   endfunction
 
+  // a core reset can begin and end between two lane samples
+  always @(negedge core_rst_n) core_fell = 1;
+
   // result lanes
   always @(negedge tx_clk) begin
     lle_port_ctl control;
@@ -668,12 +672,15 @@ module lle_host #(
     limit = lle_reg_model::align_interval(control.tx_cfg);
     if (show_bursts) $display("LANES %0d %032h state %0d", PORT, beat, decode_state);
 
-    if (!core_rst_n && !core_in_reset) begin
+    if ((!core_rst_n || core_fell) && !core_in_reset) begin
       core_in_reset = 1;
       core_reset_time = $realtime;
       core_grace = 16;
+      // after a short reset the grace can end inside the first burst
+      resync = 1;
       abort_decode();
     end
+    core_fell = 0;
     if (core_rst_n && core_in_reset) begin
       core_in_reset = 0;
       since_start = 0;

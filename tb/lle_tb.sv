@@ -1856,6 +1856,195 @@ module lle_tb;
     readout(4'hF);
   endtask
 
+  // lanes after a core reset
+  // A beat seen at a falling transmit edge was loaded at the rising edge before it. No
+  // start-of-burst may be loaded from the first rising edge after core_rst_n falls until the
+  // top releases the engine resets, the earliest point at which the core side is out of
+  // reset. The first credit burst that ends after the fall must carry a zero credit word.
+  // The host's decoder waives the beats that follow a fall, so these checks stand apart.
+  int resets_in_burst[PORTS] = '{0, 0, 0, 0};
+  bit credit_awaited[PORTS] = '{0, 0, 0, 0};
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_reset_lanes
+    realtime fall_time = 0;
+    realtime ready_time = 0;
+    realtime load_time = 0;
+    bit ready = 1;
+    bit watching = 0;
+    int edges = 0;
+    int phase = 0;
+    int left = 0;
+    logic [127:0] start = '0;
+
+    always @(negedge core_rst_n) begin
+      fall_time = $realtime;
+      ready = 0;
+      edges = 0;
+      watching = tx_rst_n[p] && !scan_mode && clocks_set;
+      credit_awaited[p] = watching;
+    end
+
+    always @(posedge eng_rst_n[0]) begin
+      if (!ready) ready_time = $realtime;
+      ready = 1;
+    end
+
+    always @(posedge tx_phy_clock[p]) begin
+      load_time = $realtime;
+      if (watching && load_time > fall_time) edges++;
+    end
+
+    always @(negedge tx_phy_clock[p]) begin
+      logic [127:0] beat;
+      bit window;
+      beat = tx_bus[p];
+      if (!tx_rst_n[p]) begin
+        watching = 0;
+        credit_awaited[p] = 0;
+        phase = 0;
+      end
+      window = watching && load_time > fall_time && (!ready || load_time <= ready_time);
+      if (window && edges == 1 && phase != 0 && start[15:8] != 0) resets_in_burst[p]++;
+
+      // a burst cut by idle or alignment beats, or by a new start
+      if (phase == 1 && (beat == {4{IDLE_WORD}} || beat == {4{ALIGN_WORD}})) phase = 0;
+      if (phase == 2 && beat[31:24] != END_BYTE) phase = 0;
+
+      case (phase)
+        0: begin
+          if (beat[31:24] == START_BYTE) begin
+            if (window)
+              fail($sformatf("port %0d: start-of-burst %08h with credit word %08h loaded on transmit edge %0d after core_rst_n fell at %.3f ns, before the core side was ready",
+                             p, beat[31:0], beat[63:32], edges, fall_time));
+            start = beat;
+            left = beat[19:16] == 4'd0 ? (int'(beat[15:8]) + 1) / 2 : 0;
+            phase = left > 0 ? 1 : 2;
+          end
+        end
+        1: begin
+          left--;
+          if (left == 0) phase = 2;
+        end
+        default: begin
+          if (credit_awaited[p] && load_time > fall_time && start[19:8] == 12'd0) begin
+            credit_awaited[p] = 0;
+            if (start[63:32] != 0)
+              fail($sformatf("port %0d: first credit burst after core_rst_n fell at %.3f ns carries released %0d, next_seq %0d, taken %0d",
+                             p, fall_time, start[63:48], start[47:40], start[39:32]));
+            if (beat[23:0] != crc_beat(CRC_INIT, {128'd0, start}, 128))
+              fail($sformatf("port %0d: first credit burst after core_rst_n fell at %.3f ns ends with a bad crc", p, fall_time));
+          end
+          phase = 0;
+        end
+      endcase
+    end
+  end
+
+  // A core reset of length_ps, with the bench state cleared as in core_reset. The release is
+  // moved off the clock edges, as settle does for the fall.
+  task automatic brief_core_reset(int length_ps);
+    longint now;
+    longint target;
+    traffic(4'hF, 0);
+    settle();
+    core_rst_n = 0;
+    core_reset_on = 1;
+    epoch++;
+    registers.reset();
+    for (int p = 0; p < PORTS; p++) begin
+      model[p].reset_epoch();
+      host[p].clear_state();
+      for (int c = 0; c < 128; c++) hold_result[p][c] = 0;
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      engine[e].stray_port.delete();
+      engine[e].stray_ctx.delete();
+    end
+    now = longint'($realtime * 1000.0);
+    target = now + length_ps;
+    while (on_clock_edge(target)) target += 3;
+    #((target - now) / 1000.0);
+    core_rst_n = 1;
+
+    // the engine reset checks sample at falling core edges, which a short reset can miss
+    run_cycles = 0;
+    core_reset_end = core_cycle;
+
+    // The top's reset synchronizer outlasts a reset shorter than a core cycle, and an engine
+    // can still offer a result between the fall and its own reset. The bench therefore counts
+    // the reset as asserted until the engine resets rise.
+    if (eng_rst_n[0] === 1'b1) @(negedge eng_rst_n[0]);
+    @(posedge eng_rst_n[0]);
+    core_reset_on = 0;
+  endtask
+
+  // every port's transmit rate, changed inside a transmit reset
+  task automatic set_tx_rate(bit half);
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "before a transmit rate change");
+    for (int p = 0; p < PORTS; p++) begin
+      settle();
+      tx_rst_n[p] = 0;
+      #(8 * port_period(p, 1));
+      tx_half_rate[p] = half;
+      #(8 * port_period(p, 1));
+      settle();
+      host[p].tx_cfg = registers.tx_cfg[p];
+      tx_rst_n[p] = 1;
+    end
+    cycles(80);
+  endtask
+
+  // Core resets of 0.3 to 10 core cycles at random phases while results flow on every port,
+  // at full and then at half transmit rate. Half of them are under 3 cycles, where the
+  // release can come before the transmit side has seen the reset.
+  task automatic short_core_resets();
+    localparam int RESETS = 36;
+    int in_burst[PORTS];
+    budget_cycles += 2 * RESETS * 200 + 6000;
+    for (int p = 0; p < PORTS; p++) profile_full(p);
+    engines(100, 4, 8);
+    for (int half = 0; half < 2; half++) begin
+      string rate;
+      rate = half ? "half" : "full";
+      set_tx_rate(half);
+      for (int p = 0; p < PORTS; p++) in_burst[p] = resets_in_burst[p];
+      for (int i = 0; i < RESETS; i++) begin
+        int length_ps;
+        int waited;
+        bit waiting;
+        traffic(4'hF, 1);
+        cycles(rng.range(60, 120));
+        if (i % 2 == 0) length_ps = rng.range(3 * core_ps / 10, 3 * core_ps);
+        else length_ps = rng.range(3 * core_ps, 10 * core_ps);
+        brief_core_reset(length_ps);
+        waited = 0;
+        do begin
+          cycles(1);
+          waited++;
+          waiting = 0;
+          for (int p = 0; p < PORTS; p++) if (credit_awaited[p]) waiting = 1;
+        end while (waiting && waited < 60);
+        for (int p = 0; p < PORTS; p++)
+          if (credit_awaited[p])
+            fail($sformatf("port %0d: no credit burst ended within 60 core cycles of a core reset of %.2f core cycles",
+                           p, real'(length_ps) / core_ps));
+        cycles(40);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        note($sformatf("port %0d: %0d of %0d core resets at %s transmit rate found a result burst under way", p,
+                       resets_in_burst[p] - in_burst[p], RESETS, rate));
+        if (resets_in_burst[p] - in_burst[p] < RESETS / 4)
+          fail($sformatf("port %0d: only %0d of %0d core resets at %s transmit rate found a result burst under way", p,
+                         resets_in_burst[p] - in_burst[p], RESETS, rate));
+      end
+    end
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "after the short core resets");
+    set_tx_rate(0);
+    readout(4'hF);
+  endtask
+
   // Every engine stalled under full load, twelve times after a random stretch of traffic, so
   // that each request FIFO fills while its reader waits at every pointer value modulo 4. The
   // bursts that find a FIFO full are dropped whole and sent again, and the model fails a
@@ -1985,6 +2174,7 @@ module lle_tb;
       "resets": begin
         run_resets();
         loaded_core_resets();
+        short_core_resets();
       end
       "replay": run_replay();
       "latency": run_latency();
