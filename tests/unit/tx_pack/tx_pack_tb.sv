@@ -516,8 +516,10 @@ module tx_pack_tb;
     waiting = ready_at_load && avail_at_load != 0;
     if (beat == {4{IDLE}}) begin
       if (waiting) fail("idle beat while a result waited");
-      if (ready_at_load && aligns_since_reset >= 4 && credit_known
-          && credit_history[2] != credit_last && credit_history[3] != credit_last && credit_history[4] != credit_last) begin
+      // the choice took the credit word registered one edge before the load
+      if (ready_at_load && aligns_since_reset >= 4 && !credit_known) begin
+        fail("idle beat while no credit word was sent since a reset");
+      end else if (ready_at_load && aligns_since_reset >= 4 && credit_history[1] != credit_last) begin
         fail("idle beat while the credit word had changed");
       end
       since_align++;
@@ -574,6 +576,15 @@ module tx_pack_tb;
     since_credit++;
   endfunction
 
+  // A burst stopped by the FIFO reset can show its idle beat while core_ready is still 1.
+  // That beat comes from the stop, not from the choice between bursts, so it is only counted.
+  function automatic void cut_beat();
+    bursts_cut++;
+    state = OUTSIDE;
+    since_align++;
+    since_credit++;
+  endfunction
+
   always @(posedge tx_clk) begin
     entry_t entry;
     beat = {tx_lane3, tx_lane2, tx_lane1, tx_lane0};
@@ -609,15 +620,14 @@ module tx_pack_tb;
       end
       if (!ready_at_load) begin
         credit_tracked = 1'b0;
+        credit_known = 1'b0;
       end
       case (state)
         OUTSIDE: outside_beat();
         IN_DATA: begin
           // only a core reset may cut a burst short, and the cut shows as idle beats
           if (cut_allowed && beat == {4{IDLE}}) begin
-            bursts_cut++;
-            state = OUTSIDE;
-            outside_beat();
+            cut_beat();
           end else begin
             beats_data++;
             since_align++;
@@ -647,9 +657,7 @@ module tx_pack_tb;
             state = OUTSIDE;
             finish_burst();
           end else if (cut_allowed && beat == {4{IDLE}}) begin
-            bursts_cut++;
-            state = OUTSIDE;
-            outside_beat();
+            cut_beat();
           end else begin
             fail($sformatf("end beat %h, CRC %h expected", beat, crc));
             state = OUTSIDE;
