@@ -4271,8 +4271,11 @@ Times are in core cycles: a time in ns divided by the core period.
 Results
 ^^^^^^^
 
-Built once with Verilator (``--binary --timing``), every run passes with seed 1, and with
-seeds 2 to 20.
+Built once with Verilator (``--binary --timing``), every run passes with seed 1 at commit
+3d23741, with the figures below (``tb/run.sh``, on a machine shared with a layout run; the
+twelve runs take 16.2 s together). Through the simulator hook (``tb/run.sh --hook``, the
+four-state simulator) eleven runs pass and ``+test=resets`` fails (see Known misses of the
+bench).
 
 .. list-table::
    :header-rows: 1
@@ -4283,58 +4286,87 @@ seeds 2 to 20.
      - figures
    * - ``+test=workload``
      - 4,741
-     - 1.4 s
+     - 0.7 s
      - ``request_rate_pct`` 99.97, ``result_rate_pct`` 100.00
    * - ``+test=mixed``
      - 6,685
-     - 1.9 s
+     - 1.0 s
      -
    * - ``+test=halfrate``
-     - 3,770
-     - 0.9 s
+     - 8,920
+     - 1.1 s
      -
    * - ``+test=crc``
-     - 8,534
-     - 1.4 s
+     - 12,210
+     - 1.7 s
      -
    * - ``+test=config``
-     - 7,561
-     - 1.1 s
-     -
+     - 8,173
+     - 1.2 s
+     - ``cfgload_resends`` 0
    * - ``+test=stalls``
-     - 4,181
-     - 0.6 s
+     - 28,155
+     - 4.0 s
      - ``held_release_cycles`` 64.0
    * - ``+test=resets``
-     - 8,860
-     - 2.4 s
+     - 23,976
+     - 3.6 s
      -
    * - ``+test=replay``
-     - 2,124
-     - 0.4 s
+     - 2,420
+     - 0.3 s
      -
    * - ``+test=latency``
-     - 3,555
-     - 0.9 s
-     - ``lone_result_max_cycles`` 12.0
+     - 3,507
+     - 0.5 s
+     - ``lone_result_max_cycles`` 12.4
    * - ``+test=deskew``
-     - 4,761
-     - 1.1 s
+     - 8,340
+     - 1.2 s
      -
    * - ``+test=scan``
      - 1,427
      - 0.1 s
      -
    * - ``+test=spread``
-     - 4,805
-     - 1.2 s
+     - 4,789
+     - 0.7 s
      - ``spread_request_rate_pct`` 100.00, ``spread_result_rate_pct`` 99.04
 
-The twelve runs take 13.5 s together on a shared machine, and 24 s through the simulator
-hook (``tb/run.sh --hook``). Since commit 4fc7c9b ``+test=config`` and ``+test=stalls``
-end with the ``cfgload`` and ``backlog`` parts (Queue credits), and with seed 1 take 8,173
-and 21,731 core cycles, with the twelve runs at 18.7 s together. Every run passes from zero, from all ones and from five random
-starts of the registers (see Random-start check).
+Every run passes from zero, from all ones and from five random starts of the registers (see
+Random-start check).
+
+Known misses of the bench
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+These runs fail and stay in as they are; none is in CI or the sign-off's bench.
+
+* ``tb/run.sh --hook resets`` (four-state simulator, seed 1) fails in the long core reset:
+  ``go-back-N from next_seq 0, the model expects 1``. It failed the same way at e9a9897.
+  The cause is not yet traced.
+* ``tb/run.sh --seed 39 resets`` (Verilator) fails with ``go-back-N from next_seq 0, the
+  model expects 40``; seeds 1 to 38 and 40 to 60 pass. The cause is not yet traced.
+* ``tests/unit/cdc_reset/bench_jitter.sh --seeds 1 2 resets halfrate``, the build with the
+  kit's own cell models, fails ``+test=resets`` on the short core resets (assertion
+  ``taken_behind_seq`` of ``lle_credit_cdc``: taken 1 passed next_seq 0) and ``+test=halfrate``
+  as before (first alignment beat on PHY edge 6 after a release in a low phase, 8
+  expected). In a cell test in Verilator the kit's model of the set-reset flip-flop let a
+  reset shorter than a cycle release the two-stage synchronizer in one edge, where the
+  project's models (``tests/models``) take two, so core registers can miss the reset in
+  that build.
+
+Weaknesses found while writing the link tests, not failures of any run:
+
+* At ``DESKEW_DEPTH`` 6 with 5 beats of lane skew the deskew can pair run starts of two
+  alignment runs on different lanes, because it cannot tell apart runs whose starts lie no
+  further apart than the skew: four alignment beats, one other beat and another alignment
+  beat, or a partial word on the latest lane followed by 8 idle beats, locked with wrong
+  delays in the deskew's unit bench. Depths of 5 and below cannot meet it, and the bench
+  runs at 3; the interface states no spacing rule for depth 6.
+* The packer restarts its alignment beats when its two-flop copy of ``tx_half_rate``
+  changes, two or three transmit edges after the pin. A keepalive credit burst that starts
+  in those edges comes before the 4 alignment beats. The bench changes the rate just after a
+  credit burst, so it never starts one there.
 
 Checks of the bench
 ^^^^^^^^^^^^^^^^^^^
