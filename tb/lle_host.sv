@@ -61,6 +61,9 @@ module lle_host #(
   realtime core_reset_time = 0;
   bit core_in_reset = 1;
   bit core_fell = 0;
+  bit core_wait = 0;
+  realtime core_fall_time = 0;
+  realtime tx_load_time = 0;
   int core_grace = 0;
   realtime rx_reset_time = 0;
   longint replay_target = 0;
@@ -437,8 +440,8 @@ module lle_host #(
     lle_port_ctl control;
     control = host[PORT];
     if (!rx_rst_n) begin
-      if (control.poison && rng.chance(60)) void'(build_burst(1));
-      else beat_queue.push_back(idle_beat());
+      // a poisoned burst without room for its first request queues no beat
+      if (!(control.poison && rng.chance(60) && build_burst(1))) beat_queue.push_back(idle_beat());
       return;
     end
     if (control.realign) begin
@@ -478,9 +481,8 @@ module lle_host #(
       beat_queue.push_back(idle_beat());
       return;
     end
-    if (control.poison || !core_rst_n) begin
-      if (control.poison && rng.chance(60)) void'(build_burst(1));
-      else beat_queue.push_back(idle_beat());
+    if (control.poison || !core_rst_n || core_wait) begin
+      if (!(control.poison && rng.chance(60) && build_burst(1))) beat_queue.push_back(idle_beat());
       return;
     end
     if (gap_left > 0) begin
@@ -563,6 +565,8 @@ module lle_host #(
     progress_mark = 0;
     progress_time = $realtime;
     ack_time = $realtime;
+    core_wait = 1;
+    core_fall_time = $realtime;
   end
 
   function automatic void request_replay();
@@ -671,6 +675,8 @@ module lle_host #(
   // a core reset can begin and end between two lane samples
   always @(negedge core_rst_n) core_fell = 1;
 
+  always @(posedge tx_clk) tx_load_time = $realtime;
+
   // result lanes
   always @(negedge tx_clk) begin
     lle_port_ctl control;
@@ -698,6 +704,11 @@ module lle_host #(
       core_in_reset = 0;
       since_start = 0;
     end
+
+    // The receive side ignores the lanes until the core side behind it is out of reset, which
+    // the host learns from the first start-of-burst loaded after core_rst_n fell.
+    if (core_wait && core_rst_n && tx_rst_n && !await_align && tx_load_time > core_fall_time && beat[31:24] == START_BYTE)
+      core_wait = 0;
 
     // the transmit clock stops during its reset, so the lanes hold their last word
     if (!tx_rst_n) begin
