@@ -71,12 +71,16 @@
     int errors;
     int bursts_dropped;
 
-    offsets = '{0, 1, -129, -200, 100, -130, 2, 127};
-    // distinct numbers, so that each error burst names exactly one of them
+    offsets = '{0, 1, -129, -200, 100, -130, 2};
+    // Distinct modulo 256, so that each error burst names exactly one of them. An offset of
+    // k and one of k - 256 name the same sequence number.
     while (offsets.size() < 40) begin
       int offset;
+      bit named;
       offset = rng.chance(50) ? rng.range(0, 127) : -rng.range(129, 255);
-      if (offset inside {offsets}) continue;
+      named = 0;
+      foreach (offsets[i]) if (8'(offsets[i] - offset) == 8'd0) named = 1;
+      if (named) continue;
       offsets.push_back(offset);
     end
     traffic(4'(1 << p), 0);
