@@ -4273,9 +4273,9 @@ Results
 
 Built once with Verilator (``--binary --timing``), every run passes with seed 1 at commit
 3d23741, with the figures below (``tb/run.sh``, on a machine shared with a layout run; the
-twelve runs take 16.2 s together). Through the simulator hook (``tb/run.sh --hook``, the
-four-state simulator) eleven runs pass and ``+test=resets`` fails (see Known misses of the
-bench).
+twelve runs take 16.2 s together). With the host fixes of ac742bc and f497eb7 every run
+passes in Verilator on seeds 1 to 60 and through the simulator hook (``tb/run.sh --hook``,
+the four-state simulator) on seeds 1 to 5; ``+test=resets`` then takes 23,921 core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -4339,13 +4339,8 @@ Random-start check).
 Known misses of the bench
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-These runs fail and stay in as they are; none is in CI or the sign-off's bench.
+This run fails and stays in as it is; it is not in CI or the sign-off's bench.
 
-* ``tb/run.sh --hook resets`` (four-state simulator, seed 1) fails in the long core reset:
-  ``go-back-N from next_seq 0, the model expects 1``. It failed the same way at e9a9897.
-  The cause is not yet traced.
-* ``tb/run.sh --seed 39 resets`` (Verilator) fails with ``go-back-N from next_seq 0, the
-  model expects 40``; seeds 1 to 38 and 40 to 60 pass. The cause is not yet traced.
 * ``tests/unit/cdc_reset/bench_jitter.sh --seeds 1 2 resets halfrate``, the build with the
   kit's own cell models, fails ``+test=resets`` on the short core resets (assertion
   ``taken_behind_seq`` of ``lle_credit_cdc``: taken 1 passed next_seq 0) and ``+test=halfrate``
