@@ -191,7 +191,7 @@ corner (SS, TT, FF) and the SDC of each mode (full, half, shift).
 Known limits
 ------------
 
-Release 1.0 is the build of commit d90cf28 by its release run (``runs/release.rst``), in
+Release 1.1 is the build of commit 3d23741 by its release run (``runs/release.rst``), in
 which both levels gave SIGNOFF PASS in all three modes and the project's own target checks,
 flat timing of both levels together among them, passed. ``signoff/pending`` lists nothing.
 The register files have typical-only abstract views, so timing, power and drop figures that

@@ -4568,7 +4568,9 @@ first full sign-off pass (design review, P1 to P4, ``runs/protocol_fixes.rst`` a
 ahead of the engines' results in the result merge. From then on an RTL change needs a
 reason from a report, a review or a failing test.
 
-Release 1.0 is the build of commit d90cf28 by its release run (``runs/release.rst``). Both
+Release 1.1 is the build of commit 3d23741 by its release run (``runs/release.rst``), with
+the link fault mends of commits 9c3c68e, 3cec481, b0f0d78 and 3324e2d, each a reason from a
+failing test (``runs/link_faults.rst``). Both
 levels pass their whole sign-off in all three modes, the top with the static drop of its
 fourth grid within the 2% share. The scan shift simulation and the clock tree, flat timing,
 SLVT, utilization and channel checks pass on those routed databases. The README gives the

@@ -6,6 +6,50 @@ build folder: both levels from their RTL to GDS and hand-off, the sign-off comma
 (the partition's run at 6 jobs beside the top's build, the top's at 4 jobs), then the scan
 shift simulation and the own target checks on the routed netlists.
 
+Run of 3d23741: release 1.1
+---------------------------
+
+The link fault mends (``runs/link_faults.rst``) with their tests. On the current machine, in
+a fresh clone with an empty build folder. Wall time 6,461 s (107.7 minutes), exit status
+0; a CI run shared its last 15 minutes. Excerpts of both sign-off reports are in
+``runs/signoff_lle_port.txt`` and ``runs/signoff_lle_top.txt``, its figures in
+``runs/signoff.csv`` (written by the sign-off's ``--record``), and the pictures in
+``doc/images`` are drawn from its DEF files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - partition sign-off
+     - SIGNOFF PASS, 27 passed; setup +59.4 ps at SS, hold +11.2 ps at FF, static drop
+       0.44%, 28.33 mW, die 11,595 um2, 39,006 placed cells; mutants 96.7% and 95.0%
+       (control), coverage 100% and 100%
+   * - top sign-off
+     - SIGNOFF PASS, 30 passed (not applicable: frozen, antenna, faults, record); setup
+       +28.5 ps at SS in full and half, +1,501.2 ps in shift; hold +4.0 ps at FF; static
+       drop 1.58% (worst rail); DRC and router violations 0; 93,348 placed cells, 397.3 mW,
+       die 111,967 um2; mutants 100% and 90% (control), coverage 100% and 100%
+   * - scan shift simulation
+     - PASS at both levels (24 chains, 9,476 scan flops; 128 chains, 50,870; 904 shifts each)
+   * - clock tree (``scripts/clock_tree.tcl``)
+     - PASS: core insertion 389.9 ps at the top (full), skew 86.9 ps (shift); flat 369.9 ps
+       and 63.9 ps; port insertion 328.7 ps and skew 63.3 ps at the top pins, 299.0 ps and
+       36.2 ps flat; partition 281.1 ps and 29.0 ps
+   * - flat timing
+     - PASS in every mode: setup +27.1 ps at SS (full), hold +2.9 ps at FF (shift)
+   * - SLVT, utilization and channel checks
+     - PASS: SLVT 0.00%, partition utilization 54.40% at the floorplan, channels 11.880 um
+
+The hand-off read-back of this build reports 707 unannotated drivers in the partition's SPEF
+and 19 in the top's; they were not listed one by one on this build.
+
+After 3d23741 only the bench changed (ac742bc, f497eb7: host model and replay run fixes) and
+the records. On 5ecead0, ``signoff run signoff/lle_port.toml --only bench,coverage,mutants``
+on this build gave SIGNOFF PARTIAL with the 3 checks passed (356 s), and CI (``.ci/run``,
+fresh clone, empty home folder), which runs the top's bench, coverage and mutants, passed:
+18 passed, 0 failed, 881 s. ``signoff run --release`` was not run on this build.
+
 Run of d90cf28: release 1.0
 ---------------------------
 

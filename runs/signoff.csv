@@ -16,19 +16,19 @@ lle_port,bench_request_rate_pct,99.97
 lle_port,bench_result_rate_pct,100
 lle_port,bench_spread_request_rate_pct,100
 lle_port,bench_spread_result_rate_pct,99.04
-lle_port,cell_area_um2,6758.59
+lle_port,cell_area_um2,6792.69
 lle_port,core_area_um2,10946.1
 lle_port,die_area_um2,11594.6
-lle_port,excepted_endpoints,7664
+lle_port,excepted_endpoints,8230
 lle_port,exceptions,22
-lle_port,hold_slack_ns,0.0101
+lle_port,hold_slack_ns,0.011226
 lle_port,max_delays_ns,7.66667
 lle_port,period_ns,0.888889
-lle_port,power_mw,28.067
-lle_port,setup_slack_ns,0.043414
-lle_port,synth_cells,29900
-lle_port,timed_endpoints,67895
-lle_port,wire_length_um,254473
+lle_port,power_mw,28.3272
+lle_port,setup_slack_ns,0.059381
+lle_port,synth_cells,30173
+lle_port,timed_endpoints,67909
+lle_port,wire_length_um,246314
 lle_top,bench_backlog_one_request_rate_pct,99.97
 lle_top,bench_backlog_one_resends,0
 lle_top,bench_backlog_one_result_rate_pct,100
@@ -46,16 +46,16 @@ lle_top,bench_request_rate_pct,99.97
 lle_top,bench_result_rate_pct,100
 lle_top,bench_spread_request_rate_pct,100
 lle_top,bench_spread_result_rate_pct,99.04
-lle_top,cell_area_um2,11840
+lle_top,cell_area_um2,11994.3
 lle_top,core_area_um2,109674
 lle_top,die_area_um2,111967
 lle_top,excepted_endpoints,5524
 lle_top,exceptions,19
-lle_top,hold_slack_ns,0.001166
+lle_top,hold_slack_ns,0.004042
 lle_top,max_delays_ns,7.66667
 lle_top,period_ns,0.888889
-lle_top,power_mw,395.55
-lle_top,setup_slack_ns,0.027616
-lle_top,synth_cells,44350
+lle_top,power_mw,397.337
+lle_top,setup_slack_ns,0.028531
+lle_top,synth_cells,45636
 lle_top,timed_endpoints,107793
-lle_top,wire_length_um,1.10697e+06
+lle_top,wire_length_um,1.13355e+06

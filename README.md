@@ -11,7 +11,7 @@ has three timing modes: full rate, half rate and scan shift.
 ![Top floorplan](doc/images/lle_top_floorplan.png)
 
 The picture is the top's floorplan (647 x 173 um), drawn by `flow/lib/picture.tcl` from the
-floorplan DEF of the release run of d90cf28 at 0.5 um a pixel: the four
+floorplan DEF of the release run of 3d23741 at 0.5 um a pixel: the four
 partitions `u_port0` to `u_port3` (blue) along the PHY edge at the bottom, with their lane
 pins below them, the 28 register files (green) in the band above, and the engine, scan and
 control pins on the top edge. `doc/images/lle_top_routed.png` and
@@ -19,13 +19,16 @@ control pins on the top edge. `doc/images/lle_top_routed.png` and
 
 ## Status
 
-Release 1.0 is the build of commit d90cf28 by its release run (`runs/release.rst`): `make
-signoff THREADS=8` in a fresh clone with an empty build folder, in 7,283 s (121.4 minutes)
-on a machine that it shared for its first half hour with a stopped earlier run and for its
-last hour with the release-bar runs below. Its figures below are that run's unless a row
-names another. The commits after d90cf28 add only these records and documents. Short excerpts of both sign-off reports are in
-`runs/signoff_lle_port.txt` and `runs/signoff_lle_top.txt`, and its figures in
-`runs/signoff.csv`.
+Release 1.1 is the build of commit 3d23741 by its release run (`runs/release.rst`): `make
+signoff THREADS=8` in a fresh clone with an empty build folder, exit status 0 in 6,461 s.
+It carries the mends of three link faults and four crossing assertions found after release
+1.0 (`runs/link_faults.rst`): the receive deskew now takes a burst right after 4 alignment
+beats, the transmitter sends 4 alignment beats after a rate change, and starts no burst
+from the transmit edge after `core_rst_n` falls until the core side is ready. Its figures
+below are that run's unless a row names another. After 3d23741 only the bench (two host
+model fixes and a replay run fix) and the records changed. Short excerpts of both sign-off
+reports are in `runs/signoff_lle_port.txt` and `runs/signoff_lle_top.txt`, and its figures
+in `runs/signoff.csv`.
 
 - Partition (`lle_port`): SIGNOFF PASS, 27 checks passed.
 - Top (`lle_top`): SIGNOFF PASS, 30 checks passed.
@@ -34,8 +37,11 @@ names another. The commits after d90cf28 add only these records and documents. S
 - Scan shift simulation: PASS at both levels.
 - Own target checks: clock trees, flat timing in every mode, SLVT share, partition
   utilization and channels pass.
-- `signoff run --release` on each level's configuration, on the same build: partition
-  SIGNOFF PASS (28 passed); top SIGNOFF PASS (31 passed).
+- With the bench of 5ecead0: the partition's bench, coverage and mutants checks on the same
+  build passed (SIGNOFF PARTIAL, 3 passed), and `make ci` (`.ci/run`, fresh clone, empty
+  home folder), which runs the top's, passed: 18 passed, 0 failed, 881 s.
+- `signoff run --release` was not run on this build (it passed on release 1.0, the build of
+  d90cf28).
 - Nothing is listed in `signoff/pending`.
 
 Known weaknesses, not failures:
@@ -43,35 +49,36 @@ Known weaknesses, not failures:
 - The register files have typical-only abstract views, so timing, power and drop figures that
   depend on them are estimates (the sign-off says so in its notes).
 - The hand-off's read-back prints the parasitic annotation of each SPEF without checking it.
-  On the release build it reports 745 unannotated drivers in the partition's SPEF and 20 in
-  the top's. Listed outside the flow (`report_parasitic_annotation -report_unannotated` on
-  the slow SPEF of each), every one is the carry output (`CON`) of a full adder cell whose
-  net has no load, which extraction leaves out; no check holds the read-back to that.
-- The top's own hold margin is thin: +1.2 ps at FF on a scan hop between two ingress
-  entries, against +6.9 ps before the sixth flat shift pass rebuilt the top; the cause of the
-  change was not traced.
+  On this build it reports 707 unannotated drivers in the partition's SPEF and 19 in the
+  top's. On release 1.0 (745 and 20) every one was the carry output (`CON`) of a full adder
+  cell whose net has no load; they were not listed again on this build, and no check holds
+  the read-back to that.
+- The top's own hold margin is thin: +4.0 ps at FF.
+- At `DESKEW_DEPTH` 6 with 5 beats of lane skew, the deskew can pair alignment runs of
+  different lanes wrongly; a keepalive credit burst can start in the two or three transmit
+  edges between a rate change at the pin and the packer's copy of it, before the 4
+  alignment beats. Both are described in the plan (Known misses of the bench).
+- The bench's build with the kit's own cell models (`tests/unit/cdc_reset/bench_jitter.sh`)
+  fails `+test=resets` and `+test=halfrate`, a listed miss in the plan.
 - CI builds the partition only to global placement; the top's flow runs only in `make
   signoff`.
-
-`make ci` (`.ci/run`) passed on commit 5d5e69e, which holds the flow of the release build,
-in a fresh clone with an empty home folder: 17 passed, 0 failed, 629 s.
 
 | target (specification) | measured | run |
 |---|---|---|
 | Workload request and result rate at least 99% | 99.97% and 100.00% (partition); top bench 32 of 32 items | release run |
-| Coverage 90% of lines and branches | passed at both levels (partition 100% and 100%) | release run |
-| Mutants: 85% of 30, 70% of 20 in control logic | passed at both levels (partition 93.3% and 95.0%) | release run |
-| Partition setup and hold, every mode | 54 of 54 items; setup +43.4 ps at SS, hold +10.1 ps at FF | release run |
-| Top setup and hold, every mode | 63 of 63 items; setup +27.6 ps at SS, hold +1.2 ps at FF | release run |
-| Flat timing (SS setup, FF hold), every mode | setup +23.2 ps at SS (full and half), +271.3 ps in shift; hold +1.6 ps at FF (shift, inside `u_port0`), +2.1 ps in full and half | release run, `make targets` |
-| core_clk skew 100 ps, insertion 600 ps across the hierarchy (SS) | 84.4 ps at the top, 72.6 ps flat (shift); insertion 412.1 ps at the top, 403.2 ps flat (full) | release run, `scripts/clock_tree.tcl` |
-| Port clock skew 80 ps, insertion 350 ps (SS) | 61.4 ps and 324.2 ps at the top pins, 28.8 ps and 293.7 ps flat (36.5 ps skew in shift), 28.1 ps and 275.7 ps in the partition | release run, `scripts/clock_tree.tcl` |
-| Static IR drop 3% per rail (2% top, 1% partition) | partition 0.42%; top 1.593% (VDD) and 1.434% (VSS) | release run |
+| Coverage 90% of lines and branches | passed at both levels (100% and 100% at both) | release run |
+| Mutants: 85% of 30, 70% of 20 in control logic | passed at both levels (partition 96.7% and 95.0%, top 100% and 90%) | release run |
+| Partition setup and hold, every mode | 54 of 54 items; setup +59.4 ps at SS, hold +11.2 ps at FF | release run |
+| Top setup and hold, every mode | 63 of 63 items; setup +28.5 ps at SS, hold +4.0 ps at FF | release run |
+| Flat timing (SS setup, FF hold), every mode | setup +27.1 ps at SS (full), hold +2.9 ps at FF (shift) | release run, `make targets` |
+| core_clk skew 100 ps, insertion 600 ps across the hierarchy (SS) | 86.9 ps at the top, 63.9 ps flat (shift); insertion 389.9 ps at the top, 369.9 ps flat (full) | release run, `scripts/clock_tree.tcl` |
+| Port clock skew 80 ps, insertion 350 ps (SS) | 63.3 ps and 328.7 ps at the top pins, 36.2 ps and 299.0 ps flat, 29.0 ps and 281.1 ps in the partition | release run, `scripts/clock_tree.tcl` |
+| Static IR drop 3% per rail (2% top, 1% partition) | partition 0.44%; top 1.58% (worst rail) | release run |
 | Routing and DRC, no class beyond a stock block's | passed at both levels, 0 router violations | release run |
 | SLVT at most 32% of cells | 0.00% (RVT and LVT only) | release run, `make targets` |
 | Die outline at RTL freeze | partition 11,595 um2 (goal 11,600); top 111,967 um2 (goal 112,000) | release run |
 | Channels between partitions at most 12 um | 11.880 um | release run, `make targets` |
-| Partition utilization at the floorplan 54% | 54.31% | release run, `make targets` |
+| Partition utilization at the floorplan 54% | 54.40% | release run, `make targets` |
 | Scan shift through every chain | PASS at both levels (24 chains in the partition, 128 at the top) | release run, `scripts/scan_shift.py` |
 | Mux simulation: no pulse under 444.444 ps over 1,000 selects | shortest 444.446 ps | `tests/clkmux/run.sh --seed 1`, f7d917d |
 
