@@ -780,3 +780,28 @@ otherwise, hold at FF, and the area of the placed cells.
      - 0
      - -
      - release.rst
+   * - relA
+     - 5efd1c3
+     - both
+     - ``make signoff``: sign-off of both levels, scan shift, target checks (bench of before
+       the link tests)
+     - all
+     - +28.5
+     - 0
+     - +4.0
+     - -
+     - 0
+     - -
+     - link_faults.rst
+   * - release 1.1
+     - 3d23741
+     - both
+     - ``make signoff``: sign-off of both levels, scan shift, target checks
+     - all
+     - +28.5
+     - 0
+     - +4.0
+     - -
+     - 0
+     - -
+     - release.rst
