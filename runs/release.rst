@@ -48,7 +48,10 @@ After 3d23741 only the bench changed (ac742bc, f497eb7: host model and replay ru
 the records. On 5ecead0, ``signoff run signoff/lle_port.toml --only bench,coverage,mutants``
 on this build gave SIGNOFF PARTIAL with the 3 checks passed (356 s), and CI (``.ci/run``,
 fresh clone, empty home folder), which runs the top's bench, coverage and mutants, passed:
-18 passed, 0 failed, 881 s. ``signoff run --release`` was not run on this build.
+18 passed, 0 failed, 881 s. ``signoff run --release`` on this build with the configuration of
+b4f180d: ``signoff/lle_port.toml`` SIGNOFF PASS, 28 passed (3,257 s, beside the top's);
+``signoff/lle_top.toml`` had passed 20 checks, none failed, when the machine was stopped,
+and has no verdict.
 
 Run of d90cf28: release 1.0
 ---------------------------

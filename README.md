@@ -40,8 +40,10 @@ in `runs/signoff.csv`.
 - With the bench of 5ecead0: the partition's bench, coverage and mutants checks on the same
   build passed (SIGNOFF PARTIAL, 3 passed), and `make ci` (`.ci/run`, fresh clone, empty
   home folder), which runs the top's, passed: 18 passed, 0 failed, 881 s.
-- `signoff run --release` was not run on this build (it passed on release 1.0, the build of
-  d90cf28).
+- `signoff run --release` on the same build, configuration of b4f180d: partition SIGNOFF
+  PASS (28 passed, 3,257 s). The top's release run was started beside it and stopped with
+  the machine before its end (20 checks passed by then, none failed); it passed on release
+  1.0, the build of d90cf28.
 - Nothing is listed in `signoff/pending`.
 
 Known weaknesses, not failures:
