@@ -5,7 +5,9 @@ module lle_clkmux (
   input  logic rst_n,
   input  logic half_rate,
   input  logic scan_mode,
-  output logic clk_out
+  output logic clk_out,
+  // the half leg's enable, which changes only while clk_out is stopped between the legs
+  output logic half_en
 );
 
   logic full_clk_n;
@@ -16,7 +18,6 @@ module lle_clkmux (
   logic full_stage1_qn;
   logic half_stage1_qn;
   logic full_en;
-  logic half_en;
   logic full_gclk;
   logic half_gclk;
   logic func_clk;

@@ -47,6 +47,8 @@ module lle_port #(
   // clocks
   logic rx_clk;
   logic tx_clk;
+  logic rx_half_en;
+  logic tx_half_en;
 
   lle_clkmux u_rx_clkmux (
     .clk_full(rx_clk_full),
@@ -55,7 +57,8 @@ module lle_port #(
     .rst_n(rx_rst_n),
     .half_rate(rx_half_rate),
     .scan_mode(scan_mode),
-    .clk_out(rx_clk)
+    .clk_out(rx_clk),
+    .half_en(rx_half_en)
   );
 
   lle_clkmux u_tx_clkmux (
@@ -65,7 +68,8 @@ module lle_port #(
     .rst_n(tx_rst_n),
     .half_rate(tx_half_rate),
     .scan_mode(scan_mode),
-    .clk_out(tx_clk)
+    .clk_out(tx_clk),
+    .half_en(tx_half_en)
   );
 
   // resets
@@ -448,16 +452,6 @@ module lle_port #(
 
   assign core_ready_pack = core_ready_tx && !tx_core_rst;
 
-  // transmit-clock copy of the rate select: a change restarts the packer's alignment beats
-  logic tx_half_rate_tx;
-
-  lle_sync u_tx_rate_sync (
-    .clk(tx_clk),
-    .rst(tx_rst),
-    .d(tx_half_rate),
-    .q(tx_half_rate_tx)
-  );
-
   // transmit
   lle_tx_pack u_tx_pack (
     .tx_clk(tx_clk),
@@ -477,7 +471,7 @@ module lle_port #(
     .tx_taken(tx_taken),
     .rx_aligned(rx_aligned_tx),
     .core_ready(core_ready_pack),
-    .half_rate(tx_half_rate_tx),
+    .half_rate(tx_half_en),
     .tx_lane0(tx_lane0),
     .tx_lane1(tx_lane1),
     .tx_lane2(tx_lane2),
@@ -488,6 +482,6 @@ module lle_port #(
   logic unused_inputs;
 
   assign scan_out = '0;
-  assign unused_inputs = ^{scan_en, scan_in, cfg_rx[7:1], cfg_tx[7:5]};
+  assign unused_inputs = ^{scan_en, scan_in, cfg_rx[7:1], cfg_tx[7:5], rx_half_en};
 
 endmodule

@@ -12,13 +12,15 @@ module lle_rx_deskew
 );
 
   localparam int LANES = RX_LANES;
-  localparam int AGE_BITS = $clog2(DEPTH + 1);
   localparam int DELAY_BITS = $clog2(DEPTH);
 
-  // run starts are taken three words behind the input register, so a run that begins
-  // while the reset synchronizer releases is still seen at its first word
+  // Run starts are looked for from three words behind the input register, so that a run that
+  // begins while the reset synchronizer releases is still seen at its first word. Every start
+  // in the window is kept: a start at position EDGE + a is a beats old, for a of 0 to DEPTH - 1.
   localparam int EDGE = 3;
-  localparam int LAST = (DEPTH - 1 > EDGE + 1) ? DEPTH - 1 : EDGE + 1;
+  localparam int LAST = EDGE + DEPTH;
+  // alignment flags of the words after a run start that must agree on every lane
+  localparam int AFTER = 2;
 
   if (DEPTH < 3 || DEPTH > 6) begin : depth_check
     $error("lle_rx_deskew: DEPTH %0d outside 3 to 6", DEPTH);
@@ -50,41 +52,43 @@ module lle_rx_deskew
     end
   end
 
-  // age of the latest run start on each lane, DEPTH when none is in the window; age_next
-  // is the age that the lane takes at the coming edge, counting a run start seen now
-  logic [AGE_BITS-1:0] age_q [LANES];
-  logic [AGE_BITS-1:0] age_next [LANES];
-  logic [LANES-1:0] seen_next;
+  // Each lane offers its oldest run start in the window with the flags of the AFTER words
+  // that follow it. The oldest, not the latest: an early lane's next run may start no later
+  // than the skew after its first, while the late lane shows its first. The flags after the
+  // start tell a partial word, followed by other beats, from the start of a full run.
+  logic [DELAY_BITS-1:0] age [LANES];
+  logic [AFTER-1:0] after [LANES];
+  logic [LANES-1:0] seen;
+  logic [LANES-1:0] agree;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      if (flag[i][EDGE] && !flag[i][EDGE+1]) begin
-        age_next[i] = '0;
-      end else if (age_q[i] != AGE_BITS'(DEPTH)) begin
-        age_next[i] = age_q[i] + 1'b1;
-      end else begin
-        age_next[i] = age_q[i];
+      seen[i] = 1'b0;
+      age[i] = '0;
+      after[i] = '0;
+      for (int a = 0; a < DEPTH; a++) begin
+        if (flag[i][EDGE+a] && !flag[i][EDGE+a+1]) begin
+          seen[i] = 1'b1;
+          age[i] = DELAY_BITS'(a);
+          for (int k = 0; k < AFTER; k++) begin
+            after[i][k] = flag[i][EDGE+a-1-k];
+          end
+        end
       end
-      seen_next[i] = age_next[i] != AGE_BITS'(DEPTH);
+      agree[i] = after[i] == after[0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      age_q[i] <= rst ? AGE_BITS'(DEPTH) : age_next[i];
-    end
-  end
-
-  // lock, in the cycle in which the last lane's run start is seen: the output takes each
-  // lane's word by its new age at once, so the word after the fourth alignment beat of a
-  // run is already locked
+  // lock, in the first cycle in which every lane offers a start and the starts agree: the
+  // output takes each lane's word by its start's age at once, so the word after the fourth
+  // alignment beat of a run is already locked
   logic locked_q;
   logic lock_now;
   logic [DELAY_BITS-1:0] delay_q [LANES];
   logic [DELAY_BITS-1:0] select [LANES];
   logic partial;
 
-  assign lock_now = !rst && !locked_q && &seen_next;
+  assign lock_now = !rst && !locked_q && &seen && &agree;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -98,7 +102,7 @@ module lle_rx_deskew
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      select[i] = lock_now ? DELAY_BITS'(age_next[i]) : delay_q[i];
+      select[i] = lock_now ? age[i] : delay_q[i];
     end
   end
 

@@ -21,6 +21,8 @@ module lle_tx_pack
   input  logic [7:0] tx_taken,
   input  logic rx_aligned,
   input  logic core_ready,
+  // the transmit multiplexer's half leg enable, which changes between the old clock's last
+  // pulse and the new clock's first
   input  logic half_rate,
   output logic [31:0] tx_lane0,
   output logic [31:0] tx_lane1,
@@ -156,10 +158,14 @@ module lle_tx_pack
   // beat choice between bursts
   choice_t choice;
   logic align_due;
+  logic rate_changed;
   logic keepalive_due;
   logic credit_changed;
 
-  assign align_due = align_count_q != 3'(STARTUP_ALIGNS) || since_align_q >= align_limit_q;
+  // The first beat at a new rate is already an alignment beat, and the count of 4 starts
+  // after it; a burst under way ends first.
+  assign rate_changed = half_rate != half_rate_q;
+  assign align_due = rate_changed || align_count_q != 3'(STARTUP_ALIGNS) || since_align_q >= align_limit_q;
   assign keepalive_due = credit_age_q >= KEEPALIVE_AGE;
   assign credit_changed = !credit_sent_q || credit_word_q != credit_last_q;
 
@@ -314,10 +320,10 @@ module lle_tx_pack
         endcase
       end
 
-      // a change of the rate select restarts the alignment beats that start the link, so
-      // that a retrain without a reset gets them too; a burst under way ends first
+      // a change of rate restarts the alignment beats that start the link, so that a
+      // retrain without a reset gets them too
       half_rate_q <= half_rate;
-      if (half_rate != half_rate_q) begin
+      if (rate_changed) begin
         align_count_q <= '0;
       end
     end
