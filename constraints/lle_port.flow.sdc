@@ -26,8 +26,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # case analysis
 # Full rate on both directions: the half legs are closed. Constants do not pass the enable
-# synchronizers, so the closed leg's enable is held at the synchronizer output.
-set_case_analysis 0 [get_pins {u_rx_clkmux.u_half_stage2/QN u_tx_clkmux.u_half_stage2/QN}]
+# synchronizers, so the closed leg's enable is held at the synchronizer output. The transmit
+# half leg is closed at its gate instead, so that the enable's path into the packer, which
+# compares it with its own copy, stays timed here.
+set_case_analysis 0 [get_pins {u_rx_clkmux.u_half_stage2/QN u_tx_clkmux.u_half_icg/ENA}]
 
 source constraints/drivers.sdc
 source constraints/lle_port.func.sdc
@@ -62,9 +64,12 @@ set_output_delay {*}$core_tester -min 0 -add_delay $core_outputs
 # the transmit lanes count from the scan clock's edge at the pins, as in the shift mode's file
 set_output_delay -clock scan_clk -max $scan_delay -add_delay $tx_lanes
 set_output_delay -clock scan_clk -min 0 -add_delay $tx_lanes
-# The transmit rate select also reaches a scan flip-flop (the packer's copy of it), which the
-# tester's capture times on the scan clock. The one-period bound on the asynchronous inputs
-# is the functional clocks' and stays theirs.
-set_max_delay -ignore_clock_latency -from [get_ports {rx_half_rate tx_half_rate}] -to [get_clocks scan_clk] $scan_period
+# The transmit half leg's enable, launched at the half-rate clock's falling edge, reaches the
+# packer's rate copy and its beat choice. At half rate that is half a half-rate period, as long
+# as one full-rate period, to an edge whose tree starts behind the leg's gate and so arrives
+# later than the launch. After a switch to full rate the first full-rate edge comes at least
+# one and a half full-rate periods after the enable falls, behind the full leg's two
+# falling-edge stages. The flow's full-rate clock would give the path half its period.
+set_max_delay -ignore_clock_latency -from [get_pins u_tx_clkmux.u_half_stage2/CLK] $port_period
 
 source constraints/derates.sdc

@@ -19,6 +19,9 @@ set_case_analysis 0 [get_ports scan_en]
 # Half rate on both directions: the full legs are closed. Constants do not pass the enable
 # synchronizers, so the closed leg's enable is held at the synchronizer output.
 set_case_analysis 0 [get_pins {u_rx_clkmux.u_full_stage2/QN u_tx_clkmux.u_full_stage2/QN}]
+# The transmit half leg's enable also reaches the packer, which compares it with its own copy:
+# a half cycle from the leg's falling-edge stage, timed here. After a switch to full rate the
+# first full-rate edge comes at least one and a half full-rate periods after the enable falls.
 
 source constraints/drivers.sdc
 source constraints/lle_port.func.sdc
