@@ -29,6 +29,8 @@ module lle_host #(
   int since_align = 0;
   int force_align = 0;
   int idle_before_align = 0;
+  int lead_left = 0;
+  int lead_idle = 0;
   int gap_left = 0;
   int long_inside_count = 0;
   logic [319:0] history[256];
@@ -453,6 +455,16 @@ module lle_host #(
       beat_queue.push_back(idle_beat());
       return;
     end
+    if (lead_left > 0) begin
+      lead_left--;
+      beat_queue.push_back(align_beat());
+      return;
+    end
+    if (lead_idle > 0) begin
+      lead_idle--;
+      beat_queue.push_back(idle_beat());
+      return;
+    end
     if (force_align > 0) begin
       beat_queue.push_back(align_beat());
       force_align--;
@@ -516,6 +528,8 @@ module lle_host #(
     if (!rx_rst_n) begin
       idle_before_align = control.idle_after_reset;
       force_align = control.align_beats;
+      lead_left = control.lead_align;
+      lead_idle = control.lead_align > 0 ? DESKEW_DEPTH - 1 - control.lead_align : 0;
       if (!rx_was_reset) rx_reset_time = $realtime;
       rx_was_reset = 1;
       align_since_reset = 0;

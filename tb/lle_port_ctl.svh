@@ -27,6 +27,9 @@ class lle_port_ctl;
   // partial alignment beat to send between bursts, then idle_after_partial idle beats
   int align_beats;
   logic [7:0] partial_lanes;
+  // a first run of lead_align beats after a receive reset, starting DESKEW_DEPTH - 1 beats
+  // before the run of align_beats
+  int lead_align;
   int idle_after_partial;
 
   // lane skew taken at the next receive reset
@@ -104,6 +107,7 @@ class lle_port_ctl;
     replay_timeout = 600;
     idle_after_reset = 4;
     align_beats = 8;
+    lead_align = 0;
     partial_lanes = 0;
     idle_after_partial = 8;
     skew_change = 0;

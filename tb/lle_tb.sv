@@ -1946,6 +1946,110 @@ module lle_tb;
       fail($sformatf("%0d and %0d bursts sent after 4 alignment beats, expected %0d each", tried[0], tried[1], 12 * PORTS));
   endtask
 
+  // After a receive reset, a first run of 1 to DESKEW_DEPTH - 2 alignment beats whose start is
+  // DESKEW_DEPTH - 1 beats before that of a run of exactly 4, with a set of lanes late by
+  // DESKEW_DEPTH - 1. A late lane shows the first run's start in the same cycle as an early
+  // lane shows the second's. The burst of one search request right after the 4 alignment
+  // beats must be taken at once.
+  task automatic split_alignment_runs();
+    int taken;
+    int tried;
+    real slowest;
+    budget_cycles += 6000;
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "before the split alignment runs");
+    // the lane watchers of the runs of 4 stop at their next lane edge
+    cycles(8);
+    for (int p = 0; p < PORTS; p++) begin
+      host[p].align_beats = 4;
+      host[p].burst_beats_min = 2;
+    end
+    taken = 0;
+    tried = 0;
+    slowest = 0.0;
+
+    short_run_watch = 1;
+    fork
+      watch_short_runs(0);
+      watch_short_runs(1);
+      watch_short_runs(2);
+      watch_short_runs(3);
+    join_none
+
+    for (int round = 0; round < 16; round++) begin
+      longint first[PORTS];
+      int rewinds[PORTS];
+      int waited;
+      bit waiting;
+      real delay;
+      for (int p = 0; p < PORTS; p++) begin
+        logic [7:0] late;
+        first[p] = model[p].accepted();
+        rewinds[p] = host[p].rewinds;
+        short_run_seen[p] = -1;
+        host[p].max_new = host[p].new_count + 1;
+        host[p].idle_after_reset = rng.range(12, 28);
+        host[p].lead_align = 1 + round % (DESKEW_DEPTH - 2);
+
+        // one lane late, all but one late, then random sets
+        if (round < 8) late = 8'(1 << ((round + p) % 8));
+        else if (round < 12) late = ~8'(1 << ((round + p) % 8));
+        else late = 8'(rng.range(1, 254));
+        for (int lane = 0; lane < 8; lane++) host[p].lane_skew[lane] = late[lane] ? DESKEW_DEPTH - 1 : 0;
+        host[p].skew_change = 1;
+      end
+      fork
+        begin rx_reset(0, 20); host[0].traffic_on = 1; end
+        begin rx_reset(1, 20); host[1].traffic_on = 1; end
+        begin rx_reset(2, 20); host[2].traffic_on = 1; end
+        begin rx_reset(3, 20); host[3].traffic_on = 1; end
+      join
+
+      for (int p = 0; p < PORTS; p++) wait_for(p, first[p] + 1, 400, "burst after split alignment runs");
+      waited = 0;
+      do begin
+        cycles(2);
+        waited += 2;
+        waiting = 0;
+        for (int p = 0; p < PORTS; p++)
+          if (model[p].accepted() > first[p] && !model[p].rec[first[p]].at_engine) waiting = 1;
+      end while (waiting && waited < 120);
+      for (int p = 0; p < PORTS; p++) begin
+        if (model[p].accepted() <= first[p]) continue;
+        tried++;
+        if (short_run_seen[p] != 4)
+          fail($sformatf("port %0d: round %0d, split alignment runs: the burst followed %0d alignment beats on lane 0, not 4",
+                         p, round, short_run_seen[p]));
+        delay = (model[p].rec[first[p]].t_engine - model[p].rec[first[p]].t_sent) / core_period_ns;
+        if (model[p].rec[first[p]].at_engine && delay <= 120.0) begin
+          taken++;
+          if (delay > slowest) slowest = delay;
+        end else begin
+          fail($sformatf("port %0d: round %0d, split alignment runs of %0d and 4 beats: the burst was not taken (seq %0d)",
+                         p, round, host[p].lead_align, model[p].rec[first[p]].seq));
+        end
+      end
+      wait_quiet(4'hF, 3000, "after the burst after split alignment runs");
+      for (int p = 0; p < PORTS; p++) begin
+        if (host[p].rewinds != rewinds[p])
+          fail($sformatf("port %0d: round %0d, split alignment runs: go-back-N resend of the burst", p, round));
+        host[p].traffic_on = 0;
+        host[p].max_new = -1;
+      end
+    end
+
+    short_run_watch = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      host[p].align_beats = 8;
+      host[p].lead_align = 0;
+      host[p].idle_after_reset = 4;
+      profile_mixed(p, 0);
+    end
+    note($sformatf("bursts after split alignment runs taken at once: %0d of %0d, host to engine at most %.1f core cycles",
+                   taken, tried, slowest));
+    if (tried != 16 * PORTS) fail($sformatf("%0d bursts sent after split alignment runs, expected %0d", tried, 16 * PORTS));
+  endtask
+
   // transmit restarts
   // The multiplexer's output starts on the rising PHY edge after two falling ones. The domain
   // takes its reset on its first two edges, TX_CFG's frozen flag crosses on the next two and
@@ -2422,6 +2526,7 @@ module lle_tb;
       "deskew": begin
         run_deskew();
         short_alignment_runs();
+        split_alignment_runs();
       end
       "scan": run_scan();
       default: fail($sformatf("unknown test %s", test_name));

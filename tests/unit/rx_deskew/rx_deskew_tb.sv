@@ -8,9 +8,15 @@ module rx_deskew_tb;
   // latest lane takes its word straight from the input register.
   localparam int LATENCY = 1;
   localparam int ERRORS_SHOWN = 20;
-  // Idle beats after a partial beat. A partial word on the latest lane pairs with the next
-  // run unless that run starts on the earliest lane at least DEPTH beats after it.
-  localparam int PARTIAL_GAP = 2 * DEPTH - 2 > 8 ? 2 * DEPTH - 2 : 8;
+  // Idle beats after a partial beat. The partial word's run start stays in its lane's window
+  // for DEPTH beats, and the lock tells it from the start of a run of 2 or more by the flags
+  // after it. A single alignment beat followed by idle beats shows the same flags, and pairs
+  // with a partial word on a late lane unless the host sends it at least 2 * DEPTH - 1 beats
+  // after the partial beat, so a first run of one beat waits SINGLE_GAP beats.
+  localparam int PARTIAL_GAP = 8;
+  localparam int SINGLE_GAP = 2 * DEPTH - 2 > PARTIAL_GAP ? 2 * DEPTH - 2 : PARTIAL_GAP;
+  // split lock runs: r alignment beats, DEPTH - 1 - r idle beats, then 4 alignment beats
+  localparam int SPLIT_RUNS = DEPTH - 2;
 
   typedef enum int {
     CHECK_NONE,
@@ -18,7 +24,9 @@ module rx_deskew_tb;
     CHECK_DATA,
     CHECK_LOCKED,
     CHECK_AFTER_RESET,
-    CHECK_AFTER_PARTIAL
+    CHECK_AFTER_PARTIAL,
+    CHECK_SPLIT_RESET,
+    CHECK_SPLIT_PARTIAL
   } check_t;
 
   typedef int skew_t[LANES];
@@ -51,8 +59,8 @@ module rx_deskew_tb;
   int epoch_start;
   int since_align;
   int errors;
-  int first_locked[CHECK_AFTER_RESET:CHECK_AFTER_PARTIAL];
-  int first_count[CHECK_AFTER_RESET:CHECK_AFTER_PARTIAL];
+  int first_locked[CHECK_AFTER_RESET:CHECK_SPLIT_PARTIAL];
+  int first_count[CHECK_AFTER_RESET:CHECK_SPLIT_PARTIAL];
   int locked_checked;
   int unlocked_checked;
   int partials;
@@ -173,6 +181,14 @@ module rx_deskew_tb;
     case_name = {skew_text(skew), ", traffic"};
   endtask
 
+  // Two runs whose starts are DEPTH - 1 beats apart, so that a late lane shows the start of
+  // the first in the cycle in which an early lane shows the start of the second.
+  task automatic split_lock_run(int first_run, check_t check, string name);
+    align(first_run, CHECK_NONE);
+    idle(DEPTH - 1 - first_run, CHECK_NONE);
+    lock_run(check, $sformatf("%s, %0d alignment beats and %0d idle beats before the run", name, first_run, DEPTH - 1 - first_run));
+  endtask
+
   // Data, idle and alignment runs of 1 to 4 beats, at least one in every 64 beats. A run
   // starts 2 or more beats after the last one, so the first run after a lock run starts 6
   // or more beats after it. The deskew cannot pair the lanes of runs that start closer than
@@ -189,7 +205,7 @@ module rx_deskew_tb;
 
   // The partial beat comes well after any alignment word, so that no lane's run start
   // from before it is still in the window when the next run arrives.
-  task automatic partial_relock();
+  task automatic partial_relock(int first_run = 0);
     logic [LANES*32-1:0] beat;
     logic [LANES-1:0] mask;
     while (since_align < 8) step(data_beat(), CHECK_LOCKED);
@@ -199,11 +215,13 @@ module rx_deskew_tb;
     case_name = $sformatf("%s, partial alignment beat on lanes %b", skew_text(skew), mask);
     step(beat, CHECK_DATA);
     partials++;
-    idle(PARTIAL_GAP, CHECK_UNLOCKED);
-    lock_run(CHECK_AFTER_PARTIAL, $sformatf("relock after the partial alignment beat on lanes %b", mask));
+    idle(first_run == 1 ? SINGLE_GAP : PARTIAL_GAP, CHECK_UNLOCKED);
+    if (first_run == 0) lock_run(CHECK_AFTER_PARTIAL, $sformatf("relock after the partial alignment beat on lanes %b", mask));
+    else split_lock_run(first_run, CHECK_SPLIT_PARTIAL, $sformatf("relock after the partial alignment beat on lanes %b", mask));
   endtask
 
-  // skews of 0 to DEPTH - 1: none, even, each lane latest alone or earliest alone, random
+  // skews of 0 to DEPTH - 1: none, even, each lane latest alone or earliest alone, random,
+  // and random sets of lanes late by DEPTH - 1
   skew_t patterns[$];
 
   function automatic void skew_patterns();
@@ -222,6 +240,12 @@ module rx_deskew_tb;
       foreach (values[lane]) values[lane] = $urandom_range(DEPTH - 1);
       values[$urandom_range(LANES - 1)] = 0;
       values[$urandom_range(LANES - 1)] = DEPTH - 1;
+      patterns.push_back(values);
+    end
+    repeat (16) begin
+      logic [LANES-1:0] late;
+      late = LANES'($urandom_range(1, 2**LANES - 2));
+      foreach (values[lane]) values[lane] = late[lane] ? DEPTH - 1 : 0;
       patterns.push_back(values);
     end
   endfunction
@@ -254,15 +278,30 @@ module rx_deskew_tb;
       traffic($urandom_range(40, 80));
       partial_relock();
       traffic($urandom_range(20, 40));
+
+      for (int first_run = 1; first_run <= SPLIT_RUNS; first_run++) begin
+        link_reset(patterns[p], "after reset");
+        gap = $urandom_range(12, 28);
+        idle(gap, CHECK_UNLOCKED);
+        split_lock_run(first_run, CHECK_SPLIT_RESET, $sformatf("lock after reset and %0d idle beats", gap));
+        traffic($urandom_range(20, 40));
+        partial_relock(first_run);
+        traffic($urandom_range(10, 20));
+      end
     end
     idle(DEPTH + 4, CHECK_LOCKED);
 
-    $display("rx_deskew: DEPTH %0d, %0d skews, %0d idle beats after a partial beat, %0d resets (%0d inside alignment runs), %0d partial beats, %0d locked and %0d unlocked beats checked",
-             DEPTH, patterns.size(), PARTIAL_GAP, resets, stale_resets, partials, locked_checked, unlocked_checked);
+    $display("rx_deskew: DEPTH %0d, %0d skews, %0d idle beats after a partial beat (%0d before a single alignment beat), %0d resets (%0d inside alignment runs), %0d partial beats, %0d locked and %0d unlocked beats checked",
+             DEPTH, patterns.size(), PARTIAL_GAP, SINGLE_GAP, resets, stale_resets, partials, locked_checked, unlocked_checked);
     $display("rx_deskew: beat after 4 alignment beats locked in %0d of %0d locks after reset, %0d of %0d relocks after a partial beat",
              first_locked[CHECK_AFTER_RESET], first_count[CHECK_AFTER_RESET],
              first_locked[CHECK_AFTER_PARTIAL], first_count[CHECK_AFTER_PARTIAL]);
-    if (first_count[CHECK_AFTER_RESET] != patterns.size() || first_count[CHECK_AFTER_PARTIAL] != patterns.size())
+    $display("rx_deskew: with an earlier run DEPTH - 1 beats before, locked in %0d of %0d locks after reset, %0d of %0d relocks after a partial beat",
+             first_locked[CHECK_SPLIT_RESET], first_count[CHECK_SPLIT_RESET],
+             first_locked[CHECK_SPLIT_PARTIAL], first_count[CHECK_SPLIT_PARTIAL]);
+    if (first_count[CHECK_AFTER_RESET] != patterns.size() || first_count[CHECK_AFTER_PARTIAL] != patterns.size() ||
+        first_count[CHECK_SPLIT_RESET] != patterns.size() * SPLIT_RUNS ||
+        first_count[CHECK_SPLIT_PARTIAL] != patterns.size() * SPLIT_RUNS)
       error("not every lock run was checked");
     if (errors == 0) begin
       $display("rx_deskew: PASS");
