@@ -648,6 +648,18 @@ still holds the reset clear every flag behind the first, which already belongs t
 word, so no run start from before the reset reaches the lock. Before this was done, 15 of
 16 receive resets inside an alignment run lost the next burst in ``+test=deskew``.
 
+The unit testbench ``tests/unit/rx_deskew/run.sh`` runs ``lle_rx_deskew`` alone at depths
+3 and 6 in both simulators and checks every output beat against the host beat it must
+carry. For each skew (none, all lanes equal, each lane latest alone or earliest alone, 40
+random skews and 16 random sets of lanes late by ``DEPTH - 1``) it locks after a receive
+reset on a run of exactly 4 alignment beats and again after a partial alignment beat and 8
+idle beats, with random traffic in between. It then repeats both locks with an earlier run
+of ``r`` alignment beats and ``DEPTH - 1 - r`` idle beats before the 4, for every ``r`` from
+1 to ``DEPTH - 2``, so that a late lane shows the first run's start in the cycle in which an
+early lane shows the second's. In every lock the beat after the fourth alignment beat must
+be locked and deskewed. At depth 6 a single alignment beat after a partial beat comes
+after 10 idle beats instead of 8, for the reason given in Known misses of the bench.
+
 Resets
 ^^^^^^
 
@@ -4214,6 +4226,9 @@ Runs
    * - ``+test=latency``
      - one request at a time on each port with an idle link, 6 results per port
      - R1
+   * - ``+test=deskew``
+     - new lane skew at each of 12 receive resets, one lane late by ``DESKEW_DEPTH - 1`` in the first 8; 16 receive resets inside an alignment run; 24 rounds of exactly 4 alignment beats, after a receive reset or after a partial alignment beat and 8 idle beats; 16 rounds of a receive reset followed by two alignment runs whose starts are ``DESKEW_DEPTH - 1`` beats apart (1 alignment beat, 1 idle beat and 4 alignment beats at depth 3), with each lane alone, all lanes but one, or a random set of lanes late by ``DESKEW_DEPTH - 1``. After the 4 alignment beats of every round a burst of one search request must reach its engine at the first try, without go-back-N
+     -
    * - ``+test=spread``
      - the workload with each engine latency drawn from 20 to 60 cycles; only the request rate is checked
      - V6
@@ -4352,12 +4367,13 @@ This run fails and stays in as it is; it is not in CI or the sign-off's bench.
 
 Weaknesses found while writing the link tests, not failures of any run:
 
-* At ``DESKEW_DEPTH`` 6 with 5 beats of lane skew the deskew can pair run starts of two
-  alignment runs on different lanes, because it cannot tell apart runs whose starts lie no
-  further apart than the skew: four alignment beats, one other beat and another alignment
-  beat, or a partial word on the latest lane followed by 8 idle beats, locked with wrong
-  delays in the deskew's unit bench. Depths of 5 and below cannot meet it, and the bench
-  runs at 3; the interface states no spacing rule for depth 6.
+* At ``DESKEW_DEPTH`` 6 with 5 beats of lane skew a partial alignment word on a late lane
+  still pairs with a single alignment beat that starts on the early lanes 9 beats after it,
+  because the two flags after both starts are clear. With 8 idle beats, 1 alignment beat, 4
+  idle beats and 4 alignment beats after the partial beat, the unit bench saw the lock set
+  with wrong delays for 2 of the idle beats, dropped at the first mismatch and set again in
+  time for the beat after the run of 4. The unit bench waits 10 idle beats before that
+  single beat. Depths of 5 and below cannot meet it.
 * The packer restarts its alignment beats when its two-flop copy of ``tx_half_rate``
   changes, two or three transmit edges after the pin. A keepalive credit burst that starts
   in those edges comes before the 4 alignment beats. The bench changes the rate just after a
