@@ -92,7 +92,9 @@ runs as follows:
 #. The chip changes the rate select of each direction that changes rate.
 #. After 16 full-rate cycles, the host sends at least 4 alignment beats, and the receive side
    aligns again.
-#. Traffic resumes. The transmit side sends at least 4 alignment beats before its next burst.
+#. Traffic resumes. The transmit side's first beats at the new rate are at least 4 alignment
+   beats, before its next burst. A burst that the old clock started in its last pulses after
+   the change ends at the new rate before them.
 
 A retrain needs no reset. The chip may instead hold the direction's reset while it changes the
 rate select; the direction then restarts as after that reset.

@@ -474,14 +474,15 @@ Deskew
 ^^^^^^
 
 Each lane passes through a buffer of ``DESKEW_DEPTH`` words (3, accepted range 3 to 6).
-The receiver aligns the lanes on alignment beats: when all 8 lanes have shown the
-alignment word within ``DESKEW_DEPTH`` beats of the first, each lane is delayed so that the
-words line up with the latest one, and the link is aligned. Skew of up to
-``DESKEW_DEPTH - 1`` beats between lanes is tolerated. While aligned, an alignment word on
-only some lanes (after deskew) drops alignment and any burst in progress, and the receiver
-aligns again on a run of 4 alignment beats, as after a receive reset. The beat after the
-fourth alignment beat of the run is already aligned, so a burst may start there. No burst
-is taken while the link is not aligned.
+The receiver aligns the lanes on the starts of alignment runs: when all 8 lanes have shown
+a run start within ``DESKEW_DEPTH`` beats, with the same alignment flags on the two beats
+after it, each lane's first start in those beats is lined up with the latest lane's, and the
+link is aligned. Skew of up to ``DESKEW_DEPTH - 1`` beats between lanes is tolerated, with
+runs any distance apart. While aligned, an alignment word on only some lanes (after deskew)
+drops alignment and any burst in progress, and the receiver aligns again on a run of 4
+alignment beats, as after a receive reset, that starts at least ``DESKEW_DEPTH`` beats after
+that word. The beat after the fourth alignment beat of the run is already aligned, so a
+burst may start there. No burst is taken while the link is not aligned.
 
 Result link (transmit)
 ----------------------
@@ -560,8 +561,11 @@ After a transmit reset the transmitter sends no burst until ``released``, ``next
 ``taken`` have crossed from the core side again, so a credit word never moves back. The
 transmitter sends at least 4 alignment beats after the transmit reset ends and after each
 change of ``pP_tx_half_rate``, and then the next alignment beat at most
-``TX_CFG.align_interval`` beats after the last one (never inside a burst). It
-starts a result burst as soon as a result waits, with all the results that it can see in
+``TX_CFG.align_interval`` beats after the last one (never inside a burst). After a change of
+the rate select the first beats at the new rate are those alignment beats; a burst that
+starts in the last pulses of the old clock after the change ends at the new rate before
+them. The transmitter starts a result burst as soon as a result waits, with all the results
+that it can see in
 its FIFO at that moment that continue the sequence, up to ``TX_CFG.burst_max``. It sends a
 credit burst when the credit word differs from the one last sent and no result waits,
 and at least once every 256 beats. From the transmit edge after ``core_rst_n`` falls until

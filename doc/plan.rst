@@ -241,6 +241,9 @@ them.
    * - ``clk_out``
      - out
      - Selected clock
+   * - ``half_en``
+     - out
+     - Half-rate leg enable. Changes only while ``clk_out`` is stopped between the legs
 
 The multiplexer has a full-rate leg, a half-rate leg and a scan leg. Each functional leg
 is a clock gate whose enable comes from a two-stage synchronizer clocked on the falling
@@ -617,31 +620,47 @@ Deskew
 
 Every lane word carries an alignment flag (the word equals ``32'h7E5A_A5E7``) from the
 input register on. Word 0 of a lane is its input register and word ``k`` is ``k`` beats
-older, up to word ``DESKEW_DEPTH - 1``. The start of an alignment run on a lane is a set
-flag whose older neighbour is clear, taken at word 3. Each lane keeps the age in beats of
-its latest run start, or ``DESKEW_DEPTH`` when none lies within the window.
+older, up to word ``DESKEW_DEPTH - 1``; the flags are kept further, to word
+``DESKEW_DEPTH + 3``. The start of an alignment run on a lane is a set flag whose older
+neighbour is clear. Starts are looked for at words 3 to ``DESKEW_DEPTH + 2``, a start at
+word ``3 + a`` being ``a`` beats old, so every start of the last ``DESKEW_DEPTH`` beats is
+seen, not only the latest.
 
-While the link is not locked, it locks in the cycle in which every lane's age at the
-coming edge (0 for a lane whose run start is seen in that cycle) lies below
-``DESKEW_DEPTH``, that is when all 8 lanes have started an alignment run within
-``DESKEW_DEPTH`` beats. Each lane's delay is set to that age, so that the lane with the
-latest run start has the shortest delay and the words line up with it. Skew of up to
-``DESKEW_DEPTH - 1`` beats is taken. The output register takes word ``delay`` of each lane
-with its flag; in the locking cycle it takes the word by the new age and sets the output
-lock at once. A run start is taken at word 3, so the locking cycle is the one in which the
-latest lane's fourth alignment word is in its input register: that word leaves the output
-locked, and the beat after it, the earliest in which the host may start a burst after 4
-alignment beats, is taken.
+While the link is not locked, each lane offers its oldest start in that window together
+with the flags of the 2 words that follow it. The link locks in the first cycle in which
+every lane offers a start and the 2 flags after the starts are the same on all 8 lanes.
+Each lane's delay is set to its start's age, so the lane with the latest start has the
+shortest delay and the words line up with it. Skew of up to ``DESKEW_DEPTH - 1`` beats is
+taken. The output register takes word ``delay`` of each lane with its flag; in the locking
+cycle it takes the word by the new age and sets the output lock at once. With the latest
+lane's start at word 3 in the locking cycle, that lane's fourth alignment word is in its
+input register: that word leaves the output locked, and the beat after it, the earliest in
+which the host may start a burst after 4 alignment beats, is taken.
+
+The oldest start, not the latest, because two runs may start fewer beats apart than the
+skew: an early lane may show the start of its second run in the cycle in which a late lane
+shows its first, and pairing the latest starts would then set every delay wrong by the
+runs' distance. The oldest start in the window of the lane that shows its start last is its
+first, and the early lanes' matching starts are at most ``DESKEW_DEPTH - 1`` beats older,
+so still in the window.
+
+The 2 flags after the starts keep a partial alignment word (the alignment word on some
+lanes only) from pairing with a run of 2 or more alignment beats on the other lanes: the
+lock waits until the partial word has left the window, at most ``DESKEW_DEPTH`` beats. So
+after a partial word the link locks on the first run of 2 or more alignment beats that
+starts at least ``DESKEW_DEPTH`` beats after it. A lone alignment beat is followed by the
+same flags as a partial word, so the first lone beat that is certain to lock starts at least
+``2 * DESKEW_DEPTH - 1`` beats after it.
 
 While locked, a deskewed beat in which some but not all lanes carry the alignment word
 drops the lock in the next cycle. The unpack logic treats that beat as not clean, so a
 burst in progress ends as a bad one, and no start-of-burst beat is taken until the link
-locks again. The ages run on while locked, so the link can lock again as soon as every
+locks again. The flags run on while locked, so the link can lock again as soon as every
 lane shows a recent run start.
 
 Taking run starts rather than every alignment word keeps a run of several alignment
-beats (4 after reset) from setting a lane's age by a word inside the run. Taking them at
-word 3 keeps the first word of a run that arrives as the receive reset releases, because
+beats (4 after reset) from setting a lane's age by a word inside the run. Looking for them
+from word 3 keeps the first word of a run that arrives as the receive reset releases, because
 the input registers run without reset. The clock stops in reset, so the flags of the last
 words before it stay in the lane buffers. The two edges at which the reset synchronizer
 still holds the reset clear every flag behind the first, which already belongs to a new
@@ -928,12 +947,21 @@ between the fall of ``core_rst_n`` and the core side's release, and the first cr
 sent after it is the cleared one. The packer also stops a burst that still has entries to
 take while ``rd_avail`` reads 0, which happens only when the FIFO has been reset under it.
 
-``tx_half_rate`` reaches the packer through a two-flop synchronizer in the transmit clock
-(``u_tx_rate_sync``). The packer keeps the value that it saw last, and a change restarts its
-count of starting alignment beats, so a retrain without a reset also gets 4 alignment beats
-before the next burst. A burst under way ends first, since the count is read only between
-bursts. In reset the packer takes the synchronizer's value, so a rate changed under a
-transmit reset gives the usual 4.
+The packer's rate input is the transmit multiplexer's ``half_en``, not the pin. The enable
+changes while the multiplexed clock is stopped, after the old clock's last pulse and before
+the new clock's first, so the first edge at the new rate already sees the new value. The
+packer keeps the value that it saw last. A difference counts as alignment due in that same
+cycle and restarts the count of starting alignment beats, so the first beat at a new rate
+is an alignment beat and 4 more follow before the next burst, with or without a reset. A
+burst that the old clock started, at one of its last pulses after the pin changed, ends at
+the new rate first, since the count is read only between bursts. In reset the packer takes
+the enable's value, so a rate changed under a transmit reset gives the usual 4.
+
+The enable's path into the packer is a half cycle from the leg's falling-edge stage. The
+half mode times it at a half-rate half period; after a switch to full rate the first
+full-rate edge comes at least one and a half full-rate periods after the enable falls,
+behind the full leg's two falling-edge stages. The flow closes the transmit half leg at its
+gate rather than at the enable, so that the path stays timed there.
 
 The alignment rule is conservative. A burst starts only if a burst of the configured
 ``burst_max`` would still end before the alignment deadline, so at most
@@ -3818,7 +3846,8 @@ inserted at layout.
        or loaded
    * - ``rx_half_rate``, ``tx_half_rate``
      - synchroniser, gated by the other leg's enable
-     - Change only at retrain; ``tx_half_rate`` also reaches the packer's two-flop copy
+     - Change only at retrain; the transmit half leg's enable also reaches the packer, a
+       half cycle in the half-rate clock
    * - FIFO words
      - qualified
      - Read only once the synchronized write pointer shows them written
@@ -4349,19 +4378,6 @@ This run fails and stays in as it is; it is not in CI or the sign-off's bench.
   reset shorter than a cycle release the two-stage synchronizer in one edge, where the
   project's models (``tests/models``) take two, so core registers can miss the reset in
   that build.
-
-Weaknesses found while writing the link tests, not failures of any run:
-
-* At ``DESKEW_DEPTH`` 6 with 5 beats of lane skew the deskew can pair run starts of two
-  alignment runs on different lanes, because it cannot tell apart runs whose starts lie no
-  further apart than the skew: four alignment beats, one other beat and another alignment
-  beat, or a partial word on the latest lane followed by 8 idle beats, locked with wrong
-  delays in the deskew's unit bench. Depths of 5 and below cannot meet it, and the bench
-  runs at 3; the interface states no spacing rule for depth 6.
-* The packer restarts its alignment beats when its two-flop copy of ``tx_half_rate``
-  changes, two or three transmit edges after the pin. A keepalive credit burst that starts
-  in those edges comes before the 4 alignment beats. The bench changes the rate just after a
-  credit burst, so it never starts one there.
 
 Checks of the bench
 ^^^^^^^^^^^^^^^^^^^

@@ -56,10 +56,6 @@ Known weaknesses, not failures:
   cell whose net has no load; they were not listed again on this build, and no check holds
   the read-back to that.
 - The top's own hold margin is thin: +4.0 ps at FF.
-- At `DESKEW_DEPTH` 6 with 5 beats of lane skew, the deskew can pair alignment runs of
-  different lanes wrongly; a keepalive credit burst can start in the two or three transmit
-  edges between a rate change at the pin and the packer's copy of it, before the 4
-  alignment beats. Both are described in the plan (Known misses of the bench).
 - The bench's build with the kit's own cell models (`tests/unit/cdc_reset/bench_jitter.sh`)
   fails `+test=resets` and `+test=halfrate`, a listed miss in the plan.
 - CI builds the partition only to global placement; the top's flow runs only in `make
