@@ -31,8 +31,17 @@ module lle_rx_deskew
   logic [LAST:1] flag_q [LANES];
   logic [LAST:0] flag [LANES];
 
+  // lock state, below
+  logic locked_q;
+  logic lock_now;
+  logic [DELAY_BITS-1:0] delay_q [LANES];
+  logic [DELAY_BITS-1:0] select [LANES];
+  logic partial;
+
   // The clock stops in reset, so the flags of words from before it are cleared on the
   // reset's own edges. The input register takes its first new word at the first of them.
+  // When a partial beat drops the lock, its word and every older one lose their flags on
+  // each lane, so that no start from them pairs with a later run.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       word_q[i][0] <= lanes[32*i +: 32];
@@ -41,7 +50,7 @@ module lle_rx_deskew
       end
       flag_q[i][1] <= word_q[i][0] == ALIGN_WORD;
       for (int k = 2; k <= LAST; k++) begin
-        flag_q[i][k] <= rst ? 1'b0 : flag_q[i][k-1];
+        flag_q[i][k] <= rst || (partial && k >= int'(delay_q[i]) + 2) ? 1'b0 : flag_q[i][k-1];
       end
     end
   end
@@ -82,12 +91,6 @@ module lle_rx_deskew
   // lock, in the first cycle in which every lane offers a start and the starts agree: the
   // output takes each lane's word by its start's age at once, so the word after the fourth
   // alignment beat of a run is already locked
-  logic locked_q;
-  logic lock_now;
-  logic [DELAY_BITS-1:0] delay_q [LANES];
-  logic [DELAY_BITS-1:0] select [LANES];
-  logic partial;
-
   assign lock_now = !rst && !locked_q && &seen && &agree;
 
   always_ff @(posedge clk) begin
