@@ -479,9 +479,8 @@ a run start within ``DESKEW_DEPTH`` beats, with the same alignment flags on the 
 after it, each lane's first start in those beats is lined up with the latest lane's, and the
 link is aligned. Skew of up to ``DESKEW_DEPTH - 1`` beats between lanes is tolerated, with
 runs any distance apart. While aligned, an alignment word on only some lanes (after deskew)
-drops alignment and any burst in progress, and the receiver aligns again on a run of 4
-alignment beats, as after a receive reset, that starts at least ``DESKEW_DEPTH`` beats after
-that word. The beat after the fourth alignment beat of the run is already aligned, so a
+drops alignment and any burst in progress, and the receiver aligns again on the next run
+of 4 alignment beats, as after a receive reset. The beat after the fourth alignment beat of the run is already aligned, so a
 burst may start there. No burst is taken while the link is not aligned.
 
 Result link (transmit)

@@ -645,18 +645,17 @@ first, and the early lanes' matching starts are at most ``DESKEW_DEPTH - 1`` bea
 so still in the window.
 
 The 2 flags after the starts keep a partial alignment word (the alignment word on some
-lanes only) from pairing with a run of 2 or more alignment beats on the other lanes: the
-lock waits until the partial word has left the window, at most ``DESKEW_DEPTH`` beats. So
-after a partial word the link locks on the first run of 2 or more alignment beats that
-starts at least ``DESKEW_DEPTH`` beats after it. A lone alignment beat is followed by the
-same flags as a partial word, so the first lone beat that is certain to lock starts at least
-``2 * DESKEW_DEPTH - 1`` beats after it.
+lanes only) that arrives while the link is not locked from pairing with a run of 2 or more
+alignment beats on the other lanes: the lock waits until the partial word has left the
+window, at most ``DESKEW_DEPTH`` beats.
 
 While locked, a deskewed beat in which some but not all lanes carry the alignment word
 drops the lock in the next cycle. The unpack logic treats that beat as not clean, so a
 burst in progress ends as a bad one, and no start-of-burst beat is taken until the link
-locks again. The flags run on while locked, so the link can lock again as soon as every
-lane shows a recent run start.
+locks again. In the cycle in which it drops the lock, the output register shows which word
+of each lane the partial beat was, and that word's flag and every older one are cleared on
+each lane. No start from the partial word or before it can then pair with a later run, and
+the link locks again on the first run that follows, however soon.
 
 Taking run starts rather than every alignment word keeps a run of several alignment
 beats (4 after reset) from setting a lane's age by a word inside the run. Looking for them
@@ -671,13 +670,12 @@ The unit testbench ``tests/unit/rx_deskew/run.sh`` runs ``lle_rx_deskew`` alone 
 3 and 6 in both simulators and checks every output beat against the host beat it must
 carry. For each skew (none, all lanes equal, each lane latest alone or earliest alone, 40
 random skews and 16 random sets of lanes late by ``DEPTH - 1``) it locks after a receive
-reset on a run of exactly 4 alignment beats and again after a partial alignment beat and 8
-idle beats, with random traffic in between. It then repeats both locks with an earlier run
+reset on a run of exactly 4 alignment beats and again after a partial alignment beat and 1
+to 8 idle beats, with random traffic in between. It then repeats both locks with an earlier run
 of ``r`` alignment beats and ``DEPTH - 1 - r`` idle beats before the 4, for every ``r`` from
 1 to ``DEPTH - 2``, so that a late lane shows the first run's start in the cycle in which an
 early lane shows the second's. In every lock the beat after the fourth alignment beat must
-be locked and deskewed. At depth 6 a single alignment beat after a partial beat comes
-after 10 idle beats instead of 8, for the reason given in Known misses of the bench.
+be locked and deskewed.
 
 Resets
 ^^^^^^

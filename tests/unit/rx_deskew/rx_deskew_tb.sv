@@ -8,13 +8,9 @@ module rx_deskew_tb;
   // latest lane takes its word straight from the input register.
   localparam int LATENCY = 1;
   localparam int ERRORS_SHOWN = 20;
-  // Idle beats after a partial beat. The partial word's run start stays in its lane's window
-  // for DEPTH beats, and the lock tells it from the start of a run of 2 or more by the flags
-  // after it. A single alignment beat followed by idle beats shows the same flags, and pairs
-  // with a partial word on a late lane unless the host sends it at least 2 * DEPTH - 1 beats
-  // after the partial beat, so a first run of one beat waits SINGLE_GAP beats.
+  // Idle beats after a partial beat, 1 to PARTIAL_GAP. The beat that drops the lock clears
+  // the flags of its word and the older ones, so the next run locks however soon it follows.
   localparam int PARTIAL_GAP = 8;
-  localparam int SINGLE_GAP = 2 * DEPTH - 2 > PARTIAL_GAP ? 2 * DEPTH - 2 : PARTIAL_GAP;
   // split lock runs: r alignment beats, DEPTH - 1 - r idle beats, then 4 alignment beats
   localparam int SPLIT_RUNS = DEPTH - 2;
 
@@ -215,7 +211,7 @@ module rx_deskew_tb;
     case_name = $sformatf("%s, partial alignment beat on lanes %b", skew_text(skew), mask);
     step(beat, CHECK_DATA);
     partials++;
-    idle(first_run == 1 ? SINGLE_GAP : PARTIAL_GAP, CHECK_UNLOCKED);
+    idle($urandom_range(1, PARTIAL_GAP), CHECK_UNLOCKED);
     if (first_run == 0) lock_run(CHECK_AFTER_PARTIAL, $sformatf("relock after the partial alignment beat on lanes %b", mask));
     else split_lock_run(first_run, CHECK_SPLIT_PARTIAL, $sformatf("relock after the partial alignment beat on lanes %b", mask));
   endtask
@@ -291,8 +287,8 @@ module rx_deskew_tb;
     end
     idle(DEPTH + 4, CHECK_LOCKED);
 
-    $display("rx_deskew: DEPTH %0d, %0d skews, %0d idle beats after a partial beat (%0d before a single alignment beat), %0d resets (%0d inside alignment runs), %0d partial beats, %0d locked and %0d unlocked beats checked",
-             DEPTH, patterns.size(), PARTIAL_GAP, SINGLE_GAP, resets, stale_resets, partials, locked_checked, unlocked_checked);
+    $display("rx_deskew: DEPTH %0d, %0d skews, 1 to %0d idle beats after a partial beat, %0d resets (%0d inside alignment runs), %0d partial beats, %0d locked and %0d unlocked beats checked",
+             DEPTH, patterns.size(), PARTIAL_GAP, resets, stale_resets, partials, locked_checked, unlocked_checked);
     $display("rx_deskew: beat after 4 alignment beats locked in %0d of %0d locks after reset, %0d of %0d relocks after a partial beat",
              first_locked[CHECK_AFTER_RESET], first_count[CHECK_AFTER_RESET],
              first_locked[CHECK_AFTER_PARTIAL], first_count[CHECK_AFTER_PARTIAL]);
