@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
-# usage: run.sh [--seed N] [--simulator fourstate|verilator|both] [--pack FILE] [--fifo FILE]
+# usage: run.sh [--seed N] [--simulator fourstate|verilator|both] [--pack FILE] [--fifo FILE] [--rate-sync]
 # --pack and --fifo take another lle_tx_pack or lle_rsp_cdc, for a run that must fail
+# --rate-sync passes the rate through two transmit flops, for a packer that expects a synchronized select
 # JOBS sets the threads of the build, BUILD_DIR moves it
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 seed=1
 simulators=both
+rate_sync=0
 pack=$root/rtl/lle_tx_pack.sv
 fifo=$root/rtl/lle_rsp_cdc.sv
 while [ $# -gt 0 ]; do
@@ -15,7 +17,8 @@ while [ $# -gt 0 ]; do
     --simulator) simulators=$2; shift ;;
     --pack) pack=$2; shift ;;
     --fifo) fifo=$2; shift ;;
-    *) echo "usage: $0 [--seed N] [--simulator fourstate|verilator|both] [--pack FILE] [--fifo FILE]" >&2; exit 2 ;;
+    --rate-sync) rate_sync=1 ;;
+    *) echo "usage: $0 [--seed N] [--simulator fourstate|verilator|both] [--pack FILE] [--fifo FILE] [--rate-sync]" >&2; exit 2 ;;
   esac
   shift
 done
@@ -64,7 +67,7 @@ run_configs() {
   for config in "${configs[@]}"; do
     read -r name tx_half burst_max align ready_sync <<<"$config"
     log=$build/$simulator.$name.$seed.log
-    args=("+seed=$seed" "+tx_half=$tx_half" "+burst_max=$burst_max" "+align=$align" "+ready_sync=$ready_sync")
+    args=("+seed=$seed" "+tx_half=$tx_half" "+burst_max=$burst_max" "+align=$align" "+ready_sync=$ready_sync" "+rate_sync=$rate_sync")
     status=0
     if [ "$simulator" = fourstate ]; then
       TIMESCALE=1ps/1ps "$root/tools/simulate.sh" tx_pack_tb "$seed" "${args[@]}" "${sources[@]}" >"$log" 2>&1 || status=$?

@@ -15,6 +15,7 @@ module tx_pack_tb;
   localparam int KEEPALIVE_AGE = 239;
   localparam int CORE_RESETS = 30;
   localparam int RATE_CHANGES = 40;
+  localparam int KEEPALIVE_CHANGES = 24;
 
   typedef struct {
     logic [1:0] kind;
@@ -35,6 +36,7 @@ module tx_pack_tb;
   int freed_delay = 1;
   int scale = 1;
   int ready_sync = 0;
+  int rate_sync = 0;
   int burst_max;
   int align_interval;
   int burst_beats;
@@ -49,6 +51,7 @@ module tx_pack_tb;
     void'($value$plusargs("freed_delay=%d", freed_delay));
     void'($value$plusargs("scale=%d", scale));
     void'($value$plusargs("ready_sync=%d", ready_sync));
+    void'($value$plusargs("rate_sync=%d", rate_sync));
     burst_max = burst_max_field >= 2 && burst_max_field <= 16 ? burst_max_field : 16;
     align_interval = align_field < 16 ? 16 : align_field;
     burst_beats = 2 + (burst_max + 1) / 2;
@@ -146,12 +149,23 @@ module tx_pack_tb;
   logic [7:0] tx_taken = '0;
   logic rx_aligned = 1'b0;
   logic half_rate = 1'b0;
+  logic pack_rate;
   logic [31:0] tx_lane0;
   logic [31:0] tx_lane1;
   logic [31:0] tx_lane2;
   logic [31:0] tx_lane3;
 
   assign cfg_tx = {8'(align_field), 3'd0, 5'(burst_max_field)};
+
+  // half_rate stands for the multiplexer's half leg enable. With +rate_sync=1 the packer gets
+  // it through two flops instead, as a packer built for a synchronized rate select expects.
+  logic [1:0] rate_copy_q = 2'b00;
+
+  always @(posedge tx_clk) begin
+    rate_copy_q <= {rate_copy_q[0], half_rate};
+  end
+
+  assign pack_rate = rate_sync != 0 ? rate_copy_q[1] : half_rate;
 
   lle_rsp_cdc u_fifo (
     .core_clk(core_clk),
@@ -192,7 +206,7 @@ module tx_pack_tb;
     .tx_taken(tx_taken),
     .rx_aligned(rx_aligned),
     .core_ready(core_ready),
-    .half_rate(half_rate),
+    .half_rate(pack_rate),
     .tx_lane0(tx_lane0),
     .tx_lane1(tx_lane1),
     .tx_lane2(tx_lane2),
@@ -345,9 +359,10 @@ module tx_pack_tb;
   // credit and status inputs on the transmit side
   logic [31:0] credit_history [8];
   logic aligned_history [8];
+  bit credits_frozen = 1'b0;
 
   always @(posedge tx_clk) begin
-    if (($urandom % 100) < 3) begin
+    if (!credits_frozen && ($urandom % 100) < 3) begin
       tx_released <= tx_released + 16'($urandom % 5);
       if (($urandom % 4) == 0) begin
         tx_next_seq <= tx_next_seq + 8'd1;
@@ -414,6 +429,16 @@ module tx_pack_tb;
   int rate_restarts = 0;
   int restarts_in_burst = 0;
   int restarts_waiting = 0;
+  bit rate_edge = 1'b0;
+  int clock_switches = 0;
+  int switches_at_load = 0;
+  int switches_before_load = 0;
+  bit new_rate_watch = 1'b0;
+  int new_rate_aligns = 0;
+  int credit_starts = 0;
+  int credit_start_edge = 0;
+  int switch_keepalives = 0;
+  int switches_early = 0;
 
   // coverage and figures
   int bursts_full = 0;
@@ -514,6 +539,8 @@ module tx_pack_tb;
   function automatic void outside_beat();
     bit waiting;
     waiting = ready_at_load && avail_at_load != 0;
+    // the packer takes a new rate between bursts with an alignment beat
+    if (rate_edge && beat != {4{ALIGN}}) fail($sformatf("beat %h at the edge that took a new rate", beat));
     if (beat == {4{IDLE}}) begin
       if (waiting) fail("idle beat while a result waited");
       // the choice took the credit word registered one edge before the load
@@ -524,12 +551,13 @@ module tx_pack_tb;
       end
       since_align++;
     end else if (beat == {4{ALIGN}}) begin
-      if (waiting && aligns_since_reset >= 4 && since_align < align_interval - burst_beats) begin
+      if (waiting && aligns_since_reset >= 4 && !rate_edge && since_align < align_interval - burst_beats) begin
         fail($sformatf("alignment beat %0d beats after the last one while a result waited", since_align + 1));
       end
       aligns_since_reset++;
       since_align = 0;
       align_tracked = 1'b1;
+      if (new_rate_watch) new_rate_aligns++;
     end else if (beat[31:24] == 8'hFB) begin
       if (!ready_at_load) fail("burst while the core side was in reset");
       if (aligns_since_reset < 4) fail($sformatf("burst after %0d alignment beats", aligns_since_reset));
@@ -543,6 +571,19 @@ module tx_pack_tb;
       burst_avail = int'(avail_at_load);
       if (burst_count > burst_max || (burst_kind == 1 && burst_count != 0)) begin
         fail($sformatf("burst of kind %0d with count %0d", burst_kind, burst_count));
+      end
+      // first burst that starts on the new clock
+      if (new_rate_watch) begin
+        if (new_rate_aligns < 4) begin
+          fail($sformatf("burst at the new rate after %0d alignment beats at that rate", new_rate_aligns));
+          switches_early++;
+        end
+        if (burst_kind == 0 && burst_count == 0 && credit_age - 1 >= KEEPALIVE_AGE) switch_keepalives++;
+        new_rate_watch = 1'b0;
+      end
+      if (burst_kind == 0 && burst_count == 0) begin
+        credit_starts++;
+        credit_start_edge = tx_edges;
       end
       // the packer's credit age at the edge that chose this burst
       if (burst_kind == 0 && burst_count == 0) begin
@@ -611,6 +652,7 @@ module tx_pack_tb;
       credit_tracked = 1'b0;
       credit_known = 1'b0;
       credit_age = 0;
+      new_rate_watch = 1'b0;
     end else begin
       beats_total++;
       credit_age++;
@@ -622,6 +664,22 @@ module tx_pack_tb;
         credit_tracked = 1'b0;
         credit_known = 1'b0;
       end
+
+      // The packer loads an alignment beat at the edge where its rate input first differs
+      // from its copy, unless a burst is under way, and 4 more come before the next burst.
+      rate_edge = rate_at_load != rate_before_load;
+      if (rate_edge) begin
+        rate_restarts++;
+        if (state != OUTSIDE) restarts_in_burst++;
+        if (ready_at_load && avail_at_load != 0) restarts_waiting++;
+      end
+
+      // beats from the first edge of the new clock on, where a burst under way may still end
+      if (switches_at_load != switches_before_load) begin
+        new_rate_watch = 1'b1;
+        new_rate_aligns = 0;
+      end
+
       case (state)
         OUTSIDE: outside_beat();
         IN_DATA: begin
@@ -672,28 +730,35 @@ module tx_pack_tb;
         fail($sformatf("%0d beats without a credit burst", since_credit));
         since_credit = 0;
       end
-
-      // The packer took a new rate select at the edge that loaded this beat, so the beat
-      // was chosen before it, and four alignment beats must come before the next burst.
-      if (rate_at_load != rate_before_load) begin
-        rate_restarts++;
-        if (state != OUTSIDE) restarts_in_burst++;
-        if (ready_at_load && avail_at_load != 0) restarts_waiting++;
-        aligns_since_reset = 0;
-      end
+      if (rate_edge) aligns_since_reset = 0;
     end
 
     avail_at_load <= rd_avail;
     ready_at_load <= core_ready;
     reset_at_load <= pack_rst;
     fifo_reset_at_load <= fifo_tx_rst;
-    rate_at_load <= half_rate;
+    rate_at_load <= pack_rate;
     rate_before_load <= rate_at_load;
+    switches_at_load <= clock_switches;
+    switches_before_load <= switches_at_load;
   end
 
   // schedule
   task automatic core_cycles(int count);
     repeat (count * scale) @(posedge core_clk);
+  endtask
+
+  // The multiplexer's switch, entered just after a falling edge: the clock stays low after
+  // the old clock's last pulse, the enable changes, and the new clock starts at least 1.5 of
+  // its own periods later.
+  task automatic rate_switch();
+    tx_hold = 1'b1;
+    #(1 + $urandom % 100);
+    half_rate = !half_rate;
+    tx_half = half_rate ? 2 * tx_half : tx_half / 2;
+    clock_switches++;
+    #(3 * tx_half + $urandom % (2 * tx_half));
+    tx_hold = 1'b0;
   endtask
 
   task automatic measure(int cycles, string label);
@@ -800,16 +865,46 @@ module tx_pack_tb;
     load_percent = 30;
     core_cycles(2000);
 
+    // rate changes on an idle link as a keepalive credit burst falls due
+    // The packer forces a credit burst at the edge 240 beats after the one that loaded the
+    // last credit burst's start, so the new clock starts 0 to 7 beats before that edge.
+    load_percent = 0;
+    core_cycles(400);
+    credits_frozen = 1'b1;
+    repeat (20) @(posedge tx_clk);
+    begin
+      int keepalives_before;
+      int early_before;
+      int starts;
+      keepalives_before = switch_keepalives;
+      early_before = switches_early;
+      repeat (KEEPALIVE_CHANGES) begin
+        int last_edge;
+        starts = credit_starts;
+        while (credit_starts == starts) @(negedge tx_clk);
+        last_edge = credit_start_edge + 238 - int'($urandom % 8);
+        while (tx_edges < last_edge) @(negedge tx_clk);
+        rate_switch();
+      end
+      starts = credit_starts;
+      while (credit_starts == starts) @(negedge tx_clk);
+      if (switch_keepalives - keepalives_before != KEEPALIVE_CHANGES) begin
+        fail($sformatf("%0d of %0d rate changes on an idle link were followed by a forced credit burst",
+                       switch_keepalives - keepalives_before, KEEPALIVE_CHANGES));
+      end
+      $display("tx_pack: %0d rate changes on an idle link, %0d followed by a forced credit burst, %0d by a burst before 4 alignment beats",
+               KEEPALIVE_CHANGES, switch_keepalives - keepalives_before, switches_early - early_before);
+    end
+    credits_frozen = 1'b0;
+
     // rate select changes under load, the transmit clock following at half or full period
     // Retrain stops traffic first, but a burst under way must still end whole, and four
     // alignment beats must still come before the next one.
     load_percent = 100;
     repeat (RATE_CHANGES) begin
       core_cycles(40 + $urandom % 200);
-      @(posedge tx_clk);
-      #(1 + $urandom % 300);
-      half_rate = !half_rate;
-      tx_half = half_rate ? 2 * tx_half : tx_half / 2;
+      @(negedge tx_clk);
+      rate_switch();
     end
     load_percent = 30;
     core_cycles(1000);
@@ -828,7 +923,7 @@ module tx_pack_tb;
     if (replayed_received == 0) fail("no replayed result");
     if (tx_reset_count != 1 || core_reset_count != CORE_RESETS) fail("resets not seen");
     if (results_after_tx_reset < 200 || results_after_core_reset < 200) fail("too few results after the resets");
-    if (rate_restarts != RATE_CHANGES || restarts_in_burst == 0 || restarts_waiting == 0) begin
+    if (rate_restarts != RATE_CHANGES + KEEPALIVE_CHANGES || restarts_in_burst == 0 || restarts_waiting == 0) begin
       fail($sformatf("%0d rate changes seen, %0d inside a burst, %0d with a result waiting",
                      rate_restarts, restarts_in_burst, restarts_waiting));
     end
