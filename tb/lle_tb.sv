@@ -345,15 +345,19 @@ module lle_tb;
   // a random point inside the core cycle, for asynchronous events
   // The point is moved off every clock edge. A transmit reset released in the time step of
   // a core clock edge was seen to hide that edge from the bench's processes in Verilator.
-  task automatic settle();
+  task automatic settle_within(int span_ps);
     realtime start;
     longint now;
     longint target;
     start = $realtime;
     now = longint'(start * 1000.0);
-    target = now + rng.range(1, core_ps - 1);
+    target = now + rng.range(1, span_ps - 1);
     while (on_clock_edge(target)) target += 5;
     #((target - now) / 1000.0);
+  endtask
+
+  task automatic settle();
+    settle_within(core_ps);
   endtask
 
   function automatic real port_period(int p, int tx);
@@ -857,6 +861,140 @@ module lle_tb;
       fail($sformatf("port %0d: first burst after a transmit rate change to %s rate after only %0d alignment beats",
                      p, half ? "half" : "full", aligns));
     cycles(rng.range(150, 300));
+  endtask
+
+  // beats still to come in the burst after this beat, given those left before it
+  function automatic int burst_left(logic [127:0] beat, int left);
+    if (left > 0) return left - 1;
+    if (beat[31:24] != START_BYTE) return 0;
+    return (beat[19:16] == 4'd0 ? (int'(beat[15:8]) + 1) / 2 : 0) + 1;
+  endfunction
+
+  // The beats launched by the old clock after the change, and a burst already under way at
+  // the change, may end at the new rate. The first burst that starts at the new rate must
+  // follow at least 4 alignment beats at that rate, counted after any such burst has ended.
+  task automatic new_rate_aligns(int p, bit half, int left, output int aligns, output int exempt,
+                                 output logic [127:0] first);
+    bit old_low;
+    int beats;
+    old_low = half ? !tx_clk_full[p] : !tx_clk_half[p];
+    aligns = 0;
+    exempt = 0;
+    beats = 0;
+    for (int fall = 1; beats < 400; fall++) begin
+      logic [127:0] beat;
+      tx_leg_fall(p, fall <= 2 ? !half : half);
+      if (fall == 3 || fall == 4) continue;
+      beat = tx_bus[p];
+      if (fall >= 5) beats++;
+      if (left == 0 && beat[31:24] == START_BYTE) begin
+        if (fall >= 5) begin
+          first = beat;
+          return;
+        end
+        if (fall == 2 || old_low) exempt++;
+        aligns = 0;
+      end else if (left == 0 && fall >= 5 && beat == {4{ALIGN_WORD}}) begin
+        aligns++;
+      end
+      left = burst_left(beat, left);
+    end
+    first = '0;
+    fail($sformatf("port %0d: no burst in %0d beats at the new rate", p, beats));
+  endtask
+
+  // Rate changes on a quiet port at a random point in the 8 beats ahead of the beat that takes
+  // the next keepalive credit burst, where the packer also chooses its first beat at the new
+  // rate. The packer forces that burst 240 beats after the last credit burst started.
+  localparam int KEEPALIVE_BEATS = 240;
+  localparam int KEEPALIVE_CHANGES = 10;
+
+  int keepalive_bad[PORTS] = '{0, 0, 0, 0};
+
+  // Beats are counted on the leg clocks alone, so that a count that goes on from the last
+  // fall seen by new_rate_aligns cannot take that fall a second time.
+  task automatic await_credit_start(int p);
+    for (int beats = 0; beats < 600; beats++) begin
+      tx_leg_fall(p, tx_half_rate[p]);
+      if (tx_bus[p][31:24] == START_BYTE && tx_bus[p][19:8] == 0) return;
+    end
+    fail($sformatf("port %0d: no credit burst in 600 beats on a quiet link", p));
+  endtask
+
+  task automatic keepalive_rate_changes_on(int p);
+    int since_credit;
+    traffic(4'(1 << p), 0);
+    wait_quiet(4'(1 << p), 4000, "before the transmit rate changes at a keepalive");
+
+    // keepalive period on the quiet link
+    await_credit_start(p);
+    since_credit = 0;
+    do begin
+      tx_leg_fall(p, tx_half_rate[p]);
+      since_credit++;
+    end while (!(tx_bus[p][31:24] == START_BYTE && tx_bus[p][19:8] == 0) && since_credit < 600);
+    // an alignment beat due in the same slot puts the credit burst one beat later
+    if (since_credit != KEEPALIVE_BEATS && since_credit != KEEPALIVE_BEATS + 1)
+      fail($sformatf("port %0d: keepalive credit bursts %0d beats apart on a quiet link, %0d expected",
+                     p, since_credit, KEEPALIVE_BEATS));
+    note($sformatf("port %0d: keepalive credit bursts %0d beats apart at %s rate", p, since_credit,
+                   tx_half_rate[p] ? "half" : "full"));
+    since_credit = 0;
+
+    repeat (KEEPALIVE_CHANGES) begin
+      int ahead;
+      int left;
+      int aligns;
+      int exempt;
+      bit half;
+      logic [127:0] first;
+      ahead = rng.range(1, 8);
+      left = 0;
+      while (since_credit < KEEPALIVE_BEATS - ahead) begin
+        tx_leg_fall(p, tx_half_rate[p]);
+        since_credit++;
+        left = burst_left(tx_bus[p], left);
+      end
+      settle_within(int'(port_period(p, 1) * 1000.0));
+      half = !tx_half_rate[p];
+      host[p].switching = 1;
+      tx_half_rate[p] = half;
+      fork
+        begin
+          #16ns;
+          host[p].switching = 0;
+        end
+      join_none
+      new_rate_aligns(p, half, left, aligns, exempt, first);
+      note($sformatf("port %0d: change to %s rate %0d beats ahead of a keepalive, %0d bursts from the old clock, %0d alignment beats at the new rate before the burst %08h",
+                     p, half ? "half" : "full", ahead, exempt, aligns, first[31:0]));
+      if (aligns < 4) begin
+        keepalive_bad[p]++;
+        fail($sformatf("port %0d: burst at %s rate after only %0d alignment beats at that rate, the change %0d beats ahead of a keepalive",
+                       p, half ? "half" : "full", aligns, ahead));
+      end
+      if (first[31:24] == START_BYTE && first[19:8] == 0) since_credit = 0;
+      else begin
+        await_credit_start(p);
+        since_credit = 0;
+      end
+    end
+    note($sformatf("port %0d: %0d of %0d transmit rate changes at a keepalive had a burst before 4 alignment beats at the new rate",
+                   p, keepalive_bad[p], KEEPALIVE_CHANGES));
+    traffic(4'(1 << p), 1);
+  endtask
+
+  task automatic keepalive_rate_changes();
+    budget_cycles += 10000;
+    fork
+      keepalive_rate_changes_on(0);
+      keepalive_rate_changes_on(1);
+      keepalive_rate_changes_on(2);
+      keepalive_rate_changes_on(3);
+    join
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "after the transmit rate changes at a keepalive");
+    readout(4'hF);
   endtask
 
   // checked by the host's decoder as after any transmit reset
@@ -2395,6 +2533,7 @@ module lle_tb;
         run_halfrate();
         tx_restarts(0);
         tx_rate_changes();
+        keepalive_rate_changes();
       end
       "crc": begin
         run_crc();
