@@ -941,6 +941,22 @@ The alignment rule is conservative. A burst starts only if a burst of the config
 of 239 beats leaves room for a burst of 10 beats and an alignment beat, so credit bursts
 start at most 250 beats apart.
 
+The packer's unit bench (``tests/unit/tx_pack/run.sh``) runs ``lle_tx_pack`` with the result
+FIFO and a model of the top's release loop in both simulators, in six configurations of the
+transmit period and ``TX_CFG``. It decodes every beat on the lanes and checks the bursts, their
+CRC, the beat choice and the alignment and credit deadlines through full load, a slowed and a
+held transmit clock, a transmit reset, 30 core resets and 64 rate changes. Each rate change is
+made as the multiplexer makes it: the transmit clock stops low after a falling edge,
+``half_rate`` changes, and the clock starts again at the new period at least 1.5 periods later.
+The beat loaded at the edge where ``half_rate`` first differs from the packer's copy must be an
+alignment beat unless a burst is under way, and 4 more must come before the next burst. 24 of the
+changes are made on an idle link with the credit word held, so that the new clock starts 0 to 7
+beats before a keepalive credit burst is due (240 beats after the last credit burst started).
+Each of them must be followed by that credit burst, after at least 4 alignment beats at the new
+rate. The other 40 are made under full load. ``--pack`` and ``--fifo`` take another copy of either
+unit, and ``--rate-sync`` passes ``half_rate`` through two transmit flops, for a packer that
+expects a synchronized rate select.
+
 Resets and configuration load
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -4194,7 +4210,7 @@ Runs
      - keys of 2 to 9 segments, the 2-9-9-9 sequence and runs of 2-segment keys, type-0 headers, random padding words, bursts of 1 to 8 beats, beats that must be taken as idle (random words, start words with N of 0 or 9 to 15), configuration reads, engines ready 80% of the time with latencies of 1 to 12; last, keys of 9 segments back to back in bursts of 5 data beats (4 requests each) and of 8 segments in bursts of 8 (7 each) on all ports, each at least 99% of the rate that the framing leaves over 1024 port cycles, then mixed lengths of 2 to 9 segments back to back in whole bursts
      - R3, V3
    * - ``+test=halfrate``
-     - all ports at half rate on both links, a held release of 48 results at half rate, where the transmitter is slower than release, and a change to full rate on port 1 at retrain: traffic stopped, both rate selects changed while all clocks run, 8 alignment beats, traffic resumed
+     - all ports at half rate on both links, a held release of 48 results at half rate, where the transmitter is slower than release, and a change to full rate on port 1 at retrain: traffic stopped, both rate selects changed while all clocks run, 8 alignment beats, traffic resumed; then transmit restarts of port 0, and on every port four transmit rate changes with both PHY clocks running, 2 to 40 beats after a credit burst and each with at least 4 alignment beats before the first burst, and two in transmit reset; last, on every quiet port, the keepalive period measured (240 beats from one credit burst start to the next, 241 when an alignment beat takes that slot) and 10 transmit rate changes, alternately to each rate, at a random point in the 8 beats ahead of the next keepalive credit burst. After each of these, the first burst that starts at the new rate must follow at least 4 alignment beats at that rate. A burst launched by the old clock after the change, or under way at it, may end at the new rate first, and the 4 are then counted after its end
      - R2
    * - ``+test=crc``
      - bad-CRC request bursts (go-back-N), bad result bursts at the host (replay), a bad request burst followed by a bad result burst, the other framing faults and the partial alignment beat, and on a quiet port replays from ``R - 128`` (resent), ``R - 129`` and ``R`` (error bursts); last, on every port, bursts of 8 data beats with keys of 2, 5, 7 and 9 segments and one bit wrong in a key word of the first request, of the last request or in the CRC word, and a start word with ``N`` of 9 to 15 ahead of ``N`` data beats and a matching CRC, each dropped whole and sent again by go-back-N exactly once
@@ -4358,10 +4374,6 @@ Weaknesses found while writing the link tests, not failures of any run:
   beat, or a partial word on the latest lane followed by 8 idle beats, locked with wrong
   delays in the deskew's unit bench. Depths of 5 and below cannot meet it, and the bench
   runs at 3; the interface states no spacing rule for depth 6.
-* The packer restarts its alignment beats when its two-flop copy of ``tx_half_rate``
-  changes, two or three transmit edges after the pin. A keepalive credit burst that starts
-  in those edges comes before the 4 alignment beats. The bench changes the rate just after a
-  credit burst, so it never starts one there.
 
 Checks of the bench
 ^^^^^^^^^^^^^^^^^^^
