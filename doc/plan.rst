@@ -4332,10 +4332,10 @@ Results
 ^^^^^^^
 
 Built once with Verilator (``--binary --timing``), every run passes with seed 1 at commit
-3d23741, with the figures below (``tb/run.sh``, on a machine shared with a layout run; the
-twelve runs take 16.2 s together). With the host fixes of ac742bc and f497eb7 every run
-passes in Verilator on seeds 1 to 60 and through the simulator hook (``tb/run.sh --hook``,
-the four-state simulator) on seeds 1 to 5; ``+test=resets`` then takes 23,921 core cycles.
+4f47852, with the figures below (``tb/run.sh``, on a machine shared with a layout run; the
+twelve runs take 52.1 s together). At the same commit every run
+passes in Verilator on seeds 1 to 60 and through the simulator hook (``tb/run.sh --hook``, the
+four-state simulator) on seeds 1 to 5.
 
 .. list-table::
    :header-rows: 1
@@ -4346,51 +4346,51 @@ the four-state simulator) on seeds 1 to 5; ``+test=resets`` then takes 23,921 co
      - figures
    * - ``+test=workload``
      - 4,741
-     - 0.7 s
+     - 2.2 s
      - ``request_rate_pct`` 99.97, ``result_rate_pct`` 100.00
    * - ``+test=mixed``
      - 6,685
-     - 1.0 s
+     - 2.9 s
      -
    * - ``+test=halfrate``
-     - 8,920
-     - 1.1 s
+     - 14,592
+     - 5.5 s
      -
    * - ``+test=crc``
      - 12,210
-     - 1.7 s
+     - 5.2 s
      -
    * - ``+test=config``
      - 8,173
-     - 1.2 s
+     - 3.9 s
      - ``cfgload_resends`` 0
    * - ``+test=stalls``
      - 28,155
-     - 4.0 s
+     - 11.2 s
      - ``held_release_cycles`` 64.0
    * - ``+test=resets``
-     - 23,976
-     - 3.6 s
+     - 23,929
+     - 9.7 s
      -
    * - ``+test=replay``
      - 2,420
-     - 0.3 s
+     - 1.3 s
      -
    * - ``+test=latency``
      - 3,507
-     - 0.5 s
+     - 1.8 s
      - ``lone_result_max_cycles`` 12.4
    * - ``+test=deskew``
-     - 8,340
-     - 1.2 s
+     - 9,958
+     - 5.5 s
      -
    * - ``+test=scan``
      - 1,427
-     - 0.1 s
+     - 0.3 s
      -
    * - ``+test=spread``
      - 4,789
-     - 0.7 s
+     - 2.4 s
      - ``spread_request_rate_pct`` 100.00, ``spread_result_rate_pct`` 99.04
 
 Every run passes from zero, from all ones and from five random starts of the registers (see
