@@ -30,6 +30,7 @@ module clkmux_tb;
   logic half_rate = 1'b0;
   logic scan_mode = 1'b0;
   logic clk_out;
+  logic half_en;
 
 `ifdef PLAIN_CLKMUX
   plain_clkmux u_dut (
@@ -42,8 +43,15 @@ module clkmux_tb;
     .rst_n(rst_n),
     .half_rate(half_rate),
     .scan_mode(scan_mode),
+`ifndef PLAIN_CLKMUX
+    .half_en(half_en),
+`endif
     .clk_out(clk_out)
   );
+
+`ifdef PLAIN_CLKMUX
+  assign half_en = 1'b0;
+`endif
 
   // random numbers
   // each source and the stimulus draw from a stream of their own, seeded from +seed=N
@@ -147,6 +155,32 @@ module clkmux_tb;
     if (failures <= 20)
       $display("%0.3f ps: error: %s", $realtime, message);
   endtask
+
+  // The packer takes the half leg's enable as its rate. After the enable falls, the first
+  // functional edge on clk_out must come at least 1.5 full-rate periods later, the bound
+  // that stands in for timing on that path in the full mode.
+  localparam realtime ENABLE_LEAD = 1.5 * FULL_PERIOD;
+  realtime enable_fell = -1.0;
+  realtime shortest_lead = 1.0e9;
+  int enable_falls = 0;
+
+  always @(negedge half_en) begin
+    if (rst_n === 1'b1)
+      enable_fell = $realtime;
+  end
+
+  always @(posedge clk_out) begin
+    if (enable_fell >= 0.0) begin
+      if (scan_mode === 1'b0 && rst_n === 1'b1) begin
+        enable_falls++;
+        if ($realtime - enable_fell < shortest_lead)
+          shortest_lead = $realtime - enable_fell;
+        if ($realtime - enable_fell < ENABLE_LEAD)
+          fail($sformatf("clk_out rose %.3f ps after half_en fell, bound %.3f ps", $realtime - enable_fell, ENABLE_LEAD));
+      end
+      enable_fell = -1.0;
+    end
+  end
 
   // a pulse counts only when both its edges came after arming
   always @(clk_out) begin
@@ -270,6 +304,11 @@ module clkmux_tb;
     $display("clkmux: shortest high pulse %.3f ps, shortest low pulse %.3f ps, %0d pulses under %.3f ps",
              shortest_high, shortest_low, short_pulses, MIN_PULSE);
     $display("clkmux: slowest switch %.3f ps (%.2f core cycles)", slowest_switch, slowest_switch / FULL_PERIOD);
+`ifndef PLAIN_CLKMUX
+    $display("clkmux: %0d falls of half_en, first edge after them at least %.3f ps later", enable_falls, shortest_lead);
+    if (enable_falls == 0)
+      fail("half_en never fell outside reset and scan");
+`endif
     if (failures == 0)
       $display("clkmux: PASS");
     else
