@@ -18,3 +18,10 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 # Both rate legs stay open here. Each register then sees the earlier and the later of the two
 # legs' latencies, so every arc covers whichever leg the top's mode selects.
+# The transmit half leg's enable into the packer is a half cycle that exists only at half rate:
+# at full rate the leg is closed and the enable constant. With both legs open at one period it
+# would give the transmit clock pins a minimum period of twice its delay, which the top's full
+# mode would hold against the full-rate clock. The partition's own half mode times it, and the
+# switch to full rate leaves at least 1.5 full-rate periods before the first edge (asserted in
+# the multiplexer's simulation).
+set_false_path -from [get_pins u_tx_clkmux.u_half_stage2/CLK]
