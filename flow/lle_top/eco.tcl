@@ -31,9 +31,8 @@ foreach corner $view_corners {
 report_stage $results eco.before $view_corners
 
 # Repair by small edits, unchanged cells held in place, where setup or hold
-# misses on the extracted wires or an ECO_TCL file makes its own edits. The
-# tree's stage kept a hold margin, so none is asked for here: a margin made the
-# repair touch some 2,000 nets that already met hold.
+# falls below its margin on the extracted wires or an ECO_TCL file makes its
+# own edits.
 set drc_allowed [flow_setting ROUTE_DRC_ALLOWED 0]
 # ECO_TCL lists files of own edits; an empty one asks for none
 set eco_files [lmap file [flow_setting ECO_TCL ""] {
@@ -44,10 +43,12 @@ set eco_files [lmap file [flow_setting ECO_TCL ""] {
 }]
 # Setup is repaired to a small margin, since the sign-off's own extraction read
 # the engine ready inputs 2 ps worse than the flow's.
-# Hold misses are mended to 2 ps: mended to zero, an ingress scan hop read a
-# fraction of a picosecond short once the edited routes were extracted again.
+# Hold is mended to 3 ps wherever it lies below: the sign-off's extraction read
+# an ingress scan hop 1.4 ps shorter than the flow's (-1.3 ps where the flow
+# saw +0.1 ps), and a hop mended to zero read a fraction of a picosecond short
+# once the edited routes were extracted again.
 set setup_margin 5
-set hold_margin 2
+set hold_margin 3
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "eco: setup %.1f ps, hold %.1f ps before" $setup_slack $hold_slack]
@@ -57,7 +58,7 @@ set repair [flow_setting ECO_REPAIR 1]
 if {!$repair} {
   puts "eco: repair turned off by ECO_REPAIR"
 }
-if {[llength $eco_files] > 0 || ($repair && ($setup_slack < $setup_margin || $hold_slack < 0))} {
+if {[llength $eco_files] > 0 || ($repair && ($setup_slack < $setup_margin || $hold_slack < $hold_margin))} {
   set cells [cell_states]
   set nets [net_states]
   remove_fillers
@@ -69,7 +70,7 @@ if {[llength $eco_files] > 0 || ($repair && ($setup_slack < $setup_margin || $ho
   if {$setup_slack < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
   }
-  if {[worst_slack -min] < 0} {
+  if {[worst_slack -min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
   }
   set changed [changed_cells $cells]
