@@ -970,7 +970,8 @@ the enable's value, so a rate changed under a transmit reset gives the usual 4.
 The enable's path into the packer is a half cycle from the leg's falling-edge stage. The
 half mode times it at a half-rate half period; after a switch to full rate the first
 full-rate edge comes at least one and a half full-rate periods after the enable falls,
-behind the full leg's two falling-edge stages. The flow closes the transmit half leg at its
+behind the full leg's two falling-edge stages, which ``tests/clkmux/run.sh`` asserts
+(1,344.0 ps at least over 500 falls on seed 1). The flow closes the transmit half leg at its
 gate rather than at the enable, so that the path stays timed there.
 
 The alignment rule is conservative. A burst starts only if a burst of the configured
@@ -3800,7 +3801,12 @@ The partition's timing views are written from ``constraints/lle_port.view.sdc``.
 one clock per direction on both PHY clock inputs, sets ``scan_mode`` and ``scan_en`` to 0,
 and leaves both rate legs open, so that each register sees the earlier and later of the two
 legs' latencies and every arc covers whichever leg the top's mode selects. It has no driving
-cells, derates or uncertainty, which the top adds once.
+cells, derates or uncertainty, which the top adds once. The transmit half leg's enable is a
+false path there: its half cycle into the packer exists only at half rate, and with both legs
+open at one period it gave ``tx_clk_full`` a minimum period of 981.2 ps in the slow view,
+which the top's full mode held against 888.889 ps. The partition's own half mode times the
+path, and the multiplexer's simulation asserts the 1.5 full-rate periods after a switch to
+full rate.
 
 Files
 ^^^^^
