@@ -4544,6 +4544,10 @@ to fail on a copy of the RTL with the mutant applied, and to pass on the RTL.
    * - top (control), ``!pass`` stuck at 0 in port 1's ``fifo_pop``
      - none yet
      -
+   * - top, ``partial && k >= delay_q + 2`` inverted in one bit of port 1's deskew flags
+       (check on the build of bf78f92)
+     - none yet
+     -
 
 The transmit restarts count rising PHY edges from the release of ``tx_rst_n`` to the first
 alignment beat. The multiplexer's output starts on the rising edge after two falling ones,

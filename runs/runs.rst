@@ -805,3 +805,29 @@ otherwise, hold at FF, and the area of the placed cells.
      - 0
      - -
      - release.rst
+   * - relC
+     - d14cd36
+     - both
+     - ``make signoff``: partition sign-off; top sign-off failed slack (min_period on the
+       transmit PHY pins, hold -1.3 ps); stopped after it
+     - all
+     - -92.3
+     - -
+     - -1.3
+     - -
+     - 0
+     - -
+     - link_faults_second.rst
+   * - relE
+     - bf78f92
+     - both
+     - ``make signoff``'s steps by hand: partition SIGNOFF PASS, top slack passing (its run
+       not ended when recorded), scan shift, target checks (clock tree failing)
+     - all
+     - +7.4
+     - 0
+     - +11.6
+     - -
+     - 0
+     - -
+     - link_faults_second.rst

@@ -11,40 +11,48 @@ has three timing modes: full rate, half rate and scan shift.
 ![Top floorplan](doc/images/lle_top_floorplan.png)
 
 The picture is the top's floorplan (647 x 173 um), drawn by `flow/lib/picture.tcl` from the
-floorplan DEF of the release run of 3d23741 at 0.5 um a pixel: the four
+floorplan DEF of build relE (commit bf78f92) at 0.5 um a pixel: the four
 partitions `u_port0` to `u_port3` (blue) along the PHY edge at the bottom, with their lane
 pins below them, the 28 register files (green) in the band above, and the engine, scan and
 control pins on the top edge. `doc/images/lle_top_routed.png` and
-`doc/images/lle_port_routed.png` show the routed top and partition of the same run.
+`doc/images/lle_port_routed.png` show the routed top and partition of the same build.
 
 ## Status
 
-Release 1.1 is the build of commit 3d23741 by its release run (`runs/release.rst`): `make
-signoff THREADS=8` in a fresh clone with an empty build folder, exit status 0 in 6,461 s.
-It carries the mends of three link faults and four crossing assertions found after release
-1.0 (`runs/link_faults.rst`): the receive deskew now takes a burst right after 4 alignment
-beats, the transmitter sends 4 alignment beats after a rate change, and starts no burst
-from the transmit edge after `core_rst_n` falls until the core side is ready. Its figures
-below are that run's unless a row names another. After 3d23741 only the bench (two host
-model fixes and a replay run fix) and the records changed. Short excerpts of both sign-off
-reports are in `runs/signoff_lle_port.txt` and `runs/signoff_lle_top.txt`, and its figures
-in `runs/signoff.csv`.
+Release 1.1, the build of commit 3d23741 by its release run (`runs/release.rst`), is the last
+release, and the table's rows marked "release 1.1" are its figures. After it the RTL changed
+again, for two more link faults (`runs/link_faults_second.rst`): after a change of the
+transmit rate select the first beats at the new rate are alignment beats, and the receive
+deskew pairs alignment runs that start closer than the lane skew, and relocks on the next run
+after a partial alignment beat. So a new layout was built and signed off, build relE of
+commit bf78f92 (the steps of `make signoff` run by hand in a fresh clone with an empty build
+folder, both sign-offs side by side with `--record`):
 
-- Partition (`lle_port`): SIGNOFF PASS, 27 checks passed.
-- Top (`lle_top`): SIGNOFF PASS, 30 checks passed.
-- Both levels in all three modes (`full`, `half`, `shift`): the slack check's 54 and 63
-  items passed.
+- Partition (`lle_port`): SIGNOFF PASS, 27 checks passed, all three modes (slack 54 of 54
+  items); excerpt in `runs/signoff_lle_port.txt`, figures in `runs/signoff.csv`.
+- Top (`lle_top`): the sign-off was still running when this was written, with every check
+  so far passed (22, among them slack 63 of 63 items in all three modes, bench, coverage,
+  mutants, DRC, LVS, equivalence and power) and no verdict yet; the top's rows of
+  `runs/signoff.csv` are still release 1.1's.
 - Scan shift simulation: PASS at both levels.
-- Own target checks: clock trees, flat timing in every mode, SLVT share, partition
-  utilization and channels pass.
-- With the bench of 5ecead0: the partition's bench, coverage and mutants checks on the same
-  build passed (SIGNOFF PARTIAL, 3 passed), and `make ci` (`.ci/run`, fresh clone, empty
-  home folder), which runs the top's, passed: 18 passed, 0 failed, 881 s.
-- `signoff run --release` on the same build, configuration of b4f180d: partition SIGNOFF
-  PASS (28 passed, 3,257 s). The top's release run was started beside it and stopped with
-  the machine before its end (20 checks passed by then, none failed); it passed on release
-  1.0, the build of d90cf28.
+- Own target checks: flat timing in every mode, SLVT share, partition utilization and
+  channels pass; the clock tree check fails (below).
+- CI (`.ci/run`, fresh clone of bf78f92, empty home folder): 18 passed, 0 failed, 3,706 s
+  beside the sign-offs.
 - Nothing is listed in `signoff/pending`.
+
+Open on this commit:
+
+- The own clock tree check fails at the top: core clock skew across the hierarchy 106.8 ps
+  at SS in shift and 102.7 ps in full and half, against 100 ps (`scripts/clock_tree.tcl`,
+  build relE). The latest sink is `u_port3`'s `core_clk` pin with the partition's own tree
+  (428.3 ps), the earliest a top flip-flop (325.6 ps). The flat measurement of the same
+  tree, 84.5 ps, passes. Its cause is not yet found; release 1.1 had 86.9 ps.
+- The top's mutant check left survivor 15: in `u_port1`'s deskew, one bit of the flag
+  clear on a partial beat (`partial && k >= delay_q + 2`) inverted. No test kills it yet.
+- `signoff run --release` has not been completed on build relE at either level. Its record check
+  compares a release's figures with `runs/signoff.csv`, which must therefore come from this
+  build's own `--record` runs first.
 
 Known weaknesses, not failures:
 
@@ -63,22 +71,22 @@ Known weaknesses, not failures:
 
 | target (specification) | measured | run |
 |---|---|---|
-| Workload request and result rate at least 99% | 99.97% and 100.00% (partition); top bench 32 of 32 items | release run |
-| Coverage 90% of lines and branches | passed at both levels (100% and 100% at both) | release run |
-| Mutants: 85% of 30, 70% of 20 in control logic | passed at both levels (partition 96.7% and 95.0%, top 100% and 90%) | release run |
-| Partition setup and hold, every mode | 54 of 54 items; setup +59.4 ps at SS, hold +11.2 ps at FF | release run |
-| Top setup and hold, every mode | 63 of 63 items; setup +28.5 ps at SS, hold +4.0 ps at FF | release run |
-| Flat timing (SS setup, FF hold), every mode | setup +27.1 ps at SS (full), hold +2.9 ps at FF (shift) | release run, `make targets` |
-| core_clk skew 100 ps, insertion 600 ps across the hierarchy (SS) | 86.9 ps at the top, 63.9 ps flat (shift); insertion 389.9 ps at the top, 369.9 ps flat (full) | release run, `scripts/clock_tree.tcl` |
-| Port clock skew 80 ps, insertion 350 ps (SS) | 63.3 ps and 328.7 ps at the top pins, 36.2 ps and 299.0 ps flat, 29.0 ps and 281.1 ps in the partition | release run, `scripts/clock_tree.tcl` |
-| Static IR drop 3% per rail (2% top, 1% partition) | partition 0.44%; top 1.58% (worst rail) | release run |
-| Routing and DRC, no class beyond a stock block's | passed at both levels, 0 router violations | release run |
-| SLVT at most 32% of cells | 0.00% (RVT and LVT only) | release run, `make targets` |
-| Die outline at RTL freeze | partition 11,595 um2 (goal 11,600); top 111,967 um2 (goal 112,000) | release run |
-| Channels between partitions at most 12 um | 11.880 um | release run, `make targets` |
-| Partition utilization at the floorplan 54% | 54.40% | release run, `make targets` |
-| Scan shift through every chain | PASS at both levels (24 chains in the partition, 128 at the top) | release run, `scripts/scan_shift.py` |
-| Mux simulation: no pulse under 444.444 ps over 1,000 selects | shortest 444.446 ps | `tests/clkmux/run.sh --seed 1`, f7d917d |
+| Workload request and result rate at least 99% | 99.97% and 100.00% (partition); top bench 32 of 32 items | relE |
+| Coverage 90% of lines and branches | passed at both levels (100% and 100% at both) | relE |
+| Mutants: 85% of 30, 70% of 20 in control logic | passed at both levels (partition 96.7% and 100%, top 96.7% and 90%) | relE |
+| Partition setup and hold, every mode | 54 of 54 items; setup +35.1 ps at SS, hold +14.9 ps at FF | relE |
+| Top setup and hold, every mode | 63 of 63 items; setup +7.4 ps at SS (full and half), +1,296.0 ps (shift), hold +11.6 ps at FF, from the sign-off's own timing reports | relE |
+| Flat timing (SS setup, FF hold), every mode | setup +3.7 ps at SS (full), hold +1.9 ps at FF (shift) | relE, `make targets` |
+| core_clk skew 100 ps, insertion 600 ps across the hierarchy (SS) | **fails at the top**: skew 106.8 ps (shift) and 102.7 ps (full, half); 84.5 ps flat (shift); insertion 428.3 ps at the top, 408.9 ps flat (full) | relE, `scripts/clock_tree.tcl` |
+| Port clock skew 80 ps, insertion 350 ps (SS) | 63.0 ps and 328.1 ps at the top pins, 35.5 ps and 298.1 ps flat, 27.5 ps and 280.0 ps in the partition | relE, `scripts/clock_tree.tcl` |
+| Static IR drop 3% per rail (2% top, 1% partition) | partition 0.43% (relE); top 1.58%, worst rail (release 1.1) | relE, release 1.1 |
+| Routing and DRC, no class beyond a stock block's | partition passed, 0 router violations; top DRC passed (3 of 3) | relE |
+| SLVT at most 32% of cells | 0.00% (RVT and LVT only) | relE, `make targets` |
+| Die outline at RTL freeze | partition 11,595 um2 (goal 11,600); top 111,967 um2 (goal 112,000) | release 1.1 |
+| Channels between partitions at most 12 um | 11.880 um | relE, `make targets` |
+| Partition utilization at the floorplan 54% | 54.31% | relE, `make targets` |
+| Scan shift through every chain | PASS at both levels (24 chains and 9,474 scan flops in the partition, 128 and 50,862 at the top) | relE, `scripts/scan_shift.py` |
+| Mux simulation: no pulse under 444.444 ps over 1,000 selects | shortest 444.446 ps; the first edge at least 1,344.0 ps after each of 500 falls of the half leg's enable (bound 1,333.3 ps) | `tests/clkmux/run.sh --seed 1`, 190794e |
 
 Both levels are larger than planned. The implementation plan (`doc/plan.rst`, Levels and
 units) gives cells by unit and why they differ from the first estimate. The register-file
