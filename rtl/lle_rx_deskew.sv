@@ -30,6 +30,8 @@ module lle_rx_deskew
   logic [31:0] word_q [LANES][DEPTH];
   logic [LAST:1] flag_q [LANES];
   logic [LAST:0] flag [LANES];
+  // words that may hold no run start: the partial word that dropped the lock, and older
+  logic [LAST:1] stale_q [LANES];
 
   // lock state, below
   logic locked_q;
@@ -40,8 +42,9 @@ module lle_rx_deskew
 
   // The clock stops in reset, so the flags of words from before it are cleared on the
   // reset's own edges. The input register takes its first new word at the first of them.
-  // When a partial beat drops the lock, its word and every older one lose their flags on
-  // each lane, so that no start from them pairs with a later run.
+  // When a partial beat drops the lock, its word and every older one are marked stale on
+  // each lane, so that no start from them pairs with a later run. Their flags stay: on a
+  // lane that the partial beat caught inside a run, the rest of that run is no start.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       word_q[i][0] <= lanes[32*i +: 32];
@@ -49,8 +52,10 @@ module lle_rx_deskew
         word_q[i][k] <= word_q[i][k-1];
       end
       flag_q[i][1] <= word_q[i][0] == ALIGN_WORD;
+      stale_q[i][1] <= 1'b0;
       for (int k = 2; k <= LAST; k++) begin
-        flag_q[i][k] <= rst || (partial && k >= int'(delay_q[i]) + 2) ? 1'b0 : flag_q[i][k-1];
+        flag_q[i][k] <= !rst && flag_q[i][k-1];
+        stale_q[i][k] <= !rst && ((partial && k >= int'(delay_q[i]) + 2) || stale_q[i][k-1]);
       end
     end
   end
@@ -76,7 +81,7 @@ module lle_rx_deskew
       age[i] = '0;
       after[i] = '0;
       for (int a = 0; a < DEPTH; a++) begin
-        if (flag[i][EDGE+a] && !flag[i][EDGE+a+1]) begin
+        if (flag[i][EDGE+a] && !flag[i][EDGE+a+1] && !stale_q[i][EDGE+a]) begin
           seen[i] = 1'b1;
           age[i] = DELAY_BITS'(a);
           for (int k = 0; k < AFTER; k++) begin
