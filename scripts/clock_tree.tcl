@@ -15,17 +15,48 @@ set top_spef [string map [list CORNER $corner] [target_setting TOP_SPEF build/ta
 set top_sdc [target_setting TOP_SDC constraints/lle_top.MODE.sdc]
 set port_view [target_setting PORT_LIB build/lle_port/views/lle_port.$corner.lib]
 
-# clock tree delay inside the partition's timing view, rising sinks, in ps
-proc view_latency {file pin side} {
+# Clock tree delay inside the partition's timing view, rising sinks, in ps, at the input
+# transition that the pin sees. The tables run from 0 ps up to the pin's max_transition (314.8
+# ps at SS), which no built tree comes near: read at their ends, the smallest early and the
+# largest late delay, the view alone put some 22 ps of skew into the top's core tree.
+proc view_latency {file pin side slew} {
   global view_cache
   set key [list $file $pin $side]
   if {![info exists view_cache($key)]} {
-    set view_cache($key) [read_view_latency $file $pin $side]
+    set view_cache($key) [read_view_tables $file $pin $side]
   }
-  return $view_cache($key)
+  set delays {}
+  foreach table $view_cache($key) {
+    lappend delays [table_value {*}$table $slew]
+  }
+  if {$side eq "max"} {
+    return [tcl::mathfunc::max {*}$delays]
+  }
+  return [tcl::mathfunc::min {*}$delays]
 }
 
-proc read_view_latency {file pin side} {
+# linear in the input transition between the table's points, held at its ends
+proc table_value {index values slew} {
+  if {[llength $index] != [llength $values]} {
+    error "clock tree table has [llength $values] values for [llength $index] transitions"
+  }
+  if {[llength $values] == 1 || $slew <= [lindex $index 0]} {
+    return [lindex $values 0]
+  }
+  for {set i 1} {$i < [llength $index]} {incr i} {
+    set x1 [lindex $index $i]
+    if {$slew <= $x1} {
+      set x0 [lindex $index [expr {$i - 1}]]
+      set y0 [lindex $values [expr {$i - 1}]]
+      set y1 [lindex $values $i]
+      return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+  }
+  return [lindex $values end]
+}
+
+# {index values} of each rising clock tree table at a pin, in ps; a scalar table has index {0}
+proc read_view_tables {file pin side} {
   set channel [open $file]
   set text [read $channel]
   close $channel
@@ -38,7 +69,7 @@ proc read_view_latency {file pin side} {
     error "view $file has no pin $pin"
   }
   set group [brace_group $text [string first "\{" $text [lindex $match 1]]]
-  set values {}
+  set tables {}
   set start 0
   while {[regexp -indices -start $start {timing\s*\(\s*\)} $group match]} {
     set timing [brace_group $group [string first "\{" $group [lindex $match 1]]]
@@ -47,19 +78,43 @@ proc read_view_latency {file pin side} {
         [regexp {timing_sense\s*:\s*negative_unate} $timing]} {
       continue
     }
-    if {[regexp {cell_rise\s*\([^)]*\)\s*\{[^\}]*values\s*\(([^)]*)\)} $timing -> numbers]} {
-      foreach value [regexp -all -inline {[-+0-9.eE]+} $numbers] {
-        lappend values [expr {$value * $scale}]
-      }
+    if {![regexp -indices {cell_rise\s*\(\s*([^)\s]*)\s*\)\s*\{} $timing match template]} {
+      continue
     }
+    set body [brace_group $timing [lindex $match 1]]
+    if {![regexp {values\s*\(([^)]*)\)} $body -> numbers]} {
+      error "view $file: a $side clock tree table at $pin has no values"
+    }
+    set values [lmap value [regexp -all -inline {[-+0-9.eE]+} $numbers] {expr {$value * $scale}}]
+    set template [string range $timing {*}$template]
+    set shape [template_text $text $template]
+    if {[regexp {variable_1\s*:\s*(\w+)} $shape -> variable] && $variable ne "input_net_transition"} {
+      error "view $file: the $side clock tree table at $pin is indexed by $variable"
+    }
+    if {[regexp {index_1\s*\(([^)]*)\)} $body -> points]} {
+    } elseif {[llength $values] == 1} {
+      set points 0
+    } elseif {![regexp {index_1\s*\(([^)]*)\)} $shape -> points]} {
+      error "view $file: no transitions for the $side clock tree table at $pin ($template)"
+    }
+    set index [lmap point [regexp -all -inline {[-+0-9.eE]+} $points] {expr {$point * $scale}}]
+    lappend tables [list $index $values]
   }
-  if {[llength $values] == 0} {
+  if {[llength $tables] == 0} {
     error "view $file gives no $side clock tree delay at $pin"
   }
-  if {$side eq "max"} {
-    return [tcl::mathfunc::max {*}$values]
+  return $tables
+}
+
+proc template_text {text template} {
+  if {$template eq "" || $template eq "scalar"} {
+    return ""
   }
-  return [tcl::mathfunc::min {*}$values]
+  set pattern [format {lu_table_template\s*\(\s*"?%s"?\s*\)\s*\{} $template]
+  if {![regexp -indices $pattern $text match]} {
+    return ""
+  }
+  return [brace_group $text [lindex $match 1]]
 }
 
 # the text between the brace at index and its partner
@@ -147,7 +202,11 @@ proc source_arrival {clock side} {
 
 # partition pin: the clock tree delay that the view adds behind it
 proc view_delay {view pin side} {
-  set inside [view_latency $view [get_name $pin] $side]
+  set slew [get_property $pin slew_${side}_rise]
+  if {![string is double -strict $slew]} {
+    error "no transition at [get_full_name $pin]"
+  }
+  set inside [view_latency $view [get_name $pin] $side $slew]
   # a view written before the tree was built shows none
   if {$inside <= 0.0} {
     set ::view_gap 1

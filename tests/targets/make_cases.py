@@ -153,8 +153,18 @@ def port_abstract():
                       "  SIZE 20.0 BY 10.0 ;", "END lle_port", "END LIBRARY", ""])
 
 
-def port_view(core_ps, port_ps):
-    """A timing view of the small partition with the given clock tree delays."""
+# transitions of the clock tree tables, as in the partition's views: the last is the pin's limit
+TREE_SLEWS_PS = (0.0, 5.0, 10.0, 20.0, 40.0, 80.0, 160.0, 314.8)
+
+
+def port_view(core_ps, port_ps, core_table=None):
+    """A timing view of the small partition with the given clock tree delays. core_table gives
+    the core clock's delays in ps at the transitions of TREE_SLEWS_PS instead of core_ps."""
+    def table(tree_ps):
+        if isinstance(tree_ps, (list, tuple)):
+            return '(clock_tree) { values ("%s"); }' % ",".join("%.1f" % value for value in tree_ps)
+        return '(scalar) { values ("%.1f"); }' % tree_ps
+
     def pin(name, direction, tree_ps=None):
         lines = ['    pin ("%s") {' % name, "      direction : %s;" % direction, "      capacitance : 1.0;"]
         if tree_ps is not None:
@@ -162,19 +172,21 @@ def port_view(core_ps, port_ps):
             for side in ("min", "max"):
                 lines += ["      timing () {", "        timing_sense : positive_unate;",
                           "        timing_type : %s_clock_tree_path;" % side,
-                          '        cell_rise (scalar) { values ("%.1f"); }' % tree_ps,
-                          '        cell_fall (scalar) { values ("%.1f"); }' % tree_ps, "      }"]
+                          "        cell_rise %s" % table(tree_ps),
+                          "        cell_fall %s" % table(tree_ps), "      }"]
         return lines + ["    }"]
 
     lines = ["library (lle_port_slow) {", "  delay_model : table_lookup;", '  time_unit : "1ps";',
              '  voltage_unit : "1V";', '  current_unit : "1mA";', "  capacitive_load_unit (1,fF);",
              '  pulling_resistance_unit : "1kohm";', "  leakage_power_unit : 1pW;", "  nom_process : 1.0;",
-             "  nom_temperature : 100.0;", "  nom_voltage : 0.63;"]
+             "  nom_temperature : 100.0;", "  nom_voltage : 0.63;",
+             "  lu_table_template (clock_tree) {", "    variable_1 : input_net_transition;",
+             '    index_1 ("%s");' % ",".join("%.1f" % slew for slew in TREE_SLEWS_PS), "  }"]
     for bus in ("cfg_rx", "cfg_tx"):
         lines += ['  type ("%s") {' % bus, "    base_type : array;", "    data_type : bit;", "    bit_width : 2;",
                   "    bit_from : 1;", "    bit_to : 0;", "    downto : true;", "  }"]
     lines += ['  cell ("lle_port") {', "    is_macro_cell : true;"]
-    lines += pin("core_clk", "input", core_ps)
+    lines += pin("core_clk", "input", core_table if core_table else core_ps)
     for side in ("rx", "tx"):
         lines += pin("%s_clk_full" % side, "input", port_ps)
         lines += pin("%s_clk_half" % side, "input")
@@ -228,6 +240,10 @@ def main():
         "lle_port.slow.lib": port_view(60.0, 50.0),
         "lle_port_ideal.lib": port_view(0.0, 0.0),
         "lle_port_deep.lib": port_view(60.0, 400.0),
+        # delays that grow with the transition: read at the pin's, they stay shallow; a view
+        # that is deep at every transition fails
+        "lle_port_sloped.lib": port_view(60.0, 50.0, (60.0, 60.5, 61.0, 62.0, 64.0, 90.0, 200.0, 400.0)),
+        "lle_port_steep.lib": port_view(60.0, 50.0, (300.0, 301.0, 302.0, 304.0, 308.0, 330.0, 400.0, 500.0)),
         "port_floorplan.def": port_layout(lef_dir, 0.54, 0.0),
         "port_final.def": port_layout(lef_dir, 0.57, 0.10),
         "port_crowded.def": port_layout(lef_dir, 0.60, 0.0),

@@ -54,6 +54,8 @@ expect tree_top_good 0 "^PASS port insertion" tree LEVEL=lle_top PORT_LIB=$work/
 expect tree_top_ideal_view 1 "^FAIL core skew .*not measured" \
   tree LEVEL=lle_top PORT_LIB=$work/lle_port_ideal.lib "${top_good[@]}"
 expect tree_top_deep_view 1 "^FAIL port insertion" tree LEVEL=lle_top PORT_LIB=$work/lle_port_deep.lib "${top_good[@]}"
+expect tree_top_sloped_view 0 "^PASS core skew" tree LEVEL=lle_top PORT_LIB=$work/lle_port_sloped.lib "${top_good[@]}"
+expect tree_top_steep_view 1 "^FAIL core skew" tree LEVEL=lle_top PORT_LIB=$work/lle_port_steep.lib "${top_good[@]}"
 expect tree_flat_good 0 "^PASS core skew" tree LEVEL=flat "${port_good[@]}" "${top_good[@]}"
 expect tree_flat_skewed 1 "^FAIL port skew" tree LEVEL=flat "${port_skewed[@]}" "${top_good[@]}"
 
