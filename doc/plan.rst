@@ -653,9 +653,14 @@ While locked, a deskewed beat in which some but not all lanes carry the alignmen
 drops the lock in the next cycle. The unpack logic treats that beat as not clean, so a
 burst in progress ends as a bad one, and no start-of-burst beat is taken until the link
 locks again. In the cycle in which it drops the lock, the output register shows which word
-of each lane the partial beat was, and that word's flag and every older one are cleared on
-each lane. No start from the partial word or before it can then pair with a later run, and
-the link locks again on the first run that follows, however soon.
+of each lane the partial beat was, and that word and every older one are marked stale on
+each lane, by a second bit beside each flag that shifts with it. A stale word is no run
+start. The flags themselves stay, so on a lane that the partial beat caught inside a run
+(a late lane still carrying the alignment word while the early lanes carry the next beat),
+the rest of that run is no start either: each of its words has a flagged older neighbour.
+No start from the partial word or from the run it belongs to can then pair with a later
+run, and the link locks again on the next run that starts after the partial beat on every
+lane, however soon.
 
 Taking run starts rather than every alignment word keeps a run of several alignment
 beats (4 after reset) from setting a lane's age by a word inside the run. Looking for them
