@@ -147,16 +147,44 @@ The sign-off run on this build (``--only slack,clocks,electrical``) passed elect
 ``runs/top_setup.rst``; its clocks check was stopped unfinished after 50 minutes in its
 first mode and corner, so the sign-off's port skew is not known for this build.
 
-Open
-----
+Reading the partition's view at its pin's transition
+-----------------------------------------------------
 
-Skew at SS misses 100 ps by 2.7 to 11.4 ps. The remaining error is the routed wires'
-against the tree's estimate. On build ``clock-3`` the long trunks to the die's west end
-came up to 45 ps earlier than estimated and the branches behind port 1's clock gates up to
-35 ps later; stage by stage, long trunk nets were 6 to 10 ps faster once extracted and the
-gated branches' nets 5 to 12 ps slower. The router prices clock trunks by the layers that
-they will be routed on and ignores ``set_wire_rc -clock`` for them: a trial that estimated
-them as M6 across and M5 up built the same tree. The partitions' pins are now
-the earliest sinks, so a delay of some 15 ps at each partition's ``core_clk`` pin would
-narrow the skew, at the cost of that much setup on the request outputs, which still miss
-by 2.9 ps (``runs/top_setup.rst``).
+Release 1.1 read 86.9 ps at the top; the builds after it (relC, relE) read 102.7 ps (full,
+half) and 106.8 ps (shift) at SS, while flat timing on the same netlists and parasitics read
+80.4 and 84.5 ps. The gap came from the check, not from the tree. At a partition's pin the
+check added the view's clock tree delay, and took it as the smallest early value and the
+largest late value anywhere in the view's tables, which run over input transitions from 0
+to 314.8 ps (the pin's ``max_transition``). On relE's slow view that is 99.6 ps early (at 0
+ps) and 152.8 ps late (at 314.8 ps); at the transitions that the built tree gives the pins,
+12.8 to 14.8 ps, the same tables give 103 to 104 ps and 119 to 120 ps.
+
+``scripts/clock_tree.tcl`` now reads each clock tree table at the pin's own transition
+(linear between the table's points, held at its ends; commit 78db3b0). On relE's final
+netlists and parasitics (SS, rising, without derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - core skew full, half (ps)
+     - core skew shift (ps)
+     - latest sink (full)
+   * - view at its tables' ends
+     - 102.7
+     - 106.8
+     - ``u_port3/core_clk``, 428.3 ps
+   * - view at the pin's transition
+     - 80.3
+     - 84.3
+     - ``u_queue3.u_ram4.u_macro/rclk``, 408.9 ps
+   * - flat (both netlists with their parasitics)
+     - 80.4
+     - 84.5
+     - 408.9 ps
+
+The partitions' pins were reached at 234.9 ps (``u_port1``) to 275.5 ps (``u_port3``), late
+arrival at SS; the earliest sink at the top is ``u_rob0.released_seq[6]`` at 328.7 ps.
+``tests/targets/run.sh`` has two cases for the reading: a view whose delay grows with the
+transition to 400 ps at its last point passes (the former reading failed it at 376.2 ps of
+skew), and a view deep at every transition fails.
