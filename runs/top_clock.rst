@@ -157,7 +157,7 @@ check added the view's clock tree delay, and took it as the smallest early value
 largest late value anywhere in the view's tables, which run over input transitions from 0
 to 314.8 ps (the pin's ``max_transition``). On relE's slow view that is 99.6 ps early (at 0
 ps) and 152.8 ps late (at 314.8 ps); at the transitions that the built tree gives the pins,
-12.8 to 14.8 ps, the same tables give 103 to 104 ps and 119 to 120 ps.
+12.8 to 14.8 ps, the same tables give 103.3 to 103.8 ps early and 119.7 to 120.2 ps late.
 
 ``scripts/clock_tree.tcl`` now reads each clock tree table at the pin's own transition
 (linear between the table's points, held at its ends; commit 78db3b0). On relE's final
