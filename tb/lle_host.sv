@@ -31,6 +31,7 @@ module lle_host #(
   int idle_before_align = 0;
   int lead_left = 0;
   int lead_idle = 0;
+  int release_left = 0;
   int gap_left = 0;
   int long_inside_count = 0;
   logic [319:0] history[256];
@@ -441,6 +442,10 @@ module lle_host #(
   function automatic void plan_beats();
     lle_port_ctl control;
     control = host[PORT];
+    if (control.align_across_reset) begin
+      beat_queue.push_back(align_beat());
+      return;
+    end
     if (!rx_rst_n) begin
       // a poisoned burst without room for its first request queues no beat
       if (!(control.poison && rng.chance(60) && build_burst(1))) beat_queue.push_back(idle_beat());
@@ -449,6 +454,11 @@ module lle_host #(
     if (control.realign) begin
       control.realign = 0;
       force_align = 8;
+    end
+    if (release_left > 0) begin
+      release_left--;
+      beat_queue.push_back(align_beat());
+      return;
     end
     if (idle_before_align > 0) begin
       idle_before_align--;
@@ -530,6 +540,7 @@ module lle_host #(
       force_align = control.align_beats;
       lead_left = control.lead_align;
       lead_idle = control.lead_align > 0 ? DESKEW_DEPTH - 1 - control.lead_align : 0;
+      release_left = control.align_across_reset ? control.release_align : 0;
       if (!rx_was_reset) rx_reset_time = $realtime;
       rx_was_reset = 1;
       align_since_reset = 0;
@@ -540,7 +551,10 @@ module lle_host #(
                        skew[0], skew[1], skew[2], skew[3], skew[4], skew[5], skew[6], skew[7]));
       end
     end else begin
-      if (rx_was_reset) rx_release_time = $realtime;
+      if (rx_was_reset) begin
+        rx_release_time = $realtime;
+        control.align_across_reset = 0;
+      end
       rx_was_reset = 0;
     end
     if (!core_rst_n) poison_seq = 0;

@@ -31,6 +31,11 @@ class lle_port_ctl;
   // before the run of align_beats
   int lead_align;
   int idle_after_partial;
+  // alignment beats from the next planned beat on, through the next receive reset and for
+  // release_align beats after its release, then idle_after_reset idle beats and align_beats
+  // alignment beats as after any receive reset
+  bit align_across_reset;
+  int release_align;
 
   // lane skew taken at the next receive reset
   int lane_skew[8];
@@ -108,6 +113,8 @@ class lle_port_ctl;
     idle_after_reset = 4;
     align_beats = 8;
     lead_align = 0;
+    align_across_reset = 0;
+    release_align = 0;
     partial_lanes = 0;
     idle_after_partial = 8;
     skew_change = 0;

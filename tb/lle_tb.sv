@@ -2188,6 +2188,165 @@ module lle_tb;
     if (tried != 16 * PORTS) fail($sformatf("%0d bursts sent after split alignment runs, expected %0d", tried, 16 * PORTS));
   endtask
 
+  // A receive reset inside a long run of alignment beats on an aligned link. The lane words
+  // from before the reset are dropped, so the run seen from the release starts on every lane
+  // at once and the lock takes no skew. The end of the run then comes as a partial beat, which
+  // catches the late lanes inside the run, and the next run of exactly 4 alignment beats, 1 to
+  // 3 idle beats later, must lock for the burst of one search request right after it. Each
+  // such round is followed by one with a partial alignment beat 1 to 3 idle beats before the
+  // run of 4, mostly on the late lanes, with the same skew. After 1 idle beat the partial word
+  // of a late lane is a run start still in the window when the run of 4 locks, so most of
+  // these rounds have 1 idle beat.
+  task automatic reset_in_long_run(int p);
+    host[p].align_across_reset = 1;
+    while (rx_bus[p] != {8{ALIGN_WORD}}) @(posedge rx_clk_full[p]);
+    repeat (rng.range(DESKEW_DEPTH - 1, 8)) @(posedge rx_clk_full[p]);
+    // 20 to 40 ns
+    rx_reset(p, rng.range(23, 44));
+    host[p].traffic_on = 1;
+  endtask
+
+  task automatic resets_in_long_runs();
+    int tried[2][PORTS];
+    int taken[2][PORTS];
+    int tried_all[2];
+    int taken_all[2];
+    logic [7:0] late_lanes[PORTS];
+    int resends;
+    int missed;
+    int rounds;
+    real slowest;
+    rounds = 48;
+    budget_cycles += 10000;
+    traffic(4'hF, 0);
+    wait_quiet(4'hF, 6000, "before the resets inside long alignment runs");
+    cycles(8);
+    for (int p = 0; p < PORTS; p++) begin
+      host[p].align_beats = 4;
+      host[p].burst_beats_min = 2;
+      for (int relock = 0; relock < 2; relock++) begin
+        tried[relock][p] = 0;
+        taken[relock][p] = 0;
+      end
+    end
+    resends = 0;
+    missed = 0;
+    slowest = 0.0;
+
+    short_run_watch = 1;
+    fork
+      watch_short_runs(0);
+      watch_short_runs(1);
+      watch_short_runs(2);
+      watch_short_runs(3);
+    join_none
+
+    for (int round = 0; round < rounds; round++) begin
+      bit relock;
+      string what;
+      longint first[PORTS];
+      int rewinds[PORTS];
+      int idle[PORTS];
+      int waited;
+      bit waiting;
+      real delay;
+      relock = round % 2 == 1;
+      for (int p = 0; p < PORTS; p++) begin
+        first[p] = model[p].accepted();
+        rewinds[p] = host[p].rewinds;
+        short_run_seen[p] = -1;
+        host[p].max_new = host[p].new_count + 1;
+        idle[p] = rng.chance(relock ? 75 : 50) ? 1 : rng.range(2, 3);
+        if (relock) begin
+          host[p].partial_lanes = rng.chance(75) ? late_lanes[p] : 8'(rng.range(1, 254));
+          host[p].idle_after_partial = idle[p];
+          host[p].traffic_on = 1;
+        end else begin
+          host[p].release_align = rng.range(3, 9);
+          host[p].idle_after_reset = idle[p];
+
+          // lanes 0, 2, 3 and 5 late, then random sets late by the full range, then random skew
+          if (round >= rounds - 8) begin
+            next_skew(p, 8 + round);
+            for (int lane = 0; lane < 8; lane++) late_lanes[p][lane] = host[p].lane_skew[lane] == DESKEW_DEPTH - 1;
+          end else begin
+            late_lanes[p] = round == 0 ? 8'b0010_1101 : 8'(rng.range(1, 254));
+            for (int lane = 0; lane < 8; lane++) host[p].lane_skew[lane] = late_lanes[p][lane] ? DESKEW_DEPTH - 1 : 0;
+            host[p].skew_change = 1;
+          end
+        end
+      end
+      if (relock) begin
+        what = "partial alignment beat";
+      end else begin
+        what = "reset inside a long alignment run";
+        fork
+          reset_in_long_run(0);
+          reset_in_long_run(1);
+          reset_in_long_run(2);
+          reset_in_long_run(3);
+        join
+      end
+
+      for (int p = 0; p < PORTS; p++) wait_for(p, first[p] + 1, 400, {"burst after a ", what});
+      waited = 0;
+      do begin
+        cycles(2);
+        waited += 2;
+        waiting = 0;
+        for (int p = 0; p < PORTS; p++)
+          if (model[p].accepted() > first[p] && !model[p].rec[first[p]].at_engine) waiting = 1;
+      end while (waiting && waited < 120);
+      for (int p = 0; p < PORTS; p++) begin
+        if (model[p].accepted() <= first[p]) continue;
+        tried[relock][p]++;
+        if (short_run_seen[p] != 4)
+          fail($sformatf("port %0d: round %0d, %s: the burst followed %0d alignment beats on lane 0, not 4", p, round, what,
+                         short_run_seen[p]));
+        delay = (model[p].rec[first[p]].t_engine - model[p].rec[first[p]].t_sent) / core_period_ns;
+        if (model[p].rec[first[p]].at_engine && delay <= 120.0) begin
+          taken[relock][p]++;
+          if (delay > slowest) slowest = delay;
+        end else begin
+          missed++;
+          fail($sformatf("port %0d: round %0d, %s, late lanes %b, %0d idle beats: the burst was not taken (seq %0d)",
+                         p, round, what, late_lanes[p], idle[p], model[p].rec[first[p]].seq));
+        end
+      end
+      wait_quiet(4'hF, 3000, {"after the burst after a ", what});
+      for (int p = 0; p < PORTS; p++) begin
+        if (host[p].rewinds != rewinds[p]) begin
+          resends++;
+          fail($sformatf("port %0d: round %0d, %s: go-back-N resend of the burst", p, round, what));
+        end
+        host[p].traffic_on = 0;
+        host[p].max_new = -1;
+      end
+    end
+
+    short_run_watch = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      host[p].align_beats = 8;
+      host[p].idle_after_reset = 4;
+      host[p].idle_after_partial = 8;
+      profile_mixed(p, 0);
+    end
+    for (int relock = 0; relock < 2; relock++) begin
+      tried_all[relock] = 0;
+      taken_all[relock] = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        tried_all[relock] += tried[relock][p];
+        taken_all[relock] += taken[relock][p];
+      end
+    end
+    note($sformatf("bursts taken at once after a receive reset inside a long alignment run: %0d of %0d (ports %0d %0d %0d %0d), after a partial alignment beat and 1 to 3 idle beats: %0d of %0d (ports %0d %0d %0d %0d), %0d not taken in time, %0d resends, host to engine at most %.1f core cycles",
+                   taken_all[0], tried_all[0], taken[0][0], taken[0][1], taken[0][2], taken[0][3],
+                   taken_all[1], tried_all[1], taken[1][0], taken[1][1], taken[1][2], taken[1][3], missed, resends, slowest));
+    if (tried_all[0] != rounds / 2 * PORTS || tried_all[1] != rounds / 2 * PORTS)
+      fail($sformatf("%0d and %0d bursts sent after resets inside long alignment runs and after partial beats, expected %0d each",
+                     tried_all[0], tried_all[1], rounds / 2 * PORTS));
+  endtask
+
   // transmit restarts
   // The multiplexer's output starts on the rising PHY edge after two falling ones. The domain
   // takes its reset on its first two edges, TX_CFG's frozen flag crosses on the next two and
@@ -2666,6 +2825,7 @@ module lle_tb;
         run_deskew();
         short_alignment_runs();
         split_alignment_runs();
+        resets_in_long_runs();
       end
       "scan": run_scan();
       default: fail($sformatf("unknown test %s", test_name));
