@@ -18,14 +18,14 @@ global_route -congestion_report_file $results/reports/route.congestion -verbose
 estimate_parasitics -global_routing
 report_stage $results global_route $view_corners
 
-# Design repair on the global routes, the routes following each change. The
-# padding comes after it: set before, it made the repair put in 19,808 buffers
-# for 12,047.
-global_route -start_incremental
-repair_design
+# No design repair on the global routes: the routes' lengths made it buffer some
+# 9,400 nets as long wires, in chains of small buffers on the partitions' request
+# buses, which took setup from -14 ps to -289 ps (-493 ps on an earlier build),
+# and the timing repair after it was taken back once it cost hold. Without it,
+# the global routes showed no slew, capacitance or fanout violation, timing
+# repair started near zero, and the final database closed with +13.8 ps at SS.
+# The padding keeps room for the repairs' cells.
 set_placement_padding -global -left 1 -right 1
-detailed_placement
-global_route -end_incremental
 
 # Timing repair starts from fresh routes. The incremental routes around the new
 # buffers detour the clock trunks (one from 42 guides to 241), which read up to
