@@ -16,19 +16,19 @@ lle_port,bench_request_rate_pct,99.97
 lle_port,bench_result_rate_pct,100
 lle_port,bench_spread_request_rate_pct,100
 lle_port,bench_spread_result_rate_pct,99.04
-lle_port,cell_area_um2,6823.96
+lle_port,cell_area_um2,6853.02
 lle_port,core_area_um2,10946.1
 lle_port,die_area_um2,11594.6
-lle_port,excepted_endpoints,8222
+lle_port,excepted_endpoints,8286
 lle_port,exceptions,22
-lle_port,hold_slack_ns,0.014911
+lle_port,hold_slack_ns,0.011585
 lle_port,max_delays_ns,7.66667
 lle_port,period_ns,0.888889
-lle_port,power_mw,28.2103
-lle_port,setup_slack_ns,0.035111
-lle_port,synth_cells,30000
-lle_port,timed_endpoints,67894
-lle_port,wire_length_um,251707
+lle_port,power_mw,28.4368
+lle_port,setup_slack_ns,0.022199
+lle_port,synth_cells,30264
+lle_port,timed_endpoints,68150
+lle_port,wire_length_um,252866
 lle_top,bench_backlog_one_request_rate_pct,99.97
 lle_top,bench_backlog_one_resends,0
 lle_top,bench_backlog_one_result_rate_pct,100
