@@ -35,7 +35,8 @@ case $depths in both) depth_list=(3 6) ;; *) depth_list=("$depths") ;; esac
 failed=0
 check() {
   local name=$1 status=$2 log=$3
-  grep -E "^rx_deskew: |%Error" "$log" | head -n 24 | sed "s/^/  [$name] /" || true
+  { grep -E "^rx_deskew: edge|%Error" "$log" | head -n 20; grep "^rx_deskew: " "$log" | grep -v "^rx_deskew: edge"; } |
+    sed "s/^/  [$name] /" || true
   if [ "$status" -ne 0 ] || ! grep -qx "rx_deskew: PASS" "$log"; then
     echo "rx_deskew $name: FAIL (seed $seed, log $log)"
     failed=1

@@ -8,8 +8,8 @@ module rx_deskew_tb;
   // latest lane takes its word straight from the input register.
   localparam int LATENCY = 1;
   localparam int ERRORS_SHOWN = 20;
-  // Idle beats after a partial beat, 1 to PARTIAL_GAP. The beat that drops the lock clears
-  // the flags of its word and the older ones, so the next run locks however soon it follows.
+  // Idle beats after a partial beat, 1 to PARTIAL_GAP. The beat that drops the lock marks its
+  // word and the older ones as no run start, so the next run locks however soon it follows.
   localparam int PARTIAL_GAP = 8;
   // split lock runs: r alignment beats, DEPTH - 1 - r idle beats, then 4 alignment beats
   localparam int SPLIT_RUNS = DEPTH - 2;
@@ -22,7 +22,9 @@ module rx_deskew_tb;
     CHECK_AFTER_RESET,
     CHECK_AFTER_PARTIAL,
     CHECK_SPLIT_RESET,
-    CHECK_SPLIT_PARTIAL
+    CHECK_SPLIT_PARTIAL,
+    CHECK_RUN_END_EQUAL,
+    CHECK_RUN_END_UNEQUAL
   } check_t;
 
   typedef int skew_t[LANES];
@@ -53,19 +55,37 @@ module rx_deskew_tb;
   int skew_max;
   logic [31:0] delay_line[LANES][DEPTH];
   int epoch_start;
+  check_t epoch_check;
   int since_align;
   int errors;
-  int first_locked[CHECK_AFTER_RESET:CHECK_SPLIT_PARTIAL];
-  int first_count[CHECK_AFTER_RESET:CHECK_SPLIT_PARTIAL];
+  int first_locked[CHECK_AFTER_RESET:CHECK_RUN_END_UNEQUAL];
+  int first_count[CHECK_AFTER_RESET:CHECK_RUN_END_UNEQUAL];
   int locked_checked;
   int unlocked_checked;
   int partials;
   int resets;
   int stale_resets;
+  bit run_end_watch;
+  bit run_end_partial;
+  bit run_end_dropped;
 
   function automatic void error(string message);
     errors++;
     if (errors <= ERRORS_SHOWN) $display("rx_deskew: %s", message);
+  endfunction
+
+  function automatic int largest(skew_t values);
+    int result;
+    result = 0;
+    foreach (values[lane]) if (values[lane] > result) result = values[lane];
+    return result;
+  endfunction
+
+  function automatic int smallest(skew_t values);
+    int result;
+    result = DEPTH;
+    foreach (values[lane]) if (values[lane] < result) result = values[lane];
+    return result;
   endfunction
 
   function automatic string skew_text(skew_t values);
@@ -81,8 +101,13 @@ module rx_deskew_tb;
     check_t check;
     string where;
     n = edge_index - LATENCY - skew_max;
-    check = n < epoch_start ? CHECK_UNLOCKED : sent_check[n];
+    check = n < epoch_start ? epoch_check : sent_check[n];
     where = $sformatf("edge %0d, beat %0d (%s)", edge_index, n, n < epoch_start ? case_name : sent_case[n]);
+
+    if (run_end_watch) begin
+      if (beat_locked === 1'b1 && |beat_align && !(&beat_align)) run_end_partial = 1'b1;
+      if (run_end_partial && beat_locked === 1'b0) run_end_dropped = 1'b1;
+    end
 
     if (check == CHECK_UNLOCKED) begin
       unlocked_checked++;
@@ -96,6 +121,10 @@ module rx_deskew_tb;
       if (check >= CHECK_AFTER_RESET) begin
         first_count[check]++;
         if (beat_locked === 1'b1) first_locked[check]++;
+      end
+      if (check >= CHECK_RUN_END_EQUAL) begin
+        run_end_watch = 1'b0;
+        if (!run_end_partial || !run_end_dropped) error($sformatf("%s: no partial beat dropped the lock before", where));
       end
       if (beat_locked !== 1'b1) begin
         error($sformatf("%s: beat_locked %b, expected 1%s", where, beat_locked,
@@ -154,19 +183,20 @@ module rx_deskew_tb;
   endtask
 
   // The clock stops in reset, as the port's multiplexer holds it, and restarts with two
-  // edges in reset. The host sends idle beats all the while.
-  task automatic link_reset(skew_t next_skew, string name);
+  // edges in reset. The host sends idle beats all the while, unless an alignment run began
+  // lead beats before the first of these edges.
+  task automatic link_reset(skew_t next_skew, string name, int lead = -1);
     #4;
     rst = 1'b1;
     skew = next_skew;
-    skew_max = 0;
-    foreach (skew[lane]) if (skew[lane] > skew_max) skew_max = skew[lane];
-    foreach (delay_line[lane, k]) delay_line[lane][k] = IDLE_WORD;
+    skew_max = largest(skew);
+    foreach (delay_line[lane, k]) delay_line[lane][k] = k < lead ? ALIGN_WORD : IDLE_WORD;
     case_name = {skew_text(skew), ", ", name};
     epoch_start = sent.size();
+    epoch_check = lead < 0 ? CHECK_UNLOCKED : CHECK_NONE;
     resets++;
     #4;
-    repeat (2) step({LANES{IDLE_WORD}}, CHECK_UNLOCKED, 1'b1);
+    repeat (2) step({LANES{lead < 0 ? IDLE_WORD : ALIGN_WORD}}, epoch_check, 1'b1);
   endtask
 
   // exactly 4 alignment beats, and the beat right after them must be locked and deskewed
@@ -216,6 +246,25 @@ module rx_deskew_tb;
     else split_lock_run(first_run, CHECK_SPLIT_PARTIAL, $sformatf("relock after the partial alignment beat on lanes %b", mask));
   endtask
 
+  // A reset inside a run cuts the run short on the lanes that were already in it, so they
+  // show a run start at the same word and the deskew locks with delays that do not match
+  // the skew, all equal when the lead covers every lane. The end of that run is then a
+  // partial beat, which drops the lock while the late lanes are still inside the run.
+  task automatic run_end_relock(skew_t next_skew, int lead, int run, int gap, check_t check);
+    string name;
+    int latest;
+    link_reset(next_skew, $sformatf("reset %0d beats into an alignment run", lead), lead);
+    stale_resets++;
+    latest = skew_max > lead ? skew_max - lead : 0;
+    run_end_partial = 1'b0;
+    run_end_dropped = 1'b0;
+    run_end_watch = 1'b1;
+    align(2 + latest + run, CHECK_NONE);
+    idle(gap, CHECK_NONE);
+    name = $sformatf("relock after a reset %0d beats into a run, its end %0d beats past the lock and %0d idle beats", lead, run, gap);
+    lock_run(check, name);
+  endtask
+
   // skews of 0 to DEPTH - 1: none, even, each lane latest alone or earliest alone, random,
   // and random sets of lanes late by DEPTH - 1
   skew_t patterns[$];
@@ -247,18 +296,23 @@ module rx_deskew_tb;
   endfunction
 
   int seed;
+  int run_end_skews;
+  int run_end_rounds[CHECK_RUN_END_EQUAL:CHECK_RUN_END_UNEQUAL];
 
   initial begin
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     foreach (skew[lane]) skew[lane] = 0;
     skew_max = 0;
     epoch_start = 0;
+    epoch_check = CHECK_UNLOCKED;
     since_align = 0;
     skew_patterns();
 
     foreach (patterns[p]) begin
       int gap;
       int run;
+      int low;
+      int high;
 
       // a reset inside an alignment run every other time: the words and flags from before
       // it stay in the lane buffers while the clock is stopped
@@ -284,6 +338,24 @@ module rx_deskew_tb;
         partial_relock(first_run);
         traffic($urandom_range(10, 20));
       end
+
+      // Lanes of unequal skew only. A lead of DEPTH - 1 covers every lane. A lead between
+      // the smallest and the largest skew leaves the latest lanes their own start.
+      low = smallest(patterns[p]);
+      high = largest(patterns[p]);
+      if (high > low) begin
+        run_end_skews++;
+        for (gap = 1; gap <= DEPTH; gap++) begin
+          run_end_relock(patterns[p], DEPTH - 1, $urandom_range(3, 9), gap, CHECK_RUN_END_EQUAL);
+          run_end_rounds[CHECK_RUN_END_EQUAL]++;
+          traffic($urandom_range(10, 20));
+          if (high - low >= 2) begin
+            run_end_relock(patterns[p], $urandom_range(low + 1, high - 1), $urandom_range(3, 9), gap, CHECK_RUN_END_UNEQUAL);
+            run_end_rounds[CHECK_RUN_END_UNEQUAL]++;
+            traffic($urandom_range(10, 20));
+          end
+        end
+      end
     end
     idle(DEPTH + 4, CHECK_LOCKED);
 
@@ -295,9 +367,15 @@ module rx_deskew_tb;
     $display("rx_deskew: with an earlier run DEPTH - 1 beats before, locked in %0d of %0d locks after reset, %0d of %0d relocks after a partial beat",
              first_locked[CHECK_SPLIT_RESET], first_count[CHECK_SPLIT_RESET],
              first_locked[CHECK_SPLIT_PARTIAL], first_count[CHECK_SPLIT_PARTIAL]);
+    $display("rx_deskew: after a reset inside a run, its end 3 to 9 beats past the lock and 1 to %0d idle beats, on %0d skews, locked in %0d of %0d relocks from equal delays, %0d of %0d from unequal delays",
+             DEPTH, run_end_skews, first_locked[CHECK_RUN_END_EQUAL], first_count[CHECK_RUN_END_EQUAL],
+             first_locked[CHECK_RUN_END_UNEQUAL], first_count[CHECK_RUN_END_UNEQUAL]);
     if (first_count[CHECK_AFTER_RESET] != patterns.size() || first_count[CHECK_AFTER_PARTIAL] != patterns.size() ||
         first_count[CHECK_SPLIT_RESET] != patterns.size() * SPLIT_RUNS ||
-        first_count[CHECK_SPLIT_PARTIAL] != patterns.size() * SPLIT_RUNS)
+        first_count[CHECK_SPLIT_PARTIAL] != patterns.size() * SPLIT_RUNS ||
+        first_count[CHECK_RUN_END_EQUAL] != run_end_rounds[CHECK_RUN_END_EQUAL] ||
+        first_count[CHECK_RUN_END_UNEQUAL] != run_end_rounds[CHECK_RUN_END_UNEQUAL] ||
+        run_end_rounds[CHECK_RUN_END_EQUAL] == 0)
       error("not every lock run was checked");
     if (errors == 0) begin
       $display("rx_deskew: PASS");
