@@ -679,8 +679,13 @@ reset on a run of exactly 4 alignment beats and again after a partial alignment 
 to 8 idle beats, with random traffic in between. It then repeats both locks with an earlier run
 of ``r`` alignment beats and ``DEPTH - 1 - r`` idle beats before the 4, for every ``r`` from
 1 to ``DEPTH - 2``, so that a late lane shows the first run's start in the cycle in which an
-early lane shows the second's. In every lock the beat after the fourth alignment beat must
-be locked and deskewed.
+early lane shows the second's. Last, for every skew with unequal lanes, it resets the
+receive side inside an alignment run, so that the link locks on that run with equal delays
+(or, where the skews differ by 2 or more, with unequal but wrong ones), lets the run go on 3
+to 9 beats until its end is a partial beat that drops the lock, and then sends 1 to
+``DEPTH`` idle beats and exactly 4 alignment beats; a monitor requires the partial beat and
+the drop. In every lock the beat after the fourth alignment beat must be locked and
+deskewed.
 
 Resets
 ^^^^^^
@@ -4283,7 +4288,7 @@ Runs
      - one request at a time on each port with an idle link, 6 results per port
      - R1
    * - ``+test=deskew``
-     - new lane skew at each of 12 receive resets, one lane late by ``DESKEW_DEPTH - 1`` in the first 8; 16 receive resets inside an alignment run; 24 rounds of exactly 4 alignment beats, after a receive reset or after a partial alignment beat and 8 idle beats; 16 rounds of a receive reset followed by two alignment runs whose starts are ``DESKEW_DEPTH - 1`` beats apart (1 alignment beat, 1 idle beat and 4 alignment beats at depth 3), with each lane alone, all lanes but one, or a random set of lanes late by ``DESKEW_DEPTH - 1``. After the 4 alignment beats of every round a burst of one search request must reach its engine at the first try, without go-back-N
+     - new lane skew at each of 12 receive resets, one lane late by ``DESKEW_DEPTH - 1`` in the first 8; 16 receive resets inside an alignment run; 24 rounds of exactly 4 alignment beats, after a receive reset or after a partial alignment beat and 8 idle beats; 16 rounds of a receive reset followed by two alignment runs whose starts are ``DESKEW_DEPTH - 1`` beats apart (1 alignment beat, 1 idle beat and 4 alignment beats at depth 3), with each lane alone, all lanes but one, or a random set of lanes late by ``DESKEW_DEPTH - 1``; 48 rounds on all ports at once with a set of lanes late by ``DESKEW_DEPTH - 1`` (random skew in the last 8), alternately a receive reset of 20 to 40 ns inside an alignment run followed by 3 to 9 more alignment beats, and a partial alignment beat, each then followed by 1 to 3 idle beats and exactly 4 alignment beats. After the 4 alignment beats of every round a burst of one search request must reach its engine at the first try, without go-back-N
      -
    * - ``+test=spread``
      - the workload with each engine latency drawn from 20 to 60 cycles; only the request rate is checked
@@ -4392,8 +4397,8 @@ four-state simulator) on seeds 1 to 5.
      - 1.8 s
      - ``lone_result_max_cycles`` 12.4
    * - ``+test=deskew``
-     - 9,958
-     - 5.5 s
+     - 14,067
+     - 7.4 to 8.1 s
      -
    * - ``+test=scan``
      - 1,427
