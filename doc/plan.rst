@@ -4348,10 +4348,10 @@ Results
 ^^^^^^^
 
 Built once with Verilator (``--binary --timing``), every run passes with seed 1 at commit
-4f47852, with the figures below (``tb/run.sh``, on a machine shared with a layout run; the
-twelve runs take 52.1 s together). At the same commit every run
-passes in Verilator on seeds 1 to 60 and through the simulator hook (``tb/run.sh --hook``, the
-four-state simulator) on seeds 1 to 5.
+5030438, with the figures below (``tb/run.sh --jobs 2``, on a machine shared with two
+sign-off runs; the twelve runs take 65.4 s together). At the same commit every run passes in
+Verilator on seeds 1 to 20 and through the simulator hook (``tb/run.sh --hook``, the
+four-state simulator) on seeds 1 to 3.
 
 .. list-table::
    :header-rows: 1
@@ -4362,51 +4362,51 @@ four-state simulator) on seeds 1 to 5.
      - figures
    * - ``+test=workload``
      - 4,741
-     - 2.2 s
+     - 2.4 s
      - ``request_rate_pct`` 99.97, ``result_rate_pct`` 100.00
    * - ``+test=mixed``
      - 6,685
-     - 2.9 s
+     - 3.6 s
      -
    * - ``+test=halfrate``
      - 14,592
-     - 5.5 s
+     - 8.8 s
      -
    * - ``+test=crc``
      - 12,210
-     - 5.2 s
+     - 5.8 s
      -
    * - ``+test=config``
      - 8,173
-     - 3.9 s
+     - 4.2 s
      - ``cfgload_resends`` 0
    * - ``+test=stalls``
      - 28,155
-     - 11.2 s
+     - 14.8 s
      - ``held_release_cycles`` 64.0
    * - ``+test=resets``
      - 23,929
-     - 9.7 s
+     - 13.2 s
      -
    * - ``+test=replay``
      - 2,420
-     - 1.3 s
+     - 1.1 s
      -
    * - ``+test=latency``
      - 3,507
-     - 1.8 s
+     - 2.2 s
      - ``lone_result_max_cycles`` 12.4
    * - ``+test=deskew``
      - 14,067
-     - 7.4 to 8.1 s
+     - 6.7 s
      -
    * - ``+test=scan``
      - 1,427
-     - 0.3 s
+     - 0.4 s
      -
    * - ``+test=spread``
      - 4,789
-     - 2.4 s
+     - 2.1 s
      - ``spread_request_rate_pct`` 100.00, ``spread_result_rate_pct`` 99.04
 
 Every run passes from zero, from all ones and from five random starts of the registers (see
