@@ -4554,10 +4554,12 @@ to fail on a copy of the RTL with the mutant applied, and to pass on the RTL.
    * - top (control), ``!pass`` stuck at 0 in port 1's ``fifo_pop``
      - none yet
      -
-   * - top, ``partial && k >= delay_q + 2`` inverted in one bit of port 1's deskew flags
-       (check on the build of bf78f92)
-     - none yet
-     -
+   * - partition, the start condition stuck at 1 in the logic of ``seen`` in
+       ``u_rx_deskew`` (a lane counts as offering a start in every cycle; check on build
+       relF)
+     - ``tests/unit/rx_deskew/run.sh``, which checks every output beat; none in the bench,
+       which checks only that bursts are taken
+     - depth 3, seed 1, Verilator: 81,323 errors (locked beats with wrong data)
 
 The transmit restarts count rising PHY edges from the release of ``tx_rst_n`` to the first
 alignment beat. The multiplexer's output starts on the rising edge after two falling ones,
