@@ -46,16 +46,16 @@ lle_top,bench_request_rate_pct,99.97
 lle_top,bench_result_rate_pct,100
 lle_top,bench_spread_request_rate_pct,100
 lle_top,bench_spread_result_rate_pct,99.04
-lle_top,cell_area_um2,11994.3
+lle_top,cell_area_um2,11472.4
 lle_top,core_area_um2,109674
 lle_top,die_area_um2,111967
 lle_top,excepted_endpoints,5524
 lle_top,exceptions,19
-lle_top,hold_slack_ns,0.004042
+lle_top,hold_slack_ns,0.00698
 lle_top,max_delays_ns,7.66667
 lle_top,period_ns,0.888889
-lle_top,power_mw,397.337
-lle_top,setup_slack_ns,0.028531
-lle_top,synth_cells,45636
+lle_top,power_mw,396.084
+lle_top,setup_slack_ns,0.021218
+lle_top,synth_cells,44470
 lle_top,timed_endpoints,107793
-lle_top,wire_length_um,1.13355e+06
+lle_top,wire_length_um,1.08944e+06
