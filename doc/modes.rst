@@ -7,8 +7,8 @@ by the tester's 200 MHz ``scan_clk``. The core clock is 1.125 GHz in ``full`` an
 Each mode has its own constraints (``constraints/LEVEL.MODE.sdc``), which select the clock
 multiplexer legs by case analysis. Figures below are at SS, without derates, unless a corner is
 named, and name the run that measured them. They come from release 1.0 (the build of
-d90cf28); the clock tree and flat timing figures of release 1.1 (the build of 3d23741) are
-in ``runs/release.rst``.
+d90cf28); the clock tree and flat timing figures of release 1.1 (the build of 3d23741) and
+of the current build, relF, are in ``runs/release.rst``.
 
 Clock trees
 -----------

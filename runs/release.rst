@@ -6,6 +6,52 @@ build folder: both levels from their RTL to GDS and hand-off, the sign-off comma
 (the partition's run at 6 jobs beside the top's build, the top's at 4 jobs), then the scan
 shift simulation and the own target checks on the routed netlists.
 
+Build relF: the deskew's stale marks
+-------------------------------------
+
+Not a release yet. The RTL of e056962 (``runs/deskew_stale.rst``) in a fresh clone with an
+empty build folder, the steps of ``make signoff`` run by hand: ``make handoff-port THREADS=8``
+at 78db3b0 (9 minutes), the partition's sign-off with ``--record -j 6`` beside the top's
+first layout, then the top's layout again from its tree's database after the route stage's
+change (``make final-top handoff-top PORT_VIEW_STAGE=final THREADS=7`` at c15845b), the
+top's sign-off with ``--record -j 8``, and the scan shift simulation and target checks on
+the routed netlists. ``signoff run --release`` followed at each level once its record was
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - partition sign-off, ``--record``
+     - SIGNOFF PASS, 27 passed; 2,909 s
+   * - partition sign-off, ``--release`` (configuration and record of a0dca30)
+     - SIGNOFF PASS, 28 passed (not applicable: frozen, macros, antenna, rebuilt, levels,
+       faults); setup +22.2 ps at SS, hold +11.6 ps at FF, static drop 0.44% (worst rail),
+       28.44 mW, die 11,595 um2; mutants 93.3% and 95.0% (control), coverage 100% and 100%;
+       4,033 s beside the top's sign-off
+   * - top sign-off, ``--record``
+     - SIGNOFF PASS, 30 passed (not applicable: frozen, antenna, faults, record); setup
+       +21.2 ps at SS in full and half, +1,483.6 ps in shift; hold +7.0 ps at FF; static
+       drop 1.58% (VDD) and 1.43% (VSS); DRC and router violations 0; 84,898 placed cells,
+       396.1 mW, die 111,967 um2; mutants 100% and 90% (control), coverage 100% and 100%;
+       11,367 s, its first hour beside the partition's release run
+   * - top sign-off, ``--release``
+     - started with ``-j 12`` (configuration and record of 61fca29); no verdict when this
+       was written
+   * - scan shift simulation
+     - PASS at both levels (24 chains, 9,514 scan flops; 128 chains, 51,022; 908 shifts each)
+   * - clock tree (``scripts/clock_tree.tcl``)
+     - core insertion 391.9 ps at the top (full), skew 68.3 ps (shift); flat 391.9 ps and
+       68.3 ps; port skew 63.9 ps at the top pins, 40.0 ps flat, 30.7 ps in the partition;
+       port insertion FAILS at the top, 362.6 ps (receive, every port), 333.5 ps flat, 316.0
+       ps in the partition
+   * - flat timing
+     - PASS in every mode: setup +14.4 ps at SS (full), hold +3.7 ps at FF (shift)
+   * - SLVT, utilization and channel checks
+     - SLVT 0.00% and channels 11.880 um pass; partition utilization at the floorplan FAILS,
+       54.57% (target 54% +- 0.5)
+
 Run of 3d23741: release 1.1
 ---------------------------
 

@@ -831,3 +831,41 @@ otherwise, hold at FF, and the area of the placed cells.
      - 0
      - -
      - link_faults_second.rst
+   * - relF
+     - 78db3b0
+     - both
+     - first top layout of the RTL of e056962: ended after its ECO with setup missed at SS
+     - all
+     - -109.6
+     - -53,793.6
+     - +3.4
+     - -
+     - 0
+     - -
+     - deskew_stale.rst
+   * - relFa
+     - c15845b (trial, uncommitted copy)
+     - lle_top
+     - route stage without design repair on the global routes, to the final database
+     - all
+     - +13.8
+     - 0
+     - +6.0
+     - -
+     - 0
+     - -
+     - deskew_stale.rst
+   * - relF
+     - c15845b
+     - both
+     - ``make signoff``'s steps by hand: partition SIGNOFF PASS (record and release), top
+       sign-off, scan shift, target checks (port insertion at the top and partition
+       utilization failing)
+     - all
+     - +13.8
+     - 0
+     - +6.0
+     - -
+     - 0
+     - -
+     - deskew_stale.rst, release.rst

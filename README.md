@@ -11,7 +11,7 @@ has three timing modes: full rate, half rate and scan shift.
 ![Top floorplan](doc/images/lle_top_floorplan.png)
 
 The picture is the top's floorplan (647 x 173 um), drawn by `flow/lib/picture.tcl` from the
-floorplan DEF of build relE (commit bf78f92) at 0.5 um a pixel: the four
+floorplan DEF of build relF (layout of commit c15845b) at 0.5 um a pixel: the four
 partitions `u_port0` to `u_port3` (blue) along the PHY edge at the bottom, with their lane
 pins below them, the 28 register files (green) in the band above, and the engine, scan and
 control pins on the top edge. `doc/images/lle_top_routed.png` and
@@ -19,73 +19,78 @@ control pins on the top edge. `doc/images/lle_top_routed.png` and
 
 ## Status
 
-Release 1.1, the build of commit 3d23741 by its release run (`runs/release.rst`), is the last
-release, and the table's rows marked "release 1.1" are its figures. After it the RTL changed
-again, for two more link faults (`runs/link_faults_second.rst`): after a change of the
-transmit rate select the first beats at the new rate are alignment beats, and the receive
-deskew pairs alignment runs that start closer than the lane skew, and relocks on the next run
-after a partial alignment beat. So a new layout was built and signed off, build relE of
-commit bf78f92 (the steps of `make signoff` run by hand in a fresh clone with an empty build
-folder, both sign-offs side by side with `--record`):
+Release 1.1 (commit 3d23741, `runs/release.rst`) is the last completed release. Since then
+the RTL changed for three link faults: the transmit side's first beats after a rate change
+and the deskew's pairing of close alignment runs (`runs/link_faults_second.rst`), and the
+deskew's relock after a partial beat that caught a run (`runs/deskew_stale.rst`). The
+current layout is build relF: a fresh clone with an empty build folder, the steps of `make
+signoff` run by hand, the partition from commit 78db3b0 and the top's layout from c15845b
+(the RTL of e056962 at both levels; only documents, tests and records changed after it).
 
-- Partition (`lle_port`): SIGNOFF PASS, 27 checks passed, all three modes (slack 54 of 54
-  items); excerpt in `runs/signoff_lle_port.txt`, figures in `runs/signoff.csv`.
-- Top (`lle_top`): the sign-off was still running when this was written, with every check
-  so far passed (22, among them slack 63 of 63 items in all three modes, bench, coverage,
-  mutants, DRC, LVS, equivalence and power) and no verdict yet; the top's rows of
-  `runs/signoff.csv` are still release 1.1's.
+- Partition (`lle_port`): `signoff run --release` (configuration and record of a0dca30)
+  SIGNOFF PASS, 28 checks passed; the record run before it SIGNOFF PASS, 27. Excerpt in
+  `runs/signoff_lle_port.txt`, figures in `runs/signoff.csv`.
+- Top (`lle_top`): the record run (`signoff run --record -j 8`) SIGNOFF PASS, 30 checks
+  passed (not applicable: frozen, antenna, faults, record), in 11,367 s; excerpt in
+  `runs/signoff_lle_top.txt`. `signoff run --release` (configuration and record of 61fca29)
+  was started on the same build and had no verdict when this was written.
 - Scan shift simulation: PASS at both levels.
-- Own target checks: flat timing in every mode, SLVT share, partition utilization and
-  channels pass; the clock tree check fails (below).
-- CI (`.ci/run`, fresh clone of bf78f92, empty home folder): 18 passed, 0 failed, 3,706 s
-  beside the sign-offs.
-- Nothing is listed in `signoff/pending`.
+- Own target checks (`make targets TARGET_STAGE=final`): flat timing in every mode, core
+  clock skew and insertion, port clock skew, SLVT share and channels pass; two miss, both
+  listed in `signoff/pending` with their figures (below).
+- CI (`.ci/run`, fresh clone of 6f4393f, empty home folder): 18 passed, 0 failed, 2,031 s.
+- Bench: every run passes on seeds 1 to 20 (Verilator) and 1 to 3 (four-state) at 5030438.
 
 Open on this commit:
 
-- The own clock tree check fails at the top: core clock skew across the hierarchy 106.8 ps
-  at SS in shift and 102.7 ps in full and half, against 100 ps (`scripts/clock_tree.tcl`,
-  build relE). The latest sink is `u_port3`'s `core_clk` pin with the partition's own tree
-  (428.3 ps), the earliest a top flip-flop (325.6 ps). The flat measurement of the same
-  tree, 84.5 ps, passes. Its cause is not yet found; release 1.1 had 86.9 ps.
-- The top's mutant check left survivor 15: in `u_port1`'s deskew, one bit of the flag
-  clear on a partial beat (`partial && k >= delay_q + 2`) inverted. No test kills it yet.
-- `signoff run --release` has not been completed on build relE at either level. Its record check
-  compares a release's figures with `runs/signoff.csv`, which must therefore come from this
-  build's own `--record` runs first.
+- Port clock insertion at the top misses: 362.6 ps at SS on every port's receive clock
+  against 350 ps, read as the arrival at the partition's `rx_clk_full` pin (23.6 ps) plus
+  the partition view's clock tree delay (339.0 ps). Flat, with the partition's own netlist
+  and parasitics, the latest receive sink is at 333.5 ps, and the partition alone reads
+  316.0 ps; both pass. The partition's receive tree on relF is 34 to 38 ps longer than on
+  the build before it (relE: 277.5 to 280.0 ps alone, 328.1 ps at the top), with 7,171
+  sinks against 7,131 and the same 4 levels; why it grew, and why the view gives 23 ps more
+  than the latest sink, was not found.
+- Partition utilization at the floorplan misses: 54.57% against 54% +- 0.5 (relE: 54.31%).
+  The deskew's stale marks added 264 synthesized cells (30,264 against 30,000); the die is
+  frozen.
+- The top's mutant check left survivor 110 (`!pass` stuck at 0 in port 1's `fifo_pop` of
+  `lle_req_out`) with no killing test; survivor 99 (the transmit abort's FIFO term) is
+  equivalent at the partition's ports. The partition's check left survivor 19 (the deskew's
+  start condition stuck at 1 in the logic of `seen`): the deskew unit bench kills it, the
+  bench does not.
 
 Known weaknesses, not failures:
 
 - The register files have typical-only abstract views, so timing, power and drop figures that
   depend on them are estimates (the sign-off says so in its notes).
-- The hand-off's read-back prints the parasitic annotation of each SPEF without checking it.
-  On this build it reports 707 unannotated drivers in the partition's SPEF and 19 in the
-  top's. On release 1.0 (745 and 20) every one was the carry output (`CON`) of a full adder
-  cell whose net has no load; they were not listed again on this build, and no check holds
-  the read-back to that.
-- The top's own hold margin is thin: +4.0 ps at FF.
+- The hand-off's read-back prints the parasitic annotation of each SPEF without checking it;
+  no check holds the unannotated drivers to the carry outputs that release 1.0 found them
+  to be.
 - The bench's build with the kit's own cell models (`tests/unit/cdc_reset/bench_jitter.sh`)
-  fails `+test=resets` and `+test=halfrate`, a listed miss in the plan.
+  fails `+test=resets` and `+test=halfrate`, and seed 3 of `+test=deskew` in its older
+  rounds of short alignment runs; a listed miss in the plan.
+- The top's own hold margin is thin: +6.0 ps at FF by the flow, +3.7 ps flat.
 - CI builds the partition only to global placement; the top's flow runs only in `make
   signoff`.
 
 | target (specification) | measured | run |
 |---|---|---|
-| Workload request and result rate at least 99% | 99.97% and 100.00% (partition); top bench 32 of 32 items | relE |
-| Coverage 90% of lines and branches | passed at both levels (100% and 100% at both) | relE |
-| Mutants: 85% of 30, 70% of 20 in control logic | passed at both levels (partition 96.7% and 100%, top 96.7% and 90%) | relE |
-| Partition setup and hold, every mode | 54 of 54 items; setup +35.1 ps at SS, hold +14.9 ps at FF | relE |
-| Top setup and hold, every mode | 63 of 63 items; setup +7.4 ps at SS (full and half), +1,296.0 ps (shift), hold +11.6 ps at FF, from the sign-off's own timing reports | relE |
-| Flat timing (SS setup, FF hold), every mode | setup +3.7 ps at SS (full), hold +1.9 ps at FF (shift) | relE, `make targets` |
-| core_clk skew 100 ps, insertion 600 ps across the hierarchy (SS) | **fails at the top**: skew 106.8 ps (shift) and 102.7 ps (full, half); 84.5 ps flat (shift); insertion 428.3 ps at the top, 408.9 ps flat (full) | relE, `scripts/clock_tree.tcl` |
-| Port clock skew 80 ps, insertion 350 ps (SS) | 63.0 ps and 328.1 ps at the top pins, 35.5 ps and 298.1 ps flat, 27.5 ps and 280.0 ps in the partition | relE, `scripts/clock_tree.tcl` |
-| Static IR drop 3% per rail (2% top, 1% partition) | partition 0.43% (relE); top 1.58%, worst rail (release 1.1) | relE, release 1.1 |
-| Routing and DRC, no class beyond a stock block's | partition passed, 0 router violations; top DRC passed (3 of 3) | relE |
-| SLVT at most 32% of cells | 0.00% (RVT and LVT only) | relE, `make targets` |
-| Die outline at RTL freeze | partition 11,595 um2 (goal 11,600); top 111,967 um2 (goal 112,000) | release 1.1 |
-| Channels between partitions at most 12 um | 11.880 um | relE, `make targets` |
-| Partition utilization at the floorplan 54% | 54.31% | relE, `make targets` |
-| Scan shift through every chain | PASS at both levels (24 chains and 9,474 scan flops in the partition, 128 and 50,862 at the top) | relE, `scripts/scan_shift.py` |
+| Workload request and result rate at least 99% | 99.97% and 100.00% (partition); top bench 32 of 32 items | relF |
+| Coverage 90% of lines and branches | passed at both levels (100% and 100% at both) | relF |
+| Mutants: 85% of 30, 70% of 20 in control logic | passed at both levels (partition 93.3% and 95.0%, top 100% and 90%) | relF |
+| Partition setup and hold, every mode | 54 of 54 items; setup +22.2 ps at SS, hold +11.6 ps at FF | relF |
+| Top setup and hold, every mode | 63 of 63 items; setup +21.2 ps at SS (full and half), +1,483.6 ps (shift); hold +7.0 ps at FF, from the sign-off's own timing | relF |
+| Flat timing (SS setup, FF hold), every mode | setup +14.4 ps at SS (full), hold +3.7 ps at FF (shift) | relF, `make targets` |
+| core_clk skew 100 ps, insertion 600 ps across the hierarchy (SS) | skew 68.3 ps (shift) and 63.4 ps (full, half) at the top, 68.3 ps flat; insertion 391.9 ps (full) | relF, `scripts/clock_tree.tcl` |
+| Port clock skew 80 ps, insertion 350 ps (SS) | skew 63.9 ps at the top pins, 40.0 ps flat, 30.7 ps in the partition; insertion **misses at the top**: 362.6 ps; 333.5 ps flat, 316.0 ps in the partition | relF, `scripts/clock_tree.tcl` |
+| Static IR drop 3% per rail (2% top, 1% partition) | partition 0.44% (worst rail); top 1.58% (VDD) and 1.43% (VSS) | relF |
+| Routing and DRC, no class beyond a stock block's | passed at both levels, 0 router violations | relF |
+| SLVT at most 32% of cells | 0.00% (RVT and LVT only) | relF, `make targets` |
+| Die outline at RTL freeze | partition 11,595 um2 (goal 11,600); top 111,967 um2 (goal 112,000) | relF |
+| Channels between partitions at most 12 um | 11.880 um | relF, `make targets` |
+| Partition utilization at the floorplan 54% | **misses**: 54.57% (54% +- 0.5) | relF, `make targets` |
+| Scan shift through every chain | PASS at both levels (24 chains and 9,514 scan flops in the partition, 128 and 51,022 at the top) | relF, `scripts/scan_shift.py` |
 | Mux simulation: no pulse under 444.444 ps over 1,000 selects | shortest 444.446 ps; the first edge at least 1,344.0 ps after each of 500 falls of the half leg's enable (bound 1,333.3 ps) | `tests/clkmux/run.sh --seed 1`, 190794e |
 
 Both levels are larger than planned. The implementation plan (`doc/plan.rst`, Levels and
