@@ -70,7 +70,7 @@ Known weaknesses, not failures:
 - The bench's build with the kit's own cell models (`tests/unit/cdc_reset/bench_jitter.sh`)
   fails `+test=resets` and `+test=halfrate`, and seed 3 of `+test=deskew` in its older
   rounds of short alignment runs; a listed miss in the plan.
-- The top's own hold margin is thin: +6.0 ps at FF by the flow, +3.7 ps flat.
+- The top's own hold margin is thin: +7.0 ps at FF by the sign-off, +3.7 ps flat.
 - CI builds the partition only to global placement; the top's flow runs only in `make
   signoff`.
 
