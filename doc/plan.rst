@@ -4552,7 +4552,8 @@ to fail on a copy of the RTL with the mutant applied, and to pass on the RTL.
      - ``+test=stalls``, twelve stalls of every engine that fill the request FIFOs
      - a drop that starts inside a burst whose first requests were taken
    * - top (control), ``!pass`` stuck at 0 in port 1's ``fifo_pop``
-     - none yet
+     - none: equivalent at the ports for a host within the queue and credit limits (see
+       below)
      -
    * - partition, the start condition stuck at 1 in the logic of ``seen`` in
        ``u_rx_deskew`` (a lane counts as offering a start in every cycle; check on build
@@ -4560,6 +4561,19 @@ to fail on a copy of the RTL with the mutant applied, and to pass on the RTL.
      - ``tests/unit/rx_deskew/run.sh``, which checks every output beat; none in the bench,
        which checks only that bursts are taken
      - depth 3, seed 1, Verilator: 81,323 errors (locked beats with wrong data)
+
+With ``!pass`` stuck at 0, ``lle_req_out`` drops a request that fails its sequence check
+only while it holds a credit toward the top, instead of at once. Its credits are all spent
+only while the ingress queue is full and its head waits for an engine region of its slot;
+the host keeps at most 40 requests not yet taken against 64 entries a port in the four
+regions, so that wait lasts a few cycles. A go-back-N resend starts only after a credit word
+whose ``taken`` equals ``next_seq``, when the top is empty and every credit is back, so no
+resent request meets spent credits. Behind a bad burst, the only request that passes the
+check is a replay request, which the mutant delays by at most that wait. No bound at the
+ports covers that delay. A host that breaks the queue limit (72 searches with the engines
+stalled, a bad burst, 40 requests out of sequence, then a replay request) exposes it: the
+out-of-sequence entries fill the request FIFO and the replay is lost. The bench does not
+test behaviour outside the limits for its own sake, so that round is not in it.
 
 The transmit restarts count rising PHY edges from the release of ``tx_rst_n`` to the first
 alignment beat. The multiplexer's output starts on the rising edge after two falling ones,
