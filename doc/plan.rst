@@ -4552,8 +4552,8 @@ to fail on a copy of the RTL with the mutant applied, and to pass on the RTL.
      - ``+test=stalls``, twelve stalls of every engine that fill the request FIFOs
      - a drop that starts inside a burst whose first requests were taken
    * - top (control), ``!pass`` stuck at 0 in port 1's ``fifo_pop``
-     - none: equivalent at the ports for a host within the queue and credit limits (see
-       below)
+     - none: by the reasoning below (not a proof), equivalent at the ports for a host
+       within the queue and credit limits
      -
    * - partition, the start condition stuck at 1 in the logic of ``seen`` in
        ``u_rx_deskew`` (a lane counts as offering a start in every cycle; check on build

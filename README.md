@@ -55,8 +55,8 @@ Open on this commit:
   The deskew's stale marks added 264 synthesized cells (30,264 against 30,000); the die is
   frozen.
 - The top's mutant check left survivor 110 (`!pass` stuck at 0 in port 1's `fifo_pop` of
-  `lle_req_out`), equivalent at the ports for a host within the queue and credit limits
-  and exposed only by one that breaks them (`doc/plan.rst`, Mutants), and survivor 99 (the
+  `lle_req_out`), by reasoning (not proved) equivalent at the ports for a host within the
+  queue and credit limits and exposed by one that breaks them (`doc/plan.rst`, Mutants), and survivor 99 (the
   transmit abort's FIFO term), equivalent at the partition's ports. The partition's check left survivor 19 (the deskew's
   start condition stuck at 1 in the logic of `seen`): the deskew unit bench kills it, the
   bench does not.
