@@ -9,7 +9,7 @@ shift simulation and the own target checks on the routed netlists.
 Build relF: the deskew's stale marks
 -------------------------------------
 
-Not a release yet. The RTL of e056962 (``runs/deskew_stale.rst``) in a fresh clone with an
+The RTL of e056962 (``runs/deskew_stale.rst``) in a fresh clone with an
 empty build folder, the steps of ``make signoff`` run by hand: ``make handoff-port THREADS=8``
 at 78db3b0 (9 minutes), the partition's sign-off with ``--record -j 6`` beside the top's
 first layout, then the top's layout again from its tree's database after the route stage's
@@ -37,8 +37,7 @@ committed.
        396.1 mW, die 111,967 um2; mutants 100% and 90% (control), coverage 100% and 100%;
        11,367 s, its first hour beside the partition's release run
    * - top sign-off, ``--release``
-     - started with ``-j 12`` (configuration and record of 61fca29); no verdict when this
-       was written
+     - ``-j 12``, configuration and record of 61fca29: SIGNOFF PASS lle_top: 31 passed; not applicable: frozen, antenna, faults; 9,578 s
    * - scan shift simulation
      - PASS at both levels (24 chains, 9,514 scan flops; 128 chains, 51,022; 908 shifts each)
    * - clock tree (``scripts/clock_tree.tcl``)

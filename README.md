@@ -32,8 +32,8 @@ signoff` run by hand, the partition from commit 78db3b0 and the top's layout fro
   `runs/signoff_lle_port.txt`, figures in `runs/signoff.csv`.
 - Top (`lle_top`): the record run (`signoff run --record -j 8`) SIGNOFF PASS, 30 checks
   passed (not applicable: frozen, antenna, faults, record), in 11,367 s; excerpt in
-  `runs/signoff_lle_top.txt`. `signoff run --release` (configuration and record of 61fca29)
-  was started on the same build and had no verdict when this was written.
+  `runs/signoff_lle_top.txt`. `signoff run --release -j 12` (configuration and record of 61fca29)
+  on the same build: SIGNOFF PASS lle_top: 31 passed; not applicable: frozen, antenna, faults (9,578 s).
 - Scan shift simulation: PASS at both levels.
 - Own target checks (`make targets TARGET_STAGE=final`): flat timing in every mode, core
   clock skew and insertion, port clock skew, SLVT share and channels pass; two miss, both
